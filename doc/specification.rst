@@ -1,0 +1,234 @@
+..
+   ============================================================================
+   specification.rst
+   Design plan of Ribes-CLA
+   ============================================================================
+
+==============================
+Ribes-CLA specification
+==============================
+
+1. Design
+=========
+
+Ribes-CLA is the binary cellular-logic array of a line-scan inspection
+processor, built in sky130 (``sky130_fd_sc_hd``) for 83.3 MHz. Thresholded
+camera lines are written into eight SRAM banks that hold one strip of the
+image, 512 pixels wide and up to 256 rows tall. A program of up to 16
+operations then streams the strip, one row step every two cycles, through
+512 column processors. Each processor evaluates a 3x3 hit-or-miss template
+with a boolean combine and writes the result back in place. Result rows and
+pixel counts leave on a second stream. What is seen at the ports is given in
+the Ribes-CLA interface document, which this plan does not repeat.
+
+The design has two levels. The top level ``cla_top`` holds the streams, the
+configuration, the sequencer, the banks and the crossbars. Four identical
+hardened partitions ``cla_partition`` (``u_partition_0`` to
+``u_partition_3``, west to east) each hold ``COLUMNS`` column processors and
+a population-count tree. ``COLUMNS`` is set in ``cla_pkg`` and never
+overridden at instantiation. It is a multiple of 32 from 96 to 160.
+
+2. Units
+========
+
+Each unit below is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``cla_stream_in``
+     - top
+     - Input register, packet parser and line packer of the camera/config stream
+   * - ``cla_config``
+     - top
+     - Template table, geometry and program registers, and the strip's latched geometry
+   * - ``cla_sequencer``
+     - top
+     - Strip phases, loop store, pass and row-step counters, bank addresses, operation word, crossbar selects
+   * - ``cla_bank``
+     - top
+     - Port registers, read register and write register around ``cla_sram``
+   * - ``cla_sram``
+     - top
+     - Wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``
+   * - ``cla_crossbar``
+     - top
+     - 8x8 by 32-bit registered crossbar, one for reads and one for writes
+   * - ``cla_count_sum``
+     - top
+     - Row and pass totals of the four partitions, changed flag of an iteration, count words
+   * - ``cla_stream_out``
+     - top
+     - 8-word FIFO and output register of the result stream
+   * - ``cla_reset_sync``
+     - top
+     - Reset synchronizer, held inactive while ``scan_en`` is high
+   * - ``cla_clock_gate``
+     - both
+     - Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+   * - ``cla_lockup_latch``
+     - partition
+     - Wrapper of ``sky130_fd_sc_hd__dlxtn`` at each chain end
+   * - ``cla_partition``
+     - partition
+     - Port registers, operation broadcast, column processors, count tree
+   * - ``cla_column``
+     - partition
+     - One column processor
+   * - ``cla_popcount``
+     - partition
+     - Pipelined population count of a partition row
+
+3. Data flow and pipeline
+=========================
+
+3.1 Row step
+------------
+
+A pass over a strip of ``H`` rows takes ``H+1`` row steps. Step *k* reads
+row *k* as the south row (the border value at step ``H``) and evaluates row
+``k-1`` (no row at step 0). In cycle *c* of a step, every bank is read at
+address ``STEP_CYCLES*k + c``, so partition *p* receives words ``2c`` and
+``2c+1`` of its row from banks ``2p`` and ``2p+1``. At 128 columns that is
+columns 0 to 63 of each partition in the first cycle and 64 to 127 in the
+second.
+
+3.2 Read pipeline
+-----------------
+
+The stages of one bank word are fixed as follows, counted in rising edges from
+the issue of the read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - Bank read address (``addr1``, ``csb1``)
+     - ``cla_bank``, beside the port-1 pins
+   * - 1
+     - SRAM address latch, data valid after the falling edge
+     - SRAM
+   * - 2
+     - Bank read register
+     - ``cla_bank``, in the read channel
+   * - 3
+     - Read crossbar output register
+     - ``cla_crossbar``, spine
+   * - 4
+     - Partition input register
+     - ``cla_partition``, south edge
+   * - 5
+     - South window register of that word pair
+     - ``cla_column``
+
+Every word passes the same five registers, so the read latency is 5 cycles
+for every bank and partition word by construction. The sequencer drives
+``op_load`` to the partition pins in the same cycle as the crossbar register
+drives the word pair, that is 3 cycles after the address issue.
+
+The evaluation of a row is one cycle from the window registers, including the
+neighbour's across a partition boundary over the shift bus, to the result
+register. ``op_evaluate`` reaches the pins in the cycle after the row's last
+word pair, so at 128 columns a row's evaluation and the next row's first load
+share one edge.
+
+3.3 Write-back
+--------------
+
+The result of row ``k-1`` enters the result register at edge 6 of the read
+of step *k*'s last word pair. Its word pairs leave in the next cycles through
+the partition's output register, the write crossbar register and the bank
+write register, so at 128 columns port 0 latches them at edges 10 and 11.
+That is 12 cycles after the read of row *k* began. The next pass
+reads row ``k-1`` ``2(H+1)`` cycles after this pass did, which is more than
+12 for every strip of 8 rows or more, so 8 is the smallest height.
+
+3.4 Stream paths
+----------------
+
+A camera beat passes the input register, the line packer register, the write
+crossbar register and the bank write register, and is written at the fourth
+edge after it was accepted. Camera words enter the write crossbar on input 0
+in the load phase. A read-out word passes the bank read address, the SRAM,
+the bank read register and the read crossbar's port 0, and enters the FIFO
+at edge 4. So up to five words are in flight when ``m_axis_tready`` falls,
+and a read is issued only while the FIFO's free entries exceed the words in
+flight.
+
+Both crossbars are at identity during passes. They serve stream access and
+the word offset, which rotates only the read-out.
+
+4. Memories
+===========
+
+Eight banks of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um)
+hold the strip. Port 1 (read only) supplies the south rows and the read-out.
+Port 0 (read-write) is written with results and camera lines, with all four
+byte masks set, and is never read. The macro has a typical-corner Liberty
+only, so every path through it carries a 10% derate and its figures are
+estimates.
+
+The macro drives ``dout1`` from the falling edge after the address latch to
+a short hold after the next rising edge of ``clk1``. Its Liberty gives only
+the falling-edge arc, so static timing takes the data as stable until the
+next falling edge. The bank read register therefore must be clocked no later
+than the bank's ``clk1`` pin, less the register's hold time and the OCV
+margin, and the flat timing script checks this for every bank at both
+corners.
+
+5. Clocks, reset, modes and test
+================================
+
+5.1 Clock and modes
+-------------------
+
+There is one clock ``clk``, 12.0 ns in mode ``func`` and 40.0 ns in mode
+``shift``. Uncertainty is 0.35 ns for setup and 0.05 ns for hold in both
+modes. Timing is signed off at ``ss_100C_1v60`` with maximum RC and at
+``ff_n40C_1v95`` with minimum RC, with 5% OCV.
+
+5.2 Reset
+---------
+
+``rst_n`` is asynchronous at the top port. ``cla_reset_sync`` asserts the
+internal reset at once and releases it at the second rising edge, and the
+top's control registers take it as an asynchronous reset. A registered copy
+goes to each partition's ``rst_n`` port, where it is registered again and
+used as a synchronous reset of the control registers. The windows, the
+result and bit-plane registers, the template table, the loop store and the
+banks are not reset. The minimum reset length is 4 rising edges: one for the
+top's copy, one for the partition's register, one to clear the partition's
+control registers, and one to spare.
+
+5.3 Scan and clock gating
+-------------------------
+
+Every flip-flop is a scan flip-flop at both levels. Each partition has four
+chains, entering on its west edge (``scan_in[3:0]``) and leaving on its east
+edge (``scan_out[3:0]``) through a lockup latch. In the RTL each chain is the
+lockup latch alone, and the flow stitches the partition's flip-flops in front
+of it. The four top chains run from ``scan_in[3:0]`` through the top's own
+flip-flops and then through partitions 0 to 3 in order to ``scan_out[3:0]``.
+``scan_en`` drives every scan enable and the test enable of every clock gate,
+and holds the internal reset inactive.
+
+Clock gates stand at the top in front of the loop store, the template table,
+the configuration registers and the line packer, and in each partition in
+front of the window registers of each word pair, the bit-plane registers and
+the result registers.
+
+6. Verification
+===============
+
+A Python reference model (``model/cla_model.py``) implements the interface
+document at the packet level. Its case generator writes the bench's cases
+into ``tests/cases``. The self-checking bench ``tb/cla_top_tb.sv`` drives
+those cases through ``cla_top`` with the stalls, resets and malformed
+packets of each run and compares every output beat. The RTL carries
+assertions on the read latency of every bank and on the bank-port rules.
