@@ -1,0 +1,184 @@
+..
+   ============================================================================
+   design_review.rst
+   Findings of the plan reviews and their cover
+   ============================================================================
+
+==============================
+Ribes-CLA design review
+==============================
+
+1. First review of the plan
+===========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below gives the failing case,
+its severity, the fix taken into the plan, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The input was held off only while a program ran, so a camera beat of the
+       next strip overwrote a result row not yet read out under a short
+       ``m_axis_tready`` stall, and late camera beats met the last write-back
+       on port 0.
+     - Serious
+     - The strip has one owner at a time. ``s_axis_tready`` is low from the
+       strip's last line until the read-out's last bank read is issued.
+     - Bench run ``test=stalls`` (stalls in read-out while the next strip waits,
+       every word compared with the model) and the RTL assertion that port 0
+       never takes a camera write and a result write in one cycle.
+   * - DR-2
+     - Five read-out words are in flight when ``m_axis_tready`` falls and the
+       SRAM cannot hold ``dout1``, so a one-entry skid buffer lost three words
+       at every stall.
+     - Serious
+     - An 8-word FIFO in ``cla_stream_out``, with reads issued only against
+       free entries, counting the words in flight.
+     - Bench runs ``test=stalls`` and ``test=random`` (random and long stalls
+       starting at every cycle offset of a row).
+   * - DR-3
+     - A shifted 0 in the reset synchronizer's flops reset the whole top in
+       mid-shift, so no chain unloaded correctly.
+     - Serious
+     - The synchronizer's output is held inactive while ``scan_en`` is high,
+       and ``rst_n`` is held high in mode ``shift``.
+     - The gate-level scan shift simulation through every chain, with random
+       patterns and ``rst_n`` high. It is built with the scan chains and is not
+       run yet.
+   * - DR-4
+     - Two bank maps disagreed, giving wrong neighbours at 128 columns and
+       needing a ninth bank at 160.
+     - Moderate
+     - One map for every size: word *w* of partition *p* in row *r* is in bank
+       ``2p + (w mod 2)`` at address ``STEP_CYCLES*r + floor(w/2)``.
+     - The model and the directed runs built at ``COLUMNS`` = 96, 128 and 160
+       (``make bench-sizes``).
+   * - DR-5
+     - A thinning program that counted result pixels never stopped, and a
+       program of NOT center never converged.
+     - Moderate
+     - A changed flag with every row count, ORed over an iteration, and the
+       iteration count bounding both modes.
+     - Bench run ``test=stop_rule``, checked against the model's iteration
+       count.
+   * - DR-6
+     - A word offset wrapped image columns across the seam between partitions
+       3 and 0.
+     - Moderate
+     - Both crossbars are at identity during passes, and the offset rotates
+       the read-out only.
+     - Bench run ``test=edges`` (non-zero offsets with an erosion, edge
+       columns included).
+   * - DR-7
+     - The top die height left out the top's own cells, so the top stood at
+       47.5%.
+     - Moderate
+     - The core height comes from the utilization formula with the top's cells
+       included, and the core is as wide as the partition row.
+     - The floorplan check script, run on the placed top.
+   * - DR-8
+     - The partition's units need about half the planned 14,000 cells.
+     - Moderate
+     - ``COLUMNS`` is set from the first synthesis count, and the planned size
+       is corrected if it is still off. No logic is added.
+     - The first synthesis count in the run records.
+   * - DR-9
+     - The clock split did not fit the skew limit with OCV.
+     - Moderate
+     - Insertion windows: partition pin at most 3.6 ns, pin to leaf at most
+       1.6 ns, top sinks from 4.9 to 5.6 ns, the cap checked with the late
+       derate.
+     - The insertion-delay report per partition and the flat skew report,
+       built with the clock trees and not run yet.
+   * - DR-10
+     - Port-1 address pins lie on three edges of the macro and carry a 0.04 ns
+       slew limit.
+     - Moderate
+     - Address registers beside each pin group, and the pins listed under
+       ``[[timing.macro_pin]]`` and held to the SDC's transition limit.
+     - Sign-off's electrical check and the read-latency trace per bank on the
+       final netlist.
+   * - DR-11
+     - IR drop was checked at the typical corner.
+     - Moderate
+     - The power corner is ``ss_100C_1v60`` at both levels, with 1.0% in a
+       partition and 2.0% at the top.
+     - Sign-off's ir check at both levels.
+
+2. Second review of the plan
+============================
+
+A second reading of the plan found the cases below. Each is entered with its
+outcome for the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - ``dout1`` is driven only until shortly after the next rising edge of
+       ``clk1``. With ``clk1`` early and the read register late, the data can
+       vanish before it is captured, while static timing sees half a cycle of
+       hold slack from the falling-edge arc.
+     - Serious
+     - Each bank's read register is clocked no later than its ``clk1`` pin,
+       less the register's hold time and the OCV margin (specification,
+       section 4).
+     - Open. The check of ``dout1`` hold from the rising edge of ``clk1`` at
+       every corner belongs to the flat timing script, which comes with the
+       clock trees.
+   * - DR-13
+     - A stalled DMA received the next strip's counts after the current
+       strip's rows, because the next program started while the current count
+       words still waited.
+     - Serious
+     - A strip's program starts only after the previous strip's status word
+       has entered the output FIFO (interface, section 5.2).
+     - Bench run ``test=stalls`` with a long stall over a strip's last row
+       while a short strip waits at the input.
+   * - DR-14
+     - A geometry packet between the lines of a partly loaded strip changed
+       its height and offset in mid-strip.
+     - Moderate
+     - Height, border value and offset are latched at the first camera line of
+       a strip, and later packets apply to the next strip (interface, section
+       5.2).
+     - Bench run ``test=malformed`` (a geometry packet inside a strip).
+   * - DR-15
+     - One bit per bit-plane register and column could not hold a whole plane,
+       so a later pass read the wrong row, and row 0 read a value left over
+       from an earlier pass.
+     - Moderate
+     - Each register is one bit per column, carried from row to row within a
+       pass, cleared at the pass start and written only in steps that evaluate
+       a row (interface, section 3.4).
+     - Bench run ``test=directed`` (a pass that writes and reads a register).
+   * - DR-16
+     - A non-zero word offset joined the image's two ends inside the array and
+       put a border between adjacent image columns.
+     - Moderate
+     - Beat 0 of a camera line always lands on image word 0, and the offset
+       rotates only the read-out (interface, sections 3.1 and 5.4).
+     - Bench run ``test=edges``.
+   * - DR-17
+     - After a reset in mid-line, a packer that counts beats misaligned every
+       later line.
+     - Moderate
+     - ``s_axis_tlast`` ends every packet, a camera line whose last beat is
+       not at ``LINE_BEATS-1`` is discarded, and a configuration packet takes
+       effect only when its length and fields are valid at its last beat
+       (interface, sections 5.1 and 6).
+     - Bench runs ``test=reset +at=stream_in`` and ``test=malformed``.

@@ -1,0 +1,52 @@
+# ============================================================================
+# cla_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/cla_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/cla_top/synth.v"
+def   = "build/cla_top/final.def"
+gds   = "build/cla_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "cla_partition"
+lef  = "build/cla_partition/views/cla_partition.lef"
+gds  = "build/cla_partition/final.gds"
+lib  = { slow = "build/cla_partition/views/cla_partition_ss_100C_1v60.lib", typical = "build/cla_partition/views/cla_partition_tt_025C_1v80.lib", fast = "build/cla_partition/views/cla_partition_ff_n40C_1v95.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cla_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cla_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Reset and scan
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released by the two-stage reset synchronizer"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own flip-flops are stitched in front of partition 0 after the first global placement"
