@@ -423,8 +423,9 @@ The packet kinds are listed below.
      - Beat 1: last loop-store entry in 3:0, iterations in 15:8 (1 to 255),
        until-no-change mode in 16.
 
-Bits that the table does not name are ignored, and so is the header index of
-kinds 3 and 4. The template table and the loop store are not reset. The
+Bits that the table does not name are ignored, header bits 27:4 included,
+and so is the header index of kinds 3 and 4. The template table and the loop store are not reset, and a program that
+uses an entry or template never written gives undefined results. The
 geometry and program registers reset to ``H`` = ``MAX_ROWS``, border 0,
 offset 0, last entry 0, one iteration, counted mode.
 
@@ -450,7 +451,9 @@ until its own counts are queued.
 The strip height, the border value and the word offset are taken from the
 geometry registers at the first beat of every camera line that starts while
 the strip holds no line. A geometry packet accepted later in the strip
-applies to the next strip. Templates, loop-store entries and the program
+applies to the next strip. A discarded line leaves the strip as it was, so
+after a discarded first line the next line takes the geometry registers
+again. Templates, loop-store entries and the program
 registers are read when the program runs, so a packet accepted at any time
 in the load phase applies to that strip's program.
 
@@ -462,7 +465,11 @@ in order. In counted mode the program runs the set number of iterations back
 to back. In until-no-change mode it stops after the first iteration in which
 no pixel changed, and after the set number of iterations at most. Before it
 decides, it waits for the changed flag of the iteration's last row, which
-leaves a gap of about 12 cycles between iterations.
+leaves a gap of about 12 cycles between iterations. An iteration has changed
+when any pixel of any of its passes changed, whatever each pass counts, so two
+passes that undo each other still count as a change. The iteration that ends
+the program is counted in the status word, and the entry totals are those of
+that iteration.
 
 5.4 Read-out
 ------------
@@ -493,7 +500,7 @@ with ``m_axis_tlast`` high. The words are listed below.
      - Iterations that ran
    * - Status
      - 8
-     - 1 if the program stopped on an iteration with no change
+     - 1 if the until-no-change rule ended the program, 0 in counted mode
    * - Status
      - 31:28
      - 4'hF
