@@ -8,7 +8,7 @@ package cla_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int COLUMNS       = 128;
+  localparam int COLUMNS       = 160;
   localparam int PARTITIONS    = 4;
   localparam int BANKS         = 8;
   localparam int WORD_BITS     = 32;
