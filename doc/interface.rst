@@ -11,8 +11,9 @@ Ribes-CLA interface
 Ribes-CLA takes thresholded camera lines and configuration packets on one
 32-bit AXI4-Stream, runs a program of 3x3 hit-or-miss operations over a strip
 of the image held in eight SRAM banks, and sends the result rows and pixel
-counts on a second 32-bit AXI4-Stream. All figures below are for the built
-size, ``COLUMNS`` = 128 in ``cla_pkg``, unless a formula is given.
+counts on a second 32-bit AXI4-Stream. Figures below are given by formula,
+with values at the built size, ``COLUMNS`` = 160 in ``cla_pkg``, where one
+number is needed.
 
 1. Sizes
 ========
@@ -308,7 +309,7 @@ A pass applies one operation to every row of the strip, from row 0 to row
 ``H-1``, and writes each result row back in place. Every row is evaluated
 from the rows as they stood at the start of the pass, so a pass is a
 parallel operation. A pass of ``H`` rows takes ``(H+1)*STEP_CYCLES`` cycles
-(514 at 128 with ``H`` = 256). The next pass starts right after, so a
+(513 at 160 columns with ``H`` = 170, 514 at 128 with ``H`` = 256). The next pass starts right after, so a
 counted program runs at that rate.
 
 The row count of a pass is the number of result pixels in the row that are
