@@ -1,0 +1,73 @@
+# ============================================================================
+# Makefile
+# Ribes-CLA build, flow and check targets
+# ============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SS       := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TT       := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FF       := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+PLATFORM_TCL := $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB     := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF     := $(SRAM_DIR)/lef/$(SRAM).lef
+
+SIGNOFF_SDC  := /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+BUILD  := build
+STAGE  := python3 flow/scripts/stage.py
+
+# Files that every layout stage reads
+LAYOUT_SCRIPTS := flow/scripts/read_design.tcl flow/scripts/check_stage.tcl $(PNR_HOOKS) $(PLATFORM_TCL)
+
+# Settings that every layout stage exports
+LAYOUT_SETTINGS := \
+    --set PNR_THREADS=$(PNR_THREADS) \
+    --set PLATFORM_DIR=$(PLATFORM_DIR) \
+    --set TECH_LEF=$(TECH_LEF) \
+    --set "PNR_HOOKS=$(PNR_HOOKS)" \
+    --set "TOOL_VERSIONS=$(TOOL_VERSIONS)"
+
+-include flow/partition/partition.mk
+-include flow/top/top.mk
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "make cases                 bench cases from the reference model"
+	@echo "make synth-partition       synthesis of cla_partition"
+	@echo "make floorplan-partition   die, scan flops, taps, pins and grid"
+	@echo "make gpl-partition         global placement with the columns in order"
+	@echo "make place-partition       repair and detailed placement, placed timing"
+	@echo "make views-partition       LEF abstract and Liberty views of the placed partition"
+	@echo "make equiv-partition       synthesized netlist against the RTL"
+	@echo "make ci-flow-partition     synthesis, floorplan and global placement with the stage checks"
