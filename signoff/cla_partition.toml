@@ -33,5 +33,5 @@ reason = "the chains are stitched in front of the lockup latches after the first
 
 [[allow]]
 what   = "latch"
-names  = ["u_lockup_*"]
+names  = ["g_chain*.u_lockup.u_cell"]
 reason = "lockup latches at the chain ends hold the last bit for the next level's first flop"
