@@ -12,6 +12,13 @@ def   = "build/cla_partition/final.def"
 gds   = "build/cla_partition/final.gds"
 
 # ----------------------------------------------------------------------------
+# Macros of the bench's top
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -25,10 +25,10 @@ set warning ""
 foreach line [split $setup_log "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> text]} {
         set warning $text
-        if {![regexp {input ports missing set_input_delay} $text]} {
+        if {![regexp {input ports? missing set_input_delay} $text]} {
             lappend failures "timing setup: $text"
         }
-    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [regexp {input ports missing set_input_delay} $warning]} {
+    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [regexp {input ports? missing set_input_delay} $warning]} {
         if {$name ni $async_ports} {
             lappend failures "timing setup: input $name has no input delay"
         }

@@ -1,0 +1,394 @@
+..
+   ============================================================================
+   floorplan.rst
+   Derivation of the top floorplan
+   ============================================================================
+
+==============================
+Ribes-CLA top floorplan
+==============================
+
+1. Floorplan
+============
+
+The top floorplan follows the data flow of a row step. The four partitions
+``u_partition_0`` to ``u_partition_3`` stand unmirrored (R0) in one row along
+the north edge of the core, west to east, with a channel of 20.24 um between
+neighbours. Below them the port channel C1 runs the width of the
+core and carries the crossbar words, the operation word and the results to
+and from the partitions' south pins. The eight banks stand below C1 in two
+columns of four around a central spine, which holds the crossbars, the
+sequencer, the configuration, the row and pass counts and the reset
+synchronizer. Between each bank column and the core's west or east edge a
+port-0 channel holds the banks' write address and select registers.
+
+All figures below are those of the current top netlist and partition views,
+at ``COLUMNS`` = 160. The floorplan script recomputes them from the synthesized netlist, the SRAM
+LEF and the partition LEF at every run, so a change of ``COLUMNS`` or of the
+RTL moves them and the derivation stays as given here.
+
+2. Sizes
+========
+
+The block sizes and margins are listed below. Margins and channels are the
+planned 20 um rounded up to the site width (0.46 um) across and to the row
+height (2.72 um) along the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Note
+   * - Partition ``cla_partition``
+     - 587.88
+     - 391.68
+     - 3:2 outline of the placed partition
+   * - Bank ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.10
+     - 416.54
+     - From the SRAM LEF
+   * - Core
+     - 2412.24
+     - 3040.96
+     - Width of the partition row, height from section 3
+   * - Die
+     - 2452.72
+     - 3084.48
+     - Core and margins
+   * - Die margin
+     - 20.24
+     - 21.76
+     - Each side, for the routes to the outer partitions' edge pins
+   * - Partition channel
+     - 20.24
+     - 391.68
+     - Three, between neighbouring partitions
+   * - Port-0 channel
+     - 70.38
+     - 2249.14
+     - West and east of the bank columns
+   * - Spine
+     - 905.28
+     - 2249.14
+     - Core width less two banks and two port-0 channels
+
+The core width is four partitions and three channels,
+``4 x 587.88 + 3 x 20.24 = 2412.24`` um, and the spine takes what the bank
+columns and port-0 channels leave, ``2412.24 - 2 x 683.10 - 2 x 70.38 =
+905.28`` um.
+
+3. Utilization
+==============
+
+The utilization of the top is the area of its standard cells, the eight banks
+and the four partitions over the core area, and it is set to 0.45:
+
+``U = (A_cells + 8 A_bank + 4 A_partition) / (W_core x H_core) = 0.45``
+
+With the core width fixed by the partition row, this gives the core height,
+rounded up to whole rows. The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - ``A_cells``, synthesized top cells (7,856 cells)
+     - 101,002 um2
+   * - ``8 A_bank``
+     - 2,276,308 um2
+   * - ``4 A_partition``
+     - 921,043 um2
+   * - Sum
+     - 3,298,353 um2
+   * - ``H_core = sum / (0.45 x 2412.24)``, rounded up to 1,118 rows
+     - 3040.96 um
+   * - ``U`` at synthesis
+     - 0.4496
+   * - ``U`` after scan flops, repair buffers and placement
+     - 0.459
+
+The banks and partitions are 97% of the numerator, so the core height is
+nearly independent of the top's own logic. The placed figure must stay within
+0.43 to 0.47.
+
+4. Channels
+===========
+
+4.1 Port channel C1
+-------------------
+
+C1 is sized for the wires that cross its middle. These are the wired south
+pins of the four partitions (200, 199, 199 and 199, since only partition 0
+drives ``count_valid`` into the top) and the 40 wired port-0 pins along the
+south edge of each top-row bank in its own frame (``din0``, ``wmask0``,
+``addr0[1:0]`` and ``addr1[8:7]``), 877 wires in all. They run on met1 and met3,
+with 2.94 and 1.47 tracks per um, of which half is taken as free for them:
+
+``H_C1 = 877 / (0.5 x (1/0.34 + 1/0.68)) = 397.6`` um, rounded up to 399.84 um
+(147 rows).
+
+4.2 Bank channels
+-----------------
+
+The height below C1 that the banks leave, ``2671.04 - 399.84 - 21.76 - 4 x
+416.54 = 583.28`` um, is shared equally by the upper read channel, the write
+channel, the lower read channel and the south channel, 145.82 um each. Each
+bank's top edge is then moved down to 0.8 um above a multiple of 6.9 um, the
+offset at which columns of these SRAMs have routed, which leaves the channels
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - From y (um)
+     - To y (um)
+     - Height (um)
+   * - C1
+     - 2270.90
+     - 2671.04
+     - 400.14
+   * - Upper read channel, banks 0/1 and 4/5
+     - 1705.10
+     - 1854.36
+     - 149.26
+   * - Write channel, banks 1/2 and 5/6
+     - 1146.20
+     - 1288.56
+     - 142.36
+   * - Lower read channel, banks 2/3 and 6/7
+     - 580.40
+     - 729.66
+     - 149.26
+   * - South channel
+     - 21.76
+     - 163.86
+     - 142.10
+
+No channel is narrower than 60 um, the least spacing at which stacked SRAMs
+of this kind have routed.
+
+5. Banks
+========
+
+The orientations put every bank's port-1 address edge (its own east edge,
+with ``addr1[6:2]`` and ``csb1``) towards the spine, make banks in adjacent
+rows face each other with their read edges (``dout1``) across a read channel,
+and turn the write edges (``din0``) of the top, middle and bottom rows to C1,
+the write channel and the south channel. The bank slots are listed below,
+with the lower left corner of each bank's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - x (um)
+     - y (um)
+     - Read edge
+     - Address edge
+     - Write edge
+   * - 0
+     - MX
+     - 90.62
+     - 1854.36
+     - South
+     - East
+     - North
+   * - 1
+     - R0
+     - 90.62
+     - 1288.56
+     - North
+     - East
+     - South
+   * - 2
+     - MX
+     - 90.62
+     - 729.66
+     - South
+     - East
+     - North
+   * - 3
+     - R0
+     - 90.62
+     - 163.86
+     - North
+     - East
+     - South
+   * - 4
+     - R180
+     - 1679.00
+     - 1854.36
+     - South
+     - West
+     - North
+   * - 5
+     - MY
+     - 1679.00
+     - 1288.56
+     - North
+     - West
+     - South
+   * - 6
+     - R180
+     - 1679.00
+     - 729.66
+     - South
+     - West
+     - North
+   * - 7
+     - MY
+     - 1679.00
+     - 163.86
+     - North
+     - West
+     - South
+
+Each bank has a halo of 2.0 um, and each partition one of 1.0 um across and
+2.0 um along the die. Rows are cut at the halos, so no cell and no tap is
+placed there, and every piece of row left beside a macro is 14 um wide or
+more. The partition channels carry soft placement blockages, since they hold
+only the shift bus and scan wires.
+
+6. Pins
+=======
+
+The pin sides and layers are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``s_axis_*``
+     - West
+     - met3
+     - Middle half of the write channel, beside the input registers
+   * - ``m_axis_*``
+     - East
+     - met3
+     - Middle half of the write channel, beside the output FIFO
+   * - ``clk``
+     - South
+     - met4
+     - Center of the die, at the foot of the spine
+   * - ``rst_n``, ``scan_en``, ``scan_in[3:0]``
+     - South
+     - met4
+     - Middle 60% of the spine's width
+   * - ``scan_out[3:0]``
+     - South
+     - met4
+     - Below the east port-0 channel
+   * - ``VPWR``, ``VGND``
+     - West, east, south
+     - met5, met4
+     - Ends of the met5 and met4 straps
+
+The chains leave partition 3's lockup latches at the falling edge at the
+north-east corner, so ``scan_out`` takes the east end of the south edge. From
+the center of the south edge, that half cycle missed the 2.0 ns output budget
+by 0.82 ns after placement.
+
+7. Power grid
+=============
+
+Standard-cell rows have met1 rails of 0.48 um. Straps of met4, 1.6 um wide,
+stand in the channels and the spine at a pitch of 27.64 um, a 22nd of the
+partition pitch (608.12 um), so that one pair of straps falls in the middle
+of every partition channel and feeds its rows. Straps of met5, 1.6 um wide at
+27.2 um, run over the whole die, through the partitions' met4 supply pins and
+the banks' met4 rings (``vccd1`` and ``vssd1`` joined to ``VPWR`` and
+``VGND``). The supply pins are the ends of the met5 straps in the west and
+east margins, 111 of ``VPWR`` and 112 of ``VGND`` on each side, and the ends of
+the met4 straps, run on to the south die edge, 87 of each net. The top is fed
+there and nowhere else.
+
+8. Placement
+============
+
+Global placement draws the registers of each unit to the region that the
+data flow gives it, and the gates between them follow by their wires. The
+regions are dropped before repair and legalization. The scan chains are
+stitched after the first global placement, each through a band of a quarter
+of the top's flops from south to north and then into partition 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Region
+   * - ``u_read_crossbar``, ``u_write_crossbar``, ``u_sequencer``,
+       ``u_config``, ``u_count_sum``, ``u_reset_sync``
+     - Spine
+   * - ``u_stream_in``
+     - West half of the write channel
+   * - ``u_stream_out``
+     - East half of the write channel
+   * - ``u_bank_0`` to ``u_bank_7``
+     - None: drawn by their SRAM pins
+
+The placed results at ``ss_100C_1v60``, with ideal clocks, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - +0.105 ns, ``u_partition_3`` ``scan_out[3]`` to the port
+   * - Total negative setup slack
+     - 0.000 ns
+   * - Worst hold slack
+     - +0.472 ns
+   * - Scan chains
+     - 4 of 833 top flops, then partitions 0 to 3
+   * - Repair buffers
+     - 5,699
+
+9. Checks
+=========
+
+The floorplan checks read a placed DEF of either level with its LEFs, and
+print one line for each target. The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - Utilization
+     - 0.50 +-0.02
+     - 0.45 +-0.02
+   * - Outline
+     - 3:2 +-2%
+     - Partition row as wide as the core, on its north edge
+   * - Channels
+     - None
+     - At most 30 um between partitions
+   * - Orientation
+     - None
+     - Partitions R0, banks as in section 5, with the edges that section 5 gives
+   * - Pin sides
+     - Shift bus and scan west and east at matching offsets, the rest south
+     - As in section 6, ``clk`` within 20 um of the center
+   * - Layers
+     - No pin or wire above met4, signal pins on met2 to met4, supply pins on met4
+     - No pin or wire above met5, supply straps on met5
+   * - Keep-outs
+     - No cell in a macro halo
+     - No cell in a macro halo
+   * - Scan chains
+     - Every scan flop on one chain, from ``scan_in[i]`` to ``scan_out[i]``
+     - The same, through partitions 0 to 3 in order
+
+A DEF whose scan flops all still take their own output on their scan input
+is reported as not stitched yet. That note fails the check only when the
+chains are required.

@@ -1,0 +1,35 @@
+# ============================================================================
+# place.tcl
+# Top repair, detailed placement and placed timing
+# ============================================================================
+
+source flow/scripts/read_design.tcl
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $::env(FLOW_OUT)/place_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+source flow/scripts/check_stage.tcl
+
+write_db $::env(FLOW_OUT)/3_place.odb
+write_def $::env(FLOW_OUT)/3_place.def
+write_verilog $::env(FLOW_OUT)/3_place.v
