@@ -37,6 +37,7 @@ DELETE_MATCH      = combine_table(lambda match, center, rf_a, rf_b: center & (1 
 CENTER_OR_MATCH   = combine_table(lambda match, center, rf_a, rf_b: center | match)
 CENTER_XOR_MATCH  = combine_table(lambda match, center, rf_a, rf_b: center ^ match)
 CENTER_OR_RF_A    = combine_table(lambda match, center, rf_a, rf_b: center | rf_a)
+CENTER_XOR_RF_A   = combine_table(lambda match, center, rf_a, rf_b: center ^ rf_a)
 CENTER_XOR_RF_B   = combine_table(lambda match, center, rf_a, rf_b: center ^ rf_b)
 CENTER_AND_NOT_RF = combine_table(lambda match, center, rf_a, rf_b: center & (1 - rf_a))
 MATCH_XOR_RF_A    = combine_table(lambda match, center, rf_a, rf_b: match ^ rf_a)
@@ -268,6 +269,24 @@ def directed(columns):
     case.send(geometry_packet(16, border=1, offset=line_beats // 2))
     case.send(program_packet(2, iterations=2))
     case.strip(random_image(rng, 16, width, 1 / 4))
+
+    # every position alone, as a hit and as a miss, in every column
+    case.send(geometry_packet(16, border=0, offset=0))
+    case.send(program_packet(0))
+    for position in range(9):
+        for as_miss in (0, 1):
+            hit, miss = (0, 1 << position) if as_miss else (1 << position, 0)
+            case.send(template_packet(8, hit, miss))
+            case.send(loop_packet(0, LoopEntry(table=MATCH, template=8)))
+            case.strip(random_image(rng, 16, width))
+
+    # every register written and read as either operand in every column
+    for register in range(4):
+        for operand_b in (0, 1):
+            entry = LoopEntry(table=CENTER_XOR_RF_B if operand_b else CENTER_XOR_RF_A, template=7,
+                              rf_a_select=register, rf_b_select=register, rf_dest=register, rf_write=1)
+            case.send(loop_packet(0, entry))
+            case.strip(random_image(rng, 16, width))
     return case
 
 

@@ -22,8 +22,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
-  // Output data is held this long after the next rising edge
-  localparam time HOLD_TIME = 1ns;
+  // Output data is held this long (ns) after the next rising edge
+  localparam int HOLD_TIME = 1;
 
   logic [31:0] memory [512];
 
