@@ -48,6 +48,7 @@ LAYOUT_SETTINGS := \
     --set "PNR_HOOKS=$(PNR_HOOKS)" \
     --set "TOOL_VERSIONS=$(TOOL_VERSIONS)"
 
+include tools/sim.mk
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 
@@ -71,3 +72,10 @@ help:
 	@echo "make views-partition       LEF abstract and Liberty views of the placed partition"
 	@echo "make equiv-partition       synthesized netlist against the RTL"
 	@echo "make ci-flow-partition     synthesis, floorplan and global placement with the stage checks"
+
+# ----------------------------------------------------------------------------
+# Integration checks
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	python3 scripts/ci.py

@@ -20,22 +20,22 @@ CORES     = "8"
 # Checks in order
 # ----------------------------------------------------------------------------
 CHECKS = [
-    ("model",              ["python3", "-m", "pytest", "-q", "model/test_cla_model.py"]),
-    ("cases",              ["python3", "scripts/check_cases.py"]),
-    ("partition_function", ["signoff", "run", PARTITION, "--only", "lock,design,bench,mutants",
-                            "--out", "build/signoff/ci_partition", "-j", CORES]),
-    ("top_function",       ["signoff", "run", TOP, "--only", "lock,design,bench,mutants",
-                            "--out", "build/signoff/ci_top", "-j", CORES]),
-    ("bench_sizes",        ["make", "bench-sizes"]),
-    ("partition_flow",     ["make", "ci-flow-partition"]),
-    ("partition_equiv",    ["make", "equiv-partition", "EQUIV_FROM=gpl"]),
-    ("partition_early",    ["signoff", "run", PARTITION, "--early", "build/cla_partition/3_global_place.def",
-                            "--out", "build/signoff/ci_partition_early", "-j", CORES]),
-    ("partition_floorplan", ["python3", "scripts/check_floorplan.py", "--level", "partition",
-                             "--def", "build/cla_partition/3_global_place.def", "--require-scan"]),
-    ("top_synthesis",      ["make", "ci-synth-top"]),
-    ("top_early",          ["signoff", "run", TOP, "--early", "build/cla_top/synth.v",
-                            "--out", "build/signoff/ci_top_early", "-j", CORES]),
+    ("model",               ["python3", "-m", "pytest", "-q", "model/test_cla_model.py"]),
+    ("cases",               ["python3", "scripts/check_cases.py"]),
+    ("partition_function",  ["signoff", "run", PARTITION, "--only", "lock,design,bench,mutants",
+                             "--out", "build/signoff/ci_partition", "-j", CORES]),
+    ("top_function",        ["signoff", "run", TOP, "--only", "lock,design,bench,mutants",
+                             "--out", "build/signoff/ci_top", "-j", CORES]),
+    ("bench_sizes",         ["make", "bench-sizes"]),
+    ("partition_flow",      ["make", "place-partition"]),
+    ("partition_equiv",     ["make", "equiv-partition", "EQUIV_FROM=place"]),
+    ("partition_early",     ["signoff", "run", PARTITION, "--early", "build/cla_partition/3_place.def",
+                             "--out", "build/signoff/ci_partition_early", "-j", CORES]),
+    ("partition_floorplan", ["make", "check-floorplan-partition", "FLOORPLAN_FLAGS=--require-scan"]),
+    ("top_flow",            ["make", "place-top"]),
+    ("top_early",           ["signoff", "run", TOP, "--early", "build/cla_top/3_place.def",
+                             "--out", "build/signoff/ci_top_early", "-j", CORES]),
+    ("top_floorplan",       ["make", "check-floorplan-top", "FLOORPLAN_FLAGS=--require-scan"]),
 ]
 
 
