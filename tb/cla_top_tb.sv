@@ -314,6 +314,26 @@ module cla_top_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Scan outputs
+  // --------------------------------------------------------------------------
+  // scan_en stays low and scan_in carries noise from its own generator. Each
+  // chain ends in a lockup latch that is open only while clk is low, so
+  // scan_out must hold from a rising edge to the next falling edge.
+  logic [15:0] scan_noise = 16'hACE1;
+  logic [3:0]  scan_held;
+
+  always @(posedge clk) begin
+    #(period_ns / 16.0);
+    scan_held = scan_out;
+    scan_noise = {scan_noise[14:0], scan_noise[15] ^ scan_noise[13] ^ scan_noise[12] ^ scan_noise[10]};
+    scan_in = scan_noise[3:0];
+    #(period_ns / 4.0);
+    if (scan_out !== scan_held) begin
+      report_error($sformatf("scan_out moved from %b to %b while clk was high", scan_held, scan_out));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
   // rst_n falls and rises a quarter period after an edge, so it is low at
