@@ -14,9 +14,8 @@ Ribes-CLA specification
 Ribes-CLA is the binary cellular-logic array of a line-scan inspection
 processor, built in sky130 (``sky130_fd_sc_hd``) for 83.3 MHz. Thresholded
 camera lines are written into eight SRAM banks that hold one strip of the
-image, 512 pixels wide and up to 256 rows tall. A program of up to 16
-operations then streams the strip, one row step every two cycles, through
-512 column processors. Each processor evaluates a 3x3 hit-or-miss template
+image. A program of up to 16 operations then streams the strip, one row step
+at a time, through one column processor for every image column. Each processor evaluates a 3x3 hit-or-miss template
 with a boolean combine and writes the result back in place. Result rows and
 pixel counts leave on a second stream. What is seen at the ports is given in
 the Ribes-CLA interface document, which this plan does not repeat.
@@ -27,6 +26,29 @@ hardened partitions ``cla_partition`` (``u_partition_0`` to
 ``u_partition_3``, west to east) each hold ``COLUMNS`` column processors and
 a population-count tree. ``COLUMNS`` is set in ``cla_pkg`` and never
 overridden at instantiation. It is a multiple of 32 from 96 to 160.
+
+The first synthesis counted 7,845, 10,060 and 12,618 cells for a partition
+at 96, 128 and 160 columns. Four partitions and a top of about 10,000 cells
+come nearest the planned 66,000 placed cells at 160, so the design is built
+with ``COLUMNS`` = 160. The sizes that follow are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value at 160
+   * - Image width
+     - 640 pixels, 20 words
+   * - Row step
+     - 3 cycles, the odd banks idle in the last
+   * - Strip height
+     - 8 to 170 rows
+   * - Pass of 170 rows
+     - 513 cycles
+   * - Partition, synthesized
+     - 12,618 cells, 99,736 um2 (110,321 um2 with scan flip-flops)
+   * - Top, synthesized
+     - about 7,900 cells, 101,000 um2
 
 2. Units
 ========
@@ -223,7 +245,99 @@ the configuration registers and the line packer, and in each partition in
 front of the window registers of each word pair, the bit-plane registers and
 the result registers.
 
-6. Verification
+6. Timing budgets
+=================
+
+6.1 Streams
+-----------
+
+The stream budgets count from the mean clock arrival at the port registers,
+so every SDC sets its port delays against that arrival. Both directions of an
+interface get its delay, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Max (ns)
+     - Min (ns)
+   * - Camera/config stream
+     - ``s_axis_*``
+     - 4.8
+     - 0.0
+   * - Result stream
+     - ``m_axis_*``
+     - 6.0
+     - 0.0
+
+Every stream port is driven by ``sky130_fd_sc_hd__buf_4`` and loaded with
+10 fF.
+
+6.2 Partition ports
+-------------------
+
+A partition input goes straight to a register and an output comes from one,
+so the cycle less 0.35 ns of uncertainty is split between the levels as
+below. The shift bus is the one combinational path across the boundary, from
+a window register of the edge column through ``east_out`` or ``west_out``,
+the 20 um channel and the neighbour's evaluation to its result register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top
+     - Partition
+     - Delay in the partition's SDC
+   * - ``xbar_rd_data``, ``op_*``, ``rst_n``
+     - 8.0 ns, register to pin
+     - 3.65 ns, pin to register
+     - input 8.0 max, 0.0 min
+   * - ``xbar_wr_data``, ``count_*``
+     - 9.65 ns, pin to register
+     - 2.0 ns, register to pin
+     - output 9.65 max, 0.0 min
+   * - ``east_out``, ``west_out``
+     - 1.0 ns in the channel
+     - 2.0 ns in the driver
+     - output 9.65 max, 0.0 min
+   * - ``west_in``, ``east_in``
+     - 1.0 ns in the channel
+     - 8.65 ns in the receiver
+     - input 3.0 max, 0.0 min
+
+Hold on the shift bus needs at least the clock skew between two neighbouring
+partitions, which the evaluation logic behind the pins covers several times.
+
+6.3 Clock tree
+--------------
+
+The insertion delay from the top ``clk`` pin to every flip-flop and SRAM
+clock pin is at most 6.0 ns at the slow corner with the 5% late derate, so
+at most 5.7 ns without it. Each partition clock pin is reached within 3.6 ns,
+each partition's tree takes at most 1.6 ns from its pin to its leaves, and the
+top's flip-flops and SRAM clock pins are balanced to the partition leaves
+between 4.9 and 5.6 ns. The skew across both levels is at most 0.7 ns.
+
+7. Floorplan and power
+======================
+
+The floorplan follows the data flow. Its derivation, with the outlines, C1,
+the bank positions and orientations, the pins and the grids, is given in the
+Ribes-CLA top floorplan document. A partition's core is its synthesized area
+with scan flip-flops over 0.50, with a 3:2 die (587.88 x 391.68 um at 160
+columns). The top's core is as wide as the partition row and as tall as the
+utilization of 0.45 requires (2452.72 x 3084.48 um die).
+
+Static IR drop at ``ss_100C_1v60``, with 6 mW for each SRAM, is held to
+1.0% within a partition and 2.0% at the top, since the drops add to at most
+3% per rail. A partition has met1 rails and met4 straps with its supply pins
+on met4. The top has met4 straps in the channels and the spine and met5
+straps over the whole die, and is fed at the ends of its straps on the west,
+east and south edges.
+
+8. Verification
 ===============
 
 A Python reference model (``model/cla_model.py``) implements the interface
@@ -232,3 +346,39 @@ into ``tests/cases``. The self-checking bench ``tb/cla_top_tb.sv`` drives
 those cases through ``cla_top`` with the stalls, resets and malformed
 packets of each run and compares every output beat. The RTL carries
 assertions on the read latency of every bank and on the bank-port rules.
+
+The runs of the bench are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=directed``
+     - Erosion, dilation, isolated points, subfield thinning, bit-plane
+       registers, every template position alone and every register as
+       either operand
+   * - ``test=random +seed=1``, ``+seed=2``
+     - Random programs and images with random input gaps and output stalls
+   * - ``test=edges``
+     - Every partition and word boundary and both array edges, heights 8 and
+       170, non-zero offsets
+   * - ``test=stalls``
+     - Short and long output stalls at every beat of a row, the next strip
+       waiting at the input
+   * - ``test=malformed``
+     - Malformed lines and packets between good ones, a geometry packet
+       inside a strip
+   * - ``test=reset +at=stream_in``, ``+at=pass``, ``+at=stream_out``
+     - Reset of the minimum length in a configuration packet and a camera
+       line, in a program and in a result row, with an access in the first
+       cycle after it
+   * - ``test=stop_rule``
+     - Counted and until-no-change programs, one that never converges
+   * - ``test=workload +passes=8``
+     - One strip of 170 rows and 8 counted passes, printing
+       ``FIGURE pass_cycles``
+
+Every run also checks the stream protocol and that ``scan_out`` holds while
+``clk`` is high. The directed and edge runs are built and run at 96, 128 and
+160 columns by ``make bench-sizes``.
