@@ -51,6 +51,8 @@ LAYOUT_SETTINGS := \
 include tools/sim.mk
 -include flow/partition/partition.mk
 -include flow/top/top.mk
+-include flow/checks.mk
+-include tools/checks_sim.mk
 
 # ----------------------------------------------------------------------------
 # Cases
