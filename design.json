@@ -19,13 +19,27 @@
     "rtl/cla_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 12.0, "target_ns": 12.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "cla_top_tb",
-    "files": ["tb/cla_top_tb.sv"],
+    "files": [
+      "tb/cla_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=directed",
@@ -38,14 +52,29 @@
       "+test=reset +at=pass",
       "+test=reset +at=stream_out",
       "+test=stop_rule",
-      "+test=workload +passes=8"
+      "+test=workload +passes=8",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cla_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "cla_partition"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "cla_partition"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/cla_top.func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/cla_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

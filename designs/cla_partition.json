@@ -9,8 +9,18 @@
     "rtl/cla_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 12.0, "target_ns": 12.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cla_top_tb",
     "instance": "dut.u_partition_0",
@@ -28,7 +38,9 @@
       "tb/cla_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=directed",
@@ -41,14 +53,26 @@
       "+test=reset +at=pass",
       "+test=reset +at=stream_out",
       "+test=stop_rule",
-      "+test=workload +passes=8"
+      "+test=workload +passes=8",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cla_model.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "flow/partition/partition.mk", "sdc": ["constraints/cla_partition.func.sdc"]},
-  "goal": {"figure": "bench_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/partition/partition.mk",
+    "sdc": [
+      "constraints/cla_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

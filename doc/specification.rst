@@ -378,6 +378,10 @@ The runs of the bench are listed below.
    * - ``test=workload +passes=8``
      - One strip of 170 rows and 8 counted passes, printing
        ``FIGURE pass_cycles``
+   * - ``test=scan``
+     - Shift with ``scan_en`` high, each chain's ``scan_out`` repeating its
+       ``scan_in`` after a fixed number of cycles (1 in the RTL, the chain's
+       length in a stitched netlist)
 
 Every run also checks the stream protocol and that ``scan_out`` holds while
 ``clk`` is high. The directed and edge runs are built and run at 96, 128 and

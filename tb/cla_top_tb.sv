@@ -314,24 +314,79 @@ module cla_top_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Scan outputs
+  // Scan chains
   // --------------------------------------------------------------------------
-  // scan_en stays low and scan_in carries noise from its own generator. Each
+  // scan_in carries noise from a generator of its own for each chain. Each
   // chain ends in a lockup latch that is open only while clk is low, so
   // scan_out must hold from a rising edge to the next falling edge.
-  logic [15:0] scan_noise = 16'hACE1;
+  localparam int SCAN_DEPTH = 4096;
+  localparam int SCAN_CHECK = 512;
+  localparam int SCAN_SPAN  = SCAN_DEPTH + SCAN_CHECK;
+
+  logic [31:0] scan_state [4] = '{32'h1234_5677, 32'h9E37_79B9, 32'h7F4A_7C15, 32'hC2B2_AE35};
   logic [3:0]  scan_held;
+  bit          scan_driven [4][SCAN_SPAN];
+  bit          scan_seen   [4][SCAN_SPAN];
+  int          scan_cycle = -1;
 
   always @(posedge clk) begin
+    bit recording;
+    recording = scan_cycle >= 0 && scan_cycle < SCAN_SPAN;
+    if (recording) begin
+      for (int chain = 0; chain < 4; chain++) begin
+        scan_seen[chain][scan_cycle] = scan_out[chain];
+      end
+    end
     #(period_ns / 16.0);
     scan_held = scan_out;
-    scan_noise = {scan_noise[14:0], scan_noise[15] ^ scan_noise[13] ^ scan_noise[12] ^ scan_noise[10]};
-    scan_in = scan_noise[3:0];
+    for (int chain = 0; chain < 4; chain++) begin
+      scan_state[chain] = scan_state[chain] ^ (scan_state[chain] << 13);
+      scan_state[chain] = scan_state[chain] ^ (scan_state[chain] >> 17);
+      scan_state[chain] = scan_state[chain] ^ (scan_state[chain] << 5);
+      scan_in[chain] = scan_state[chain][0];
+      if (recording) begin
+        scan_driven[chain][scan_cycle] = scan_in[chain];
+      end
+    end
+    if (recording) begin
+      scan_cycle = scan_cycle + 1;
+    end
     #(period_ns / 4.0);
     if (scan_out !== scan_held) begin
       report_error($sformatf("scan_out moved from %b to %b while clk was high", scan_held, scan_out));
     end
   end
+
+  // Shift with scan_en high and find each chain's length: scan_out must
+  // repeat scan_in after a fixed number of cycles, whatever the chain holds.
+  task automatic run_scan_flush();
+    @(posedge clk);
+    #(period_ns / 2.0);
+    scan_en    = 1'b1;
+    scan_cycle = 0;
+    wait (scan_cycle == SCAN_SPAN);
+    for (int chain = 0; chain < 4; chain++) begin
+      int length;
+      length = 0;
+      for (int delay = 1; delay <= SCAN_DEPTH && length == 0; delay++) begin
+        bit same;
+        same = 1'b1;
+        for (int t = SCAN_DEPTH; t < SCAN_SPAN && same; t++) begin
+          same = scan_seen[chain][t] == scan_driven[chain][t - delay];
+        end
+        if (same) begin
+          length = delay;
+        end
+      end
+      if (length == 0) begin
+        report_error($sformatf("scan chain %0d: scan_out does not repeat scan_in within %0d cycles", chain, SCAN_DEPTH));
+      end else begin
+        $display("SCAN chain %0d: scan_out repeats scan_in after %0d cycles", chain, length);
+      end
+    end
+    #(period_ns / 4.0);
+    scan_en = 1'b0;
+  endtask
 
   // --------------------------------------------------------------------------
   // Reset
@@ -839,6 +894,12 @@ module cla_top_tb;
       "stalls": begin
         case_name  = "stalls";
         ready_mode = READY_STALLS;
+      end
+      "scan": begin
+        run_name = "scan flush";
+        pulse_reset(1'b0);
+        run_scan_flush();
+        end_run();
       end
       "reset": begin
         case_name = "reset_pre";
