@@ -22,30 +22,41 @@ Survivors 16, 26 and 112 sit in one column each. The directed run then got
 one strip for every template position alone, as a hit and as a miss, and one
 for every bit-plane register written and read back as either operand, each on
 a random image of 16 rows, so that every column sees both values. Survivor
-10, a lockup latch held open, changes only ``scan_out``; every run now checks
-that ``scan_out`` holds while ``clk`` is high, which a latch held open breaks
-(seen failing on such a copy). The second run (commit c581882) caught all
-four.
+10, a lockup latch held open, changes only ``scan_out``, so every run now
+checks that ``scan_out`` holds while ``clk`` is high, which the first latch
+of a chain held open breaks (seen failing on such a copy). The second run
+(commit c581882) caught 16, 26 and 112.
+
+The verdicts of the mutants drawn are listed below. The first run's table
+was overwritten by the second, so only its survivors are known, from its log.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Caught, all modules
-     - Caught, control
+     - All modules
+     - Control logic
      - Survivors
-   * - Before
-     - 28 of 30
-     - 16 of 20
+   * - First (8574a76)
+     - not kept
+     - not kept
      - 10, 16, 26, 93, 101, 112
-   * - After
-     - 29 of 30
-     - 18 of 20
+   * - Second (c581882)
+     - 29 caught, 1 set aside, 1 survived
+     - 18 caught, 2 proved equivalent, 2 set aside, 2 survived
      - 10, 93, 101
 
-The second run still showed survivor 10, since the scan check landed after
-it. Two survivors stay, and no test of the ports can reach them:
+Survivor 10 still survived the check of ``scan_out`` in the high phase,
+because the latch held open is inside the chain, where the latch before it
+already holds its input steady. Survivors that stay, which no test of the
+ports can reach in a simulation without delays:
 
+- 10: a lockup latch inside the chain held open. Its effect is on hold time
+  only.
+- Partition 4: the D input of one chain's lockup latch inverted. The mutant
+  sits in all four copies of ``cla_partition``, so the top's chain inverts
+  four times and shows nothing. The scan flush run (``test=scan``) fails on
+  a single inverted link between two partitions.
 - 93: ``u_count_sum.row_valid`` without its reset. The register is loaded
   every cycle from ``pair_valid``, which is reset, so after the first edge of
   any reset of the specified length (4 edges) it is 0 again, and the pass
@@ -54,5 +65,5 @@ it. Two survivors stay, and no test of the ports can reach them:
   data that no stage uses, because every later stage loads only with its own
   valid, so only power changes.
 
-The mutant run takes about 5 minutes on 8 cores and is part of CI at both
-levels.
+The mutant run takes about 5 minutes on 8 cores at the top and 1.5 at the
+partition, and is part of CI at both levels.
