@@ -22,9 +22,9 @@ CORES     = "8"
 CHECKS = [
     ("model",               ["python3", "-m", "pytest", "-q", "model/test_cla_model.py"]),
     ("cases",               ["python3", "scripts/check_cases.py"]),
-    ("partition_function",  ["signoff", "run", PARTITION, "--only", "lock,design,bench,mutants",
+    ("partition_function",  ["signoff", "run", PARTITION, "--only", "lock,design,bench,coverage,mutants",
                              "--out", "build/signoff/ci_partition", "-j", CORES]),
-    ("top_function",        ["signoff", "run", TOP, "--only", "lock,design,bench,mutants",
+    ("top_function",        ["signoff", "run", TOP, "--only", "lock,design,bench,coverage,mutants",
                              "--out", "build/signoff/ci_top", "-j", CORES]),
     ("bench_sizes",         ["make", "bench-sizes"]),
     ("partition_flow",      ["make", "place-partition"]),
