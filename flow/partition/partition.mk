@@ -1,6 +1,6 @@
 # ============================================================================
 # partition.mk
-# Partition flow from synthesis to placed views
+# Partition flow from synthesis to GDS and routed views
 # ============================================================================
 
 PARTITION         := cla_partition
@@ -29,7 +29,16 @@ PARTITION_LAYOUT := $(LAYOUT_SETTINGS) \
     --set "SDC=$(PARTITION_SDC)" \
     $(addprefix --input ,$(LAYOUT_SCRIPTS) $(PARTITION_SDC_ALL) $(TECH_LEF) $(CELL_LEF))
 
+# Extraction rules and cell layouts of the kit
+RCX_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+CELL_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+KLAYOUT_TECH  := $(PLATFORM_DIR)/sky130hd.lyt
+PYTHON_EXE    ?= python3
+
 .PHONY: synth-partition floorplan-partition gpl-partition place-partition \
+        cts-partition route-partition eco-partition gds-partition \
         views-partition equiv-partition ci-flow-partition
 
 # ----------------------------------------------------------------------------
@@ -88,6 +97,7 @@ gpl-partition: floorplan-partition
 place-partition: gpl-partition
 	@$(STAGE) --name place --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
 	    $(addprefix --input ,$(PARTITION_OUT)/3_global_place.odb $(LIB_SS) flow/partition/place.tcl) \
+	    --input flow/scripts/repair_limits.tcl \
 	    --set STAGE_DB=$(PARTITION_OUT)/3_global_place.odb \
 	    --set LIBERTY=$(LIB_SS) \
 	    --output $(PARTITION_OUT)/3_place.odb \
@@ -96,29 +106,92 @@ place-partition: gpl-partition
 	    --run "$(PNR) flow/partition/place.tcl"
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts-partition: place-partition
+	@$(STAGE) --name cts --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
+	    $(addprefix --input ,$(PARTITION_OUT)/3_place.odb $(LIB_SS) $(LIB_FF)) \
+	    $(addprefix --input ,flow/partition/cts.tcl flow/scripts/clone_gates.tcl flow/scripts/repair_limits.tcl) \
+	    --set STAGE_DB=$(PARTITION_OUT)/3_place.odb \
+	    --set LIBERTY=$(LIB_SS) \
+	    --set LIBERTY_FAST=$(LIB_FF) \
+	    --output $(PARTITION_OUT)/4_cts.odb \
+	    --output $(PARTITION_OUT)/4_cts.def \
+	    --run "$(PNR) flow/partition/cts.tcl"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+route-partition: cts-partition
+	@$(STAGE) --name route --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
+	    $(addprefix --input ,$(PARTITION_OUT)/4_cts.odb $(LIB_SS) $(LIB_FF)) \
+	    $(addprefix --input ,flow/partition/route.tcl flow/scripts/repair_limits.tcl) \
+	    --set STAGE_DB=$(PARTITION_OUT)/4_cts.odb \
+	    --set LIBERTY=$(LIB_SS) \
+	    --set LIBERTY_FAST=$(LIB_FF) \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --output $(PARTITION_OUT)/5_route.odb \
+	    --output $(PARTITION_OUT)/5_route.def \
+	    --run "$(PNR) flow/partition/route.tcl"
+
+# Repairs what extraction finds on the routed database; final.odb, final.def
+# and final.v come from here, also when nothing is left to repair.
+eco-partition: route-partition
+	@$(STAGE) --name eco --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
+	    $(addprefix --input ,$(PARTITION_OUT)/5_route.odb $(LIB_SS) $(LIB_FF)) \
+	    $(addprefix --input ,flow/partition/eco.tcl flow/scripts/repair_limits.tcl) \
+	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
+	    --set STAGE_DB=$(PARTITION_OUT)/5_route.odb \
+	    --set LIBERTY=$(LIB_SS) \
+	    --set LIBERTY_FAST=$(LIB_FF) \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --output $(PARTITION_OUT)/final.odb \
+	    --output $(PARTITION_OUT)/final.def \
+	    --output $(PARTITION_OUT)/final.v \
+	    --run "$(PNR) flow/partition/eco.tcl"
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+gds-partition: eco-partition
+	@$(STAGE) --name gds --folder $(PARTITION_OUT) \
+	    $(addprefix --input ,$(PARTITION_OUT)/final.def $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(KLAYOUT_TECH)) \
+	    --input flow/scripts/stream_gds.py \
+	    --output $(PARTITION_OUT)/final.gds \
+	    --run "$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(PARTITION_OUT)/final.def \
+	           $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF)) --gds $(CELL_GDS) --tech $(KLAYOUT_TECH) \
+	           --top $(PARTITION) --output $(PARTITION_OUT)/final.gds"
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # One session for each view: with several corners loaded, every view would
-# get the slow corner's clock to output.
+# get the slow corner's clock to output. Each Liberty view is timed on the
+# routed design with the extraction rules of its corner.
 PARTITION_VIEW = \
-	--run "VIEW=$(1) LIBERTY=$(2) SDC=$(PARTITION_VIEWS)/$(PARTITION).views.sdc $(PNR) flow/partition/views.tcl"
+	--run "VIEW=$(1) LIBERTY=$(2) RCX_RULES=$(3) SDC=$(PARTITION_VIEWS)/$(PARTITION).views.sdc \
+	       $(PNR) flow/partition/views.tcl"
 
-views-partition: place-partition
+views-partition: eco-partition
 	@$(STAGE) --name views --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
-	    $(addprefix --input ,$(PARTITION_OUT)/3_place.odb $(LIB_SS) $(LIB_TT) $(LIB_FF)) \
+	    $(addprefix --input ,$(PARTITION_OUT)/final.odb $(LIB_SS) $(LIB_TT) $(LIB_FF)) \
+	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN)) \
 	    $(addprefix --input ,flow/partition/views.tcl flow/scripts/sdc_views.py) \
-	    --set STAGE_DB=$(PARTITION_OUT)/3_place.odb \
+	    --set STAGE_DB=$(PARTITION_OUT)/final.odb \
 	    --set LIBERTY=$(LIB_SS) \
+	    --set CLOCK_TREE_BUILT=1 \
 	    --output $(PARTITION_VIEWS)/$(PARTITION).lef \
 	    --output $(PARTITION_VIEWS)/$(PARTITION)_ss_100C_1v60.lib \
 	    --output $(PARTITION_VIEWS)/$(PARTITION)_tt_025C_1v80.lib \
 	    --output $(PARTITION_VIEWS)/$(PARTITION)_ff_n40C_1v95.lib \
 	    --run "mkdir -p $(PARTITION_VIEWS)" \
 	    --run "python3 flow/scripts/sdc_views.py $(PARTITION_SDC) $(PARTITION_VIEWS)/$(PARTITION).views.sdc" \
-	    $(call PARTITION_VIEW,lef,$(LIB_SS)) \
-	    $(call PARTITION_VIEW,ss_100C_1v60,$(LIB_SS)) \
-	    $(call PARTITION_VIEW,tt_025C_1v80,$(LIB_TT)) \
-	    $(call PARTITION_VIEW,ff_n40C_1v95,$(LIB_FF))
+	    $(call PARTITION_VIEW,lef,$(LIB_SS),$(RCX_RULES_MAX)) \
+	    $(call PARTITION_VIEW,ss_100C_1v60,$(LIB_SS),$(RCX_RULES_MAX)) \
+	    $(call PARTITION_VIEW,tt_025C_1v80,$(LIB_TT),$(RCX_RULES_NOM)) \
+	    $(call PARTITION_VIEW,ff_n40C_1v95,$(LIB_FF),$(RCX_RULES_MIN))
 
 # ----------------------------------------------------------------------------
 # Equivalence

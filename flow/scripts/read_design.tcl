@@ -12,8 +12,20 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEF) {
     read_lef $lef
 }
-foreach lib $::env(LIBERTY) {
-    read_liberty $lib
+
+# With LIBERTY_FAST, the stage times the slow and the fast corner together.
+if {[info exists ::env(LIBERTY_FAST)]} {
+    define_corners slow fast
+    foreach lib $::env(LIBERTY) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBERTY_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIBERTY) {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -29,6 +41,11 @@ if {[info exists ::env(STAGE_DB)]} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# Behind a built tree the port budgets count from the mean clock arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+
 # Keep what reading the constraints prints, so that the stage checks can fail
 # on a name that matches nothing.
 with_output_to_variable sdc_log {
