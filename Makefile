@@ -66,14 +66,27 @@ cases:
 # ----------------------------------------------------------------------------
 .PHONY: help
 help:
+	@echo "make ci                    the integration checks that CI runs"
 	@echo "make cases                 bench cases from the reference model"
+	@echo "make bench-sizes           directed and edge runs at 96, 128 and 160 columns"
+	@echo "make bench-sim             every bench run in four-state simulation"
 	@echo "make synth-partition       synthesis of cla_partition"
 	@echo "make floorplan-partition   die, scan flops, taps, pins and grid"
 	@echo "make gpl-partition         global placement with the columns in order"
 	@echo "make place-partition       repair and detailed placement, placed timing"
-	@echo "make views-partition       LEF abstract and Liberty views of the placed partition"
-	@echo "make equiv-partition       synthesized netlist against the RTL"
-	@echo "make ci-flow-partition     synthesis, floorplan and global placement with the stage checks"
+	@echo "make cts-partition         clock tree, then setup and hold repair"
+	@echo "make route-partition       global and detailed routing, antennas, fill"
+	@echo "make eco-partition         repair on the routed database, final netlist"
+	@echo "make gds-partition         GDS of the routed partition"
+	@echo "make views-partition       LEF and Liberty views of the routed partition"
+	@echo "make equiv-partition       partition netlist against the RTL (EQUIV_FROM=synth or place)"
+	@echo "make synth-top             synthesis of cla_top with the partition as a block"
+	@echo "make floorplan-top         top die, partitions, banks, pins and grid"
+	@echo "make place-top             global and detailed placement of the top"
+	@echo "make check-floorplan-top   floorplan targets of the placed top"
+	@echo "make check-floorplan-partition  floorplan targets of the placed partition"
+	@echo "make picture-top           PNG of the placed top"
+	@echo "make picture-partition     PNG of the placed partition"
 
 # ----------------------------------------------------------------------------
 # Integration checks
