@@ -6,3 +6,4 @@ partition_04,cla_partition,e18db08,route,0.296,0.000,0.083,0,0,120089,routed and
 partition_05,cla_partition,e18db08,signoff timing,0.420,0.000,0.101,,,,timing group passes; port buffers and port budgets added and scan enable nets repaired after slew port_buffers and sdc failed
 partition_06,cla_partition,e18db08,signoff layout and decks,,,,0,0,120089,layout and LVS pass; 2 npc.2 markers beside and2_0 removed by padding; IR drop 0.006%; 3.195 mW
 partition_07,cla_partition,e18db08,signoff logic,,,,,,,size equiv rtl structure crossings pass; 25 count tree points rest on random runs
+top_01,cla_top,4c99d85,placement,0.105,0.000,0.472,,,,placed with the partition's placed views; ideal clock; 5699 repair buffers
