@@ -26,7 +26,7 @@ east end of the south edge the path meets its budget.
      - Hold WNS (ns)
      - Worst path
    * - ``scan_out`` at the south center
-     - -0.715
+     - -0.82
      - not read
      - partition 3 lockup latch to ``scan_out[3]``
    * - ``scan_out`` at the south-east corner
