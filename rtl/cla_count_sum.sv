@@ -188,10 +188,4 @@ module cla_count_sum
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!reset_n)
-    count_valid == '0 || count_valid == '1);
-
 endmodule

@@ -539,4 +539,9 @@ module cla_top
     op_load && !op_south_border
       |-> $past(bank_read_address, 4) % ADDR_BITS'(STEP_CYCLES) == ADDR_BITS'(op_load_half));
 
+  // The four partitions count every row together. Shifting loads arbitrary
+  // states into a stitched partition, so this holds only while scan_en is low.
+  assert property (@(posedge clk) disable iff (!reset_n || scan_en)
+    count_valid == '0 || count_valid == '1);
+
 endmodule
