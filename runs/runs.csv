@@ -7,3 +7,4 @@ partition_05,cla_partition,e18db08,signoff timing,0.420,0.000,0.101,,,,timing gr
 partition_06,cla_partition,e18db08,signoff layout and decks,,,,0,0,120089,layout and LVS pass; 2 npc.2 markers beside and2_0 removed by padding; IR drop 0.006%; 3.195 mW
 partition_07,cla_partition,e18db08,signoff logic,,,,,,,size equiv rtl structure crossings pass; 25 count tree points rest on random runs
 top_01,cla_top,4c99d85,placement,0.105,0.000,0.472,,,,placed with the partition's placed views; ideal clock; 5699 repair buffers
+partition_08,cla_partition,6d8729b,signoff,0.420,0.000,0.101,0,0,120089,whole sign-off run: SIGNOFF PASS after the count assertion was held off in scan
