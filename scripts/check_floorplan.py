@@ -15,6 +15,9 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 UTILIZATION       = {"partition": 0.50, "top": 0.45}
 UTILIZATION_SLACK = 0.02
+
+# Placed ceiling: a routed 68% on met1 to met4 was the densest seen routing clean
+PLACED_CEILING    = {"partition": 0.68, "top": 0.60}
 ASPECT            = 1.5
 ASPECT_SLACK      = 0.02
 MAX_CHANNEL       = 30.0
@@ -259,11 +262,11 @@ class Report:
         print("NOTE %-16s %s" % (name, detail))
 
 
-def check_utilization(report, level, design, lef, units):
+def check_utilization(report, level, design, lef, units, label="utilization", limit=None):
     """The core is the outline of the rows, which the floorplans never cut at its edges."""
     rows = design["rows"]
     if not rows:
-        report.line(False, "utilization", "the DEF has no rows")
+        report.line(False, label, "the DEF has no rows")
         return None
     heights = sorted({r[1] for r in rows})
     site_height = min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0
@@ -283,8 +286,12 @@ def check_utilization(report, level, design, lef, units):
         elif not PHYSICAL.search(master["class"]) and not PHYSICAL_NAME.search(component["master"]):
             cells += area
     value = (cells + macros) / core_area
+    if limit is not None:
+        report.line(value <= limit + 1e-9, label, "%.1f%% of a %.0f um2 core (cells %.0f um2, macros %.0f um2), "
+                    "at most %.0f%%" % (100 * value, core_area, cells, macros, 100 * limit))
+        return (x1, y1, x2, y2)
     target = UTILIZATION[level]
-    report.line(abs(value - target) <= UTILIZATION_SLACK + 1e-9, "utilization",
+    report.line(abs(value - target) <= UTILIZATION_SLACK + 1e-9, label,
                 "%.1f%% of a %.0f um2 core (cells %.0f um2, macros %.0f um2), target %.0f%% +-%.0f" % (
                     100 * value, core_area, cells, macros, 100 * target, 100 * UTILIZATION_SLACK))
     return (x1, y1, x2, y2)
@@ -553,6 +560,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--require-scan", action="store_true", help="fail while the chains are not stitched")
+    parser.add_argument("--starting-def", help="floorplan DEF whose synthesized cells give the starting utilization")
     args = parser.parse_args()
 
     layers, lef = read_lef(args.lef)
@@ -567,7 +575,14 @@ def main():
     report.line(not unplaced, "placed", "%d components placed%s" % (
         len(design["components"]) - len(unplaced), "" if not unplaced else ", %d not" % len(unplaced)))
 
-    core = check_utilization(report, args.level, design, lef, units)
+    # Repair and buffers add to the placed cells, so the target binds the
+    # synthesized cells of the floorplan and the placed design has a ceiling.
+    if args.starting_def:
+        start = read_def(args.starting_def)
+        check_utilization(report, args.level, start, lef, start["units"])
+        core = check_utilization(report, args.level, design, lef, units, "placed_util", PLACED_CEILING[args.level])
+    else:
+        core = check_utilization(report, args.level, design, lef, units)
     if args.level == "partition":
         check_partition(report, design, lef, units)
     elif core:

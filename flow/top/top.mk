@@ -108,10 +108,12 @@ place-top: gpl-top
 # Checks and pictures
 # ----------------------------------------------------------------------------
 check-floorplan-top: place-top
-	python3 scripts/check_floorplan.py --level top --def $(TOP_OUT)/3_place.def $(TOP_LEF_ARGS) $(FLOORPLAN_FLAGS)
+	python3 scripts/check_floorplan.py --level top --def $(TOP_OUT)/3_place.def \
+	    --starting-def $(TOP_OUT)/2_floorplan.def $(TOP_LEF_ARGS) $(FLOORPLAN_FLAGS)
 
 check-floorplan-partition: place-partition
 	python3 scripts/check_floorplan.py --level partition --def $(BUILD)/cla_partition/3_place.def \
+	    --starting-def $(BUILD)/cla_partition/2_floorplan.def \
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEF)) $(FLOORPLAN_FLAGS)
 
 picture-top: place-top
