@@ -1,0 +1,154 @@
+# ============================================================================
+# checks.mk
+# Flat timing, insertion delay and read latency checks
+# ============================================================================
+
+CHECKS_OUT    := $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_STA      = sta -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_ROUTER   = openroad -no_splash -exit -threads $(CHECK_THREADS)
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+CHECK_TOP_NETLIST       ?= $(BUILD)/cla_top/final.v
+CHECK_TOP_DEF           ?= $(BUILD)/cla_top/final.def
+CHECK_PARTITION_NETLIST ?= $(BUILD)/cla_partition/final.v
+CHECK_PARTITION_DEF     ?= $(BUILD)/cla_partition/final.def
+CHECK_PARTITION_LEF     ?= $(BUILD)/cla_partition/views/cla_partition.lef
+
+# Sign-off output folders. Their parasitics serve when they were extracted
+# from the same DEF in a finished run, since every run empties its folder
+# first.
+SIGNOFF_TOP_OUT       ?= $(BUILD)/signoff/cla_top
+SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/cla_partition
+
+# ----------------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------------
+CHECK_MODES      := func shift
+CHECK_CORNERS    := ss_100C_1v60 ff_n40C_1v95
+CHECK_SLOW       := ss_100C_1v60
+CHECK_RULES_MAX  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CHECK_RULES_MIN  := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+CHECK_LIBERTY    := $(LIB_TT) $(SRAM_LIB)
+
+# Shell lines that set lib and rules for $$corner
+CHECK_CORNER_SETUP = case $$corner in \
+        ss_100C_1v60) lib=$(LIB_SS); rules=$(CHECK_RULES_MAX) ;; \
+        ff_n40C_1v95) lib=$(LIB_FF); rules=$(CHECK_RULES_MIN) ;; \
+    esac
+
+# Environment of one timing session; $(1) output folder
+CHECK_SESSION = CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(1) \
+    CHECK_CELL_LIB=$$lib CHECK_SRAM_LIB=$(SRAM_LIB) \
+    CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+    CHECK_TOP_SPEF=$(CHECKS_OUT)/parasitics/cla_top_$$corner.spef \
+    CHECK_PARTITION_SPEF=$(CHECKS_OUT)/parasitics/cla_partition_$$corner.spef \
+    CHECK_SDC=constraints/cla_top.$$mode.sdc CHECK_INSERTION_CORNER=$(CHECK_SLOW)
+
+# Verdict lines of a session's log; a log without them, or with an error,
+# fails. $(1) log
+CHECK_VERDICTS = grep -h '^\(PASS\|FAIL\) ' $(1) || { echo "FAIL $$mode $$corner: no result (see $(1))"; status=1; }; \
+    if grep -q '^Error' $(1); then echo "FAIL $$mode $$corner: the timer stopped on an error (see $(1))"; status=1; fi
+
+.PHONY: check-parasitics flat-timing insertion-delay read-latency checks
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) DEF, $(3) sign-off folder, $(4) LEF files besides the
+# technology
+define CHECK_EXTRACT
+@mkdir -p $(CHECKS_OUT)/parasitics
+@for corner in $(CHECK_CORNERS); do \
+	    $(CHECK_CORNER_SETUP); \
+	    spef=$(CHECKS_OUT)/parasitics/$(1)_$$corner.spef; \
+	    signoff=$(3)/parasitics/$$corner.spef; \
+	    if [ ! -f $(2) ]; then \
+	        echo "parasitics $(1) $$corner: no layout $(2)"; \
+	        rm -f $$spef $$spef.source; \
+	    elif [ -f $$signoff ] && [ $(3)/report.json -nt $$signoff ] && cmp -s $(3)/layout/final.def $(2); then \
+	        rm -f $$spef; cp $$signoff $$spef; \
+	        echo "sign-off extraction $$signoff" > $$spef.source; \
+	        echo "parasitics $(1) $$corner: sign-off extraction $$signoff"; \
+	    elif [ -f $$spef ] && [ $$spef -nt $(2) ] && grep -q '^own' $$spef.source; then \
+	        echo "parasitics $(1) $$corner: $$(cat $$spef.source), up to date"; \
+	    else \
+	        rm -f $$spef $$spef.source; \
+	        echo "parasitics $(1) $$corner: extracting $(2) with $$(basename $$rules)"; \
+	        CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(4)" CHECK_DEF=$(2) CHECK_RULES=$$rules CHECK_SPEF=$$spef \
+	            $(CHECK_ROUTER) scripts/extract_parasitics.tcl > $$spef.log 2>&1 \
+	            && echo "own extraction of $(2) with $$(basename $$rules)" > $$spef.source \
+	            || { echo "parasitics $(1) $$corner: extraction failed (see $$spef.log)"; rm -f $$spef; }; \
+	    fi; \
+	done
+endef
+
+check-parasitics:
+	$(call CHECK_EXTRACT,cla_partition,$(CHECK_PARTITION_DEF),$(SIGNOFF_PARTITION_OUT),$(CELL_LEF))
+	$(call CHECK_EXTRACT,cla_top,$(CHECK_TOP_DEF),$(SIGNOFF_TOP_OUT),$(CELL_LEF) $(SRAM_LEF) $(CHECK_PARTITION_LEF))
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+FLAT_OUT := $(CHECKS_OUT)/flat_timing
+
+flat-timing: check-parasitics
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        $(CHECK_CORNER_SETUP); \
+	        log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	        $(call CHECK_SESSION,$(FLAT_OUT)) $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        $(call CHECK_VERDICTS,$$log); \
+	    done; \
+	done > $(FLAT_OUT)/summary.rpt; \
+	cat $(FLAT_OUT)/summary.rpt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(FLAT_OUT)/summary.rpt; then \
+	    echo "FAIL flat timing (reports in $(FLAT_OUT))"; exit 1; \
+	fi; \
+	echo "PASS flat timing: modes $(CHECK_MODES) at $(CHECK_CORNERS)"
+
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+INSERTION_OUT := $(CHECKS_OUT)/insertion_delay
+
+insertion-delay: check-parasitics
+	@mkdir -p $(INSERTION_OUT)
+	@status=0; mode=func; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(CHECK_CORNER_SETUP); \
+	    log=$(INSERTION_OUT)/$$corner.log; \
+	    $(call CHECK_SESSION,$(INSERTION_OUT)) $(CHECK_STA) scripts/insertion_delay.tcl > $$log 2>&1 || status=1; \
+	    $(call CHECK_VERDICTS,$$log); \
+	done > $(INSERTION_OUT)/summary.rpt; \
+	cat $(INSERTION_OUT)/summary.rpt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(INSERTION_OUT)/summary.rpt; then \
+	    echo "FAIL insertion delay (reports in $(INSERTION_OUT))"; exit 1; \
+	fi; \
+	echo "PASS insertion delay, skew and read register clocking"
+
+# ----------------------------------------------------------------------------
+# Read latency
+# ----------------------------------------------------------------------------
+READ_LATENCY_OUT := $(CHECKS_OUT)/read_latency
+
+read-latency:
+	@mkdir -p $(READ_LATENCY_OUT)
+	@python3 scripts/read_latency.py --netlist $(CHECK_PARTITION_NETLIST) --netlist $(CHECK_TOP_NETLIST) \
+	    $(addprefix --liberty ,$(CHECK_LIBERTY)) --report $(READ_LATENCY_OUT)/report.rpt
+
+# ----------------------------------------------------------------------------
+# Every check
+# ----------------------------------------------------------------------------
+CHECK_TARGETS := flat-timing insertion-delay read-latency scan-shift reset-sim
+
+checks:
+	@status=0; \
+	for target in $(CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
