@@ -68,17 +68,24 @@ module cla_stream_out
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
+  // tlast and tuser are reset with tvalid, so that no control output of the
+  // block is unknown after reset; the data bits are not.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
+      m_axis_tuser  <= 1'b0;
     end else begin
       m_axis_tvalid <= pop || (m_axis_tvalid && !m_axis_tready);
+      if (pop) begin
+        {m_axis_tuser, m_axis_tlast} <= storage[read_pointer][WORD_BITS+1:WORD_BITS];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= storage[read_pointer];
+      m_axis_tdata <= storage[read_pointer][WORD_BITS-1:0];
     end
   end
 
