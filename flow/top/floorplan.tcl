@@ -70,10 +70,11 @@ source flow/scripts/scan_swap.tcl
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # ----------------------------------------------------------------------------
-# Pins and power grid
+# Power grid and pins
 # ----------------------------------------------------------------------------
-source flow/top/pins.tcl
+# The grid goes first, so that the pins can keep clear of its strap ends.
 source flow/top/pdn.tcl
+source flow/top/pins.tcl
 
 # ----------------------------------------------------------------------------
 # Checks and results

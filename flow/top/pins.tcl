@@ -48,5 +48,21 @@ set_io_pin_constraint -pin_names [port_names {rst_n scan_en scan_in*}] \
 lassign $region(port0_east) east_x1 east_y1 east_x2 east_y2
 set_io_pin_constraint -pin_names [port_names scan_out*] -region bottom:[format "%.2f-%.2f" $east_x1 $east_x2]
 
-place_pins -hor_layers met3 -ver_layers met4 -corner_avoidance 30 \
-    -exclude bottom:[format "%.2f-%.2f" [expr {$clk_x - 10}] [expr {$clk_x + 10}]]
+# South pins keep clear of the clk pin and of the met4 strap ends that the
+# grid runs on to the die edge, so that the router can reach every pin.
+set exclude [list -exclude bottom:[format "%.2f-%.2f" [expr {$clk_x - 10}] [expr {$clk_x + 10}]]]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die_bottom [[$block getDieArea] yMin]
+foreach name {VPWR VGND} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box yMin] <= $die_bottom} {
+                lappend exclude -exclude bottom:[format "%.2f-%.2f" \
+                    [expr {[$box xMin] / double($micron) - 1.0}] [expr {[$box xMax] / double($micron) + 1.0}]]
+            }
+        }
+    }
+}
+
+place_pins -hor_layers met3 -ver_layers met4 -corner_avoidance 30 {*}$exclude

@@ -8,9 +8,15 @@ source flow/scripts/read_design.tcl
 # ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_design
+# Every switching port meets a buffer of its own.
+buffer_ports
+
+set parasitics -placement
+source flow/scripts/repair_limits.tcl
+
+# Abutting cells break npc.2 beside conb_1 and at the west edge of and2_0.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 global_connect
 check_placement

@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Top flow from synthesis to placement
+# Top flow from synthesis to GDS
 # ============================================================================
 
 TOP_NAME     := cla_top
@@ -13,11 +13,13 @@ TOP_NETLIST  := $(TOP_OUT)/synth.v
 TOP_DENSITY  ?= 0.60
 
 # Partition views and the run-time copy of the bank Liberty
-TOP_PARTITION_LEF := $(BUILD)/cla_partition/views/cla_partition.lef
-TOP_PARTITION_LIB := $(BUILD)/cla_partition/views/cla_partition_ss_100C_1v60.lib
-TOP_SRAM_LIB      := $(TOP_OUT)/views/$(SRAM)_TT_1p8V_25C.lib
-TOP_CELL_LEF      := $(CELL_LEF) $(SRAM_LEF) $(TOP_PARTITION_LEF)
-TOP_LIBERTY       := $(LIB_SS) $(TOP_PARTITION_LIB) $(TOP_SRAM_LIB)
+TOP_PARTITION_LEF  := $(BUILD)/cla_partition/views/cla_partition.lef
+TOP_PARTITION_LIB  := $(BUILD)/cla_partition/views/cla_partition_ss_100C_1v60.lib
+TOP_PARTITION_FAST := $(BUILD)/cla_partition/views/cla_partition_ff_n40C_1v95.lib
+TOP_SRAM_LIB       := $(TOP_OUT)/views/$(SRAM)_TT_1p8V_25C.lib
+TOP_CELL_LEF       := $(CELL_LEF) $(SRAM_LEF) $(TOP_PARTITION_LEF)
+TOP_LIBERTY        := $(LIB_SS) $(TOP_PARTITION_LIB) $(TOP_SRAM_LIB)
+TOP_LIBERTY_FAST   := $(LIB_FF) $(TOP_PARTITION_FAST) $(TOP_SRAM_LIB)
 
 TOP_LAYOUT := $(LAYOUT_SETTINGS) \
     --set FLOW_OUT=$(TOP_OUT) \
@@ -30,8 +32,11 @@ TOP_LAYOUT := $(LAYOUT_SETTINGS) \
 
 TOP_LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF))
 
-.PHONY: synth-top floorplan-top gpl-top place-top picture-top picture-partition \
-        check-floorplan-top check-floorplan-partition
+# Stages behind the tree time both corners.
+TOP_CORNERS := --set LIBERTY_FAST="$(TOP_LIBERTY_FAST)" $(addprefix --input ,$(TOP_LIBERTY_FAST))
+
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top eco-top gds-top \
+        picture-top picture-partition check-floorplan-top check-floorplan-partition
 
 # ----------------------------------------------------------------------------
 # Bank Liberty
@@ -96,13 +101,70 @@ gpl-top: floorplan-top
 
 place-top: gpl-top
 	@$(STAGE) --name place --folder $(TOP_OUT) $(TOP_LAYOUT) \
-	    $(addprefix --input ,$(TOP_OUT)/3_global_place.odb flow/top/place.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/3_global_place.odb flow/top/place.tcl flow/scripts/repair_limits.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_global_place.odb \
 	    --output $(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/3_place.def \
 	    --output $(TOP_OUT)/3_place.v \
 	    --output $(TOP_OUT)/place_timing.rpt \
 	    --run "$(PNR) flow/top/place.tcl"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts-top: place-top
+	@$(STAGE) --name cts --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
+	    $(addprefix --input ,$(TOP_OUT)/3_place.odb $(TOP_OUT)/floorplan_plan.tcl) \
+	    $(addprefix --input ,flow/top/cts.tcl flow/scripts/repair_limits.tcl) \
+	    --set STAGE_DB=$(TOP_OUT)/3_place.odb \
+	    --output $(TOP_OUT)/4_cts.odb \
+	    --output $(TOP_OUT)/4_cts.def \
+	    --output $(TOP_OUT)/cts_clock.rpt \
+	    --run "$(PNR) flow/top/cts.tcl"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+route-top: cts-top
+	@$(STAGE) --name route --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
+	    $(addprefix --input ,$(TOP_OUT)/4_cts.odb flow/top/route.tcl flow/scripts/repair_limits.tcl) \
+	    --set STAGE_DB=$(TOP_OUT)/4_cts.odb \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --output $(TOP_OUT)/5_route.odb \
+	    --output $(TOP_OUT)/5_route.def \
+	    --run "$(PNR) flow/top/route.tcl"
+
+# Repairs what extraction finds on the routed database; final.odb, final.def
+# and final.v come from here, also when nothing is left to repair.
+eco-top: route-top
+	@$(STAGE) --name eco --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
+	    $(addprefix --input ,$(TOP_OUT)/5_route.odb flow/top/eco.tcl) \
+	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
+	    --set STAGE_DB=$(TOP_OUT)/5_route.odb \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --output $(TOP_OUT)/final.odb \
+	    --output $(TOP_OUT)/final.def \
+	    --output $(TOP_OUT)/final.v \
+	    --run "$(PNR) flow/top/eco.tcl"
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+TOP_PARTITION_GDS := $(BUILD)/cla_partition/final.gds
+SRAM_GDS          := $(SRAM_DIR)/gds/$(SRAM).gds
+TOP_GDS_INPUTS    := $(CELL_GDS) $(SRAM_GDS) $(TOP_PARTITION_GDS)
+
+gds-top: eco-top
+	@$(STAGE) --name gds --folder $(TOP_OUT) \
+	    $(addprefix --input ,$(TOP_OUT)/final.def $(TECH_LEF) $(TOP_CELL_LEF) $(TOP_GDS_INPUTS) $(KLAYOUT_TECH)) \
+	    --input flow/top/top_gds.py \
+	    --output $(TOP_OUT)/final.gds \
+	    --run "$(PYTHON_EXE) flow/top/top_gds.py --def $(TOP_OUT)/final.def \
+	           $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF)) $(addprefix --gds ,$(TOP_GDS_INPUTS)) \
+	           --tech $(KLAYOUT_TECH) --top $(TOP_NAME) --block cla_partition=4 --block $(SRAM)=8 \
+	           --output $(TOP_OUT)/final.gds"
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -1,0 +1,768 @@
+# ============================================================================
+# cts.tcl
+# Top clock trunk, taps, balanced branches and repair
+# ============================================================================
+
+source flow/scripts/read_design.tcl
+source $::env(FLOW_OUT)/floorplan_plan.tcl
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set clock_net [$block findNet clk]
+
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+set trunk_cell      sky130_fd_sc_hd__buf_16
+set tap_cell        sky130_fd_sc_hd__clkbuf_16
+set trunk_step      600.0
+set group_tile      300.0
+set tap_reach       400.0
+set group_reach     700.0
+set taps_per_driver 6
+set leaf_target     5.00
+set leaf_floor      4.93
+set macro_offset    0.30
+set partition_max   3.60
+set partition_guard 0.05
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+set partition_sinks {}
+set macro_sinks {}
+set register_sinks {}
+set gate_sinks {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "cla_partition"} {
+        lappend partition_sinks $iterm
+    } elseif {[$master isBlock]} {
+        lappend macro_sinks $iterm
+    } elseif {[string match *dlclkp* [$master getName]]} {
+        lappend gate_sinks $iterm
+    } else {
+        lappend register_sinks $iterm
+    }
+}
+puts "cts: [llength $partition_sinks] partition pins, [llength $macro_sinks] SRAM pins,\
+      [llength $register_sinks] registers, [llength $gate_sinks] clock gates"
+
+# ----------------------------------------------------------------------------
+# Cell and net helpers
+# ----------------------------------------------------------------------------
+proc to_dbu {value} {
+    return [expr {round($value * $::micron)}]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
+}
+
+# A clock cell clk_NAME at x y (um) on input, driving a new net clknet_NAME.
+proc add_clock_cell {master name input x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set output [odb::dbNet_create $::block [regsub {^clk_} $name clknet_]]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Buffers in series from one point to another, no gap over the step, with
+# the first at the start unless the input already drives from there. Gives
+# {net x y} of every buffer.
+proc add_trunk {name input from to {first 0} {step ""}} {
+    if {$step eq ""} {
+        set step $::trunk_step
+    }
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set count [expr {max(1, int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $step)))}]
+    set nodes {}
+    set net $input
+    for {set k $first} {$k <= $count} {incr k} {
+        set x [expr {$x1 + ($x2 - $x1) * $k / double($count)}]
+        set y [expr {$y1 + ($y2 - $y1) * $k / double($count)}]
+        set net [add_clock_cell $::trunk_cell ${name}_$k $net $x $y]
+        lappend nodes [list $net $x $y]
+    }
+    return $nodes
+}
+
+proc nearest_node {nodes x y} {
+    set best ""
+    foreach node $nodes {
+        lassign $node net nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The trunk runs from the clk pin up the spine into C1, then west and east
+# along C1 as an H to the four partition pins, so that the partitions share
+# every cell but their last two levels.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [lindex [$clock_pin getBoxes] 0]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
+lassign $core_area core_x1 core_y1 core_x2 core_y2
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($micron)}]
+
+set partition_xy {}
+foreach iterm $partition_sinks {
+    lappend partition_xy [list $iterm {*}[iterm_xy $iterm]]
+}
+set partition_xy [lsort -real -index 1 $partition_xy]
+set pin_y [lindex $partition_xy 0 2]
+set trunk_y [expr {$pin_y - 60.0}]
+
+set spine [add_trunk clk_spine $clock_net [list $trunk_x [expr {$core_y1 + 2 * $row_height}]] \
+    [list $trunk_x $trunk_y]]
+set spine_top [lindex $spine end 0]
+set nodes $spine
+
+set west_x [expr {([lindex $partition_xy 0 1] + [lindex $partition_xy 1 1]) / 2.0}]
+set east_x [expr {([lindex $partition_xy 2 1] + [lindex $partition_xy 3 1]) / 2.0}]
+set west [add_trunk clk_c1_west $spine_top [list $trunk_x $trunk_y] [list $west_x $trunk_y] 1]
+set east [add_trunk clk_c1_east $spine_top [list $trunk_x $trunk_y] [list $east_x $trunk_y] 1]
+lappend nodes {*}$west {*}$east
+
+# Taps hang on drivers of their own beside each trunk buffer, a few taps to
+# a driver. The drivers of a node share one root, so every trunk buffer
+# carries the same load whatever its taps, and the H stays balanced.
+proc tap_feed {node} {
+    lassign $node net x y
+    set name [[[$net getFirstOutput] getInst] getName]
+    if {![info exists ::tap_roots($name)]} {
+        set ::tap_roots($name) [add_clock_cell $::tap_cell ${name}_taps $net $x $y]
+    }
+    if {![info exists ::tap_drivers($name)] || [lindex $::tap_drivers($name) 1] >= $::taps_per_driver} {
+        set count [expr {[info exists ::tap_drivers($name)] ? [lindex $::tap_drivers($name) 2] + 1 : 0}]
+        set ::tap_drivers($name) [list [add_clock_cell $::tap_cell ${name}_taps$count $::tap_roots($name) $x $y] \
+            0 $count]
+    }
+    lassign $::tap_drivers($name) driver used count
+    set ::tap_drivers($name) [list $driver [expr {$used + 1}] $count]
+    return $driver
+}
+
+set branch_heads [list [lindex $west end 0] [lindex $west end 0] [lindex $east end 0] [lindex $east end 0]]
+set branch_x [list $west_x $west_x $east_x $east_x]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# Every tap is one buffer whose input can later take a chain of delay cells:
+# tap(NAME) holds {tap buffer, feeding net, kind, leaf pins}.
+array set tap {}
+
+foreach entry $partition_xy head $branch_heads x_from $branch_x {
+    lassign $entry iterm x y
+    set name [[$iterm getInst] getName]
+    set path [add_trunk clk_${name}_branch $head [list $x_from $trunk_y] [list $x $trunk_y] 1]
+    set feed [lindex $path end 0]
+    set net [add_clock_cell $tap_cell clk_${name}_tap $feed $x [expr {$y - 3 * $row_height}]]
+    move_sinks [list $iterm] $net
+    set tap($name) [list [$block findInst clk_${name}_tap] $feed partition [list "$name/[[$iterm getMTerm] getName]"]]
+}
+
+# Each clk0 pin hangs on its own tap at the nearest trunk node, with a
+# buffered wire out to the pin. Each clk1 pin waits for the tree of its
+# bank's read registers.
+set read_sinks {}
+foreach iterm $macro_sinks {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    regexp {^(u_bank_[0-9]+)} [$inst getName] -> bank
+    set name ${bank}_$pin
+    if {$pin eq "clk1"} {
+        dict set read_sinks $bank $iterm
+        continue
+    }
+    lassign [iterm_xy $iterm] x y
+    set node [nearest_node $nodes $x $y]
+    lassign $node trunk node_x node_y
+    set feed [tap_feed $node]
+    set net [add_clock_cell $tap_cell clk_${name}_tap $feed $node_x $node_y]
+    set path [add_trunk clk_${name}_wire $net [list $node_x $node_y] [list $x $y] 1 $tap_reach]
+    move_sinks [list $iterm] [lindex $path end 0]
+    set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "[$inst getName]/$pin"]]
+}
+
+# Registers are grouped by tiles of the core, and each clock gate is a group
+# of its own, whose leaves are the registers behind it. The read registers
+# of each bank form a group of their own. Every group gets a tap at the
+# nearest trunk node, a buffered wire to its center where that lies far
+# off, and a tree of its own.
+foreach iterm $register_sinks {
+    if {[regexp {^(u_bank_[0-9]+)\.read_data} [[$iterm getInst] getName] -> bank]} {
+        dict lappend groups ${bank}_read $iterm
+        continue
+    }
+    lassign [iterm_xy $iterm] x y
+    dict lappend groups registers_[expr {int(($x - $core_x1) / $group_tile)}]_[expr {int(($y - $core_y1) / $group_tile)}] $iterm
+}
+set gate_count 0
+foreach iterm $gate_sinks {
+    dict set groups gate_$gate_count [list $iterm]
+    incr gate_count
+}
+set group_nets {}
+dict for {name iterms} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set leaves {}
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set inst [$iterm getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend leaves "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                }
+            }
+        } else {
+            lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set count [llength $iterms]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set node [nearest_node $nodes $x $y]
+    lassign $node trunk node_x node_y
+    set feed [tap_feed $node]
+    set net [add_clock_cell $tap_cell clk_${name}_tap $feed $node_x $node_y]
+    if {abs($x - $node_x) + abs($y - $node_y) > $group_reach} {
+        set net [lindex [add_trunk clk_${name}_wire $net [list $node_x $node_y] [list $x $y] 1 $tap_reach] end 0]
+    }
+    move_sinks $iterms $net
+    lappend group_nets $net
+    set tap($name) [list [$block findInst clk_${name}_tap] $feed group $leaves]
+}
+puts "cts: [llength $nodes] trunk nodes, [array size tap] taps, [dict size $groups] register groups"
+
+# The gates drive their registers without a tree of their own, which left
+# slews of 0.86 ns at the slow corner: they take the stronger cell, and
+# their outputs are built as trees too.
+foreach iterm $gate_sinks {
+    set gate [$iterm getInst]
+    $gate swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+    lappend group_nets [[$gate findITerm GCLK] getNet]
+}
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Group trees
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $group_nets {$net getName}] \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set_propagated_clock [all_clocks]
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Latency figures
+# ----------------------------------------------------------------------------
+# Insertion of the partition's own tree from its Liberty view, as a table of
+# max_clock_tree_path against the slew at its clock pin.
+proc liberty_insertion {path kind} {
+    set text [read [set stream [open $path]]]
+    close $stream
+    set start [string first "pin(\"clk\")" $text]
+    if {$start < 0} {
+        set start [string first "pin(clk)" $text]
+    }
+    set at [string first "timing_type : $kind" $text $start]
+    if {$start < 0 || $at < 0} {
+        error "cts: no $kind at the clock pin of $path"
+    }
+    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"\)} $text -> index
+    return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+}
+
+proc interpolate {table x} {
+    lassign $table index values
+    set last [expr {[llength $index] - 2}]
+    for {set k 0} {$k < $last && $x > [lindex $index [expr {$k + 1}]]} {incr k} {}
+    set x1 [lindex $index $k]
+    set x2 [lindex $index [expr {$k + 1}]]
+    set y1 [lindex $values $k]
+    set y2 [lindex $values [expr {$k + 1}]]
+    return [expr {$y1 + ($y2 - $y1) * ($x - $x1) / ($x2 - $x1)}]
+}
+
+foreach lib $::env(LIBERTY) {
+    if {[string match *cla_partition* [file tail $lib]]} {
+        set partition_late [liberty_insertion $lib max_clock_tree_path]
+    }
+}
+
+# Late (slow corner, derated) arrival of the rising clock edge at a leaf;
+# a partition pin adds its own tree.
+proc leaf_latency {name} {
+    set pin [sta::find_pin $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match u_partition_*/clk $name]} {
+        set arrival [expr {$arrival + [interpolate $::partition_late [get_property $pin slew_max_rise]]}]
+    }
+    return $arrival
+}
+
+proc tap_latency {name} {
+    set high ""
+    set low ""
+    foreach leaf [lindex $::tap($name) 3] {
+        set time [leaf_latency $leaf]
+        if {$high eq "" || $time > $high} {
+            set high $time
+        }
+        if {$low eq "" || $time < $low} {
+            set low $time
+        }
+    }
+    return [list $low $high]
+}
+
+# A partition pin stays inside its own budget, even where its leaves then
+# come a little before the top's. A clk1 pin counts from its own bank's read
+# registers, whose tree it hangs on.
+proc tap_target {name} {
+    switch [lindex $::tap($name) 2] {
+        macro {
+            if {[regexp {^(u_bank_[0-9]+)_clk1$} $name -> bank]} {
+                return [expr {[lindex [tap_latency ${bank}_read] 1] + $::macro_offset}]
+            }
+            return [expr {$::leaf_target + $::macro_offset}]
+        }
+        partition {
+            set pin [sta::find_pin [lindex $::tap($name) 3 0]]
+            set insertion [interpolate $::partition_late [get_property $pin slew_max_rise]]
+            return [expr {min($::leaf_target, $::partition_max - $::partition_guard + $insertion)}]
+        }
+        default {
+            return $::leaf_target
+        }
+    }
+}
+
+# Early and late arrival of the rising edge at a pin, at one corner.
+proc corner_arrival {name corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [sta::find_pin $name]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising arrival at $name"
+    }
+    return [list $early $late]
+}
+
+# A tap at each clk1 pin takes the delay that sets the macro after its read
+# registers. It hangs on the net above the leaf buffer of the bank's latest
+# read register at the fast corner, where the wires of that register weigh
+# most, so that the two clock paths part only in the last level. The tap
+# stands beside that leaf buffer and drives the wire out to the pin, with a
+# repeater halfway on a long one. On the leaf net itself, that wire made the
+# macro later than its target.
+estimate_parasitics -placement
+dict for {bank iterm} $read_sinks {
+    set latest ""
+    foreach leaf [lindex $tap(${bank}_read) 3] {
+        set time [lindex [corner_arrival $leaf fast] 1]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+            set split [string last / $leaf]
+            set feed [[[$block findInst [string range $leaf 0 [expr {$split - 1}]]] findITerm CLK] getNet]
+        }
+    }
+    set leaf_buffer [[$feed getFirstOutput] getInst]
+    if {[$leaf_buffer findITerm A] ne "NULL"} {
+        set feed [[$leaf_buffer findITerm A] getNet]
+    }
+    lassign [iterm_xy [$leaf_buffer findITerm X]] x y
+    set name ${bank}_clk1
+    set net [add_clock_cell $tap_cell clk_${name}_tap $feed $x $y]
+    lassign [iterm_xy $iterm] pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) > $tap_reach} {
+        set net [add_clock_cell $tap_cell clk_${name}_repeater $net [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]]
+    }
+    move_sinks [list $iterm] $net
+    set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "[[$iterm getInst] getName]/clk1"]]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Each tap gets a chain of delay cells ahead of it, so that its latest leaf
+# lands on the target and its earliest stays above the floor. The SRAM pins
+# come a little after the registers, so that the read registers are clocked
+# before the macro's hold on dout1 ends.
+
+# The chain is the set of delay cells whose sum comes nearest the delay,
+# with the delay of each cell as measured in the last round: up to two of
+# each delay cell and two clock buffers for the last steps.
+proc chain_for {delay} {
+    set delays $::cell_delay
+    set long [lindex [dict keys $delays] 0]
+    set step [dict get $delays $long]
+    set sums [dict create {} 0.0]
+    foreach master [lrange [dict keys $delays] 1 end-3] {
+        foreach {chain sum} $sums {
+            foreach count {1 2} {
+                dict set sums [concat $chain [lrepeat $count $master]] \
+                    [expr {$sum + $count * [dict get $delays $master]}]
+            }
+        }
+    }
+    foreach round {1 2} {
+        foreach {chain sum} $sums {
+            foreach master [lrange [dict keys $delays] end-2 end] {
+                dict set sums [concat $chain $master] [expr {$sum + [dict get $delays $master]}]
+            }
+        }
+    }
+    set best {}
+    set best_error ""
+    for {set a 0} {$a <= int($delay / $step) + 1} {incr a} {
+        foreach {chain sum} $sums {
+            set error [expr {abs($delay - $a * $step - $sum)}]
+            if {$best_error eq "" || $error < $best_error - 1e-9} {
+                set best_error $error
+                set best [concat [lrepeat $a $long] $chain]
+            }
+        }
+    }
+    return $best
+}
+
+proc chain_sum {chain} {
+    set sum 0.0
+    foreach master $chain {
+        set sum [expr {$sum + [dict get $::cell_delay $master]}]
+    }
+    return $sum
+}
+
+proc set_chain {name chain} {
+    lassign $::tap($name) buffer feed
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    while {$net ne $feed} {
+        set driver [[$net getFirstOutput] getInst]
+        set upstream [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $upstream
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+    lassign [$buffer getLocation] x y
+    set k 0
+    set ::chain_cells($name) $chain
+    set ::chain_guess($name) [chain_sum $chain]
+    foreach master $chain {
+        set net [add_clock_cell $master clk_${name}_delay$k $net [expr {$x / double($::micron)}] \
+            [expr {$y / double($::micron)}]]
+        incr k
+    }
+    $input disconnect
+    $input connect $net
+    return $k
+}
+
+proc late_at {iterm} {
+    get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# Delay cells with their delay at the slow corner, late, in ns, as a first
+# guess; each round measures them in place. A chain that came out longer
+# or shorter than its cells' sum keeps that ratio for the next one. A new
+# chain can land a step off where the old one stood, so the last change
+# puts back the chain that came nearest in any round.
+set cell_delay [dict create \
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 \
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.50 \
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.37 \
+    sky130_fd_sc_hd__clkbuf_4        0.20 \
+    sky130_fd_sc_hd__clkbuf_1        0.15 \
+    sky130_fd_sc_hd__clkbuf_16       0.12]
+set rounds 9
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+
+    set measured {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_.*_delay[0-9]+$} [$inst getName]]} {
+            dict lappend measured [[$inst getMaster] getName] \
+                [expr {[late_at [$inst findITerm X]] - [late_at [$inst findITerm A]]}]
+        }
+    }
+    dict for {master times} $measured {
+        dict set cell_delay $master [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+
+    set worst 0.0
+    set cells 0
+    foreach name [lsort [array names tap]] {
+        lassign $tap($name) buffer feed
+        lassign [tap_latency $name] low high
+        set error [expr {[tap_target $name] - $high}]
+        if {[lindex $tap($name) 2] eq "group"} {
+            set error [expr {max($error, $leaf_floor - $low)}]
+        }
+        set worst [expr {max($worst, abs($error))}]
+        set chain [expr {[late_at [$buffer findITerm A]] - [late_at [$feed getFirstOutput]]}]
+        set scale 1.0
+        if {[info exists chain_guess($name)] && $chain_guess($name) > 0.1 && $chain > 0.1} {
+            set scale [expr {min(1.4, max(0.7, $chain / $chain_guess($name)))}]
+        }
+        set cells_now [expr {[info exists chain_cells($name)] ? $chain_cells($name) : {}}]
+        if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
+            set best_error($name) $error
+            set best_chain($name) $cells_now
+        }
+        if {$round == $rounds - 1} {
+            if {$best_chain($name) ne $cells_now} {
+                incr cells [set_chain $name $best_chain($name)]
+            }
+        } elseif {abs($error) > 0.025 && $round < $rounds} {
+            incr cells [set_chain $name [chain_for [expr {max(0.0, $chain + $error) / $scale}]]]
+        } elseif {abs($error) > 0.05} {
+            puts [format "cts: tap %s misses by %.3f ns behind a chain of %.3f ns" $name $error $chain]
+        }
+    }
+    puts "cts: balance round $round, worst miss [format %.3f $worst] ns, $cells delay cells placed"
+    global_connect
+    detailed_placement
+
+    # Placed clock cells stay put, so that a new chain does not move the
+    # cells of another tap.
+    foreach inst [$block getInsts] {
+        if {[string match clk_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+with_output_to_variable tree_sdc_log {
+    read_sdc $::env(SDC)
+}
+puts -nonewline $tree_sdc_log
+append sdc_log $tree_sdc_log
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts "setup at $corner, tree built"
+    report_check_types -max_delay -corner $corner -digits 3
+    puts "hold at $corner, tree built"
+    report_check_types -min_delay -corner $corner -digits 3
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set parasitics -placement
+source flow/scripts/repair_limits.tcl
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin 0.2
+repair_timing -hold -skip_pin_swap -hold_margin 0.1
+detailed_placement
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+foreach lib $::env(LIBERTY_FAST) {
+    if {[string match *cla_partition* [file tail $lib]]} {
+        set fast_partition_late [liberty_insertion $lib max_clock_tree_path]
+    }
+}
+set insertion(slow) $partition_late
+set insertion(fast) $fast_partition_late
+
+proc corner_leaf {name corner} {
+    lassign [corner_arrival $name $corner] early late
+    if {[string match u_partition_*/clk $name]} {
+        set slew [get_property [sta::find_pin $name] slew_max_rise]
+        set late [expr {$late + [interpolate $::insertion($corner) $slew]}]
+    }
+    return $late
+}
+
+set report [open $::env(FLOW_OUT)/cts_clock.rpt w]
+puts $report "# Clock latency, late edge with derate (ns), by tap; partitions count their Liberty insertion"
+puts $report [format "%-32s %-9s %6s %8s %8s %8s %8s" tap kind leaves slow_min slow_max fast_min fast_max]
+foreach corner {slow fast} {
+    set all($corner) {}
+}
+foreach name [lsort [array names tap]] {
+    lassign $tap($name) buffer feed kind leaves
+    set line [format "%-32s %-9s %6d" $name $kind [llength $leaves]]
+    foreach corner {slow fast} {
+        set times [lmap leaf $leaves {corner_leaf $leaf $corner}]
+        lappend all($corner) {*}$times
+        dict lappend by_kind $corner,$kind {*}$times
+        append line [format " %8.3f %8.3f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    puts $report $line
+}
+puts $report ""
+puts $report [format "%-32s %8s %8s %8s" "sinks" min max spread]
+foreach corner {slow fast} {
+    foreach kind {group macro partition} {
+        set times [dict get $by_kind $corner,$kind]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $report [format "%-32s %8.3f %8.3f %8.3f" "$corner $kind" $low $high [expr {$high - $low}]]
+    }
+    set low [tcl::mathfunc::min {*}$all($corner)]
+    set high [tcl::mathfunc::max {*}$all($corner)]
+    puts $report [format "%-32s %8.3f %8.3f %8.3f" "$corner all leaves" $low $high [expr {$high - $low}]]
+    set pins [lmap iterm $partition_sinks {lindex [corner_arrival "[[$iterm getInst] getName]/clk" $corner] 1}]
+    puts $report [format "%-32s %8.3f %8.3f" "$corner partition clk pins" \
+        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+}
+
+# Read register against the bank's clk1 pin: the latest register edge must
+# come before the earliest clk1 edge by the register's hold time. The two
+# clock paths share the trunk up to a common cell, whose derates cancel.
+proc clock_path {name} {
+    set path {}
+    set split [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        lappend path "[$inst getName]/[[$driver getMTerm] getName]"
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+puts $report ""
+puts $report [format "%-10s %-6s %8s %8s %8s %8s %8s" bank corner clk1 register common hold margin]
+set margin_worst ""
+foreach bank [lsort -dictionary [lsearch -all -inline -regexp [array names tap] {^u_bank_[0-9]+_clk1$}]] {
+    regexp {^(u_bank_[0-9]+)} $bank -> bank
+    set macro_pin $bank.u_sram.u_macro/clk1
+    set macro_path [clock_path $macro_pin]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string first $bank.read_data [$inst getName]] == 0} {
+            lappend registers [$inst getName]/CLK
+        }
+    }
+    foreach corner {slow fast} {
+        set clk1 [lindex [corner_arrival $macro_pin $corner] 0]
+        set margin ""
+        foreach register $registers {
+            set late [lindex [corner_arrival $register $corner] 1]
+            foreach pin [clock_path $register] {
+                if {$pin in $macro_path} {
+                    break
+                }
+            }
+            lassign [corner_arrival $pin $corner] common_early common_late
+            set credit [expr {$common_late - $common_early}]
+            set gap [expr {$clk1 - $late + $credit}]
+            if {$margin eq "" || $gap < $margin} {
+                set margin $gap
+                set worst_register $register
+                set worst_late $late
+                set worst_credit $credit
+            }
+        }
+        with_output_to_variable text [list report_checks -path_delay min \
+            -to [sta::find_pin [regsub {/CLK$} $worst_register /D]] -corner $corner -digits 4]
+        regexp {([-0-9.]+)\s+[-0-9.]+\s+library hold time} $text -> hold
+        set margin [expr {$margin - $hold}]
+        if {$margin_worst eq "" || $margin < $margin_worst} {
+            set margin_worst $margin
+        }
+        puts $report [format "%-10s %-6s %8.3f %8.3f %8.3f %8.3f %8.3f" $bank $corner $clk1 $worst_late \
+            $worst_credit $hold $margin]
+    }
+}
+close $report
+puts "cts: read register margin at worst [format %.3f $margin_worst] ns"
+
+set report [open $::env(FLOW_OUT)/cts_clock.rpt]
+puts -nonewline [read $report]
+close $report
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_skew -corner $corner -digits 3
+    puts "setup at $corner"
+    report_check_types -max_delay -corner $corner -digits 3
+    puts "hold at $corner"
+    report_check_types -min_delay -corner $corner -digits 3
+}
+report_tns -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT)/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(FLOW_OUT)/cts_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+source flow/scripts/check_stage.tcl
+
+write_db $::env(FLOW_OUT)/4_cts.odb
+write_def $::env(FLOW_OUT)/4_cts.def
