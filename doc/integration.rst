@@ -14,8 +14,10 @@ Ribes-CLA integration notes
 Ribes-CLA is delivered as one hard block, ``cla_top``, with its four
 partitions placed inside it. The chip sees only the top's ports (Ribes-CLA
 interface, section 2.1), its supplies ``VPWR`` and ``VGND``, and one clock
-domain. The hand-off views are built by ``make`` from a clean checkout and
-are listed below.
+domain. The hand-off views are listed below. The GDS, the netlists, the
+parasitics and the constraints are built by ``make`` and the sign-off run
+from a clean checkout. The top's own LEF abstract and Liberty views have no
+make target yet.
 
 .. list-table::
    :header-rows: 1
