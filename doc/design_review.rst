@@ -51,8 +51,9 @@ its severity, the fix taken into the plan, and the test or run that covers it.
      - The synchronizer's output is held inactive while ``scan_en`` is high,
        and ``rst_n`` is held high in mode ``shift``.
      - The gate-level scan shift simulation through every chain, with random
-       patterns and ``rst_n`` high. It is built with the scan chains and is not
-       run yet.
+       patterns and ``rst_n`` high (``make scan-shift``), which passes on the
+       routed top with four chains of 2,525 flip-flops, and the bench run
+       ``test=scan``.
    * - DR-4
      - Two bank maps disagreed, giving wrong neighbours at 128 columns and
        needing a ninth bank at 160.
@@ -83,7 +84,8 @@ its severity, the fix taken into the plan, and the test or run that covers it.
      - Moderate
      - The core height comes from the utilization formula with the top's cells
        included, and the core is as wide as the partition row.
-     - The floorplan check script, run on the placed top.
+     - The floorplan check script, which measures 44.96% at the top's
+       floorplan.
    * - DR-8
      - The partition's units need about half the planned 14,000 cells.
      - Moderate
@@ -96,22 +98,26 @@ its severity, the fix taken into the plan, and the test or run that covers it.
      - Insertion windows: partition pin at most 3.6 ns, pin to leaf at most
        1.6 ns, top sinks from 4.9 to 5.6 ns, the cap checked with the late
        derate.
-     - The insertion-delay report per partition and the flat skew report,
-       built with the clock trees and not run yet.
+     - The insertion-delay report per partition and the skew across both
+       levels (``make insertion-delay``). Insertion is 4.59 to 5.53 ns on the
+       routed top, within 6.0 ns. The skew of 0.936 ns is over its 0.7 ns
+       limit and stays open.
    * - DR-10
      - Port-1 address pins lie on three edges of the macro and carry a 0.04 ns
        slew limit.
      - Moderate
      - Address registers beside each pin group, and the pins listed under
        ``[[timing.macro_pin]]`` and held to the SDC's transition limit.
-     - Sign-off's electrical check and the read-latency trace per bank on the
-       final netlist.
+     - Sign-off's electrical check, which passes on the routed top, and the
+       read-latency trace per bank (``make read-latency``), which counts 5
+       edges for every bank and partition word of the routed netlists.
    * - DR-11
      - IR drop was checked at the typical corner.
      - Moderate
      - The power corner is ``ss_100C_1v60`` at both levels, with 1.0% in a
        partition and 2.0% at the top.
-     - Sign-off's ir check at both levels.
+     - Sign-off's ir check at both levels: 0.006% in the partition and
+       0.198% at the top.
 
 2. Second review of the plan
 ============================
@@ -137,9 +143,10 @@ outcome for the design as built.
      - Each bank's read register is clocked no later than its ``clk1`` pin,
        less the register's hold time and the OCV margin (specification,
        section 4).
-     - Open. The check of ``dout1`` hold from the rising edge of ``clk1`` at
-       every corner belongs to the flat timing script, which comes with the
-       clock trees.
+     - The read-register check of ``make insertion-delay`` at both corners,
+       with the spread of the shared tree credited. Each bank's ``clk1`` hangs
+       after its read registers, and the worst margin on the routed top is
+       +0.051 ns (bank 4, fast corner).
    * - DR-13
      - A stalled DMA received the next strip's counts after the current
        strip's rows, because the next program started while the current count
