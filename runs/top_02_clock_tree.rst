@@ -15,7 +15,8 @@ the south-center pin up the spine into C1, where an H runs to the four
 partition pins. Each trunk buffer feeds a tap root, and each tap hangs on
 a driver of that root. The taps serve the partition pins, every clk0 pin,
 the read registers of each bank, the registers of each 300 um tile and
-each clock gate. The tree builder then builds one tree under every tap.
+each clock gate. The tree builder then builds one tree under every tap but
+those of the read registers.
 Each tap takes a chain of delay cells in front of it, sized in nine rounds
 on the measured delays, so that its latest leaf lands on 5.0 ns (slow
 corner, late derate). A partition pin counts the insertion of its own tree
@@ -33,18 +34,24 @@ now use the delays measured in place, keep the chain cells of other taps
 fixed while they change, and end on the best chain seen.
 
 Each bank's read register must be clocked before its clk1 pin by the
-register's hold time, since the macro holds ``dout1`` only briefly after
-the rising edge. The margin is the earliest clk1 edge less the latest
-register edge and its hold time, with the derates cancelled on the common
-part of the two paths. With clk1 on a tap of its own at the trunk, the two
-paths shared only the trunk, and the margin fell to -0.35 ns at the slow
-corner and -0.24 ns at the fast one. The read registers of each bank now
-form a group of their own, and the clk1 tap hangs on the net above the
-leaf buffer of the latest read register, with a repeater halfway to the
-pin. It is aimed 0.30 ns after those registers.
+register's hold time and a margin, since the macro holds ``dout1`` only
+briefly after the rising edge. The margin below is the earliest clk1 edge
+less the latest register edge and its hold time, with the derates cancelled
+on the part of the two paths that they share. With clk1 on a tap of its own
+at the trunk, the two paths shared only the trunk, and the margin fell to
+-0.35 ns at the slow corner and -0.24 ns at the fast one. Hung on the tree
+that the tree builder made for the read registers, clk1 reached +0.10 ns
+before routing, but the flat check of the routed top found seven banks
+short by up to 0.15 ns, since the registers' own tree took a different
+share of the extracted wires. Each bank's read registers now have a tree
+of their own: a driver at their center feeds one leaf buffer for each half
+of them and the tap of clk1, which is aimed 0.25 ns after the registers and
+drives the wire on to the pin. The clk0 pins, which guard no such hold,
+are aimed 0.10 ns after the registers.
 
-The runs compare as follows (slow corner, late edge with derate, before
-routing).
+The runs compare as follows (slow corner, late edge with derate, at the
+tree stage on placement estimates; the last row also after routing, on
+extracted wires).
 
 .. list-table::
    :header-rows: 1
@@ -69,39 +76,52 @@ routing).
      - 5.02 to 5.59
      - 3.64 to 3.81
      - -0.351
-   * - Balanced, clk1 on its read registers' tree (kept)
+   * - Balanced, clk1 on the builder's tree of its read registers
      - 4.93 to 5.13
      - 5.25 to 5.47
      - 3.55 to 3.56
      - 0.101
+   * - Own tree for the read registers and clk1 (kept)
+     - 4.88 to 5.20
+     - 5.08 to 5.53
+     - 3.56 to 3.59
+     - 0.056
+   * - The same, routed and extracted
+     - 4.70 to 5.13
+     - 4.86 to 5.53
+     - 3.36 to 3.41
+     - 0.088
 
-The stage's report ``cts_clock.rpt`` gives every tap; its summary and the
-margin of two banks are shown below.
+The ECO stage writes the same figures on the extracted wires
+(``final_clock.rpt``); its summary and two banks are shown below. A
+partition counts as its pin plus the latest leaf of its Liberty view.
 
 ::
 
-   sinks                                 min      max   spread
-   slow group                          4.927    5.125    0.199
-   slow macro                          5.248    5.468    0.220
-   slow partition                      4.806    4.823    0.017
-   slow partition clk pins             3.545    3.561
-   fast all leaves                     1.864    2.181    0.317
+   late edge with derate             min      max   spread
+   slow register                   4.704    5.126    0.421
+   slow macro                      4.856    5.532    0.676
+   slow partition                  4.619    4.676    0.056
+   slow both levels                4.619    5.532    0.913
+   slow partition clk pins         3.356    3.413
 
-   bank       corner     clk1 register   common     hold   margin
-   u_bank_0   fast      1.934    2.047    0.183   -0.039    0.110
-   u_bank_4   fast      1.904    2.026    0.181   -0.039    0.101
+   bank       corner     clk1 register   shared     hold   margin
+   u_bank_2   fast      1.757    1.867    0.161   -0.037    0.088
+   u_bank_7   fast      1.851    1.907    0.160   -0.038    0.141
 
-The partition leaves end at 4.81 to 4.82 ns, 0.1 ns before the top's
-registers, because the partition's own tree now takes only 1.24 ns and its
-pin may not pass 3.6 ns. The registers of both levels then spread over
-0.32 ns, and over 0.66 ns with the SRAM pins. After the tree the
-constraints are read again with the tree flagged as built, and setup and
-hold are repaired at both corners on placement estimates (margins 0.2 and
-0.1 ns). Setup then reads 0.231 ns at the slow corner and hold 0.100 ns at
-the fast one, against -0.599 and -0.210 ns before the repair. The stage
-runs in 16 s on 4 threads.
+The partition's own tree takes only 1.24 ns, and its pin may not pass
+3.6 ns, so its leaves end 0.1 to 0.2 ns before the top's registers. After
+the tree the constraints are read again with the tree flagged as built,
+and setup and hold are repaired at both corners on placement estimates
+(margins 0.2 and 0.1 ns). Setup then reads 0.222 ns at the slow corner and
+hold 0.100 ns at the fast one, against -0.608 and -0.188 ns before the
+repair. The stage runs in 18 s on 4 threads.
 
-Three figures stay unchecked by the sign-off: the partition leaves, which
-come from the Liberty view and not from flat timing, the read register
-margin, which no constraint states, and the balance after routing, which
-is read only by the sign-off's own clock figures.
+The balance holds on placement estimates only. On the extracted wires the
+trunk comes out faster and some register groups slower, so the registers
+spread over 0.42 ns, the partition pins fall 0.2 ns below their aim and
+the latencies of both levels spread over 0.91 ns, against the 0.7 ns of the
+specification. The earliest registers (4.70 ns) also lie below the 4.9 ns
+that the specification gives them. A second balance on the extracted wires,
+in the ECO stage, was not done. The partition leaves come from the Liberty
+view, not from flat timing.

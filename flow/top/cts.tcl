@@ -24,9 +24,11 @@ set group_tile      300.0
 set tap_reach       400.0
 set group_reach     700.0
 set taps_per_driver 6
+set read_leaf_size  8
 set leaf_target     5.00
 set leaf_floor      4.93
-set macro_offset    0.30
+set macro_offset    0.25
+set write_offset    0.10
 set partition_max   3.60
 set partition_guard 0.05
 
@@ -193,8 +195,8 @@ foreach entry $partition_xy head $branch_heads x_from $branch_x {
 }
 
 # Each clk0 pin hangs on its own tap at the nearest trunk node, with a
-# buffered wire out to the pin. Each clk1 pin waits for the tree of its
-# bank's read registers.
+# buffered wire out to the pin. Each clk1 pin joins the tree of its bank's
+# read registers.
 set read_sinks {}
 foreach iterm $macro_sinks {
     set inst [$iterm getInst]
@@ -213,6 +215,67 @@ foreach iterm $macro_sinks {
     set path [add_trunk clk_${name}_wire $net [list $node_x $node_y] [list $x $y] 1 $tap_reach]
     move_sinks [list $iterm] [lindex $path end 0]
     set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "[$inst getName]/$pin"]]
+}
+
+# Halves a set of pins across its wider side until no part holds more
+# than the limit.
+proc split_near {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ranked [lmap entry [lsort -real -index 1 [lmap iterm $iterms {
+        list $iterm [lindex [iterm_xy $iterm] $axis]
+    }]] {lindex $entry 0}]
+    set half [expr {[llength $ranked] / 2}]
+    return [concat [split_near [lrange $ranked 0 [expr {$half - 1}]] $limit] \
+        [split_near [lrange $ranked $half end] $limit]]
+}
+
+# A bank's read registers and its clk1 pin get a tree of their own: a
+# driver at the registers' center feeds one leaf buffer for each group of
+# at most eight nearby ones, and the tap of clk1, so that the two clock
+# paths part only below that driver and the derates on their own parts stay
+# small. The clk1 tap takes the delay that sets the macro after its read
+# registers, and drives the wire on to the pin, with a repeater halfway on
+# a long one.
+proc add_read_tree {bank net node_x node_y x y iterms} {
+    # The driver stands at the middle of the registers' span, so that no
+    # leaf hangs far out at one side.
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set driver [lindex [add_trunk clk_${bank}_read_wire $net [list $node_x $node_y] [list $x $y] 1 \
+        $::tap_reach] end 0]
+    set k 0
+    foreach part [split_near $iterms $::read_leaf_size] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $part {
+            lassign [iterm_xy $iterm] px py
+            set sum_x [expr {$sum_x + $px}]
+            set sum_y [expr {$sum_y + $py}]
+        }
+        set leaf [add_clock_cell $::tap_cell clk_${bank}_read_leaf$k $driver \
+            [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+        move_sinks $part $leaf
+        incr k
+    }
+    set iterm [dict get $::read_sinks $bank]
+    set name ${bank}_clk1
+    set clk1 [add_clock_cell $::tap_cell clk_${name}_tap $driver $x $y]
+    lassign [iterm_xy $iterm] pin_x pin_y
+    if {abs($pin_x - $x) + abs($pin_y - $y) > $::tap_reach} {
+        set clk1 [add_clock_cell $::tap_cell clk_${name}_repeater $clk1 [expr {($x + $pin_x) / 2}] \
+            [expr {($y + $pin_y) / 2}]]
+    }
+    move_sinks [list $iterm] $clk1
+    set ::tap($name) [list [$::block findInst clk_${name}_tap] $driver macro \
+        [list "[[$iterm getInst] getName]/clk1"]]
 }
 
 # Registers are grouped by tiles of the core, and each clock gate is a group
@@ -260,12 +323,16 @@ dict for {name iterms} $groups {
     lassign $node trunk node_x node_y
     set feed [tap_feed $node]
     set net [add_clock_cell $tap_cell clk_${name}_tap $feed $node_x $node_y]
+    set tap($name) [list [$block findInst clk_${name}_tap] $feed group $leaves]
+    if {[regexp {^(u_bank_[0-9]+)_read$} $name -> bank]} {
+        add_read_tree $bank $net $node_x $node_y $x $y $iterms
+        continue
+    }
     if {abs($x - $node_x) + abs($y - $node_y) > $group_reach} {
         set net [lindex [add_trunk clk_${name}_wire $net [list $node_x $node_y] [list $x $y] 1 $tap_reach] end 0]
     }
     move_sinks $iterms $net
     lappend group_nets $net
-    set tap($name) [list [$block findInst clk_${name}_tap] $feed group $leaves]
 }
 puts "cts: [llength $nodes] trunk nodes, [array size tap] taps, [dict size $groups] register groups"
 
@@ -295,40 +362,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Latency figures
 # ----------------------------------------------------------------------------
-# Insertion of the partition's own tree from its Liberty view, as a table of
-# max_clock_tree_path against the slew at its clock pin.
-proc liberty_insertion {path kind} {
-    set text [read [set stream [open $path]]]
-    close $stream
-    set start [string first "pin(\"clk\")" $text]
-    if {$start < 0} {
-        set start [string first "pin(clk)" $text]
-    }
-    set at [string first "timing_type : $kind" $text $start]
-    if {$start < 0 || $at < 0} {
-        error "cts: no $kind at the clock pin of $path"
-    }
-    regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
-    regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]*)"\)} $text -> index
-    return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
-}
-
-proc interpolate {table x} {
-    lassign $table index values
-    set last [expr {[llength $index] - 2}]
-    for {set k 0} {$k < $last && $x > [lindex $index [expr {$k + 1}]]} {incr k} {}
-    set x1 [lindex $index $k]
-    set x2 [lindex $index [expr {$k + 1}]]
-    set y1 [lindex $values $k]
-    set y2 [lindex $values [expr {$k + 1}]]
-    return [expr {$y1 + ($y2 - $y1) * ($x - $x1) / ($x2 - $x1)}]
-}
-
-foreach lib $::env(LIBERTY) {
-    if {[string match *cla_partition* [file tail $lib]]} {
-        set partition_late [liberty_insertion $lib max_clock_tree_path]
-    }
-}
+source flow/top/clock_report.tcl
+set partition_late $partition_tree(slow,max)
 
 # Late (slow corner, derated) arrival of the rising clock edge at a leaf;
 # a partition pin adds its own tree.
@@ -358,14 +393,15 @@ proc tap_latency {name} {
 
 # A partition pin stays inside its own budget, even where its leaves then
 # come a little before the top's. A clk1 pin counts from its own bank's read
-# registers, whose tree it hangs on.
+# registers, whose tree it hangs on; a clk0 pin, which guards no such hold,
+# comes only a little after the registers.
 proc tap_target {name} {
     switch [lindex $::tap($name) 2] {
         macro {
             if {[regexp {^(u_bank_[0-9]+)_clk1$} $name -> bank]} {
                 return [expr {[lindex [tap_latency ${bank}_read] 1] + $::macro_offset}]
             }
-            return [expr {$::leaf_target + $::macro_offset}]
+            return [expr {$::leaf_target + $::write_offset}]
         }
         partition {
             set pin [sta::find_pin [lindex $::tap($name) 3 0]]
@@ -378,47 +414,7 @@ proc tap_target {name} {
     }
 }
 
-# Early and late arrival of the rising edge at a pin, at one corner.
-proc corner_arrival {name corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [sta::find_pin $name]]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no rising arrival at $name"
-    }
-    return [list $early $late]
-}
 
-# A tap at each clk1 pin takes the delay that sets the macro after its read
-# registers. It hangs on the net above the leaf buffer of the bank's latest
-# read register at the fast corner, where the wires of that register weigh
-# most, so that the two clock paths part only in the last level. The tap
-# stands beside that leaf buffer and drives the wire out to the pin, with a
-# repeater halfway on a long one. On the leaf net itself, that wire made the
-# macro later than its target.
-estimate_parasitics -placement
-dict for {bank iterm} $read_sinks {
-    set latest ""
-    foreach leaf [lindex $tap(${bank}_read) 3] {
-        set time [lindex [corner_arrival $leaf fast] 1]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
-            set split [string last / $leaf]
-            set feed [[[$block findInst [string range $leaf 0 [expr {$split - 1}]]] findITerm CLK] getNet]
-        }
-    }
-    set leaf_buffer [[$feed getFirstOutput] getInst]
-    if {[$leaf_buffer findITerm A] ne "NULL"} {
-        set feed [[$leaf_buffer findITerm A] getNet]
-    }
-    lassign [iterm_xy [$leaf_buffer findITerm X]] x y
-    set name ${bank}_clk1
-    set net [add_clock_cell $tap_cell clk_${name}_tap $feed $x $y]
-    lassign [iterm_xy $iterm] pin_x pin_y
-    if {abs($pin_x - $x) + abs($pin_y - $y) > $tap_reach} {
-        set net [add_clock_cell $tap_cell clk_${name}_repeater $net [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]]
-    }
-    move_sinks [list $iterm] $net
-    set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "[[$iterm getInst] getName]/clk1"]]
-}
 global_connect
 detailed_placement
 
@@ -620,19 +616,11 @@ check_placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-foreach lib $::env(LIBERTY_FAST) {
-    if {[string match *cla_partition* [file tail $lib]]} {
-        set fast_partition_late [liberty_insertion $lib max_clock_tree_path]
-    }
-}
-set insertion(slow) $partition_late
-set insertion(fast) $fast_partition_late
-
 proc corner_leaf {name corner} {
     lassign [corner_arrival $name $corner] early late
     if {[string match u_partition_*/clk $name]} {
         set slew [get_property [sta::find_pin $name] slew_max_rise]
-        set late [expr {$late + [interpolate $::insertion($corner) $slew]}]
+        set late [expr {$late + [interpolate $::partition_tree($corner,max) $slew]}]
     }
     return $late
 }
@@ -640,101 +628,17 @@ proc corner_leaf {name corner} {
 set report [open $::env(FLOW_OUT)/cts_clock.rpt w]
 puts $report "# Clock latency, late edge with derate (ns), by tap; partitions count their Liberty insertion"
 puts $report [format "%-32s %-9s %6s %8s %8s %8s %8s" tap kind leaves slow_min slow_max fast_min fast_max]
-foreach corner {slow fast} {
-    set all($corner) {}
-}
 foreach name [lsort [array names tap]] {
     lassign $tap($name) buffer feed kind leaves
     set line [format "%-32s %-9s %6d" $name $kind [llength $leaves]]
     foreach corner {slow fast} {
         set times [lmap leaf $leaves {corner_leaf $leaf $corner}]
-        lappend all($corner) {*}$times
-        dict lappend by_kind $corner,$kind {*}$times
         append line [format " %8.3f %8.3f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
     puts $report $line
 }
 puts $report ""
-puts $report [format "%-32s %8s %8s %8s" "sinks" min max spread]
-foreach corner {slow fast} {
-    foreach kind {group macro partition} {
-        set times [dict get $by_kind $corner,$kind]
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        puts $report [format "%-32s %8.3f %8.3f %8.3f" "$corner $kind" $low $high [expr {$high - $low}]]
-    }
-    set low [tcl::mathfunc::min {*}$all($corner)]
-    set high [tcl::mathfunc::max {*}$all($corner)]
-    puts $report [format "%-32s %8.3f %8.3f %8.3f" "$corner all leaves" $low $high [expr {$high - $low}]]
-    set pins [lmap iterm $partition_sinks {lindex [corner_arrival "[[$iterm getInst] getName]/clk" $corner] 1}]
-    puts $report [format "%-32s %8.3f %8.3f" "$corner partition clk pins" \
-        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
-}
-
-# Read register against the bank's clk1 pin: the latest register edge must
-# come before the earliest clk1 edge by the register's hold time. The two
-# clock paths share the trunk up to a common cell, whose derates cancel.
-proc clock_path {name} {
-    set path {}
-    set split [string last / $name]
-    set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        lappend path "[$inst getName]/[[$driver getMTerm] getName]"
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            set input [$inst findITerm CLK]
-        }
-        set net [$input getNet]
-    }
-    return $path
-}
-
-puts $report ""
-puts $report [format "%-10s %-6s %8s %8s %8s %8s %8s" bank corner clk1 register common hold margin]
-set margin_worst ""
-foreach bank [lsort -dictionary [lsearch -all -inline -regexp [array names tap] {^u_bank_[0-9]+_clk1$}]] {
-    regexp {^(u_bank_[0-9]+)} $bank -> bank
-    set macro_pin $bank.u_sram.u_macro/clk1
-    set macro_path [clock_path $macro_pin]
-    set registers {}
-    foreach inst [$block getInsts] {
-        if {[string first $bank.read_data [$inst getName]] == 0} {
-            lappend registers [$inst getName]/CLK
-        }
-    }
-    foreach corner {slow fast} {
-        set clk1 [lindex [corner_arrival $macro_pin $corner] 0]
-        set margin ""
-        foreach register $registers {
-            set late [lindex [corner_arrival $register $corner] 1]
-            foreach pin [clock_path $register] {
-                if {$pin in $macro_path} {
-                    break
-                }
-            }
-            lassign [corner_arrival $pin $corner] common_early common_late
-            set credit [expr {$common_late - $common_early}]
-            set gap [expr {$clk1 - $late + $credit}]
-            if {$margin eq "" || $gap < $margin} {
-                set margin $gap
-                set worst_register $register
-                set worst_late $late
-                set worst_credit $credit
-            }
-        }
-        with_output_to_variable text [list report_checks -path_delay min \
-            -to [sta::find_pin [regsub {/CLK$} $worst_register /D]] -corner $corner -digits 4]
-        regexp {([-0-9.]+)\s+[-0-9.]+\s+library hold time} $text -> hold
-        set margin [expr {$margin - $hold}]
-        if {$margin_worst eq "" || $margin < $margin_worst} {
-            set margin_worst $margin
-        }
-        puts $report [format "%-10s %-6s %8.3f %8.3f %8.3f %8.3f %8.3f" $bank $corner $clk1 $worst_late \
-            $worst_credit $hold $margin]
-    }
-}
+set margin_worst [report_clock_figures $report]
 close $report
 puts "cts: read register margin at worst [format %.3f $margin_worst] ns"
 

@@ -117,6 +117,15 @@ foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3
     report_clock_skew -corner $corner -digits 3
 }
+source flow/top/clock_report.tcl
+set report [open $::env(FLOW_OUT)/final_clock.rpt w]
+set margin_worst [report_clock_figures $report]
+close $report
+puts "eco: read register margin at worst [format %.3f $margin_worst] ns"
+set report [open $::env(FLOW_OUT)/final_clock.rpt]
+puts -nonewline [read $report]
+close $report
+
 report_tns -digits 3
 report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT)/final_timing.rpt

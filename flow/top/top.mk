@@ -115,7 +115,7 @@ place-top: gpl-top
 cts-top: place-top
 	@$(STAGE) --name cts --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/3_place.odb $(TOP_OUT)/floorplan_plan.tcl) \
-	    $(addprefix --input ,flow/top/cts.tcl flow/scripts/repair_limits.tcl) \
+	    $(addprefix --input ,flow/top/cts.tcl flow/top/clock_report.tcl flow/scripts/repair_limits.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/4_cts.odb \
 	    --output $(TOP_OUT)/4_cts.def \
@@ -138,7 +138,7 @@ route-top: cts-top
 # and final.v come from here, also when nothing is left to repair.
 eco-top: route-top
 	@$(STAGE) --name eco --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
-	    $(addprefix --input ,$(TOP_OUT)/5_route.odb flow/top/eco.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/5_route.odb flow/top/eco.tcl flow/top/clock_report.tcl) \
 	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
 	    --set STAGE_DB=$(TOP_OUT)/5_route.odb \
 	    --set CLOCK_TREE_BUILT=1 \
@@ -147,6 +147,7 @@ eco-top: route-top
 	    --output $(TOP_OUT)/final.odb \
 	    --output $(TOP_OUT)/final.def \
 	    --output $(TOP_OUT)/final.v \
+	    --output $(TOP_OUT)/final_clock.rpt \
 	    --run "$(PNR) flow/top/eco.tcl"
 
 # ----------------------------------------------------------------------------
