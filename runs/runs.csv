@@ -15,4 +15,4 @@ top_05,cla_top,f669420,signoff layout,,,,0,0,221317,layout group passes after di
 top_06,cla_top,f669420,signoff logic,,,,,,,equiv and rtl fail on u_partition_0/scan_in[3:0] after stitching; outputs and 3332 registers proved
 checks_01,cla_top flat,f669420,flat timing,0.971,0.000,0.039,,,,func and shift at ss and ff with extracted parasitics of both levels; shift bus hold 0.747 ns at worst
 checks_01,cla_top flat,f669420,insertion delay,,,,,,,insertion 4.59-5.53 ns (at most 6.0); skew 0.936 ns (at most 0.7) fails; read registers of 7 banks short by up to 0.149 ns without the shared tree credited
-top_07,cla_top,uncommitted,signoff decks,,,,,0,221317,drc and lvs pass after the SRAM layout replaced its LEF outline in the GDS; density unchecked
+top_07,cla_top,f669420,signoff decks,,,,,0,221317,drc and lvs pass after the SRAM layout replaced its LEF outline in the GDS; density unchecked

@@ -23,7 +23,7 @@ columns of four, and the spine between them.
 The design is **not signed off**. The partition `cla_partition` has passed a
 whole sign-off run (`SIGNOFF PASS`, runs/partition_08_signoff.rst, commit
 6d8729b). The top `cla_top` is routed to GDS with four placed partitions, and
-its timing and layout checks pass when run alone, but it has not had a whole
+its timing, layout, DRC and LVS checks pass when run alone, but it has not had a whole
 run, its logic check fails on four pins, and two of the project's own checks
 fail (skew, and the reset simulation of the routed netlist, which predates the
 RTL fix). The figures below come from commit f669420 for the top and 6d8729b
@@ -49,7 +49,7 @@ and the run that measured it.
 | Utilization at the floorplan | 50% partition, 45% top | 50.1% and 44.96% | floorplan check |
 | Partition channels | at most 30 um | 20.24 um | floorplan check |
 | Cells | about 66,000 placed | 4 x 13,307 + about 7,900 top, without taps | partition_01 |
-| DRC and LVS | clean | partition clean; top not run whole | partition_08 |
+| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | partition_08, top_07 |
 | Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 at the top | bench_01 |
 | Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | checks_01 |
@@ -77,7 +77,8 @@ Open, each with its figure in `signoff/pending`:
   planned fix.
 - The reset simulation of the routed top, whose netlist predates the RTL that
   resets `m_axis_tlast` and `m_axis_tuser` (commit 8766284).
-- A whole sign-off run of the top, with its DRC and LVS, and RTL freeze.
+- A whole sign-off run of the top (its timing, layout, DRC and LVS groups
+  pass run alone), the top's LEF and Liberty hand-off views, and RTL freeze.
 
 ## Using the repository
 
