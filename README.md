@@ -24,9 +24,8 @@ The design is **not signed off**. The partition `cla_partition` has passed a
 whole sign-off run (`SIGNOFF PASS`, runs/partition_08_signoff.rst, commit
 6d8729b). The top `cla_top` is routed to GDS with four placed partitions, and
 its timing, layout, DRC and LVS checks pass when run alone, but it has not had a whole
-run, its logic check fails on four pins, and two of the project's own checks
-fail (skew, and the reset simulation of the routed netlist, which predates the
-RTL fix). The figures below come from commit f669420 for the top and 6d8729b
+run, its logic check fails on four pins, and one of the project's own
+checks fails (skew across both levels). The figures below come from commit f669420 for the top and 6d8729b
 for the partition unless a row names another run.
 
 ## Targets and results
@@ -75,8 +74,6 @@ Open, each with its figure in `signoff/pending`:
 - Sign-off's equivalence of the top, which compares partition 0's four scan
   inputs after stitching; a multiplexer on `scan_en` in front of them is the
   planned fix.
-- The reset simulation of the routed top, whose netlist predates the RTL that
-  resets `m_axis_tlast` and `m_axis_tuser` (commit 8766284).
 - A whole sign-off run of the top (its timing, layout, DRC and LVS groups
   pass run alone), the top's LEF and Liberty hand-off views, and RTL freeze.
 
