@@ -44,10 +44,15 @@ that the tree builder made for the read registers, clk1 reached +0.10 ns
 before routing, but the flat check of the routed top found seven banks
 short by up to 0.15 ns, since the registers' own tree took a different
 share of the extracted wires. Each bank's read registers now have a tree
-of their own: a driver at their center feeds one leaf buffer for each half
-of them and the tap of clk1, which is aimed 0.25 ns after the registers and
-drives the wire on to the pin. The clk0 pins, which guard no such hold,
-are aimed 0.10 ns after the registers.
+of their own: a driver at their center feeds branch buffers, each with up
+to six leaf buffers for groups of at most four registers within 150 um,
+and the tap of clk1, which is aimed 0.20 ns after the registers and drives
+the wire on to the pin. Leaves of sixteen registers had left 48 register
+clock pins at 278 ps of slew at the typical corner (at most 150 ps), leaves
+of eight, one of which reached from the spine to the east edge, 16 at
+332 ps, and one driver for all leaves 14 leaf inputs at 0.504 ns (at most
+0.5). The clk0 pins, which
+guard no such hold, are aimed 0.05 ns after the registers.
 
 The runs compare as follows (slow corner, late edge with derate, at the
 tree stage on placement estimates; the last row also after routing, on
@@ -82,15 +87,15 @@ extracted wires).
      - 3.55 to 3.56
      - 0.101
    * - Own tree for the read registers and clk1 (kept)
-     - 4.88 to 5.20
-     - 5.08 to 5.53
+     - 4.87 to 5.30
+     - 5.03 to 5.50
      - 3.56 to 3.59
-     - 0.056
+     - 0.069
    * - The same, routed and extracted
-     - 4.70 to 5.13
-     - 4.86 to 5.53
-     - 3.36 to 3.41
-     - 0.088
+     - 4.74 to 5.40
+     - 4.87 to 5.60
+     - 3.38 to 3.44
+     - 0.065
 
 The ECO stage writes the same figures on the extracted wires
 (``final_clock.rpt``); its summary and two banks are shown below. A
@@ -99,29 +104,32 @@ partition counts as its pin plus the latest leaf of its Liberty view.
 ::
 
    late edge with derate             min      max   spread
-   slow register                   4.704    5.126    0.421
-   slow macro                      4.856    5.532    0.676
-   slow partition                  4.619    4.676    0.056
-   slow both levels                4.619    5.532    0.913
-   slow partition clk pins         3.356    3.413
+   slow register                   4.738    5.404    0.666
+   slow macro                      4.873    5.602    0.728
+   slow partition                  4.644    4.700    0.056
+   slow both levels                4.644    5.602    0.958
+   slow partition clk pins         3.382    3.437
 
    bank       corner     clk1 register   shared     hold   margin
-   u_bank_2   fast      1.757    1.867    0.161   -0.037    0.088
-   u_bank_7   fast      1.851    1.907    0.160   -0.038    0.141
+   u_bank_2   fast      1.758    1.884    0.151   -0.040    0.065
+   u_bank_7   fast      1.868    1.996    0.154   -0.040    0.066
 
 The partition's own tree takes only 1.24 ns, and its pin may not pass
 3.6 ns, so its leaves end 0.1 to 0.2 ns before the top's registers. After
 the tree the constraints are read again with the tree flagged as built,
 and setup and hold are repaired at both corners on placement estimates
-(margins 0.2 and 0.1 ns). Setup then reads 0.222 ns at the slow corner and
-hold 0.100 ns at the fast one, against -0.608 and -0.188 ns before the
-repair. The stage runs in 18 s on 4 threads.
+(margins 0.2 and 0.1 ns). Setup then reads 0.268 ns at the slow corner and
+hold 0.100 ns at the fast one, against -0.543 and -0.151 ns before the
+repair. The stage runs in 16 s on 4 threads.
 
 The balance holds on placement estimates only. On the extracted wires the
-trunk comes out faster and some register groups slower, so the registers
-spread over 0.42 ns, the partition pins fall 0.2 ns below their aim and
-the latencies of both levels spread over 0.91 ns, against the 0.7 ns of the
-specification. The earliest registers (4.70 ns) also lie below the 4.9 ns
-that the specification gives them. A second balance on the extracted wires,
+trunk comes out faster and some register groups slower, so the partition
+pins fall 0.2 ns below their aim and the latencies of both levels spread
+over 0.96 ns, against the 0.7 ns of the specification (0.68 ns before
+routing). The earliest registers (4.74 ns) lie below the 4.9 ns that the
+specification gives them, and the latest SRAM pin (5.602 ns) lies at its
+5.6 ns. The
+read registers of bank 7 spread over 0.33 ns already before routing, and
+the balance lifts them above the floor as a whole. A second balance on the extracted wires,
 in the ECO stage, was not done. The partition leaves come from the Liberty
 view, not from flat timing.

@@ -11,11 +11,11 @@ The route stage (``make route-top``, ``flow/top/route.tcl``) reads the
 tree stage's database with both corners, routes signals on met1 to met5 and
 the clock on met3 to met5, and is judged at global route first. The power
 grid keeps its met4 straps in the channels and the spine and its met5
-straps over the die. At full track capacity the first routes ran 21,382
-tracks over on 9,857 gcell edges, which the rounds of rip-up removed. The
+straps over the die. At full track capacity the first routes ran 20,316
+tracks over on 9,896 gcell edges, which the rounds of rip-up removed. The
 global route ends with no overflow and 9.1% of the resources in use. Its
-tightest area, at the west edge of bank 5 (1642, 1711 um), lies at 113% of
-what detailed routing can fill, and 0.8% of the die lies over 100%. No
+tightest area, at the spine's west edge in C1 (828, 2167 um), lies at 115%
+of what detailed routing can fill, and 1.1% of the die lies over 100%. No
 capacity reduction, channel or blockage was needed, and the detailed route
 ends with no violation.
 
@@ -38,20 +38,24 @@ whose gate area is 0.213 um2.
         (ratio 857.69, at most 400.00) and 1 more
 
 Before global route, every partition input on a net that spans 150 um or
-more now gets a ``diode_2`` beside its pin (473 diodes). OpenROAD's
-``check_antennas`` on the routed DEF then finds no violation. The antenna
-repair on the global routes adds 91 more diodes and about 480 jumpers.
+more now gets a ``diode_2`` beside its pin (426 diodes on the last run).
+OpenROAD's ``check_antennas`` on the routed DEF then finds no violation.
+The antenna repair on the global routes adds 73 more diodes and about 550
+jumpers.
 
-After repair on the global routes (206 buffers and 470 hold buffers), the
-ECO stage
-(``eco.tcl``) extracts the routed design with the kit's maximum RC rules
-for the slow corner and minimum RC rules for the fast one. It repairs only
-what fails there. On the last run that was one slew of 0.502 ns against
-the 0.5 ns limit, cleared by ``repair_design`` with a 20% margin (13
-buffers, 16 cells resized) and the reroute of 53 nets. An earlier ECO that also ran the setup and hold repair
-for such a slew resized cells across the die and cost 0.19 ns of setup, so
-each repair now runs only where its own check fails. The timing of the
-stages compares as follows.
+After repair on the global routes (222 buffers and 568 hold buffers), the
+ECO stage (``eco.tcl``) extracts the routed design with the kit's maximum RC rules
+for the slow corner and minimum RC rules for the fast one, and repairs
+what fails there, in up to two rounds. Sign-off's extraction read the slew
+at an SRAM address pin 5% above the stage's own (0.503 against 0.478 ns),
+over the 0.5 ns limit, so the stage holds every slew to 0.47 ns. On the
+last run four pins lay over that. ``repair_design`` with a 20% margin (54
+buffers, 74 cells resized) and a hold repair behind it (242 hold buffers)
+cleared them in one round, and 786 nets were routed again. An ECO that also
+ran the setup repair for such slews resized cells across the die and cost
+0.19 ns of setup, so setup is repaired only where it fails. One that left
+out the hold repair ended at -0.026 ns of hold at the fast corner. The
+timing of the stages compares as follows.
 
 .. list-table::
    :header-rows: 1
@@ -62,36 +66,36 @@ stages compares as follows.
      - Setup, fast (ns)
      - Hold, fast (ns)
    * - Tree, repaired (placement estimates)
-     - 0.231
-     - 0.239
-     - 2.291
+     - 0.268
+     - 0.325
+     - 2.313
      - 0.100
    * - Global routes
-     - 0.477
-     - 0.200
-     - 2.506
-     - 0.030
+     - 0.395
+     - 0.297
+     - 2.489
+     - 0.050
    * - Global routes, repaired
-     - 0.644
-     - 0.405
-     - 2.469
-     - 0.115
+     - 0.560
+     - 0.357
+     - 2.467
+     - 0.109
    * - Extracted, routed
-     - 0.510
-     - 0.404
-     - 2.491
-     - 0.102
-   * - Extracted, after the ECO
-     - 0.322
-     - 0.295
-     - 2.419
-     - 0.063
+     - 0.424
+     - 0.339
+     - 2.489
+     - 0.104
+   * - Extracted, after the ECO (final)
+     - 0.236
+     - 0.459
+     - 2.417
+     - 0.134
 
 The slow corner binds on partition 3's lockup latch to ``scan_out[3]``, a
 half cycle across the die against the mean clock arrival. The top holds
-19,857 placed cells of 221,317 um2 besides its macros (47.5% utilization
-with the macros) and 2,453 mm of signal wire. The route stage takes 34 s
-and the ECO stage 22 s on 4 threads.
+20,035 placed cells of 224,164 um2 besides its macros (47.6% utilization
+with the macros) and 2,459 mm of signal wire. The route stage takes 25 s
+and the ECO stage 29 s on 4 threads.
 
 The GDS stage (``flow/top/top_gds.py``) merges ``final.def`` with the
 kit's cell layouts, the SRAM layout and the partition's ``final.gds`` in
@@ -102,6 +106,5 @@ first copy of each cell is kept. The SRAM's LEF names no ``FOREIGN``
 cell, so the DEF reader first drew its LEF outline in place of its layout,
 which LVS found (run 07); every macro now takes its layout. ``final.gds``
 holds four placed ``cla_partition`` instances and eight SRAMs in 355 cells,
-and the stage takes 12 s.
-Antennas into the SRAM inputs stay unchecked, since their LEF states no
-gate area.
+and the stage takes 13 s. Antennas into the SRAM inputs stay unchecked,
+since their LEF states no gate area.

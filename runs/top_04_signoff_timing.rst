@@ -33,10 +33,14 @@ The second run failed on one clock pin, the input of the tree builder's
 first buffer under a register group 0.9 mm from its trunk node, at 0.588 ns
 of slew (at most 0.5). A group whose center lies over 700 um from its
 trunk node now gets a buffered wire from its tap to that center, and the
-taps take ``clkbuf_16``. The same run of the tree also hung each clk1 pin
-on its read registers' tree (run 02). The fourth run has the diodes at the
-partition inputs and the narrower ECO of run 03. The runs compare as
-follows, with the worst slack over both modes and the three corners.
+taps take ``clkbuf_16``. The third run passed every check. The read
+registers then got a tree of their own (run 02), whose first forms failed
+the clock slew at the typical corner (48, then 16 register clock pins at
+up to 332 ps) and the slew at the leaf inputs (14 pins at 0.504 ns). With
+branch buffers and small leaves the clocks passed, and one slew at an SRAM
+address pin (0.503 ns) failed, which the ECO stage now repairs against
+0.47 ns (run 03). The runs compare as follows, with the worst slack over
+both modes and the three corners.
 
 .. list-table::
    :header-rows: 1
@@ -53,13 +57,25 @@ follows, with the worst slack over both modes and the three corners.
      - 0.815
      - 0.043
      - slew (2)
-   * - Tree of run 02, buffered group wires
+   * - Buffered group wires, clk1 on the builder's read tree
      - 0.754
      - 0.096
      - none
-   * - Partition input diodes, narrower ECO (kept)
+   * - Partition input diodes, narrower ECO
      - 0.668
      - 0.035
+     - none
+   * - Own read tree, leaves of 16 and 8
+     - 0.977, 0.984
+     - 0.106, 0.087
+     - clock slew (2), slew (2)
+   * - Own read tree, branches and leaves of 4
+     - 0.867
+     - 0.099
+     - slew (2)
+   * - Slews held to 0.47 ns in the ECO (kept)
+     - 0.684
+     - 0.127
      - none
 
 Setup binds at the slow corner on partition 3's lockup latch to
@@ -72,16 +88,16 @@ figures below, for the top's own registers.
    * - Figure
      - Value
    * - Mean clock arrival, slow corner (midway between early and late)
-     - 4.693 ns
+     - 4.705 ns
    * - Clock skew
-     - 0.356 ns
+     - 0.662 ns
    * - Port skew (at most 0.3 ns, 0.5 ns with macros)
-     - 0.120 ns
+     - 0.160 ns
    * - Clock slew at the typical corner (at most 150 ps)
-     - 117 ps
+     - 112 ps
 
-The flow's own extracted slacks (0.322 ns setup at the slow corner, 0.063 ns
-hold at the fast one) lie on the pessimistic side for setup and 28 ps on
-the optimistic side for hold. The timing group takes about 2.7 minutes on
-4 cores. Flat timing across both levels, the partition leaves and the read
-register margin of each bank are not judged here.
+The flow's own extracted slacks (0.236 ns setup at the slow corner, 0.134 ns
+hold at the fast one) lie on the pessimistic side of these. The timing
+group takes about 2.5 minutes on 4 cores. Flat timing across both levels,
+the partition leaves and the read register margin of each bank are not
+judged here.

@@ -20,7 +20,8 @@ macros. The first run passed every check but one.
 
 The router's own antenna check had passed these nets. The route stage now
 puts a diode beside every partition input on a long net (run 03), and the
-second run passed every check. Its figures are listed below.
+second run passed every check, as did the run on the final layout with the
+read registers' own clock trees. Its figures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +29,15 @@ second run passed every check. Its figures are listed below.
    * - Figure
      - Value
    * - Placed cells, macros aside
-     - 19,857 (221,317 um2)
+     - 20,035 (224,164 um2)
    * - Utilization, cells, taps and macros over the core
      - 47.5%
    * - Signal wire and vias
-     - 2,453 mm, 177,861 vias
+     - 2,459 mm, 181,229 vias
    * - Router violations
      - 0
    * - Power at ``ss_100C_1v60`` on the bench's workload
-     - 130.5 mW, of which 97.8 mW in the macros and 13.6 mW in the clock
+     - 131.3 mW, of which 97.8 mW in the macros and 14.5 mW in the clock
    * - Static IR drop
      - 0.198% (3.16 mV)
 
@@ -59,4 +60,4 @@ Antennas into the SRAM inputs are not checked, since the macro's LEF gives
 no gate area, and the SRAMs' power is only the 6 mW that the configuration
 states for each. Each partition counts with the 3.195 mW of its own run.
 The IR drop is taken with ideal supplies at the met5 strap ends of the
-west and east margins. The group takes about 6 minutes on 4 cores.
+west and east margins. The group takes about 5 minutes on 4 cores.

@@ -11,7 +11,8 @@ The logic group (size, equiv, rtl, structure, crossings, frozen) compares
 the netlist of ``final.def`` with the synthesized netlist and with the RTL,
 with ``scan_en`` held at 0 and the scan ports left out, as the
 ``[[inserted]]`` entry states. It failed two checks on the same four
-points, and passed the rest.
+points, and passed the rest. On the final layout the two checks read open,
+since the pending list now names the four points.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ points, and passed the rest.
    * - Check
      - Result
    * - size
-     - 7,862 cells, buffers and ties aside (at most 30,000)
+     - 7,878 cells, buffers and ties aside (at most 30,000)
    * - equiv
      - 36 of 36 outputs and 3,332 of 3,332 registers, with their clocks and
        resets, proved equal; 4 of 1,016 partition inputs differ

@@ -21,7 +21,8 @@ The SRAM cell in the GDS held only the shapes of its LEF (pins and
 obstructions, no subcell), because the SRAM's LEF names no ``FOREIGN``
 cell and KLayout's DEF reader then draws the LEF outline. The GDS stage now
 takes the layout of every macro from the given GDS files, and the second
-run passed both checks.
+run passed both checks, as did the run on the final layout with the read
+registers' own clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +37,6 @@ run passed both checks.
      - pass
      - 11 of 11 items
 
-DRC takes 31 minutes on one core (KLayout's ``sky130A_mr.drc``) and LVS 17
+DRC takes 29 minutes on one core (KLayout's ``sky130A_mr.drc``) and LVS 16
 minutes (Magic extraction), side by side. Density was not checked, and no
 fill shapes were added to the GDS.

@@ -24,11 +24,12 @@ set group_tile      300.0
 set tap_reach       400.0
 set group_reach     700.0
 set taps_per_driver 6
-set read_leaf_size  8
+set read_leaf_size  4
+set read_leaf_reach 150.0
 set leaf_target     5.00
 set leaf_floor      4.93
-set macro_offset    0.25
-set write_offset    0.10
+set macro_offset    0.20
+set write_offset    0.05
 set partition_max   3.60
 set partition_guard 0.05
 
@@ -218,41 +219,36 @@ foreach iterm $macro_sinks {
 }
 
 # Halves a set of pins across its wider side until no part holds more
-# than the limit.
-proc split_near {iterms limit} {
-    if {[llength $iterms] <= $limit} {
-        return [list $iterms]
-    }
+# than the limit or spans more than the reach.
+proc split_near {iterms limit reach} {
     set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
     set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] == 1 || ([llength $iterms] <= $limit && $width + $height <= $reach)} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set ranked [lmap entry [lsort -real -index 1 [lmap iterm $iterms {
         list $iterm [lindex [iterm_xy $iterm] $axis]
     }]] {lindex $entry 0}]
     set half [expr {[llength $ranked] / 2}]
-    return [concat [split_near [lrange $ranked 0 [expr {$half - 1}]] $limit] \
-        [split_near [lrange $ranked $half end] $limit]]
+    return [concat [split_near [lrange $ranked 0 [expr {$half - 1}]] $limit $reach] \
+        [split_near [lrange $ranked $half end] $limit $reach]]
 }
 
 # A bank's read registers and its clk1 pin get a tree of their own: a
-# driver at the registers' center feeds one leaf buffer for each group of
-# at most eight nearby ones, and the tap of clk1, so that the two clock
-# paths part only below that driver and the derates on their own parts stay
-# small. The clk1 tap takes the delay that sets the macro after its read
-# registers, and drives the wire on to the pin, with a repeater halfway on
-# a long one.
+# driver at the registers' center feeds branch buffers, each with a few
+# leaf buffers for groups of at most four registers within 150 um, and the
+# tap of clk1, so that the two clock paths part only below that driver and
+# the derates on their own parts stay small. The clk1 tap takes the delay
+# that sets the macro after its read registers, and drives the wire on to
+# the pin, with a repeater halfway on a long one.
 proc add_read_tree {bank net node_x node_y x y iterms} {
-    # The driver stands at the middle of the registers' span, so that no
-    # leaf hangs far out at one side.
-    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     set driver [lindex [add_trunk clk_${bank}_read_wire $net [list $node_x $node_y] [list $x $y] 1 \
         $::tap_reach] end 0]
-    set k 0
-    foreach part [split_near $iterms $::read_leaf_size] {
+    set leaves {}
+    foreach part [split_near $iterms $::read_leaf_size $::read_leaf_reach] {
         set sum_x 0.0
         set sum_y 0.0
         foreach iterm $part {
@@ -260,10 +256,24 @@ proc add_read_tree {bank net node_x node_y x y iterms} {
             set sum_x [expr {$sum_x + $px}]
             set sum_y [expr {$sum_y + $py}]
         }
-        set leaf [add_clock_cell $::tap_cell clk_${bank}_read_leaf$k $driver \
-            [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
-        move_sinks $part $leaf
-        incr k
+        lappend leaves [list $part [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    }
+
+    # Leaves hang on branch buffers, a few leaves to a branch, west to east.
+    set leaves [lsort -real -index 1 $leaves]
+    set branches [expr {int(ceil([llength $leaves] / double($::taps_per_driver)))}]
+    set k 0
+    for {set b 0} {$b < $branches} {incr b} {
+        set group [lrange $leaves [expr {$b * [llength $leaves] / $branches}] \
+            [expr {($b + 1) * [llength $leaves] / $branches - 1}]]
+        set branch_x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
+        set branch_y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
+        set branch [add_clock_cell $::tap_cell clk_${bank}_read_branch$b $driver $branch_x $branch_y]
+        foreach leaf $group {
+            lassign $leaf part leaf_x leaf_y
+            move_sinks $part [add_clock_cell $::tap_cell clk_${bank}_read_leaf$k $branch $leaf_x $leaf_y]
+            incr k
+        }
     }
     set iterm [dict get $::read_sinks $bank]
     set name ${bank}_clk1

@@ -10,6 +10,11 @@ set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
 
+# The sign-off's extraction read the slew at an SRAM address pin 5% above
+# this one's, and 3 ps over the 0.5 ns limit, so the stage holds every slew
+# to 0.47 ns.
+set_max_transition 0.47 [current_design]
+
 # Maximum RC at the slow corner, minimum RC at the fast one.
 proc extract_corners {} {
     foreach {corner rules} [list slow $::env(RCX_RULES_MAX) fast $::env(RCX_RULES_MIN)] {
@@ -31,8 +36,12 @@ proc report_corners {when} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
 
+# Pins over a slew, load or fanout limit at any corner.
 proc limit_violations {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    regexp -all {VIOLATED} $text
 }
 
 # ----------------------------------------------------------------------------
@@ -49,7 +58,11 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+# A round's new wires can leave a few slews of their own, so a second
+# round repairs what the first one left.
+set rounds 0
+while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 2} {
+    incr rounds
     foreach inst [$block getInsts] {
         set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
     }
@@ -62,15 +75,14 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     if {$setup < 0} {
         repair_timing -setup -skip_pin_swap -setup_margin 0.05
     }
-    if {$hold < 0} {
-        repair_timing -hold -skip_pin_swap -hold_margin 0.05
-    }
 
     # Hold buffers strung over long wires left slews a few picoseconds over
-    # the limit once routed, which a margin of 20% clears.
+    # the limit once routed, which a margin of 20% clears. Its new buffers
+    # can take hold slack, so hold is repaired after it.
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 20
     set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -skip_pin_swap -hold_margin 0.05
     detailed_placement
 
     # New, moved and resized cells lose the wires of their nets, which are
@@ -105,8 +117,13 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
     check_antennas -report_file $::env(FLOW_OUT)/eco_antennas.rpt
 
     extract_corners
-    report_corners repaired
-} else {
+    report_corners "repair round $rounds"
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set limits [limit_violations]
+    puts "eco: after round $rounds, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits limit violations"
+}
+if {$rounds == 0} {
     puts "eco: nothing to repair"
 }
 
