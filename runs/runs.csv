@@ -8,11 +8,11 @@ partition_06,cla_partition,e18db08,signoff layout and decks,,,,0,0,120089,layout
 partition_07,cla_partition,e18db08,signoff logic,,,,,,,size equiv rtl structure crossings pass; 25 count tree points rest on random runs
 top_01,cla_top,4c99d85,placement,0.105,0.000,0.472,,,,placed with the partition's placed views; ideal clock; 5699 repair buffers
 partition_08,cla_partition,6d8729b,signoff,0.420,0.000,0.101,0,0,120089,whole sign-off run: SIGNOFF PASS after the count assertion was held off in scan
-top_02,cla_top,uncommitted,clock tree,0.268,0.000,0.100,,,,trunk up the spine and H in C1; 110 balanced taps; own tree for read registers and clk1; routed: registers 4.74-5.40 ns; partition pins 3.38-3.44 ns; read register margin 0.065 ns; spread 0.96 ns
-top_03,cla_top,uncommitted,route and eco,0.236,0.000,0.134,0,0,224164,no overflow at full track capacity; pins kept off the south strap ends; 426 diodes at partition inputs; ECO holds slews to 0.47 ns
-top_04,cla_top,uncommitted,signoff timing,0.684,0.000,0.127,,,,timing group passes; clock skew 0.662 ns; port skew 0.160 ns; clock slew 112 ps
-top_05,cla_top,uncommitted,signoff layout,,,,0,0,224164,layout group passes after diodes at partition inputs (4 antenna nets before); IR drop 0.198%; 131.3 mW
-top_06,cla_top,uncommitted,signoff logic,,,,,,,equiv and rtl open on u_partition_0/scan_in[3:0] after stitching; outputs and 3332 registers proved
+top_02,cla_top,1bf9d5c,clock tree,0.268,0.000,0.100,,,,trunk up the spine and H in C1; 110 balanced taps; own tree for read registers and clk1; routed: registers 4.74-5.40 ns; partition pins 3.38-3.44 ns; read register margin 0.065 ns; spread 0.96 ns
+top_03,cla_top,1bf9d5c,route and eco,0.236,0.000,0.134,0,0,224164,no overflow at full track capacity; pins kept off the south strap ends; 426 diodes at partition inputs; ECO holds slews to 0.47 ns
+top_04,cla_top,1bf9d5c,signoff timing,0.684,0.000,0.127,,,,timing group passes; clock skew 0.662 ns; port skew 0.160 ns; clock slew 112 ps
+top_05,cla_top,1bf9d5c,signoff layout,,,,0,0,224164,layout group passes after diodes at partition inputs (4 antenna nets before); IR drop 0.198%; 131.3 mW
+top_06,cla_top,1bf9d5c,signoff logic,,,,,,,equiv and rtl open on u_partition_0/scan_in[3:0] after stitching; outputs and 3332 registers proved
 checks_01,cla_top flat,f669420,flat timing,0.971,0.000,0.039,,,,func and shift at ss and ff with extracted parasitics of both levels; shift bus hold 0.747 ns at worst
 checks_01,cla_top flat,f669420,insertion delay,,,,,,,insertion 4.59-5.53 ns (at most 6.0); skew 0.936 ns (at most 0.7) fails; read registers of 7 banks short by up to 0.149 ns without the shared tree credited
-top_07,cla_top,uncommitted,signoff decks,,,,,0,224164,drc and lvs pass after the SRAM layout replaced its LEF outline in the GDS; density unchecked
+top_07,cla_top,1bf9d5c,signoff decks,,,,,0,224164,drc and lvs pass after the SRAM layout replaced its LEF outline in the GDS; density unchecked
