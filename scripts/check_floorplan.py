@@ -39,6 +39,7 @@ SRAM_WRITE   = re.compile(r"^din0\[")
 PHYSICAL = re.compile(r"WELLTAP|SPACER|ANTENNACELL|ENDCAP")
 PHYSICAL_NAME = re.compile(r"__(decap|fill|tap)")
 FOLLOWERS = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
+SCAN_MUX = re.compile(r"^scan_entry_mux_\d+$")
 
 
 # ----------------------------------------------------------------------------
@@ -390,7 +391,12 @@ def check_scan(report, level, design, lef, require):
             following = []
             for current in frontier:
                 for comp, pin in loads.get(current, []):
-                    if comp == "PIN" or pin != "A" or not FOLLOWERS.search(components[comp]["master"]):
+                    if comp == "PIN":
+                        continue
+                    # Shift mode passes A1 of the multiplexers on scan_en
+                    # in front of partition 0.
+                    through = pin == "A1" and SCAN_MUX.match(comp)
+                    if not through and (pin != "A" or not FOLLOWERS.search(components[comp]["master"])):
                         continue
                     out = pin_net.get((comp, "X")) or pin_net.get((comp, "Y"))
                     if out and out not in seen:

@@ -15,6 +15,10 @@ import netlist  # noqa: E402
 
 CHAINS = 4
 LOCKUP = re.compile(r"(^|/)g_chain\[\d+\]\.u_lockup\.")
+# The layout puts a multiplexer on scan_en in front of each chain's entry
+# into partition 0: shift mode passes its A1 input, the top's part of the
+# chain, and its A0 input, the scan_in port, is the functional path.
+SCAN_MUX = re.compile(r"^scan_entry_mux_\d+$")
 
 
 def level(name):
@@ -37,6 +41,12 @@ def next_elements(design, net):
                 found.append((instance, pin, inversions))
             elif cell.kind == "latch" and LOCKUP.search(instance.name) and pin in cell.data_pins:
                 found.append((instance, pin, inversions))
+            elif SCAN_MUX.match(instance.name):
+                if pin == "A1":
+                    for out in [n for p, n in instance.pins.items() if p in cell.outputs]:
+                        if out not in seen:
+                            seen.add(out)
+                            stack.append((out, inversions))
             elif cell.is_follower:
                 # Dummy clock loads are buffers with no output net
                 for out in [n for p, n in instance.pins.items() if p in cell.outputs]:

@@ -3,8 +3,11 @@
 # Top flops into chains ahead of partition 0
 # ============================================================================
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+set mux_cell sky130_fd_sc_hd__mux2_2
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ----------------------------------------------------------------------------
 # Chain ends
@@ -78,7 +81,23 @@ foreach i $chains {
         $scan_data connect $previous
         set previous [[$inst findITerm Q] getNet]
     }
+    # In functional mode partition 0 keeps the scan_in port that the RTL
+    # gives it, so that only shift mode sees the top's flops in front of
+    # it: a multiplexer on scan_en picks the end of the top's part of the
+    # chain (A1) or the port (A0).
+    lassign [$entry($i) getAvgXY] found x y
+    if {!$found} {
+        error "scan_stitch: no shape at [$head_partition getName]/scan_in\[$i\]"
+    }
+    set mux [odb::dbInst_create $block [$db findMaster $mux_cell] scan_entry_mux_$i]
+    set entry_net [odb::dbNet_create $block scan_entry_$i]
+    [$mux findITerm A0] connect $source($i)
+    [$mux findITerm A1] connect $previous
+    [$mux findITerm S] connect $scan_enable
+    [$mux findITerm X] connect $entry_net
+    $mux setLocation [expr {$x - round(10.0 * $micron)}] $y
+    $mux setPlacementStatus PLACED
     $entry($i) disconnect
-    $entry($i) connect $previous
+    $entry($i) connect $entry_net
     puts "scan_stitch: chain $i holds [llength $order($i)] top flops ahead of [$head_partition getName]"
 }
