@@ -24,6 +24,7 @@ set group_tile      300.0
 set tap_reach       400.0
 set group_reach     700.0
 set taps_per_driver 6
+set read_branch_size 3
 set read_leaf_size  4
 set read_leaf_reach 150.0
 set leaf_target     5.00
@@ -58,9 +59,7 @@ puts "cts: [llength $partition_sinks] partition pins, [llength $macro_sinks] SRA
 # ----------------------------------------------------------------------------
 # Cell and net helpers
 # ----------------------------------------------------------------------------
-proc to_dbu {value} {
-    return [expr {round($value * $::micron)}]
-}
+source flow/top/clock_chain.tcl
 
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -72,17 +71,6 @@ proc iterm_xy {iterm} {
     return [list [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
 }
 
-# A clock cell clk_NAME at x y (um) on input, driving a new net clknet_NAME.
-proc add_clock_cell {master name input x y} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set output [odb::dbNet_create $::block [regsub {^clk_} $name clknet_]]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    $inst setLocation [to_dbu $x] [to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $output
-}
 
 # Buffers in series from one point to another, no gap over the step, with
 # the first at the start unless the input already drives from there. Gives
@@ -259,9 +247,11 @@ proc add_read_tree {bank net node_x node_y x y iterms} {
         lappend leaves [list $part [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
     }
 
-    # Leaves hang on branch buffers, a few leaves to a branch, west to east.
+    # Leaves hang on branch buffers, three leaves to a branch, west to east.
     set leaves [lsort -real -index 1 $leaves]
-    set branches [expr {int(ceil([llength $leaves] / double($::taps_per_driver)))}]
+    # Six leaves on a branch, spread over a bank's read registers, left a
+    # clock slew of 0.53 ns once routed.
+    set branches [expr {int(ceil([llength $leaves] / double($::read_branch_size)))}]
     set k 0
     for {set b 0} {$b < $branches} {incr b} {
         set group [lrange $leaves [expr {$b * [llength $leaves] / $branches}] \
@@ -434,83 +424,8 @@ detailed_placement
 # Each tap gets a chain of delay cells ahead of it, so that its latest leaf
 # lands on the target and its earliest stays above the floor. The SRAM pins
 # come a little after the registers, so that the read registers are clocked
-# before the macro's hold on dout1 ends.
-
-# The chain is the set of delay cells whose sum comes nearest the delay,
-# with the delay of each cell as measured in the last round: up to two of
-# each delay cell and two clock buffers for the last steps.
-proc chain_for {delay} {
-    set delays $::cell_delay
-    set long [lindex [dict keys $delays] 0]
-    set step [dict get $delays $long]
-    set sums [dict create {} 0.0]
-    foreach master [lrange [dict keys $delays] 1 end-3] {
-        foreach {chain sum} $sums {
-            foreach count {1 2} {
-                dict set sums [concat $chain [lrepeat $count $master]] \
-                    [expr {$sum + $count * [dict get $delays $master]}]
-            }
-        }
-    }
-    foreach round {1 2} {
-        foreach {chain sum} $sums {
-            foreach master [lrange [dict keys $delays] end-2 end] {
-                dict set sums [concat $chain $master] [expr {$sum + [dict get $delays $master]}]
-            }
-        }
-    }
-    set best {}
-    set best_error ""
-    for {set a 0} {$a <= int($delay / $step) + 1} {incr a} {
-        foreach {chain sum} $sums {
-            set error [expr {abs($delay - $a * $step - $sum)}]
-            if {$best_error eq "" || $error < $best_error - 1e-9} {
-                set best_error $error
-                set best [concat [lrepeat $a $long] $chain]
-            }
-        }
-    }
-    return $best
-}
-
-proc chain_sum {chain} {
-    set sum 0.0
-    foreach master $chain {
-        set sum [expr {$sum + [dict get $::cell_delay $master]}]
-    }
-    return $sum
-}
-
-proc set_chain {name chain} {
-    lassign $::tap($name) buffer feed
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    while {$net ne $feed} {
-        set driver [[$net getFirstOutput] getInst]
-        set upstream [[$driver findITerm A] getNet]
-        $input disconnect
-        $input connect $upstream
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $upstream
-    }
-    lassign [$buffer getLocation] x y
-    set k 0
-    set ::chain_cells($name) $chain
-    set ::chain_guess($name) [chain_sum $chain]
-    foreach master $chain {
-        set net [add_clock_cell $master clk_${name}_delay$k $net [expr {$x / double($::micron)}] \
-            [expr {$y / double($::micron)}]]
-        incr k
-    }
-    $input disconnect
-    $input connect $net
-    return $k
-}
-
-proc late_at {iterm} {
-    get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
+# before the macro's hold on dout1 ends. The chains and their cells are
+# built by the procedures of clock_chain.tcl.
 
 # Delay cells with their delay at the slow corner, late, in ns, as a first
 # guess; each round measures them in place. A chain that came out longer

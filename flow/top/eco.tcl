@@ -5,49 +5,18 @@
 
 source flow/scripts/read_design.tcl
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-set_routing_layers -signal met1-met5 -clock met3-met5
 set block [ord::get_db_block]
+source flow/top/routed.tcl
 
 # The sign-off's extraction read the slew at an SRAM address pin 5% above
 # this one's, and 3 ps over the 0.5 ns limit, so the stage holds every slew
 # to 0.47 ns.
 set_max_transition 0.47 [current_design]
 
-# Maximum RC at the slow corner, minimum RC at the fast one.
-proc extract_corners {} {
-    foreach {corner rules} [list slow $::env(RCX_RULES_MAX) fast $::env(RCX_RULES_MIN)] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::env(FLOW_OUT)/eco_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(FLOW_OUT)/eco_$corner.spef
-    }
-}
-
-proc report_corners {when} {
-    foreach corner {slow fast} {
-        puts "setup at $corner, $when"
-        report_check_types -max_delay -corner $corner -digits 3
-        puts "hold at $corner, $when"
-        report_check_types -min_delay -corner $corner -digits 3
-    }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-}
-
-# Pins over a slew, load or fanout limit at any corner.
-proc limit_violations {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -max_fanout -violators
-    }
-    regexp -all {VIOLATED} $text
-}
-
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-extract_corners
+extract_corners eco
 report_corners routed
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -63,9 +32,7 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 set rounds 0
 while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 2} {
     incr rounds
-    foreach inst [$block getInsts] {
-        set placed([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
+    set placed [snapshot_cells]
 
     # Each repair runs only where its own check fails: a full setup repair
     # for one slew a picosecond over the limit resized cells all over the
@@ -87,36 +54,9 @@ while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 2} {
 
     # New, moved and resized cells lose the wires of their nets, which are
     # routed again.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists placed($name)] && $placed($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [dict size $touched] nets routed again"
-    global_route -end_incremental
+    route_changes $placed {} $::env(FLOW_OUT)/eco_drc.rpt $::env(FLOW_OUT)/eco_antennas.rpt
 
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $::env(FLOW_OUT)/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met5
-    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    global_connect
-    check_placement
-    check_antennas -report_file $::env(FLOW_OUT)/eco_antennas.rpt
-
-    extract_corners
+    extract_corners eco
     report_corners "repair round $rounds"
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

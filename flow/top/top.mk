@@ -35,7 +35,7 @@ TOP_LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF))
 # Stages behind the tree time both corners.
 TOP_CORNERS := --set LIBERTY_FAST="$(TOP_LIBERTY_FAST)" $(addprefix --input ,$(TOP_LIBERTY_FAST))
 
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top eco-top gds-top \
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top balance-top eco-top gds-top \
         picture-top picture-partition check-floorplan-top check-floorplan-partition
 
 # ----------------------------------------------------------------------------
@@ -115,7 +115,7 @@ place-top: gpl-top
 cts-top: place-top
 	@$(STAGE) --name cts --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/3_place.odb $(TOP_OUT)/floorplan_plan.tcl) \
-	    $(addprefix --input ,flow/top/cts.tcl flow/top/clock_report.tcl flow/scripts/repair_limits.tcl) \
+	    $(addprefix --input ,flow/top/cts.tcl flow/top/clock_chain.tcl flow/top/clock_report.tcl flow/scripts/repair_limits.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/4_cts.odb \
 	    --output $(TOP_OUT)/4_cts.def \
@@ -134,13 +134,27 @@ route-top: cts-top
 	    --output $(TOP_OUT)/5_route.def \
 	    --run "$(PNR) flow/top/route.tcl"
 
+# Balances the clock taps again on extracted wires of the routed database.
+balance-top: route-top
+	@$(STAGE) --name balance --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
+	    $(addprefix --input ,$(TOP_OUT)/5_route.odb flow/top/balance.tcl flow/top/routed.tcl) \
+	    $(addprefix --input ,flow/top/clock_chain.tcl flow/top/clock_report.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
+	    --set STAGE_DB=$(TOP_OUT)/5_route.odb \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --output $(TOP_OUT)/5_1_balance.odb \
+	    --output $(TOP_OUT)/5_1_balance.def \
+	    --output $(TOP_OUT)/balance_clock.rpt \
+	    --run "$(PNR) flow/top/balance.tcl"
+
 # Repairs what extraction finds on the routed database; final.odb, final.def
 # and final.v come from here, also when nothing is left to repair.
-eco-top: route-top
+eco-top: balance-top
 	@$(STAGE) --name eco --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
-	    $(addprefix --input ,$(TOP_OUT)/5_route.odb flow/top/eco.tcl flow/top/clock_report.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/5_1_balance.odb flow/top/eco.tcl flow/top/routed.tcl flow/top/clock_report.tcl) \
 	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
-	    --set STAGE_DB=$(TOP_OUT)/5_route.odb \
+	    --set STAGE_DB=$(TOP_OUT)/5_1_balance.odb \
 	    --set CLOCK_TREE_BUILT=1 \
 	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
 	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
