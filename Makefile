@@ -52,7 +52,9 @@ include tools/sim.mk
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 -include tools/checks_sim.mk
+-include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -67,6 +69,10 @@ cases:
 .PHONY: help
 help:
 	@echo "make ci                    the integration checks that CI runs"
+	@echo "make signoff               both levels from synthesis to GDS, sign-off runs and own checks"
+	@echo "make layouts               both levels from synthesis to GDS"
+	@echo "make checks                flat timing, insertion delay, read latency, scan shift, reset"
+	@echo "make check-floorplan-final floorplan and scan targets on the final layouts"
 	@echo "make cases                 bench cases from the reference model"
 	@echo "make bench-sizes           directed and edge runs at 96, 128 and 160 columns"
 	@echo "make bench-sim             every bench run in four-state simulation"
@@ -83,6 +89,8 @@ help:
 	@echo "make synth-top             synthesis of cla_top with the partition as a block"
 	@echo "make floorplan-top         top die, partitions, banks, pins and grid"
 	@echo "make place-top             global and detailed placement of the top"
+	@echo "make views-top             LEF and Liberty views of the routed top"
+	@echo "make handoff               hand-off set of the top in build/handoff"
 	@echo "make check-floorplan-top   floorplan targets of the placed top"
 	@echo "make check-floorplan-partition  floorplan targets of the placed partition"
 	@echo "make picture-top           PNG of the placed top"

@@ -14,29 +14,43 @@ Ribes-CLA integration notes
 Ribes-CLA is delivered as one hard block, ``cla_top``, with its four
 partitions placed inside it. The chip sees only the top's ports (Ribes-CLA
 interface, section 2.1), its supplies ``VPWR`` and ``VGND``, and one clock
-domain. The hand-off views are listed below. The GDS, the netlists, the
-parasitics and the constraints are built by ``make`` and the sign-off run
-from a clean checkout. The top's own LEF abstract and Liberty views have no
-make target yet.
+domain. The hand-off views are listed below. ``make views-top`` writes the
+top's LEF abstract and its Liberty views from the routed top, each corner in
+a session of its own; the GDS and the netlists come from ``make gds-top`` and
+the parasitics from the sign-off runs of both levels. ``make handoff`` then
+copies the whole set into ``build/handoff`` with the SHA-256 of each file in
+``MANIFEST.sha256``. It stops on a missing file, and on a sign-off run that
+was not made on the flow's final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File in ``build/handoff``
+     - Built from
    * - GDS
-     - ``build/cla_top/final.gds``, holding four placed ``cla_partition`` cells
+     - ``cla_top.gds``, holding four placed ``cla_partition`` cells
+     - ``build/cla_top/final.gds``
    * - LEF abstract
+     - ``cla_top.lef``
      - ``build/cla_top/views/cla_top.lef``
    * - Liberty, one for each corner
+     - ``cla_top_<corner>.lib``
      - ``build/cla_top/views/cla_top_<corner>.lib``
    * - Netlist
+     - ``cla_top.v`` and ``cla_partition.v``
      - ``build/cla_top/final.v`` and ``build/cla_partition/final.v``
-   * - Parasitics
+   * - Parasitics, one for each level and corner
+     - ``cla_top_<corner>.spef`` and ``cla_partition_<corner>.spef``
      - ``build/signoff/cla_top/parasitics/<corner>.spef``, and the
        partition's under ``build/signoff/cla_partition``
    * - Constraints
-     - ``constraints/cla_top.func.sdc`` and ``constraints/cla_top.shift.sdc``
+     - ``cla_top.func.sdc`` and ``cla_top.shift.sdc``, with
+       ``cla_top.common.sdc`` and ``sdc.tcl`` that they source
+     - ``constraints/``, and ``sdc.tcl`` of the sign-off kit
+
+``cla_top.common.sdc`` sources ``sdc.tcl`` at the sign-off kit's install
+path. A chip flow without the kit points that line at the copy in the set.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty

@@ -1,0 +1,55 @@
+# ============================================================================
+# signoff.mk
+# Whole rebuild, sign-off and own checks of both levels
+# ============================================================================
+
+SIGNOFF_CMD   := signoff run
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
+SIGNOFF_LEVELS := cla_partition cla_top
+
+.PHONY: signoff signoff-levels check-floorplan-final layouts
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+layouts: gds-partition views-partition gds-top
+
+# ----------------------------------------------------------------------------
+# Floorplan targets on the final layouts
+# ----------------------------------------------------------------------------
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --level partition --def $(BUILD)/cla_partition/final.def \
+	    --starting-def $(BUILD)/cla_partition/2_floorplan.def \
+	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEF)) --require-scan
+	python3 scripts/check_floorplan.py --level top --def $(TOP_OUT)/final.def \
+	    --starting-def $(TOP_OUT)/2_floorplan.def $(TOP_LEF_ARGS) --require-scan
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# One whole run at a time, each recorded in runs/signoff.csv. SIGNOFF OPEN
+# exits 0, so the verdict line decides.
+signoff-levels:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    log=$(SIGNOFF_LOGS)/$$level.log; \
+	    $(SIGNOFF_CMD) signoff/$$level.toml --record > $$log 2>&1 || status=1; \
+	    verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $$log | tail -1); \
+	    echo "$$level: $${verdict:-no verdict} (log $$log)"; \
+	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Everything
+# ----------------------------------------------------------------------------
+# The layouts come first; the sign-off runs then extract the parasitics that
+# the own checks read, and every step runs even after a failure.
+signoff: layouts
+	@status=0; \
+	for target in signoff-levels checks check-floorplan-final; do \
+	    $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
+	echo "make signoff: PASS at both levels, own checks pass"
