@@ -95,14 +95,14 @@ rounded up to whole rows. The figures are listed below.
 
    * - Term
      - Value
-   * - ``A_cells``, synthesized top cells (7,856 cells)
-     - 101,002 um2
+   * - ``A_cells``, synthesized top cells (7,880 cells)
+     - 101,039 um2
    * - ``8 A_bank``
      - 2,276,308 um2
    * - ``4 A_partition``
      - 921,043 um2
    * - Sum
-     - 3,298,353 um2
+     - 3,298,390 um2
    * - ``H_core = sum / (0.45 x 2412.24)``, rounded up to 1,118 rows
      - 3040.96 um
    * - ``U`` at synthesis

@@ -386,3 +386,34 @@ The runs of the bench are listed below.
 Every run also checks the stream protocol and that ``scan_out`` holds while
 ``clk`` is high. The directed and edge runs are built and run at 96, 128 and
 160 columns by ``make bench-sizes``.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 8766284, the last change to ``rtl/``. Every later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is listed here with it. The synthesized cell areas and the outlines that
+they give are listed below. The die areas are sign-off goals on
+``die_area_um2`` in each level's configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (um2)
+     - Rule
+     - Die (um)
+     - Die area (um2)
+   * - ``cla_partition``
+     - 12,618
+     - 99,736, and 10,585 for scan flip-flops
+     - Core at 0.50, 3:2 die
+     - 587.88 x 391.68
+     - 230,261
+   * - ``cla_top``
+     - 7,880
+     - 101,039, with 8 banks and 4 partitions 3,298,390
+     - Core as wide as the partition row, at 0.45
+     - 2452.72 x 3084.48
+     - 7,565,366
