@@ -5,8 +5,7 @@
 # The tree stage balances the taps on placement estimates. Once routed, the
 # registers' arrivals spread over 0.67 ns and the partition pins came 0.15 ns
 # early, so this stage measures every tap on extracted wires and sets its
-# delay chain again, in up to five rounds of incremental routing. The last
-# round sets only the SRAM clock pins, which no other tap follows.
+# delay chain again, in up to seven rounds of incremental routing.
 
 source flow/scripts/read_design.tcl
 
@@ -20,20 +19,25 @@ source flow/top/clock_report.tcl
 # ----------------------------------------------------------------------------
 # Targets: late edge at the slow corner with the derate, in ns
 # ----------------------------------------------------------------------------
-# The partition pins take their whole budget less a guard, so that the
-# partitions' leaves (the pin plus about 1.3 ns of their own tree) come as
-# late as the window allows. The top's register groups lie between the
-# floor and the target, the clk0 pins follow the registers, and each clk1
-# pin comes after its bank's read registers by the offset. A read tree's
-# leaves aim a little under its latest, so that none overtakes it.
-set partition_pin   3.56
+# The partition pins take their whole 3.6 ns budget less a guard, so that
+# the partitions' leaves (the pin plus about 1.2 ns of their own tree) come
+# as late as the window allows. The top's register groups lie between the
+# floor and the target, and the clk0 pins follow the registers. The read
+# registers end early, and each clk1 pin comes just late enough for their
+# hold margin at both corners, with the shared tree credited (the check
+# asks 0.05 ns); a chain adds about 2.3 times as much delay at the slow
+# corner as at the fast one. A read tree's leaves aim a little under its
+# latest, so that none overtakes it.
+set partition_pin   3.585
 set group_target    5.00
 set group_floor     4.90
 set clk0_target     5.05
-set clk1_offset     0.12
+set read_target     4.90
+set read_margin     0.07
+set fast_ratio      2.3
 set leaf_margin     0.02
 set tolerance       0.03
-set rounds          5
+set rounds          7
 
 # ----------------------------------------------------------------------------
 # Taps and their chains, from the database
@@ -160,8 +164,10 @@ proc tap_error {name} {
         }
         macro {
             if {[regexp {^(u_bank_[0-9]+)_clk1$} $name -> bank]} {
-                lassign [group_span ${bank}_read] low high
-                return [expr {$high + $::clk1_offset - [late_pin [lindex $leaves 0]]}]
+                set registers [lindex $::tap(${bank}_read) 3]
+                set slow [lindex [read_margin $bank $registers slow] 0]
+                set fast [lindex [read_margin $bank $registers fast] 0]
+                return [expr {max($::read_margin - $slow, $::fast_ratio * ($::read_margin - $fast))}]
             }
             return [expr {$::clk0_target - [late_pin [lindex $leaves 0]]}]
         }
@@ -174,7 +180,7 @@ proc tap_error {name} {
         default {
             lassign [group_span $name] low high
             if {[regexp {_read$} $name]} {
-                return [expr {$::group_target - $high}]
+                return [expr {$::read_target - $high}]
             }
             return [expr {max($::group_target - $high, $::group_floor - $low)}]
         }
@@ -212,15 +218,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach name [lsort -dictionary [array names tap]] {
         set error [tap_error $name]
         set worst [expr {max($worst, abs($error))}]
-        if {abs($error) <= $tolerance} {
+        if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
+            set best_error($name) $error
+            set best_chain($name) $chain_cells($name)
+        }
+        lassign $tap($name) buffer feed kind
+
+        # A new chain lands up to 0.1 ns off its aim, so the last rounds put
+        # back the best chain that each tap had, then set the SRAM pins. A
+        # read tree's leaves count from its latest register, so its chains
+        # stay as they are.
+        if {$round == $rounds - 1} {
+            if {$kind in {group partition} && ![regexp {_read$} $name]
+                && $best_chain($name) ne $chain_cells($name)} {
+                dict set changes $name $best_chain($name)
+            }
             continue
         }
+        if {abs($error) <= $tolerance || ($round == $rounds && $kind ne "macro")} {
+            continue
+        }
+
         # A chain's delay follows its cells' loads and wires, so each tap
         # keeps the ratio of its own chain's delay to its cells' sum.
-        lassign $tap($name) buffer feed kind
-        if {$round == $rounds && $kind ne "macro"} {
-            continue
-        }
         set chain [expr {[late_at [$buffer findITerm A]] - [late_at [$feed getFirstOutput]]}]
         set sum [chain_sum $chain_cells($name)]
         set scale 1.0

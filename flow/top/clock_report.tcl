@@ -67,6 +67,39 @@ proc clock_path {name} {
     return $path
 }
 
+# The latest read register edge must come before the earliest clk1 edge
+# by the register's hold time; the derates cancel on the shared part of
+# the two clock paths. Gives {margin clk1 register shared hold} of the
+# worst register of a bank, registers given as their CLK pins.
+proc read_margin {bank registers corner} {
+    set macro_pin $bank.u_sram.u_macro/clk1
+    set macro_path [clock_path $macro_pin]
+    set clk1 [lindex [corner_arrival $macro_pin $corner] 0]
+    set margin ""
+    foreach register $registers {
+        set late [lindex [corner_arrival $register $corner] 1]
+        foreach pin [clock_path $register] {
+            if {$pin in $macro_path} {
+                break
+            }
+        }
+        lassign [corner_arrival $pin $corner] shared_early shared_late
+        set credit [expr {$shared_late - $shared_early}]
+        set gap [expr {$clk1 - $late + $credit}]
+        if {$margin eq "" || $gap < $margin} {
+            set margin $gap
+            set last [list $register $late $credit]
+        }
+    }
+    lassign $last register late credit
+    with_output_to_variable text [list report_checks -path_delay min \
+        -to [sta::find_pin [regsub {/CLK$} $register /D]] -corner $corner -digits 4]
+    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+library hold time} $text -> hold]} {
+        error "clock_report: no hold time at $register"
+    }
+    return [list [expr {$margin - $hold}] $clk1 $late $credit $hold]
+}
+
 # Writes the latency of each kind of sink and the read register margin of
 # each bank to a report; gives the worst margin. A partition counts as its
 # pin plus the latest leaf of its view, without the spread inside it.
@@ -117,38 +150,12 @@ proc report_clock_figures {stream} {
         set pins {}
     }
 
-    # The latest read register edge must come before the earliest clk1 edge
-    # by the register's hold time; the derates cancel on the shared part of
-    # the two clock paths.
     puts $stream ""
     puts $stream [format "%-10s %-6s %8s %8s %8s %8s %8s" bank corner clk1 register shared hold margin]
     set worst ""
     foreach bank [lsort -dictionary [dict keys $banks]] {
-        set macro_pin $bank.u_sram.u_macro/clk1
-        set macro_path [clock_path $macro_pin]
         foreach corner {slow fast} {
-            set clk1 [lindex [corner_arrival $macro_pin $corner] 0]
-            set margin ""
-            foreach register [dict get $banks $bank] {
-                set late [lindex [corner_arrival $register $corner] 1]
-                foreach pin [clock_path $register] {
-                    if {$pin in $macro_path} {
-                        break
-                    }
-                }
-                lassign [corner_arrival $pin $corner] shared_early shared_late
-                set credit [expr {$shared_late - $shared_early}]
-                set gap [expr {$clk1 - $late + $credit}]
-                if {$margin eq "" || $gap < $margin} {
-                    set margin $gap
-                    set last [list $register $late $credit]
-                }
-            }
-            lassign $last register late credit
-            with_output_to_variable text [list report_checks -path_delay min \
-                -to [sta::find_pin [regsub {/CLK$} $register /D]] -corner $corner -digits 4]
-            regexp {([-0-9.]+)\s+[-0-9.]+\s+library hold time} $text -> hold
-            set margin [expr {$margin - $hold}]
+            lassign [read_margin $bank [dict get $banks $bank] $corner] margin clk1 late credit hold
             if {$worst eq "" || $margin < $worst} {
                 set worst $margin
             }

@@ -25,6 +25,8 @@ set tap_reach       400.0
 set group_reach     700.0
 set taps_per_driver 6
 set read_branch_size 3
+set read_branch_reach 300.0
+set read_hub_reach    600.0
 set read_leaf_size  4
 set read_leaf_reach 150.0
 set leaf_target     5.00
@@ -206,23 +208,25 @@ foreach iterm $macro_sinks {
     set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "[$inst getName]/$pin"]]
 }
 
-# Halves a set of pins across its wider side until no part holds more
-# than the limit or spans more than the reach.
-proc split_near {iterms limit reach} {
-    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+# Halves a set of points {item x y} across its wider side until no part
+# holds more than the limit or spans more than the reach.
+proc split_points {points limit reach} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $iterms] == 1 || ([llength $iterms] <= $limit && $width + $height <= $reach)} {
-        return [list $iterms]
+    if {[llength $points] == 1 || ([llength $points] <= $limit && $width + $height <= $reach)} {
+        return [list $points]
     }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set ranked [lmap entry [lsort -real -index 1 [lmap iterm $iterms {
-        list $iterm [lindex [iterm_xy $iterm] $axis]
-    }]] {lindex $entry 0}]
+    set ranked [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
     set half [expr {[llength $ranked] / 2}]
-    return [concat [split_near [lrange $ranked 0 [expr {$half - 1}]] $limit $reach] \
-        [split_near [lrange $ranked $half end] $limit $reach]]
+    return [concat [split_points [lrange $ranked 0 [expr {$half - 1}]] $limit $reach] \
+        [split_points [lrange $ranked $half end] $limit $reach]]
+}
+
+proc split_near {iterms limit reach} {
+    set parts [split_points [lmap iterm $iterms {list $iterm {*}[iterm_xy $iterm]}] $limit $reach]
+    lmap part $parts {lmap point $part {lindex $point 0}}
 }
 
 # A bank's read registers and its clk1 pin get a tree of their own: a
@@ -247,22 +251,50 @@ proc add_read_tree {bank net node_x node_y x y iterms} {
         lappend leaves [list $part [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
     }
 
-    # Leaves hang on branch buffers, three leaves to a branch, west to east.
-    set leaves [lsort -real -index 1 $leaves]
-    # Six leaves on a branch, spread over a bank's read registers, left a
-    # clock slew of 0.53 ns once routed.
-    set branches [expr {int(ceil([llength $leaves] / double($::read_branch_size)))}]
-    set k 0
-    for {set b 0} {$b < $branches} {incr b} {
-        set group [lrange $leaves [expr {$b * [llength $leaves] / $branches}] \
-            [expr {($b + 1) * [llength $leaves] / $branches - 1}]]
+    # Leaves hang on branch buffers, at most three leaves within 300 um to
+    # a branch. Six leaves on a branch, spread over a bank's read registers,
+    # left a clock slew of 0.53 ns once routed.
+    set branches {}
+    foreach group [split_points $leaves $::read_branch_size $::read_branch_reach] {
         set branch_x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
         set branch_y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
-        set branch [add_clock_cell $::tap_cell clk_${bank}_read_branch$b $driver $branch_x $branch_y]
-        foreach leaf $group {
-            lassign $leaf part leaf_x leaf_y
-            move_sinks $part [add_clock_cell $::tap_cell clk_${bank}_read_leaf$k $branch $leaf_x $leaf_y]
-            incr k
+        lappend branches [list $group $branch_x $branch_y]
+    }
+
+    # Branches spread wider than the hub reach hang on hub buffers, three to
+    # a hub, so that the driver keeps a short net: six branches over a bank
+    # 7's read registers left 0.62 ns of slew on it. A hub costs about
+    # 0.2 ns, which the read trees of the other banks cannot spare.
+    set hubs [list [list $branches $x $y $driver]]
+    set xs [lmap branch $branches {lindex $branch 1}]
+    set ys [lmap branch $branches {lindex $branch 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    puts [format "cts: %s read tree, %d branches over %.0f um" $bank [llength $branches] $span]
+    if {[llength $branches] > 3 && $span > $::read_hub_reach} {
+        set hubs {}
+        set h 0
+        foreach part [split_points $branches 3 1e9] {
+            set hub_x [expr {[tcl::mathop::+ {*}[lmap branch $part {lindex $branch 1}]] / [llength $part]}]
+            set hub_y [expr {[tcl::mathop::+ {*}[lmap branch $part {lindex $branch 2}]] / [llength $part]}]
+            lappend hubs [list $part $hub_x $hub_y \
+                [add_clock_cell $::tap_cell clk_${bank}_read_hub$h $driver $hub_x $hub_y]]
+            incr h
+        }
+    }
+
+    set b 0
+    set k 0
+    foreach hub $hubs {
+        foreach entry [lindex $hub 0] {
+            lassign $entry group branch_x branch_y
+            set branch [add_clock_cell $::tap_cell clk_${bank}_read_branch$b [lindex $hub 3] $branch_x $branch_y]
+            foreach leaf $group {
+                lassign $leaf part leaf_x leaf_y
+                move_sinks $part [add_clock_cell $::tap_cell clk_${bank}_read_leaf$k $branch $leaf_x $leaf_y]
+                incr k
+            }
+            incr b
         }
     }
     set iterm [dict get $::read_sinks $bank]

@@ -8,10 +8,10 @@ source flow/scripts/read_design.tcl
 set block [ord::get_db_block]
 source flow/top/routed.tcl
 
-# The sign-off's extraction read the slew at an SRAM address pin 5% above
-# this one's, and 3 ps over the 0.5 ns limit, so the stage holds every slew
-# to 0.47 ns.
-set_max_transition 0.47 [current_design]
+# The sign-off's extraction read slews 5 to 9% above this one's (0.513 ns
+# at a read tree leaf that read 0.47 here), so the stage holds every slew
+# to 0.45 ns.
+set_max_transition 0.45 [current_design]
 
 # ----------------------------------------------------------------------------
 # Routed timing
@@ -27,12 +27,13 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# A round's new wires can leave a few slews of their own, so a second
-# round repairs what the first one left.
+# A round's new wires can leave a few slews of their own, so later rounds
+# repair what the first one left.
 set rounds 0
-while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 2} {
+while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 3} {
     incr rounds
     set placed [snapshot_cells]
+    puts "eco: [upsize_slew_drivers] drivers upsized for slew on extracted wires"
 
     # Each repair runs only where its own check fails: a full setup repair
     # for one slew a picosecond over the limit resized cells all over the

@@ -82,3 +82,44 @@ proc route_changes {snapshot nets drc_report antenna_report} {
     check_placement
     check_antennas -report_file $antenna_report
 }
+
+# Upsizes the drivers of the nets with a pin over its slew limit on the
+# extracted wires. The repair works on its own estimates, which read such
+# nets up to a third lower; clock nets keep their cells. Gives the count.
+proc upsize_slew_drivers {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set sizes {1 2 4 6 8 12 16}
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set split [string last / $name]
+        set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            continue
+        }
+        set cell [$driver getInst]
+        if {[info exists done([$cell getName])]
+            || ![regexp {^(sky130_fd_sc_hd__(?:buf|inv))_([0-9]+)$} [[$cell getMaster] getName] -> family size]} {
+            continue
+        }
+        set done([$cell getName]) 1
+        foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+            set master [[ord::get_db] findMaster ${family}_$larger]
+            if {$master ne "NULL"} {
+                $cell swapMaster $master
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
