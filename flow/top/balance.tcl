@@ -5,7 +5,7 @@
 # The tree stage balances the taps on placement estimates. Once routed, the
 # registers' arrivals spread over 0.67 ns and the partition pins came 0.15 ns
 # early, so this stage measures every tap on extracted wires and sets its
-# delay chain again, in up to seven rounds of incremental routing.
+# delay chain again, in up to ten rounds of incremental routing.
 
 source flow/scripts/read_design.tcl
 
@@ -28,16 +28,19 @@ source flow/top/clock_report.tcl
 # asks 0.05 ns); a chain adds about 2.3 times as much delay at the slow
 # corner as at the fast one. A read tree's leaves aim a little under its
 # latest, so that none overtakes it.
-set partition_pin   3.585
+set partition_pin   3.55
 set group_target    5.00
 set group_floor     4.90
 set clk0_target     5.05
 set read_target     4.90
-set read_margin     0.07
+set read_margin     0.075
 set fast_ratio      2.3
 set leaf_margin     0.02
 set tolerance       0.03
-set rounds          7
+set main_rounds     5
+set rounds          10
+set margin_floor    0.052
+set partition_max   3.6
 
 # ----------------------------------------------------------------------------
 # Taps and their chains, from the database
@@ -203,6 +206,41 @@ proc report_taps {stream} {
 }
 
 # ----------------------------------------------------------------------------
+# Best round
+# ----------------------------------------------------------------------------
+# A round's new chains can land up to 0.3 ns off, so the stage keeps the
+# database of the round with the least spread across both levels among
+# those whose read registers keep their margin at both corners and whose
+# partition pins stay in their budget.
+proc keep_if_best {round} {
+    set path $::env(FLOW_OUT)/balance_round.rpt
+    set stream [open $path w]
+    puts $stream "# Round $round: late edge at the slow corner with the derate (ns), on extracted wires;\
+        error is the delay still missing"
+    report_taps $stream
+    puts $stream ""
+    set margin [report_clock_figures $stream]
+    close $stream
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    if {![regexp {slow both levels\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $text -> spread]
+        || ![regexp {slow partition clk pins\s+[-0-9.]+\s+([-0-9.]+)} $text -> pin]} {
+        error "balance: no spread or partition pins in $path"
+    }
+    set score [expr {$spread + ($margin < $::margin_floor ? 1.0 : 0.0) + ($pin > $::partition_max ? 1.0 : 0.0)}]
+    puts [format "balance: round %d, spread %.3f ns, read register margin %.3f ns, partition pins up to %.3f ns" \
+        $round $spread $margin $pin]
+    if {![info exists ::best_score] || $score < $::best_score} {
+        set ::best_score $score
+        set ::best_round $round
+        file rename -force $path $::env(FLOW_OUT)/balance_clock.rpt
+        write_db $::env(FLOW_OUT)/5_1_balance.odb
+        write_def $::env(FLOW_OUT)/5_1_balance.def
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
@@ -210,6 +248,8 @@ extract_corners balance
 find_taps
 puts "balance: [array size tap] taps"
 report_taps stdout
+source flow/scripts/check_stage.tcl
+keep_if_best 0
 
 for {set round 1} {$round <= $rounds} {incr round} {
     measure_cells
@@ -224,18 +264,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         lassign $tap($name) buffer feed kind
 
-        # A new chain lands up to 0.1 ns off its aim, so the last rounds put
-        # back the best chain that each tap had, then set the SRAM pins. A
-        # read tree's leaves count from its latest register, so its chains
-        # stay as they are.
-        if {$round == $rounds - 1} {
+        # After the main rounds the best chain of each register group and
+        # partition is put back, and the last rounds set only the SRAM pins,
+        # which no other tap follows. A read tree's leaves count from its
+        # latest register, so their chains are not put back.
+        if {$round == $main_rounds + 1} {
             if {$kind in {group partition} && ![regexp {_read$} $name]
                 && $best_chain($name) ne $chain_cells($name)} {
                 dict set changes $name $best_chain($name)
             }
             continue
         }
-        if {abs($error) <= $tolerance || ($round == $rounds && $kind ne "macro")} {
+        if {abs($error) <= $tolerance || ($round > $main_rounds + 1 && $kind ne "macro")} {
             continue
         }
 
@@ -273,26 +313,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     extract_corners balance
     find_taps
     report_taps stdout
+    keep_if_best $round
 }
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-set report [open $::env(FLOW_OUT)/balance_clock.rpt w]
-puts $report "# Late edge at the slow corner with the derate (ns), on extracted wires; error is the delay still missing"
-report_taps $report
-puts $report ""
-set margin_worst [report_clock_figures $report]
-close $report
+puts "balance: the database of round $best_round is kept"
 set report [open $::env(FLOW_OUT)/balance_clock.rpt]
 puts -nonewline [read $report]
 close $report
-report_corners balanced
-
-# ----------------------------------------------------------------------------
-# Checks and results
-# ----------------------------------------------------------------------------
-source flow/scripts/check_stage.tcl
-
-write_db $::env(FLOW_OUT)/5_1_balance.odb
-write_def $::env(FLOW_OUT)/5_1_balance.def
