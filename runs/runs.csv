@@ -16,3 +16,7 @@ top_06,cla_top,1bf9d5c,signoff logic,,,,,,,equiv and rtl open on u_partition_0/s
 checks_01,cla_top flat,f669420,flat timing,0.971,0.000,0.039,,,,func and shift at ss and ff with extracted parasitics of both levels; shift bus hold 0.747 ns at worst
 checks_01,cla_top flat,f669420,insertion delay,,,,,,,insertion 4.59-5.53 ns (at most 6.0); skew 0.936 ns (at most 0.7) fails; read registers of 7 banks short by up to 0.149 ns without the shared tree credited
 top_07,cla_top,1bf9d5c,signoff decks,,,,,0,224164,drc and lvs pass after the SRAM layout replaced its LEF outline in the GDS; density unchecked
+top_08,cla_top,07015ef,signoff,0.724,0.000,0.048,0,0,224136,first whole run: FAIL on gatesim (scan run took shifted output beats), electrical (read tree leaf slew 0.513 ns) and levels (partition report older than the RTL)
+partition_09,cla_partition,65933eb,signoff,0.420,0.000,0.101,0,0,120089,whole run on the unchanged layout with the current RTL and bench: SIGNOFF PASS
+top_09,cla_top,e93f100,clock balance,0.262,0.000,0.136,0,0,,balance stage on extracted wires keeps round 8 of 10; read trees with distance-split branches and hubs; ECO upsizes slew drivers
+checks_03,cla_top flat,e93f100,own checks,0.709,0.000,0.125,,,,all pass: skew 0.647 ns; insertion 4.68-5.32 ns; read register margin 0.014 ns; read latency 5 edges; scan shift; reset; floorplan on final layouts
