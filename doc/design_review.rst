@@ -189,3 +189,17 @@ outcome for the design as built.
        effect only when its length and fields are valid at its last beat
        (interface, sections 5.1 and 6).
      - Bench runs ``test=reset +at=stream_in`` and ``test=malformed``.
+   * - DR-18
+     - The planned clock windows (partition pins at most 3.6 ns, partition
+       trees at most 1.6 ns, the top's flip-flops and SRAM pins at 4.9 to
+       5.6 ns) leave the partition leaves at 4.74 to 4.86 ns, since each
+       partition's own tree takes about 1.2 ns. The read registers of each
+       bank must also be clocked before its ``clk1`` pin by their hold time
+       and 0.05 ns (DR-12), which takes about 0.35 ns of the window.
+     - Moderate
+     - The balance stage aims the read registers at 4.90 ns and lets their
+       earliest leaves fall to 4.68 ns, below the planned 4.9 ns, so that
+       ``clk1`` lands by 5.32 ns. The specified bounds, 6.0 ns of insertion
+       and 0.7 ns of skew, hold (0.647 ns); the planned floor of 4.9 ns for
+       the top's flip-flops does not.
+     - ``make insertion-delay`` (runs/top_09_clock_balance.rst).
