@@ -57,6 +57,12 @@ CHECK_VERDICTS = grep -h '^\(PASS\|FAIL\) ' $(1) || { echo "FAIL $$mode $$corner
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+# A sign-off run exports its own DEF, so its parasitics serve when its report
+# gives the layout's digest for its input. $(1) report, $(2) layout
+SIGNOFF_MADE_ON = python3 -c 'import hashlib, json, os, sys; \
+    digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+    sys.exit(json.load(open(sys.argv[1]))["inputs"].get(os.path.relpath(sys.argv[2])) != digest)'
+
 # $(1) level, $(2) DEF, $(3) sign-off folder, $(4) LEF files besides the
 # technology
 define CHECK_EXTRACT
@@ -68,7 +74,7 @@ define CHECK_EXTRACT
 	    if [ ! -f $(2) ]; then \
 	        echo "parasitics $(1) $$corner: no layout $(2)"; \
 	        rm -f $$spef $$spef.source; \
-	    elif [ -f $$signoff ] && [ $(3)/report.json -nt $$signoff ] && cmp -s $(3)/layout/final.def $(2); then \
+	    elif [ -f $$signoff ] && [ $(3)/report.json -nt $$signoff ] && $(SIGNOFF_MADE_ON) $(3)/report.json $(2); then \
 	        rm -f $$spef; cp $$signoff $$spef; \
 	        echo "sign-off extraction $$signoff" > $$spef.source; \
 	        echo "parasitics $(1) $$corner: sign-off extraction $$signoff"; \

@@ -5,8 +5,8 @@
 # ============================================================================
 
 import argparse
-import filecmp
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -57,10 +57,13 @@ def sourced(path, found):
 def check_signoff(folder, layout, copies):
     """A finished run on the flow's layout, and no file written after it."""
     report = os.path.join(folder, "report.json")
-    used = os.path.join(folder, "layout", "final.def")
     if not os.path.exists(report):
         fail(f"no finished sign-off run in {folder}: {report} is missing")
-    if not os.path.exists(used) or not filecmp.cmp(used, layout, shallow=False):
+    # The run exports its own DEF, so the layout is matched by the digest
+    # that the report gives for its input.
+    with open(report) as stream:
+        inputs = json.load(stream).get("inputs", {})
+    if inputs.get(os.path.relpath(layout)) != sha256(layout):
         fail(f"the sign-off run in {folder} was not made on {layout}")
     inside = os.path.abspath(folder) + os.sep
     for path in copies.values():
