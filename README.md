@@ -15,18 +15,22 @@ the sequencer and the streams.
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
 The picture is the routed top (`scripts/picture.py` on `build/cla_top/final.def`,
-commit f669420): the four partitions along the north edge, the banks in two
+commit e93f100): the four partitions along the north edge, the banks in two
 columns of four, and the spine between them.
 
 ## Status
 
-The design is **not signed off**. The partition `cla_partition` has passed a
-whole sign-off run (`SIGNOFF PASS`, runs/partition_08_signoff.rst, commit
-6d8729b). The top `cla_top` is routed to GDS with four placed partitions, and
-its timing, layout, DRC and LVS checks pass when run alone, but it has not had a whole
-run, its logic check fails on four pins, and one of the project's own
-checks fails (skew across both levels). The figures below come from commit f669420 for the top and 6d8729b
-for the partition unless a row names another run.
+RTL freeze is declared at commit 8766284 (Ribes-CLA specification, section
+9). The partition `cla_partition` passed a whole sign-off run on the current
+RTL and bench (`SIGNOFF PASS`, run partition_09).
+The top `cla_top` passed a whole sign-off run on its routed layout of
+commit e93f100 (`SIGNOFF PASS`, run top_10), so both levels are signed
+off by the sign-off command.
+The project's own checks (flat timing, insertion delay and skew, read
+latency, scan shift, reset, floorplan on the final layouts) all pass on the
+routed top of commit e93f100 (run checks_03, recorded with top_09). The figures
+below come from commit e93f100 for the top and 65933eb for the partition
+unless a row names another run.
 
 ## Targets and results
 
@@ -35,23 +39,28 @@ and the run that measured it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.420 ns; top +0.668 ns; flat +0.971 ns | partition_08, top_04, checks_01 |
-| Hold | slack >= 0 at ff | partition +0.101 ns; top +0.035 ns; flat +0.039 ns | partition_08, top_04, checks_01 |
-| Shift bus across partitions | one cycle, window to result register | setup +4.813 ns, hold +0.747 ns (flat, worst pair) | checks_01 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload); 513 sustained | `signoff --only bench` |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | checks_01, `make read-latency` |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` | +0.051 ns worst (bank 4, ff), shared tree credited | `make insertion-delay` |
-| Insertion delay | at most 6.0 ns across both levels | 4.59 to 5.53 ns | checks_01 |
-| Skew | at most 0.7 ns | **0.936 ns (miss)** | checks_01 |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.420 ns; top +0.567 ns; flat +0.709 ns | partition_09, top_10, checks_03 |
+| Hold | slack >= 0 at ff | partition +0.101 ns; top +0.124 ns; flat +0.125 ns | partition_09, top_10, checks_03 |
+| Shift bus across partitions | one cycle, window to result register | setup +4.809 ns, hold +0.742 ns (flat, worst pair) | checks_03 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload); 513 sustained | top_10 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | checks_03 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns | +0.014 ns worst (bank 7, ff), shared tree credited | checks_03 |
+| Insertion delay | at most 6.0 ns across both levels | 4.68 to 5.32 ns | checks_03 |
+| Skew | at most 0.7 ns | 0.647 ns | checks_03 |
 | Partition pin to leaf | at most 1.6 ns | 1.44 ns | partition_03 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.006% partition; 0.198% top | partition_08, top_05 |
-| Utilization at the floorplan | 50% partition, 45% top | 50.1% and 44.96% | floorplan check |
-| Partition channels | at most 30 um | 20.24 um | floorplan check |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.006% partition; 0.200% top | partition_09, top_10 |
+| Power at ss | | 3.19 mW a partition; 131.9 mW top | partition_09, top_10 |
+| Utilization at the floorplan | 50% partition, 45% top | 50.1% and 45.2% | checks_03 |
+| Partition channels | at most 30 um | 20.24 um | checks_03 |
+| Die area (goal at RTL freeze) | 230,261 um2 partition, 7,565,366 um2 top | equal | partition_09, top_10 |
 | Cells | about 66,000 placed | 4 x 13,307 + about 7,900 top, without taps | partition_01 |
-| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | partition_08, top_07 |
+| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | partition_09, top_10 |
 | Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 at the top | bench_01 |
-| Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | checks_01 |
+| Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | checks_03 |
+
+Figures that rest on the SRAM macros (their paths, power and IR drop) are
+estimates, since the macros have a typical-corner Liberty only.
 
 ## Closed and open
 
@@ -59,23 +68,38 @@ Closed:
 
 - Specification, interface, floorplan, review table and integration notes
   (doc/), the reference model and the generated bench cases.
-- The whole RTL at 160 columns and the self-checking bench with 12 runs,
-  passing at 96, 128 and 160 columns.
+- The whole RTL at 160 columns, frozen, and the self-checking bench with 12
+  runs, passing at 96, 128 and 160 columns and on the final netlists.
 - Constraints by mode, synthesis, scan, floorplans, placement, clock trees,
-  routing and GDS of both levels; the partition's routed views.
-- The partition's whole sign-off run (`SIGNOFF PASS`).
-- The project's checks of flat timing, insertion delay, read latency, scan
-  shift and reset, with their make targets.
+  routing, the clock balance on extracted wires, the ECO stage and GDS of
+  both levels.
+- Hand-off views: `make views-top` (LEF and one Liberty a corner) and
+  `make handoff` (GDS, LEF, Liberty, netlists, parasitics and constraints
+  with checksums); `make signoff` rebuilds both levels, runs both sign-off
+  runs and the own checks.
+- The partition's whole sign-off run (`SIGNOFF PASS`) and the project's own
+  checks on the final layouts.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Skew across both levels, 0.936 ns against 0.7 ns: the partition leaves
-  arrive early against the banks' clock pins.
-- Sign-off's equivalence of the top, which compares partition 0's four scan
-  inputs after stitching; a multiplexer on `scan_en` in front of them is the
-  planned fix.
-- A whole sign-off run of the top (its timing, layout, DRC and LVS groups
-  pass run alone), the top's LEF and Liberty hand-off views, and RTL freeze.
+- The planned clock windows are not all met (DR-18 in the review table):
+  the top's earliest read registers are clocked at 4.68 ns, under the
+  planned 4.9 ns floor, so that each bank's `clk1` can follow its read
+  registers by the hold margin. The specified bounds hold, with thin
+  margins: skew 0.647 ns (at most 0.7) and a read register margin of
+  0.014 ns over the 0.05 ns that DR-12 asks.
+- The clock balance on extracted wires does not converge: new chains land
+  up to 0.3 ns off their aim, and the stage keeps the best of ten rounds.
+- The locked limits plan twice the statement of work's cell counts, so the
+  size check is looser than the specification (`limits_planned_cells` in
+  `signoff/pending`). The outlines of the RTL freeze stand as goals on
+  `die_area_um2` in the project's configurations, not in the locked limits.
+- `make signoff` as one command from a clean checkout has not been run to
+  its end; its parts (the layouts, both whole sign-off runs, the own checks
+  and the floorplan checks on the final layouts) have, on the commits named
+  above.
+- Mutant survivors that no short test reaches are listed with run
+  bench_01. The SRAM figures are estimates.
 
 ## Using the repository
 
@@ -98,10 +122,12 @@ their stage checks, equivalence of the placed partition, the early sign-off
 runs and the floorplan checks, and ends with a line `N passed, N failed`.
 
 Other targets are listed by `make help`. The flow's stages rerun only when
-the content of their inputs changes. `make gds-partition`, `make gds-top`
-and `make checks` build both levels to GDS and run the project's own checks,
-and `signoff run signoff/cla_partition.toml` and
-`signoff run signoff/cla_top.toml` are the sign-off runs.
+the content of their inputs changes. `make signoff` builds both levels from
+synthesis to GDS, runs `signoff run signoff/cla_partition.toml` and
+`signoff run signoff/cla_top.toml` with `--record`, then the project's own
+checks (`make checks check-floorplan-final`), and fails unless both runs
+say `SIGNOFF PASS` and every check passes. `make handoff` collects the
+hand-off set into `build/handoff`.
 
 ## Contents
 
