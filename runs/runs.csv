@@ -21,3 +21,4 @@ partition_09,cla_partition,65933eb,signoff,0.420,0.000,0.101,0,0,120089,whole ru
 top_09,cla_top,e93f100,clock balance,0.262,0.000,0.136,0,0,,balance stage on extracted wires keeps round 8 of 10; read trees with distance-split branches and hubs; ECO upsizes slew drivers
 checks_03,cla_top flat,e93f100,own checks,0.709,0.000,0.125,,,,all pass: skew 0.647 ns; insertion 4.68-5.32 ns; read register margin 0.014 ns; read latency 5 edges; scan shift; reset; floorplan on final layouts
 top_10,cla_top,e93f100,signoff,0.567,0.000,0.124,0,0,226823,whole run: SIGNOFF PASS in func and shift; IR drop 0.200%; 131.9 mW; DRC and LVS clean
+signoff_01,both,345de2c,make signoff,0.709,0.000,0.124,0,0,,clean clone: both levels SIGNOFF PASS, every own check passes; DEFs equal to top_10 and partition_09; skew 0.649 ns with sign-off parasitics

@@ -77,8 +77,10 @@ Closed:
   `make handoff` (GDS, LEF, Liberty, netlists, parasitics and constraints
   with checksums); `make signoff` rebuilds both levels, runs both sign-off
   runs and the own checks.
-- The partition's whole sign-off run (`SIGNOFF PASS`) and the project's own
-  checks on the final layouts.
+- Whole sign-off runs of both levels (`SIGNOFF PASS`) and the project's own
+  checks on the final layouts; `make signoff` passed from a clean checkout
+  of commit 345de2c and rebuilt both layouts byte for byte (run
+  signoff_01).
 
 Open:
 
@@ -94,10 +96,6 @@ Open:
   size check is looser than the specification (`limits_planned_cells` in
   `signoff/pending`). The outlines of the RTL freeze stand as goals on
   `die_area_um2` in the project's configurations, not in the locked limits.
-- `make signoff` as one command from a clean checkout has not been run to
-  its end; its parts (the layouts, both whole sign-off runs, the own checks
-  and the floorplan checks on the final layouts) have, on the commits named
-  above.
 - Mutant survivors that no short test reaches are listed with run
   bench_01. The SRAM figures are estimates.
 
