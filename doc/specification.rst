@@ -394,7 +394,7 @@ The RTL is frozen at commit 8766284, the last change to ``rtl/``. Every later
 change to the RTL needs a reason from a report, a review or a failing test,
 and is listed here with it. The synthesized cell areas and the outlines that
 they give are listed below. The die areas are sign-off goals on
-``die_area_um2`` in each level's configuration.
+``die_area_um2`` in each level's locked limits.
 
 .. list-table::
    :header-rows: 1

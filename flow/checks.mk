@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Flat timing, insertion delay and read latency checks
+# Flat timing, insertion delay, read latency and cell counts
 # ============================================================================
 
 CHECKS_OUT    := $(BUILD)/checks
@@ -52,7 +52,7 @@ CHECK_SESSION = CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(1) \
 CHECK_VERDICTS = grep -h '^\(PASS\|FAIL\) ' $(1) || { echo "FAIL $$mode $$corner: no result (see $(1))"; status=1; }; \
     if grep -q '^Error' $(1); then echo "FAIL $$mode $$corner: the timer stopped on an error (see $(1))"; status=1; fi
 
-.PHONY: check-parasitics flat-timing insertion-delay read-latency checks
+.PHONY: placed-cells check-parasitics flat-timing insertion-delay read-latency checks
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -146,6 +146,14 @@ read-latency:
 	@mkdir -p $(READ_LATENCY_OUT)
 	@python3 scripts/read_latency.py --netlist $(CHECK_PARTITION_NETLIST) --netlist $(CHECK_TOP_NETLIST) \
 	    $(addprefix --liberty ,$(CHECK_LIBERTY)) --report $(READ_LATENCY_OUT)/report.rpt
+
+# ----------------------------------------------------------------------------
+# Placed cells
+# ----------------------------------------------------------------------------
+placed-cells:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/placed_cells.py --partition $(CHECK_PARTITION_DEF) --top $(CHECK_TOP_DEF) \
+	    | tee $(CHECKS_OUT)/placed_cells.rpt
 
 # ----------------------------------------------------------------------------
 # Every check

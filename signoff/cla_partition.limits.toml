@@ -37,3 +37,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+[[goal]]
+figure = "die_area_um2"
+max = 230261

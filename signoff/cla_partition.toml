@@ -97,11 +97,3 @@ input_ns = [0.0, 10.0]
 name      = "scan_out"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-# 587.88 x 391.68 um die, the synthesized cell area with scan flops over 0.50 at 3:2
-[[goal]]
-figure = "die_area_um2"
-max    = 230261

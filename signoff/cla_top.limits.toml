@@ -58,3 +58,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 520
+
+[[goal]]
+figure = "die_area_um2"
+max = 7565366

@@ -113,11 +113,3 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.macro_pin]]
 name   = ["u_bank_*.u_sram.u_macro/addr0*", "u_bank_*.u_sram.u_macro/addr1*", "u_bank_*.u_sram.u_macro/wmask0*", "u_bank_*.u_sram.u_macro/csb0", "u_bank_*.u_sram.u_macro/csb1"]
 reason = "the macro's 0.04 ns slew limit on address, mask and select pins is met by no cell; the SDC's 0.5 ns limit holds them"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-# 2452.72 x 3084.48 um die, as wide as the partition row and at 0.45
-[[goal]]
-figure = "die_area_um2"
-max    = 7565366
