@@ -11,9 +11,9 @@ Ribes-CLA interface
 Ribes-CLA takes thresholded camera lines and configuration packets on one
 32-bit AXI4-Stream, runs a program of 3x3 hit-or-miss operations over a strip
 of the image held in eight SRAM banks, and sends the result rows and pixel
-counts on a second 32-bit AXI4-Stream. Figures below are given by formula,
-with values at the built size, ``COLUMNS`` = 160 in ``cla_pkg``, where one
-number is needed.
+counts on a second 32-bit AXI4-Stream. Figures are given by formula, with the
+value at the built size (``COLUMNS`` = 160 in ``cla_pkg``) where one number is
+needed.
 
 1. Sizes
 ========
@@ -67,7 +67,7 @@ the die edge.
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Function
    * - ``clk``
@@ -150,7 +150,7 @@ register except ``west_out`` and ``east_out``.
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Function
    * - ``clk``, ``rst_n``
@@ -226,12 +226,12 @@ register except ``west_out`` and ``east_out``.
      - 1, 4, 4
      - Scan enable and chains
 
-The partition's port timing is fixed as follows, for any cycle *n*:
+The partition's port timing is as follows, for any cycles *n*, *m* and *q*:
 
 - ``op_load`` at the pins in *n* with ``xbar_rd_data`` loads the south
   registers of word pair ``op_load_half`` at the edge that ends *n+1*. The
-  columns of that pair shift at the same edge: north takes center and center
-  takes south.
+  columns of that pair shift at the same edge, north taking center and center
+  taking south.
 - ``op_evaluate`` at the pins in *m* loads the result register at the edge
   that ends *m+1* from the window as it stands in *m+1*, together with
   ``op_word``, ``op_first_row`` and ``op_row_parity`` at the pins in *m*.
@@ -298,9 +298,9 @@ For each column the operation computes, in this order:
 6. The column has changed where ``result`` differs from the center pixel.
 
 Each of the four bit-plane registers is one bit per column. It is cleared at
-the start of every pass, written only in the row steps that evaluate a row,
-and so carries a value from one row to the next within a pass. Row 0 of a
-pass reads 0 from every register.
+the start of every pass and written only in the row steps that evaluate a
+row, and it carries a value from one row to the next within a pass. Row 0 of
+a pass reads 0 from every register.
 
 3.5 Pass
 --------
@@ -309,8 +309,8 @@ A pass applies one operation to every row of the strip, from row 0 to row
 ``H-1``, and writes each result row back in place. Every row is evaluated
 from the rows as they stood at the start of the pass, so a pass is a
 parallel operation. A pass of ``H`` rows takes ``(H+1)*STEP_CYCLES`` cycles
-(513 at 160 columns with ``H`` = 170, 514 at 128 with ``H`` = 256). The next pass starts right after, so a
-counted program runs at that rate.
+(513 at 160 columns with ``H`` = 170, 514 at 128 with ``H`` = 256). The next
+pass starts right after, so a counted program runs at that rate.
 
 The row count of a pass is the number of result pixels in the row that are
 1, or that changed where ``count_changed`` of the operation word is set. The
@@ -382,7 +382,7 @@ A camera line has exactly ``LINE_BEATS`` beats. Its beat *i* is written to
 the banks as image word *i* of the next row of the strip. The row count of
 the strip advances only at a line's last beat with ``s_axis_tlast`` high. A
 line whose ``s_axis_tlast`` comes early, or does not come at beat
-``LINE_BEATS-1``, is discarded: the row count does not advance, beats after
+``LINE_BEATS-1``, is discarded. The row count does not advance, beats after
 beat ``LINE_BEATS-1`` are dropped up to and including the one with
 ``s_axis_tlast``, and the next line overwrites the words that were written.
 
@@ -425,10 +425,11 @@ The packet kinds are listed below.
        until-no-change mode in 16.
 
 Bits that the table does not name are ignored, header bits 27:4 included,
-and so is the header index of kinds 3 and 4. The template table and the loop store are not reset, and a program that
-uses an entry or template never written gives undefined results. The
-geometry and program registers reset to ``H`` = ``MAX_ROWS``, border 0,
-offset 0, last entry 0, one iteration, counted mode.
+and so is the header index of kinds 3 and 4. The template table and the loop
+store are not reset, and a program that uses an entry or template never
+written gives undefined results. The geometry and program registers reset to
+``H`` = ``MAX_ROWS``, border 0, offset 0, last entry 0, one iteration and
+counted mode.
 
 5.2 Strip ownership
 -------------------
@@ -445,18 +446,18 @@ The strip has one owner at a time. It passes through three phases:
 3. Read-out. It starts after the program's last write-back. The result rows
    and then the count packet are sent.
 
-So no camera beat or configuration packet meets a pass, a write-back or a
-read-out, and a stalled result stream holds the next strip's program back
-until its own counts are queued.
+No camera beat or configuration packet therefore meets a pass, a write-back
+or a read-out, and a stalled result stream holds the next strip's program
+back until its own counts are queued.
 
 The strip height, the border value and the word offset are taken from the
 geometry registers at the first beat of every camera line that starts while
 the strip holds no line. A geometry packet accepted later in the strip
 applies to the next strip. A discarded line leaves the strip as it was, so
 after a discarded first line the next line takes the geometry registers
-again. Templates, loop-store entries and the program
-registers are read when the program runs, so a packet accepted at any time
-in the load phase applies to that strip's program.
+again. Templates, loop-store entries and the program registers are read
+when the program runs, and a packet accepted at any time in the load phase
+applies to that strip's program.
 
 5.3 Program
 -----------
@@ -523,14 +524,14 @@ stay low until the design leaves reset, so no beat is transferred in reset.
 A result row or count packet that was being sent ends without its
 ``m_axis_tlast``, and the block then waits for a new strip. A camera line or
 configuration packet that was being received is lost. After reset the input
-parser is at a packet boundary, so the rest of an interrupted packet is
-taken as a new packet and, being malformed, is discarded at its
+parser is at a packet boundary. The rest of an interrupted packet is
+therefore taken as a new packet, and is discarded as malformed at its
 ``s_axis_tlast`` unless it happens to form a well-formed packet. The geometry
 and program registers return to their reset values. The template table, the
 loop store and the banks keep their contents.
 
-While ``scan_en`` is high the internal reset is held inactive, so shifting
-never resets the design.
+The internal reset is held inactive while ``scan_en`` is high, to avoid
+resetting the design during a shift.
 
 7. Requests that meet
 =====================

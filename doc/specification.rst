@@ -15,10 +15,11 @@ Ribes-CLA is the binary cellular-logic array of a line-scan inspection
 processor, built in sky130 (``sky130_fd_sc_hd``) for 83.3 MHz. Thresholded
 camera lines are written into eight SRAM banks that hold one strip of the
 image. A program of up to 16 operations then streams the strip, one row step
-at a time, through one column processor for every image column. Each processor evaluates a 3x3 hit-or-miss template
-with a boolean combine and writes the result back in place. Result rows and
-pixel counts leave on a second stream. What is seen at the ports is given in
-the Ribes-CLA interface document, which this plan does not repeat.
+at a time, through one column processor for every image column. Each
+processor evaluates a 3x3 hit-or-miss template with a boolean combine and
+writes the result back in place. Result rows and pixel counts leave on a
+second stream. The behaviour at the ports is given in Ribes-CLA interface,
+sections 1 to 7, and is not repeated here.
 
 The design has two levels. The top level ``cla_top`` holds the streams, the
 configuration, the sequencer, the banks and the crossbars. Four identical
@@ -27,10 +28,11 @@ hardened partitions ``cla_partition`` (``u_partition_0`` to
 a population-count tree. ``COLUMNS`` is set in ``cla_pkg`` and never
 overridden at instantiation. It is a multiple of 32 from 96 to 160.
 
-The first synthesis counted 7,845, 10,060 and 12,618 cells for a partition
-at 96, 128 and 160 columns. Four partitions and a top of about 10,000 cells
-come nearest the planned 66,000 placed cells at 160, so the design is built
-with ``COLUMNS`` = 160. The sizes that follow are listed below.
+The first synthesis count (run Partition 01) gave 7,845, 10,060 and 12,618
+cells for a partition at 96, 128 and 160 columns. Four partitions and a top
+of about 10,000 cells come nearest the planned 66,000 placed cells at 160, so
+the design is built with ``COLUMNS`` = 160. The sizes that follow are listed
+below, and the synthesized areas in section 9.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +47,6 @@ with ``COLUMNS`` = 160. The sizes that follow are listed below.
      - 8 to 170 rows
    * - Pass of 170 rows
      - 513 cycles
-   * - Partition, synthesized
-     - 12,618 cells, 99,736 um2 (110,321 um2 with scan flip-flops)
-   * - Top, synthesized
-     - about 7,900 cells, 101,000 um2
 
 2. Units
 ========
@@ -121,8 +119,8 @@ second.
 3.2 Read pipeline
 -----------------
 
-The stages of one bank word are fixed as follows, counted in rising edges from
-the issue of the read address.
+The registers that one bank word passes are listed below, counted in rising
+edges from the issue of the read address.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +197,9 @@ estimates.
 The macro drives ``dout1`` from the falling edge after the address latch to
 a short hold after the next rising edge of ``clk1``. Its Liberty gives only
 the falling-edge arc, so static timing takes the data as stable until the
-next falling edge. The bank read register therefore must be clocked no later
+next falling edge. The bank read register must therefore be clocked no later
 than the bank's ``clk1`` pin, less the register's hold time and the OCV
-margin, and the flat timing script checks this for every bank at both
-corners.
+margin. ``make insertion-delay`` checks this for every bank at both corners.
 
 5. Clocks, reset, modes and test
 ================================
@@ -323,12 +320,12 @@ between 4.9 and 5.6 ns. The skew across both levels is at most 0.7 ns.
 7. Floorplan and power
 ======================
 
-The floorplan follows the data flow. Its derivation, with the outlines, C1,
-the bank positions and orientations, the pins and the grids, is given in the
-Ribes-CLA top floorplan document. A partition's core is its synthesized area
-with scan flip-flops over 0.50, with a 3:2 die (587.88 x 391.68 um at 160
-columns). The top's core is as wide as the partition row and as tall as the
-utilization of 0.45 requires (2452.72 x 3084.48 um die).
+The floorplan follows the data flow. The outlines, the port channel C1, the
+bank positions and orientations, the pins and the power grids are derived in
+Ribes-CLA top floorplan, sections 2 to 7. A partition's core is its
+synthesized area with scan flip-flops at a utilization of 0.50, in a 3:2 die.
+The top's core is as wide as the partition row and as tall as a utilization
+of 0.45 requires. The resulting dies are listed in section 9.
 
 Static IR drop at ``ss_100C_1v60``, with 6 mW for each SRAM, is held to
 1.0% within a partition and 2.0% at the top, since the drops add to at most

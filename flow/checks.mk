@@ -39,7 +39,7 @@ CHECK_CORNER_SETUP = case $$corner in \
         ff_n40C_1v95) lib=$(LIB_FF); rules=$(CHECK_RULES_MIN) ;; \
     esac
 
-# Environment of one timing session; $(1) output folder
+# Environment of one timing session, $(1) output folder
 CHECK_SESSION = CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(1) \
     CHECK_CELL_LIB=$$lib CHECK_SRAM_LIB=$(SRAM_LIB) \
     CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
@@ -47,8 +47,8 @@ CHECK_SESSION = CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(1) \
     CHECK_PARTITION_SPEF=$(CHECKS_OUT)/parasitics/cla_partition_$$corner.spef \
     CHECK_SDC=constraints/cla_top.$$mode.sdc CHECK_INSERTION_CORNER=$(CHECK_SLOW)
 
-# Verdict lines of a session's log; a log without them, or with an error,
-# fails. $(1) log
+# Verdict lines of a session's log, $(1) log. A log without them, or with an
+# error, fails.
 CHECK_VERDICTS = grep -h '^\(PASS\|FAIL\) ' $(1) || { echo "FAIL $$mode $$corner: no result (see $(1))"; status=1; }; \
     if grep -q '^Error' $(1); then echo "FAIL $$mode $$corner: the timer stopped on an error (see $(1))"; status=1; fi
 

@@ -3,8 +3,8 @@
 # Whole rebuild, sign-off and own checks of both levels
 # ============================================================================
 
-SIGNOFF_CMD   := signoff run
-SIGNOFF_LOGS  := $(BUILD)/signoff_logs
+SIGNOFF_CMD    := signoff run
+SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 SIGNOFF_LEVELS := cla_partition cla_top
 
 .PHONY: signoff signoff-levels check-floorplan-final layouts
@@ -44,8 +44,9 @@ signoff-levels:
 # ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
-# The layouts come first; the sign-off runs then extract the parasitics that
-# the own checks read, and every step runs even after a failure.
+# The layouts are built first, because the sign-off runs extract the
+# parasitics that the project's checks read. Every step runs even after a
+# failure.
 signoff: layouts
 	@status=0; \
 	for target in signoff-levels checks check-floorplan-final; do \

@@ -28,9 +28,9 @@ PACKET_BEATS = {
     KIND_PROGRAM:  2,
 }
 
-# Bits that each beat of a packet uses. Every other bit is ignored, so a
+# Bits that each beat uses. The parser ignores every other bit, and a
 # generator may fill them freely.
-HEADER_USED_BITS = 0xF000000F
+HEADER_USED_BITS  = 0xF000000F
 PAYLOAD_USED_BITS = {
     KIND_TEMPLATE: (0x01FF01FF,),
     KIND_LOOP:     (0x1FFFFFFF, 0x0000000F),
@@ -298,8 +298,7 @@ class ClaModel:
                 raise ValueError(f"loop-store entry {e} names template {entry.template}, which was never written")
             operations.append((template, entry))
 
-        # The status flag is set only where the until-no-change rule ends the
-        # program, so a counted program never sets it.
+        # Iterations
         rows = self.rows
         totals = [0] * len(operations)
         ran = 0

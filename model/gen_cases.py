@@ -24,8 +24,8 @@ MAX_LINES     = 65536
 END_MARKER    = 0x800000000
 
 # Rough cycles per strip outside the passes (pipeline fill, decision, FIFO)
-STRIP_OVERHEAD   = 40
-DECISION_CYCLES  = 12
+STRIP_OVERHEAD  = 40
+DECISION_CYCLES = 12
 
 # ----------------------------------------------------------------------------
 # Combine tables, indexed by {rf_b, rf_a, center, match}
@@ -63,7 +63,7 @@ ALL_POSITIONS = positions(*range(9))
 CENTER_ONLY   = positions(4)
 NEIGHBOURS    = ALL_POSITIONS & ~CENTER_ONLY
 
-# Thinning elements: one side clear, the center and the opposite side set
+# Thinning elements, one side clear and the center and opposite side set
 THIN_NORTH = (positions(4, 6, 7, 8), positions(0, 1, 2))
 THIN_EAST  = (positions(0, 3, 4, 6), positions(2, 5, 8))
 THIN_SOUTH = (positions(0, 1, 2, 4), positions(6, 7, 8))
@@ -484,7 +484,7 @@ def malformed(columns):
     def rows(count):
         return random_image(rng, count, width, 0.25)
 
-    # good configuration: template 0 shifts east, template 1 shifts west
+    # good configuration, template 0 shifting east and template 1 west
     case.send(template_packet(0, positions(3)))
     case.send(template_packet(1, positions(5)))
     case.send(loop_packet(0, LoopEntry(table=MATCH, template=0)))

@@ -48,22 +48,22 @@ was overwritten by the second, so only its survivors are known, from its log.
 
 Survivor 10 still survived the check of ``scan_out`` in the high phase,
 because the latch held open is inside the chain, where the latch before it
-already holds its input steady. Survivors that stay, which no test of the
-ports can reach in a simulation without delays:
+already holds its input steady. The survivors below stay, since no test of
+the ports can reach them in a simulation without delays.
 
-- 10: a lockup latch inside the chain held open. Its effect is on hold time
-  only.
-- Partition 4: the D input of one chain's lockup latch inverted. The mutant
-  sits in all four copies of ``cla_partition``, so the top's chain inverts
-  four times and shows nothing. The scan flush run (``test=scan``) fails on
-  a single inverted link between two partitions.
-- 93: ``u_count_sum.row_valid`` without its reset. The register is loaded
-  every cycle from ``pair_valid``, which is reset, so after the first edge of
-  any reset of the specified length (4 edges) it is 0 again, and the pass
-  totals are held in reset at that edge.
-- 101: ``u_bank_0`` reading on every cycle. The read register then loads
-  data that no stage uses, because every later stage loads only with its own
-  valid, so only power changes.
+- Survivor 10 holds a lockup latch inside the chain open. Its effect is on
+  hold time only.
+- Partition survivor 4 inverts the D input of one chain's lockup latch. The
+  mutant sits in all four copies of ``cla_partition``, so the top's chain
+  inverts four times and shows nothing. The scan flush run (``test=scan``)
+  fails on a single inverted link between two partitions.
+- Survivor 93 removes the reset of ``u_count_sum.row_valid``. The register is
+  loaded every cycle from ``pair_valid``, which is reset, so after the first
+  edge of any reset of the specified length (4 edges) it is 0 again, and the
+  pass totals are held in reset at that edge.
+- Survivor 101 makes ``u_bank_0`` read on every cycle. The read register then
+  loads data that no stage uses, because every later stage loads only with
+  its own valid, and only power changes.
 
 The mutant run takes about 5 minutes on 8 cores at the top and 1.5 at the
 partition, and is part of CI at both levels.

@@ -1,7 +1,7 @@
 ..
    ============================================================================
    checks_01_first_run.rst
-   First run of the project's own checks on the routed levels
+   First project checks on the routed levels
    ============================================================================
 
 Checks 01: first run on the routed levels
@@ -42,7 +42,7 @@ below.
      - Figures
    * - ``flat-timing``
      - PASS
-     - setup 0.971 ns (func, ss), hold 0.039 ns (ff), TNS 0; shift bus
+     - setup 0.971 ns (func, ss), hold 0.039 ns (ff), TNS 0, shift bus
        setup 4.813 ns and hold 0.747 ns at worst
    * - ``insertion-delay``, insertion
      - PASS
@@ -91,9 +91,8 @@ The late clock of each read register plus its hold time must be at most
 the early clk1 of its bank less 0.05 ns. The late and early derates apply
 to the whole of both clock paths, including the first 4.7 ns of tree that
 they share, so the check carries about 0.45 ns of pessimism at the slow
-corner.
-With that shared part credited, every bank has 0.30 to 0.60 ns at the slow
-corner and 0.05 to 0.17 ns at the fast one.
+corner. With that shared part credited, every bank has 0.30 to 0.60 ns at
+the slow corner and 0.05 to 0.17 ns at the fast one.
 
 ::
 
@@ -138,6 +137,6 @@ A missing netlist, DEF or parasitics file fails every check with its name.
 ==============
 
 The top's parasitics come from the checks' own extraction, not from a
-sign-off run. Flat timing covers only the slow and
-fast corners. The scan shift runs with zero-delay cells, so it shows the
-stitching and the enables, not the shift timing.
+sign-off run. Flat timing covers only the slow and fast corners. The scan
+shift runs with zero-delay cells, so it shows the stitching and the enables,
+not the shift timing.

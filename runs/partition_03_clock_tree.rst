@@ -1,7 +1,7 @@
 ..
    ============================================================================
    partition_03_clock_tree.rst
-   Clock tree of the partition and the copied clock gates
+   Partition clock tree and the copied clock gates
    ============================================================================
 
 Partition 03: clock tree
@@ -97,5 +97,5 @@ The clock gating checks lose about 0.8 ns at the slow corner, since the
 copies are clocked at the first level of the tree, which the enable paths
 easily afford. The flip-flops take the rising edge. The tree's falling
 edges arrive up to 0.3 ns later than its rising ones, which only the pulse
-width checks see (5.2 ns of slack at the slow corner). The tree's sign-off figures are in
-run 05.
+width checks see (5.2 ns of slack at the slow corner). The tree's sign-off
+figures are in run 05.

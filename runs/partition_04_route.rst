@@ -1,7 +1,7 @@
 ..
    ============================================================================
    partition_04_route.rst
-   Global and detailed route of the partition, and the ECO pass
+   Partition global and detailed route, and the ECO pass
    ============================================================================
 
 Partition 04: routing and ECO
@@ -75,7 +75,6 @@ The design holds 120,089 um2 of cells in a core of 220,361 um2 (56.1%),
 with 584 mm of signal wire. The ECO's repair branch (incremental global
 route, repair, rerouting of the touched nets, fill) did not run in the
 flow as it stands. Forced once in a scratch copy, on an earlier routed
-database, it
-added 3 hold buffers, rerouted 8 nets and the 67 nets that the new antenna
-bridges touched, and ended with no router or antenna violation and the
-same slack. Its result was not signed off.
+database, it added 3 hold buffers, rerouted 8 nets and the 67 nets that the
+new antenna bridges touched, and ended with no router or antenna violation
+and the same slack. Its result was not signed off.

@@ -22,9 +22,10 @@ DRC found two markers of one rule.
 Both markers lie where ``sky130_fd_sc_hd__and2_0`` abuts a cell on its west
 side (``a21boi_0`` and ``o21ai_0``). The npc shape of ``and2_0`` has a
 notch 0.16 um inside its west edge, which a neighbour's npc shape closes
-below the rule's 0.27 um. Every ordered pair of the 109 masters in the layout was
-abutted in a KLayout script on the kit's GDS, in both row orientations, and
-the rule's spacing check found six pairs, all with ``and2_0`` on the east
+below the rule's 0.27 um. Every ordered pair of the 109 masters in the
+layout was abutted in a KLayout script on the kit's GDS, in both row
+orientations, and the rule's spacing check found six pairs, all with
+``and2_0`` on the east
 (``a21boi_0``, ``a2111oi_0``, ``buf_1``, ``clkbuf_1``, ``o21ai_0``,
 ``o21ai_1``). Every legalization now keeps one free site west of
 ``and2_0``, as it already did on both sides of ``conb_1``. The new layout

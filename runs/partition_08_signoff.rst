@@ -9,8 +9,8 @@ Partition 08: whole sign-off run
 
 A whole run of ``signoff run signoff/cla_partition.toml --record`` was
 made on the routed partition of commit e18db08 with the RTL and bench of
-commit 6d8729b. The first whole run failed one item, and the second passed every
-check.
+commit 6d8729b. The first whole run failed one item, and the second passed
+every check.
 
 .. code-block:: text
 

@@ -28,8 +28,8 @@ recorded in top 10 and checks 03.
    make signoff: PASS at both levels, own checks pass
 
 The lock check was not applicable in the clone, which does not stand beside
-the locked files; it passed in the project's own runs (partition 09, top
+the locked files. It passed in the project's own runs (partition 09, top
 10). With the sign-off's parasitics in place of the checks' own extraction,
-the flat figures moved by at most a few picoseconds: setup +0.709 ns at
-ss, hold +0.124 ns at ff, skew 0.649 ns, and the worst read register
-margin +0.015 ns (bank 7, ff). The whole command took about 50 minutes.
+the flat figures moved by at most a few picoseconds, to setup +0.709 ns at
+ss, hold +0.124 ns at ff, skew 0.649 ns and a worst read register margin of
++0.015 ns (bank 7, ff). The whole command took about 50 minutes.

@@ -10,8 +10,8 @@ Top 01: placement
 The top (7,856 cells, 101,002 um2 at synthesis) was floorplanned and placed
 with the placed partition's views (commit 4c99d85). The core is as wide as
 the partition row, 2412.24 um, and 1,118 rows tall, which gives a
-utilization of 0.4496 by the plan's formula (top cells, eight banks and four
-partitions over the core).
+utilization of 0.4496 by the specification's formula (top cells, eight banks
+and four partitions over the core).
 
 The first placement timed the port ``scan_out`` from partition 3's lockup
 latch, which launches at the falling edge, at 0.82 ns over its 2.0 ns

@@ -16,22 +16,22 @@ partition pins. Each trunk buffer feeds a tap root, and each tap hangs on
 a driver of that root. The taps serve the partition pins, every clk0 pin,
 the read registers of each bank, the registers of each 300 um tile and
 each clock gate. The tree builder then builds one tree under every tap but
-those of the read registers.
-Each tap takes a chain of delay cells in front of it, sized in nine rounds
-on the measured delays, so that its latest leaf lands on 5.0 ns (slow
-corner, late derate). A partition pin counts the insertion of its own tree
-from the partition's Liberty view (``max_clock_tree_path`` at the pin's
-slew) and stays below 3.6 ns less 50 ps.
+those of the read registers. Each tap takes a chain of delay cells in front
+of it, sized in nine rounds on the measured delays, so that its latest leaf
+lands on 5.0 ns (slow corner, late derate). A partition pin counts the
+insertion of its own tree from the partition's Liberty view
+(``max_clock_tree_path`` at the pin's slew) and stays below 3.6 ns less
+50 ps.
 
 The first trunk of ``clkbuf_16`` cells every 250 um, with the taps on the
-trunk buffers themselves, put the partition pins at about 5.9 ns, far over their
-budget. Stronger ``buf_16`` cells every 600 um and tap drivers of their
-own brought them to about 3.1 ns without delay. Tile groups that held clock gates
-spread their leaves over 0.4 ns, because the gates were not balanced
-against each other, so each gate is now a group of its own. Chains picked
-from fixed cell delays swung by 0.37 ns from round to round. The chains
-now use the delays measured in place, keep the chain cells of other taps
-fixed while they change, and end on the best chain seen.
+trunk buffers themselves, put the partition pins at about 5.9 ns, far over
+their budget. Stronger ``buf_16`` cells every 600 um and tap drivers of
+their own brought them to about 3.1 ns without delay. Tile groups that held
+clock gates spread their leaves over 0.4 ns, because the gates were not
+balanced against each other, so each gate is now a group of its own. Chains
+picked from fixed cell delays swung by 0.37 ns from round to round. The
+chains now use the delays measured in place, keep the chain cells of other
+taps fixed while they change, and end on the best chain seen.
 
 Each bank's read register must be clocked before its clk1 pin by the
 register's hold time and a margin, since the macro holds ``dout1`` only
@@ -44,19 +44,19 @@ that the tree builder made for the read registers, clk1 reached +0.10 ns
 before routing, but the flat check of the routed top found seven banks
 short by up to 0.15 ns, since the registers' own tree took a different
 share of the extracted wires. Each bank's read registers now have a tree
-of their own: a driver at their center feeds branch buffers, each with up
+of their own. A driver at their center feeds branch buffers, each with up
 to six leaf buffers for groups of at most four registers within 150 um,
 and the tap of clk1, which is aimed 0.20 ns after the registers and drives
 the wire on to the pin. Leaves of sixteen registers had left 48 register
 clock pins at 278 ps of slew at the typical corner (at most 150 ps), leaves
 of eight, one of which reached from the spine to the east edge, 16 at
 332 ps, and one driver for all leaves 14 leaf inputs at 0.504 ns (at most
-0.5). The clk0 pins, which
-guard no such hold, are aimed 0.05 ns after the registers.
+0.5). The clk0 pins, which guard no such hold, are aimed 0.05 ns after the
+registers.
 
-The runs compare as follows (slow corner, late edge with derate, at the
-tree stage on placement estimates; the last row also after routing, on
-extracted wires).
+The runs compare as follows, at the slow corner with the late edge and
+derate, at the tree stage on placement estimates. The last row repeats the
+kept tree after routing, on extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ extracted wires).
      - 0.065
 
 The ECO stage writes the same figures on the extracted wires
-(``final_clock.rpt``); its summary and two banks are shown below. A
+(``final_clock.rpt``), and its summary and two banks are shown below. A
 partition counts as its pin plus the latest leaf of its Liberty view.
 
 ::
@@ -128,8 +128,7 @@ pins fall 0.2 ns below their aim and the latencies of both levels spread
 over 0.96 ns, against the 0.7 ns of the specification (0.68 ns before
 routing). The earliest registers (4.74 ns) lie below the 4.9 ns that the
 specification gives them, and the latest SRAM pin (5.602 ns) lies at its
-5.6 ns. The
-read registers of bank 7 spread over 0.33 ns already before routing, and
-the balance lifts them above the floor as a whole. A second balance on the extracted wires,
-in the ECO stage, was not done. The partition leaves come from the Liberty
-view, not from flat timing.
+5.6 ns. The read registers of bank 7 spread over 0.33 ns already before
+routing, and the balance lifts them above the floor as a whole. A second
+balance on the extracted wires, in the ECO stage, was not done. The
+partition leaves come from the Liberty view, not from flat timing.

@@ -44,8 +44,8 @@ The antenna repair on the global routes adds 73 more diodes and about 550
 jumpers.
 
 After repair on the global routes (222 buffers and 568 hold buffers), the
-ECO stage (``eco.tcl``) extracts the routed design with the kit's maximum RC rules
-for the slow corner and minimum RC rules for the fast one, and repairs
+ECO stage (``eco.tcl``) extracts the routed design with the kit's maximum
+RC rules for the slow corner and minimum RC rules for the fast one, and repairs
 what fails there, in up to two rounds. Sign-off's extraction read the slew
 at an SRAM address pin 5% above the stage's own (0.503 against 0.478 ns),
 over the 0.5 ns limit, so the stage holds every slew to 0.47 ns. On the
@@ -104,7 +104,7 @@ partition's layout holds its own copies of the kit's cells, which a plain
 merge adds to the kit's (``inv_1`` with 108 shapes instead of 54), so the
 first copy of each cell is kept. The SRAM's LEF names no ``FOREIGN``
 cell, so the DEF reader first drew its LEF outline in place of its layout,
-which LVS found (run 07); every macro now takes its layout. ``final.gds``
+which LVS found (run 07). Every macro now takes its layout. ``final.gds``
 holds four placed ``cla_partition`` instances and eight SRAMs in 355 cells,
 and the stage takes 13 s. Antennas into the SRAM inputs stay unchecked,
 since their LEF states no gate area.

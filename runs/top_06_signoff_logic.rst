@@ -23,7 +23,7 @@ since the pending list now names the four points.
      - 7,878 cells, buffers and ties aside (at most 30,000)
    * - equiv
      - 36 of 36 outputs and 3,332 of 3,332 registers, with their clocks and
-       resets, proved equal; 4 of 1,016 partition inputs differ
+       resets, proved equal, and 4 of 1,016 partition inputs differ
    * - rtl
      - the same against the RTL
    * - structure

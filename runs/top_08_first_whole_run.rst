@@ -40,8 +40,8 @@ removed.
 flip-flops, the stream output register among them, so the scan flush raised
 ``m_axis_tvalid`` with shifted data. The bench took those as output beats.
 The bench now judges beats and the stream protocol only before the first
-shift (commit 65933eb); ``--only bench,gatesim`` then passed 24 of 24 items
-on the same netlist.
+shift (commit 65933eb), and ``--only bench,gatesim`` then passed 24 of 24
+items on the same netlist.
 
 ``electrical``. A branch of bank 6's read tree drove three leaves spread over
 its registers, and once the balance stage put delay cells in front of them,

@@ -9,8 +9,8 @@ Top 09: clock balance on extracted wires
 
 The tree stage balances the top's taps on placement estimates. On the routed
 top of commit 1bf9d5c the extracted arrivals spread over 0.936 ns across
-both levels (checks 01), against 0.7 ns: the registers over 4.74 to 5.40 ns,
-the bank clock pins up to 5.60 ns, and the partition pins at 3.38 to
+both levels (checks 01), against 0.7 ns. The registers lay at 4.74 to
+5.40 ns, the bank clock pins up to 5.60 ns and the partition pins at 3.38 to
 3.44 ns, so the partition leaves came first.
 
 1. Balance stage
@@ -19,9 +19,9 @@ the bank clock pins up to 5.60 ns, and the partition pins at 3.38 to
 A stage between routing and the ECO (``make balance-top``,
 ``flow/top/balance.tcl``) extracts both corners, finds every tap and its
 chain in the database, and sets each chain again so that its latest leaf
-lands on its aim: 3.55 ns at the partition pins, 4.90 to 5.00 ns at the
-register groups, 4.90 ns at the read registers and 5.05 ns at the clk0
-pins. Each clk1 pin is aimed at a hold margin of 0.075 ns for its read
+lands on its aim. The aims are 3.55 ns at the partition pins, 4.90 to
+5.00 ns at the register groups, 4.90 ns at the read registers and 5.05 ns at
+the clk0 pins. Each clk1 pin is aimed at a hold margin of 0.075 ns for its read
 registers at both corners, with the shared tree credited. Each round routes
 the changed nets incrementally and extracts again.
 

@@ -11,24 +11,26 @@ import sys
 import tempfile
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT  = Path(__file__).resolve().parent.parent
+SIZES = ("c96", "c128", "c160")
 
 # Generate into a copy of the repository's model and compare folder by folder
 with tempfile.TemporaryDirectory() as scratch:
     copy = Path(scratch)
     shutil.copytree(ROOT / "model", copy / "model")
     (copy / "tests" / "cases").mkdir(parents=True)
-    for size in ("c96", "c128", "c160"):
+    for size in SIZES:
         (copy / "tests" / "cases" / size).mkdir()
     subprocess.run([sys.executable, "model/gen_cases.py"], cwd=copy, check=True, stdout=subprocess.DEVNULL)
 
     stale = []
-    for size in ("c96", "c128", "c160"):
+    for size in SIZES:
         fresh = copy / "tests" / "cases" / size
         kept = ROOT / "tests" / "cases" / size
         names = sorted({path.name for path in fresh.glob("*.hex")} | {path.name for path in kept.glob("*.hex")})
         for name in names:
-            if not (fresh / name).exists() or not (kept / name).exists() or not filecmp.cmp(fresh / name, kept / name, shallow=False):
+            if not ((fresh / name).exists() and (kept / name).exists()
+                    and filecmp.cmp(fresh / name, kept / name, shallow=False)):
                 stale.append(f"{size}/{name}")
 
 if stale:

@@ -13,21 +13,22 @@ from pathlib import Path
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-UTILIZATION       = {"partition": 0.50, "top": 0.45}
-UTILIZATION_SLACK = 0.02
+UTILIZATION          = {"partition": 0.50, "top": 0.45}
+UTILIZATION_SLACK    = 0.02
 
-# Placed ceiling: a routed 68% on met1 to met4 was the densest seen routing clean
-PLACED_CEILING    = {"partition": 0.68, "top": 0.60}
-ASPECT            = 1.5
-ASPECT_SLACK      = 0.02
-MAX_CHANNEL       = 30.0
-CLOCK_CENTER      = 20.0
-TOP_LAYER         = {"partition": "met4", "top": "met5"}
+# A routed utilization of 68% on met1 to met4 is the densest seen to route
+# clean, and sets the placed ceiling.
+PLACED_CEILING       = {"partition": 0.68, "top": 0.60}
+ASPECT               = 1.5
+ASPECT_SLACK         = 0.02
+MAX_CHANNEL          = 30.0
+CLOCK_CENTER         = 20.0
+TOP_LAYER            = {"partition": "met4", "top": "met5"}
 PARTITION_PIN_LAYERS = ("met2", "met3", "met4")
-SRAM_MASTER       = "sky130_sram_2kbyte_1rw1r_32x512_8"
-PARTITION_MASTER  = "cla_partition"
+SRAM_MASTER          = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PARTITION_MASTER     = "cla_partition"
 
-# Banks 0-3 west and 4-7 east, north to south, in DEF orientations
+# Banks 0 to 3 west and 4 to 7 east, north to south, in DEF orientations
 BANK_ORIENT = ["FS", "N", "FS", "N", "S", "FN", "S", "FN"]
 PLAN_NAME   = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270"}
 
@@ -36,10 +37,10 @@ SRAM_READ    = re.compile(r"^dout1\[")
 SRAM_ADDRESS = re.compile(r"^(addr1\[[2-6]\]|csb1)$")
 SRAM_WRITE   = re.compile(r"^din0\[")
 
-PHYSICAL = re.compile(r"WELLTAP|SPACER|ANTENNACELL|ENDCAP")
+PHYSICAL      = re.compile(r"WELLTAP|SPACER|ANTENNACELL|ENDCAP")
 PHYSICAL_NAME = re.compile(r"__(decap|fill|tap)")
-FOLLOWERS = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
-SCAN_MUX = re.compile(r"^scan_entry_mux_\d+$")
+FOLLOWERS     = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
+SCAN_MUX      = re.compile(r"^scan_entry_mux_\d+$")
 
 
 # ----------------------------------------------------------------------------
@@ -393,8 +394,8 @@ def check_scan(report, level, design, lef, require):
                 for comp, pin in loads.get(current, []):
                     if comp == "PIN":
                         continue
-                    # Shift mode passes A1 of the multiplexers on scan_en
-                    # in front of partition 0.
+                    # The multiplexers on scan_en in front of partition 0
+                    # pass A1 in shift mode.
                     through = pin == "A1" and SCAN_MUX.match(comp)
                     if not through and (pin != "A" or not FOLLOWERS.search(components[comp]["master"])):
                         continue

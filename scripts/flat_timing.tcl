@@ -5,8 +5,6 @@
 
 source [file join [file dirname [info script]] read_flat.tcl]
 
-set report $out/${mode}_${corner}.rpt
-
 # Worst path of a set, as {slack startpoint endpoint}, or {} when none is
 # constrained
 proc worst {min_max args} {
@@ -76,6 +74,7 @@ foreach min_max {max min} {
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+set report $out/${mode}_${corner}.rpt
 set channel [open $report w]
 puts $channel "Flat timing of cla_top, mode $mode, corner $corner"
 puts $channel ""

@@ -13,8 +13,8 @@ set judge_insertion [expr {$corner eq $::env(CHECK_INSERTION_CORNER)}]
 # ----------------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------------
-# Every edge-triggered clock pin: the flops of both levels and the banks'
-# clk0 and clk1. Clock gates and lockup latches are no sinks of the tree.
+# The sinks are the edge-triggered clock pins of the flops of both levels and
+# the banks' clk0 and clk1. Clock gates and lockup latches are not sinks.
 set groups {}
 set late {}
 set cells {}
@@ -113,7 +113,7 @@ if {$judge_insertion} {
 # clocked, late and with its hold time, at least the margin before the
 # bank's clk1 is early. The part of the tree that both pins share cannot be
 # late and early at once, so its spread is credited back, as clock
-# reconvergence pessimism removal does; the report gives both figures.
+# reconvergence pessimism removal does. The report gives both figures.
 
 # Clock pins from a sink up the tree to the clock port
 proc tree_pins {pin} {

@@ -69,7 +69,7 @@ def _bus_bits(name):
 
 
 def read_liberty(paths, cells=None):
-    """Cells of the Liberty files by name; a later file does not replace a cell."""
+    """Cells of the Liberty files by name. A later file does not replace a cell."""
     cells = {} if cells is None else cells
     for path in paths:
         text = Path(path).read_text().replace("\\\n", " ")

@@ -19,7 +19,7 @@ read_def {def_file}
 save_image {area} -width {width} {options} {png}
 """
 
-# Views: cells and wires, without taps and fill
+# Cells and wires, without taps and fill
 OPTIONS = [
     ("Instances/StdCells/*", "true"),
     ("Instances/Physical/*", "false"),

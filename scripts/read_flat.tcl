@@ -110,7 +110,7 @@ if {[database_file "partition parasitics" $::env(CHECK_PARTITION_SPEF)]} {
     set annotated 0
 }
 
-# Drivers without parasitics count only where they drive a load: the macros'
+# Drivers without parasitics count only where they drive a load. The macros'
 # unused dout0 pins, dummy clock loads and tie cells have no wire to time.
 with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated

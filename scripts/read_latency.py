@@ -157,7 +157,7 @@ def main():
         if found != list(range(columns)):
             say("FAIL", f"u_partition_{p}: {len(found)} south registers, expected {columns} (COLUMNS)")
 
-    # Edge 0: the port-1 address and select pins come from registers
+    # Edge 0 at the port-1 address and select registers
     for b, macro in sorted(banks.items()):
         sources = set()
         for pin, net in macro.pins.items():

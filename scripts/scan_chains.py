@@ -15,9 +15,10 @@ import netlist  # noqa: E402
 
 CHAINS = 4
 LOCKUP = re.compile(r"(^|/)g_chain\[\d+\]\.u_lockup\.")
+
 # The layout puts a multiplexer on scan_en in front of each chain's entry
-# into partition 0: shift mode passes its A1 input, the top's part of the
-# chain, and its A0 input, the scan_in port, is the functional path.
+# into partition 0. Its A1 input carries the top's part of the chain in shift
+# mode, and its A0 input, the scan_in port, is the functional path.
 SCAN_MUX = re.compile(r"^scan_entry_mux_\d+$")
 
 

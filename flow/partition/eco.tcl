@@ -10,8 +10,7 @@ set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
-# Extract each corner with its own rules: maximum RC at the slow corner and
-# minimum RC at the fast one.
+# Maximum RC at the slow corner, minimum RC at the fast one
 proc extract_corners {} {
     foreach {corner rules} [list slow $::env(RCX_RULES_MAX) fast $::env(RCX_RULES_MIN)] {
         extract_parasitics -ext_model_file $rules

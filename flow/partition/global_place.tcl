@@ -109,8 +109,8 @@ global_placement -density 0.65
 source flow/scripts/scan_stitch.tcl
 global_placement -incremental -density 0.65
 
-# The regions only order the columns: repair buffers and legalization work
-# without them.
+# Remove the regions before repair, because a region that holds cells is
+# closed to every other cell. They are needed only to order the columns.
 foreach column_group [$block getGroups] {
     odb::dbGroup_destroy $column_group
 }

@@ -10,12 +10,12 @@ import math
 import re
 import sys
 
-SITE_WIDTH = 0.46
-ROW_HEIGHT = 2.72
-MARGIN_X = 10 * SITE_WIDTH
-MARGIN_Y = 2 * ROW_HEIGHT
+SITE_WIDTH  = 0.46
+ROW_HEIGHT  = 2.72
+MARGIN_X    = 10 * SITE_WIDTH
+MARGIN_Y    = 2 * ROW_HEIGHT
 UTILIZATION = 0.50
-ASPECT = 1.5
+ASPECT      = 1.5
 
 
 def read_usage(path):

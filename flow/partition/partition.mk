@@ -134,8 +134,8 @@ route-partition: cts-partition
 	    --output $(PARTITION_OUT)/5_route.def \
 	    --run "$(PNR) flow/partition/route.tcl"
 
-# Repairs what extraction finds on the routed database; final.odb, final.def
-# and final.v come from here, also when nothing is left to repair.
+# The ECO stage repairs what extraction finds on the routed database, and
+# writes final.odb, final.def and final.v also when nothing is left to repair.
 eco-partition: route-partition
 	@$(STAGE) --name eco --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
 	    $(addprefix --input ,$(PARTITION_OUT)/5_route.odb $(LIB_SS) $(LIB_FF)) \
@@ -167,9 +167,9 @@ gds-partition: eco-partition
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# One session for each view: with several corners loaded, every view would
-# get the slow corner's clock to output. Each Liberty view is timed on the
-# routed design with the extraction rules of its corner.
+# Each view runs in a session of its own, because with several corners loaded
+# every view would get the slow corner's clock to output. Each Liberty view is
+# timed on the routed design with the extraction rules of its corner.
 PARTITION_VIEW = \
 	--run "VIEW=$(1) LIBERTY=$(2) RCX_RULES=$(3) SDC=$(PARTITION_VIEWS)/$(PARTITION).views.sdc \
 	       $(PNR) flow/partition/views.tcl"

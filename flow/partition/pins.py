@@ -19,7 +19,7 @@ TRACKS = {
     "met4": (0.46, 0.92),
 }
 SOUTH_STEP = 2
-SIDE_STEP = 4
+SIDE_STEP  = 4
 SIDE_LAYER = "met3"
 SHIFT_BITS = 3
 
@@ -77,7 +77,7 @@ class Edge:
         sys.exit(f"pins.py: no free {self.layer} slot left on the south edge")
 
     def block(self, names, center):
-        # Contiguous slots centred on one point, in the order given
+        # Contiguous slots centered on one point, in the order given
         middle = min(range(len(self.slots)), key=lambda i: abs(self.slots[i] - center))
         start = middle - len(names) // 2
         if start < 0 or start + len(names) > len(self.slots):
@@ -152,7 +152,7 @@ def main():
     outputs = Edge("met4", core_x0, core_x1)
     center = (die_x0 + die_x1) / 2
 
-    # Clock at the centre, controls around it
+    # Clock at the center, controls around it
     controls = ["rst_n", "scan_en"]
     for name in sorted(ports):
         if name.startswith("op_"):
@@ -170,8 +170,8 @@ def main():
     for name, x in outputs.block(counts[len(counts) // 2:], center + len(counts) * TRACKS["met4"][1]):
         pins[name] = ("met4", x, die_y0)
 
-    # Each data bit under the columns that load or drive it: bit k of the word
-    # pair belongs to column 64c + k in row step cycle c.
+    # Each data bit goes under the columns that load or drive it. Bit k of the
+    # word pair belongs to column 64c + k in row-step cycle c.
     for port, edge in (("xbar_rd_data", inputs), ("xbar_wr_data", outputs)):
         wanted = []
         for k, name in enumerate(bits(port)):

@@ -8,14 +8,15 @@ source flow/scripts/read_design.tcl
 # ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
-# Every switching port meets a buffer of its own.
+# Port buffers
 buffer_ports
 
 set parasitics -placement
 source flow/scripts/repair_limits.tcl
 
-# Abutting cells break npc.2 beside conb_1, and at the west edge of and2_0,
-# whose npc shape has a notch 0.16 um inside it.
+# Keep a free site beside conb_1 and west of and2_0, because a neighbour's
+# npc shape breaks npc.2 there (and2_0 has a notch 0.16 um inside its west
+# edge).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement

@@ -12,8 +12,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Full track capacity: the detailed router closes the partition at its
-# utilization, and any reduction left overflow along the south pins.
+# Route on the full track capacity. The detailed router closes the partition
+# at its utilization, and any reduction left overflow along the south pins.
 global_route -verbose -congestion_report_file $::env(FLOW_OUT)/route_congestion.rpt
 
 estimate_parasitics -global_routing
