@@ -3,20 +3,20 @@
 # Gate-level scan shift and reset runs in poppy
 # ============================================================================
 
-SCAN_OUT      ?= $(CHECKS_OUT)/scan_shift
-RESET_OUT     ?= $(CHECKS_OUT)/reset_sim
-SCAN_SEED     ?= 1
-RESET_ARGS    ?=
+SCAN_OUT       ?= $(CHECKS_OUT)/scan_shift
+RESET_OUT      ?= $(CHECKS_OUT)/reset_sim
+SCAN_SEED      ?= 1
+RESET_ARGS     ?=
 GATE_SIM_FLAGS := -DFUNCTIONAL -DUNIT_DELAY= --threads $(SIM_THREADS) --timescale 1ns/1ps
 GATE_SIM_FILES  = $(SIM_CELLS)/primitives.v $(SIM_CELLS)/sky130_fd_sc_hd.v tb/models/$(SRAM).sv \
                   $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 
-# Shell lines that fail when a netlist is missing; $(1) check name
+# Shell lines that fail when a netlist is missing, $(1) check name
 GATE_SIM_NEEDS = for netlist in $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST); do \
         [ -f $$netlist ] || { echo "FAIL $(1): no netlist $$netlist"; exit 1; }; \
     done
 
-# Verdict of a run: poppy's exit code and the bench's last word; $(1) log,
+# Verdict of a run from poppy's exit code and the bench's last word, $(1) log,
 # $(2) word, $(3) check name
 GATE_SIM_VERDICT = grep -o '\(PASS\|FAIL\) $(3).*' $(1) || true; \
     if [ $$status -ne 0 ] || [ "$$(grep -oE '^$(2) (PASS|FAIL)' $(1) | tail -1)" != "$(2) PASS" ]; then \

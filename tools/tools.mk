@@ -28,7 +28,8 @@ EQUIV_RUN    := python3 $(EQUIV_SCRIPT)
 # Synthesis
 # ----------------------------------------------------------------------------
 # Only flops with a scan twin of the same pins are mapped (no Q_N, no enable
-# pin), and no scan flop: the scan swap after the floorplan puts in the twins.
+# pin), and no scan flop, because the scan swap after the floorplan puts in
+# the twins.
 SYNTH_DONT_USE := \
     sky130_fd_sc_hd__probe_p_* \
     sky130_fd_sc_hd__probec_p_* \
