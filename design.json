@@ -44,7 +44,7 @@
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=reset_random +seed=2",
       "+test=edges",
       "+test=stalls",
       "+test=malformed",

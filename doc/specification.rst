@@ -367,9 +367,14 @@ The runs of the bench are listed below.
      - Malformed lines and packets between good ones, a geometry packet
        inside a strip
    * - ``test=reset +at=stream_in``, ``+at=pass``, ``+at=stream_out``
-     - Reset of the minimum length in a configuration packet and a camera
-       line, in a program and in a result row, with an access in the first
-       cycle after it
+     - Reset in a configuration packet and in a camera line with the next
+       beat offered, in a program with the next strip waiting, and in a
+       result row with a beat valid after an output stall of 16 cycles. Each
+       run fails if its reset misses the transfer it names
+   * - ``test=reset_random +seed=2``
+     - Random case 2 with random input gaps and output stalls, run whole,
+       then twice up to a reset at a cycle drawn over the case's length, and
+       then whole after the last reset
    * - ``test=stop_rule``
      - Counted and until-no-change programs, one that never converges
    * - ``test=workload +passes=8``
@@ -382,7 +387,49 @@ The runs of the bench are listed below.
 
 Every run also checks the stream protocol and that ``scan_out`` holds while
 ``clk`` is high. The directed and edge runs are built and run at 96, 128 and
-160 columns by ``make bench-sizes``.
+160 columns by ``make bench-sizes``. The sign-off bench list holds at most
+twelve runs, so ``test=reset_random +seed=2`` stands there for
+``test=random +seed=2``, whose case and checks it contains.
+
+Every reset of the bench holds ``rst_n`` low for exactly 4 rising edges, the
+minimum of section 5.2. From the first edge with ``rst_n`` low to the second
+edge after it rises, ``s_axis_tready`` and ``m_axis_tvalid`` must be low at
+every edge. Only the first edge of the power-up reset is not judged, because
+the state before it is unknown. An input beat is offered and
+``m_axis_tready`` is held high through the reset. The beat must be taken by
+the fourth edge after ``rst_n`` rises, and ``m_axis_tvalid`` must still be
+low at that edge. Every output beat after a reset is compared with the case
+sent after it. Each reset prints the handshake of both streams as it falls.
+The cycles that ``test=reset_random`` draws depend on the simulator's random
+generator.
+
+The design has one clock and one reset, so a reset alone, all resets
+together and a reset in each cycle of a transfer between clocks are the same
+test of ``rst_n``. The reset requirements are covered by the runs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Runs
+   * - Reset alone with the input stream in a transfer
+     - ``test=reset +at=stream_in``
+   * - Reset alone with the output stream in a transfer, beats outstanding
+     - ``test=reset +at=stream_out``
+   * - Reset alone in a program
+     - ``test=reset +at=pass``
+   * - No transfer on either stream in reset
+     - Every run
+   * - An access on both streams in the first cycle after reset
+     - Every run but ``test=scan``, at every reset
+   * - Reset of the minimum length, 4 rising edges
+     - Every run
+   * - Reset from a random state
+     - ``test=reset_random +seed=2``, from random traffic at a random cycle.
+       The gate-level sign-off runs also start every run from random
+       register contents
+   * - Resets together, reset in each cycle of a transfer between clocks
+     - None needed, one clock and one reset
 
 9. RTL freeze
 =============

@@ -17,10 +17,13 @@ module cla_top_tb;
   localparam logic [35:0] END_MARK     = 36'h8_0000_0000;
   localparam int          RESET_EDGES  = 4;
   localparam int          SETTLE_EDGES = 2;
+  localparam int          ACCESS_EDGE  = 4;
   localparam int          DRAIN_CYCLES = 400;
   localparam int          PASS_LIMIT   = 520;
   localparam int          ERROR_LIMIT  = 8;
-  localparam int          PLAN_DEPTH   = 3;
+  localparam int          PLAN_DEPTH   = 4;
+  localparam int          CUTS         = 2;
+  localparam int          HOLD_EDGES   = 16;
 
   typedef enum int {
     READY_HIGH,
@@ -76,6 +79,7 @@ module cla_top_tb;
   int          seed;
   int          passes;
   int          reset_delay;
+  int          reset_edges;
   real         period_ns;
   longint      idle_limit;
   longint      cycle_limit;
@@ -108,6 +112,7 @@ module cla_top_tb;
   bit          run_ended;
   bit          streams_live;
   bit          shifted;
+  longint      list_start_cycle;
 
   // driver
   int          plan_slot [PLAN_DEPTH];
@@ -137,6 +142,7 @@ module cla_top_tb;
   // ready patterns
   int          ready_left;
   bit          ready_level;
+  bit          ready_hold;
   int          stall_left;
   bit          stall_done;
   bit          short_stall_seen [LINE_BEATS];
@@ -148,6 +154,11 @@ module cla_top_tb;
   bit          held_valid;
   logic [33:0] held_beat;
   int          ready_low_edges;
+  int          release_edges;
+  bit          access_taken;
+  bit          reset_in_packet;
+  bit          reset_in_row;
+  bit          reset_row_held;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -396,12 +407,23 @@ module cla_top_tb;
   // Reset
   // --------------------------------------------------------------------------
   // rst_n falls and rises a quarter period after an edge, so it is low at
-  // exactly RESET_EDGES rising edges.
+  // exactly reset_edges rising edges. The next beat is offered through the
+  // reset and m_axis_tready is held high, so both ports see an access in the
+  // first cycle after it.
   task automatic pulse_reset(input bit switch_lists);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    reset_in_packet = packet_open && s_axis_tvalid === 1'b1;
+    reset_in_row    = packet_beats > 0 && m_axis_tvalid === 1'b1;
+    reset_row_held  = reset_in_row && m_axis_tready === 1'b0;
+    $display("RESET cycle %0d: beats in %0d, beats out %0d, s_axis tvalid %b tready %b, m_axis tvalid %b tready %b",
+             cycle, in_accepted, out_received, s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready);
+    rst_n       = 1'b0;
+    ready_hold  = 1'b0;
+    ready_level = 1'b1;
+    ready_left  = reset_edges + ACCESS_EDGE + 1;
     if (switch_lists) begin
       stop_request  = 1'b1;
+      gap_left      = 0;
       expect_slot   = 1;
       expect_index  = 0;
       expect_count  = post_out_count;
@@ -410,12 +432,12 @@ module cla_top_tb;
       stall_left    = 0;
       stall_done    = 1'b0;
     end
-    $display("RESET cycle %0d: beats in %0d, beats out %0d", cycle, in_accepted, out_received);
-    repeat (RESET_EDGES) @(posedge clk);
+    repeat (reset_edges) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
     if (!driver_on) begin
       start_list(0);
+      gap_left     = 0;
       driver_on    = 1'b1;
       streams_live = 1'b1;
     end
@@ -457,12 +479,13 @@ module cla_top_tb;
   endtask
 
   task automatic start_list(input int list);
-    list_number   = list;
-    list_accepted = 0;
-    drive_index   = 0;
-    packet_open   = 1'b0;
-    list_over     = 1'b0;
-    gap_left      = input_gap();
+    list_number      = list;
+    list_start_cycle = cycle;
+    list_accepted    = 0;
+    drive_index      = 0;
+    packet_open      = 1'b0;
+    list_over        = 1'b0;
+    gap_left         = input_gap();
   endtask
 
   // The driver samples s_axis_tready in a clocked block like the design's own
@@ -499,6 +522,7 @@ module cla_top_tb;
         end else if (stop_request) begin
           stop_request = 1'b0;
           start_list(list_number + 1);
+          gap_left = 0;
         end
       end
 
@@ -635,6 +659,9 @@ module cla_top_tb;
     if (streams_live) begin
       plan_ready(transferred);
     end
+    if (ready_hold) begin
+      m_axis_tready <= 1'b0;
+    end
     if (error_count >= ERROR_LIMIT) begin
       end_run();
     end
@@ -652,6 +679,25 @@ module cla_top_tb;
     end
     if (m_axis_tvalid !== 1'b0) begin
       report_error($sformatf("m_axis_tvalid is %b in reset", m_axis_tvalid));
+    end
+  endtask
+
+  // The design leaves reset at the second edge after rst_n rises and its
+  // ready is registered, so the beat offered through the reset must be taken
+  // by the fourth.
+  task automatic check_first_access();
+    if (!access_taken) begin
+      if (s_axis_tvalid !== 1'b1) begin
+        report_error("no input beat offered in the first cycle after reset");
+      end else begin
+        report_error($sformatf("s_axis_tready is %b in the first cycle after reset", s_axis_tready));
+      end
+    end
+    if (m_axis_tready !== 1'b1) begin
+      report_error("m_axis_tready low in the first cycle after reset");
+    end
+    if (m_axis_tvalid !== 1'b0) begin
+      report_error($sformatf("m_axis_tvalid is %b in the first cycle after reset", m_axis_tvalid));
     end
   endtask
 
@@ -690,6 +736,18 @@ module cla_top_tb;
       check_output_protocol();
     end
 
+    // First access after reset
+    if (rst_n !== 1'b1) begin
+      release_edges = 0;
+      access_taken  = 1'b0;
+    end else if (release_edges < ACCESS_EDGE && driver_on && !shifted) begin
+      release_edges = release_edges + 1;
+      access_taken  = access_taken || (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
+      if (release_edges == ACCESS_EDGE) begin
+        check_first_access();
+      end
+    end
+
     if (s_axis_tready === 1'b0) begin
       ready_low_edges = ready_low_edges + 1;
     end else begin
@@ -716,6 +774,31 @@ module cla_top_tb;
   // --------------------------------------------------------------------------
   // Reset runs
   // --------------------------------------------------------------------------
+  task automatic check_reset_point(input bit hit, input string text);
+    if (!hit) begin
+      report_error($sformatf("reset point missed: %s", text));
+    end
+  endtask
+
+  // The case runs whole once to time it, and a reset follows its last beat.
+  // It then runs CUTS times up to a reset at a cycle drawn over that time,
+  // and whole after the last reset.
+  task automatic run_random_resets();
+    longint span;
+    longint reset_at;
+
+    wait (list_number == 0 && list_over && expect_index >= expect_count);
+    span = cycle - list_start_cycle;
+    pulse_reset(1'b1);
+
+    for (int cut = 1; cut <= CUTS; cut++) begin
+      reset_at = longint'($urandom_range(int'(span) - 1, 0));
+      $display("RESET point %0d: cycle %0d of %0d of the case", cut, reset_at, span);
+      wait (list_number == cut && cycle >= list_start_cycle + reset_at);
+      pulse_reset(1'b1);
+    end
+  endtask
+
   task automatic run_resets();
     int          break_point;
     logic [35:0] next_beat;
@@ -729,6 +812,7 @@ module cla_top_tb;
         end
         wait (list_number == 0 && list_accepted == break_point);
         pulse_reset(1'b1);
+        check_reset_point(reset_in_packet, "no configuration beat offered at the reset");
 
         break_point = line_break_point(4);
         if (break_point < 0) begin
@@ -737,6 +821,7 @@ module cla_top_tb;
         end
         wait (list_number == 1 && list_accepted == break_point);
         pulse_reset(1'b1);
+        check_reset_point(reset_in_packet, "no camera beat offered at the reset");
       end
 
       "pass": begin
@@ -753,7 +838,11 @@ module cla_top_tb;
         if (expect_index >= case_out_count || next_beat[33]) begin
           report_error("reset case has too few result rows to interrupt");
         end
+        // Stall the output long enough to fill the FIFO
+        ready_hold = 1'b1;
+        repeat (HOLD_EDGES) @(posedge clk);
         pulse_reset(1'b1);
+        check_reset_point(reset_row_held, "no result beat held valid at the reset");
       end
 
       default: begin
@@ -814,6 +903,9 @@ module cla_top_tb;
     if (!$value$plusargs("after=%d", reset_delay)) begin
       reset_delay = 150;
     end
+    if (!$value$plusargs("reset_edges=%d", reset_edges)) begin
+      reset_edges = RESET_EDGES;
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 12.0;
     end
@@ -849,8 +941,9 @@ module cla_top_tb;
     streams_live       = 1'b0;
     shifted            = 1'b0;
     plan_length        = 1;
-    plan_slot          = '{0, 0, 0};
+    plan_slot          = '{0, 0, 0, 0};
     list_number        = 0;
+    list_start_cycle   = 0;
     list_accepted      = 0;
     in_accepted        = 0;
     stop_request       = 1'b0;
@@ -865,6 +958,7 @@ module cla_top_tb;
     count_number       = 0;
     ready_left         = 0;
     ready_level        = 1'b1;
+    ready_hold         = 1'b0;
     stall_left         = 0;
     stall_done         = 1'b0;
     settle_edges       = 0;
@@ -872,6 +966,11 @@ module cla_top_tb;
     held_valid         = 1'b0;
     held_beat          = '0;
     ready_low_edges    = 0;
+    release_edges      = 0;
+    access_taken       = 1'b0;
+    reset_in_packet    = 1'b0;
+    reset_in_row       = 1'b0;
+    reset_row_held     = 1'b0;
     driver_on          = 1'b0;
     beat_offered       = 1'b0;
     packet_open        = 1'b0;
@@ -910,6 +1009,14 @@ module cla_top_tb;
         case_name = "reset_pre";
         run_name  = $sformatf("reset at %s", reset_point);
       end
+      "reset_random": begin
+        if (!$value$plusargs("case=%s", case_name)) begin
+          case_name = $sformatf("random_%0d", seed);
+        end
+        run_name   = $sformatf("reset at random seed %0d", seed);
+        ready_mode = READY_RANDOM;
+        input_gaps = 1'b1;
+      end
       default: begin
         report_error($sformatf("unknown run '+test=%s'", test_name));
         end_run();
@@ -925,12 +1032,17 @@ module cla_top_tb;
     if (test_name == "reset") begin
       load_case("reset_post", 1);
       if (reset_point == "stream_in") begin
-        plan_slot   = '{0, 0, 1};
+        plan_slot   = '{0, 0, 1, 0};
         plan_length = 3;
       end else begin
-        plan_slot   = '{0, 1, 0};
+        plan_slot   = '{0, 1, 0, 0};
         plan_length = 2;
       end
+    end
+    if (test_name == "reset_random") begin
+      load_case(case_name, 1);
+      plan_slot   = '{0, 0, 0, 1};
+      plan_length = CUTS + 2;
     end
     if (error_count != 0) begin
       end_run();
@@ -940,6 +1052,9 @@ module cla_top_tb;
     pulse_reset(1'b0);
     if (test_name == "reset") begin
       run_resets();
+    end
+    if (test_name == "reset_random") begin
+      run_random_resets();
     end
 
     // drain
