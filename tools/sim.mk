@@ -10,9 +10,10 @@ SIM_SIZES   := 96 128 160
 SIM_RUNS    := +test=directed +test=edges
 
 # Every run of design.json, four-state, at the built size
-SIM_ALL_RUNS := "+test=directed" "+test=random +seed=1" "+test=random +seed=2" "+test=edges" \
-                "+test=stalls" "+test=malformed" "+test=reset +at=stream_in" "+test=reset +at=pass" \
-                "+test=reset +at=stream_out" "+test=stop_rule" "+test=workload +passes=8"
+SIM_ALL_RUNS := "+test=directed" "+test=random +seed=1" "+test=random +seed=2" "+test=reset_random +seed=2" \
+                "+test=edges" "+test=stalls" "+test=malformed" "+test=reset +at=stream_in" \
+                "+test=reset +at=pass" "+test=reset +at=stream_out" "+test=stop_rule" \
+                "+test=workload +passes=8" "+test=scan"
 
 .PHONY: bench-sizes bench-sim
 
