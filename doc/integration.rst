@@ -56,45 +56,538 @@ The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
 only, so every figure that rests on them is an estimate.
 
-2. Pins and floorplan
-=====================
+2. Clock
+========
 
-The camera/config stream enters on the west edge and the result stream
-leaves on the east edge, both on met3 beside their port registers. ``clk``
-is on met4 at the center of the south edge, with ``rst_n``, ``scan_en``,
-``scan_in`` and ``scan_out`` on the south edge as well. The top routes met1
-to met5, with power straps on met4 and met5, and its supplies are fed at the
-ends of its straps on the west, east and south edges. The outline and the
-positions inside it are given in the Ribes-CLA top floorplan document.
+The block has one clock, ``clk``, at 12.0 ns in mode ``func`` and 40.0 ns
+in mode ``shift``, with 0.35 ns of setup and 0.05 ns of hold uncertainty in
+both. Its sinks are the flip-flops of both levels and the ``clk0`` and
+``clk1`` pins of the eight SRAMs, 10,116 clock pins in all. The chip's tree
+balances the block against its neighbours at an insertion delay of 6.0 ns
+from the ``clk`` pin to these sinks at ``ss_100C_1v60`` with the 5% late
+derate, and the skew among them must stay within 0.7 ns. The Liberty views
+give the block's insertion delay to the chip's tree builder as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``.
 
-3. Clock and reset
-==================
+The measured clock figures are listed below. Insertion and skew are late
+arrivals with the 5% late derate, on the extracted wires of both levels.
+Each row names the run that measured it, and the table is replaced as a
+whole when the clock tree is rebuilt.
 
-The chip's tree balances this block against its neighbours at an insertion
-delay of 6.0 ns from the ``clk`` pin to every flip-flop and SRAM clock pin,
-at ``ss_100C_1v60`` with the 5% late derate, with at most 0.7 ns of skew
-inside the block. The stream budgets (4.8 ns on ``s_axis_*`` and 6.0 ns on
-``m_axis_*``, as external delay from the mean clock arrival at the port
-registers) assume that balance.
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` is asynchronous and must be held low for at least 4 rising edges
-of ``clk``. It is synchronized inside the block, so the chip needs no reset
-synchronizer of its own for it.
+   * - Figure (ns)
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+     - Run
+   * - Insertion delay, minimum
+     - 4.677
+     - 2.613
+     - 1.766
+     - clock_01
+   * - Insertion delay, mean
+     - 4.854
+     - 2.711
+     - 1.832
+     - clock_01
+   * - Insertion delay, maximum
+     - 5.327
+     - 3.004
+     - 2.025
+     - clock_01
+   * - Skew across both levels
+     - 0.649
+     - 0.391
+     - 0.259
+     - clock_01
+   * - Partition clock pins
+     - 3.498 to 3.536
+     - 1.971 to 1.989
+     - 1.337 to 1.347
+     - clock_01
+   * - Partition pin to leaves, maximum
+     - 1.327
+     - 0.734
+     - 0.502
+     - clock_01
+   * - Bank read register margin beyond 0.05 ns, worst bank (section 8)
+     - 0.176
+     - 0.069
+     - 0.015
+     - clock_01
+   * - Mean arrival at the top's registers, midway between early and late,
+       the reference of the port budgets (section 3)
+     - 4.743
+     - 2.644
+     - 1.780
+     - top_10
 
-4. Test
-=======
+3. Ports and budgets
+====================
 
-Every flip-flop is a scan flip-flop. The four chains run from
-``scan_in[3:0]`` through the top's flip-flops and then through partitions 0
-to 3 to ``scan_out[3:0]``, each ending in a lockup latch that is open while
-``clk`` is low. Mode ``shift`` runs ``clk`` at 25 MHz with ``scan_en`` high
-and ``rst_n`` held high. ``scan_en`` also opens every clock gate and holds
-the internal reset inactive, so shifting never resets the block.
+Every stream port is registered at the die edge (Ribes-CLA interface,
+section 2.1). Every external delay counts from the rising edge of ``clk``
+as it arrives at the port registers, taken as the mean arrival at the top's
+registers given in section 2, and not from the edge at the ``clk`` pin. An
+input delay is the time that the chip takes after that edge to present its
+data, and an output delay is the time that it needs before the next rising
+edge. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output
+is loaded with 10 fF.
+
+The budgets of the ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Mode
+     - Max (ns)
+     - Min (ns)
+   * - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``
+     - in
+     - ``func``, ``shift``
+     - 4.8
+     - 0.0
+   * - ``s_axis_tready``
+     - out
+     - ``func``, ``shift``
+     - 4.8
+     - 0.0
+   * - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - out
+     - ``func``, ``shift``
+     - 6.0
+     - 0.0
+   * - ``m_axis_tready``
+     - in
+     - ``func``, ``shift``
+     - 6.0
+     - 0.0
+   * - ``scan_in[3:0]``
+     - in
+     - ``func``
+     - 2.0
+     - 0.0
+   * - ``scan_in[3:0]``
+     - in
+     - ``shift``
+     - 10.0
+     - 0.0
+   * - ``scan_out[3:0]``
+     - out
+     - ``func``
+     - 2.0
+     - 0.0
+   * - ``scan_out[3:0]``
+     - out
+     - ``shift``
+     - 10.0
+     - 0.0
+   * - ``scan_en``
+     - in
+     - ``func``, ``shift``
+     - 4.8
+     - 0.0
+
+``scan_out`` is driven by the lockup latches of partition 3, which are open
+while ``clk`` is low. It therefore changes after the falling edge, half a
+cycle later than the other outputs, and its budget still ends at the next
+rising edge. In mode ``func`` this is the block's worst setup path, from
+the lockup latch of chain 3 to ``scan_out[3]``, with 0.567 ns of slack at
+``ss_100C_1v60`` (top_10).
+
+The constraints hold ``scan_en`` constant in each mode, low in ``func`` and
+high in ``shift``, so no path from it is timed in either mode. The chip
+changes it only between the modes. ``rst_n`` is timed as given in section 4.
+
+4. Reset
+========
+
+``rst_n`` is asynchronous and active low. The reset synchronizer asserts
+the internal reset as soon as ``rst_n`` falls and releases it at the second
+rising edge of ``clk`` after ``rst_n`` rises. The top's control registers
+take the internal reset asynchronously. A registered copy goes to each
+partition's ``rst_n`` port, where it is registered again and used as a
+synchronous reset (Ribes-CLA specification, section 5.2). The chip needs no
+reset synchronizer of its own for the block.
+
+The requirements on ``rst_n`` are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - Low time
+     - At least 4 rising edges of ``clk``
+   * - Path in mode ``func``
+     - At most 6.0 ns from the ``rst_n`` pin, clock latency not counted,
+       and no hold check
+   * - Mode ``shift``
+     - Held high
+   * - While ``scan_en`` is high
+     - No effect, since the internal reset is held inactive
+
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, so
+no beat is transferred. A reset loses the strip, the program, the read-out
+and the output FIFO. A result row or count packet that was being sent ends
+without its ``m_axis_tlast``, and a camera line or configuration packet that
+was being received is lost. The geometry and program registers return to
+their reset values, and the template table, the loop store and the banks
+keep their contents (Ribes-CLA interface, section 6).
+
+In the first cycle after the release, ``s_axis_tready`` is still low. It
+can be high from the next cycle, with the input parser at a packet
+boundary, so the rest of an interrupted packet is discarded as malformed
+unless it happens to form a well-formed packet. ``m_axis_tvalid`` stays low
+until the read-out of a new strip. The partitions' reset is released
+through two more registers after the top's, well before a strip of at
+least 8 lines can be loaded for them.
+
+The bench's reset runs apply a reset of the minimum length in a
+configuration packet, in a pass and in a result row, each with an access
+in the first cycle after it. They pass on the RTL and on the final netlist
+(top_10). The reset simulation of the routed netlists from an unknown start
+leaves no control output unknown after reset (checks_03).
 
 5. Power
 ========
 
-Static IR drop inside the block is held to 2.0% at the top and 1.0% in each
-partition at ``ss_100C_1v60``, with 6 mW for each SRAM, so the chip's grid
-may add at most 3% less the block's own drop to each rail at the block's
-supply pins.
+5.1 Supplies and grid
+---------------------
+
+The block has one supply pair, ``VPWR`` and ``VGND``, to which the SRAMs'
+``vccd1`` and ``vssd1`` are joined. The top is fed at the ends of its
+straps and nowhere else. The met5 straps end in supply pins in the west and
+east margins, and the met4 straps are run on to the south die edge, where
+they end in supply pins. The met4 pitch of the top is a 22nd of the
+partition pitch (608.12 um), so that one pair of straps falls in the middle
+of each partition channel. The met5 straps pass over the partitions' met4
+supply pins and the SRAMs' met4 rings and connect to both.
+
+The straps of both levels are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction and extent
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+   * - Top
+     - met1
+     - Rails along the cell rows
+     - 0.48
+     - Row height
+     -
+   * - Top
+     - met4
+     - Vertical, in the channels and the spine
+     - 1.60
+     - 27.64
+     - 9.85
+   * - Top
+     - met5
+     - Horizontal, over the whole die
+     - 1.60
+     - 27.20
+     - 13.60
+   * - Partition
+     - met1
+     - Rails along the cell rows
+     - 0.48
+     - Row height
+     -
+   * - Partition
+     - met4
+     - Vertical, over the whole core, the partition's supply pins
+     - 1.60
+     - 27.14
+     - 13.57
+
+The supply pins of the routed top (top_10) are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - Layer
+     - Pins
+     - Shape (um)
+   * - ``VPWR``
+     - West and east
+     - met5
+     - 111 on each edge
+     - 20.24 x 1.6
+   * - ``VGND``
+     - West and east
+     - met5
+     - 112 on each edge
+     - 20.24 x 1.6
+   * - ``VPWR``
+     - South
+     - met4
+     - 87
+     - 1.6 x 24.24
+   * - ``VGND``
+     - South
+     - met4
+     - 87
+     - 1.6 x 21.52
+
+5.2 Power
+---------
+
+The block takes 131.9 mW at ``ss_100C_1v60`` in mode ``func`` (top_10). The
+parts of that figure and the activity that each was priced with are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Activity
+     - Run
+   * - Four partitions, 3.195 mW each
+     - 12.78
+     - Bench run ``test=workload,passes=8``, recorded in the partitions
+     - partition_09
+   * - Eight SRAMs, 6.0 mW each
+     - 48.00
+     - None, a fixed figure of the sign-off configuration
+     - top_10
+   * - Eight SRAMs, kit Liberty, 4.63 mW each
+     - 37.04
+     - Bench run ``test=workload,passes=8`` on the top netlist
+     - top_10, power_01
+   * - Top logic, 7.39 mW of registers and 11.82 mW of gates
+     - 19.21
+     - Bench run ``test=workload,passes=8`` on the top netlist
+     - top_10
+   * - Top clock tree
+     - 14.90
+     - Bench run ``test=workload,passes=8`` on the top netlist
+     - top_10, power_01
+   * - Total
+     - 131.93
+     -
+     - top_10
+
+The partition's Liberty views hold no power tables, so the top's power
+session gives each partition instance nothing of its own, and the sign-off
+adds the partition's figure for each. The kit's SRAM Liberty charges each
+macro 4.63 mW, almost all of it for the edges on ``clk0`` and ``clk1``,
+and the sign-off adds the configured 6.0 mW on top, so each SRAM counts
+with 10.63 mW. Taken as the whole power of an SRAM, the 6.0 mW would give
+the block 94.9 mW. The activity comes from a run without cell delays, so
+glitch power is not included.
+
+5.3 IR drop
+-----------
+
+Static IR drop is budgeted as a share of the supply, from the block's
+supply pins to its cells, at ``ss_100C_1v60`` with the SRAMs' power
+included. The two levels together take at most 3% of each rail. The chip's
+own drop up to the block's supply pins is outside these figures. The
+budgets and the measured drops are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Measured
+     - Run
+   * - Top grid
+     - 2.0%
+     - 0.200% on ``VPWR`` (3.19 mV, at bank 1), 0.199% on ``VGND``
+     - top_10
+   * - Partition grid
+     - 1.0%
+     - 0.006%
+     - partition_09
+
+6. Pins and keep-outs
+=====================
+
+The outline is 2452.72 x 3084.48 um. The stream ports lie on met3 in the
+middle of the west and east edges, beside their port registers, and the
+clock, reset and scan ports lie on met4 on the south edge. The signal pins
+of the routed top (top_10) are listed below by edge and layer. Positions
+are pin centers from the die's lower left corner. The stream pins stand at
+a pitch of 1.36 um and the scan pins at 1.84 um, with ``scan_in[0]`` at
+the west end of its group and ``scan_out[0]`` at the east end of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position (um)
+     - Shape (um)
+   * - West
+     - met3
+     - ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tvalid``, then ``s_axis_tdata[31:0]`` from bit 31 up to
+       bit 0
+     - 36
+     - y 1205.30 to 1252.90
+     - 0.8 x 0.3
+   * - East
+     - met3
+     - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tuser``,
+       ``m_axis_tvalid``, then ``m_axis_tdata[31:0]`` from bit 31 up to
+       bit 0
+     - 36
+     - y 1205.30 to 1252.90
+     - 0.8 x 0.3
+   * - South
+     - met4
+     - ``scan_in[3:0]``
+     - 4
+     - x 959.10 to 964.62
+     - 0.3 x 0.8
+   * - South
+     - met4
+     - ``rst_n``
+     - 1
+     - x 1014.30
+     - 0.3 x 0.8
+   * - South
+     - met4
+     - ``scan_en``
+     - 1
+     - x 1181.74
+     - 0.3 x 0.8
+   * - South
+     - met4
+     - ``clk``
+     - 1
+     - x 1225.90
+     - 0.3 x 2.0
+   * - South
+     - met4
+     - ``scan_out[3:0]``
+     - 4
+     - x 2412.70 to 2418.22
+     - 0.3 x 0.8
+
+The top routes on met1 to met5, met5 being the kit's top metal, and the
+partitions route up to met4. The LEF abstract obstructs li1 to met5 over
+the whole outline, so the chip can route no wire across the block and
+reaches it only at its pins. The layout has no routing blockages of its
+own. Its only blockages are three soft placement blockages in the
+partition channels, which concern the block's own placement.
+
+7. Test
+=======
+
+Every flip-flop of both levels is a scan flip-flop. Mode ``shift`` runs
+``clk`` at 25 MHz with ``scan_en`` high and ``rst_n`` held high. Besides the
+scan enables, ``scan_en`` opens every clock gate and holds the internal
+reset inactive, so shifting does not reset the block.
+
+Chain *i* enters at ``scan_in[i]`` and shifts through a quarter of the
+top's flip-flops, which form a band from the south of the top to the north.
+It then enters partition 0 on its west edge and passes partitions 0 to 3 in
+order, west to east, to ``scan_out[i]``. A multiplexer on ``scan_en`` at
+each scan input of partition 0 takes the top's part of the chain in mode
+``shift`` and ``scan_in[i]`` in mode ``func``. Each partition's part of a
+chain ends in a lockup latch (``sky130_fd_sc_hd__dlxtn``), open while
+``clk`` is low, in front of its ``scan_out`` pin on the east edge. The latch
+holds the partition's last bit past the next rising edge, so that the next
+partition's first flip-flop takes it with half a cycle of hold margin.
+
+The chains are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Top flip-flops
+     - Partition flip-flops
+     - Lockup latches
+     - Length
+     - Run
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 833
+     - 4 x 423
+     - 4
+     - 2,525
+     - checks_03
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 833
+     - 4 x 423
+     - 4
+     - 2,525
+     - checks_03
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 833
+     - 4 x 423
+     - 4
+     - 2,525
+     - checks_03
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 833
+     - 4 x 423
+     - 4
+     - 2,525
+     - checks_03
+
+No chain inverts its data, and the four chains hold all 10,100 flip-flops
+(checks_03). The gate-level shift simulation of every chain at 25 MHz
+passes on the routed netlists (checks_03), and the bench's run
+``test=scan`` passes on the final netlist (top_10).
+
+8. Known limits
+===============
+
+The kit gives the SRAM a Liberty view at the typical corner only (1.8 V,
+25 °C). The view is used at every corner, with the macro's cell delays
+derated by 10% either way, and the figures that rest on it are estimates.
+These are the following:
+
+- Setup and hold at the SRAM pins, which enter every slack figure of the
+  top (top_10) and of the flat timing (checks_03).
+- The arrival at the SRAM clock pins and the bank read register margin.
+  The view does not model how long ``dout1`` holds after the rising edge of
+  ``clk1``, so each bank's read registers are clocked ahead of its ``clk1``
+  pin by their hold time and 0.05 ns (Ribes-CLA design review, DR-12).
+  Section 2 gives the margin beyond that.
+- The SRAM rows of the power table in section 5.2, and with them the
+  block's total.
+- The top's IR drop in section 5.3, which peaks at a bank.
+- The slew limit of 0.04 ns on the SRAM's address, mask and select pins,
+  which no cell meets. The constraints bind those pins with the design
+  limit of 0.5 ns instead.
+
+The planned clock windows are not all met (Ribes-CLA design review, DR-18).
+The top's earliest read registers are clocked below the planned 4.9 ns
+floor, so that each bank's ``clk1`` can follow its read registers by the
+hold margin. The specified bounds of 6.0 ns and 0.7 ns hold, with the
+margins shown in section 2. The clock balance on extracted wires does not
+converge and keeps the best of ten rounds, so a rebuilt tree will move the
+figures of section 2.
+
+The list of items pending sign-off is empty.

@@ -22,3 +22,7 @@ top_09,cla_top,e93f100,clock balance,0.262,0.000,0.136,0,0,,balance stage on ext
 checks_03,cla_top flat,e93f100,own checks,0.709,0.000,0.125,,,,all pass: skew 0.647 ns; insertion 4.68-5.32 ns; read register margin 0.014 ns; read latency 5 edges; scan shift; reset; floorplan on final layouts
 top_10,cla_top,e93f100,signoff,0.567,0.000,0.124,0,0,226823,whole run: SIGNOFF PASS in func and shift; IR drop 0.200%; 131.9 mW; DRC and LVS clean
 signoff_01,both,345de2c,make signoff,0.709,0.000,0.124,0,0,,clean clone: both levels SIGNOFF PASS, every own check passes; DEFs equal to top_10 and partition_09; skew 0.649 ns with sign-off parasitics
+bench_02,cla_top,8766284,bench,,,,,,,reset runs: first access after reset checked; reset_random added; five RTL faults each caught
+clock_01,cla_top flat,e93f100,insertion delay,,,,,,,insertion at three corners for the integration notes: ss 4.677-5.327 ns; tt 2.613-3.004; ff 1.766-2.025
+power_01,cla_top,e93f100,power,,,,,,,power by part at ss: clock tree 14.90 mW; SRAM Liberty 37.04 mW inside the 131.9 mW with the configured 6 mW each on top
+partition_10,cla_partition,65933eb,clock tree,,,,,,,shallower tree not within reach: inv_16 root 0.018 ns shorter and 0.035 ns wider; tree unchanged
