@@ -315,7 +315,12 @@ there and nowhere else.
 
 Global placement draws the registers of each unit to the region that the
 data flow gives it, and the gates between them follow by their wires. The
-regions are dropped before repair and legalization. The scan chains are
+regions are dropped before repair and legalization. Each bank's 32 read
+registers are set in its read channel, 6 or 11 um from the macro's edge
+beside their ``dout1`` pins, and stay there through global placement. Left
+free, the placer drew the read registers of banks 2, 3, 6 and 7 up to 1 mm
+towards the crossbar, and their clock tree then had to span 900 um. The
+scan chains are
 stitched after the first global placement, each through a band of a quarter
 of the top's flops from south to north and then into partition 0.
 
@@ -331,7 +336,10 @@ of the top's flops from south to north and then into partition 0.
      - West half of the write channel
    * - ``u_stream_out``
      - East half of the write channel
-   * - ``u_bank_0`` to ``u_bank_7``
+   * - ``u_bank_0`` to ``u_bank_7``, read registers
+     - Read channel, each beside its ``dout1`` pin, held through global
+       placement
+   * - ``u_bank_0`` to ``u_bank_7``, other cells
      - None: drawn by their SRAM pins
 
 The placed results at ``ss_100C_1v60``, with ideal clocks, are listed below.
@@ -352,8 +360,111 @@ The placed results at ``ss_100C_1v60``, with ideal clocks, are listed below.
    * - Repair buffers
      - 5,699
 
-9. Checks
-=========
+9. Clock tree
+=============
+
+The clock enters at the center of the south edge. A trunk of buf_16 cells,
+one every 600 um at most, runs up the spine into C1, where it splits west
+and east as an H to the four partition clock pins, so that the partitions
+share every cell but their last two. Every other sink hangs on a tap, a
+clkbuf_16 whose input takes a chain of delay cells. The taps hang on drivers
+of their own beside the trunk buffers, at most six to a driver, so that
+every trunk buffer carries the same load whatever its taps.
+
+The sinks are grouped as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Fed from
+     - Tree below the tap
+   * - Partition
+     - One ``clk`` pin
+     - The end of its C1 branch
+     - None
+   * - Register tile
+     - The top's flip-flops in a 300 x 300 um tile
+     - Nearest spine node, or the nearest C1 node for tiles in C1
+     - Built by the tree builder
+   * - Clock gate
+     - The flip-flops behind one gate
+     - As the tiles
+     - Built by the tree builder under the gate
+   * - Bank read cluster
+     - A bank's 32 read registers and its ``clk1`` pin
+     - Nearest spine node, buffered out to the registers
+     - One clkbuf_16 at the registers' center, ``clk1`` behind one buffer
+       at the pin
+   * - Bank write clock
+     - A bank's ``clk0`` pin
+     - Nearest trunk node, buffered out to the pin
+     - None
+
+The choices were made from the routed database of top 09 (runs/top_11
+records the figures) for the following reasons.
+
+- A bank's read registers stand in one row beside the pins that they
+  capture, so one driver clocks all 32, with 0.01 ns between them. The
+  ``clk1`` pin hangs on one buffer at the pin, on a branch of that driver's
+  net. The register and ``clk1`` paths then part only at the driver's
+  output, so the derate spoils the margin of DR-12 only on that buffer and
+  a few picoseconds of wire. The buffer is the first of clkbuf_4, clkbuf_2,
+  clkbuf_1 and clkdlybuf4s15_2 that gives a margin of 0.10 ns at both
+  corners, 0.05 ns beyond the check's 0.05 ns. In top 09, where the paths
+  parted four levels higher, the derate on those levels took about 0.05 ns
+  of the margin. With the buffer beside the driver, driving the wire of
+  330 um to the pin, ``clk1`` came 0.39 ns after its registers at the slow
+  corner against 0.30 ns with the buffer at the pin.
+- A chain opens and ends with a clkbuf_4, so that the net that feeds it
+  always carries one load and its tap always sees one input slew. The delay
+  cells between are clkdlybuf4s50_2, clkdlybuf4s25_1, clkdlybuf4s15_2 and
+  clkbuf_4, each driving one cell input beside it, so that a cell's delay is
+  fixed by its master. clkbuf_1 is not used, since its delay doubled over
+  loads of 2 to 12 fF. The cells stand in a row beside the tap, so that
+  legalization moves them little.
+- No tap lies below another. In top 09 the read trees had chains on their
+  taps and on each leaf buffer, and both were set for the same error in one
+  round, which caused most of the misses.
+- Register tiles and clock gates south of C1 hang on the spine, whose nodes
+  come before those of C1, so that no group there lands late with an empty
+  chain.
+- The clock nets route on met3 to met5. The root nets of the groups' trees
+  carry the tree builder's non-default rule of double spacing.
+
+The taps are aimed at the late edge at ``ss_100C_1v60`` with the derate, as
+listed below. Each partition's own tree adds about 1.19 to 1.39 ns below its
+pin (run partition_10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Aim (ns)
+   * - Partition clock pin
+     - 3.54
+   * - Register tiles and clock gates, latest leaf
+     - 4.85
+   * - Register tiles and clock gates, earliest leaf
+     - At least 4.78
+   * - Bank read registers, latest
+     - 4.62
+   * - Bank ``clk0`` pins
+     - 4.85
+
+The read registers come first, since their ``clk1`` pin follows them by
+about 0.3 ns at this corner and so lands at the top of the window.
+
+The tree stage sets the chains on placement estimates, and the balance
+stage sets them again on extracted wires after routing. Each round changes
+a chain by the delay that its tap misses, but no change may exceed half the
+largest change of the round before, so that each round changes less than
+the last. The balance stage runs four rounds at most and keeps the database
+of its last round.
+
+10. Checks
+==========
 
 The floorplan checks read a placed DEF of either level with its LEFs, and
 print one line for each target. The targets are listed below.

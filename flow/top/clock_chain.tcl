@@ -4,7 +4,7 @@
 # ============================================================================
 # Needs ::db, ::block and ::micron. A tap is one buffer whose input can take
 # a chain of delay cells: ::tap(NAME) holds {tap buffer, feeding net, kind,
-# leaf pins}. ::cell_delay holds each delay cell's delay as last measured.
+# leaf pins}. ::cell_delay holds each chain cell's delay as last measured.
 
 proc to_dbu {value} {
     return [expr {round($value * $::micron)}]
@@ -22,42 +22,23 @@ proc add_clock_cell {master name input x y} {
     return $output
 }
 
-# The chain is the set of delay cells whose sum comes nearest the delay,
-# with the delay of each cell as measured in the last round: up to two of
-# each delay cell and two clock buffers for the last steps.
-proc chain_for {delay} {
-    set delays $::cell_delay
-    set long [lindex [dict keys $delays] 0]
-    set step [dict get $delays $long]
-    set sums [dict create {} 0.0]
-    foreach master [lrange [dict keys $delays] 1 end-3] {
-        foreach {chain sum} $sums {
-            foreach count {1 2} {
-                dict set sums [concat $chain [lrepeat $count $master]] \
-                    [expr {$sum + $count * [dict get $delays $master]}]
-            }
-        }
-    }
-    foreach round {1 2} {
-        foreach {chain sum} $sums {
-            foreach master [lrange [dict keys $delays] end-2 end] {
-                dict set sums [concat $chain $master] [expr {$sum + [dict get $delays $master]}]
-            }
-        }
-    }
-    set best {}
-    set best_error ""
-    for {set a 0} {$a <= int($delay / $step) + 1} {incr a} {
-        foreach {chain sum} $sums {
-            set error [expr {abs($delay - $a * $step - $sum)}]
-            if {$best_error eq "" || $error < $best_error - 1e-9} {
-                set best_error $error
-                set best [concat [lrepeat $a $long] $chain]
-            }
-        }
-    }
-    return $best
-}
+# ----------------------------------------------------------------------------
+# Chain cells
+# ----------------------------------------------------------------------------
+# A chain of more than one cell opens and ends with the same buffer, so that
+# the net feeding it carries one load and the tap sees one input slew. The
+# delay cells between them each drive one cell input a few microns away, so
+# each cell's delay is fixed by its master and does not change with the
+# chain. A chain of one cell may take any master, which fills the step
+# between one end buffer and two. clkbuf_1 is left out: its delay doubled
+# over loads of 2 to 12 fF.
+set chain_end sky130_fd_sc_hd__clkbuf_4
+set cell_delay [dict create \
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.91 \
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.50 \
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.37 \
+    sky130_fd_sc_hd__clkbuf_4        0.24 \
+    sky130_fd_sc_hd__clkbuf_2        0.17]
 
 proc chain_sum {chain} {
     set sum 0.0
@@ -67,6 +48,75 @@ proc chain_sum {chain} {
     return $sum
 }
 
+# Every chain that the cells can form, longest cells first: none, one cell
+# of any master, or both end buffers with up to two of each delay cell and
+# any number of the longest between them.
+proc chain_choices {longest} {
+    set middles [list {}]
+    foreach master [lrange [dict keys $::cell_delay] 1 end] {
+        set grown {}
+        foreach middle $middles {
+            foreach count {0 1 2} {
+                lappend grown [concat $middle [lrepeat $count $master]]
+            }
+        }
+        set middles $grown
+    }
+    set long [lindex [dict keys $::cell_delay] 0]
+    set choices [list {}]
+    foreach master [dict keys $::cell_delay] {
+        lappend choices [list $master]
+    }
+    for {set count 0} {$count <= $longest} {incr count} {
+        foreach middle $middles {
+            lappend choices [concat [list $::chain_end] [lrepeat $count $long] $middle [list $::chain_end]]
+        }
+    }
+    return $choices
+}
+
+# The chain whose delay comes nearest the one asked, among those whose
+# delay lies within the bounds.
+proc chain_for {delay {low -1e9} {high 1e9}} {
+    set longest [expr {max(0, int($delay / [dict get $::cell_delay [lindex [dict keys $::cell_delay] 0]]) + 1)}]
+    set best ""
+    set best_error ""
+    foreach chain [chain_choices $longest] {
+        set sum [chain_sum $chain]
+        if {$sum < $low - 1e-9 || $sum > $high + 1e-9} {
+            continue
+        }
+        set error [expr {abs($delay - $sum)}]
+        if {$best_error eq "" || $error < $best_error - 1e-9
+            || (abs($error - $best_error) < 1e-9 && [llength $chain] < [llength $best])} {
+            set best_error $error
+            set best $chain
+        }
+    }
+    return $best
+}
+
+# Measured delay of each chain master, averaged over the design's chains.
+proc measure_cells {} {
+    set measured {}
+    foreach inst [$::block getInsts] {
+        if {[regexp {^clk_.*_delay[0-9]+$} [$inst getName]]} {
+            dict lappend measured [[$inst getMaster] getName] \
+                [expr {[late_at [$inst findITerm X]] - [late_at [$inst findITerm A]]}]
+        }
+    }
+    dict for {master times} $measured {
+        if {[dict exists $::cell_delay $master]} {
+            dict set ::cell_delay $master [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+# The cells of a chain stand in a row west of its tap, each one a cell
+# width from the next, so that legalization moves them little.
 proc set_chain {name chain} {
     lassign $::tap($name) buffer feed
     set input [$buffer findITerm A]
@@ -81,12 +131,14 @@ proc set_chain {name chain} {
         set net $upstream
     }
     lassign [$buffer getLocation] x y
-    set k 0
+    set x [expr {$x / double($::micron)}]
+    set y [expr {$y / double($::micron)}]
     set ::chain_cells($name) $chain
-    set ::chain_guess($name) [chain_sum $chain]
+    set k 0
     foreach master $chain {
-        set net [add_clock_cell $master clk_${name}_delay$k $net [expr {$x / double($::micron)}] \
-            [expr {$y / double($::micron)}]]
+        set width [expr {[[$::db findMaster $master] getWidth] / double($::micron)}]
+        set x [expr {$x - $width}]
+        set net [add_clock_cell $master clk_${name}_delay$k $net $x $y]
         incr k
     }
     $input disconnect
@@ -96,4 +148,69 @@ proc set_chain {name chain} {
 
 proc late_at {iterm} {
     get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# ----------------------------------------------------------------------------
+# Shrinking rounds
+# ----------------------------------------------------------------------------
+# A tap's chain changes by the delay it misses, but by no more than the
+# cap, which each round sets to half the largest change of the round
+# before, so that every round changes less than the last. Gives the new
+# chain, or the old one where no change is due.
+proc next_chain {name error tolerance cap} {
+    set old $::chain_cells($name)
+    if {abs($error) <= $tolerance} {
+        return $old
+    }
+    set old_sum [chain_sum $old]
+    set wanted [expr {max(0.0, $old_sum + $error)}]
+    set chain [chain_for $wanted [expr {$old_sum - $cap}] [expr {$old_sum + $cap}]]
+    if {$chain eq "" || $chain eq $old} {
+        return $old
+    }
+    set ::chain_change($name) [expr {[chain_sum $chain] - $old_sum}]
+    return $chain
+}
+
+# ----------------------------------------------------------------------------
+# clk1 buffer
+# ----------------------------------------------------------------------------
+# Each bank's clk1 buffer, which drives only the pin, takes the first
+# master of the list that gives its read registers the margin at both
+# corners, shortest delay first. Needs read_margin.
+set clk1_steps {
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+}
+
+proc read_registers {} {
+    set banks {}
+    foreach inst [$::block getInsts] {
+        if {[regexp {^(u_bank_[0-9]+)\.read_data} [$inst getName] -> bank] && [$inst findITerm CLK] ne "NULL"} {
+            dict lappend banks $bank "[$inst getName]/CLK"
+        }
+    }
+    return $banks
+}
+
+proc size_clk1 {aim} {
+    dict for {bank registers} [read_registers] {
+        set buffer [$::block findInst clk_${bank}_clk1_delay]
+        if {$buffer eq "NULL"} {
+            error "clock_chain: no clk1 buffer in $bank"
+        }
+        while 1 {
+            set margin [tcl::mathfunc::min {*}[lmap corner {slow fast} {
+                lindex [read_margin $bank $registers $corner] 0}]]
+            set master [[$buffer getMaster] getName]
+            set step [lsearch $::clk1_steps $master]
+            if {$margin >= $aim || $step < 0 || $step == [llength $::clk1_steps] - 1} {
+                break
+            }
+            $buffer swapMaster [$::db findMaster [lindex $::clk1_steps [expr {$step + 1}]]]
+        }
+        puts [format "clk1: %s %s, read register margin %.3f ns" $bank $master $margin]
+    }
 }

@@ -24,17 +24,14 @@ set group_tile      300.0
 set tap_reach       400.0
 set group_reach     700.0
 set taps_per_driver 6
-set read_branch_size 3
-set read_branch_reach 300.0
-set read_hub_reach    600.0
-set read_leaf_size  4
-set read_leaf_reach 150.0
-set leaf_target     5.00
-set leaf_floor      4.93
-set macro_offset    0.20
-set write_offset    0.05
+set read_reach      600.0
+set leaf_target     4.85
+set leaf_floor      4.78
+set read_target     4.62
 set partition_max   3.60
-set partition_guard 0.05
+set partition_guard 0.06
+set tolerance       0.03
+set rounds          4
 
 # ----------------------------------------------------------------------------
 # Clock sinks
@@ -125,6 +122,7 @@ set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [lindex [$clock_pin getBoxes] 0]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
 lassign $core_area core_x1 core_y1 core_x2 core_y2
+lassign $region(c1) c1_x1 c1_y1 c1_x2 c1_y2
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($micron)}]
 
 set partition_xy {}
@@ -229,89 +227,43 @@ proc split_near {iterms limit reach} {
     lmap part $parts {lmap point $part {lindex $point 0}}
 }
 
-# A bank's read registers and its clk1 pin get a tree of their own: a
-# driver at the registers' center feeds branch buffers, each with a few
-# leaf buffers for groups of at most four registers within 150 um, and the
-# tap of clk1, so that the two clock paths part only below that driver and
-# the derates on their own parts stay small. The clk1 tap takes the delay
-# that sets the macro after its read registers, and drives the wire on to
-# the pin, with a repeater halfway on a long one.
-proc add_read_tree {bank net node_x node_y x y iterms} {
-    set driver [lindex [add_trunk clk_${bank}_read_wire $net [list $node_x $node_y] [list $x $y] 1 \
+# A bank's read registers hang on one driver at their center, or on a few
+# side by side where they spread wider than the reach, all fed by one net.
+# The clk1 pin follows the driver nearest it through one buffer at the pin,
+# on a branch of the driver's own net. The two clock paths then part only
+# at that driver's output, and the clk1 pin comes after its registers by
+# the delay of that buffer and a few picoseconds of wire, at both corners.
+# With the buffer beside the driver, driving the 330 um to the pin, clk1
+# came 0.39 ns after its registers at the slow corner.
+proc add_read_cluster {bank net node_x node_y x y iterms} {
+    set feed [lindex [add_trunk clk_${bank}_read_wire $net [list $node_x $node_y] [list $x $y] 1 \
         $::tap_reach] end 0]
-    set leaves {}
-    foreach part [split_near $iterms $::read_leaf_size $::read_leaf_reach] {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $part {
-            lassign [iterm_xy $iterm] px py
-            set sum_x [expr {$sum_x + $px}]
-            set sum_y [expr {$sum_y + $py}]
-        }
-        lappend leaves [list $part [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
-    }
-
-    # Leaves hang on branch buffers, at most three leaves within 300 um to
-    # a branch. Six leaves on a branch, spread over a bank's read registers,
-    # left a clock slew of 0.53 ns once routed.
-    set branches {}
-    foreach group [split_points $leaves $::read_branch_size $::read_branch_reach] {
-        set branch_x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
-        set branch_y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
-        lappend branches [list $group $branch_x $branch_y]
-    }
-
-    # Branches spread wider than the hub reach hang on hub buffers, three to
-    # a hub, so that the driver keeps a short net: six branches over a bank
-    # 7's read registers left 0.62 ns of slew on it. A hub costs about
-    # 0.2 ns, which the read trees of the other banks cannot spare.
-    set hubs [list [list $branches $x $y $driver]]
-    set xs [lmap branch $branches {lindex $branch 1}]
-    set ys [lmap branch $branches {lindex $branch 2}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    puts [format "cts: %s read tree, %d branches over %.0f um" $bank [llength $branches] $span]
-    if {[llength $branches] > 3 && $span > $::read_hub_reach} {
-        set hubs {}
-        set h 0
-        foreach part [split_points $branches 3 1e9] {
-            set hub_x [expr {[tcl::mathop::+ {*}[lmap branch $part {lindex $branch 1}]] / [llength $part]}]
-            set hub_y [expr {[tcl::mathop::+ {*}[lmap branch $part {lindex $branch 2}]] / [llength $part]}]
-            lappend hubs [list $part $hub_x $hub_y \
-                [add_clock_cell $::tap_cell clk_${bank}_read_hub$h $driver $hub_x $hub_y]]
-            incr h
-        }
-    }
-
-    set b 0
-    set k 0
-    foreach hub $hubs {
-        foreach entry [lindex $hub 0] {
-            lassign $entry group branch_x branch_y
-            set branch [add_clock_cell $::tap_cell clk_${bank}_read_branch$b [lindex $hub 3] $branch_x $branch_y]
-            foreach leaf $group {
-                lassign $leaf part leaf_x leaf_y
-                move_sinks $part [add_clock_cell $::tap_cell clk_${bank}_read_leaf$k $branch $leaf_x $leaf_y]
-                incr k
-            }
-            incr b
-        }
-    }
     set iterm [dict get $::read_sinks $bank]
-    set name ${bank}_clk1
-    set clk1 [add_clock_cell $::tap_cell clk_${name}_tap $driver $x $y]
     lassign [iterm_xy $iterm] pin_x pin_y
-    if {abs($pin_x - $x) + abs($pin_y - $y) > $::tap_reach} {
-        set clk1 [add_clock_cell $::tap_cell clk_${name}_repeater $clk1 [expr {($x + $pin_x) / 2}] \
-            [expr {($y + $pin_y) / 2}]]
+    set nearest ""
+    set d 0
+    foreach part [split_near $iterms 32 $::read_reach] {
+        set part_x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex [iterm_xy $item] 0}]] / [llength $part]}]
+        set part_y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex [iterm_xy $item] 1}]] / [llength $part]}]
+        set driver [add_clock_cell $::tap_cell clk_${bank}_read_driver$d $feed $part_x $part_y]
+        move_sinks $part $driver
+        set distance [expr {abs($pin_x - $part_x) + abs($pin_y - $part_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [list $driver $part_x $part_y]
+            set nearest_distance $distance
+        }
+        incr d
     }
-    move_sinks [list $iterm] $clk1
-    set ::tap($name) [list [$::block findInst clk_${name}_tap] $driver macro \
-        [list "[[$iterm getInst] getName]/clk1"]]
+    lassign $nearest driver part_x part_y
+    puts [format "cts: %s read cluster, %d drivers, clk1 %.0f um from the nearest" $bank $d $nearest_distance]
+    move_sinks [list $iterm] [add_clock_cell [lindex $::clk1_steps 0] clk_${bank}_clk1_delay $driver \
+        $pin_x $pin_y]
 }
 
 # Registers are grouped by tiles of the core, and each clock gate is a group
-# of its own, whose leaves are the registers behind it. The read registers
+# of its own, whose leaves are the registers behind it. Groups south of C1
+# hang on the spine, whose nodes come before those of C1, so that no group
+# there lands late with an empty chain. The read registers
 # of each bank form a group of their own. Every group gets a tap at the
 # nearest trunk node, a buffered wire to its center where that lies far
 # off, and a tree of its own.
@@ -351,13 +303,13 @@ dict for {name iterms} $groups {
     set count [llength $iterms]
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
-    set node [nearest_node $nodes $x $y]
+    set node [nearest_node [expr {$y < $c1_y1 ? $spine : $nodes}] $x $y]
     lassign $node trunk node_x node_y
     set feed [tap_feed $node]
     set net [add_clock_cell $tap_cell clk_${name}_tap $feed $node_x $node_y]
     set tap($name) [list [$block findInst clk_${name}_tap] $feed group $leaves]
     if {[regexp {^(u_bank_[0-9]+)_read$} $name -> bank]} {
-        add_read_tree $bank $net $node_x $node_y $x $y $iterms
+        add_read_cluster $bank $net $node_x $node_y $x $y $iterms
         continue
     }
     if {abs($x - $node_x) + abs($y - $node_y) > $group_reach} {
@@ -424,100 +376,96 @@ proc tap_latency {name} {
 }
 
 # A partition pin stays inside its own budget, even where its leaves then
-# come a little before the top's. A clk1 pin counts from its own bank's read
-# registers, whose tree it hangs on; a clk0 pin, which guards no such hold,
-# comes only a little after the registers.
+# come a little before the top's. The read registers come first, so that
+# their clk1 pins, which follow them, stay in the window.
 proc tap_target {name} {
     switch [lindex $::tap($name) 2] {
-        macro {
-            if {[regexp {^(u_bank_[0-9]+)_clk1$} $name -> bank]} {
-                return [expr {[lindex [tap_latency ${bank}_read] 1] + $::macro_offset}]
-            }
-            return [expr {$::leaf_target + $::write_offset}]
-        }
         partition {
             set pin [sta::find_pin [lindex $::tap($name) 3 0]]
             set insertion [interpolate $::partition_late [get_property $pin slew_max_rise]]
             return [expr {min($::leaf_target, $::partition_max - $::partition_guard + $insertion)}]
         }
         default {
+            if {[regexp {_read$} $name]} {
+                return $::read_target
+            }
             return $::leaf_target
         }
     }
 }
 
-
 global_connect
 detailed_placement
+
+proc corner_leaf {name corner} {
+    lassign [corner_arrival $name $corner] early late
+    if {[string match u_partition_*/clk $name]} {
+        set slew [get_property [sta::find_pin $name] slew_max_rise]
+        set late [expr {$late + [interpolate $::partition_tree($corner,max) $slew]}]
+    }
+    return $late
+}
+
+proc write_clock_report {path} {
+    set report [open $path w]
+    puts $report "# Clock latency, late edge with derate (ns), by tap; partitions count their Liberty insertion"
+    puts $report [format "%-32s %-9s %6s %8s %8s %8s %8s" tap kind leaves slow_min slow_max fast_min fast_max]
+    foreach name [lsort [array names ::tap]] {
+        lassign $::tap($name) buffer feed kind leaves
+        set line [format "%-32s %-9s %6d" $name $kind [llength $leaves]]
+        foreach corner {slow fast} {
+            set times [lmap leaf $leaves {corner_leaf $leaf $corner}]
+            append line [format " %8.3f %8.3f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+        puts $report $line
+    }
+    puts $report ""
+    set margin [report_clock_figures $report]
+    close $report
+    return $margin
+}
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 # Each tap gets a chain of delay cells ahead of it, so that its latest leaf
-# lands on the target and its earliest stays above the floor. The SRAM pins
-# come a little after the registers, so that the read registers are clocked
-# before the macro's hold on dout1 ends. The chains and their cells are
-# built by the procedures of clock_chain.tcl.
-
-# Delay cells with their delay at the slow corner, late, in ns, as a first
-# guess; each round measures them in place. A chain that came out longer
-# or shorter than its cells' sum keeps that ratio for the next one. A new
-# chain can land a step off where the old one stood, so the last change
-# puts back the chain that came nearest in any round.
-set cell_delay [dict create \
-    sky130_fd_sc_hd__clkdlybuf4s50_2 0.92 \
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.50 \
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.37 \
-    sky130_fd_sc_hd__clkbuf_4        0.20 \
-    sky130_fd_sc_hd__clkbuf_1        0.15 \
-    sky130_fd_sc_hd__clkbuf_16       0.12]
-set rounds 9
-
+# lands on the target and its earliest stays above the floor. The rounds
+# measure the chain cells in place, and no change in a round is larger than
+# half the largest change of the round before, so that they settle.
+set cap 1e9
 for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-
-    set measured {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^clk_.*_delay[0-9]+$} [$inst getName]]} {
-            dict lappend measured [[$inst getMaster] getName] \
-                [expr {[late_at [$inst findITerm X]] - [late_at [$inst findITerm A]]}]
-        }
-    }
-    dict for {master times} $measured {
-        dict set cell_delay $master [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
+    measure_cells
 
     set worst 0.0
     set cells 0
+    set changed 0
+    set largest 0.0
     foreach name [lsort [array names tap]] {
-        lassign $tap($name) buffer feed
+        lassign $tap($name) buffer feed kind
         lassign [tap_latency $name] low high
         set error [expr {[tap_target $name] - $high}]
-        if {[lindex $tap($name) 2] eq "group"} {
+        if {$kind eq "group" && ![regexp {_read$} $name]} {
             set error [expr {max($error, $leaf_floor - $low)}]
         }
         set worst [expr {max($worst, abs($error))}]
-        set chain [expr {[late_at [$buffer findITerm A]] - [late_at [$feed getFirstOutput]]}]
-        set scale 1.0
-        if {[info exists chain_guess($name)] && $chain_guess($name) > 0.1 && $chain > 0.1} {
-            set scale [expr {min(1.4, max(0.7, $chain / $chain_guess($name)))}]
+        if {![info exists chain_cells($name)]} {
+            set chain_cells($name) {}
         }
-        set cells_now [expr {[info exists chain_cells($name)] ? $chain_cells($name) : {}}]
-        if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
-            set best_error($name) $error
-            set best_chain($name) $cells_now
-        }
-        if {$round == $rounds - 1} {
-            if {$best_chain($name) ne $cells_now} {
-                incr cells [set_chain $name $best_chain($name)]
-            }
-        } elseif {abs($error) > 0.025 && $round < $rounds} {
-            incr cells [set_chain $name [chain_for [expr {max(0.0, $chain + $error) / $scale}]]]
-        } elseif {abs($error) > 0.05} {
-            puts [format "cts: tap %s misses by %.3f ns behind a chain of %.3f ns" $name $error $chain]
+        set chain [next_chain $name $error $tolerance $cap]
+        if {$chain ne $chain_cells($name)} {
+            puts [format "cts: round %d, tap %s misses %.3f ns, chain of %d cells now %d (%+.3f ns)" $round $name \
+                $error [llength $chain_cells($name)] [llength $chain] $chain_change($name)]
+            set largest [expr {max($largest, abs($chain_change($name)))}]
+            incr cells [set_chain $name $chain]
+            incr changed
+        } elseif {abs($error) > $tolerance} {
+            puts [format "cts: round %d, tap %s misses %.3f ns, chain of %d cells kept" $round $name $error \
+                [llength $chain_cells($name)]]
         }
     }
-    puts "cts: balance round $round, worst miss [format %.3f $worst] ns, $cells delay cells placed"
+    set cap [expr {$largest / 2.0}]
+    puts "cts: balance round $round, worst miss [format %.3f $worst] ns, $changed chains set, $cells chain cells"
     global_connect
     detailed_placement
 
@@ -528,12 +476,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
             $inst setPlacementStatus FIRM
         }
     }
+    if {$changed == 0} {
+        break
+    }
 }
 foreach inst [$block getInsts] {
     if {[string match clk_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# The read registers' hold margin asks 0.05 ns beyond the check's 0.05.
+estimate_parasitics -placement
+size_clk1 0.10
+write_clock_report $::env(FLOW_OUT)/cts_balance.rpt
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -572,33 +528,8 @@ check_placement
 # Clock figures
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-
-proc corner_leaf {name corner} {
-    lassign [corner_arrival $name $corner] early late
-    if {[string match u_partition_*/clk $name]} {
-        set slew [get_property [sta::find_pin $name] slew_max_rise]
-        set late [expr {$late + [interpolate $::partition_tree($corner,max) $slew]}]
-    }
-    return $late
-}
-
-set report [open $::env(FLOW_OUT)/cts_clock.rpt w]
-puts $report "# Clock latency, late edge with derate (ns), by tap; partitions count their Liberty insertion"
-puts $report [format "%-32s %-9s %6s %8s %8s %8s %8s" tap kind leaves slow_min slow_max fast_min fast_max]
-foreach name [lsort [array names tap]] {
-    lassign $tap($name) buffer feed kind leaves
-    set line [format "%-32s %-9s %6d" $name $kind [llength $leaves]]
-    foreach corner {slow fast} {
-        set times [lmap leaf $leaves {corner_leaf $leaf $corner}]
-        append line [format " %8.3f %8.3f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
-    puts $report $line
-}
-puts $report ""
-set margin_worst [report_clock_figures $report]
-close $report
+set margin_worst [write_clock_report $::env(FLOW_OUT)/cts_clock.rpt]
 puts "cts: read register margin at worst [format %.3f $margin_worst] ns"
-
 set report [open $::env(FLOW_OUT)/cts_clock.rpt]
 puts -nonewline [read $report]
 close $report

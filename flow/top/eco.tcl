@@ -28,11 +28,28 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 # Repair
 # ----------------------------------------------------------------------------
 # A round's new wires can leave a few slews of their own, so later rounds
-# repair what the first one left.
+# repair what the first one left. The last rounds only upsize drivers,
+# since buffers that the third round of repair added were routed round the
+# spine's congestion and left 0.84 ns of slew.
 set rounds 0
-while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 3} {
+set repair_rounds 2
+while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 4} {
     incr rounds
     set placed [snapshot_cells]
+    if {$rounds > $repair_rounds} {
+        puts "eco: [upsize_slew_drivers 1] drivers set to their largest size for slew on extracted wires"
+        remove_fillers
+        global_route -start_incremental
+        detailed_placement
+        route_changes $placed {} $::env(FLOW_OUT)/eco_drc.rpt $::env(FLOW_OUT)/eco_antennas.rpt
+        extract_corners eco
+        report_corners "upsize round $rounds"
+        set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set limits [limit_violations]
+        puts "eco: after round $rounds, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits limit violations"
+        continue
+    }
     puts "eco: [upsize_slew_drivers] drivers upsized for slew on extracted wires"
 
     # Each repair runs only where its own check fails: a full setup repair

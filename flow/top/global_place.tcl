@@ -54,6 +54,41 @@ foreach name [lsort [array names members]] {
 }
 
 # ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+# Each bank's read registers stand in its read channel, one beside each
+# dout1 pin, and stay there through global placement. Left free, the placer
+# drew the lower banks' registers up to 1 mm towards the crossbar, and their
+# clock tree then spread over 900 um.
+set read_depth {6.0 11.0}
+set read_count 0
+foreach macro [$block getInsts] {
+    if {![regexp {^(u_bank_[0-9]+)\.u_sram\.u_macro$} [$macro getName] -> bank]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set macro_center [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set register [$block findInst "$bank.read_data\[$bit\]\$_DFFE_PP_"]
+        if {$register eq "NULL"} {
+            error "place: no read register $bit of $bank"
+        }
+        set pin_box [[$macro findITerm "dout1\[$bit\]"] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set depth [expr {round([lindex $read_depth [expr {$bit % 2}]] * $micron)}]
+        if {[$pin_box yMin] > $macro_center} {
+            set y [expr {[$pin_box yMax] + $depth}]
+        } else {
+            set y [expr {[$pin_box yMin] - $depth - [[$register getMaster] getHeight]}]
+        }
+        $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+        $register setPlacementStatus FIRM
+        incr read_count
+    }
+}
+puts "place: $read_count read registers set beside their dout1 pins"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY)
@@ -69,6 +104,12 @@ foreach guide_region [$block getRegions] {
     odb::dbRegion_destroy $guide_region
 }
 global_placement -incremental -density $::env(PLACE_DENSITY)
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match u_bank_*.read_data* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 write_db $::env(FLOW_OUT)/3_global_place.odb
 write_def $::env(FLOW_OUT)/3_global_place.def

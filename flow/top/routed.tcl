@@ -84,9 +84,10 @@ proc route_changes {snapshot nets drc_report antenna_report} {
 }
 
 # Upsizes the drivers of the nets with a pin over its slew limit on the
-# extracted wires. The repair works on its own estimates, which read such
-# nets up to a third lower; clock nets keep their cells. Gives the count.
-proc upsize_slew_drivers {} {
+# extracted wires, one size or to the largest. The repair works on its own
+# estimates, which read such nets up to a third lower; clock nets keep their
+# cells. Gives the count.
+proc upsize_slew_drivers {{largest 0}} {
     with_output_to_variable text {
         report_check_types -max_slew -violators
     }
@@ -112,7 +113,11 @@ proc upsize_slew_drivers {} {
             continue
         }
         set done([$cell getName]) 1
-        foreach larger [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+        set larger_sizes [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end]
+        if {$largest} {
+            set larger_sizes [lreverse $larger_sizes]
+        }
+        foreach larger $larger_sizes {
             set master [[ord::get_db] findMaster ${family}_$larger]
             if {$master ne "NULL"} {
                 $cell swapMaster $master
