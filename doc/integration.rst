@@ -14,13 +14,17 @@ Ribes-CLA integration notes
 Ribes-CLA is delivered as one hard block, ``cla_top``, with its four
 partitions placed inside it. The chip sees only the top's ports (Ribes-CLA
 interface, section 2.1), its supplies ``VPWR`` and ``VGND``, and one clock
-domain. The hand-off views are listed below. ``make views-top`` writes the
-top's LEF abstract and its Liberty views from the routed top, each corner in
-a session of its own; the GDS and the netlists come from ``make gds-top`` and
-the parasitics from the sign-off runs of both levels. ``make handoff`` then
-copies the whole set into ``build/handoff`` with the SHA-256 of each file in
-``MANIFEST.sha256``. It stops on a missing file, and on a sign-off run that
-was not made on the flow's final layout.
+domain. ``make views-top`` writes the top's LEF abstract and its Liberty
+views from the routed top, each corner in a session of its own. The GDS and
+the netlists come from the flows of both levels and the parasitics from the
+sign-off runs of both levels. ``make handoff`` writes the hand-off
+constraints and copies the whole set into ``build/handoff`` with the SHA-256
+of each file in ``MANIFEST.sha256``. It stops on a missing file, on a
+sign-off run that was not made on the flow's final layout, on a file that is
+not the one that the sign-off run read, and on a top GDS whose partition or
+SRAM cells differ from their own layouts.
+
+The views of the set are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +32,19 @@ was not made on the flow's final layout.
    * - View
      - File in ``build/handoff``
      - Built from
-   * - GDS
-     - ``cla_top.gds``, holding four placed ``cla_partition`` cells
+   * - GDS of the top
+     - ``cla_top.gds``, holding the layouts of its four ``cla_partition``
+       and eight SRAM instances
      - ``build/cla_top/final.gds``
+   * - GDS of the partition
+     - ``cla_partition.gds``
+     - ``build/cla_partition/final.gds``
    * - LEF abstract
-     - ``cla_top.lef``
-     - ``build/cla_top/views/cla_top.lef``
+     - ``cla_top.lef`` and ``cla_partition.lef``
+     - ``views/`` of ``build/cla_top`` and ``build/cla_partition``
    * - Liberty, one for each corner
-     - ``cla_top_<corner>.lib``
-     - ``build/cla_top/views/cla_top_<corner>.lib``
+     - ``cla_top_<corner>.lib`` and ``cla_partition_<corner>.lib``
+     - ``views/`` of ``build/cla_top`` and ``build/cla_partition``
    * - Netlist
      - ``cla_top.v`` and ``cla_partition.v``
      - ``build/cla_top/final.v`` and ``build/cla_partition/final.v``
@@ -44,13 +52,24 @@ was not made on the flow's final layout.
      - ``cla_top_<corner>.spef`` and ``cla_partition_<corner>.spef``
      - ``build/signoff/cla_top/parasitics/<corner>.spef``, and the
        partition's under ``build/signoff/cla_partition``
-   * - Constraints
-     - ``cla_top.func.sdc`` and ``cla_top.shift.sdc``, with
-       ``cla_top.common.sdc`` and ``sdc.tcl`` that they source
-     - ``constraints/``, and ``sdc.tcl`` of the sign-off kit
+   * - Constraints, one for each mode and corner
+     - ``cla_top_<mode>_<corner>.sdc``
+     - ``build/cla_top/sdc/``, written from ``constraints/cla_top.<mode>.sdc``
 
-``cla_top.common.sdc`` sources ``sdc.tcl`` at the sign-off kit's install
-path. A chip flow without the kit points that line at the copy in the set.
+The constraints of the set stand alone. They source no file, and no file of
+the sign-off kit is in the set. The flow's constraints count the port
+budgets from the mean clock arrival at the port registers. The hand-off
+constraints give the same budgets as plain input and output delays on
+``clk``, which include the clock's arrival at the register nearest that mean
+(4.979 ns late and 4.505 ns early at ``ss_100C_1v60``, run handoff_01), and
+they propagate the clock. These figures differ by corner, so each corner has
+a file of its own. ``make check-handoff-sdc`` times the routed top with the
+flow's constraints and with the set's, and fails unless the worst setup and
+hold slacks, overall and at every port, agree within 5 ps. ``make
+check-handoff`` reads the set in fresh timing sessions as a chip flow would,
+and fails on any warning other than the missing Liberty of the fill and tap
+cells and, in mode ``func``, the missing input delay of the asynchronous
+``rst_n``.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty

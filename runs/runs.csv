@@ -26,3 +26,4 @@ bench_02,cla_top,8766284,bench,,,,,,,reset runs: first access after reset checke
 clock_01,cla_top flat,e93f100,insertion delay,,,,,,,insertion at three corners for the integration notes: ss 4.677-5.327 ns; tt 2.613-3.004; ff 1.766-2.025
 power_01,cla_top,e93f100,power,,,,,,,power by part at ss: clock tree 14.90 mW; SRAM Liberty 37.04 mW inside the 131.9 mW with the configured 6 mW each on top
 partition_10,cla_partition,65933eb,clock tree,,,,,,,shallower tree not within reach: inv_16 root 0.018 ns shorter and 0.035 ns wider; tree unchanged
+handoff_01,cla_top,e93f100,hand-off set,0.566,0.000,0.124,,,,stand-alone SDC per mode and corner within 0.5 ps of the flow's; set reads in fresh sessions; GDS holds partition and SRAM layouts

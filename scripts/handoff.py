@@ -12,9 +12,14 @@ import re
 import shutil
 import sys
 
-SOURCE        = re.compile(r"^\s*source\b")
-SOURCE_BESIDE = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$")
-SOURCE_PATH   = re.compile(r"^\s*source\s+([^\s\[\]$]+)\s*$")
+# A hand-off SDC must read alone, so it may neither source a file nor call the
+# sign-off kit's procedures.
+SOURCE = re.compile(r"^\s*source\b")
+KIT    = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b")
+
+# The sign-off configurations name the flow's files under build/, the default
+# build folder.
+RECORDED_BUILD = "build"
 
 
 def fail(message):
@@ -32,29 +37,26 @@ def sha256(path):
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-def sourced(path, found):
-    """The SDC and every file it sources, in order."""
+def check_standalone(path):
     if not os.path.isfile(path):
         fail(f"missing {path}")
-    found.append(path)
     for number, line in enumerate(open(path), 1):
-        if not SOURCE.match(line):
-            continue
-        beside = SOURCE_BESIDE.match(line)
-        direct = SOURCE_PATH.match(line)
-        if beside:
-            sourced(os.path.join(os.path.dirname(path), beside.group(1)), found)
-        elif direct:
-            sourced(direct.group(1), found)
-        else:
-            fail(f"{path}:{number}: cannot follow {line.strip()}")
-    return found
+        if SOURCE.match(line) or KIT.search(line.split("#")[0]):
+            fail(f"{path}:{number}: a hand-off SDC must stand alone, not {line.strip()}")
 
 
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-def check_signoff(folder, layout, copies):
+def recorded_name(path, build):
+    """The name by which a sign-off report gives a file"""
+    inside = os.path.relpath(os.path.abspath(path), os.path.abspath(build))
+    if inside.startswith(os.pardir):
+        return os.path.relpath(path)
+    return os.path.join(RECORDED_BUILD, inside)
+
+
+def check_signoff(folder, layout, copies, build):
     """A finished run on the flow's layout, and no file written after it."""
     report = os.path.join(folder, "report.json")
     if not os.path.exists(report):
@@ -63,8 +65,14 @@ def check_signoff(folder, layout, copies):
     # that the report gives for its input.
     with open(report) as stream:
         inputs = json.load(stream).get("inputs", {})
-    if inputs.get(os.path.relpath(layout)) != sha256(layout):
+    if inputs.get(recorded_name(layout, build)) != sha256(layout):
         fail(f"the sign-off run in {folder} was not made on {layout}")
+    # A file of the set that the run read, such as a GDS or a partition view,
+    # must be the one that it checked.
+    for name, path in sorted(copies.items()):
+        recorded = inputs.get(recorded_name(path, build))
+        if recorded and recorded != sha256(path):
+            fail(f"{path} ({name}) is not the file that the sign-off run in {folder} read")
     inside = os.path.abspath(folder) + os.sep
     for path in copies.values():
         if os.path.abspath(path).startswith(inside) and os.path.getmtime(path) > os.path.getmtime(report):
@@ -77,6 +85,8 @@ def main():
     parser.add_argument("--file", action="append", default=[], metavar="NAME=PATH")
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--signoff", action="append", default=[], nargs=2, metavar=("FOLDER", "DEF"))
+    parser.add_argument("--build", default=RECORDED_BUILD, help="build folder of the flow")
+    parser.add_argument("--kit", action="append", default=[], help="folder of a kit that no file may come from")
     args = parser.parse_args()
 
     # Files to copy
@@ -93,8 +103,12 @@ def main():
             fail(f"--file {item} is not NAME=PATH")
         add(name, path)
     for sdc in args.sdc:
-        for path in sourced(sdc, []):
-            add(os.path.basename(path), path)
+        check_standalone(sdc)
+        add(os.path.basename(sdc), sdc)
+    for kit in args.kit:
+        inside = [path for path in copies.values() if os.path.realpath(path).startswith(os.path.realpath(kit) + os.sep)]
+        if inside:
+            fail(f"{inside[0]} belongs to the kit in {kit}")
 
     # Inputs
     missing = [path for path in copies.values() if not os.path.isfile(path)]
@@ -102,7 +116,7 @@ def main():
     if missing:
         fail("missing" + "".join(f"\n    {path}" for path in missing))
     for folder, layout in args.signoff:
-        check_signoff(folder, layout, copies)
+        check_signoff(folder, layout, copies, args.build)
 
     # Copies and checksums
     # The folder is emptied first, so that it holds nothing from an earlier set.
