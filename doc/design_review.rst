@@ -1,19 +1,20 @@
 ..
    ============================================================================
    design_review.rst
-   Findings of the plan reviews and their cover
+   Findings of the specification reviews and their cover
    ============================================================================
 
 ==============================
 Ribes-CLA design review
 ==============================
 
-1. First review of the plan
-===========================
+1. First review of the specification
+====================================
 
-The plan was reviewed before design work against the requirements alone, by
-working concrete cases through it. Each finding below gives the failing case,
-its severity, the fix taken into the plan, and the test or run that covers it.
+The specification was reviewed before design work against the requirements
+alone, by working concrete cases through it. Each finding below gives the
+failing case, its severity, the fix taken into the specification, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +99,10 @@ its severity, the fix taken into the plan, and the test or run that covers it.
      - Insertion windows: partition pin at most 3.6 ns, pin to leaf at most
        1.6 ns, top sinks from 4.9 to 5.6 ns, the cap checked with the late
        derate.
-     - The insertion-delay report per partition and the skew across both
-       levels (``make insertion-delay``). Insertion is 4.59 to 5.53 ns on the
-       routed top, within 6.0 ns. The skew of 0.936 ns is over its 0.7 ns
-       limit and stays open.
+     - The insertion-delay report per partition, the skew across both
+       levels and the clock windows of specification section 6.3
+       (``make insertion-delay``). On the routed top of run top_11,
+       insertion is 4.52 to 5.00 ns and the skew 0.473 ns.
    * - DR-10
      - Port-1 address pins lie on three edges of the macro and carry a 0.04 ns
        slew limit.
@@ -119,10 +120,10 @@ its severity, the fix taken into the plan, and the test or run that covers it.
      - Sign-off's ir check at both levels: 0.006% in the partition and
        0.198% at the top.
 
-2. Second review of the plan
-============================
+2. Second review of the specification
+=====================================
 
-A second reading of the plan found the cases below. Each is entered with its
+A second reading of the specification found the cases below. Each is entered with its
 outcome for the design as built.
 
 .. list-table::
@@ -142,11 +143,14 @@ outcome for the design as built.
      - Serious
      - Each bank's read register is clocked no later than its ``clk1`` pin,
        less the register's hold time and the OCV margin (specification,
-       section 4).
+       section 4). The 32 read registers hang on one driver, and ``clk1``
+       on one buffer at the pin on that driver's net, so that the two paths
+       part at the driver and the pin follows by the buffer's delay at both
+       corners.
      - The read-register check of ``make insertion-delay`` at both corners,
-       with the spread of the shared tree credited. Each bank's ``clk1`` hangs
-       after its read registers, and the worst margin on the routed top is
-       +0.051 ns (bank 4, fast corner).
+       with the spread of the shared tree credited. The worst margin on the
+       routed top of run top_11 is 0.090 ns beyond the 0.05 ns asked (bank 7,
+       fast corner).
    * - DR-13
      - A stalled DMA received the next strip's counts after the current
        strip's rows, because the next program started while the current count
@@ -196,10 +200,11 @@ outcome for the design as built.
        partition's own tree takes about 1.2 ns. The read registers of each
        bank must also be clocked before its ``clk1`` pin by their hold time
        and 0.05 ns (DR-12), which takes about 0.35 ns of the window.
-     - Moderate
-     - The balance stage aims the read registers at 4.90 ns and lets their
-       earliest leaves fall to 4.68 ns, below the planned 4.9 ns, so that
-       ``clk1`` lands by 5.32 ns. The specified bounds, 6.0 ns of insertion
-       and 0.7 ns of skew, hold (0.647 ns); the planned floor of 4.9 ns for
-       the top's flip-flops does not.
-     - ``make insertion-delay`` (runs/top_09_clock_balance.rst).
+     - Moderate, fixed
+     - The windows are derived anew from the measured partition tree and the
+       bank clusters (specification, section 6.3): the top's flip-flops at
+       4.70 to 5.00 ns beside the partition flip-flops at 4.70 to 4.90 ns,
+       the read registers first at 4.50 to 4.70 ns and their ``clk1`` pins
+       at 4.75 to 5.05 ns.
+     - The window verdicts of ``make insertion-delay``, which pass on the
+       routed top of run top_11 and fail on the layout of run top_09.

@@ -1,7 +1,7 @@
 ..
    ============================================================================
    specification.rst
-   Design plan of Ribes-CLA
+   Specification of Ribes-CLA
    ============================================================================
 
 ==============================
@@ -311,11 +311,48 @@ partitions, which the evaluation logic behind the pins covers several times.
 --------------
 
 The insertion delay from the top ``clk`` pin to every flip-flop and SRAM
-clock pin is at most 6.0 ns at the slow corner with the 5% late derate, so
-at most 5.7 ns without it. Each partition clock pin is reached within 3.6 ns,
-each partition's tree takes at most 1.6 ns from its pin to its leaves, and the
-top's flip-flops and SRAM clock pins are balanced to the partition leaves
-between 4.9 and 5.6 ns. The skew across both levels is at most 0.7 ns.
+clock pin is at most 6.0 ns at the slow corner with the 5% late derate, and
+the skew across both levels is at most 0.7 ns. The tree is built in the
+Ribes-CLA top floorplan, section 9, and aims at a skew of 0.55 ns.
+
+The windows follow from two measured structures. A partition's own tree
+takes 1.31 to 1.39 ns from its root to its flip-flops at the slow corner
+(run partition_10), so partition pins at 3.45 to 3.60 ns put the partition
+flip-flops at 4.70 to 4.90 ns, and the top's flip-flops are balanced to
+them. Each bank's ``clk1`` pin follows its read registers by the delay of
+one buffer at the pin, about 0.30 ns at the slow corner and 0.09 ns at the
+fast corner, which gives the read registers a hold margin of at least
+0.05 ns beyond the 0.05 ns asked (DR-12). The read registers therefore come
+first, so that their ``clk1`` pins land at the top of the window. The
+windows at ``ss_100C_1v60``, late edge with the derate, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - From (ns)
+     - To (ns)
+   * - Partition clock pins
+     - 3.45
+     - 3.60
+   * - Partition flip-flops
+     - 4.70
+     - 4.90
+   * - Top flip-flops other than the read registers
+     - 4.70
+     - 5.00
+   * - Bank read registers
+     - 4.50
+     - 4.70
+   * - SRAM ``clk0`` pins
+     - 4.70
+     - 5.00
+   * - SRAM ``clk1`` pins
+     - 4.75
+     - 5.05
+
+The windows span 0.55 ns. ``make insertion-delay`` judges every window, the
+insertion and the skew on the routed layouts of both levels.
 
 7. Floorplan and power
 ======================

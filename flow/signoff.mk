@@ -45,11 +45,11 @@ signoff-levels:
 # Everything
 # ----------------------------------------------------------------------------
 # The layouts are built first, because the sign-off runs extract the
-# parasitics that the project's checks read. Every step runs even after a
-# failure.
+# parasitics that the project's checks and the hand-off set read. Every step
+# runs even after a failure.
 signoff: layouts
 	@status=0; \
-	for target in signoff-levels checks check-floorplan-final; do \
+	for target in signoff-levels checks check-floorplan-final placed-cells check-handoff-sdc check-handoff; do \
 	    $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \

@@ -103,6 +103,51 @@ if {$judge_insertion} {
         verdict [expr {$skew <= $max_skew}] \
             "$corner skew across both levels: [figure $skew] ns over $count pins, [figure $low] to [figure $high] ns (at most $max_skew)"
     }
+
+    # Clock windows
+    set windows {
+        "partition clock pins"   3.45 3.60
+        "partition flip-flops"   4.70 4.90
+        "top flip-flops"         4.70 5.00
+        "bank read registers"    4.50 4.70
+        "SRAM clk0 pins"         4.70 5.00
+        "SRAM clk1 pins"         4.75 5.05
+    }
+    set members {}
+    foreach group $partitions {
+        if {[dict exists $groups $group]} {
+            dict lappend members "partition flip-flops" {*}[dict get $groups $group]
+            # The partition's clk port is hierarchical in the flat link, so
+            # its pin counts as the cell inputs on its net.
+            set entry [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets $group/clk] \
+                -filter "direction == input"] { get_property $pin arrival_max_rise }]]
+            dict set late $group/clk $entry
+            dict lappend members "partition clock pins" $group/clk
+        }
+    }
+    foreach group {"top flops" "SRAM clock pins"} {
+        if {![dict exists $groups $group]} {
+            continue
+        }
+        foreach name [dict get $groups $group] {
+            if {[regexp {/clk([01])$} $name -> port]} {
+                dict lappend members "SRAM clk$port pins" $name
+            } elseif {[regexp {^u_bank_\d+\.read_data\[} $name]} {
+                dict lappend members "bank read registers" $name
+            } else {
+                dict lappend members "top flip-flops" $name
+            }
+        }
+    }
+    foreach {window floor ceiling} $windows {
+        if {![dict exists $members $window]} {
+            verdict 0 "$corner window $window: no clock pins found"
+            continue
+        }
+        lassign [stats [dict get $members $window]] count low high mean
+        verdict [expr {$low >= $floor && $high <= $ceiling}] \
+            "$corner window $window: $count pins, [figure $low] to [figure $high] ns (within $floor to $ceiling)"
+    }
 }
 
 # ----------------------------------------------------------------------------
