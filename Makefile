@@ -97,6 +97,7 @@ help:
 	@echo "make check-floorplan-top   floorplan targets of the placed top"
 	@echo "make check-floorplan-partition  floorplan targets of the placed partition"
 	@echo "make picture-top           PNG of the placed top"
+	@echo "make picture-final         PNG of the routed top for the README"
 	@echo "make picture-partition     PNG of the placed partition"
 
 # ----------------------------------------------------------------------------

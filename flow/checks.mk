@@ -52,7 +52,7 @@ CHECK_SESSION = CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(1) \
 CHECK_VERDICTS = grep -h '^\(PASS\|FAIL\) ' $(1) || { echo "FAIL $$mode $$corner: no result (see $(1))"; status=1; }; \
     if grep -q '^Error' $(1); then echo "FAIL $$mode $$corner: the timer stopped on an error (see $(1))"; status=1; fi
 
-.PHONY: placed-cells check-parasitics flat-timing insertion-delay read-latency checks
+.PHONY: placed-cells insertion-corners check-parasitics flat-timing insertion-delay read-latency checks
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -136,6 +136,44 @@ insertion-delay: check-parasitics
 	    echo "FAIL insertion delay (reports in $(INSERTION_OUT))"; exit 1; \
 	fi; \
 	echo "PASS insertion delay, skew and read register clocking"
+
+# Insertion and skew at every corner, for the integration notes, on the
+# sign-off parasitics of both levels, which must have been extracted from
+# the final layouts.
+INSERTION_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+INSERTION_CORNERS_OUT := $(CHECKS_OUT)/insertion_corners
+
+insertion-corners:
+	@mkdir -p $(INSERTION_CORNERS_OUT)
+	@status=0; mode=func; \
+	for corner in $(INSERTION_CORNERS); do \
+	    case $$corner in \
+	        ss_100C_1v60) lib=$(LIB_SS) ;; \
+	        tt_025C_1v80) lib=$(LIB_TT) ;; \
+	        ff_n40C_1v95) lib=$(LIB_FF) ;; \
+	    esac; \
+	    log=$(INSERTION_CORNERS_OUT)/$$corner.log; \
+	    top=$(SIGNOFF_TOP_OUT)/parasitics/$$corner.spef; \
+	    partition=$(SIGNOFF_PARTITION_OUT)/parasitics/$$corner.spef; \
+	    if [ ! -f $$top ] || ! $(SIGNOFF_MADE_ON) $(SIGNOFF_TOP_OUT)/report.json $(CHECK_TOP_DEF); then \
+	        echo "FAIL $$corner: no sign-off parasitics of $(CHECK_TOP_DEF)"; status=1; continue; \
+	    fi; \
+	    if [ ! -f $$partition ] || ! $(SIGNOFF_MADE_ON) $(SIGNOFF_PARTITION_OUT)/report.json $(CHECK_PARTITION_DEF); then \
+	        echo "FAIL $$corner: no sign-off parasitics of $(CHECK_PARTITION_DEF)"; status=1; continue; \
+	    fi; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(INSERTION_CORNERS_OUT)/$$corner \
+	    CHECK_CELL_LIB=$$lib CHECK_SRAM_LIB=$(SRAM_LIB) \
+	    CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+	    CHECK_TOP_SPEF=$$top CHECK_PARTITION_SPEF=$$partition CHECK_SDC=constraints/cla_top.$$mode.sdc \
+	    CHECK_INSERTION_CORNER=$$corner CHECK_WINDOW_CORNER=$(CHECK_SLOW) \
+	        $(CHECK_STA) scripts/insertion_delay.tcl > $$log 2>&1 || status=1; \
+	    $(call CHECK_VERDICTS,$$log); \
+	done > $(INSERTION_CORNERS_OUT)/summary.rpt; \
+	cat $(INSERTION_CORNERS_OUT)/summary.rpt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(INSERTION_CORNERS_OUT)/summary.rpt; then \
+	    echo "FAIL insertion at every corner (reports in $(INSERTION_CORNERS_OUT))"; exit 1; \
+	fi; \
+	echo "PASS insertion at every corner"
 
 # ----------------------------------------------------------------------------
 # Read latency

@@ -101,10 +101,10 @@ if {$judge_insertion} {
         lassign [stats $all] count low high mean
         set skew [expr {$high - $low}]
         verdict [expr {$skew <= $max_skew}] \
-            "$corner skew across both levels: [figure $skew] ns over $count pins, [figure $low] to [figure $high] ns (at most $max_skew)"
+            "$corner skew across both levels: [figure $skew] ns over $count pins, [figure $low] to [figure $high] ns, mean [figure $mean] ns (at most $max_skew)"
     }
 
-    # Clock windows
+    # Clock windows, at the slow corner only
     set windows {
         "partition clock pins"   3.45 3.60
         "partition flip-flops"   4.70 4.90
@@ -138,6 +138,9 @@ if {$judge_insertion} {
                 dict lappend members "top flip-flops" $name
             }
         }
+    }
+    if {[info exists ::env(CHECK_WINDOW_CORNER)] && $corner ne $::env(CHECK_WINDOW_CORNER)} {
+        set windows {}
     }
     foreach {window floor ceiling} $windows {
         if {![dict exists $members $window]} {

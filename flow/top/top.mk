@@ -36,7 +36,7 @@ TOP_LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF))
 TOP_CORNERS := --set LIBERTY_FAST="$(TOP_LIBERTY_FAST)" $(addprefix --input ,$(TOP_LIBERTY_FAST))
 
 .PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top balance-top eco-top gds-top \
-        picture-top picture-partition check-floorplan-top check-floorplan-partition
+        picture-top picture-final picture-partition check-floorplan-top check-floorplan-partition
 
 # ----------------------------------------------------------------------------
 # Bank Liberty
@@ -195,6 +195,10 @@ check-floorplan-partition: place-partition
 
 picture-top: place-top
 	python3 scripts/picture.py --def $(TOP_OUT)/3_place.def $(TOP_LEF_ARGS) --png $(TOP_OUT)/$(TOP_NAME).png
+
+# The README's picture of the routed top
+picture-final: eco-top
+	python3 scripts/picture.py --def $(TOP_OUT)/final.def $(TOP_LEF_ARGS) --png doc/images/cla_top.png
 
 picture-partition: place-partition
 	python3 scripts/picture.py --def $(BUILD)/cla_partition/3_place.def \
