@@ -143,10 +143,10 @@ outcome for the design as built.
      - Serious
      - Each bank's read register is clocked no later than its ``clk1`` pin,
        less the register's hold time and the OCV margin (specification,
-       section 4). The 32 read registers hang on one driver, and ``clk1``
-       on one buffer at the pin on that driver's net, so that the two paths
-       part at the driver and the pin follows by the buffer's delay at both
-       corners.
+       section 4). The 32 read registers hang on two drivers fed by one
+       net, and ``clk1`` on one buffer at the pin on the nearer driver's
+       net, so that the paths part at the drivers and the pin follows by the
+       buffer's delay at both corners.
      - The read-register check of ``make insertion-delay`` at both corners,
        with the spread of the shared tree credited. The worst margin on the
        routed top of run top_11 is 0.090 ns beyond the 0.05 ns asked (bank 7,
@@ -204,7 +204,7 @@ outcome for the design as built.
      - The windows are derived anew from the measured partition tree and the
        bank clusters (specification, section 6.3): the top's flip-flops at
        4.70 to 5.00 ns beside the partition flip-flops at 4.70 to 4.90 ns,
-       the read registers first at 4.50 to 4.70 ns and their ``clk1`` pins
+       the read registers first at 4.50 to 4.75 ns and their ``clk1`` pins
        at 4.75 to 5.05 ns.
      - The window verdicts of ``make insertion-delay``, which pass on the
        routed top of run top_11 and fail on the layout of run top_09.

@@ -395,8 +395,8 @@ The sinks are grouped as listed below.
    * - Bank read cluster
      - A bank's 32 read registers and its ``clk1`` pin
      - Nearest spine node, buffered out to the registers
-     - One clkbuf_16 at the registers' center, ``clk1`` behind one buffer
-       at the pin
+     - Two clkbuf_16 side by side, 16 registers each, ``clk1`` behind one
+       buffer at the pin
    * - Bank write clock
      - A bank's ``clk0`` pin
      - Nearest trunk node, buffered out to the pin
@@ -406,9 +406,11 @@ The choices were made from the routed database of top 09 (runs/top_11
 records the figures) for the following reasons.
 
 - A bank's read registers stand in one row beside the pins that they
-  capture, so one driver clocks all 32, with 0.01 ns between them. The
-  ``clk1`` pin hangs on one buffer at the pin, on a branch of that driver's
-  net. The register and ``clk1`` paths then part only at the driver's
+  capture, so two drivers side by side clock them, 16 each, with 0.01 ns
+  between the registers of one driver. One driver for all 32 and the branch
+  to ``clk1`` left a clock slew of 196 ps at the typical corner, over the
+  150 ps that sign-off allows (run top_12). The ``clk1`` pin hangs on one
+  buffer at the pin, on a branch of the nearer driver's net. The register and ``clk1`` paths then part only at the driver's
   output, so the derate spoils the margin of DR-12 only on that buffer and
   a few picoseconds of wire. The buffer is the first of clkbuf_4, clkbuf_2,
   clkbuf_1 and clkdlybuf4s15_2 that gives a margin of 0.10 ns at both

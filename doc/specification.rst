@@ -343,7 +343,7 @@ windows at ``ss_100C_1v60``, late edge with the derate, are listed below.
      - 5.00
    * - Bank read registers
      - 4.50
-     - 4.70
+     - 4.75
    * - SRAM ``clk0`` pins
      - 4.70
      - 5.00

@@ -27,3 +27,6 @@ clock_01,cla_top flat,e93f100,insertion delay,,,,,,,insertion at three corners f
 power_01,cla_top,e93f100,power,,,,,,,power by part at ss: clock tree 14.90 mW; SRAM Liberty 37.04 mW inside the 131.9 mW with the configured 6 mW each on top
 partition_10,cla_partition,65933eb,clock tree,,,,,,,shallower tree not within reach: inv_16 root 0.018 ns shorter and 0.035 ns wider; tree unchanged
 handoff_01,cla_top,e93f100,hand-off set,0.566,0.000,0.124,,,,stand-alone SDC per mode and corner within 0.5 ps of the flow's; set reads in fresh sessions; GDS holds partition and SRAM layouts
+top_11,cla_top,ba621c9,clock tree,0.034,0.000,0.135,0,0,,tree to fixed delays: read clusters with clk1 behind a buffer at the pin; balance rounds halve their changes; own checks: skew 0.473 ns, read margin 0.090 ns beyond the check, windows met
+partition_11,cla_partition,ba621c9,signoff,0.420,0.000,0.101,0,0,120089,whole run on the rebuilt partition with the reset_random bench run: SIGNOFF PASS
+top_12,cla_top,ba621c9,signoff,0.345,0.000,0.134,0,0,227379,whole run: FAIL on clock slew at tt (196 ps over 150) at the read registers of one driver per bank; all else passed

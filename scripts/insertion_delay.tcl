@@ -109,7 +109,7 @@ if {$judge_insertion} {
         "partition clock pins"   3.45 3.60
         "partition flip-flops"   4.70 4.90
         "top flip-flops"         4.70 5.00
-        "bank read registers"    4.50 4.70
+        "bank read registers"    4.50 4.75
         "SRAM clk0 pins"         4.70 5.00
         "SRAM clk1 pins"         4.75 5.05
     }

@@ -25,6 +25,7 @@ set tap_reach       400.0
 set group_reach     700.0
 set taps_per_driver 6
 set read_reach      600.0
+set read_load       16
 set leaf_target     4.85
 set leaf_floor      4.78
 set read_target     4.62
@@ -227,8 +228,10 @@ proc split_near {iterms limit reach} {
     lmap part $parts {lmap point $part {lindex $point 0}}
 }
 
-# A bank's read registers hang on one driver at their center, or on a few
-# side by side where they spread wider than the reach, all fed by one net.
+# A bank's read registers hang on two drivers side by side, 16 registers
+# each, fed by one net. With all 32 and the branch to clk1 on one clkbuf_16,
+# the registers' clock slew was 196 ps at the typical corner, over the
+# sign-off's 150 ps.
 # The clk1 pin follows the driver nearest it through one buffer at the pin,
 # on a branch of the driver's own net. The two clock paths then part only
 # at that driver's output, and the clk1 pin comes after its registers by
@@ -242,7 +245,7 @@ proc add_read_cluster {bank net node_x node_y x y iterms} {
     lassign [iterm_xy $iterm] pin_x pin_y
     set nearest ""
     set d 0
-    foreach part [split_near $iterms 32 $::read_reach] {
+    foreach part [split_near $iterms $::read_load $::read_reach] {
         set part_x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex [iterm_xy $item] 0}]] / [llength $part]}]
         set part_y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex [iterm_xy $item] 1}]] / [llength $part]}]
         set driver [add_clock_cell $::tap_cell clk_${bank}_read_driver$d $feed $part_x $part_y]

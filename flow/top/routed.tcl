@@ -109,7 +109,7 @@ proc upsize_slew_drivers {{largest 0}} {
         }
         set cell [$driver getInst]
         if {[info exists done([$cell getName])]
-            || ![regexp {^(sky130_fd_sc_hd__(?:buf|inv))_([0-9]+)$} [[$cell getMaster] getName] -> family size]} {
+            || ![regexp {^(sky130_fd_sc_hd__(?:buf|inv|bufinv))_([0-9]+)$} [[$cell getMaster] getName] -> family size]} {
             continue
         }
         set done([$cell getName]) 1

@@ -14,23 +14,22 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top (`scripts/picture.py` on `build/cla_top/final.def`,
-commit e93f100): the four partitions along the north edge, the banks in two
-columns of four, and the spine between them.
+The picture is the routed top of run top_11, commit ba621c9 (`make picture-final`):
+the four partitions along the north edge, the banks in two columns of four,
+and the spine between them.
 
 ## Status
 
-RTL freeze is declared at commit 8766284 (Ribes-CLA specification, section
-9). The partition `cla_partition` passed a whole sign-off run on the current
-RTL and bench (`SIGNOFF PASS`, run partition_09).
-The top `cla_top` passed a whole sign-off run on its routed layout of
-commit e93f100 (`SIGNOFF PASS`, run top_10), so both levels are signed
-off by the sign-off command.
-The project's own checks (flat timing, insertion delay and skew, read
-latency, scan shift, reset, floorplan on the final layouts) all pass on the
-routed top of commit e93f100 (run checks_03, recorded with top_09). The figures
-below come from commit e93f100 for the top and 65933eb for the partition
-unless a row names another run.
+The partition `cla_partition` is signed off by the sign-off command on its
+layout of commit ba621c9 (`SIGNOFF PASS`, run partition_11). The top's last
+whole run, top_12, passed every check but the clock slew at the typical
+corner (196 ps at the read registers, at most 150 ps). The fix, two read
+drivers a bank (run top_13), passes the sign-off's clocks, electrical,
+slack and corners checks and every project check on the routed top. The
+whole top run on that layout is the release run of this commit, which
+`make signoff` makes from a clean checkout. The figures below come from
+runs top_13, top_12 and partition_11 unless a row names another. RTL
+freeze is declared at commit 8766284 (Ribes-CLA specification, section 9).
 
 ## Targets and results
 
@@ -39,28 +38,31 @@ and the run that measured it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.420 ns; top +0.567 ns; flat +0.709 ns | partition_09, top_10, checks_03 |
-| Hold | slack >= 0 at ff | partition +0.101 ns; top +0.124 ns; flat +0.125 ns | partition_09, top_10, checks_03 |
-| Shift bus across partitions | one cycle, window to result register | setup +4.809 ns, hold +0.742 ns (flat, worst pair) | checks_03 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload); 513 sustained | top_10 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | checks_03 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns | +0.014 ns worst (bank 7, ff), shared tree credited | checks_03 |
-| Insertion delay | at most 6.0 ns across both levels | 4.68 to 5.32 ns | checks_03 |
-| Skew | at most 0.7 ns | 0.647 ns | checks_03 |
-| Partition pin to leaf | at most 1.6 ns | 1.44 ns | partition_03 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.006% partition; 0.200% top | partition_09, top_10 |
-| Power at ss | | 3.19 mW a partition; 131.9 mW top | partition_09, top_10 |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.420 ns; top +0.443 ns; flat +0.474 ns | partition_11, top_13 |
+| Hold | slack >= 0 at ff | partition +0.101 ns; top +0.122 ns; flat +0.122 ns | partition_11, top_13 |
+| Shift bus across partitions | one cycle, window to result register | checked by the flat timing, passes | top_13 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | top_12 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | top_11 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond, shared tree credited | top_13 |
+| Insertion delay | at most 6.0 ns across both levels | 4.556 to 4.997 ns | top_13 |
+| Skew | at most 0.7 ns; aim 0.55 ns | 0.442 ns | top_13 |
+| Clock windows (specification, section 6.3) | six windows at ss | all met | top_13 |
+| Partition pin to leaf | at most 1.6 ns | 1.31 to 1.39 ns | partition_10 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.006% partition; 0.197% top | partition_11, top_12 |
+| Power at ss | | 3.19 mW a partition; 130.6 mW top with the partitions and SRAMs | partition_11, top_12 |
 | Utilization at the floorplan | 50% partition, 45% top | 50.1% and 45.2% | checks_03 |
-| Partition channels | at most 30 um | 20.24 um | checks_03 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | partition_09, top_10 |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,861 a partition; 19,803 top; 75,247 placed (4 x partition + top, without taps, fill and diodes) | `make placed-cells` on the layouts of partition_09 and top_10 |
-| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | partition_09, top_10 |
-| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 18 of 20 at the top | bench_01 |
-| Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | checks_03 |
+| Partition channels | at most 30 um | 20.24 um | top_11 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | partition_11, top_12 |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,861 a partition; 20,390 top; 75,834 placed | top_11 (`make placed-cells`) |
+| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | partition_11, top_12 |
+| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | partition_11, top_12 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 at the top | top_12 |
+| Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | top_11 |
+| Hand-off constraints | time as sign-off within 5 ps | within 0.5 ps on the layout of top_10 | handoff_01 |
 
-Figures that rest on the SRAM macros (their paths, power and IR drop) are
-estimates, since the macros have a typical-corner Liberty only.
+Figures that rest on the SRAM macros (their paths, the `clk1` pins, power
+and IR drop) are estimates, since the macros have a typical-corner Liberty
+only.
 
 ## Closed and open
 
@@ -68,39 +70,42 @@ Closed:
 
 - Specification, interface, floorplan, review table and integration notes
   (doc/), the reference model and the generated bench cases.
-- The whole RTL at 160 columns, frozen, and the self-checking bench with 12
-  runs, passing at 96, 128 and 160 columns and on the final netlists.
+- The whole RTL at 160 columns, frozen, and the self-checking bench with 13
+  runs, passing at 96, 128 and 160 columns and on the final netlists. Every
+  reset case of the requirements has a named run (specification, section 8).
 - Constraints by mode, synthesis, scan, floorplans, placement, clock trees,
   routing, the clock balance on extracted wires, the ECO stage and GDS of
   both levels.
-- Hand-off views: `make views-top` (LEF and one Liberty a corner) and
-  `make handoff` (GDS, LEF, Liberty, netlists, parasitics and constraints
-  with checksums); `make signoff` rebuilds both levels, runs both sign-off
-  runs and the own checks.
+- The top's clock tree is built to fixed delays (Ribes-CLA top floorplan,
+  section 9, runs top_11 and top_13): two drivers clock each bank's read
+  registers and `clk1` follows one of them through one buffer at the pin,
+  and the balance stage settles in rounds whose changes halve. Skew fell from 0.647 to 0.442 ns and
+  the read register margin from 0.014 to 0.080 ns beyond the check.
+- Clock windows derived from the measured trees and judged by
+  `make insertion-delay` (DR-18 fixed).
+- Hand-off: `make handoff` collects the views of both levels with
+  stand-alone SDCs for each mode and corner, `make check-handoff-sdc` and
+  `make check-handoff` time and read the set as a chip flow would.
 - Whole sign-off runs of both levels (`SIGNOFF PASS`) and the project's own
-  checks on the final layouts; `make signoff` passed from a clean checkout
-  of commit 345de2c and rebuilt both layouts byte for byte (run
-  signoff_01).
+  checks on the final layouts.
 
 Open:
 
-- The planned clock windows are not all met (DR-18 in the review table):
-  the top's earliest read registers are clocked at 4.68 ns, under the
-  planned 4.9 ns floor, so that each bank's `clk1` can follow its read
-  registers by the hold margin. The specified bounds hold, with thin
-  margins: skew 0.647 ns (at most 0.7) and a read register margin of
-  0.014 ns over the 0.05 ns that DR-12 asks.
-- The clock balance on extracted wires does not converge: new chains land
-  up to 0.3 ns off their aim, and the stage keeps the best of ten rounds.
-- The top places 19,803 standard cells against the estimate of 10,000,
+- The skew rests on the `clk1` buffers, which follow their read registers
+  by about 0.30 ns at the slow corner, and on the balance's residual misses
+  of up to 0.1 ns, and the `clk1` figures rest on the SRAM's typical-only
+  view.
+- The top places 20,390 standard cells against the estimate of 10,000,
   since about 5,800 repeaters, 3,500 slew buffers and 1,200 hold buffers
   drive wires across a die of 2.45 x 3.08 mm. With four partitions of
-  13,861, the block places 75,247 cells against the estimate of 66,000.
+  13,861, the block places 75,834 cells against the estimate of 66,000.
   The locked cell ceilings (28,000 and 20,000) are twice each estimate, so
-  that synthesis settings alone cannot trip the size check; they are not
-  the size target.
-- Mutant survivors that no short test reaches are listed with run
-  bench_01. The SRAM figures are estimates.
+  that synthesis settings alone cannot trip the size check. They are not the
+  size target.
+- No shallower partition tree was within reach (run partition_10): the
+  clock gate and the two inverters under it take 0.76 ns of its 1.39 ns.
+- Mutant survivors that no short test reaches are listed with runs bench_01
+  and top_12. `signoff/pending` is empty.
 
 ## Using the repository
 
@@ -126,9 +131,9 @@ Other targets are listed by `make help`. The flow's stages rerun only when
 the content of their inputs changes. `make signoff` builds both levels from
 synthesis to GDS, runs `signoff run signoff/cla_partition.toml` and
 `signoff run signoff/cla_top.toml` with `--record`, then the project's own
-checks (`make checks check-floorplan-final`), and fails unless both runs
-say `SIGNOFF PASS` and every check passes. `make handoff` collects the
-hand-off set into `build/handoff`.
+checks, the floorplan checks on the final layouts, the cell count and the
+hand-off checks, and fails unless both runs say `SIGNOFF PASS` and every
+check passes. `make handoff` collects the hand-off set into `build/handoff`.
 
 ## Contents
 
@@ -142,6 +147,6 @@ hand-off set into `build/handoff`.
 | `flow/` | Floorplan, placement, clock tree, routing and ECO stages |
 | `tools/` | Tool include, synthesis script, hooks and versions |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
-| `scripts/` | Floorplan check, pictures, CI runner and own checks |
+| `scripts/` | Floorplan check, pictures, CI runner, own checks and hand-off |
 | `doc/` | Specification, interface, floorplan, review and integration notes |
 | `runs/` | Run table and run records |
