@@ -97,12 +97,12 @@ test or run that covers it.
      - The clock split did not fit the skew limit with OCV.
      - Moderate
      - Insertion windows: partition pin at most 3.6 ns, pin to leaf at most
-       1.6 ns, top sinks from 4.9 to 5.6 ns, the cap checked with the late
-       derate.
+       1.6 ns, top sinks balanced to the partition leaves (specification,
+       section 6.3), the cap checked with the late derate.
      - The insertion-delay report per partition, the skew across both
        levels and the clock windows of specification section 6.3
-       (``make insertion-delay``). On the routed top of run top_11,
-       insertion is 4.52 to 5.00 ns and the skew 0.473 ns.
+       (``make insertion-delay``). On the routed top of the release run
+       signoff_02, insertion is 4.556 to 4.997 ns and the skew 0.442 ns.
    * - DR-10
      - Port-1 address pins lie on three edges of the macro and carry a 0.04 ns
        slew limit.
@@ -149,8 +149,8 @@ outcome for the design as built.
        buffer's delay at both corners.
      - The read-register check of ``make insertion-delay`` at both corners,
        with the spread of the shared tree credited. The worst margin on the
-       routed top of run top_11 is 0.090 ns beyond the 0.05 ns asked (bank 7,
-       fast corner).
+       routed top of the release run signoff_02 is 0.080 ns beyond the
+       0.05 ns asked (bank 3, fast corner).
    * - DR-13
      - A stalled DMA received the next strip's counts after the current
        strip's rows, because the next program started while the current count
@@ -207,4 +207,5 @@ outcome for the design as built.
        the read registers first at 4.50 to 4.75 ns and their ``clk1`` pins
        at 4.75 to 5.05 ns.
      - The window verdicts of ``make insertion-delay``, which pass on the
-       routed top of run top_11 and fail on the layout of run top_09.
+       routed top of the release run signoff_02 and fail on the layout of
+       run top_09.

@@ -61,7 +61,7 @@ the sign-off kit is in the set. The flow's constraints count the port
 budgets from the mean clock arrival at the port registers. The hand-off
 constraints give the same budgets as plain input and output delays on
 ``clk``, which include the clock's arrival at the register nearest that mean
-(4.979 ns late and 4.505 ns early at ``ss_100C_1v60``, run handoff_01), and
+(4.824 ns late and 4.365 ns early at ``ss_100C_1v60``, run signoff_02), and
 they propagate the clock. These figures differ by corner, so each corner has
 a file of its own. ``make check-handoff-sdc`` times the routed top with the
 flow's constraints and with the set's, and fails unless the worst setup and
@@ -90,8 +90,8 @@ give the block's insertion delay to the chip's tree builder as
 
 The measured clock figures are listed below. Insertion and skew are late
 arrivals with the 5% late derate, on the extracted wires of both levels.
-Each row names the run that measured it, and the table is replaced as a
-whole when the clock tree is rebuilt.
+Each row names the run that measured it. ``make insertion-corners`` gives
+them on the sign-off parasitics of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -102,46 +102,46 @@ whole when the clock tree is rebuilt.
      - ``ff_n40C_1v95``
      - Run
    * - Insertion delay, minimum
-     - 4.677
-     - 2.613
-     - 1.766
-     - clock_01
+     - 4.556
+     - 2.524
+     - 1.689
+     - clock_02
    * - Insertion delay, mean
-     - 4.854
-     - 2.711
-     - 1.832
-     - clock_01
+     - 4.805
+     - 2.681
+     - 1.813
+     - clock_02
    * - Insertion delay, maximum
-     - 5.327
-     - 3.004
-     - 2.025
-     - clock_01
+     - 4.997
+     - 2.819
+     - 1.901
+     - clock_02
    * - Skew across both levels
-     - 0.649
-     - 0.391
-     - 0.259
-     - clock_01
+     - 0.442
+     - 0.295
+     - 0.211
+     - clock_02
    * - Partition clock pins
-     - 3.498 to 3.536
-     - 1.971 to 1.989
-     - 1.337 to 1.347
-     - clock_01
+     - 3.495 to 3.534
+     - 1.967 to 1.988
+     - 1.335 to 1.349
+     - clock_02
    * - Partition pin to leaves, maximum
      - 1.327
      - 0.734
      - 0.502
-     - clock_01
+     - clock_02
    * - Bank read register margin beyond 0.05 ns, worst bank (section 8)
-     - 0.176
-     - 0.069
-     - 0.015
-     - clock_01
+     - 0.364
+     - 0.156
+     - 0.080
+     - clock_02
    * - Mean arrival at the top's registers, midway between early and late,
        the reference of the port budgets (section 3)
-     - 4.743
-     - 2.644
-     - 1.780
-     - top_10
+     - 4.595
+     - 2.558
+     - 1.721
+     - signoff_02
 
 3. Ports and budgets
 ====================
@@ -216,9 +216,10 @@ The budgets of the ports are listed below.
 ``scan_out`` is driven by the lockup latches of partition 3, which are open
 while ``clk`` is low. It therefore changes after the falling edge, half a
 cycle later than the other outputs, and its budget still ends at the next
-rising edge. In mode ``func`` this is the block's worst setup path, from
-the lockup latch of chain 3 to ``scan_out[3]``, with 0.567 ns of slack at
-``ss_100C_1v60`` (top_10).
+rising edge. In mode ``func`` the path from the lockup latch of chain 3 to
+``scan_out[3]`` has 0.467 ns of slack at ``ss_100C_1v60``, next to the
+block's worst setup path, from ``m_axis_tready`` to the output FIFO's
+count, with 0.443 ns (run signoff_02).
 
 The constraints hold ``scan_en`` constant in each mode, low in ``func`` and
 high in ``shift``, so no path from it is timed in either mode. The chip
@@ -270,9 +271,11 @@ least 8 lines can be loaded for them.
 
 The bench's reset runs apply a reset of the minimum length in a
 configuration packet, in a pass and in a result row, each with an access
-in the first cycle after it. They pass on the RTL and on the final netlist
-(top_10). The reset simulation of the routed netlists from an unknown start
-leaves no control output unknown after reset (checks_03).
+in the first cycle after it, and the run ``test=reset_random`` resets at
+random points of random traffic (Ribes-CLA specification, section 8). They
+pass on the RTL and on the final netlist (run signoff_02). The reset
+simulation of the routed netlists from an unknown start leaves no control
+output unknown after reset (run signoff_02).
 
 5. Power
 ========
@@ -331,7 +334,8 @@ The straps of both levels are listed below.
      - 27.14
      - 13.57
 
-The supply pins of the routed top (top_10) are listed below.
+The supply pins of the routed top (runs top_10 and signoff_02, which have the
+same pins) are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +369,9 @@ The supply pins of the routed top (top_10) are listed below.
 5.2 Power
 ---------
 
-The block takes 131.9 mW at ``ss_100C_1v60`` in mode ``func`` (top_10). The
-parts of that figure and the activity that each was priced with are listed
-below.
+The block takes 130.8 mW at ``ss_100C_1v60`` in mode ``func`` (run
+signoff_02). The parts of that figure and the activity that each was priced
+with are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -379,27 +383,27 @@ below.
    * - Four partitions, 3.195 mW each
      - 12.78
      - Bench run ``test=workload,passes=8``, recorded in the partitions
-     - partition_09
+     - signoff_02
    * - Eight SRAMs, 6.0 mW each
      - 48.00
      - None, a fixed figure of the sign-off configuration
-     - top_10
+     - signoff_02
    * - Eight SRAMs, kit Liberty, 4.63 mW each
-     - 37.04
+     - 37.01
      - Bench run ``test=workload,passes=8`` on the top netlist
-     - top_10, power_01
-   * - Top logic, 7.39 mW of registers and 11.82 mW of gates
-     - 19.21
+     - signoff_02, power_01
+   * - Top logic, 7.36 mW of registers and 11.22 mW of gates
+     - 18.58
      - Bench run ``test=workload,passes=8`` on the top netlist
-     - top_10
+     - signoff_02
    * - Top clock tree
-     - 14.90
+     - 14.45
      - Bench run ``test=workload,passes=8`` on the top netlist
-     - top_10, power_01
+     - signoff_02
    * - Total
-     - 131.93
+     - 130.82
      -
-     - top_10
+     - signoff_02
 
 The partition's Liberty views hold no power tables, so the top's power
 session gives each partition instance nothing of its own, and the sign-off
@@ -407,7 +411,7 @@ adds the partition's figure for each. The kit's SRAM Liberty charges each
 macro 4.63 mW, almost all of it for the edges on ``clk0`` and ``clk1``,
 and the sign-off adds the configured 6.0 mW on top, so each SRAM counts
 with 10.63 mW. Taken as the whole power of an SRAM, the 6.0 mW would give
-the block 94.9 mW. The activity comes from a run without cell delays, so
+the block 93.8 mW. The activity comes from a run without cell delays, so
 glitch power is not included.
 
 5.3 IR drop
@@ -428,12 +432,12 @@ budgets and the measured drops are listed below.
      - Run
    * - Top grid
      - 2.0%
-     - 0.200% on ``VPWR`` (3.19 mV, at bank 1), 0.199% on ``VGND``
-     - top_10
+     - 0.197% on ``VGND`` (3.16 mV, at bank 4), 0.194% on ``VPWR``
+     - signoff_02
    * - Partition grid
      - 1.0%
      - 0.006%
-     - partition_09
+     - signoff_02
 
 6. Pins and keep-outs
 =====================
@@ -441,7 +445,8 @@ budgets and the measured drops are listed below.
 The outline is 2452.72 x 3084.48 um. The stream ports lie on met3 in the
 middle of the west and east edges, beside their port registers, and the
 clock, reset and scan ports lie on met4 on the south edge. The signal pins
-of the routed top (top_10) are listed below by edge and layer. Positions
+of the routed top (runs top_10 and signoff_02, which have the same pins) are
+listed below by edge and layer. Positions
 are pin centers from the die's lower left corner. The stream pins stand at
 a pitch of 1.36 um and the scan pins at 1.84 um, with ``scan_in[0]`` at
 the west end of its group and ``scan_out[0]`` at the east end of its own.
@@ -548,7 +553,7 @@ The chains are listed below.
      - 4 x 423
      - 4
      - 2,525
-     - checks_03
+     - signoff_02
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -556,7 +561,7 @@ The chains are listed below.
      - 4 x 423
      - 4
      - 2,525
-     - checks_03
+     - signoff_02
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -564,7 +569,7 @@ The chains are listed below.
      - 4 x 423
      - 4
      - 2,525
-     - checks_03
+     - signoff_02
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
@@ -572,12 +577,12 @@ The chains are listed below.
      - 4 x 423
      - 4
      - 2,525
-     - checks_03
+     - signoff_02
 
 No chain inverts its data, and the four chains hold all 10,100 flip-flops
-(checks_03). The gate-level shift simulation of every chain at 25 MHz
-passes on the routed netlists (checks_03), and the bench's run
-``test=scan`` passes on the final netlist (top_10).
+(run signoff_02). The gate-level shift simulation of every chain at 25 MHz
+passes on the routed netlists, and the bench's run ``test=scan`` passes on
+the final netlist (run signoff_02).
 
 8. Known limits
 ===============
@@ -588,7 +593,7 @@ derated by 10% either way, and the figures that rest on it are estimates.
 These are the following:
 
 - Setup and hold at the SRAM pins, which enter every slack figure of the
-  top (top_10) and of the flat timing (checks_03).
+  top and of the flat timing (run signoff_02).
 - The arrival at the SRAM clock pins and the bank read register margin.
   The view does not model how long ``dout1`` holds after the rising edge of
   ``clk1``, so each bank's read registers are clocked ahead of its ``clk1``

@@ -30,3 +30,6 @@ handoff_01,cla_top,e93f100,hand-off set,0.566,0.000,0.124,,,,stand-alone SDC per
 top_11,cla_top,ba621c9,clock tree,0.034,0.000,0.135,0,0,,tree to fixed delays: read clusters with clk1 behind a buffer at the pin; balance rounds halve their changes; own checks: skew 0.473 ns, read margin 0.090 ns beyond the check, windows met
 partition_11,cla_partition,ba621c9,signoff,0.420,0.000,0.101,0,0,120089,whole run on the rebuilt partition with the reset_random bench run: SIGNOFF PASS
 top_12,cla_top,ba621c9,signoff,0.345,0.000,0.134,0,0,227379,whole run: FAIL on clock slew at tt (196 ps over 150) at the read registers of one driver per bank; all else passed
+top_13,cla_top,f5077a8,clock tree,0.443,0.000,0.122,0,0,,two read drivers a bank: clock slew at tt 122 ps; skew 0.442 ns; read margin 0.080 ns beyond the check; partial sign-off and own checks pass
+signoff_02,both,f5077a8,make signoff,0.443,0.000,0.122,0,0,229633,release run from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; DEFs equal to partition_11 and top_13; 65 minutes
+clock_02,cla_top flat,f5077a8,insertion delay,,,,,,,insertion at three corners on the release parasitics: ss 4.556-4.997 ns; tt 2.524-2.819; ff 1.689-1.901; skew 0.442/0.295/0.211 ns

@@ -14,22 +14,20 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of run top_11, commit ba621c9 (`make picture-final`):
+The picture is the routed top of the release run signoff_02, commit f5077a8
+(`make picture-final`):
 the four partitions along the north edge, the banks in two columns of four,
 and the spine between them.
 
 ## Status
 
-The partition `cla_partition` is signed off by the sign-off command on its
-layout of commit ba621c9 (`SIGNOFF PASS`, run partition_11). The top's last
-whole run, top_12, passed every check but the clock slew at the typical
-corner (196 ps at the read registers, at most 150 ps). The fix, two read
-drivers a bank (run top_13), passes the sign-off's clocks, electrical,
-slack and corners checks and every project check on the routed top. The
-whole top run on that layout is the release run of this commit, which
-`make signoff` makes from a clean checkout. The figures below come from
-runs top_13, top_12 and partition_11 unless a row names another. RTL
-freeze is declared at commit 8766284 (Ribes-CLA specification, section 9).
+Ribes-CLA 1.0 is released at commit f5077a8 ([release notes](doc/release_notes.rst)).
+Both levels are signed off by the sign-off command: `make signoff`, run from
+a clean clone of that commit (run signoff_02), rebuilt both levels to GDS and
+gave `SIGNOFF PASS` for `cla_partition` and `cla_top`, and every project
+check and both hand-off checks passed. The figures below come from that run
+and commit unless a row names another. RTL freeze is declared at commit
+8766284 (Ribes-CLA specification, section 9).
 
 ## Targets and results
 
@@ -38,27 +36,32 @@ and the run that measured it.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.420 ns; top +0.443 ns; flat +0.474 ns | partition_11, top_13 |
-| Hold | slack >= 0 at ff | partition +0.101 ns; top +0.122 ns; flat +0.122 ns | partition_11, top_13 |
-| Shift bus across partitions | one cycle, window to result register | checked by the flat timing, passes | top_13 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | top_12 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | top_11 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond, shared tree credited | top_13 |
-| Insertion delay | at most 6.0 ns across both levels | 4.556 to 4.997 ns | top_13 |
-| Skew | at most 0.7 ns; aim 0.55 ns | 0.442 ns | top_13 |
-| Clock windows (specification, section 6.3) | six windows at ss | all met | top_13 |
-| Partition pin to leaf | at most 1.6 ns | 1.31 to 1.39 ns | partition_10 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.006% partition; 0.197% top | partition_11, top_12 |
-| Power at ss | | 3.19 mW a partition; 130.6 mW top with the partitions and SRAMs | partition_11, top_12 |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.420 ns; top +0.443 ns; flat +0.474 ns | signoff_02 |
+| Hold | slack >= 0 at ff | partition +0.101 ns; top +0.122 ns; flat +0.122 ns | signoff_02 |
+| Shift bus across partitions | one cycle, window to result register | setup +4.753 ns, hold +0.761 ns (flat, worst pair) | signoff_02 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_02 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_02 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond (bank 3, ff), shared tree credited | signoff_02 |
+| Insertion delay | at most 6.0 ns across both levels | 4.556 to 4.997 ns at ss | signoff_02, clock_02 |
+| Skew | at most 0.7 ns; aim 0.55 ns | 0.442 ns at ss | signoff_02 |
+| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_02 |
+| Clock slew at tt | at most 150 ps | 122 ps | signoff_02 |
+| Partition pin to leaf | at most 1.6 ns | 1.33 ns | signoff_02 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.006% partition; 0.197% top | signoff_02 |
+| Power at ss | | 3.19 mW a partition; 130.8 mW for the block (table in the integration notes, section 5.2) | signoff_02 |
 | Utilization at the floorplan | 50% partition, 45% top | 50.1% and 45.2% | checks_03 |
-| Partition channels | at most 30 um | 20.24 um | top_11 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | partition_11, top_12 |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,861 a partition; 20,390 top; 75,834 placed | top_11 (`make placed-cells`) |
-| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | partition_11, top_12 |
-| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | partition_11, top_12 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 at the top | top_12 |
-| Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | top_11 |
-| Hand-off constraints | time as sign-off within 5 ps | within 0.5 ps on the layout of top_10 | handoff_01 |
+| Partition channels | at most 30 um | 20.24 um | signoff_02 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_02 |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,861 a partition; 20,235 top; 75,679 placed | signoff_02 (`make placed-cells`) |
+| DRC and LVS | clean | partition clean; top clean, with the partitions and SRAMs as checked black boxes | signoff_02 |
+| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | signoff_02 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 18 of 20 at the top | signoff_02 |
+| Scan chains | four chains, every flop | 4 x 2,525 flops, shift simulation passes | signoff_02 |
+| Hand-off constraints | time as sign-off within 5 ps | within 0.5 ps at every mode and corner | signoff_02 |
+
+The deliverable reports, the insertion delay of each partition and the read
+latency of each bank, stand in runs/signoff_02_release.rst, and the clock
+figures at every corner in the integration notes, section 2.
 
 Figures that rest on the SRAM macros (their paths, the `clk1` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
@@ -79,15 +82,17 @@ Closed:
 - The top's clock tree is built to fixed delays (Ribes-CLA top floorplan,
   section 9, runs top_11 and top_13): two drivers clock each bank's read
   registers and `clk1` follows one of them through one buffer at the pin,
-  and the balance stage settles in rounds whose changes halve. Skew fell from 0.647 to 0.442 ns and
-  the read register margin from 0.014 to 0.080 ns beyond the check.
+  and the balance stage settles in rounds whose changes halve. Skew fell
+  from 0.647 to 0.442 ns and the read register margin from 0.014 to
+  0.080 ns beyond the check.
 - Clock windows derived from the measured trees and judged by
   `make insertion-delay` (DR-18 fixed).
 - Hand-off: `make handoff` collects the views of both levels with
   stand-alone SDCs for each mode and corner, `make check-handoff-sdc` and
   `make check-handoff` time and read the set as a chip flow would.
-- Whole sign-off runs of both levels (`SIGNOFF PASS`) and the project's own
-  checks on the final layouts.
+- Whole sign-off runs of both levels (`SIGNOFF PASS`), the project's own
+  checks and the hand-off checks on the final layouts, all in the release
+  run signoff_02 from a clean clone.
 
 Open:
 
@@ -95,10 +100,10 @@ Open:
   by about 0.30 ns at the slow corner, and on the balance's residual misses
   of up to 0.1 ns, and the `clk1` figures rest on the SRAM's typical-only
   view.
-- The top places 20,390 standard cells against the estimate of 10,000,
-  since about 5,800 repeaters, 3,500 slew buffers and 1,200 hold buffers
+- The top places 20,235 standard cells against the estimate of 10,000,
+  since repeaters, slew buffers and hold buffers (about 10,500 together)
   drive wires across a die of 2.45 x 3.08 mm. With four partitions of
-  13,861, the block places 75,834 cells against the estimate of 66,000.
+  13,861, the block places 75,679 cells against the estimate of 66,000.
   The locked cell ceilings (28,000 and 20,000) are twice each estimate, so
   that synthesis settings alone cannot trip the size check. They are not the
   size target.
@@ -106,6 +111,9 @@ Open:
   clock gate and the two inverters under it take 0.76 ns of its 1.39 ns.
 - Mutant survivors that no short test reaches are listed with runs bench_01
   and top_12. `signoff/pending` is empty.
+- The top's last whole run in the project's own build, top_12, failed the
+  clock slew at tt. Its fix (top_13) passed the partial sign-off in that
+  build, and the whole run on the fixed layout is the release run.
 
 ## Using the repository
 
