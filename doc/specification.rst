@@ -380,6 +380,12 @@ into ``tests/cases``. The self-checking bench ``tb/cla_top_tb.sv`` drives
 those cases through ``cla_top`` with the stalls, resets and malformed
 packets of each run and compares every output beat. The RTL carries
 assertions on the read latency of every bank and on the bank-port rules.
+The SRAM simulation model checks the first rule of Ribes-CLA interface,
+section 7, at its own pins in every run of the bench but ``test=scan``:
+port 1 never reads the address that port 0 writes in the same cycle. The
+model judges it from the first edge with both ports idle, which the first
+reset gives, and stops the run at the first breach. The check stays in place
+in the mutant runs and on the netlists, where the RTL assertions are absent.
 
 The runs of the bench are listed below.
 
@@ -467,6 +473,46 @@ test of ``rst_n``. The reset requirements are covered by the runs below.
        register contents
    * - Resets together, reset in each cycle of a transfer between clocks
      - None needed, one clock and one reset
+
+The mutant check of the sign-off left the survivors listed below in the
+release run (run signoff_02). Each is caught by the runs named, or stays for
+the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Caught by, or reason
+   * - Top, 0
+     - ``u_count_sum.entry_last_q`` stuck at 1, so that the last row of
+       every pass raises ``iteration_done``
+     - Stays. The sequencer reads ``iteration_done`` only while it waits
+       after the pass of the last entry in until-no-change mode. The flag of an earlier entry
+       arrives 12 cycles after the end of its pass, and the next pass lasts
+       at least 27 cycles (9 row steps of 3 cycles at the smallest height
+       of 8), so the extra flag always falls inside a pass and is not read
+   * - Top, 10
+     - A lockup latch inside a chain held open
+     - Stays. The latch before it already holds its input steady through
+       the high phase, so only hold time changes
+   * - Top, 93
+     - ``u_count_sum.row_valid`` never reset
+     - Stays. The register is loaded in every cycle from ``pair_valid``,
+       which is reset, so it is 0 again after the first edge of any reset
+       of 4 edges
+   * - Top, 101
+     - ``u_bank_0`` reads on every cycle
+     - Every run but ``test=scan``, through the port rule of the SRAM
+       model. The bank's held read address meets the next camera or result
+       write to it
+   * - Partition, 4
+     - D input of the lockup latch of chain 3 inverted
+     - Stays. The mutant lands in all four partitions, and every top chain
+       passes the four latches in series, so the inversions cancel and the
+       top's ``scan_out`` repeats ``scan_in`` after the same delay. Only a
+       partition's own scan ports would show it, and the bench must not
+       reach inside the design
 
 9. RTL freeze
 =============

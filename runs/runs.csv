@@ -33,3 +33,4 @@ top_12,cla_top,ba621c9,signoff,0.345,0.000,0.134,0,0,227379,whole run: FAIL on c
 top_13,cla_top,f5077a8,clock tree,0.443,0.000,0.122,0,0,,two read drivers a bank: clock slew at tt 122 ps; skew 0.442 ns; read margin 0.080 ns beyond the check; partial sign-off and own checks pass
 signoff_02,both,f5077a8,make signoff,0.443,0.000,0.122,0,0,229633,release run from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; DEFs equal to partition_11 and top_13; 65 minutes
 clock_02,cla_top flat,f5077a8,insertion delay,,,,,,,insertion at three corners on the release parasitics: ss 4.556-4.997 ns; tt 2.524-2.819; ff 1.689-1.901; skew 0.442/0.295/0.211 ns
+bench_03,cla_top,2d1faaf,bench,,,,,,,release survivors: SRAM model checks the port rule of interface section 7 and catches top mutant 101 (control 19 of 20); top 0 and partition 4 argued equivalent at the ports

@@ -84,4 +84,33 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Port rule
+  // --------------------------------------------------------------------------
+  // Port 1 must never read the address that port 0 writes in the same cycle.
+  // The rule is judged only in the stream runs of the testbench (+test= other
+  // than scan), because a shift loads arbitrary states into the port
+  // registers of a stitched netlist. It is judged from the first edge with
+  // both ports idle, which a reset gives, since the registers that drive the
+  // pins are arbitrary before it.
+  string run_name;
+  bit    stream_run = 1'b0;
+  bit    rule_armed = 1'b0;
+
+  initial begin
+    stream_run = $value$plusargs("test=%s", run_name) && run_name != "scan";
+  end
+
+  always @(posedge clk1) begin
+    if (stream_run && csb0 === 1'b1 && csb1 === 1'b1) begin
+      rule_armed <= 1'b1;
+    end
+  end
+
+  always @(negedge clk0) begin
+    if (rule_armed && select_0 && write_0 && select_1 && address_0 == address_1) begin
+      $fatal(1, "%m: port 0 writes and port 1 reads address %0d in one cycle", address_0);
+    end
+  end
+
 endmodule
