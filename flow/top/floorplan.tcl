@@ -72,9 +72,10 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 # ----------------------------------------------------------------------------
 # Power grid and pins
 # ----------------------------------------------------------------------------
-# The grid goes first, so that the pins can keep clear of its strap ends.
+# The grid goes first. The pins keep clear of its strap ends, which pins.py
+# works out from the plan.
 source flow/top/pdn.tcl
-source flow/top/pins.tcl
+source $::env(FLOW_OUT)/pins.tcl
 
 # ----------------------------------------------------------------------------
 # Checks and results

@@ -76,14 +76,18 @@ synth-top: views-partition $(TOP_SRAM_LIB)
 floorplan-top: synth-top
 	@$(STAGE) --name floorplan --folder $(TOP_OUT) $(TOP_LAYOUT) \
 	    $(addprefix --input ,$(TOP_NETLIST) flow/top/floorplan.py flow/top/floorplan.tcl) \
-	    $(addprefix --input ,flow/top/pins.tcl flow/top/pdn.tcl flow/scripts/scan_swap.tcl) \
+	    $(addprefix --input ,flow/top/pins.py flow/top/pdn.tcl flow/scripts/scan_swap.tcl) \
 	    --set NETLIST=$(TOP_NETLIST) \
 	    --output $(TOP_OUT)/floorplan.json \
 	    --output $(TOP_OUT)/floorplan_plan.tcl \
+	    --output $(TOP_OUT)/pins.tcl \
+	    --output $(TOP_OUT)/pins.json \
 	    --output $(TOP_OUT)/2_floorplan.odb \
 	    --output $(TOP_OUT)/2_floorplan.def \
 	    --run "python3 flow/top/floorplan.py --netlist $(TOP_NETLIST) --top $(TOP_NAME) $(TOP_LEF_ARGS) \
 	           --json $(TOP_OUT)/floorplan.json --tcl $(TOP_OUT)/floorplan_plan.tcl" \
+	    --run "python3 flow/top/pins.py --netlist $(TOP_NETLIST) --top $(TOP_NAME) --lef $(TECH_LEF) \
+	           --plan $(TOP_OUT)/floorplan.json --tcl $(TOP_OUT)/pins.tcl --json $(TOP_OUT)/pins.json" \
 	    --run "$(PNR) flow/top/floorplan.tcl"
 
 # ----------------------------------------------------------------------------
