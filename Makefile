@@ -55,6 +55,7 @@ include tools/sim.mk
 -include flow/handoff.mk
 -include tools/checks_sim.mk
 -include flow/signoff.mk
+-include flow/release.mk
 
 # ----------------------------------------------------------------------------
 # Cases

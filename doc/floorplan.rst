@@ -505,3 +505,139 @@ print one line for each target. The targets are listed below.
 A DEF whose scan flops all still take their own output on their scan input
 is reported as not stitched yet. That note fails the check only when the
 chains are required.
+
+11. Spare cells
+===============
+
+Both levels carry clusters of spare cells, so that a late functional fix
+can be made in the metal masks alone. Every spare is created in the global
+placement stage, placed on free sites beside the logic that a fix would
+touch and held there by fixed placement. Their instance names all begin with
+``spare_``, followed by the cluster's name, the cell and an index (for
+example ``spare_count_sum_0_nand2_1_1``).
+
+11.1 Mix
+--------
+
+The mix of a cluster follows from the fixes that this logic is likely to
+need. The column processors, the count tree and the count sums are made of
+two-input gates, AND-OR terms, selections and adders, so a cluster holds the
+cells listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells a cluster
+     - Partition
+     - Top
+     - Reason
+   * - sdfxtp_1
+     - 2
+     - 1
+     - A fix that needs a register. Every flip-flop of the partition is a
+       plain scan flop
+   * - sdfrtp_1, sdfstp_1
+     - 0
+     - 1 each
+     - The top's control registers are reset or set by the synchronized
+       reset
+   * - nand2_1, nor2_1
+     - 2 each
+     - 2 each
+     - Any function, and the enables and qualifiers of most fixes
+   * - inv_2
+     - 2
+     - 2
+     - Polarity of a reused net
+   * - a21oi_1, o21ai_1
+     - 1 each
+     - 1 each
+     - AND-OR terms of the next-state and count logic in one cell
+   * - mux2_1
+     - 1
+     - 1
+     - Selections of the crossbar, the sequencer and the count words
+   * - xor2_1
+     - 1
+     - 1
+     - Adder and parity bits
+   * - buf_8
+     - 1
+     - 1
+     - A new net of a few hundred um, or a heavier load
+   * - dlygate4sd3_1 and clkdlybuf4s50_1 (partition) or clkdlybuf4s25_1 (top)
+     - 1 each
+     - 1 each
+     - The hold repair of the base uses these cells, and a short ECO path
+       must close hold at the fast corner without a new base cell
+   * - diode_2
+     - 1
+     - 2
+     - Antenna repair of ECO wires
+   * - conb_1
+     - 1
+     - 1
+     - The cluster's own tie cell, whose low and high outputs hold every
+       spare input
+
+Antenna faults on ECO wires are mended with the spare diodes placed now and
+not by the router's repair, which would add base cells. The top's longer ECO
+wires get two diodes a cluster.
+
+11.2 Places and count
+---------------------
+
+In the partition, twelve clusters stand along the columns in a north and a
+south row of six, each at the median place of a sixth of the column
+registers of its half. Five more stand beside the read port registers, the
+write port registers, the operation broadcast and the two halves of the
+count tree. At the top, five clusters stand along the port channel C1, which
+holds the crossbar words and the partitions' counts across the whole die.
+Two stand beside each stream end and the sequencer, one beside the
+configuration and the count sums on the spine, and one beside each bank's
+port registers. The counts are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares and ties
+     - Share of placed cells
+     - Reach
+   * - Partition
+     - 17
+     - 289
+     - 2.1%
+     - 96.6 um
+   * - Top
+     - 21
+     - 399
+     - 2.0%
+     - 502.6 um
+
+The reach is the largest distance from any register of the level to the
+nearest cluster's centre, measured on the final layout by ``make
+spare-lists``.
+
+11.3 Clocks, scan and protection
+--------------------------------
+
+Spare flip-flops are the design's scan flip-flops, like every other flop.
+They are created before the chains are stitched, so that each one is on a
+chain, and their clock pins are connected at once, so that the tree builder
+takes them as sinks. Their data inputs are tied low and their reset and set
+inputs high. In the partition the column clusters' flops are clocked through
+the result registers' clock gate and the others by the root clock. On the
+root net, or on the plane registers' gate, the 24 flops among the columns
+made the partition's tree 0.2 to 0.3 ns deeper. At the top every spare flop
+is on the root clock.
+
+Spare gates and tie cells, and the tie nets, carry dont_touch from their
+creation, so that no repair sizes, buffers or removes them. Spare flops get
+dont_touch only once the tree is built, because a dont_touch sink stops the
+tree builder. Every spare is placed fixed, so neither legalization nor fill
+moves one. ``make spare-lists`` compares each spare on the final layout with
+the plan of the placement stage (master, place, fixed status and tie nets),
+fails on any difference, and writes the spare list of each level with its
+kind and place to ``doc/spares``.

@@ -194,6 +194,23 @@ placed-cells:
 	    | tee $(CHECKS_OUT)/placed_cells.rpt
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each level's spares against the plan of its placement stage, with their
+# reach. The tables in doc/spares are generated here.
+SPARE_LEVELS := cla_partition cla_top
+
+.PHONY: spare-lists
+spare-lists:
+	@mkdir -p doc/spares
+	@status=0; \
+	for level in $(SPARE_LEVELS); do \
+	    python3 scripts/spare_list.py --plan $(BUILD)/$$level/spares_plan.json --def $(BUILD)/$$level/final.def \
+	        --json $(BUILD)/$$level/spares.json --csv doc/spares/$$level.csv || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Every check
 # ----------------------------------------------------------------------------
 CHECK_TARGETS := flat-timing insertion-delay read-latency scan-shift reset-sim

@@ -11,10 +11,11 @@ import sys
 LIBRARY   = "sky130_fd_sc_hd__"
 PHYSICAL  = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode|lpflow_decapkapwr)_\d+$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+SPARE     = "spare_"
 
 
 def count(def_path):
-    logic = physical = macros = 0
+    logic = spares = physical = macros = 0
     in_components = False
     with open(def_path) as stream:
         for line in stream:
@@ -29,7 +30,9 @@ def count(def_path):
             if not match:
                 continue
             master = match.group(2)
-            if not master.startswith(LIBRARY):
+            if match.group(1).startswith(SPARE):
+                spares += 1
+            elif not master.startswith(LIBRARY):
                 macros += 1
             elif PHYSICAL.match(master):
                 physical += 1
@@ -37,7 +40,7 @@ def count(def_path):
                 logic += 1
     if not in_components:
         sys.exit(f"placed_cells: no COMPONENTS section in {def_path}")
-    return logic, physical, macros
+    return logic, physical, macros, spares
 
 
 def main():
@@ -53,11 +56,13 @@ def main():
         sys.exit("placed_cells: a layout holds no standard cells")
     total = args.copies * partition[0] + top[0]
 
-    print(f"{'level':<16}{'cells':>10}{'physical':>10}{'macros':>8}")
-    print(f"{'cla_partition':<16}{partition[0]:>10,}{partition[1]:>10,}{partition[2]:>8}")
-    print(f"{'cla_top':<16}{top[0]:>10,}{top[1]:>10,}{top[2]:>8}")
-    print(f"{'as placed':<16}{total:>10,}")
-    print("cells: placed standard cells without taps, fill, decaps and antenna diodes")
+    spares = args.copies * partition[3] + top[3]
+    print(f"{'level':<16}{'cells':>10}{'spares':>8}{'physical':>10}{'macros':>8}")
+    print(f"{'cla_partition':<16}{partition[0]:>10,}{partition[3]:>8,}{partition[1]:>10,}{partition[2]:>8}")
+    print(f"{'cla_top':<16}{top[0]:>10,}{top[3]:>8,}{top[1]:>10,}{top[2]:>8}")
+    print(f"{'as placed':<16}{total:>10,}{spares:>8,}")
+    print("cells: placed standard cells without spares, taps, fill, decaps and antenna diodes")
+    print("spares: spare cells and their ties, counted apart")
 
 
 if __name__ == "__main__":

@@ -33,6 +33,14 @@ clock_tree_synthesis -max_skew 0.15 -max_slew 0.15 -buf_list {
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# Spare flops are sinks like any other until the tree stands. From here on no
+# repair may size them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 with_output_to_variable tree_sdc_log {

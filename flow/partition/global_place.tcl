@@ -106,6 +106,65 @@ dict for {inst slab} $member {
 # ----------------------------------------------------------------------------
 global_placement -density 0.65
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters along the columns in a north and a south row, and beside the port
+# registers, the operation broadcast and the count tree. They are placed
+# before the chains are stitched, so that their flops are scanned too.
+set spare_mix {
+    sky130_fd_sc_hd__sdfxtp_1        2
+    sky130_fd_sc_hd__nand2_1         2
+    sky130_fd_sc_hd__nor2_1          2
+    sky130_fd_sc_hd__inv_2           2
+    sky130_fd_sc_hd__a21oi_1         1
+    sky130_fd_sc_hd__o21ai_1         1
+    sky130_fd_sc_hd__mux2_1          1
+    sky130_fd_sc_hd__xor2_1          1
+    sky130_fd_sc_hd__buf_8           1
+    sky130_fd_sc_hd__dlygate4sd3_1   1
+    sky130_fd_sc_hd__clkdlybuf4s50_1 1
+    sky130_fd_sc_hd__diode_2         1
+}
+
+set column_y [lsort -integer [lmap register $registers {lindex [$register getLocation] 1}]]
+set column_middle [lindex $column_y [expr {[llength $column_y] / 2}]]
+set north {}
+set south {}
+foreach register $registers {
+    if {[lindex [$register getLocation] 1] >= $column_middle} {
+        lappend north $register
+    } else {
+        lappend south $register
+    }
+}
+foreach prefix {read_data xbar_wr_data operation u_popcount} {
+    set unit_registers($prefix) {}
+}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    foreach prefix [array names unit_registers] {
+        if {[string match "${prefix}*" [$inst getName]]} {
+            lappend unit_registers($prefix) $inst
+        }
+    }
+}
+# Column flops are clocked through the result registers' gate. On the root
+# net or on the plane gate's net, 24 spare flops among the columns made the
+# tree 0.2 to 0.3 ns deeper.
+set root_clock [[$block findBTerm clk] getNet]
+set result_clock [[[$block findInst u_result_gate.u_cell] findITerm GCLK] getNet]
+set spare_groups [list \
+    [list columns_north 6 $north                        $result_clock] \
+    [list columns_south 6 $south                        $result_clock] \
+    [list read_port     1 $unit_registers(read_data)    $root_clock] \
+    [list write_port    1 $unit_registers(xbar_wr_data) $root_clock] \
+    [list broadcast     1 $unit_registers(operation)    $root_clock] \
+    [list count_tree    2 $unit_registers(u_popcount)   $root_clock]]
+source flow/scripts/spares.tcl
+
 source flow/scripts/scan_stitch.tcl
 global_placement -incremental -density 0.65
 

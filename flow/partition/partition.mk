@@ -87,10 +87,11 @@ floorplan-partition: synth-partition
 gpl-partition: floorplan-partition
 	@$(STAGE) --name global_place --folder $(PARTITION_OUT) $(PARTITION_LAYOUT) \
 	    $(addprefix --input ,$(PARTITION_OUT)/2_floorplan.odb $(LIB_SS)) \
-	    $(addprefix --input ,flow/partition/global_place.tcl flow/scripts/scan_stitch.tcl) \
+	    $(addprefix --input ,flow/partition/global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl) \
 	    --set STAGE_DB=$(PARTITION_OUT)/2_floorplan.odb \
 	    --set LIBERTY=$(LIB_SS) \
 	    --output $(PARTITION_OUT)/3_global_place.odb \
+	    --output $(PARTITION_OUT)/spares_plan.json \
 	    --output $(PARTITION_OUT)/3_global_place.def \
 	    --run "$(PNR) flow/partition/global_place.tcl"
 

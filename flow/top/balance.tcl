@@ -19,8 +19,8 @@ source flow/top/clock_report.tcl
 # ----------------------------------------------------------------------------
 # Targets: late edge at the slow corner with the derate, in ns
 # ----------------------------------------------------------------------------
-# The partition pins take their 3.6 ns budget less a guard, which sets the
-# partitions' leaves at about 4.73 to 4.85 ns. The top's register groups lie
+# The partition pins take their 3.6 ns budget less a guard, or less where
+# the partition's own tree would set its leaves after the group target. The top's register groups lie
 # between the floor and the target, within that window. The read registers
 # come first, since each clk1 pin follows them by its buffer, about 0.3 ns
 # at this corner, and so lands at the top of the window. The read margin
@@ -125,7 +125,9 @@ proc tap_error {name} {
     lassign $::tap($name) buffer feed kind leaves
     switch $kind {
         partition {
-            return [expr {$::partition_pin - [late_pin [lindex $leaves 0]]}]
+            set pin [lindex $leaves 0]
+            set insertion [interpolate $::partition_tree(slow,max) [get_property [sta::find_pin $pin] slew_max_rise]]
+            return [expr {min($::partition_pin, $::group_target - $insertion) - [late_pin $pin]}]
         }
         macro {
             return [expr {$::clk0_target - [late_pin [lindex $leaves 0]]}]

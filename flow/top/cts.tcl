@@ -346,6 +346,14 @@ set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
 
+# Spare flops are sinks like any other until the tree stands. From here on no
+# repair may size them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Latency figures
 # ----------------------------------------------------------------------------

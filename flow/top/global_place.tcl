@@ -93,6 +93,69 @@ puts "place: $read_count read registers set beside their dout1 pins"
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY)
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Clusters along the port channel C1 and beside each unit of the data flow
+# and each bank's port registers, placed before the chains are stitched, so
+# that their flops are scanned too. C1 holds the crossbar words and the
+# partitions' counts across the whole die, which one cluster a unit on the
+# spine left 740 um from the nearest spare.
+set spare_mix {
+    sky130_fd_sc_hd__sdfxtp_1        1
+    sky130_fd_sc_hd__sdfrtp_1        1
+    sky130_fd_sc_hd__sdfstp_1        1
+    sky130_fd_sc_hd__nand2_1         2
+    sky130_fd_sc_hd__nor2_1          2
+    sky130_fd_sc_hd__inv_2           2
+    sky130_fd_sc_hd__a21oi_1         1
+    sky130_fd_sc_hd__o21ai_1         1
+    sky130_fd_sc_hd__mux2_1          1
+    sky130_fd_sc_hd__xor2_1          1
+    sky130_fd_sc_hd__buf_8           1
+    sky130_fd_sc_hd__dlygate4sd3_1   1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 1
+    sky130_fd_sc_hd__diode_2         2
+}
+
+set spare_units {
+    stream_in      u_stream_in      2
+    stream_out     u_stream_out     2
+    sequencer      u_sequencer      2
+    config         u_config         1
+    count_sum      u_count_sum      1
+    bank_0         u_bank_0         1
+    bank_1         u_bank_1         1
+    bank_2         u_bank_2         1
+    bank_3         u_bank_3         1
+    bank_4         u_bank_4         1
+    bank_5         u_bank_5         1
+    bank_6         u_bank_6         1
+    bank_7         u_bank_7         1
+}
+foreach {label unit clusters} $spare_units {
+    set unit_registers($unit) {}
+}
+set channel_registers {}
+lassign $region(c1) c1_x1 c1_y1 c1_x2 c1_y2
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2.0 >= $c1_y1 * $micron} {
+        lappend channel_registers $inst
+    } elseif {[regexp {^([a-z_]+(_[0-9])?)[./]} [$inst getName] -> unit] && [info exists unit_registers($unit)]} {
+        lappend unit_registers($unit) $inst
+    }
+}
+set root_clock [[$block findBTerm clk] getNet]
+set spare_groups [list [list port_channel 5 $channel_registers $root_clock]]
+foreach {label unit clusters} $spare_units {
+    lappend spare_groups [list $label $clusters $unit_registers($unit) $root_clock]
+}
+source flow/scripts/spares.tcl
+
 source flow/top/scan_stitch.tcl
 
 # The regions only set where each unit starts, so repair buffers and
