@@ -59,7 +59,10 @@ def main():
             top.shapes(drawing).insert(shapes)
             pins += shapes.size()
 
-    layout.write(args.output)
+    # Without the writer's time stamps, a rebuild gives the same digest.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"stream_gds.py: {args.output} with {len(placed)} kinds of cell and via, "
           f"{pins} pin shapes copied to datatype 20")
 

@@ -73,7 +73,10 @@ def main():
             top.shapes(layout.layer(info.layer, 20)).insert(shapes)
             pins += shapes.size()
 
-    layout.write(args.output)
+    # Without the writer's time stamps, a rebuild gives the same digest.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     blocks = ", ".join(f"{placed.get(item.split('=')[0], 0)} {item.split('=')[0]}" for item in args.block)
     print(f"top_gds.py: {args.output} with {len(list(top.called_cells()))} cells ({blocks}), "
           f"{pins} pin shapes copied to datatype 20")
