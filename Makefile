@@ -56,6 +56,7 @@ include tools/sim.mk
 -include tools/checks_sim.mk
 -include flow/signoff.mk
 -include flow/release.mk
+-include flow/eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Cases

@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.mk
+# Metal-only ECOs on the released routed databases
+# ============================================================================
+
+ECO_ROOT    := $(BUILD)/eco
+ECO_SCRIPTS := flow/eco/eco.py flow/eco/plan.py flow/eco/netlist.py flow/eco/logic.py \
+               flow/eco/apply.tcl flow/eco/timing.tcl flow/eco/reroute.py flow/eco/route.tcl \
+               flow/eco/check.tcl flow/eco/database.tcl flow/scripts/read_design.tcl \
+               tools/eco_remap.tcl $(SYNTH_SCRIPT) $(PNR_HOOKS)
+
+# Changes and their levels
+ECO_LEVEL_count_status := top
+ECO_LEVEL_row_changed  := partition
+ECO_LEVEL_spare_demand := partition
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+ECO_BASE_partition   := $(BUILD)/cla_partition
+ECO_RTL_partition    := $(PARTITION_RTL)
+ECO_LEF_partition    := $(CELL_LEF)
+ECO_LIB_partition    := $(LIB_SS)
+ECO_FAST_partition   := $(LIB_FF)
+ECO_SDC_partition    := func=constraints/cla_partition.func.sdc shift=constraints/cla_partition.shift.sdc
+ECO_LAYERS_partition := --signal-layers met1-met4 --clock-layers met3-met4
+ECO_SYNTH_partition  := --set SYNTH_TOP=$(PARTITION) --set SYNTH_SDC=$(PARTITION_SDC) --set "SYNTH_LIBS=$(LIB_SS)"
+ECO_PLAN_partition   := --hold scan_en=0 --unchecked 'g_chain*'
+ECO_GDS_partition    := $(PYTHON_EXE) flow/scripts/stream_gds.py --def {def_path} \
+                        $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF)) --gds $(CELL_GDS) --tech $(KLAYOUT_TECH) \
+                        --top $(PARTITION) --output {gds}
+
+ECO_BASE_top   := $(BUILD)/cla_top
+ECO_RTL_top    := $(TOP_RTL)
+ECO_LEF_top    := $(TOP_CELL_LEF)
+ECO_LIB_top    := $(TOP_LIBERTY)
+ECO_FAST_top   := $(TOP_LIBERTY_FAST)
+ECO_SDC_top    := func=constraints/cla_top.func.sdc shift=constraints/cla_top.shift.sdc
+ECO_LAYERS_top := --signal-layers met1-met5 --clock-layers met3-met5
+ECO_SYNTH_top  := --set SYNTH_TOP=$(TOP_NAME) --set SYNTH_SDC=$(TOP_SDC) --set "SYNTH_LIBS=$(TOP_LIBERTY)" \
+                  --set SYNTH_BLACKBOX=cla_partition
+ECO_PLAN_top   := --hold scan_en=0 --liberty $(SRAM_LIB) --block $(BUILD)/cla_partition/final.v --lef $(SRAM_LEF)
+ECO_GDS_top    := $(PYTHON_EXE) flow/top/top_gds.py --def {def_path} \
+                  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF)) $(addprefix --gds ,$(TOP_GDS_INPUTS)) \
+                  --tech $(KLAYOUT_TECH) --top $(TOP_NAME) --block cla_partition=4 --block $(SRAM)=8 --output {gds}
+
+# ----------------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------------
+# make eco-NAME applies eco/NAME to a copy and the copy's netlist to the
+# released layout of its level, in build/eco/NAME.
+ECO_LEVEL = $(ECO_LEVEL_$*)
+
+eco-%:
+	@test -n "$(ECO_LEVEL)" || { echo "eco: no change $*"; exit 1; }
+	@$(STAGE) --name eco --folder $(ECO_ROOT)/$* \
+	    $(addprefix --input ,$(wildcard eco/$*/*) $(ECO_SCRIPTS) $(ECO_RTL_$(ECO_LEVEL))) \
+	    $(addprefix --input ,$(addprefix $(ECO_BASE_$(ECO_LEVEL))/,final.odb final.def final.v spares.json)) \
+	    $(addprefix --input ,$(TECH_LEF) $(ECO_LEF_$(ECO_LEVEL)) $(ECO_LIB_$(ECO_LEVEL)) $(ECO_FAST_$(ECO_LEVEL))) \
+	    --set "TOOL_VERSIONS=$(TOOL_VERSIONS)" \
+	    --set ECO_LEVEL=$(ECO_LEVEL) \
+	    --set ECO_PATCH=eco/$* \
+	    --set ECO_OUT=$(ECO_ROOT)/$* \
+	    --set ECO_BASE=$(ECO_BASE_$(ECO_LEVEL)) \
+	    --set "ECO_RTL=$(ECO_RTL_$(ECO_LEVEL))" \
+	    --set "ECO_SYNTH=$(SYNTH) $(SYNTH_SCRIPT)" \
+	    $(ECO_SYNTH_$(ECO_LEVEL)) \
+	    --set "SYNTH_LEF=$(TECH_LEF) $(ECO_LEF_$(ECO_LEVEL))" \
+	    --set SYNTH_THREADS=$(SYNTH_THREADS) \
+	    --set "SYNTH_DONT_USE=$(SYNTH_DONT_USE)" \
+	    --set "ECO_ROUTER=$(PNR)" \
+	    --set TECH_LEF=$(TECH_LEF) \
+	    --set "CELL_LEF=$(ECO_LEF_$(ECO_LEVEL))" \
+	    --set "LIBERTY=$(ECO_LIB_$(ECO_LEVEL))" \
+	    --set "LIBERTY_FAST=$(ECO_FAST_$(ECO_LEVEL))" \
+	    --set PLATFORM_DIR=$(PLATFORM_DIR) \
+	    --set PNR_HOOKS=$(PNR_HOOKS) \
+	    --set PNR_THREADS=$(PNR_THREADS) \
+	    --set "ECO_MODES=$(ECO_SDC_$(ECO_LEVEL))" \
+	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --set "ECO_PLAN_ARGS=$(ECO_PLAN_$(ECO_LEVEL)) --liberty $(LIB_SS) $(addprefix --lef ,$(CELL_LEF)) \
+	           --remap-cmd 'make -s eco-remap ECO_CONE={input} ECO_NETLIST={output} ECO_DONT_USE={dont_use}'" \
+	    --set "ECO_REROUTE_ARGS=--router '$(PNR)' --threads $(PNR_THREADS) --tech-lef $(TECH_LEF) \
+	           $(addprefix --lef ,$(ECO_LEF_$(ECO_LEVEL))) $(ECO_LAYERS_$(ECO_LEVEL))" \
+	    --set "ECO_GDS=$(ECO_GDS_$(ECO_LEVEL))" \
+	    --output $(ECO_ROOT)/$*/final.def \
+	    --output $(ECO_ROOT)/$*/final.gds \
+	    --output $(ECO_ROOT)/$*/eco.json \
+	    --run "python3 flow/eco/eco.py --name $*"
+
+# ----------------------------------------------------------------------------
+# Remap of a patch cone onto spare kinds
+# ----------------------------------------------------------------------------
+# Called by the planner with ECO_CONE, ECO_NETLIST and ECO_DONT_USE.
+.PHONY: eco-remap
+eco-remap:
+	ECO_TOP=eco_cone ECO_CONE=$(ECO_CONE) ECO_NETLIST=$(ECO_NETLIST) ECO_DONT_USE=$(ECO_DONT_USE) \
+	SYNTH_LIBS="$(LIB_SS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) tools/eco_remap.tcl
