@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/cla_top.limits.toml"
+include  = ["signoff/cla_top.limits.toml", "signoff/cla_top.common.toml"]
 design   = "design.json"
 patience = 4
 
@@ -13,103 +13,10 @@ def   = "build/cla_top/final.def"
 gds   = "build/cla_top/final.gds"
 
 # ----------------------------------------------------------------------------
-# Macros
+# Partition views
 # ----------------------------------------------------------------------------
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
 [[macro]]
 name = "cla_partition"
 lef  = "build/cla_partition/views/cla_partition.lef"
 gds  = "build/cla_partition/final.gds"
 lib  = { slow = "build/cla_partition/views/cla_partition_ss_100C_1v60.lib", typical = "build/cla_partition/views/cla_partition_tt_025C_1v80.lib", fast = "build/cla_partition/views/cla_partition_ff_n40C_1v95.lib" }
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/cla_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cla_top.shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Reset and scan
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pin, released by the two-stage reset synchronizer"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the top's own flip-flops are stitched in front of partition 0 after the first global placement, through a multiplexer on scan_en at each of its scan inputs"
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the streams in mode func
-# ----------------------------------------------------------------------------
-[[timing.port]]
-name      = "s_axis_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.8]
-output_ns = [0.0, 4.8]
-driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 10
-
-[[timing.port]]
-name      = "m_axis_*"
-modes     = ["shift"]
-input_ns  = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 10
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 2.0]
-driver   = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 2.0]
-load_ff   = 10
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["shift"]
-input_ns = [0.0, 10.0]
-driver   = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
-output_ns = [0.0, 10.0]
-load_ff   = 10
-
-[[timing.port]]
-name     = "scan_en"
-input_ns = [0.0, 4.8]
-driver   = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name   = "clk"
-driver = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name   = "rst_n"
-driver = "sky130_fd_sc_hd__buf_4"
-
-# ----------------------------------------------------------------------------
-# SRAM pins
-# ----------------------------------------------------------------------------
-[[timing.macro_pin]]
-name   = ["u_bank_*.u_sram.u_macro/addr0*", "u_bank_*.u_sram.u_macro/addr1*", "u_bank_*.u_sram.u_macro/wmask0*", "u_bank_*.u_sram.u_macro/csb0", "u_bank_*.u_sram.u_macro/csb1"]
-reason = "the macro's 0.04 ns slew limit on address, mask and select pins is met by no cell; the SDC's 0.5 ns limit holds them"

@@ -98,3 +98,69 @@ eco-remap:
 	ECO_TOP=eco_cone ECO_CONE=$(ECO_CONE) ECO_NETLIST=$(ECO_NETLIST) ECO_DONT_USE=$(ECO_DONT_USE) \
 	SYNTH_LIBS="$(LIB_SS)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) tools/eco_remap.tcl
+
+# ----------------------------------------------------------------------------
+# Views of a changed partition and the top merged with it
+# ----------------------------------------------------------------------------
+# The top's layout stays as released. Only its GDS is merged again with the
+# changed partition's GDS.
+views-eco-%: eco-%
+	@$(STAGE) --name views --folder $(ECO_ROOT)/$* $(LAYOUT_SETTINGS) \
+	    $(addprefix --input ,$(ECO_ROOT)/$*/final.odb $(LIB_SS) $(LIB_TT) $(LIB_FF) $(PARTITION_VIEWS)/$(PARTITION).views.sdc) \
+	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_NOM) $(RCX_RULES_MIN) flow/partition/views.tcl $(LAYOUT_SCRIPTS)) \
+	    --set FLOW_OUT=$(ECO_ROOT)/$* \
+	    --set TOP=$(PARTITION) \
+	    --set "CELL_LEF=$(CELL_LEF)" \
+	    --set STAGE_DB=$(ECO_ROOT)/$*/final.odb \
+	    --set LIBERTY=$(LIB_SS) \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --output $(ECO_ROOT)/$*/views/$(PARTITION).lef \
+	    --output $(ECO_ROOT)/$*/views/$(PARTITION)_ss_100C_1v60.lib \
+	    --output $(ECO_ROOT)/$*/views/$(PARTITION)_tt_025C_1v80.lib \
+	    --output $(ECO_ROOT)/$*/views/$(PARTITION)_ff_n40C_1v95.lib \
+	    $(call PARTITION_VIEW,lef,$(LIB_SS),$(RCX_RULES_MAX)) \
+	    $(call PARTITION_VIEW,ss_100C_1v60,$(LIB_SS),$(RCX_RULES_MAX)) \
+	    $(call PARTITION_VIEW,tt_025C_1v80,$(LIB_TT),$(RCX_RULES_NOM)) \
+	    $(call PARTITION_VIEW,ff_n40C_1v95,$(LIB_FF),$(RCX_RULES_MIN))
+
+top-gds-eco-%: eco-%
+	@$(STAGE) --name top_gds --folder $(ECO_ROOT)/$* \
+	    $(addprefix --input ,$(TOP_OUT)/final.def $(TECH_LEF) $(TOP_CELL_LEF) $(CELL_GDS) $(SRAM_GDS)) \
+	    $(addprefix --input ,$(ECO_ROOT)/$*/final.gds $(KLAYOUT_TECH) flow/top/top_gds.py) \
+	    --output $(ECO_ROOT)/$*/top/final.gds \
+	    --run "mkdir -p $(ECO_ROOT)/$*/top" \
+	    --run "$(PYTHON_EXE) flow/top/top_gds.py --def $(TOP_OUT)/final.def \
+	           $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF)) $(addprefix --gds ,$(CELL_GDS) $(SRAM_GDS) $(ECO_ROOT)/$*/final.gds) \
+	           --tech $(KLAYOUT_TECH) --top $(TOP_NAME) --block cla_partition=4 --block $(SRAM)=8 \
+	           --output $(ECO_ROOT)/$*/top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Trials
+# ----------------------------------------------------------------------------
+# Each trial passes a whole sign-off run of every configuration it names,
+# then the flat timing, insertion delay and read latency checks on its
+# layouts. They are rehearsals on release 1.1 and are not released.
+ECO_SIGNOFF = \
+	mkdir -p $(SIGNOFF_LOGS); \
+	log=$(SIGNOFF_LOGS)/$(1).log; \
+	$(SIGNOFF_CMD) signoff/$(1).toml --record > $$log 2>&1 || true; \
+	verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $$log | tail -1); \
+	echo "$(1): $${verdict:-no verdict} (log $$log)"; \
+	[ "$$verdict" = "SIGNOFF PASS" ]
+
+ECO_CHECKS = $(MAKE) --no-print-directory flat-timing insertion-delay read-latency CHECKS_OUT=$(ECO_ROOT)/$(1)/checks
+
+.PHONY: trial-count_status trial-row_changed
+
+trial-count_status: eco-count_status
+	@$(call ECO_SIGNOFF,eco_count_status)
+	@$(call ECO_CHECKS,count_status) CHECK_TOP_DEF=$(ECO_ROOT)/count_status/final.def \
+	    CHECK_TOP_NETLIST=$(ECO_ROOT)/count_status/final.v SIGNOFF_TOP_OUT=$(BUILD)/signoff/eco-count_status
+
+trial-row_changed: views-eco-row_changed top-gds-eco-row_changed
+	@$(call ECO_SIGNOFF,eco_row_changed)
+	@$(call ECO_SIGNOFF,eco_row_changed_top)
+	@$(call ECO_CHECKS,row_changed) CHECK_PARTITION_DEF=$(ECO_ROOT)/row_changed/final.def \
+	    CHECK_PARTITION_NETLIST=$(ECO_ROOT)/row_changed/final.v \
+	    CHECK_PARTITION_LEF=$(ECO_ROOT)/row_changed/views/cla_partition.lef \
+	    SIGNOFF_PARTITION_OUT=$(BUILD)/signoff/eco-row_changed SIGNOFF_TOP_OUT=$(BUILD)/signoff/eco-row_changed-top

@@ -7,6 +7,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -73,6 +74,32 @@ def main():
         step(f"patch {name}", f"patch -p1 --forward --no-backup-if-mismatch -d {shlex.quote(source)} "
                               f"< {shlex.quote(os.path.join(patch_folder, name))}",
              os.path.join(logs, f"patch_{name}.log"))
+
+    # The design files of the copy name its own sources, so that the
+    # change's sign-off runs the bench and the checks on the patched copy.
+    relative = os.path.relpath(source)
+    for name in ("design.json", os.path.join("designs", "cla_partition.json")):
+        path = os.path.join(source, name)
+        with open(path) as stream:
+            design = json.load(stream)
+
+        def moved(value):
+            if isinstance(value, str) and value.split("/")[0] in ("rtl", "tb", "tests", "model"):
+                return f"{relative}/{value}"
+            if isinstance(value, list):
+                return [moved(item) for item in value]
+            if isinstance(value, dict):
+                return {key: moved(item) for key, item in value.items()}
+            return value
+
+        design = moved(design)
+        with open(os.path.join(source, "rtl", "cla_pkg.sv")) as stream:
+            columns = re.search(r"localparam\s+int\s+COLUMNS\s*=\s*(\d+)", stream.read()).group(1)
+        design["bench"]["plusargs"] = [f"{run} +cases={relative}/tests/cases/c{columns}"
+                                       for run in design["bench"]["plusargs"]]
+        with open(path, "w") as stream:
+            json.dump(design, stream, indent=2)
+            stream.write("\n")
 
     # The patch set carries the cases of its model: generated again, they
     # must come out the same.
