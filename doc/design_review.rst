@@ -203,9 +203,74 @@ outcome for the design as built.
      - Moderate, fixed
      - The windows are derived anew from the measured partition tree and the
        bank clusters (specification, section 6.3): the top's flip-flops at
-       4.70 to 5.00 ns beside the partition flip-flops at 4.70 to 4.90 ns,
+       4.70 to 5.00 ns beside the partition flip-flops at 4.70 to 4.90 ns (4.70 to 5.00 ns once 1.1 added spare flops to the partition),
        the read registers first at 4.50 to 4.75 ns and their ``clk1`` pins
        at 4.75 to 5.05 ns.
      - The window verdicts of ``make insertion-delay``, which pass on the
        routed top of the release run signoff_02 and fail on the layout of
        run top_09.
+
+2. Review of the spare cells and the ECO flow
+=============================================
+
+The plan for release 1.1, spare cells at both levels and a scripted
+metal-only ECO flow, was reviewed in the same way before its scripts were
+written. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - A trial that changes behaviour fails the bench unless its patch
+       carries the model and the cases. A trial in the partition that
+       reruns the top's stages through the changed views breaks the top's
+       base layers.
+     - Serious
+     - A patch set holds the RTL unit, the model and the cases that the
+       changed model generates, and the ECO stage fails unless the copy's
+       model gives the patch's cases again. A partition trial judges the
+       released top database as it stands, with its GDS merged again with
+       the changed partition's GDS and the changed partition's views.
+     - Runs eco_01 (the changed RTL fails the bench on the released cases
+       and passes on the patch's) and eco_02 (the top's DEF unchanged).
+   * - DR-20
+     - Sweeping dead gates, antenna diodes added on ECO wires and the
+       router moving clock trunks each break the base layers or the
+       balanced tree.
+     - Serious
+     - Dead gates stay placed with their inputs tied. No diode is added, and
+       spare diodes are placed with every cluster. Only the changed nets are
+       routed, every other wire is held as it is, and a held clock net is
+       never routed again.
+     - The ``[frozen]`` runs of eco_01 and eco_02 (base layers, clock tree),
+       with the insertion, skew and read register checks on their layouts.
+   * - DR-21
+     - A spare flop without a clock breaks full scan, and dont_touch on a
+       flop stops the tree builder.
+     - Moderate
+     - Spare flops are created before the chains are stitched, with their
+       clock pins connected, and get dont_touch only after the tree is
+       built.
+     - The scan chain figures of the floorplan check on 1.1 (run top_14),
+       and the spare flop that eco_02 uses.
+   * - DR-22
+     - A mix without delay cells cannot close hold at ``ff_n40C_1v95`` on a
+       short ECO path, since the partition's hold slack is only +0.101 ns.
+     - Moderate
+     - Every cluster holds the delay cells that the base's hold repair uses.
+     - The hold slack of eco_02's changed endpoints at ``ff_n40C_1v95`` in
+       both modes.
+   * - DR-23
+     - A comparison with 1.0 needs 1.0's database, which a clean clone
+       lacks, and GDS digests do not repeat while the writer stamps the
+       time.
+     - Moderate
+     - ``make frozen-1.0`` rebuilds 1.0 from its commit in a worktree with
+       its own build folder. The GDS is written without time stamps.
+     - Run frozen_01, and two rebuilds of 1.1 that give equal digests.

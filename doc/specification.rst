@@ -316,10 +316,10 @@ the skew across both levels is at most 0.7 ns. The tree is built in the
 Ribes-CLA top floorplan, section 9, and aims at a skew of 0.55 ns.
 
 The windows follow from two measured structures. A partition's own tree
-takes 1.31 to 1.39 ns from its root to its flip-flops at the slow corner
-(run partition_10), so partition pins at 3.45 to 3.60 ns put the partition
-flip-flops at 4.70 to 4.90 ns, and the top's flip-flops are balanced to
-them. Each bank's ``clk1`` pin follows its read registers by the delay of
+takes 1.45 to 1.58 ns from its root to its flip-flops at the slow corner
+with its spare flops among the sinks (runs partition_12 and top_14), so
+partition pins at 3.25 to 3.40 ns put the partition flip-flops at 4.70 to
+5.00 ns, and the top's flip-flops are balanced to them. Each bank's ``clk1`` pin follows its read registers by the delay of
 one buffer at the pin, about 0.30 ns at the slow corner and 0.09 ns at the
 fast corner, which gives the read registers a hold margin of at least
 0.05 ns beyond the 0.05 ns asked (DR-12). The read registers therefore come
@@ -333,11 +333,11 @@ windows at ``ss_100C_1v60``, late edge with the derate, are listed below.
      - From (ns)
      - To (ns)
    * - Partition clock pins
-     - 3.45
-     - 3.60
+     - 3.25
+     - 3.40
    * - Partition flip-flops
      - 4.70
-     - 4.90
+     - 5.00
    * - Top flip-flops other than the read registers
      - 4.70
      - 5.00

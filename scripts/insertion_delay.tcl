@@ -106,8 +106,8 @@ if {$judge_insertion} {
 
     # Clock windows, at the slow corner only
     set windows {
-        "partition clock pins"   3.45 3.60
-        "partition flip-flops"   4.70 4.90
+        "partition clock pins"   3.25 3.40
+        "partition flip-flops"   4.70 5.00
         "top flip-flops"         4.70 5.00
         "bank read registers"    4.50 4.75
         "SRAM clk0 pins"         4.70 5.00
