@@ -194,6 +194,42 @@ placed-cells:
 	    | tee $(CHECKS_OUT)/placed_cells.rpt
 
 # ----------------------------------------------------------------------------
+# SRAM input slew
+# ----------------------------------------------------------------------------
+# The worst slew at each bank's address, mask, select and data pins at every
+# corner, on the sign-off parasitics, against the SDC's limit.
+SRAM_SLEW_OUT := $(CHECKS_OUT)/sram_slew
+
+.PHONY: sram-slew
+sram-slew:
+	@mkdir -p $(SRAM_SLEW_OUT)
+	@status=0; mode=func; \
+	for corner in $(INSERTION_CORNERS); do \
+	    case $$corner in \
+	        ss_100C_1v60) lib=$(LIB_SS) ;; \
+	        tt_025C_1v80) lib=$(LIB_TT) ;; \
+	        ff_n40C_1v95) lib=$(LIB_FF) ;; \
+	    esac; \
+	    log=$(SRAM_SLEW_OUT)/$$corner.log; \
+	    top=$(SIGNOFF_TOP_OUT)/parasitics/$$corner.spef; \
+	    partition=$(SIGNOFF_PARTITION_OUT)/parasitics/$$corner.spef; \
+	    if [ ! -f $$top ] || ! $(SIGNOFF_MADE_ON) $(SIGNOFF_TOP_OUT)/report.json $(CHECK_TOP_DEF); then \
+	        echo "FAIL $$corner: no sign-off parasitics of $(CHECK_TOP_DEF)"; status=1; continue; \
+	    fi; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(SRAM_SLEW_OUT)/$$corner \
+	    CHECK_CELL_LIB=$$lib CHECK_SRAM_LIB=$(SRAM_LIB) \
+	    CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+	    CHECK_TOP_SPEF=$$top CHECK_PARTITION_SPEF=$$partition CHECK_SDC=constraints/cla_top.$$mode.sdc \
+	        $(CHECK_STA) scripts/sram_slew.tcl > $$log 2>&1 || status=1; \
+	    $(call CHECK_VERDICTS,$$log); \
+	done > $(SRAM_SLEW_OUT)/summary.rpt; \
+	cat $(SRAM_SLEW_OUT)/summary.rpt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(SRAM_SLEW_OUT)/summary.rpt; then \
+	    echo "FAIL SRAM input slew (reports in $(SRAM_SLEW_OUT))"; exit 1; \
+	fi; \
+	echo "PASS SRAM input slew at every corner"
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 # Each level's spares against the plan of its placement stage, with their
