@@ -20,7 +20,11 @@ set report [open $out/sram_slew.rpt w]
 puts $report [format "%-10s %-9s %6s %10s %10s %8s  %s" bank class pins "slew (ns)" "over 0.04" "of pins" worst]
 set worst_all 0.0
 set found 0
-foreach macro [lsort [get_full_name [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]]] {
+set macros {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    lappend macros [get_full_name $cell]
+}
+foreach macro [lsort $macros] {
     regexp {^(u_bank_\d+)} $macro -> bank
     foreach {class patterns} $classes {
         set pins {}
@@ -31,7 +35,7 @@ foreach macro [lsort [get_full_name [get_cells -hierarchical -filter "ref_name =
         set worst_pin ""
         set over 0
         foreach pin $pins {
-            set slew [sta::time_sta_ui [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
             if {$slew > $table} {
                 incr over
             }
