@@ -39,7 +39,7 @@ ECO_SDC_top    := func=constraints/cla_top.func.sdc shift=constraints/cla_top.sh
 ECO_LAYERS_top := --signal-layers met1-met5 --clock-layers met3-met5
 ECO_SYNTH_top  := --set SYNTH_TOP=$(TOP_NAME) --set SYNTH_SDC=$(TOP_SDC) --set "SYNTH_LIBS=$(TOP_LIBERTY)" \
                   --set SYNTH_BLACKBOX=cla_partition
-ECO_PLAN_top   := --hold scan_en=0 --liberty $(SRAM_LIB) --block $(BUILD)/cla_partition/final.v --lef $(SRAM_LEF)
+ECO_PLAN_top   := --hold scan_en=0 --boundary nearest --liberty $(SRAM_LIB) --block $(BUILD)/cla_partition/final.v --lef $(SRAM_LEF)
 ECO_GDS_top    := $(PYTHON_EXE) flow/top/top_gds.py --def {def_path} \
                   $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF)) $(addprefix --gds ,$(TOP_GDS_INPUTS)) \
                   --tech $(KLAYOUT_TECH) --top $(TOP_NAME) --block cla_partition=4 --block $(SRAM)=8 --output {gds}

@@ -152,7 +152,7 @@ def main():
     for mode, sdc in modes.items():
         step(f"timing {mode} on estimates", f"{router} flow/eco/timing.tcl",
              os.path.join(logs, f"timing_{mode}_estimates.log"),
-             {**router_env, "ECO_DEF": f"{out}/patched.def", "SDC": sdc, "ECO_MODE": mode,
+             {**router_env, "ECO_DEF": f"{out}/patched.def", "SDC": sdc, "ECO_MODE": mode, "ECO_NETS": nets,
               "ECO_ENDPOINTS": endpoints, "ECO_REPORT": f"{out}/timing_{mode}_estimates"})
 
     # ------------------------------------------------------------------------
@@ -193,7 +193,7 @@ def main():
     for mode, sdc in modes.items():
         step(f"timing {mode} extracted", f"{router} flow/eco/timing.tcl",
              os.path.join(logs, f"timing_{mode}_extracted.log"),
-             {**router_env, "ECO_DEF": final_def, "SDC": sdc, "ECO_MODE": mode,
+             {**router_env, "ECO_DEF": final_def, "SDC": sdc, "ECO_MODE": mode, "ECO_NETS": nets,
               "ECO_ENDPOINTS": endpoints, "ECO_REPORT": f"{out}/timing_{mode}_extracted",
               "ECO_RULES_MAX": setting("RCX_RULES_MAX"), "ECO_RULES_MIN": setting("RCX_RULES_MIN")})
 

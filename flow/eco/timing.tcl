@@ -98,6 +98,35 @@ foreach corner {slow fast} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout on the changed nets
+# ----------------------------------------------------------------------------
+set stream [open $::env(ECO_NETS)]
+set changed_pins {}
+foreach name [split [string trim [read $stream]] "\n"] {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$net ne ""} {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            dict set changed_pins [get_full_name $pin] 1
+        }
+    }
+}
+close $stream
+with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+}
+puts $report $text
+set limits 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin] && [dict exists $changed_pins $pin]} {
+        puts "timing: FAIL $::env(ECO_MODE) limit on $basis at $pin: [string trim $line]"
+        incr limits
+    }
+}
+puts "timing: $::env(ECO_MODE) slew, load and fanout on $basis, [dict size $changed_pins] pins of changed nets, $limits over"
+incr failures $limits
+
 close $report
 if {$failures} {
     error "timing: $failures checks miss"
