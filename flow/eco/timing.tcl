@@ -92,7 +92,10 @@ foreach corner {slow fast} {
         }
         puts "timing: $::env(ECO_MODE) $corner $check on $basis, design [expr {$design eq {} ? {none} : $design}] ns,\
               changed endpoints [expr {$patch eq {} ? {none} : $patch}] ns"
-        if {$design eq "" || $design < 0 || ($patch ne "" && $patch < 0)} {
+        # On placement estimates every routed wire of the base is estimated
+        # too, so only the changed endpoints are judged there.
+        set judged [expr {$basis eq "extracted" && ($design eq "" || $design < 0)}]
+        if {$judged || ($patch ne "" && $patch < 0)} {
             puts "timing: FAIL $::env(ECO_MODE) $corner $check on $basis"
             incr failures
         }

@@ -100,7 +100,8 @@ global_placement -density $::env(PLACE_DENSITY)
 # and each bank's port registers, placed before the chains are stitched, so
 # that their flops are scanned too. C1 holds the crossbar words and the
 # partitions' counts across the whole die, which one cluster a unit on the
-# spine left 740 um from the nearest spare.
+# spine left 740 um from the nearest spare. The count sums keep their entry
+# totals east of their control registers, so each has a cluster.
 set spare_mix {
     sky130_fd_sc_hd__sdfxtp_1        1
     sky130_fd_sc_hd__sdfrtp_1        1
@@ -118,23 +119,29 @@ set spare_mix {
     sky130_fd_sc_hd__diode_2         2
 }
 
+# Each register off C1 joins the first group with a pattern that matches its
+# name. The count sums' input registers and iteration flags sit by the
+# sequencer, away from their sums and entry totals, so they form a group of
+# their own.
 set spare_units {
-    stream_in      u_stream_in      2
-    stream_out     u_stream_out     2
-    sequencer      u_sequencer      2
-    config         u_config         1
-    count_sum      u_count_sum      1
-    bank_0         u_bank_0         1
-    bank_1         u_bank_1         1
-    bank_2         u_bank_2         1
-    bank_3         u_bank_3         1
-    bank_4         u_bank_4         1
-    bank_5         u_bank_5         1
-    bank_6         u_bank_6         1
-    bank_7         u_bank_7         1
+    stream_in      {u_stream_in.*}                         2
+    stream_out     {u_stream_out.*}                        2
+    sequencer      {u_sequencer.*}                         2
+    config         {u_config.*}                            1
+    count_control  {u_count_sum.iteration_* u_count_sum.changed_q* u_count_sum.valid_q* u_count_sum.first_q*
+                    u_count_sum.last_q* u_count_sum.entry_q* u_count_sum.entry_last_q*} 1
+    count_sum      {u_count_sum.*}                         1
+    bank_0         {u_bank_0.*}                            1
+    bank_1         {u_bank_1.*}                            1
+    bank_2         {u_bank_2.*}                            1
+    bank_3         {u_bank_3.*}                            1
+    bank_4         {u_bank_4.*}                            1
+    bank_5         {u_bank_5.*}                            1
+    bank_6         {u_bank_6.*}                            1
+    bank_7         {u_bank_7.*}                            1
 }
-foreach {label unit clusters} $spare_units {
-    set unit_registers($unit) {}
+foreach {label pattern clusters} $spare_units {
+    set unit_registers($label) {}
 }
 set channel_registers {}
 lassign $region(c1) c1_x1 c1_y1 c1_x2 c1_y2
@@ -145,14 +152,29 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {([$box yMin] + [$box yMax]) / 2.0 >= $c1_y1 * $micron} {
         lappend channel_registers $inst
-    } elseif {[regexp {^([a-z_]+(_[0-9])?)[./]} [$inst getName] -> unit] && [info exists unit_registers($unit)]} {
-        lappend unit_registers($unit) $inst
+        continue
+    }
+    set name [$inst getName]
+    set found ""
+    foreach {label patterns clusters} $spare_units {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set found $label
+                break
+            }
+        }
+        if {$found ne ""} {
+            break
+        }
+    }
+    if {$found ne ""} {
+        lappend unit_registers($found) $inst
     }
 }
 set root_clock [[$block findBTerm clk] getNet]
 set spare_groups [list [list port_channel 5 $channel_registers $root_clock]]
-foreach {label unit clusters} $spare_units {
-    lappend spare_groups [list $label $clusters $unit_registers($unit) $root_clock]
+foreach {label pattern clusters} $spare_units {
+    lappend spare_groups [list $label $clusters $unit_registers($label) $root_clock]
 }
 source flow/scripts/spares.tcl
 
