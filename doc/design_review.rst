@@ -238,7 +238,8 @@ written. The findings are listed below.
        released top database as it stands, with its GDS merged again with
        the changed partition's GDS and the changed partition's views.
      - Runs eco_01 (the changed RTL fails the bench on the released cases
-       and passes on the patch's) and eco_02 (the top's DEF unchanged).
+       and passes on the patch's) and eco_02 (the released top judged with
+       the changed partition, its DEF unchanged).
    * - DR-20
      - Sweeping dead gates, antenna diodes added on ECO wires and the
        router moving clock trunks each break the base layers or the
@@ -248,8 +249,9 @@ written. The findings are listed below.
        spare diodes are placed with every cluster. Only the changed nets are
        routed, every other wire is held as it is, and a held clock net is
        never routed again.
-     - The ``[frozen]`` runs of eco_01 and eco_02 (base layers, clock tree),
-       with the insertion, skew and read register checks on their layouts.
+     - The ``[frozen]`` runs of eco_02 (base layers and clock tree at both
+       levels), with the insertion, skew and read register checks on its
+       layouts. The top trial eco_01 is open.
    * - DR-21
      - A spare flop without a clock breaks full scan, and dont_touch on a
        flop stops the tree builder.
@@ -257,8 +259,8 @@ written. The findings are listed below.
      - Spare flops are created before the chains are stitched, with their
        clock pins connected, and get dont_touch only after the tree is
        built.
-     - The scan chain figures of the floorplan check on 1.1 (run top_14),
-       and the spare flop that eco_02 uses.
+     - The scan chain figures of the floorplan check on 1.1 (run
+       signoff_03), and the spare flop that eco_02 uses.
    * - DR-22
      - A mix without delay cells cannot close hold at ``ff_n40C_1v95`` on a
        short ECO path, since the partition's hold slack is only +0.101 ns.
@@ -273,4 +275,5 @@ written. The findings are listed below.
      - Moderate
      - ``make frozen-1.0`` rebuilds 1.0 from its commit in a worktree with
        its own build folder. The GDS is written without time stamps.
-     - Run frozen_01, and two rebuilds of 1.1 that give equal digests.
+     - Run frozen_01, and the rebuild of 1.1 from a clean clone (run
+       signoff_03), whose digests equal those of the project's own build.

@@ -593,9 +593,12 @@ registers of its half. Five more stand beside the read port registers, the
 write port registers, the operation broadcast and the two halves of the
 count tree. At the top, five clusters stand along the port channel C1, which
 holds the crossbar words and the partitions' counts across the whole die.
-Two stand beside each stream end and the sequencer, one beside the
-configuration and the count sums on the spine, and one beside each bank's
-port registers. The counts are listed below.
+Two stand beside each stream end and the sequencer, and one beside each of
+the configuration, the count sums' input registers and iteration flags,
+their sums and entry totals, and each bank's port registers. The input
+registers and iteration flags sit by the sequencer, 300 um and more from
+the entry totals, and a trial ECO there found no spare within 300 um before
+they had a cluster of their own (run eco_01). The counts are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -611,10 +614,10 @@ port registers. The counts are listed below.
      - 2.1%
      - 96.6 um
    * - Top
-     - 21
-     - 399
-     - 2.0%
-     - 502.6 um
+     - 22
+     - 418
+     - 2.1%
+     - 483.9 um
 
 The reach is the largest distance from any register of the level to the
 nearest cluster's centre, measured on the final layout by ``make

@@ -131,7 +131,7 @@ them on the sign-off parasitics of both levels.
      - 0.734
      - 0.502
      - clock_02
-   * - Bank read register margin beyond 0.05 ns, worst bank (section 8)
+   * - Bank read register margin beyond 0.05 ns, worst bank (section 9)
      - 0.364
      - 0.156
      - 0.080
@@ -584,7 +584,48 @@ No chain inverts its data, and the four chains hold all 10,100 flip-flops
 passes on the routed netlists, and the bench's run ``test=scan`` passes on
 the final netlist (run signoff_02).
 
-8. Known limits
+8. Spare cells and metal-only ECOs
+==================================
+
+From release 1.1 both levels carry spare cells for late functional fixes
+in the metal masks alone (Ribes-CLA top floorplan, section 11). Every spare
+is named ``spare_<cluster>_<cell>_<index>``, is placed fixed, and has its
+inputs on its cluster's tie cell. The spare flip-flops are clocked,
+balanced and on the scan chains like every other flop. ``make spare-lists``
+writes the spare list of each level, every spare with its cell and place,
+to ``doc/spares/cla_partition.csv`` and ``doc/spares/cla_top.csv``.
+
+A fix is made as a metal-only ECO on the released routed database. The
+procedure is the following:
+
+1. The change is written as a patch set in ``eco/NAME/``, a unified diff
+   (``patch -p1``) of the RTL unit, the reference model and the cases that
+   the changed model generates. ``flow/eco/eco.mk`` names the change's level.
+2. ``make eco-NAME`` applies the patch to a copy, checks that the copy's
+   model gives the patch's cases, synthesizes the copy, finds the changed
+   registers' fan-in cones, maps them onto free spares near their loads and
+   connects them in the released database. Gates that the change leaves
+   dead stay placed with their inputs tied. The patch is timed at
+   ``ss_100C_1v60`` and ``ff_n40C_1v95`` in both modes on placement
+   estimates, only the changed nets are routed again with every other wire
+   held, and the patch is timed again on extracted wires. The stage writes
+   the DEF, the netlist and the GDS in ``build/eco/NAME``, and
+   ``eco.json`` with the spares used, the nets routed again and their layers.
+3. The change's own sign-off configuration (``signoff/eco_NAME.toml``, with
+   the locked limits) judges the result, with a ``[frozen]`` table that keeps
+   the base layers, pins, outline and clock tree of the released layout,
+   and equivalence with the copy's netlist. For a change in the partition,
+   a second configuration judges the released top with the changed
+   partition's views and a GDS merged again with it. No top stage runs
+   again.
+4. The flat timing, insertion delay and read latency checks run again on
+   the changed layouts.
+
+The stage stops with a message naming the cause when the spares within
+reach cannot supply a cone, when a changed net cannot be routed, or when
+setup or hold is missed at any endpoint.
+
+9. Known limits
 ===============
 
 The kit gives the SRAM a Liberty view at the typical corner only (1.8 V,

@@ -249,7 +249,7 @@ spare-lists:
 # ----------------------------------------------------------------------------
 # Every check
 # ----------------------------------------------------------------------------
-CHECK_TARGETS := flat-timing insertion-delay read-latency scan-shift reset-sim
+CHECK_TARGETS := flat-timing insertion-delay read-latency sram-slew scan-shift reset-sim
 
 checks:
 	@status=0; \

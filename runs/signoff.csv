@@ -1,28 +1,55 @@
 name,figure,value
 cla_partition,bench_pass_cycles,516
-cla_partition,cell_area_um2,120089
+cla_partition,cell_area_um2,122430
 cla_partition,core_area_um2,220361
 cla_partition,die_area_um2,230261
 cla_partition,excepted_endpoints,0
 cla_partition,exceptions,3
-cla_partition,hold_slack_ns,0.101191
+cla_partition,hold_slack_ns,0.090842
 cla_partition,period_ns,12
-cla_partition,power_mw,3.19465
-cla_partition,setup_slack_ns,0.420385
+cla_partition,power_mw,3.33846
+cla_partition,setup_slack_ns,0.406738
 cla_partition,synth_cells,12618
-cla_partition,timed_endpoints,7015
-cla_partition,wire_length_um,583743
+cla_partition,timed_endpoints,7083
+cla_partition,wire_length_um,584488
 cla_top,bench_pass_cycles,516
-cla_top,cell_area_um2,229633
+cla_top,cell_area_um2,233056
 cla_top,core_area_um2,7.33553e+06
 cla_top,die_area_um2,7.56537e+06
 cla_top,excepted_endpoints,4
 cla_top,exceptions,5
-cla_top,hold_slack_ns,0.122149
+cla_top,hold_slack_ns,0.124491
 cla_top,max_delays_ns,6
 cla_top,period_ns,12
-cla_top,power_mw,130.821
-cla_top,setup_slack_ns,0.442512
-cla_top,synth_cells,7880
-cla_top,timed_endpoints,15749
-cla_top,wire_length_um,2.59799e+06
+cla_top,power_mw,131.877
+cla_top,setup_slack_ns,0.471874
+cla_top,synth_cells,7830
+cla_top,timed_endpoints,15875
+cla_top,wire_length_um,2.56224e+06
+eco-row_changed,bench_pass_cycles,516
+eco-row_changed,cell_area_um2,122430
+eco-row_changed,core_area_um2,220361
+eco-row_changed,die_area_um2,230261
+eco-row_changed,excepted_endpoints,0
+eco-row_changed,exceptions,3
+eco-row_changed,hold_slack_ns,0.090847
+eco-row_changed,period_ns,12
+eco-row_changed,power_mw,3.3417
+eco-row_changed,setup_slack_ns,0.406766
+eco-row_changed,synth_cells,12647
+eco-row_changed,timed_endpoints,7085
+eco-row_changed,wire_length_um,584570
+eco-row_changed-top,bench_pass_cycles,516
+eco-row_changed-top,cell_area_um2,230207
+eco-row_changed-top,core_area_um2,7.33553e+06
+eco-row_changed-top,die_area_um2,7.56537e+06
+eco-row_changed-top,excepted_endpoints,4
+eco-row_changed-top,exceptions,5
+eco-row_changed-top,hold_slack_ns,0.125958
+eco-row_changed-top,max_delays_ns,6
+eco-row_changed-top,period_ns,12
+eco-row_changed-top,power_mw,131.613
+eco-row_changed-top,setup_slack_ns,0.406398
+eco-row_changed-top,synth_cells,7830
+eco-row_changed-top,timed_endpoints,15881
+eco-row_changed-top,wire_length_um,2.54193e+06
