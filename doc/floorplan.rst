@@ -580,9 +580,11 @@ cells listed below.
      - The cluster's own tie cell, whose low and high outputs hold every
        spare input
 
-Antenna faults on ECO wires are mended with the spare diodes placed now and
-not by the router's repair, which would add base cells. The top's longer ECO
-wires get two diodes a cluster.
+Antenna faults on ECO wires are to be mended with the spare diodes placed
+now, not by the router's repair, which would add base cells. The top's
+longer ECO wires get two diodes a cluster. The ECO stage stops on any
+changed net that breaks an antenna rule. Connecting a spare diode to such a
+net is not yet scripted, and no trial so far has needed one.
 
 11.2 Places and count
 ---------------------

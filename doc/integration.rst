@@ -71,6 +71,11 @@ and fails on any warning other than the missing Liberty of the fill and tap
 cells and, in mode ``func``, the missing input delay of the asynchronous
 ``rst_n``.
 
+The figures of these notes are those of release 1.0 (run signoff_02)
+unless a section names another. Release 1.1 is built and signed off but not
+yet released, and its figures stand in the Ribes-CLA release notes, section
+1.2.
+
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
 only, so every figure that rests on them is an estimate.
@@ -645,7 +650,49 @@ These are the following:
 - The top's IR drop in section 5.3, which peaks at a bank.
 - The slew limit of 0.04 ns on the SRAM's address, mask and select pins,
   which no cell meets. The constraints bind those pins with the design
-  limit of 0.5 ns instead.
+  limit of 0.5 ns instead. The macro's Liberty tables also end at an input
+  slew of 0.04 ns, so its delays and constraints at every address and data
+  pin are extrapolated beyond them. ``make sram-slew`` reports the worst
+  slew at each corner, which is given in the table that follows this list
+  for release 1.1 (run signoff_03).
+
+The worst input slews at the SRAM pins of release 1.1 (run signoff_03,
+``make sram-slew``) are listed below, with the share of the pins whose slew
+lies beyond the last point of the macro's tables (0.04 ns). The mask pins
+are tied, and the select group holds ``csb0``, ``csb1`` and ``web0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Beyond the tables
+   * - Address (``addr0``, ``addr1``)
+     - 0.342 ns
+     - 0.213 ns
+     - 0.153 ns
+     - 144 of 144
+   * - Data (``din0``)
+     - 0.385 ns
+     - 0.241 ns
+     - 0.166 ns
+     - 256 of 256
+   * - Select
+     - 0.247 ns
+     - 0.148 ns
+     - 0.107 ns
+     - 16 of 24
+   * - Mask (``wmask0``)
+     - 0.001 ns
+     - 0.001 ns
+     - 0.001 ns
+     - none
+
+Every slew is within the design limit of 0.5 ns. The macro's delays and
+setup and hold times at these pins are the tables' extrapolation, and so
+are estimates.
 
 The clock windows of Ribes-CLA specification, section 6.3, are met
 (Ribes-CLA design review, DR-18). The top of the window is set by the

@@ -1,15 +1,160 @@
 ..
    ============================================================================
    release_notes.rst
-   Release notes of Ribes-CLA 1.0
+   Release notes of Ribes-CLA
    ============================================================================
 
 ==============================
-Ribes-CLA 1.0 release notes
+Ribes-CLA release notes
 ==============================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
+flow, so that a late functional fix can be made in the metal masks alone.
+The RTL, the outlines, the pins of both levels and the partition's pin
+offsets are those of 1.0. Release 1.1 is built at commit 7763630 and
+``make signoff`` from a clean clone of that commit (run signoff_03) gave
+``SIGNOFF PASS`` at both levels, with every project check and both hand-off checks passing. It is not yet released, because the top's rehearsal of a
+metal-only change is open (section 1.4).
+
+1.1 Changes
+-----------
+
+The changes from 1.0 are listed below.
+
+- Spare cells at both levels, placed fixed beside the logic, with their
+  flip-flops clocked, balanced and scanned (Ribes-CLA top floorplan,
+  section 11), and their lists in ``doc/spares``.
+- The balance stage of the top sets each partition pin from the
+  partition's own tree, which the spare flops made about 0.25 ns longer at
+  its latest registers. The clock windows are derived again (Ribes-CLA
+  specification, section 6.3).
+- The top's pins are placed from Python, with ``rst_n`` and ``scan_en`` held
+  where 1.0 placed them.
+- The metal-only ECO flow ``make eco-NAME`` and its trial changes
+  (Ribes-CLA integration notes, section 8).
+- GDS without time stamps, so that a rebuild gives the same digest.
+- The SRAM model checks the bank port rule, and ``make sram-slew`` reports
+  the input slew at every SRAM pin.
+
+1.2 Results against 1.0
+-----------------------
+
+The figures of the rebuild run signoff_03 are listed below against those of
+the 1.0 release run signoff_02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (signoff_02)
+     - 1.1 (signoff_03)
+   * - Setup at ss, partition / top / flat
+     - +0.420 / +0.443 / +0.474 ns
+     - +0.407 / +0.406 / +0.763 ns
+   * - Hold at ff, partition / top / flat
+     - +0.101 / +0.122 / +0.122 ns
+     - +0.091 / +0.126 / +0.126 ns
+   * - Skew across both levels at ss
+     - 0.442 ns
+     - 0.465 ns
+   * - Insertion delay at ss
+     - 4.556 to 4.997 ns
+     - 4.535 to 5.001 ns
+   * - Partition clock pins at ss
+     - 3.50 to 3.53 ns
+     - 3.339 to 3.356 ns
+   * - Read register margin beyond the check, worst bank at ff
+     - 0.080 ns
+     - 0.080 ns
+   * - Clock slew at tt, top / partition
+     - 122 / 111 ps
+     - 111 / 114 ps
+   * - IR drop at ss, partition / top
+     - 0.006% / 0.197%
+     - 0.007% / 0.196%
+   * - Power at ss, a partition / the block
+     - 3.19 / 130.8 mW
+     - 3.34 / 131.6 mW
+   * - Utilization as placed, partition / top
+     - 56.1% / 47.6%
+     - 57.2% / 47.7%
+   * - Scan chain lengths, top part / each partition
+     - 4 x 833 / 4 x 423
+     - 4 x 849 or 850 / 4 x 431 or 432
+   * - Placed cells without spares, partition / top / as placed
+     - 13,861 / 20,235 / 75,679
+     - 13,929 / 20,166 / 75,882
+   * - Spare cells and ties, partition / top / as placed
+     - none
+     - 289 / 418 / 1,574
+
+1.3 Digests
+-----------
+
+The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
+GDS carries the writer's time stamps, so only its DEFs repeat. The 1.1
+digests are equal in the project's own build and in the clean clone of run
+signoff_03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 1.0 (commit f5077a8)
+     - 1.1 (commit 7763630)
+   * - ``cla_partition`` final DEF
+     - ``3f8a4686c0ebab9033974ba9c5ad094c7980e396ce168dbb7ff6800594e81e92``
+     - ``648ba4dd3f3d6b3607d8ba8913bb1efa745c202e0e561a62afe34335b0f46c53``
+   * - ``cla_top`` final DEF
+     - ``d357190967a787460e113855fc7d7713f7d552704735d905c2777b86e756faf6``
+     - ``32d5ba3095cb472e0503c485f4082fc44635c0196eaa3be547f6b9d9ee6bb5dd``
+   * - ``cla_partition`` GDS
+     - not repeatable
+     - ``18294c0bd71c8c1ea9b3689a19c4d52a9c7a9d7c02f4faddf284e87fdbc0c208``
+   * - ``cla_top`` GDS
+     - not repeatable
+     - ``e567a2ddd8abdc17c20089633404fd1a50aec02b964a3f45099c10317f221f31``
+
+1.4 Rehearsals and open items
+-----------------------------
+
+Two trial changes were made on the 1.1 routed databases, each in its own
+folder, and are not released. The partition's (run eco_02) needs one
+spare flip-flop and two gates and holds in all four instances. It passed a
+whole run at the partition level with the base layers, pins, outline and
+clock tree kept. On the released top database with the changed partition's
+views and GDS, the whole run passed every check but its ``[frozen]`` table,
+which the sign-off refuses when the start equals the layout. The top's
+rehearsal (run eco_01) stops in the ECO stage on the slew of its changed
+nets, whose spares stand 188 um from the changed register. The items below
+stay open.
+
+- The top rehearsal, which needs the planner to drive long ECO nets through
+  spare buffers or a denser spare grid on the spine.
+- The whole run of the released top with the changed partition, repeated
+  without its ``[frozen]`` table.
+- The skew rests on the ``clk1`` buffers and the balance's residual misses.
+- The SRAM macros have a typical-corner Liberty only, so every figure that
+  rests on them is an estimate (Ribes-CLA integration notes, section 9).
+
+1.5 Rebuilding 1.0
+------------------
+
+No routed database is committed. ``make release-1.0`` checks out commit
+f5077a8 in a worktree under ``build/release_1_0`` with a build folder of its
+own and runs its ``make layouts``, which gives the 1.0 DEFs above byte for
+byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
+outline of both levels of this checkout to it with the sign-off's ``frozen``
+check.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Ribes-CLA 1.0 is the binary cellular-logic array of a line-scan inspection
 processor in sky130 (``sky130_fd_sc_hd``) at 83.3 MHz, delivered as one hard
@@ -19,8 +164,8 @@ ran from a clean clone of that commit (run signoff_02), rebuilt both
 levels from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with
 every project check passing.
 
-2. Delivered
-============
+2.2 Delivered
+-------------
 
 The release contains the items listed below.
 
@@ -49,8 +194,8 @@ The release contains the items listed below.
        and corner, stand-alone SDC per mode and corner, with checksums
      - ``make handoff``, into ``build/handoff``
 
-3. Results of the release run
-=============================
+2.3 Results of the release run
+------------------------------
 
 The targets of the specification with the figures of run signoff_02 are
 listed below.
@@ -114,8 +259,8 @@ Figures that rest on the SRAM macros (their paths, the ``clk1`` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
 only.
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The items below stay open in this release.
 
@@ -129,12 +274,12 @@ The items below stay open in this release.
 - Mutant survivors that no short test reaches are listed with runs bench_01
   and top_12.
 - The SRAM macros have a typical-corner Liberty only, so every figure that
-  rests on them is an estimate (Ribes-CLA integration notes, section 8).
+  rests on them is an estimate (Ribes-CLA integration notes, section 9).
 
 ``signoff/pending`` is empty.
 
-5. Rebuilding
-=============
+2.5 Rebuilding
+--------------
 
 The release rebuilds from its own checkout with the tools that
 ``tools/README.rst`` lists and the sky130A PDK under ``$PDK_ROOT``. Make

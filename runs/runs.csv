@@ -40,3 +40,4 @@ frozen_01,both,7763630,frozen,,,,,,,1.0 rebuilt from f5077a8 with DEFs equal to 
 eco_01,cla_top,7763630,eco,,,,,,,top trial (stop rule counts the last entry only): open; tuser form failed bench stalls and slew 0.62 ns; stop-rule form stops on slew 1.43 to 2.33 ns with spares 188 to 321 um away
 eco_02,cla_partition,9aa8a25,signoff,0.407,0.000,0.091,0,0,230261,partition trial on a spare flop and two gates; hold +0.27 ns at ff both modes; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; top with its views: 30 passed, frozen refused (start equals layout), rerun open
 eco_03,cla_partition,9aa8a25,eco plan,,,,,,,change built to need 1099 cells against 272 spares: plan fails for want of a free nor2_1 within 96.6 um
+signoff_03,both,7763630,make signoff,0.406,0.000,0.126,0,0,230207,1.1 rebuilt from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; DEFs and GDS byte-equal to the project build; skew 0.465 ns; 64 minutes
