@@ -56,3 +56,9 @@ register that it reaches:
 
 The run was not a release run. Release 1.1 waits for the top's rehearsal
 (run eco_01).
+
+``make sram-slew`` reported the worst input slew at the SRAM pins as 0.385 ns
+at ``ss_100C_1v60`` (``din0``), 0.241 ns at ``tt_025C_1v80`` and 0.166 ns at
+``ff_n40C_1v95``, within the design limit of 0.5 ns. It was seen to fail when
+the 1.0 top netlist was read with the 1.1 parasitics (233,467 names without
+parasitics).
