@@ -600,7 +600,10 @@ the configuration, the count sums' input registers and iteration flags,
 their sums and entry totals, and each bank's port registers. The input
 registers and iteration flags sit by the sequencer, 300 um and more from
 the entry totals, and a trial ECO there found no spare within 300 um before
-they had a cluster of their own (run eco_01). The counts are listed below.
+they had a cluster of their own. Even so, the nearest spare to that trial's
+register stands 188 um away, which a spare gate of size 1 cannot drive
+within the slew limit, so the trial is open (run eco_01). The counts are
+listed below.
 
 .. list-table::
    :header-rows: 1
