@@ -126,16 +126,14 @@ folder, and are not released. The partition's (run eco_02) needs one
 spare flip-flop and two gates and holds in all four instances. It passed a
 whole run at the partition level with the base layers, pins, outline and
 clock tree kept. On the released top database with the changed partition's
-views and GDS, the whole run passed every check but its ``[frozen]`` table,
-which the sign-off refuses when the start equals the layout. The top's
+views and GDS, whose DEF is the released one byte for byte, the whole run
+passed too. The top's
 rehearsal (run eco_01) stops in the ECO stage on the slew of its changed
 nets, whose spares stand 188 um from the changed register. The items below
 stay open.
 
 - The top rehearsal, which needs the planner to drive long ECO nets through
   spare buffers or a denser spare grid on the spine.
-- The whole run of the released top with the changed partition, repeated
-  without its ``[frozen]`` table.
 - The skew rests on the ``clk1`` buffers and the balance's residual misses.
 - The SRAM macros have a typical-corner Liberty only, so every figure that
   rests on them is an estimate (Ribes-CLA integration notes, section 9).

@@ -97,9 +97,14 @@ equivalence, timing, DRC and LVS among them, and failed only on its
 
 The check takes no start equal to the layout that it judges, and the
 layout here is the released one, so the table was taken out of that
-configuration. The whole run without it has not been made again, and the
-rehearsal's top verdict stays open until it is. On the same parasitics the
-project's checks passed on the changed layouts of both levels: flat timing
-(setup +0.763 ns at ss, hold +0.126 ns at ff), skew 0.465 ns with
+configuration. The whole run without it then passed:
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.4064 hold_slack_ns=0.12596 power_mw=131.61
+   SIGNOFF PASS eco-row_changed-top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+On the same layouts the project's checks passed at both levels: flat
+timing (setup +0.763 ns at ss, hold +0.126 ns at ff), skew 0.465 ns with
 every clock window met, the read register margin 0.080 ns beyond the check,
 and the read latency of every bank.
