@@ -100,37 +100,47 @@ global_placement -density $::env(PLACE_DENSITY)
 # and each bank's port registers, placed before the chains are stitched, so
 # that their flops are scanned too. C1 holds the crossbar words and the
 # partitions' counts across the whole die, which one cluster a unit on the
-# spine left 740 um from the nearest spare. The count sums keep their entry
-# totals east of their control registers, so each has a cluster.
+# spine left 740 um from the nearest spare. A group with several clusters is
+# split by k-center (farthest first, then ten rounds of nearest-center
+# assignment), so that each cluster stands among the registers it serves
+# rather than in a west-to-east slice.
+#
+# The top's mix has one cell of each gate kind and two buf_8: its units are
+# spread over 2.4 mm, so a fix there reads registers 100 to 300 um apart, and
+# a size-1 gate or register drives only about 100 um within the slew limit.
+# Each long net of a fix goes through a buf_8 at the end that is far from its
+# driver, and the budget of about 2% then buys more clusters rather than a
+# second gate of each kind.
 set spare_mix {
     sky130_fd_sc_hd__sdfxtp_1        1
     sky130_fd_sc_hd__sdfrtp_1        1
     sky130_fd_sc_hd__sdfstp_1        1
-    sky130_fd_sc_hd__nand2_1         2
-    sky130_fd_sc_hd__nor2_1          2
-    sky130_fd_sc_hd__inv_2           2
+    sky130_fd_sc_hd__nand2_1         1
+    sky130_fd_sc_hd__nor2_1          1
+    sky130_fd_sc_hd__inv_2           1
     sky130_fd_sc_hd__a21oi_1         1
     sky130_fd_sc_hd__o21ai_1         1
     sky130_fd_sc_hd__mux2_1          1
     sky130_fd_sc_hd__xor2_1          1
-    sky130_fd_sc_hd__buf_8           1
+    sky130_fd_sc_hd__buf_8           2
     sky130_fd_sc_hd__dlygate4sd3_1   1
     sky130_fd_sc_hd__clkdlybuf4s25_1 1
-    sky130_fd_sc_hd__diode_2         2
+    sky130_fd_sc_hd__diode_2         1
 }
 
 # Each register off C1 joins the first group with a pattern that matches its
-# name. The count sums' input registers and iteration flags sit by the
-# sequencer, away from their sums and entry totals, so they form a group of
-# their own.
+# name. The count sums' input registers, iteration flags and stop-rule
+# registers sit by the sequencer, away from their sums and entry totals, so
+# they form a group of their own, with a cluster for each knot of them: the
+# count and status path is where a late fix is most likely.
 set spare_units {
     stream_in      {u_stream_in.*}                         2
     stream_out     {u_stream_out.*}                        2
     sequencer      {u_sequencer.*}                         2
-    config         {u_config.*}                            1
+    config         {u_config.*}                            2
     count_control  {u_count_sum.iteration_* u_count_sum.changed_q* u_count_sum.valid_q* u_count_sum.first_q*
-                    u_count_sum.last_q* u_count_sum.entry_q* u_count_sum.entry_last_q*} 1
-    count_sum      {u_count_sum.*}                         1
+                    u_count_sum.last_q* u_count_sum.entry_q* u_count_sum.entry_last_q*} 5
+    count_sum      {u_count_sum.*}                         2
     bank_0         {u_bank_0.*}                            1
     bank_1         {u_bank_1.*}                            1
     bank_2         {u_bank_2.*}                            1
@@ -171,10 +181,88 @@ foreach inst [$block getInsts] {
         lappend unit_registers($found) $inst
     }
 }
+# Registers split into k parts by k-center on the Manhattan distance: the
+# first center is the westmost register, each next one the register farthest
+# from every center so far; then each register joins its nearest center and
+# each center moves to the middle of its part, ten times. Parts come back
+# west to east.
+proc kcenter_split {registers k} {
+    set points [lmap inst $registers {
+        set box [$inst getBBox]
+        list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+    set points [lsort -integer -index 1 [lsort -integer -index 2 $points]]
+    set centers [list [lrange [lindex $points 0] 1 2]]
+    while {[llength $centers] < $k} {
+        set far -1
+        set pick ""
+        foreach point $points {
+            lassign $point inst x y
+            set near 1e30
+            foreach center $centers {
+                lassign $center cx cy
+                set near [expr {min($near, abs($x - $cx) + abs($y - $cy))}]
+            }
+            if {$near > $far} {
+                set far $near
+                set pick [list $x $y]
+            }
+        }
+        lappend centers $pick
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set parts [lrepeat $k {}]
+        foreach point $points {
+            lassign $point inst x y
+            set best 0
+            set best_distance 1e30
+            for {set c 0} {$c < $k} {incr c} {
+                lassign [lindex $centers $c] cx cy
+                set d [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$d < $best_distance} {
+                    set best $c
+                    set best_distance $d
+                }
+            }
+            lset parts $best [concat [lindex $parts $best] [list $point]]
+        }
+        for {set c 0} {$c < $k} {incr c} {
+            set part [lindex $parts $c]
+            if {$part eq {}} {
+                continue
+            }
+            set sums [lmap point $part {expr {[lindex $point 1] + [lindex $point 2]}}]
+            set differences [lmap point $part {expr {[lindex $point 1] - [lindex $point 2]}}]
+            set u [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+            set v [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+            lset centers $c [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+        }
+    }
+    set order {}
+    for {set c 0} {$c < $k} {incr c} {
+        if {[lindex $parts $c] ne {}} {
+            lappend order [list [lindex $centers $c 0] [lmap point [lindex $parts $c] {lindex $point 0}]]
+        }
+    }
+    if {[llength $order] != $k} {
+        error "spares: k-center left [expr {$k - [llength $order]}] of $k parts empty"
+    }
+    return [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
+}
+
 set root_clock [[$block findBTerm clk] getNet]
-set spare_groups [list [list port_channel 5 $channel_registers $root_clock]]
-foreach {label pattern clusters} $spare_units {
-    lappend spare_groups [list $label $clusters $unit_registers($label) $root_clock]
+set spare_groups {}
+foreach {label registers clusters} [concat [list port_channel $channel_registers 5] \
+        [concat {*}[lmap {label pattern clusters} $spare_units {list $label $unit_registers($label) $clusters}]]] {
+    if {$clusters == 1} {
+        lappend spare_groups [list $label 1 $registers $root_clock]
+        continue
+    }
+    set index 0
+    foreach part [kcenter_split $registers $clusters] {
+        lappend spare_groups [list ${label}_$index 1 $part $root_clock]
+        incr index
+    }
 }
 source flow/scripts/spares.tcl
 
