@@ -4,7 +4,7 @@
 # ============================================================================
 
 ECO_ROOT    := $(BUILD)/eco
-ECO_SCRIPTS := flow/eco/eco.py flow/eco/plan.py flow/eco/netlist.py flow/eco/logic.py \
+ECO_SCRIPTS := flow/eco/eco.py flow/eco/plan.py flow/eco/drive.py flow/eco/netlist.py flow/eco/logic.py \
                flow/eco/apply.tcl flow/eco/timing.tcl flow/eco/reroute.py flow/eco/route.tcl \
                flow/eco/check.tcl flow/eco/database.tcl flow/scripts/read_design.tcl \
                tools/eco_remap.tcl $(SYNTH_SCRIPT) $(PNR_HOOKS)
