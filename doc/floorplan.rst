@@ -543,11 +543,11 @@ cells listed below.
        reset
    * - nand2_1, nor2_1
      - 2 each
-     - 2 each
+     - 1 each
      - Any function, and the enables and qualifiers of most fixes
    * - inv_2
      - 2
-     - 2
+     - 1
      - Polarity of a reused net
    * - a21oi_1, o21ai_1
      - 1 each
@@ -563,8 +563,11 @@ cells listed below.
      - Adder and parity bits
    * - buf_8
      - 1
-     - 1
-     - A new net of a few hundred um, or a heavier load
+     - 2
+     - A new net of a few hundred um, or a heavier load. At the top a fix
+       reads registers 100 to 300 um apart, and a size-1 gate or register
+       drives only 50 to 150 um within the slew target, so a fix there may
+       need a buffer at each end of a long net
    * - dlygate4sd3_1 and clkdlybuf4s50_1 (partition) or clkdlybuf4s25_1 (top)
      - 1 each
      - 1 each
@@ -572,7 +575,7 @@ cells listed below.
        must close hold at the fast corner without a new base cell
    * - diode_2
      - 1
-     - 2
+     - 1
      - Antenna repair of ECO wires
    * - conb_1
      - 1
@@ -580,9 +583,13 @@ cells listed below.
      - The cluster's own tie cell, whose low and high outputs hold every
        spare input
 
+The top's mix has one gate of each kind and two buf_8, so that its budget
+of about 2% buys 28 clusters rather than 22 with a second gate of each kind:
+its units are spread over 2.4 mm, and the distance to the nearest cluster
+limits a fix there more than the number of gates in one cluster.
+
 Antenna faults on ECO wires are to be mended with the spare diodes placed
-now, not by the router's repair, which would add base cells. The top's
-longer ECO wires get two diodes a cluster. The ECO stage stops on any
+now, not by the router's repair, which would add base cells. The ECO stage stops on any
 changed net that breaks an antenna rule. Connecting a spare diode to such a
 net is not yet scripted, and no trial so far has needed one.
 
@@ -593,17 +600,29 @@ In the partition, twelve clusters stand along the columns in a north and a
 south row of six, each at the median place of a sixth of the column
 registers of its half. Five more stand beside the read port registers, the
 write port registers, the operation broadcast and the two halves of the
-count tree. At the top, five clusters stand along the port channel C1, which
-holds the crossbar words and the partitions' counts across the whole die.
-Two stand beside each stream end and the sequencer, and one beside each of
-the configuration, the count sums' input registers and iteration flags,
-their sums and entry totals, and each bank's port registers. The input
-registers and iteration flags sit by the sequencer, 300 um and more from
-the entry totals, and a trial ECO there found no spare within 300 um before
-they had a cluster of their own. Even so, the nearest spare to that trial's
-register stands 188 um away, which a spare gate of size 1 cannot drive
-within the slew limit, so the trial is open (run eco_01). The counts are
-listed below.
+count tree.
+
+At the top, each group of registers is split by k-center on the Manhattan
+distance: the first center is the group's westmost register, each next one
+the register farthest from the centers so far, and then each register joins
+its nearest center and each center moves to the middle of its part, ten
+times. Each part has one cluster at the median place of its registers. Five
+clusters stand along the port channel C1, which holds the crossbar words and
+the partitions' counts across the whole die. Two stand among the registers of
+each stream end, the sequencer, the configuration and the count sums' totals,
+and one beside each bank's port registers. The count sums' input registers,
+iteration flags and stop-rule registers (11 registers over 523 um in x on
+the final layout) get five clusters of their own, since the count and status path is where
+a late fix is most likely.
+
+The first 1.1 top had 22 clusters, one beside each of those units at the
+median of a west-to-east slice of its registers. Its count-path trial
+(run eco_01) found the nearest spare 188 um from the changed register and
+its inputs 100 to 250 um beyond, which no size-1 gate or register drives
+within the slew limit. With the k-center plan the same trial's three gates
+stand 11 to 15 um from the cluster among their registers, and the buffer
+that its one long input needs 21 um from its own (run eco_04). The counts
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -619,14 +638,16 @@ listed below.
      - 2.1%
      - 96.6 um
    * - Top
-     - 22
-     - 418
-     - 2.1%
-     - 483.9 um
+     - 28
+     - 448
+     - 2.2%
+     - 482.9 um
 
 The reach is the largest distance from any register of the level to the
 nearest cluster's centre, measured on the final layout by ``make
-spare-lists``.
+spare-lists``. At the top it is set by registers beside the banks and the
+reset synchronizer, far from the spine; within the count control group it
+is 33.9 um.
 
 11.3 Clocks, scan and protection
 --------------------------------

@@ -609,7 +609,12 @@ procedure is the following:
 2. ``make eco-NAME`` applies the patch to a copy, checks that the copy's
    model gives the patch's cases, synthesizes the copy, finds the changed
    registers' fan-in cones, maps them onto free spares near their loads and
-   connects them in the released database. Gates that the change leaves
+   connects them in the released database. Each changed net is planned to
+   0.40 ns of slew at ``ss_100C_1v60`` from the library's tables (its
+   half-perimeter wire at 0.2 fF/um and its pins): a net beyond its
+   driver's reach reads an equal base net with room, or goes through a spare
+   ``buf_8``, beside the old pins of a base net or beside the spare that
+   drives a new net. Gates that the change leaves
    dead stay placed with their inputs tied. The patch is timed at
    ``ss_100C_1v60`` and ``ff_n40C_1v95`` in both modes on placement
    estimates, only the changed nets are routed again with every other wire

@@ -1,7 +1,7 @@
 ..
    ============================================================================
    eco_01_count_status.rst
-   Top trial ECO in the count path, not yet closed
+   Top trial ECO in the count path on the first 1.1 top, which failed
    ============================================================================
 
 ECO 01: top trial in the count path
@@ -62,3 +62,10 @@ The trial is open. Its whole sign-off run has not been made. Closing it needs
 the planner to drive each changed net longer than about 60 um through a
 spare ``buf_8`` at both ends, or a denser spare grid on the spine, and then
 a rebuild of 1.1 if the grid changes.
+
+Follow-up: the top's spare plan was changed to place clusters by k-center
+with five on the count control registers (run top_15), and the planner now
+drives a net beyond its driver's reach through a spare ``buf_8``. The same
+patch set then passed its ECO stage and a whole sign-off run on the rebuilt
+top (run eco_04). The failure above stands as the record of the first
+plan.

@@ -41,3 +41,6 @@ eco_01,cla_top,7763630,eco,,,,,,,top trial (stop rule counts the last entry only
 eco_02,cla_partition,9aa8a25,signoff,0.407,0.000,0.091,0,0,230261,partition trial on a spare flop and two gates; hold +0.27 ns at ff both modes; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; top with its views: SIGNOFF PASS once the frozen table (refused when start equals layout) was taken out
 eco_03,cla_partition,9aa8a25,eco plan,,,,,,,change built to need 1099 cells against 272 spares: plan fails for want of a free nor2_1 within 96.6 um
 signoff_03,both,7763630,make signoff,0.406,0.000,0.126,0,0,230207,1.1 rebuilt from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; DEFs and GDS byte-equal to the project build; skew 0.465 ns; 64 minutes
+top_15,cla_top,cdadeb2,eco,0.128,0.000,0.145,0,0,,spares by k-center in each group; 28 clusters of 15 and a tie (448 cells); five on the count control registers (reach there 33.9 um); C1 kept at five clusters after four left reach 511.8 um; overall reach 482.9 um
+frozen_02,both,fb28960,frozen,,,,,,,after the top's k-center spare plan: pins pin_order outline pass at both levels against 1.0
+eco_04,cla_top,fb28960,signoff,0.346,0.000,0.133,0,0,,top trial (stop rule counts the last entry only) on k-center spares: 3 gates 11-15 um from their cluster and one buf_8 on entry_last_q; 15 nets rerouted; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; flat +0.723/+0.133 ns; skew 0.407 ns

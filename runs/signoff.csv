@@ -26,6 +26,20 @@ cla_top,setup_slack_ns,0.406398
 cla_top,synth_cells,7830
 cla_top,timed_endpoints,15881
 cla_top,wire_length_um,2.54193e+06
+eco-count_status,bench_pass_cycles,516
+eco-count_status,cell_area_um2,232225
+eco-count_status,core_area_um2,7.33553e+06
+eco-count_status,die_area_um2,7.56537e+06
+eco-count_status,excepted_endpoints,4
+eco-count_status,exceptions,5
+eco-count_status,hold_slack_ns,0.132802
+eco-count_status,max_delays_ns,6
+eco-count_status,period_ns,12
+eco-count_status,power_mw,131.876
+eco-count_status,setup_slack_ns,0.345973
+eco-count_status,synth_cells,7877
+eco-count_status,timed_endpoints,15917
+eco-count_status,wire_length_um,2.56391e+06
 eco-row_changed,bench_pass_cycles,516
 eco-row_changed,cell_area_um2,122430
 eco-row_changed,core_area_um2,220361
