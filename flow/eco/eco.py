@@ -209,8 +209,11 @@ def main():
     # ------------------------------------------------------------------------
     with open(f"{out}/reroute/summary.json") as stream:
         routed = json.load(stream)
+    # Every layer that a changed wire or via draws on, the via's enclosures
+    # included, is a changed mask.
     layers = sorted({layer for lengths in routed["length_um"].values() for layer, length in lengths.items() if length > 0}
-                    | {via for cuts in routed["vias"].values() for via in cuts})
+                    | {via for cuts in routed["vias"].values() for via in cuts}
+                    | set(routed.get("layers_touched", [])))
     routed["layers"] = layers
     timing = {}
     for name in sorted(os.listdir(logs)):
