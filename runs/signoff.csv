@@ -54,16 +54,16 @@ eco-row_changed,synth_cells,12647
 eco-row_changed,timed_endpoints,7085
 eco-row_changed,wire_length_um,584570
 eco-row_changed-top,bench_pass_cycles,516
-eco-row_changed-top,cell_area_um2,230207
+eco-row_changed-top,cell_area_um2,232225
 eco-row_changed-top,core_area_um2,7.33553e+06
 eco-row_changed-top,die_area_um2,7.56537e+06
 eco-row_changed-top,excepted_endpoints,4
 eco-row_changed-top,exceptions,5
-eco-row_changed-top,hold_slack_ns,0.125958
+eco-row_changed-top,hold_slack_ns,0.132836
 eco-row_changed-top,max_delays_ns,6
 eco-row_changed-top,period_ns,12
-eco-row_changed-top,power_mw,131.613
-eco-row_changed-top,setup_slack_ns,0.406398
+eco-row_changed-top,power_mw,131.912
+eco-row_changed-top,setup_slack_ns,0.345948
 eco-row_changed-top,synth_cells,7830
-eco-row_changed-top,timed_endpoints,15881
-eco-row_changed-top,wire_length_um,2.54193e+06
+eco-row_changed-top,timed_endpoints,15917
+eco-row_changed-top,wire_length_um,2.56354e+06
