@@ -45,3 +45,4 @@ top_15,cla_top,cdadeb2,eco,0.128,0.000,0.145,0,0,,spares by k-center in each gro
 frozen_02,both,fb28960,frozen,,,,,,,after the top's k-center spare plan: pins pin_order outline pass at both levels against 1.0
 eco_04,cla_top,fb28960,signoff,0.346,0.000,0.133,0,0,,top trial (stop rule counts the last entry only) on k-center spares: 3 gates 11-15 um from their cluster and one buf_8 on entry_last_q; 15 nets rerouted; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; flat +0.723/+0.133 ns; skew 0.407 ns
 eco_05,both,9eec93c,signoff,0.346,0.000,0.133,0,0,,partition trial (eco_02 edits byte for byte) judged on the k-center top: partition SIGNOFF PASS with frozen 0 changes; top with its views and GDS SIGNOFF PASS; flat +0.723/+0.133 ns; skew 0.407 ns
+signoff_04,both,9eec93c,make signoff,0.346,0.000,0.133,0,0,232225,release 1.1 from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; DEFs and GDS byte-equal to the project build; flat +0.723/+0.133 ns; skew 0.407 ns; 59 minutes
