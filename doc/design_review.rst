@@ -238,8 +238,9 @@ written. The findings are listed below.
        released top database as it stands, with its GDS merged again with
        the changed partition's GDS and the changed partition's views.
      - Runs eco_01 (the changed RTL fails the bench on the released cases
-       and passes on the patch's) and eco_02 (the released top judged with
-       the changed partition, its DEF unchanged).
+       and passes on the patch's), eco_04 (the same patch set signed off on
+       the top) and eco_02 and eco_05 (the top judged with the changed
+       partition, its DEF unchanged).
    * - DR-20
      - Sweeping dead gates, antenna diodes added on ECO wires and the
        router moving clock trunks each break the base layers or the
@@ -249,9 +250,9 @@ written. The findings are listed below.
        spare diodes are placed with every cluster. Only the changed nets are
        routed, every other wire is held as it is, and a held clock net is
        never routed again.
-     - The ``[frozen]`` runs of eco_02 (base layers and clock tree at both
-       levels), with the insertion, skew and read register checks on its
-       layouts. The top trial eco_01 is open.
+     - The ``[frozen]`` runs of eco_02 and eco_05 (partition) and eco_04
+       (top): base layers and clock tree 0 changes, with the insertion, skew
+       and read register checks on their layouts.
    * - DR-21
      - A spare flop without a clock breaks full scan, and dont_touch on a
        flop stops the tree builder.
@@ -260,14 +261,15 @@ written. The findings are listed below.
        clock pins connected, and get dont_touch only after the tree is
        built.
      - The scan chain figures of the floorplan check on 1.1 (run
-       signoff_03), and the spare flop that eco_02 uses.
+       signoff_04), and the spare flop that eco_02 uses.
    * - DR-22
      - A mix without delay cells cannot close hold at ``ff_n40C_1v95`` on a
        short ECO path, since the partition's hold slack is only +0.101 ns.
      - Moderate
      - Every cluster holds the delay cells that the base's hold repair uses.
-     - The hold slack of eco_02's changed endpoints at ``ff_n40C_1v95`` in
-       both modes.
+     - The hold slack of the changed endpoints of eco_02 (+0.27 ns) and
+       eco_04 (+0.32 ns) at ``ff_n40C_1v95`` in both modes, with no delay
+       cell needed.
    * - DR-23
      - A comparison with 1.0 needs 1.0's database, which a clean clone
        lacks, and GDS digests do not repeat while the writer stamps the
@@ -275,5 +277,6 @@ written. The findings are listed below.
      - Moderate
      - ``make frozen-1.0`` rebuilds 1.0 from its commit in a worktree with
        its own build folder. The GDS is written without time stamps.
-     - Run frozen_01, and the rebuild of 1.1 from a clean clone (run
-       signoff_03), whose digests equal those of the project's own build.
+     - Runs frozen_01 and frozen_02, and the rebuilds of 1.1 from clean
+       clones (runs signoff_03 and signoff_04), whose digests equal those of
+       the project's own build.

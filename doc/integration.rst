@@ -659,9 +659,9 @@ These are the following:
   slew of 0.04 ns, so its delays and constraints at every address and data
   pin are extrapolated beyond them. ``make sram-slew`` reports the worst
   slew at each corner, which is given in the table that follows this list
-  for release 1.1 (run signoff_03).
+  for release 1.1 (run signoff_04).
 
-The worst input slews at the SRAM pins of release 1.1 (run signoff_03,
+The worst input slews at the SRAM pins of release 1.1 (run signoff_04,
 ``make sram-slew``) are listed below, with the share of the pins whose slew
 lies beyond the last point of the macro's tables (0.04 ns). The mask pins
 are tied, and the select group holds ``csb0``, ``csb1`` and ``web0``.
@@ -675,19 +675,19 @@ are tied, and the select group holds ``csb0``, ``csb1`` and ``web0``.
      - ff_n40C_1v95
      - Beyond the tables
    * - Address (``addr0``, ``addr1``)
-     - 0.342 ns
-     - 0.213 ns
-     - 0.153 ns
+     - 0.348 ns
+     - 0.208 ns
+     - 0.145 ns
      - 144 of 144
    * - Data (``din0``)
-     - 0.385 ns
-     - 0.241 ns
-     - 0.166 ns
+     - 0.358 ns
+     - 0.219 ns
+     - 0.154 ns
      - 256 of 256
    * - Select
-     - 0.247 ns
-     - 0.148 ns
-     - 0.107 ns
+     - 0.344 ns
+     - 0.212 ns
+     - 0.157 ns
      - 16 of 24
    * - Mask (``wmask0``)
      - 0.001 ns

@@ -14,10 +14,11 @@ Ribes-CLA release notes
 Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
 flow, so that a late functional fix can be made in the metal masks alone.
 The RTL, the outlines, the pins of both levels and the partition's pin
-offsets are those of 1.0. Release 1.1 is built at commit 7763630 and
-``make signoff`` from a clean clone of that commit (run signoff_03) gave
-``SIGNOFF PASS`` at both levels, with every project check and both hand-off checks passing. It is not yet released, because the top's rehearsal of a
-metal-only change is open (section 1.4).
+offsets are those of 1.0. The release is commit 9eec93c. ``make signoff``
+ran from a clean clone of that commit (run signoff_04), rebuilt both levels
+from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with every
+project check and both hand-off checks passing. Both rehearsals of a
+metal-only change passed before the release (section 1.4).
 
 1.1 Changes
 -----------
@@ -26,7 +27,9 @@ The changes from 1.0 are listed below.
 
 - Spare cells at both levels, placed fixed beside the logic, with their
   flip-flops clocked, balanced and scanned (Ribes-CLA top floorplan,
-  section 11), and their lists in ``doc/spares``.
+  section 11), and their lists in ``doc/spares``. At the top each group of
+  registers is split by k-center, with five clusters on the count control
+  registers, and a cluster holds one gate of each kind and two ``buf_8``.
 - The balance stage of the top sets each partition pin from the
   partition's own tree, which the spare flops made about 0.25 ns longer at
   its latest registers. The clock windows are derived again (Ribes-CLA
@@ -34,7 +37,9 @@ The changes from 1.0 are listed below.
 - The top's pins are placed from Python, with ``rst_n`` and ``scan_en`` held
   where 1.0 placed them.
 - The metal-only ECO flow ``make eco-NAME`` and its trial changes
-  (Ribes-CLA integration notes, section 8).
+  (Ribes-CLA integration notes, section 8). The planner keeps each changed
+  net within a slew target from the slow library's tables, through a spare
+  ``buf_8`` where a driver cannot reach its loads.
 - GDS without time stamps, so that a rebuild gives the same digest.
 - The SRAM model checks the bank port rule, and ``make sram-slew`` reports
   the input slew at every SRAM pin.
@@ -42,7 +47,7 @@ The changes from 1.0 are listed below.
 1.2 Results against 1.0
 -----------------------
 
-The figures of the rebuild run signoff_03 are listed below against those of
+The figures of the release run signoff_04 are listed below against those of
 the 1.0 release run signoff_02.
 
 .. list-table::
@@ -50,93 +55,106 @@ the 1.0 release run signoff_02.
 
    * - Figure
      - 1.0 (signoff_02)
-     - 1.1 (signoff_03)
+     - 1.1 (signoff_04)
    * - Setup at ss, partition / top / flat
      - +0.420 / +0.443 / +0.474 ns
-     - +0.407 / +0.406 / +0.763 ns
+     - +0.407 / +0.346 / +0.723 ns
    * - Hold at ff, partition / top / flat
      - +0.101 / +0.122 / +0.122 ns
-     - +0.091 / +0.126 / +0.126 ns
+     - +0.091 / +0.133 / +0.133 ns
    * - Skew across both levels at ss
      - 0.442 ns
-     - 0.465 ns
+     - 0.407 ns
    * - Insertion delay at ss
      - 4.556 to 4.997 ns
-     - 4.535 to 5.001 ns
+     - 4.561 to 4.969 ns
    * - Partition clock pins at ss
      - 3.50 to 3.53 ns
-     - 3.339 to 3.356 ns
+     - 3.330 to 3.332 ns
    * - Read register margin beyond the check, worst bank at ff
      - 0.080 ns
-     - 0.080 ns
+     - 0.081 ns
    * - Clock slew at tt, top / partition
      - 122 / 111 ps
-     - 111 / 114 ps
+     - 121 / 114 ps
    * - IR drop at ss, partition / top
      - 0.006% / 0.197%
      - 0.007% / 0.196%
    * - Power at ss, a partition / the block
      - 3.19 / 130.8 mW
-     - 3.34 / 131.6 mW
-   * - Utilization as placed, partition / top
-     - 56.1% / 47.6%
-     - 57.2% / 47.7%
+     - 3.34 / 131.9 mW
+   * - Placed utilization (floorplan check: cells and macros over the
+       core), partition / top
+     - 54.5% / 46.7%
+     - 55.5% / 46.7%
    * - Scan chain lengths, top part / each partition
      - 4 x 833 / 4 x 423
-     - 4 x 849 or 850 / 4 x 431 or 432
+     - 4 x 854 / 4 x 431 or 432
    * - Placed cells without spares, partition / top / as placed
      - 13,861 / 20,235 / 75,679
-     - 13,929 / 20,166 / 75,882
+     - 13,929 / 20,338 / 76,054
    * - Spare cells and ties, partition / top / as placed
      - none
-     - 289 / 418 / 1,574
+     - 289 / 448 / 1,604
+
+The utilization of both releases is read by the floorplan check of commit
+9eec93c on each release's final DEFs, the 1.0 ones rebuilt by ``make
+release-1.0``.
 
 1.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
 GDS carries the writer's time stamps, so only its DEFs repeat. The 1.1
-digests are equal in the project's own build and in the clean clone of run
-signoff_03.
+digests are equal in the project's own build and in the clean clone of the
+release run signoff_04.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - 1.0 (commit f5077a8)
-     - 1.1 (commit 7763630)
+     - 1.1 (commit 9eec93c)
    * - ``cla_partition`` final DEF
      - ``3f8a4686c0ebab9033974ba9c5ad094c7980e396ce168dbb7ff6800594e81e92``
      - ``648ba4dd3f3d6b3607d8ba8913bb1efa745c202e0e561a62afe34335b0f46c53``
    * - ``cla_top`` final DEF
      - ``d357190967a787460e113855fc7d7713f7d552704735d905c2777b86e756faf6``
-     - ``32d5ba3095cb472e0503c485f4082fc44635c0196eaa3be547f6b9d9ee6bb5dd``
+     - ``e8e9aecd36c12b592fa3f582bc8d2b40bf6118e9820d4172ad70906cd8ac8f5c``
    * - ``cla_partition`` GDS
      - not repeatable
      - ``18294c0bd71c8c1ea9b3689a19c4d52a9c7a9d7c02f4faddf284e87fdbc0c208``
    * - ``cla_top`` GDS
      - not repeatable
-     - ``e567a2ddd8abdc17c20089633404fd1a50aec02b964a3f45099c10317f221f31``
+     - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
 
 1.4 Rehearsals and open items
 -----------------------------
 
-Two trial changes were made on the 1.1 routed databases, each in its own
-folder, and are not released. The partition's (run eco_02) needs one
-spare flip-flop and two gates and holds in all four instances. It passed a
-whole run at the partition level with the base layers, pins, outline and
-clock tree kept. On the released top database with the changed partition's
-views and GDS, whose DEF is the released one byte for byte, the whole run
-passed too. The top's
-rehearsal (run eco_01) stops in the ECO stage on the slew of its changed
-nets, whose spares stand 188 um from the changed register. The items below
-stay open.
+Trial changes were made on the 1.1 routed databases, each in its own
+folder, and are not released.
 
-- The top rehearsal, which needs the planner to drive long ECO nets through
-  spare buffers or a denser spare grid on the spine.
+- Top (runs eco_01 and eco_04): the stop rule counts only the pass of the
+  program's last entry, a combinational change in the count path. On the
+  first 1.1 top it stopped on the slew of its changed nets, whose spares
+  stood 188 um from the changed register (eco_01). With the k-center spare
+  plan and the planner's drive step it used three gates 11 to 15 um from
+  their cluster and one ``buf_8`` on a long input, and passed a whole run
+  with base layers, pins, outline and clock tree kept (eco_04).
+- Partition (runs eco_02 and eco_05): a new register and an AND gate on a
+  spare flop and two spare gates, in all four instances. It passed a whole
+  run at the partition level with base layers, pins, outline and clock tree
+  kept, and the top with the changed partition's views and GDS, its DEF the
+  released one byte for byte, passed too.
+- A change built to need 1,099 cells fails for want of spares (run eco_03).
+
+The items below stay open.
+
 - The skew rests on the ``clk1`` buffers and the balance's residual misses.
 - The SRAM macros have a typical-corner Liberty only, so every figure that
   rests on them is an estimate (Ribes-CLA integration notes, section 9).
+- Connecting a spare diode to a changed net that breaks an antenna rule is
+  not scripted; the ECO stage stops on such a net, and no trial needed one.
 
 1.5 Rebuilding 1.0
 ------------------
@@ -146,7 +164,7 @@ f5077a8 in a worktree under ``build/release_1_0`` with a build folder of its
 own and runs its ``make layouts``, which gives the 1.0 DEFs above byte for
 byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
 outline of both levels of this checkout to it with the sign-off's ``frozen``
-check.
+check (runs frozen_01 and frozen_02).
 
 2. Release 1.0
 ==============

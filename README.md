@@ -14,23 +14,24 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.1's rebuild run signoff_03,
-commit 7763630 (`make picture-final`): the four partitions along the north
-edge, the banks in two columns of four, and the spine between them.
+The picture is the routed top of release 1.1, commit 9eec93c, whose DEF is
+the one of the release run signoff_04 byte for byte (`make picture-final`):
+the four partitions along the north edge, the banks in two columns of four,
+and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.0 is released at commit f5077a8 ([release notes](doc/release_notes.rst)),
-signed off by `make signoff` from a clean clone of that commit (run
-signoff_02). Release 1.1 adds spare cells at both levels and a scripted
-metal-only ECO flow. It is built and signed off, but not yet released: of
-its two rehearsals, the partition's passed and the top's is open (runs
-eco_02 and eco_01). `make signoff`, run from a clean clone of commit
-7763630 (run signoff_03), rebuilt both levels to GDS and gave
-`SIGNOFF PASS` for `cla_partition` and `cla_top`, and every project check
-and both hand-off checks passed. The figures below come from that run
-unless a row names another. RTL freeze is declared at commit 8766284 (Ribes-CLA specification,
-section 9), and the RTL is unchanged since.
+Ribes-CLA 1.1 is released at commit 9eec93c ([release notes](doc/release_notes.rst)).
+It adds spare cells at both levels and a scripted metal-only ECO flow to
+release 1.0 (commit f5077a8, run signoff_02). `make signoff`, run from a
+clean clone of commit 9eec93c (run signoff_04), rebuilt both levels to GDS
+and gave `SIGNOFF PASS` for `cla_partition` and `cla_top`, and every
+project check and both hand-off checks passed. Both rehearsals of a
+metal-only change passed their whole sign-off runs before the release: the
+top's count-path change (run eco_04) and the partition's new register
+(runs eco_02 and eco_05). The figures below come from signoff_04 unless a
+row names another. RTL freeze is declared at commit 8766284 (Ribes-CLA
+specification, section 9), and the RTL is unchanged since.
 
 ## Targets and results
 
@@ -39,32 +40,32 @@ and the run that measured it.
 
 | Target | Specification | 1.1 measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.406 ns; flat +0.763 ns | signoff_03 |
-| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.126 ns; flat +0.126 ns | signoff_03 |
-| Shift bus across partitions | one cycle, window to result register | setup +4.161 ns, hold +0.804 ns (flat, worst pair) | signoff_03 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_03 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_03 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond (bank 1, ff), shared tree credited | signoff_03 |
-| Insertion delay | at most 6.0 ns across both levels | 4.535 to 5.001 ns at ss | signoff_03 |
-| Skew | at most 0.7 ns; aim 0.55 ns | 0.465 ns at ss | signoff_03 |
-| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_03 |
-| Clock slew at tt | at most 150 ps | 111 ps | signoff_03 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | signoff_03 |
-| Power at ss | | 3.34 mW a partition; 131.6 mW for the block | signoff_03 |
-| Pins, pin order and outline | as released in 1.0 | equal at both levels (sign-off `frozen`) | frozen_01 |
-| Partition channels | at most 30 um | 20.24 um | signoff_03 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_03 |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,166 top; 75,882 placed, besides 1,574 spare cells | signoff_03 (`make placed-cells`) |
-| Spare cells | about 2% of each level | 289 a partition; 418 top; reach 96.6 and 483.9 um | signoff_03 (`make spare-lists`) |
-| DRC and LVS | clean | clean at both levels, the top with the partitions and SRAMs as checked black boxes | signoff_03 |
-| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | signoff_03 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top | signoff_03 |
-| Scan chains | four chains, every flop | 4 x 2,573 to 2,578 flops (849 or 850 at the top, 431 or 432 in each partition), shift simulation passes | signoff_03 |
-| Hand-off constraints | time as sign-off within 5 ps | within 0.5 ps at every mode and corner | signoff_03 |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.346 ns; flat +0.723 ns | signoff_04 |
+| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.133 ns; flat +0.133 ns | signoff_04 |
+| Shift bus across partitions | one cycle, window to result register | setup +4.145 ns, hold +0.808 ns (flat, worst pair) | signoff_04 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_04 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_04 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.081 ns beyond (banks 1, 3, 5 and 7, ff), shared tree credited | signoff_04 |
+| Insertion delay | at most 6.0 ns across both levels | 4.561 to 4.969 ns at ss | signoff_04 |
+| Skew | at most 0.7 ns; aim 0.55 ns | 0.407 ns at ss | signoff_04 |
+| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_04 |
+| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition | signoff_04 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | signoff_04 |
+| Power at ss | | 3.34 mW a partition; 131.9 mW for the block | signoff_04 |
+| Pins, pin order and outline | as released in 1.0 | equal at both levels (sign-off `frozen`) | frozen_02 |
+| Partition channels | at most 30 um | 20.24 um | signoff_04 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_04 |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,338 top; 76,054 placed, besides 1,604 spare cells | signoff_04 (`make placed-cells`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top (2.2%); reach 96.6 and 482.9 um | signoff_04 (`make spare-lists`) |
+| DRC and LVS | clean | clean at both levels, the top with the partitions and SRAMs as checked black boxes | signoff_04 |
+| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | signoff_04 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_04 |
+| Scan chains | four chains, every flop | 4 x 2,578 or 2,582 flops (854 at the top, 431 or 432 in each partition), shift simulation passes | signoff_04 |
+| Hand-off constraints | time as sign-off within 5 ps | within 0.4 ps at every mode and corner | signoff_04 |
 
 The deliverable reports, the insertion delay of each partition and the read
 latency of each bank, stand in runs/signoff_02_release.rst for 1.0 and
-runs/signoff_03_rebuild.rst for 1.1, and the clock figures of 1.0 at every
+runs/signoff_04_release.rst for 1.1, and the clock figures of 1.0 at every
 corner in the integration notes, section 2.
 
 Figures that rest on the SRAM macros (their paths, the `clk1` pins, power,
@@ -85,31 +86,33 @@ Closed:
   routing, the clock balance on extracted wires, the ECO stage and GDS of
   both levels, with the top's pins placed from Python.
 - Spare cells (Ribes-CLA top floorplan, section 11): 17 clusters of 17
-  cells in the partition and 22 of 19 at the top, fixed, scanned and
-  clocked before any fix uses them, listed in `doc/spares` by `make
-  spare-lists` (runs partition_12 and top_14).
+  cells in the partition and 28 of 16 at the top, placed at the top by
+  k-center with five clusters on the count control registers, fixed,
+  scanned and clocked before any fix uses them, listed in `doc/spares` by
+  `make spare-lists` (runs partition_12 and top_15).
 - Pins, pin order and outline of both levels equal to 1.0 by the sign-off's
   `frozen` check against 1.0 rebuilt from its commit (`make frozen-1.0`,
-  run frozen_01).
+  runs frozen_01 and frozen_02).
 - The metal-only ECO flow in Python (`make eco-NAME`, integration notes,
-  section 8). The partition rehearsal passed its whole run with base
-  layers, pins, outline and clock tree kept, and so did the released top
-  with the changed partition's views and GDS (run eco_02).
-  A change built to need 1,099 cells failed for want of spares (run
-  eco_03).
+  section 8), whose planner keeps changed nets within a slew target through
+  spare buffers. The top rehearsal, a combinational change in the count
+  path, passed its whole run with base layers, pins, outline and clock tree
+  kept (run eco_04), after it had failed for drive on the first 1.1 spare
+  plan (run eco_01). The partition rehearsal passed its whole run the same
+  way, and so did the released top with the changed partition's views and
+  GDS (runs eco_02 and eco_05). A change built to need 1,099 cells failed
+  for want of spares (run eco_03).
 - The clock windows derived again from the 1.1 partition tree
   (specification, section 6.3).
 - GDS streamed without time stamps: the clean clone's DEFs and GDS equal the
-  project's own build byte for byte (run signoff_03).
+  project's own build byte for byte (run signoff_04).
 - Hand-off: `make handoff`, `make check-handoff-sdc` and `make
   check-handoff`.
+- Release 1.1: `make signoff` from a clean clone of the release commit (run
+  signoff_04), release notes, integration notes and picture.
 
 Open:
 
-- The top rehearsal (run eco_01) stops in the ECO stage on the slew check:
-  its cone reads registers up to 600 um apart, the nearest spares stand
-  188 um from the changed register, and the planner puts no spare buffer
-  on a long net. 1.1 is not released until it passes.
 - Mutant survivors: top 0 and partition 4 are equivalent at the ports the
   bench can see and stand with written arguments (specification, section 8),
   as do top 10 and 93. `signoff/pending` is empty.
@@ -120,6 +123,14 @@ Open:
   latest registers. The top's partition pins come earlier to match.
 - The top places more standard cells than the estimate (repeaters, slew and
   hold buffers across a die of 2.45 x 3.08 mm).
+- Connecting a spare diode to a changed net that breaks an antenna rule is
+  not scripted: the ECO stage stops on such a net, and no trial needed one.
+- The top's spare reach over all registers is 482.9 um, set by registers
+  beside the banks and the reset synchronizer; a fix there reads spares
+  through a `buf_8`, and none has been rehearsed.
+- In the clean clone the sign-off's lock check had no lock to compare with
+  and was not applicable; it passed in the project's own checkout (runs
+  eco_04 and eco_05).
 
 ## Using the repository
 
