@@ -196,8 +196,11 @@ placed-cells:
 # ----------------------------------------------------------------------------
 # SRAM input slew
 # ----------------------------------------------------------------------------
-# The worst slew at each bank's address, mask, select and data pins at every
-# corner, on the sign-off parasitics, against the SDC's limit.
+# The slew at each bank's address, data and select pins at every corner, on
+# the sign-off parasitics, against the limit that the SDC gives them at that
+# corner (0.04 ns at tt and ff, 0.06 ns at ss); a pin over it fails. The tied
+# mask and the clock pins are reported, and so are the worst setup and hold
+# slacks at the held pins.
 SRAM_SLEW_OUT := $(CHECKS_OUT)/sram_slew
 
 .PHONY: sram-slew
@@ -222,6 +225,7 @@ sram-slew:
 	    CHECK_TOP_SPEF=$$top CHECK_PARTITION_SPEF=$$partition CHECK_SDC=constraints/cla_top.$$mode.sdc \
 	        $(CHECK_STA) scripts/sram_slew.tcl > $$log 2>&1 || status=1; \
 	    $(call CHECK_VERDICTS,$$log); \
+	    grep -h '^INFO ' $$log; \
 	done > $(SRAM_SLEW_OUT)/summary.rpt; \
 	cat $(SRAM_SLEW_OUT)/summary.rpt; \
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(SRAM_SLEW_OUT)/summary.rpt; then \

@@ -12,6 +12,8 @@ import subprocess
 import sys
 
 SESSION_SECONDS = 1800
+# Figures of the flow's SDC that the hand-off SDC must carry unchanged
+REQUIRED_LIMITS = ("sram_pin_slew", "sram_pins")
 
 
 def session(args, mode, corner, role, sdc):
@@ -43,13 +45,17 @@ def session(args, mode, corner, role, sdc):
         return None, f"no result (see {log})"
 
     found = {}
+    limits = {}
     for line in open(result):
         worst = re.match(r"^worst setup (\S+) hold (\S+)$", line)
         port = re.match(r"^port (\S+) setup (\S+) hold (\S+)$", line)
+        limit = re.match(r"^limit (\S+) (.+)$", line)
         if worst:
             found["worst"] = worst.groups()
         elif port:
             found[port.group(1)] = port.groups()[1:]
+        elif limit:
+            limits[limit.group(1)] = limit.group(2).strip()
         else:
             return None, f"cannot read {result}: {line.strip()}"
     if "worst" not in found:
@@ -57,7 +63,7 @@ def session(args, mode, corner, role, sdc):
 
     # The hand-off session may give no warning that the flow's does not.
     warnings = {re.sub(r"\s+", " ", line.strip()) for line in text.splitlines() if line.startswith("Warning")}
-    return (found, warnings), None
+    return (found, warnings, limits), None
 
 
 def gap(first, second):
@@ -101,10 +107,18 @@ def main():
             if error:
                 failures.append(f"{mode} {corner} with {handoff_sdc}: {error}")
                 continue
-            (flow, flow_warnings), (handoff, handoff_warnings) = flow, handoff
+            (flow, flow_warnings, flow_limits), (handoff, handoff_warnings, handoff_limits) = flow, handoff
 
             problems = [f"{handoff_sdc} gives the warning: {line}"
                         for line in sorted(handoff_warnings - flow_warnings)]
+            # The SRAM pin limits, which no timer holds on a pin, must stand in
+            # both files with equal figures.
+            for name in REQUIRED_LIMITS:
+                if name not in flow_limits:
+                    problems.append(f"{flow_sdc} sets no {name}")
+                elif flow_limits[name] != handoff_limits.get(name):
+                    problems.append(f"{name} is {handoff_limits.get(name, 'not set')} in {handoff_sdc}, "
+                                    f"{flow_limits[name]} in {flow_sdc}")
             if set(flow) != set(handoff):
                 problems.append(f"the ports differ: {sorted(set(flow) ^ set(handoff))[:5]}")
 

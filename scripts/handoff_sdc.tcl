@@ -120,6 +120,17 @@ foreach line [expand $::env(HANDOFF_SDC)] {
         continue
     }
 
+    # A figure that the SDC takes from the loaded libraries is written out as
+    # its value at this corner.
+    if {[regexp {^\s*set\s+(\w+)\s+\[.*\[get_libs\s} $line -> variable]} {
+        if {![info exists ::$variable] || ![string is double -strict [set ::$variable]]} {
+            error "handoff_sdc.tcl: $variable has no figure at $corner: $line"
+        }
+        lappend lines {*}[comment "The value of $variable at $corner, which the flow's SDC takes from\
+            the loaded cell library."] "set $variable [set ::$variable]"
+        continue
+    }
+
     # Anything else that leans on the kit cannot be written out.
     if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival|\{\*\}} $line]} {
         error "handoff_sdc.tcl: cannot resolve $line"

@@ -37,6 +37,14 @@ foreach port [lsort -dictionary $ports] {
         [ns [get_property $object slack_max]] [ns [get_property $object slack_min]]]
 }
 
+# The figures that the SDC gives the SRAM pins, which the timer holds on no
+# pin, are compared as they stand.
+foreach variable {sram_pin_slew sram_pins} {
+    if {[info exists ::$variable]} {
+        lappend lines "limit $variable [set ::$variable]"
+    }
+}
+
 set channel [open $::env(HANDOFF_RESULT) w]
 puts $channel [join $lines \n]
 close $channel
