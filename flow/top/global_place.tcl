@@ -89,6 +89,13 @@ foreach macro [$block getInsts] {
 puts "place: $read_count read registers set beside their dout1 pins"
 
 # ----------------------------------------------------------------------------
+# SRAM pin drivers
+# ----------------------------------------------------------------------------
+# A buffer beside every switching address, data and select pin, fixed before
+# the logic is placed, so that the placer draws each pin's source to it.
+source flow/top/sram_drivers.tcl
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY)

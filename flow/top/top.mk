@@ -96,11 +96,12 @@ floorplan-top: synth-top
 gpl-top: floorplan-top
 	@$(STAGE) --name global_place --folder $(TOP_OUT) $(TOP_LAYOUT) \
 	    $(addprefix --input ,$(TOP_OUT)/2_floorplan.odb $(TOP_OUT)/floorplan_plan.tcl) \
-	    $(addprefix --input ,flow/top/global_place.tcl flow/top/scan_stitch.tcl flow/scripts/spares.tcl) \
+	    $(addprefix --input ,flow/top/global_place.tcl flow/top/sram_drivers.tcl flow/top/scan_stitch.tcl flow/scripts/spares.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/2_floorplan.odb \
 	    --set PLACE_DENSITY=$(TOP_DENSITY) \
 	    --output $(TOP_OUT)/3_global_place.odb \
 	    --output $(TOP_OUT)/spares_plan.json \
+	    --output $(TOP_OUT)/sram_drivers.rpt \
 	    --output $(TOP_OUT)/3_global_place.def \
 	    --run "$(PNR) flow/top/global_place.tcl"
 
