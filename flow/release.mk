@@ -3,39 +3,47 @@
 # Earlier releases rebuilt and compared with this one
 # ============================================================================
 
-RELEASE_1_0     := f5077a8
-RELEASE_1_0_DIR := $(BUILD)/release_1_0
-FROZEN_LEVELS   := cla_partition cla_top
+# Each release by its commit, and the sign-off configurations that compare
+# this build with it
+RELEASES           := 1.0 1.1
+RELEASE_COMMIT_1.0 := f5077a8
+RELEASE_COMMIT_1.1 := 9eec93c
+FROZEN_CONFIG_1.0  := frozen
+FROZEN_CONFIG_1.1  := frozen_1_1
+FROZEN_LEVELS      := cla_partition cla_top
 
-.PHONY: release-1.0 frozen-1.0
+# Worktree and build folder of release $(1)
+RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
+
+.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix frozen-,$(RELEASES))
 
 # ----------------------------------------------------------------------------
-# Release 1.0
+# Earlier releases
 # ----------------------------------------------------------------------------
-# No routed database is committed, so 1.0 is rebuilt from its commit in a
-# worktree whose build folder is its own.
-release-1.0:
-	@mkdir -p $(RELEASE_1_0_DIR)/build
-	@if [ ! -e $(RELEASE_1_0_DIR)/src/.git ]; then \
+# No routed database is committed, so a release is rebuilt from its commit in
+# a worktree whose build folder is its own.
+$(addprefix release-,$(RELEASES)): release-%:
+	@mkdir -p $(call RELEASE_DIR,$*)/build
+	@if [ ! -e $(call RELEASE_DIR,$*)/src/.git ]; then \
 	    git worktree prune; \
-	    git worktree add --detach $(RELEASE_1_0_DIR)/src $(RELEASE_1_0); \
+	    git worktree add --detach $(call RELEASE_DIR,$*)/src $(RELEASE_COMMIT_$*); \
 	fi
-	@test "$$(git -C $(RELEASE_1_0_DIR)/src rev-parse --short=7 HEAD)" = "$(RELEASE_1_0)"
-	ln -sfn $(abspath $(RELEASE_1_0_DIR))/build $(RELEASE_1_0_DIR)/src/build
-	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/src layouts
+	@test "$$(git -C $(call RELEASE_DIR,$*)/src rev-parse --short=7 HEAD)" = "$(RELEASE_COMMIT_$*)"
+	ln -sfn $(abspath $(call RELEASE_DIR,$*))/build $(call RELEASE_DIR,$*)/src/build
+	$(MAKE) --no-print-directory -C $(call RELEASE_DIR,$*)/src layouts
 
 # ----------------------------------------------------------------------------
-# Pins, pin order and outline against 1.0
+# Pins, pin order and outline against an earlier release
 # ----------------------------------------------------------------------------
-frozen-1.0: release-1.0 layouts
+$(addprefix frozen-,$(RELEASES)): frozen-%: release-% layouts
 	@status=0; \
 	for level in $(FROZEN_LEVELS); do \
-	    out=$(BUILD)/signoff_frozen/$$level; \
-	    log=$(BUILD)/signoff_frozen/$$level.log; \
+	    out=$(BUILD)/signoff_frozen_$(subst .,_,$*)/$$level; \
+	    log=$(BUILD)/signoff_frozen_$(subst .,_,$*)/$$level.log; \
 	    mkdir -p $$out; \
-	    $(SIGNOFF_CMD) signoff/$$level.frozen.toml --only frozen --out $$out > $$log 2>&1 || status=1; \
+	    $(SIGNOFF_CMD) signoff/$$level.$(FROZEN_CONFIG_$*).toml --only frozen --out $$out > $$log 2>&1 || status=1; \
 	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["frozen"]["status"])' $$out/report.json 2>/dev/null || echo none); \
-	    echo "$$level: frozen against 1.0 $$verdict (log $$log)"; \
+	    echo "$$level: frozen against $* $$verdict (log $$log)"; \
 	    [ "$$verdict" = "pass" ] || status=1; \
 	done; \
 	exit $$status
