@@ -1,31 +1,37 @@
 # ============================================================================
 # sram_drivers.tcl
-# A buffer beside every switching SRAM input pin, fixed before global placement
+# Two-stage drivers at every switching SRAM input pin, fixed before placement
 # ============================================================================
 
-# Each address, data and select pin of every bank gets a buffer of its own,
-# placed on the free site nearest the pin just outside the bank's halo, so
-# that the pin's wire is a few um long and its slew stays within the macro's
-# characterized range (floorplan document, section 12). The pins are found by
-# query on the macro instances. A pin tied by a tie cell switches never and
-# keeps its tie. The buffers and their output nets carry dont_touch and the
-# buffers stay FIRM, so that no later repair resizes, removes or moves them,
-# and no repair buffer comes between a driver and its pin.
+# Each address, data and select pin of every bank gets a driver of its own:
+# a clkinv_8 on the free site nearest the pin just outside the bank's halo,
+# fed by a bufinv_8 on the free site nearest that inverter. The macro counts
+# slew from 10% to 90% and the cells from 20% to 80%, so its 0.04 ns is
+# 0.03 ns in the cells' terms; the clkinv_8 gives that at tt only from an
+# input slew below about 0.08 ns, and the bufinv_8, whose output does not
+# follow its own input slew, gives it that whatever comes from the logic
+# (floorplan document, section 12). The pins are found by query on the macro
+# instances. A pin tied by a tie cell switches never and keeps its tie. The
+# cells and their two nets carry dont_touch and the cells stay FIRM, so that
+# no later repair resizes, removes or moves them, and no repair buffer comes
+# between a driver and its pin.
 
-set drv_master_name sky130_fd_sc_hd__buf_8
+set drv_final_name sky130_fd_sc_hd__clkinv_8
+set drv_first_name sky130_fd_sc_hd__bufinv_8
 set drv_classes {addr0 addr1 din0 csb0 csb1 web0}
-# Rows searched on each side of the pin, and the weight of one um across rows
+# Rows searched on each side of a target, and the weight of one um across rows
 set drv_row_span 12
 set drv_row_weight 2.0
 
 set drv_block [ord::get_db_block]
 set drv_micron [$drv_block getDbUnitsPerMicron]
-set drv_master [[ord::get_db] findMaster $drv_master_name]
-if {$drv_master eq "NULL"} {
-    error "sram drivers: no master $drv_master_name"
+foreach role {final first} {
+    set drv_master($role) [[ord::get_db] findMaster [set drv_${role}_name]]
+    if {$drv_master($role) eq "NULL"} {
+        error "sram drivers: no master [set drv_${role}_name]"
+    }
 }
-set drv_width [$drv_master getWidth]
-set drv_height [$drv_master getHeight]
+set drv_height [$drv_master(final) getHeight]
 
 # ----------------------------------------------------------------------------
 # Free sites
@@ -149,83 +155,124 @@ if {$drv_macros != 8} {
 }
 
 # ----------------------------------------------------------------------------
-# Buffers
+# Drivers
 # ----------------------------------------------------------------------------
-set drv_count 0
-set drv_worst 0.0
-set drv_report {}
-foreach drv_entry $drv_pins {
-    lassign $drv_entry bank macro iterm pin_name
-    set pin_box [$iterm getBBox]
-    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-    # The free site nearest the pin, counting rows away from it double
+# The free site nearest the point (x, y) for a cell of the given width,
+# counting rows away from it double, taken at once; {row x} or an error
+proc drv_take_site {width x y what} {
     set best ""
     set best_cost 1e30
-    set near [lsearch -integer -bisect $drv_row_ys $py]
-    set from [expr {max(0, $near - $drv_row_span)}]
-    set to [expr {min([llength $drv_row_ys] - 1, $near + $drv_row_span)}]
-    set candidates {}
-    foreach row_y [lrange $drv_row_ys $from $to] {
-        lappend candidates {*}[dict get $drv_rows_at $row_y]
-    }
-    foreach r $candidates {
-        set row_y [lindex $drv_rows $r 1]
-        set x [drv_free_site $r $drv_width $px]
-        if {$x < 0} {
-            continue
-        }
-        set dy [expr {abs($row_y + $drv_height / 2.0 - $py)}]
-        set cost [expr {abs($x + $drv_width / 2.0 - $px) + $drv_row_weight * $dy}]
-        if {$cost < $best_cost} {
-            set best [list $r $x]
-            set best_cost $cost
+    set near [lsearch -integer -bisect $::drv_row_ys $y]
+    set from [expr {max(0, $near - $::drv_row_span)}]
+    set to [expr {min([llength $::drv_row_ys] - 1, $near + $::drv_row_span)}]
+    foreach row_y [lrange $::drv_row_ys $from $to] {
+        foreach r [dict get $::drv_rows_at $row_y] {
+            set site_x [drv_free_site $r $width $x]
+            if {$site_x < 0} {
+                continue
+            }
+            set dy [expr {abs($row_y + $::drv_height / 2.0 - $y)}]
+            set cost [expr {abs($site_x + $width / 2.0 - $x) + $::drv_row_weight * $dy}]
+            if {$cost < $best_cost} {
+                set best [list $r $site_x]
+                set best_cost $cost
+            }
         }
     }
     if {$best eq ""} {
-        error "sram drivers: no free site near [$macro getName]/$pin_name"
+        error "sram drivers: no free site near $what"
     }
-    lassign $best r x
-    lassign [lindex $drv_rows $r] row_x row_y site_width site_height row_end orient
-    dict lappend drv_taken $r [list $x [expr {$x + $drv_width}]]
+    lassign $best r site_x
+    dict lappend ::drv_taken $r [list $site_x [expr {$site_x + $width}]]
+    return $best
+}
 
-    # Buffer and its net in front of the pin
-    regsub -all {[\[\]]} $pin_name _ pin_tag
-    set pin_tag [string trimright $pin_tag _]
-    set name "sram_drv_${bank}_$pin_tag"
-    set old_net [$iterm getNet]
-    set new_net [odb::dbNet_create $drv_block $name]
-    set buffer [odb::dbInst_create $drv_block $drv_master $name]
+# A cell of the role's master at a taken site, FIRM; dont_touch comes once
+# it is connected
+proc drv_place {role name site} {
+    lassign $site r x
+    lassign [lindex $::drv_rows $r] row_x row_y site_width site_height row_end orient
+    set inst [odb::dbInst_create $::drv_block $::drv_master($role) $name]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
+proc drv_center {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc drv_um {distance} {
+    format %.2f [expr {$distance / double($::drv_micron)}]
+}
+
+# Every final inverter first, so that each takes the site nearest its pin,
+# then each first stage beside its inverter.
+set drv_final_width [$drv_master(final) getWidth]
+set drv_first_width [$drv_master(first) getWidth]
+set drv_placed {}
+foreach drv_entry $drv_pins {
+    lassign $drv_entry bank macro iterm pin_name
+    lassign [drv_center $iterm] drv_px drv_py
+    regsub -all {[\[\]]} $pin_name _ drv_tag
+    set drv_tag "${bank}_[string trimright $drv_tag _]"
+    set drv_final [drv_place final sram_drv_$drv_tag \
+        [drv_take_site $drv_final_width $drv_px $drv_py "[$macro getName]/$pin_name"]]
+    lappend drv_placed [list $drv_entry $drv_tag $drv_final]
+}
+set drv_report {}
+set drv_worst_final 0
+set drv_worst_first 0
+foreach drv_item $drv_placed {
+    lassign $drv_item drv_entry drv_tag drv_final
+    lassign $drv_entry bank macro iterm pin_name
+    lassign [drv_center [$drv_final findITerm A]] drv_ax drv_ay
+    set drv_first [drv_place first sram_pre_$drv_tag \
+        [drv_take_site $drv_first_width $drv_ax $drv_ay "sram_drv_$drv_tag"]]
+
+    # Nets: logic to the first stage, first stage to the inverter, inverter to
+    # the pin. A net may not share its name with a cell in the written
+    # netlist.
+    set drv_logic [$iterm getNet]
+    set drv_middle [odb::dbNet_create $drv_block sram_mid_$drv_tag]
+    set drv_pin_net [odb::dbNet_create $drv_block sram_pin_$drv_tag]
     $iterm disconnect
-    $iterm connect $new_net
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm X] connect $new_net
-    $buffer setOrient $orient
-    $buffer setLocation $x $row_y
-    $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
-    $new_net setDoNotTouch 1
+    $iterm connect $drv_pin_net
+    [$drv_first findITerm A] connect $drv_logic
+    [$drv_first findITerm Y] connect $drv_middle
+    [$drv_final findITerm A] connect $drv_middle
+    [$drv_final findITerm Y] connect $drv_pin_net
+    foreach object [list $drv_first $drv_final $drv_middle $drv_pin_net] {
+        $object setDoNotTouch 1
+    }
 
-    set box [$buffer getBBox]
-    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($drv_micron)}]
-    set drv_worst [expr {max($drv_worst, $distance)}]
-    lappend drv_report [format "%-34s %-12s %8.2f %8.2f %7.2f" $name $pin_name \
-        [expr {$x / double($drv_micron)}] [expr {$row_y / double($drv_micron)}] $distance]
-    incr drv_count
+    lassign [drv_center $iterm] drv_px drv_py
+    lassign [drv_center [$drv_final findITerm Y]] drv_yx drv_yy
+    lassign [drv_center [$drv_first findITerm Y]] drv_fx drv_fy
+    set drv_to_pin [expr {abs($drv_yx - $drv_px) + abs($drv_yy - $drv_py)}]
+    set drv_to_final [expr {abs($drv_fx - $drv_ax) + abs($drv_fy - $drv_ay)}]
+    set drv_worst_final [expr {max($drv_worst_final, $drv_to_pin)}]
+    set drv_worst_first [expr {max($drv_worst_first, $drv_to_final)}]
+    lappend drv_report [format "%-30s %-12s %9s %9s %7s %7s" sram_drv_$drv_tag $pin_name \
+        [drv_um [lindex [$drv_final getLocation] 0]] [drv_um [lindex [$drv_final getLocation] 1]] \
+        [drv_um $drv_to_pin] [drv_um $drv_to_final]]
 }
 global_connect
 
-puts "sram drivers: $drv_count [string map {sky130_fd_sc_hd__ {}} $drv_master_name] at the pins of $drv_macros banks,\
-    [llength $drv_tied] tied pins left to their ties, worst centre distance [format %.2f $drv_worst] um"
+set drv_count [llength $drv_placed]
+puts "sram drivers: $drv_count pins of $drv_macros banks driven by bufinv_8 and clkinv_8,\
+    [llength $drv_tied] tied pins left to their ties; output pin to SRAM pin at most [drv_um $drv_worst_final] um,\
+    first stage to inverter at most [drv_um $drv_worst_first] um"
 set stream [open $::env(FLOW_OUT)/sram_drivers.rpt w]
-puts $stream "# Buffers at the SRAM input pins, written by flow/top/sram_drivers.tcl"
-puts $stream [format "# %-32s %-12s %8s %8s %7s" buffer pin "x (um)" "y (um)" "to pin"]
+puts $stream "# Drivers at the SRAM input pins, written by flow/top/sram_drivers.tcl: the inverter"
+puts $stream "# sram_drv_* (clkinv_8) at each pin, fed by sram_pre_* (bufinv_8); distances in um, pin to pin"
+puts $stream [format "# %-28s %-12s %9s %9s %7s %7s" inverter pin "x (um)" "y (um)" "to pin" "to pre"]
 puts $stream [join $drv_report \n]
 puts $stream "# tied: [join $drv_tied { }]"
 close $stream
 
 # The names above stay out of the scripts that follow.
 unset -nocomplain inst box x1 y1 x2 y2 inst_halo row row_x row_y site r spans obstacle blockage macro bank \
-    iterm pin_name class net pin_box px py best best_cost near from to candidates x dy cost site_width \
-    site_height row_end orient pin_tag name old_net new_net buffer distance stream drv_entry
+    iterm pin_name class net stream object
