@@ -37,12 +37,22 @@ proc pin_slew {pin} {
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
+# The pin's slack in ns, as the property gives it, or empty where no path
+# is constrained
 proc pin_slack {pin side} {
     set slack [get_property $pin slack_$side]
-    if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
+    if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e6} {
         return ""
     }
-    sta::time_sta_ui $slack
+    return $slack
+}
+
+# A figure in ns, or a dash or word where there is none
+proc figure {value {none -}} {
+    if {$value eq ""} {
+        return $none
+    }
+    format %.3f $value
 }
 
 set report [open $out/sram_slew.rpt w]
@@ -123,7 +133,7 @@ foreach macro $macros {
         }
         puts $report [format "%-10s %-8s %5d %10.3f %7s %6s %9s %9s  %s" $bank $class [llength $pins] $worst \
             [expr {$is_held ? $limit : "-"}] [expr {$is_held ? $over : "-"}] \
-            [expr {$setup eq "" ? "-" : [format %.3f $setup]}] [expr {$hold eq "" ? "-" : [format %.3f $hold]}] $worst_pin]
+            [figure $setup] [figure $hold] $worst_pin]
     }
 }
 puts $report ""
@@ -132,8 +142,7 @@ foreach class [dict keys $classes] {
     puts $report [format "%-8s %.3f ns  %s" $class $class_worst($class) $class_pin($class)]
 }
 puts $report [format "# worst setup slack at the held pins %s ns, worst hold slack %s ns" \
-    [expr {$worst_setup eq "" ? "none" : [format %.3f $worst_setup]}] \
-    [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}]]
+    [figure $worst_setup none] [figure $worst_hold none]]
 if {[llength $over_pins]} {
     puts $report ""
     puts $report "# Pins over $limit ns"
@@ -146,7 +155,7 @@ foreach class [dict keys $classes] {
 }
 verdict [expr {$measured == 8 * 53}] "$mode $corner: $measured held SRAM input pins measured (8 banks of 53)"
 verdict [expr {$worst_setup ne "" && $worst_hold ne ""}] \
-    "$mode $corner: SRAM input pins timed, worst setup slack [expr {$worst_setup eq "" ? "none" : [format %.3f $worst_setup]}] ns, worst hold slack [expr {$worst_hold eq "" ? "none" : [format %.3f $worst_hold]}] ns"
+    "$mode $corner: SRAM input pins timed, worst setup slack [figure $worst_setup none] ns, worst hold slack [figure $worst_hold none] ns"
 verdict [expr {![llength $over_pins]}] \
     "$mode $corner: worst SRAM input slew [format %.3f $worst_held] ns at $worst_held_pin, [llength $over_pins] pins over the limit of $limit ns"
 if {[failed]} {
