@@ -10,7 +10,14 @@ RELEASE_COMMIT_1.0 := f5077a8
 RELEASE_COMMIT_1.1 := 9eec93c
 FROZEN_CONFIG_1.0  := frozen
 FROZEN_CONFIG_1.1  := frozen_1_1
-FROZEN_LEVELS      := cla_partition cla_top
+
+# Levels compared by the sign-off's frozen check, and levels whose DEF and
+# GDS must equal the release's byte for byte. The partition of 1.2 is that of
+# 1.1, and the frozen check refuses a layout equal to its start.
+FROZEN_LEVELS_1.0  := cla_partition cla_top
+FROZEN_LEVELS_1.1  := cla_top
+EQUAL_LEVELS_1.0   :=
+EQUAL_LEVELS_1.1   := cla_partition
 
 # Worktree and build folder of release $(1)
 RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
@@ -37,7 +44,16 @@ $(addprefix release-,$(RELEASES)): release-%:
 # ----------------------------------------------------------------------------
 $(addprefix frozen-,$(RELEASES)): frozen-%: release-% layouts
 	@status=0; \
-	for level in $(FROZEN_LEVELS); do \
+	for level in $(EQUAL_LEVELS_$*); do \
+	    for file in final.def final.gds; do \
+	        if cmp -s $(BUILD)/$$level/$$file $(call RELEASE_DIR,$*)/build/$$level/$$file; then \
+	            echo "$$level: $$file equal to $* byte for byte"; \
+	        else \
+	            echo "$$level: $$file differs from $* (or is missing)"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	for level in $(FROZEN_LEVELS_$*); do \
 	    out=$(BUILD)/signoff_frozen_$(subst .,_,$*)/$$level; \
 	    log=$(BUILD)/signoff_frozen_$(subst .,_,$*)/$$level.log; \
 	    mkdir -p $$out; \
