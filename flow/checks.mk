@@ -193,6 +193,20 @@ placed-cells:
 	@python3 scripts/placed_cells.py --partition $(CHECK_PARTITION_DEF) --top $(CHECK_TOP_DEF) \
 	    | tee $(CHECKS_OUT)/placed_cells.rpt
 
+# The top's placed cells by origin, from its final DEF and the DEF of each
+# stage (floorplan document, section 3)
+TOP_STAGE_DEFS := floorplan=2_floorplan.def global_place=3_global_place.def place=3_place.def \
+                  cts=4_cts.def route=5_route.def balance=5_1_balance.def eco=final.def
+
+.PHONY: cell-origin
+cell-origin:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/cell_origin.py --def $(CHECK_TOP_DEF) --synth $(TOP_OUT)/synth.v \
+	    $(foreach stage,$(TOP_STAGE_DEFS),--stage $(firstword $(subst =, ,$(stage)))=$(TOP_OUT)/$(lastword $(subst =, ,$(stage)))) \
+	    --block $(SRAM) --block $(PARTITION) --label $(CHECK_TOP_DEF) \
+	    > $(CHECKS_OUT)/cell_origin.rpt
+	@cat $(CHECKS_OUT)/cell_origin.rpt
+
 # ----------------------------------------------------------------------------
 # SRAM input slew
 # ----------------------------------------------------------------------------

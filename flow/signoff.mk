@@ -49,7 +49,7 @@ signoff-levels:
 # runs even after a failure.
 signoff: layouts
 	@status=0; \
-	for target in signoff-levels checks check-floorplan-final placed-cells spare-lists check-handoff-sdc check-handoff; do \
+	for target in signoff-levels checks check-floorplan-final placed-cells cell-origin spare-lists check-handoff-sdc check-handoff; do \
 	    $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \

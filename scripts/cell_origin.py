@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# ============================================================================
+# cell_origin.py
+# Placed cells of a routed DEF, by where they came from
+# ============================================================================
+"""Counts the standard cells of a routed DEF by their origin.
+
+A cell whose name is in the synthesized netlist is synthesized (its scan
+twin keeps the name). Every other cell is told by the name that the step
+which made it gives it. The stage DEFs, when given, show at which stage each
+kind first appears. Fill, tap and decap cells are counted apart, and so are
+the blocks. A cell that no rule names fails the script, so that a new kind
+of cell cannot go uncounted."""
+
+import argparse
+import collections
+import re
+import sys
+
+# (origin, pattern on the instance name), the first match wins
+RULES = [
+    ("SRAM pin drivers", r"^sram_drv_"),
+    ("spares and their ties", r"^spare_"),
+    ("port buffers", r"^(input|output)\d+$"),
+    ("slew and load repair buffers", r"^(load_slew|max_cap|max_length|wire|split)\d+$"),
+    ("timing repair buffers", r"^rebuffer\d+$"),
+    ("hold buffers", r"^hold\d+$"),
+    ("tree buffers, the tool's", r"^(clkbuf_|clkload)"),
+    ("tree buffers, the flow's taps, chains and spine", r"^clk_"),
+    ("antenna diodes", r"^(antenna_|ANTENNA_)"),
+    ("antenna repair buffers", r"^(antbuf|antload)\d+$"),
+    ("scan multiplexers", r"^scan_"),
+    ("clock gate copies", r"_clone\d*$|^clone"),
+]
+APART = [
+    ("fill", r"__fill_"),
+    ("tap", r"__tapvpwrvgnd_"),
+    ("decap", r"__decap_"),
+]
+
+
+def components(path):
+    """(name, master) of every component of a DEF."""
+    text = open(path).read()
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS", start)
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M):
+        yield match.group(1).replace("\\", ""), match.group(2)
+
+
+def synthesized(path):
+    """Instance names of a synthesized netlist."""
+    names = set()
+    for match in re.finditer(r"^\s*(sky130_fd_sc_hd__\S+)\s+(\\\S+|\S+)\s*\(", open(path).read(), re.M):
+        names.add(match.group(2).lstrip("\\"))
+    return names
+
+
+def classify(name, master, synth, blocks):
+    if master in blocks:
+        return "blocks", True
+    for origin, pattern in APART:
+        if re.search(pattern, master):
+            return origin, True
+    if name in synth:
+        kind = "synthesized flops (scan twins)" if re.search(r"__s?df|__sdf", master) else "synthesized gates"
+        if "__conb_" in master:
+            kind = "synthesized ties"
+        return kind, False
+    for origin, pattern in RULES:
+        if re.search(pattern, name):
+            return origin, False
+    # Placement repair gives each tied pin a tie cell of its own, named after
+    # the pin's cell.
+    if "__conb_" in master and re.search(r"_\d+$", name):
+        return "tie cells, one for each tied pin", False
+    return None, False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
+    parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
+                        help="a stage DEF, in flow order, to tell where each kind first appears")
+    parser.add_argument("--block", action="append", default=[], help="a macro master, counted apart")
+    parser.add_argument("--label", default="", help="name of the layout in the table's title")
+    args = parser.parse_args()
+
+    synth = synthesized(args.synth)
+    blocks = set(args.block)
+    counts = collections.Counter()
+    masters = collections.defaultdict(collections.Counter)
+    unknown = collections.Counter()
+    names_by_origin = collections.defaultdict(set)
+    for name, master in components(args.def_path):
+        origin, apart = classify(name, master, synth, blocks)
+        if origin is None:
+            unknown[re.sub(r"\d+", "N", name)[:40]] += 1
+            continue
+        counts[(origin, apart)] += 1
+        masters[origin][master.replace("sky130_fd_sc_hd__", "")] += 1
+        names_by_origin[origin].add(name)
+
+    first_stage = {}
+    for entry in args.stage:
+        stage, path = entry.split("=", 1)
+        present = {name for name, _ in components(path)}
+        for origin, names in names_by_origin.items():
+            if origin not in first_stage and names & present:
+                first_stage[origin] = stage
+
+    title = f"Placed cells of {args.label or args.def_path} by origin"
+    print(f"# {title}, written by scripts/cell_origin.py")
+    print(f"# {'origin':<48} {'cells':>7}  {'first at':<14} masters")
+    placed = 0
+    for (origin, apart), count in sorted(counts.items(), key=lambda item: (item[0][1], -item[1])):
+        if apart:
+            continue
+        placed += count
+        top = ", ".join(f"{master} {number}" for master, number in masters[origin].most_common(4))
+        print(f"  {origin:<48} {count:>7}  {first_stage.get(origin, '-'):<14} {top}")
+    print(f"  {'standard cells placed':<48} {placed:>7}")
+    for (origin, apart), count in sorted(counts.items()):
+        if apart:
+            print(f"  {origin + ' (apart)':<48} {count:>7}")
+    if unknown:
+        for pattern, count in unknown.most_common():
+            print(f"FAIL no origin for {count} cells named like {pattern}", file=sys.stderr)
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
