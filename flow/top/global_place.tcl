@@ -275,6 +275,16 @@ source flow/scripts/spares.tcl
 
 source flow/top/scan_stitch.tcl
 
+# The count control registers stay where their clusters were anchored
+# through the incremental placement. Left free, iteration_changed moved to
+# 135 um and more from every count control cluster, and the count-path trial
+# then found no spare buffer within its driver's reach.
+set held_registers $unit_registers(count_control)
+foreach inst $held_registers {
+    $inst setPlacementStatus FIRM
+}
+puts "place: [llength $held_registers] count control registers held through the incremental placement"
+
 # The regions only set where each unit starts, so repair buffers and
 # legalization work without them.
 foreach guide_group [$block getGroups] {
@@ -289,6 +299,9 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && [string match u_bank_*.read_data* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
+}
+foreach inst $held_registers {
+    $inst setPlacementStatus PLACED
 }
 
 write_db $::env(FLOW_OUT)/3_global_place.odb
