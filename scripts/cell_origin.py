@@ -19,7 +19,7 @@ import sys
 
 # (origin, pattern on the instance name), the first match wins
 RULES = [
-    ("SRAM pin drivers", r"^sram_drv_"),
+    ("SRAM pin drivers", r"^sram_(drv|pre)_"),
     ("spares and their ties", r"^spare_"),
     ("port buffers", r"^(input|output)\d+$"),
     ("slew and load repair buffers", r"^(load_slew|max_cap|max_length|wire|split)\d+$"),
