@@ -27,16 +27,18 @@ set_load 0.010 [all_outputs]
 set_max_transition 0.5 [current_design]
 
 # SRAM input pins. The macro's tables end at an input slew of 0.04 ns, and
-# its address pins carry that as their own limit. The macro is characterized
-# at tt only, so 0.04 ns holds every switching input pin at tt, and at ff,
-# where cells are faster still. At ss no cell meets it into a pin of 6.9 fF
-# (the strongest buffer, buf_12, gives 0.046 ns), so the pins take 0.06 ns
-# there, 1.5 times the tt limit, which is the ratio of a buf_8's output slew
-# at ss to tt into this load. The corner is the one whose cell library the
-# session has loaded. An SDC limit holds a clock, a port or the design, and
-# the timer refuses a pin ("unsupported object type Pin"), so these figures
-# are not set on the pins here: the project's check sram-slew reads them
-# from this file and holds each pin to them, in every sign-off.
+# its address pins carry that as their limit. The macro is characterized at
+# tt only, so 0.04 ns holds every switching input pin at tt, and at ff, where
+# cells are faster still. At ss no cell meets it: the macro counts slew from
+# 10% to 90%, the cells from 20% to 80%, so the timer reads a cell's output
+# 4/3 larger at the pin, and the strongest buffer, buf_12, gives 0.058 ns
+# there, the pins' drivers 0.044 ns. The pins take 0.06 ns at ss, 1.5 times
+# the tt limit, about the ratio of the drivers' output slew at ss to tt. The
+# corner is the one whose cell library the session has loaded. An SDC limit
+# holds a clock, a port or the design, and the timer refuses a pin
+# ("unsupported object type Pin"), so these figures are not set on the pins
+# here: the project's check sram-slew reads them from this file and holds
+# each pin to them, in every sign-off.
 set sram_pin_slew [expr {[lsearch -glob [lmap lib [get_libs *] {get_name $lib}] *__ss_100C_1v60] >= 0 ? 0.06 : 0.04}]
 set sram_pins {addr0* addr1* din0* csb0 csb1 web0}
 

@@ -97,4 +97,4 @@ driver = "sky130_fd_sc_hd__buf_4"
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
 name   = ["u_bank_*.u_sram.u_macro/addr0*", "u_bank_*.u_sram.u_macro/addr1*"]
-reason = "the macro's own 0.04 ns limit on its address pins, the last input slew of its typical-only tables, is met by no cell at ss (the strongest buffer, buf_12, gives 0.046 ns into the pin); the SDC's design limit of 0.5 ns holds them here, and the project's check sram-slew holds every switching SRAM input to 0.04 ns at tt and ff and 0.06 ns at ss"
+reason = "the macro's own 0.04 ns limit on its address pins, the last input slew of its typical-only tables, is met by no cell at ss (the strongest buffer, buf_12, gives 0.058 ns or more at the pin, which counts slew from 10% to 90%); the SDC's design limit of 0.5 ns holds them here, and the project's check sram-slew holds every switching SRAM input to 0.04 ns at tt and ff and 0.06 ns at ss"
