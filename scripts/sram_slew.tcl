@@ -22,7 +22,8 @@ set classes {
     data     {din0*}
     select   {csb0 csb1 web0}
     mask     {wmask0*}
-    clock    {clk0 clk1}
+    clk0     {clk0}
+    clk1     {clk1}
 }
 set held {address data select}
 
@@ -101,7 +102,7 @@ foreach macro $macros {
                 incr over
                 lappend over_pins [format "%s %.3f" [get_full_name $pin] $slew]
             }
-            if {$class ne "clock"} {
+            if {$class ni {clk0 clk1}} {
                 foreach side {max min} {
                     set slack [pin_slack $pin $side]
                     if {$slack eq ""} {
