@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_count_status.toml
-# Sign-off of the top trial ECO on release 1.1
+# Sign-off of the top trial ECO on the released top
 # ============================================================================
 
 include  = ["signoff/cla_top.limits.toml", "signoff/cla_top.common.toml"]

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_row_changed.toml
-# Sign-off of the partition trial ECO on release 1.1
+# Sign-off of the partition trial ECO on the released partition
 # ============================================================================
 
 include = ["signoff/cla_partition.limits.toml", "signoff/cla_partition.common.toml"]

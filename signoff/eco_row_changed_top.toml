@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_row_changed_top.toml
-# Release 1.1 top with the partition trial ECO's views
+# Released top with the partition trial ECO's views
 # ============================================================================
 
 # The top's own layout is the released one, byte for byte, and only its GDS

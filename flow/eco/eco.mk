@@ -139,7 +139,7 @@ top-gds-eco-%: eco-%
 # ----------------------------------------------------------------------------
 # Each trial passes a whole sign-off run of every configuration it names,
 # then the flat timing, insertion delay and read latency checks on its
-# layouts. They are rehearsals on release 1.1 and are not released.
+# layouts. They are rehearsals on the current release and are not released.
 ECO_SIGNOFF = \
 	mkdir -p $(SIGNOFF_LOGS); \
 	log=$(SIGNOFF_LOGS)/$(1).log; \
