@@ -46,3 +46,8 @@ frozen_02,both,fb28960,frozen,,,,,,,after the top's k-center spare plan: pins pi
 eco_04,cla_top,fb28960,signoff,0.346,0.000,0.133,0,0,,top trial (stop rule counts the last entry only) on k-center spares: 3 gates 11-15 um from their cluster and one buf_8 on entry_last_q; 15 nets rerouted; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; flat +0.723/+0.133 ns; skew 0.407 ns
 eco_05,both,9eec93c,signoff,0.346,0.000,0.133,0,0,,partition trial (eco_02 edits byte for byte) judged on the k-center top: partition SIGNOFF PASS with frozen 0 changes; top with its views and GDS SIGNOFF PASS; flat +0.723/+0.133 ns; skew 0.407 ns
 signoff_04,both,9eec93c,make signoff,0.346,0.000,0.133,0,0,232225,release 1.1 from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; DEFs and GDS byte-equal to the project build; flat +0.723/+0.133 ns; skew 0.407 ns; 59 minutes
+top_16a,cla_top,78417eb,signoff timing,0.282,0.000,0.136,,,,one buf_8 a SRAM pin: sram-slew fails (0.069 ns at ss with 413 pins over; 0.043 ns at tt with 78 over): the macro counts slew 10-90%; frozen stopped on a net named like its buffer
+top_16b,cla_top,b5ac1fb,signoff timing,0.359,0.000,0.131,,,,bufinv_8 and clkinv_8 a pin: sram-slew passes (0.044 / 0.028 / 0.021 ns); spare reach over count control 269.7 um after the incremental placement; count trial ECO stage fails (eco_06)
+top_16c,cla_top,6c589ff,signoff timing,0.327,0.000,0.131,,,,count control registers held: sram-slew passes (0.044 / 0.028 / 0.022 ns); reach 598.0 um overall and 21.3 um over count control; count trial ECO stage passes; the 1.2 top
+checks_03,cla_top,087510a,checks,,,,,,,sram-slew fails on the 1.1 layout (416 pins over at every corner); hand-off SDC check fails on a changed sram_pin_slew; frozen-1.1 byte compare fails on the top; cell-origin fails on unknown cells
+frozen_03,both,087510a,frozen,,,,,,,1.1 rebuilt from 9eec93c byte for byte; 1.2 top pins pin_order outline 0 changes against 1.1; partition DEF and GDS equal to 1.1 byte for byte
