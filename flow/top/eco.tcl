@@ -88,6 +88,13 @@ if {$rounds == 0} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Router contacts on cell contacts that the LEF leaves out
+source flow/top/contacts.tcl
+if {[repair_contact_clashes $::env(FLOW_OUT)/contacts_drc.rpt $::env(FLOW_OUT)/contacts_antennas.rpt]} {
+    extract_corners eco
+    report_corners "contact repair"
+}
+
 foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3
     report_clock_skew -corner $corner -digits 3

@@ -159,6 +159,7 @@ balance-top: route-top
 eco-top: balance-top
 	@$(STAGE) --name eco --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/5_1_balance.odb flow/top/eco.tcl flow/top/routed.tcl flow/top/clock_report.tcl) \
+	    --input flow/top/contacts.tcl \
 	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
 	    --set STAGE_DB=$(TOP_OUT)/5_1_balance.odb \
 	    --set CLOCK_TREE_BUILT=1 \
