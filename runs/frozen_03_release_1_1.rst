@@ -13,7 +13,7 @@ layouts``. Its final DEFs and GDS equal those of the 1.1 release run
 signoff_04 byte for byte (top DEF ``e8e9aecd...``, top GDS ``cd1eb7bd...``,
 partition DEF ``648ba4dd...``, partition GDS ``18294c0b...``).
 
-``make frozen-1.1`` then ran on the 1.2 layouts of the project build at commit 087510a, whose
+``make frozen-1.1`` then ran on the 1.2 layouts of the project build at commit d8ceb92, whose
 DEFs and GDS are those of the release run signoff_05 byte for byte:
 
 .. code-block:: text

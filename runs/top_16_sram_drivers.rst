@@ -74,8 +74,11 @@ placement, where the first placement had put them and their clusters
   registers (``u_reset_sync.stage_2``), 21.3 um over the count control
   registers. The count-path trial's ECO stage passed (run eco_06).
 
-Build C is the 1.2 top. Its whole sign-off is the release run
-(run signoff_05).
+Build C is the 1.2 top. A comment-only change to the constraints (commit
+f1f081f) laid it out again with the same figures, and the release run's
+DRC then found one router contact merged with a cell's own (ct.1_b), which
+the ECO stage of commit d8ceb92 routes again (run signoff_05). Its whole
+sign-off is the release run.
 
 .. list-table::
    :header-rows: 1
