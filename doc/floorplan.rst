@@ -114,6 +114,104 @@ The banks and partitions are 97% of the numerator, so the core height is
 nearly independent of the top's own logic. The placed figure must stay within
 0.43 to 0.47.
 
+3.1 Placed cells by origin
+--------------------------
+
+The top places about 2.7 times as many standard cells as synthesis gives.
+``make cell-origin`` counts the cells of the final DEF by origin: a cell
+whose name is in the synthesized netlist is synthesized (a scan flop keeps
+the name of the flop it replaced), and every other cell by the name that
+the step which made it gives it; the stage column is the first stage DEF
+that holds a cell of the kind. A cell of no known origin fails the count.
+The two releases are listed below (1.1 from the layout of run signoff_04,
+1.2 from run signoff_05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - First at
+     - 1.1
+     - 1.2
+   * - Synthesized gates
+     - synthesis
+     - 4,461
+     - 4,463
+   * - Synthesized flip-flops, as scan flip-flops
+     - synthesis
+     - 3,332
+     - 3,332
+   * - Synthesized tie cells
+     - synthesis
+     - 2
+     - 2
+   * - Timing repair buffers and inverter pairs (``rebuffer*``)
+     - clock tree
+     - 6,866
+     - 6,091
+   * - Slew and load repair buffers (``load_slew*``, ``split*``)
+     - placement
+     - 3,231
+     - 3,503
+   * - Hold buffers (``hold*``)
+     - clock tree
+     - 1,114
+     - 923
+   * - Tree cells of the flow's taps, chains and spine (``clk_*``)
+     - clock tree
+     - 847
+     - 913
+   * - Tree cells of the tree builder (``clkbuf_*``)
+     - clock tree
+     - 286
+     - 244
+   * - Antenna diodes
+     - routing
+     - 513
+     - 476
+   * - Antenna repair buffers (``antbuf*``, ``antload*``)
+     - routing
+     - 71
+     - 98
+   * - Port buffers (``input*``, ``output*``)
+     - placement
+     - 81
+     - 81
+   * - Tie cells, one for each tied pin
+     - placement
+     - 43
+     - 43
+   * - Scan multiplexers
+     - global placement
+     - 4
+     - 4
+   * - SRAM pin drivers (``clkinv_8`` and ``bufinv_8``)
+     - global placement
+     - none
+     - 832
+   * - Spares and their ties
+     - global placement
+     - 448
+     - 448
+   * - Standard cells placed
+     -
+     - 21,299
+     - 21,453
+   * - Counted apart: fill / tap / decap
+     -
+     - 472,288 / 54,328 / 0
+     - 470,598 / 54,328 / 0
+
+Of the 7,830 standard cells of the synthesized netlist, 7,795 stand in the 1.1 layout under their
+names; repair removed or merged the other 35. The main cause of the rest
+is timing repair after the clock tree: its inverter pairs and buffers on
+long paths across a die of 2.45 x 3.08 mm are 32% of the placed cells in
+1.1 and 28% in 1.2, and slew and load repair at placement adds about half
+as many again. The SRAM
+pin drivers of 1.2 add 832 cells. The cell count of the placed-cells check
+(``make placed-cells``, 20,338 at the top of 1.1) leaves out the spares and
+the antenna diodes. No recovery of these cells is part of 1.2.
+
 4. Channels
 ===========
 
@@ -613,7 +711,11 @@ each stream end, the sequencer, the configuration and the count sums' totals,
 and one beside each bank's port registers. The count sums' input registers,
 iteration flags and stop-rule registers (11 registers over 523 um in x on
 the final layout) get five clusters of their own, since the count and status path is where
-a late fix is most likely.
+a late fix is most likely. These eleven registers stay fixed where the first
+placement put them, beside their clusters, through the incremental placement
+that follows the chain stitching. Left free in the first 1.2 build, one of
+them moved 135 um and more from every count control cluster, and the count
+path rehearsal found no spare buffer within its driver's reach (run eco_06).
 
 The first 1.1 top had 22 clusters, one beside each of those units at the
 median of a west-to-east slice of its registers. Its count-path trial
@@ -637,17 +739,24 @@ are listed below.
      - 289
      - 2.1%
      - 96.6 um
-   * - Top
+   * - Top, 1.1
      - 28
      - 448
      - 2.2%
      - 482.9 um
+   * - Top, 1.2
+     - 28
+     - 448
+     - 2.2%
+     - 598.0 um
 
 The reach is the largest distance from any register of the level to the
 nearest cluster's centre, measured on the final layout by ``make
-spare-lists``. At the top it is set by registers beside the banks and the
-reset synchronizer, far from the spine; within the count control group it
-is 33.9 um.
+spare-lists``. At the top it is set by registers far from the spine: in
+1.1 beside the banks and the reset synchronizer, in 1.2 the reset
+synchronizer's second stage. Within the count control group it is 33.9 um
+in 1.1 and 21.3 um in 1.2. The 1.1 figures are those of run signoff_04,
+the 1.2 figures those of run signoff_05.
 
 11.3 Clocks, scan and protection
 --------------------------------
@@ -670,3 +779,100 @@ moves one. ``make spare-lists`` compares each spare on the final layout with
 the plan of the placement stage (master, place, fixed status and tie nets),
 fails on any difference, and writes the spare list of each level with its
 kind and place to ``doc/spares``.
+
+12. SRAM pin drivers
+====================
+
+Every switching input pin of the eight banks, the nine ``addr0`` and nine
+``addr1`` bits, the 32 ``din0`` bits and ``csb0`` and ``csb1``, 52 pins a
+bank and 416 in all, has a driver of its own at the macro's edge. ``web0``
+and ``wmask0`` are tied by tie cells and keep them. ``flow/top/sram_drivers.tcl``
+finds the pins by query on the macro instances in the global placement
+stage, before the logic is placed, and places each driver on the free site
+nearest its pin, just outside the bank's halo of 2.0 um.
+
+12.1 Limits
+-----------
+
+The macro's Liberty view is characterized at tt only, and its tables end at
+an input slew of 0.04 ns, which its address pins also carry as their limit.
+That figure holds every switching input pin at tt and at ff. At ss no cell
+reaches it (section 12.2), and the pins take 0.06 ns there. The constraints
+name both figures (``sram_pin_slew``, by the corner of the loaded library)
+and ``make sram-slew`` holds every pin to them, since an SDC limit holds
+only a clock, a port or the design.
+
+The macro measures a slew from 10% to 90% of the swing and the standard
+cells from 20% to 80%, so the timer gives a pin 4/3 of its driver's output
+slew. In the cells' own terms the limits are 0.030 ns at tt and ff and
+0.045 ns at ss.
+
+12.2 Calculation
+----------------
+
+The load of a driver is the pin's 6.89 fF and its wire. The driver's output
+pin stands at most 12 um from the SRAM pin, and extraction gave 0.8 to
+2.1 fF of wire, so the calculation reads the tables at 7.7 to 9.5 fF. The
+figures below are interpolated in the ``sky130_fd_sc_hd`` tables of
+``tt_025C_1v80`` and ``ss_100C_1v60`` (``ff_n40C_1v95`` for the last
+column) and given as the timer reads them at the pin, that is 4/3 of the
+cell's output slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver at the pin
+     - Its input slew
+     - tt, 7.7 to 9.5 fF
+     - ss, 7.7 to 9.5 fF
+     - ff, 7.7 to 9.5 fF
+   * - ``buf_8``
+     - 0.1 ns
+     - 0.038 to 0.042 ns
+     - 0.062 to 0.067 ns
+     - 0.029 to 0.032 ns
+   * - ``buf_12``, the strongest buffer
+     - 0.1 ns
+     - 0.036 to 0.039 ns
+     - 0.059 to 0.063 ns
+     - 0.028 to 0.030 ns
+   * - ``clkinv_8``
+     - 0.5 ns, the design limit
+     - 0.112 to 0.116 ns
+     - 0.137 to 0.142 ns
+     - 0.096 to 0.099 ns
+   * - ``clkinv_8`` fed by a ``bufinv_8``
+     - 0.052 / 0.084 / 0.039 ns at tt / ss / ff
+     - 0.029 to 0.031 ns
+     - 0.044 to 0.047 ns
+     - 0.024 to 0.025 ns
+
+A buffer's output follows its own input slew little, but no buffer meets
+the ss limit into this load, and ``buf_8`` misses the tt limit as well: the
+first build of 1.2 had one ``buf_8`` at each pin and left 0.069 ns at ss
+and 0.043 ns at tt, with 413 and 78 pins over (run top_16). An inverter's
+output is faster, but it follows its input slew, which the logic gives at
+up to the design limit of 0.5 ns. The driver is therefore two cells: a
+``clkinv_8`` at the pin, and beside it a ``bufinv_8``, a buffered inverter
+whose output does not follow its input, so that the ``clkinv_8`` always
+sees 0.04 to 0.09 ns. Its input of 20.4 fF and at most 10 um of wire load
+the ``bufinv_8``; the ``bufinv_8`` offers 2.3 fF to the logic, less than
+the SRAM pin itself. The pair does not invert. At the largest load the
+calculation leaves 9 ps at tt, 13 ps at ss and 15 ps at ff. On the routed
+1.2 top the worst pins read 0.044 ns at ss, 0.028 ns at tt and 0.022 ns at
+ff on the sign-off parasitics, with no pin over its limit (run signoff_05,
+``make sram-slew``).
+
+12.3 Placement and protection
+-----------------------------
+
+The 416 ``clkinv_8`` (instances ``sram_drv_*``) are placed first, each on
+the free site nearest its pin, with a row away counting twice its height;
+then each ``bufinv_8`` (``sram_pre_*``) on the free site nearest its
+inverter's input. Fixed cells with their halos and placement blockages are
+obstacles, so every site is one that legalization could have given. Both
+cells and both nets of each pin (``sram_mid_*`` and ``sram_pin_*``) carry
+dont_touch, and the cells stay FIRM through every later stage, so no repair
+sizes, moves or removes them and no repair buffer comes between a driver
+and its pin. ``sram_drivers.rpt`` in the build folder lists each driver,
+its place and its distances.

@@ -65,16 +65,19 @@ constraints give the same budgets as plain input and output delays on
 they propagate the clock. These figures differ by corner, so each corner has
 a file of its own. ``make check-handoff-sdc`` times the routed top with the
 flow's constraints and with the set's, and fails unless the worst setup and
-hold slacks, overall and at every port, agree within 5 ps. ``make
+hold slacks, overall and at every port, agree within 5 ps, and unless
+each hand-off file carries the SRAM pins' slew figure of its corner
+(``sram_pin_slew`` and the pin patterns ``sram_pins``, section 9) as the
+flow's constraints give it. ``make
 check-handoff`` reads the set in fresh timing sessions as a chip flow would,
 and fails on any warning other than the missing Liberty of the fill and tap
 cells and, in mode ``func``, the missing input delay of the asynchronous
 ``rst_n``.
 
 The figures of these notes are those of release 1.0 (run signoff_02)
-unless a section names another. Release 1.1 is built and signed off but not
-yet released, and its figures stand in the Ribes-CLA release notes, section
-1.2.
+unless a section names another. The figures of releases 1.1 and 1.2 stand
+in the Ribes-CLA release notes, sections 2.2 and 1.2, against those of the
+release before.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
@@ -653,51 +656,88 @@ These are the following:
 - The SRAM rows of the power table in section 5.2, and with them the
   block's total.
 - The top's IR drop in section 5.3, which peaks at a bank.
-- The slew limit of 0.04 ns on the SRAM's address, mask and select pins,
-  which no cell meets. The constraints bind those pins with the design
-  limit of 0.5 ns instead. The macro's Liberty tables also end at an input
-  slew of 0.04 ns, so its delays and constraints at every address and data
-  pin are extrapolated beyond them. ``make sram-slew`` reports the worst
-  slew at each corner, which is given in the table that follows this list
-  for release 1.1 (run signoff_04).
+- The input slews at the SRAM pins and the macro's setup and hold there.
+  Every switching address, data and select pin is driven by a ``clkinv_8``
+  beside it, fed by a ``bufinv_8`` (Ribes-CLA top floorplan, section 12).
+  The constraints give these pins 0.04 ns, the last input slew of the
+  macro's tables, at tt and ff, and 0.06 ns at ss, where no cell reaches
+  0.04 ns into the pin. The macro counts slew from 10% to 90% and the
+  cells from 20% to 80%, so the timer reads a cell's output 4/3 larger at
+  the pin; every figure below is the timer's, as the macro counts it. The
+  timer holds no transition limit on a pin, so ``make sram-slew`` holds
+  each pin to the figure of its corner, which the constraints name
+  (``sram_pin_slew``, with the pin patterns in ``sram_pins``), and the
+  hand-off SDC of each corner carries the same figure. An integrator's own
+  timing should hold the pins to it the same way. The design limit of
+  0.5 ns holds every other net.
 
-The worst input slews at the SRAM pins of release 1.1 (run signoff_04,
-``make sram-slew``) are listed below, with the share of the pins whose slew
-lies beyond the last point of the macro's tables (0.04 ns). The mask pins
-are tied, and the select group holds ``csb0``, ``csb1`` and ``web0``.
+The worst input slews at the SRAM pins of release 1.2 (run signoff_05,
+``make sram-slew``) are listed below against release 1.1 (run signoff_04).
+The mask pins and ``web0`` are tied; the select group holds ``csb0``,
+``csb1`` and ``web0``. The clock pins have no target in this release.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-     - Beyond the tables
+     - Limit, ss / tt / ff
+     - 1.1, ss / tt / ff
+     - 1.2, ss / tt / ff
    * - Address (``addr0``, ``addr1``)
-     - 0.348 ns
-     - 0.208 ns
-     - 0.145 ns
-     - 144 of 144
+     - 0.06 / 0.04 / 0.04 ns
+     - 0.348 / 0.208 / 0.145 ns
+     - 0.043 / 0.028 / 0.021 ns
    * - Data (``din0``)
-     - 0.358 ns
-     - 0.219 ns
-     - 0.154 ns
-     - 256 of 256
+     - 0.06 / 0.04 / 0.04 ns
+     - 0.358 / 0.219 / 0.154 ns
+     - 0.044 / 0.028 / 0.022 ns
    * - Select
-     - 0.344 ns
-     - 0.212 ns
-     - 0.157 ns
-     - 16 of 24
-   * - Mask (``wmask0``)
-     - 0.001 ns
-     - 0.001 ns
-     - 0.001 ns
+     - 0.06 / 0.04 / 0.04 ns
+     - 0.344 / 0.212 / 0.157 ns
+     - 0.041 / 0.027 / 0.020 ns
+   * - Mask (``wmask0``), tied
+     - none
+     - 0.001 / 0.001 / 0.001 ns
+     - 0.001 / 0.001 / 0.001 ns
+   * - ``clk0``
+     - none
+     - 0.065 / 0.042 / 0.032 ns
+     - 0.066 / 0.043 / 0.033 ns
+   * - ``clk1``
+     - none
+     - 0.102 / 0.060 / 0.043 ns
+     - 0.097 / 0.056 / 0.041 ns
+   * - Pins over the limit
+     -
+     - 416 / 416 / 416
      - none
 
-Every slew is within the design limit of 0.5 ns. The macro's delays and
-setup and hold times at these pins are the tables' extrapolation, and so
-are estimates.
+The worst setup and hold slacks at the held pins are listed below, from
+the same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at the SRAM input pins
+     - 1.1
+     - 1.2
+   * - Setup at ss
+     - +8.195 ns
+     - +7.465 ns
+   * - Hold at ss
+     - +0.533 ns
+     - +0.592 ns
+   * - Setup at ff
+     - +10.426 ns
+     - +10.154 ns
+   * - Hold at ff
+     - +0.189 ns
+     - +0.175 ns
+
+The macro's setup and hold at these pins now lie within its tables at tt,
+but they are read from the typical view at every corner, with the 10%
+derate, and so remain estimates. The clock pins lie beyond the tables'
+last point at ss and tt.
 
 The clock windows of Ribes-CLA specification, section 6.3, are met
 (Ribes-CLA design review, DR-18). The top of the window is set by the
