@@ -210,7 +210,7 @@ outcome for the design as built.
        routed top of the release run signoff_02 and fail on the layout of
        run top_09.
 
-2. Review of the spare cells and the ECO flow
+3. Review of the spare cells and the ECO flow
 =============================================
 
 The plan for release 1.1, spare cells at both levels and a scripted
@@ -280,3 +280,66 @@ written. The findings are listed below.
      - Runs frozen_01 and frozen_02, and the rebuilds of 1.1 from clean
        clones (runs signoff_03 and signoff_04), whose digests equal those of
        the project's own build.
+
+4. Findings on release 1.1
+==========================
+
+Release 1.1 was held against the macro's characterization and its own run
+records after its release. The findings below were fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - Every address, data and select pin of the banks had 0.14 to 0.36 ns
+       of input slew, against the 0.04 ns at which the macro's tables end,
+       so the macro's setup and hold there were extrapolations. The
+       constraints and the integration notes said that no cell meets
+       0.04 ns, which the cells' tables contradict at tt. The macro counts
+       slew from 10% to 90% and the cells from 20% to 80%, so a cell's
+       output reads 4/3 larger at the pin.
+     - Serious
+     - A ``clkinv_8`` at each switching pin, fed by a ``bufinv_8`` beside
+       it, both fixed and kept from repair (Ribes-CLA top floorplan,
+       section 12). The constraints give the pins 0.04 ns at tt and ff and
+       0.06 ns at ss, the corner at which no cell meets 0.04 ns, and
+       ``make sram-slew`` holds every pin to them.
+     - ``make sram-slew``, which fails on the 1.1 layout (416 pins over at
+       every corner) and on a first 1.2 build with one ``buf_8`` a pin, and
+       passes on the 1.2 release (runs checks_03, top_16 and signoff_05).
+   * - DR-25
+     - The top placed 20,338 standard cells against 7,880 synthesized, and
+       no record said where the rest came from.
+     - Minor
+     - ``make cell-origin`` counts the placed cells of the final DEF by
+       origin and stage, and fails on a cell of no known origin.
+     - The table of the top floorplan, section 3.1, for 1.1 and 1.2 (runs
+       checks_03 and signoff_05).
+   * - DR-26
+     - With the SRAM drivers in, the count control registers moved in the
+       incremental placement to 135 um and more from the spare clusters
+       anchored beside them, and the count-path rehearsal found no spare
+       buffer within its driver's reach.
+     - Moderate
+     - The count control registers are held where their clusters were
+       anchored through the incremental placement.
+     - Run eco_06: the ECO stage fails on the free build and passes on the
+       held one, and the rehearsal's whole run.
+   * - DR-27
+     - The LEF of ``sdfstp_1`` gives the west li1 port of ``SET_B`` no
+       contact, though the cell's layout joins it to the pin's met1 there.
+       The router put its own mcon beside the cell's on a spare flop's
+       tie net, and the two merged into one contact longer than 0.17 um
+       (ct.1_b), which only the sign-off's DRC sees.
+     - Serious
+     - The top's ECO stage finds such places in the LEF, routes each net
+       with a li1 contact in one again with the contact layer blocked
+       there, and fails if a clash is left.
+     - The first release run of 1.2 (run signoff_05): DRC failed with two
+       ct.1_b markers at commit 087510a and passed at commit d8ceb92.
