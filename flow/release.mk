@@ -28,10 +28,14 @@ RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
 # Earlier releases
 # ----------------------------------------------------------------------------
 # No routed database is committed, so a release is rebuilt from its commit in
-# a worktree whose build folder is its own.
+# a worktree whose build folder is its own. A worktree that is not at the
+# release's commit, or whose link to this repository is stale, is made anew;
+# its build folder stays, so only changed stages run again.
 $(addprefix release-,$(RELEASES)): release-%:
 	@mkdir -p $(call RELEASE_DIR,$*)/build
-	@if [ ! -e $(call RELEASE_DIR,$*)/src/.git ]; then \
+	@if [ "$$(git -C $(call RELEASE_DIR,$*)/src rev-parse --show-toplevel 2>/dev/null)" != "$(abspath $(call RELEASE_DIR,$*))/src" ] || \
+	    [ "$$(git -C $(call RELEASE_DIR,$*)/src rev-parse --short=7 HEAD 2>/dev/null)" != "$(RELEASE_COMMIT_$*)" ]; then \
+	    rm -rf $(call RELEASE_DIR,$*)/src; \
 	    git worktree prune; \
 	    git worktree add --detach $(call RELEASE_DIR,$*)/src $(RELEASE_COMMIT_$*); \
 	fi
