@@ -32,3 +32,17 @@ A first try with the partition under the ``frozen`` check as well stopped
 with ``frozen.start is the final layout itself``, since the partition's DEF
 equals the start; the partition is therefore compared byte for byte. That
 comparison, named on the top, fails (run checks_03).
+
+1.2 against 1.0
+---------------
+
+``make frozen-1.0`` first stopped: in this checkout the 1.0 worktree's
+link to the repository named the admin folder that the 1.1 worktree had
+taken over, and the commit test failed. Commit 275ab0a makes such a
+worktree anew; its build folder stayed, and every stage of 1.0 was up to
+date. The sign-off's ``frozen`` check then held both levels of 1.2 to 1.0:
+
+.. code-block:: text
+
+   cla_partition: frozen against 1.0 pass (log build/signoff_frozen_1_0/cla_partition.log)
+   cla_top: frozen against 1.0 pass (log build/signoff_frozen_1_0/cla_top.log)

@@ -50,7 +50,7 @@ top_16a,cla_top,78417eb,signoff timing,0.282,0.000,0.136,,,,one buf_8 a SRAM pin
 top_16b,cla_top,b5ac1fb,signoff timing,0.359,0.000,0.131,,,,bufinv_8 and clkinv_8 a pin: sram-slew passes (0.044 / 0.028 / 0.021 ns); spare reach over count control 269.7 um after the incremental placement; count trial ECO stage fails (eco_06)
 top_16c,cla_top,6c589ff,signoff timing,0.327,0.000,0.131,,,,count control registers held: sram-slew passes (0.044 / 0.028 / 0.022 ns); reach 598.0 um overall and 21.3 um over count control; count trial ECO stage passes; the 1.2 top
 checks_03,cla_top,087510a,checks,,,,,,,sram-slew fails on the 1.1 layout (416 pins over at every corner); hand-off SDC check fails on a changed sram_pin_slew; frozen-1.1 byte compare fails on the top; cell-origin fails on unknown cells
-frozen_03,both,d8ceb92,frozen,,,,,,,1.1 rebuilt from 9eec93c byte for byte; 1.2 top pins pin_order outline 0 changes against 1.1; partition DEF and GDS equal to 1.1 byte for byte
+frozen_03,both,d8ceb92,frozen,,,,,,,1.1 rebuilt from 9eec93c byte for byte; 1.2 top pins pin_order outline 0 changes against 1.1; partition DEF and GDS equal to 1.1 byte for byte; both levels pass frozen-1.0 too
 signoff_05a,both,087510a,make signoff,0.327,0.000,0.131,0,2,248397,first release run of 1.2 from a clean clone: partition SIGNOFF PASS; top SIGNOFF FAIL on DRC alone (ct.1_b x2: a router mcon merged with the cell's own at SET_B of a spare sdfstp_1 whose LEF leaves that mcon out)
 signoff_05,both,d8ceb92,make signoff,0.327,0.000,0.131,0,0,248397,release 1.2 from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; SRAM slew 0.044/0.028/0.022 ns; flat +0.717/+0.131 ns; skew 0.466 ns; DEFs and GDS equal to the project build; 75 minutes
 eco_06,cla_top,d8ceb92,signoff,0.328,0.000,0.131,0,0,,top trial on 1.2 (stop rule counts the last entry only): first ECO stage on build B failed on estimates (0.625 ns slew; count control registers drifted 135 um from their clusters); on the held top 3 gates 6-13 um from their cluster and one buf_8; 13 nets rerouted; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; flat +0.717/+0.131 ns; skew 0.466 ns
