@@ -13,33 +13,33 @@ cla_partition,synth_cells,12618
 cla_partition,timed_endpoints,7083
 cla_partition,wire_length_um,584488
 cla_top,bench_pass_cycles,516
-cla_top,cell_area_um2,232225
+cla_top,cell_area_um2,248397
 cla_top,core_area_um2,7.33553e+06
 cla_top,die_area_um2,7.56537e+06
 cla_top,excepted_endpoints,4
 cla_top,exceptions,5
-cla_top,hold_slack_ns,0.132836
+cla_top,hold_slack_ns,0.131358
 cla_top,max_delays_ns,6
 cla_top,period_ns,12
-cla_top,power_mw,131.875
-cla_top,setup_slack_ns,0.345948
+cla_top,power_mw,133.095
+cla_top,setup_slack_ns,0.327438
 cla_top,synth_cells,7830
 cla_top,timed_endpoints,15917
-cla_top,wire_length_um,2.56354e+06
+cla_top,wire_length_um,2.62573e+06
 eco-count_status,bench_pass_cycles,516
-eco-count_status,cell_area_um2,232225
+eco-count_status,cell_area_um2,248397
 eco-count_status,core_area_um2,7.33553e+06
 eco-count_status,die_area_um2,7.56537e+06
 eco-count_status,excepted_endpoints,4
 eco-count_status,exceptions,5
-eco-count_status,hold_slack_ns,0.132802
+eco-count_status,hold_slack_ns,0.131417
 eco-count_status,max_delays_ns,6
 eco-count_status,period_ns,12
-eco-count_status,power_mw,131.876
-eco-count_status,setup_slack_ns,0.345973
+eco-count_status,power_mw,133.097
+eco-count_status,setup_slack_ns,0.32755
 eco-count_status,synth_cells,7877
 eco-count_status,timed_endpoints,15917
-eco-count_status,wire_length_um,2.56391e+06
+eco-count_status,wire_length_um,2.62608e+06
 eco-row_changed,bench_pass_cycles,516
 eco-row_changed,cell_area_um2,122430
 eco-row_changed,core_area_um2,220361
@@ -54,16 +54,16 @@ eco-row_changed,synth_cells,12647
 eco-row_changed,timed_endpoints,7085
 eco-row_changed,wire_length_um,584570
 eco-row_changed-top,bench_pass_cycles,516
-eco-row_changed-top,cell_area_um2,232225
+eco-row_changed-top,cell_area_um2,248397
 eco-row_changed-top,core_area_um2,7.33553e+06
 eco-row_changed-top,die_area_um2,7.56537e+06
 eco-row_changed-top,excepted_endpoints,4
 eco-row_changed-top,exceptions,5
-eco-row_changed-top,hold_slack_ns,0.132836
+eco-row_changed-top,hold_slack_ns,0.131358
 eco-row_changed-top,max_delays_ns,6
 eco-row_changed-top,period_ns,12
-eco-row_changed-top,power_mw,131.912
-eco-row_changed-top,setup_slack_ns,0.345948
+eco-row_changed-top,power_mw,133.133
+eco-row_changed-top,setup_slack_ns,0.327438
 eco-row_changed-top,synth_cells,7830
 eco-row_changed-top,timed_endpoints,15917
-eco-row_changed-top,wire_length_um,2.56354e+06
+eco-row_changed-top,wire_length_um,2.62573e+06
