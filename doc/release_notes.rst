@@ -8,7 +8,203 @@
 Ribes-CLA release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 drives every switching SRAM input pin within the macro's
+characterized slew. The partition, the RTL and the bench are those of 1.1,
+and the top's pins, pin order and outline equal those of 1.1. The release
+is commit d8ceb92. ``make signoff`` ran from a clean clone of that commit
+(run signoff_05), rebuilt both levels from synthesis to GDS and gave
+``SIGNOFF PASS`` at both levels, with every project check and both
+hand-off checks passing. Both rehearsals of a metal-only change passed on
+the 1.2 top (section 1.4).
+
+1.1 Changes
+-----------
+
+The changes from 1.1 are listed below.
+
+- A driver at each of the 416 switching address, data and select pins of
+  the banks: a ``clkinv_8`` beside the pin just outside the halo, fed by a
+  ``bufinv_8`` beside it, placed by query on the macro pins before the
+  logic, fixed and kept from repair (Ribes-CLA top floorplan, section 12).
+  The tied ``web0`` and ``wmask0`` keep their ties.
+- The constraints give the SRAM input pins limits of their own, 0.04 ns at
+  tt and ff and 0.06 ns at ss, as figures that ``make sram-slew`` holds,
+  since the timer holds no transition limit on a pin; the hand-off SDC of
+  each corner carries its figure. The claim that no cell meets 0.04 ns is
+  gone from the constraints and the notes. Only the address pins stay
+  listed as macro pins in the sign-off configuration, held there to the
+  design limit of 0.5 ns.
+- ``make sram-slew`` fails on a pin over its corner's figure, and reports
+  the tied mask, ``clk0``, ``clk1`` and the worst setup and hold at the
+  held pins.
+- The count control registers are held beside their spare clusters
+  through the incremental placement (Ribes-CLA top floorplan, section
+  11.2). The spare plan is otherwise that of 1.1, and the spares were
+  placed again by it.
+- ``make cell-origin`` counts the top's placed cells by origin (Ribes-CLA
+  top floorplan, section 3.1), and ``make signoff`` runs it.
+- The top's ECO stage routes again, with the contact layer blocked, any
+  net whose router contact lands where a cell's layout has a contact that
+  its LEF leaves out (the west port of ``SET_B`` in ``sdfstp_1``); the
+  first release run failed DRC there (ct.1_b, run signoff_05).
+- ``make frozen-1.1`` rebuilds 1.1 from its commit in a worktree, holds the
+  top's pins, pin order and outline to it with the sign-off's ``frozen``
+  check and compares the partition's DEF and GDS with it byte for byte.
+
+1.2 Results against 1.1
+-----------------------
+
+The figures of the release run signoff_05 are listed below against those
+of the 1.1 release run signoff_04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (signoff_04)
+     - 1.2 (signoff_05)
+   * - Worst SRAM input slew, ss / tt / ff
+     - 0.358 / 0.219 / 0.157 ns
+     - 0.044 / 0.028 / 0.022 ns
+   * - SRAM input pins over their corner's figure
+     - 416 of 416 at every corner
+     - none
+   * - Setup / hold at the SRAM input pins, ss
+     - +8.195 / +0.533 ns
+     - +7.465 / +0.592 ns
+   * - Setup / hold at the SRAM input pins, ff
+     - +10.426 / +0.189 ns
+     - +10.154 / +0.175 ns
+   * - ``clk0`` and ``clk1`` slew at worst, ss / tt / ff
+     - ``clk0`` 0.065 / 0.042 / 0.032 ns; ``clk1`` 0.102 / 0.060 / 0.043 ns
+     - ``clk0`` 0.066 / 0.043 / 0.033 ns; ``clk1`` 0.097 / 0.056 / 0.041 ns
+   * - Setup at ss, partition / top / flat
+     - +0.407 / +0.346 / +0.723 ns
+     - +0.407 / +0.327 / +0.717 ns
+   * - Hold at ff, partition / top / flat
+     - +0.091 / +0.133 / +0.133 ns
+     - +0.091 / +0.131 / +0.131 ns
+   * - Skew across both levels at ss
+     - 0.407 ns
+     - 0.466 ns
+   * - Insertion delay at ss
+     - 4.561 to 4.969 ns
+     - 4.537 to 5.004 ns
+   * - Read register margin beyond the check, worst bank at ff
+     - 0.081 ns
+     - 0.080 ns
+   * - Read latency
+     - 5 edges, every bank
+     - 5 edges, every bank
+   * - Clock slew at tt, top / partition
+     - 121 / 114 ps
+     - 121 / 114 ps
+   * - IR drop at ss, partition / top
+     - 0.007% / 0.196%
+     - 0.007% / 0.196%
+   * - Power at ss, a partition / the block
+     - 3.34 / 131.9 mW
+     - 3.34 / 133.1 mW
+   * - Scan chain lengths, top part / each partition
+     - 4 x 854 / 4 x 431 or 432
+     - 4 x 854 / 4 x 431 or 432
+   * - Placed cells without spares, partition / top / as placed
+     - 13,929 / 20,338 / 76,054
+     - 13,929 / 20,529 / 76,245
+   * - Top cells by origin, as placed (Ribes-CLA top floorplan, section
+       3.1)
+     - 21,299
+     - 21,453
+   * - Spare cells and ties, partition / top; top reach
+     - 289 / 448; 482.9 um
+     - 289 / 448; 598.0 um
+   * - Hand-off SDC against the flow's
+     - within 0.4 ps
+     - within 0.5 ps, with equal SRAM pin figures
+
+1.3 Digests
+-----------
+
+The SHA-256 of each level's final DEF and GDS are listed below. The 1.2
+digests are equal in the project's own build and in the clean clone of the
+release run signoff_05, and the partition's equal those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 1.1 (commit 9eec93c)
+     - 1.2 (commit d8ceb92)
+   * - ``cla_partition`` final DEF
+     - ``648ba4dd3f3d6b3607d8ba8913bb1efa745c202e0e561a62afe34335b0f46c53``
+     - ``648ba4dd3f3d6b3607d8ba8913bb1efa745c202e0e561a62afe34335b0f46c53``
+   * - ``cla_top`` final DEF
+     - ``e8e9aecd36c12b592fa3f582bc8d2b40bf6118e9820d4172ad70906cd8ac8f5c``
+     - ``334ebdf870dba9207ec04f3f4ad6930e909a2c1913e972634c79d981b2cd0907``
+   * - ``cla_partition`` GDS
+     - ``18294c0bd71c8c1ea9b3689a19c4d52a9c7a9d7c02f4faddf284e87fdbc0c208``
+     - ``18294c0bd71c8c1ea9b3689a19c4d52a9c7a9d7c02f4faddf284e87fdbc0c208``
+   * - ``cla_top`` GDS
+     - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
+     - ``bef58bbac6066e857b256aa2fdc30727640133955cd7eb554ed18eccb3ca80e3``
+
+1.4 Rehearsals and open items
+-----------------------------
+
+The two rehearsals of 1.1 were made again on the 1.2 routed databases,
+each in its own folder, and are not released.
+
+- Top (runs eco_01, eco_04 and eco_06): the stop rule counts only the pass
+  of the program's last entry, a combinational change in the count path.
+  On the first two-stage build of 1.2 the count control registers had
+  moved 135 um and more from their clusters in the incremental placement,
+  and the ECO stage stopped on the slew of a changed net. With those
+  registers held, the change used three gates 6 to 13 um from their
+  cluster and one ``buf_8`` on a long input, routed 13 nets again, and
+  passed a whole run with base layers, pins, outline and clock tree kept
+  (eco_06).
+- Partition (runs eco_02, eco_05 and eco_07): a new register and an AND
+  gate on a spare flop and two spare gates, in all four instances, with
+  the edits, DEF and GDS of eco_02 byte for byte. It passed a whole run at
+  the partition level with base layers, pins, outline and clock tree kept,
+  and the 1.2 top with the changed partition's views and GDS, its DEF the
+  released one byte for byte, passed too (eco_07).
+- A change built to need 1,099 cells fails for want of spares (run eco_03,
+  on the partition that 1.2 keeps).
+
+The items below stay open.
+
+- The top's spare reach over all registers is 598.0 um, set by the reset
+  synchronizer's second stage, against 482.9 um in 1.1; no fix there has
+  been rehearsed.
+- Connecting a spare diode to a changed net that breaks an antenna rule is
+  not scripted; the ECO stage stops on such a net, and no trial needed one.
+- The SRAM figures are estimates, since the macro has a typical-corner
+  Liberty only (Ribes-CLA integration notes, section 9). The ``clk0`` and
+  ``clk1`` slews lie beyond the macro's tables at ss and tt; this release
+  sets them no target.
+- No SDC command holds a transition limit on a pin, so the SRAM pin figures
+  are held by the project's check and not by the sign-off's electrical
+  check, which holds the address pins, listed as macro pins, to the design
+  limit of 0.5 ns.
+- The skew rests on the ``clk1`` buffers and the balance's residual misses.
+
+1.5 Rebuilding 1.0 and 1.1
+--------------------------
+
+No routed database is committed. ``make release-1.0`` and ``make
+release-1.1`` check out commit f5077a8 or 9eec93c in a worktree under
+``build/release_1_0`` or ``build/release_1_1`` with a build folder of its
+own and run its ``make layouts``, which gives that release's DEFs above
+byte for byte (runs frozen_01 and frozen_03). ``make frozen-1.0`` holds the
+pins, pin order and outline of both levels to 1.0, and ``make frozen-1.1``
+those of the top to 1.1, with the partition's DEF and GDS compared byte for
+byte (runs frozen_02 and frozen_03).
+
+2. Release 1.1
 ==============
 
 Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
@@ -18,9 +214,9 @@ offsets are those of 1.0. The release is commit 9eec93c. ``make signoff``
 ran from a clean clone of that commit (run signoff_04), rebuilt both levels
 from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with every
 project check and both hand-off checks passing. Both rehearsals of a
-metal-only change passed before the release (section 1.4).
+metal-only change passed before the release (section 2.4).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from 1.0 are listed below.
@@ -44,7 +240,7 @@ The changes from 1.0 are listed below.
 - The SRAM model checks the bank port rule, and ``make sram-slew`` reports
   the input slew at every SRAM pin.
 
-1.2 Results against 1.0
+2.2 Results against 1.0
 -----------------------
 
 The figures of the release run signoff_04 are listed below against those of
@@ -101,7 +297,7 @@ The utilization of both releases is read by the floorplan check of commit
 9eec93c on each release's final DEFs, the 1.0 ones rebuilt by ``make
 release-1.0``.
 
-1.3 Digests
+2.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
@@ -128,7 +324,7 @@ release run signoff_04.
      - not repeatable
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
 
-1.4 Rehearsals and open items
+2.4 Rehearsals and open items
 -----------------------------
 
 Trial changes were made on the 1.1 routed databases, each in its own
@@ -156,7 +352,7 @@ The items below stay open.
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted; the ECO stage stops on such a net, and no trial needed one.
 
-1.5 Rebuilding 1.0
+2.5 Rebuilding 1.0
 ------------------
 
 No routed database is committed. ``make release-1.0`` checks out commit
@@ -166,10 +362,10 @@ byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
 outline of both levels of this checkout to it with the sign-off's ``frozen``
 check (runs frozen_01 and frozen_02).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Ribes-CLA 1.0 is the binary cellular-logic array of a line-scan inspection
@@ -180,7 +376,7 @@ ran from a clean clone of that commit (run signoff_02), rebuilt both
 levels from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with
 every project check passing.
 
-2.2 Delivered
+3.2 Delivered
 -------------
 
 The release contains the items listed below.
@@ -210,7 +406,7 @@ The release contains the items listed below.
        and corner, stand-alone SDC per mode and corner, with checksums
      - ``make handoff``, into ``build/handoff``
 
-2.3 Results of the release run
+3.3 Results of the release run
 ------------------------------
 
 The targets of the specification with the figures of run signoff_02 are
@@ -275,7 +471,7 @@ Figures that rest on the SRAM macros (their paths, the ``clk1`` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
 only.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below stay open in this release.
@@ -294,7 +490,7 @@ The items below stay open in this release.
 
 ``signoff/pending`` is empty.
 
-2.5 Rebuilding
+3.5 Rebuilding
 --------------
 
 The release rebuilds from its own checkout with the tools that

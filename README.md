@@ -14,62 +14,69 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.1, commit 9eec93c, whose DEF is
-the one of the release run signoff_04 byte for byte (`make picture-final`):
+The picture is the routed top of release 1.2, commit d8ceb92, whose DEF is
+the one of the release run signoff_05 byte for byte (`make picture-final`):
 the four partitions along the north edge, the banks in two columns of four,
 and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.1 is released at commit 9eec93c ([release notes](doc/release_notes.rst)).
-It adds spare cells at both levels and a scripted metal-only ECO flow to
-release 1.0 (commit f5077a8, run signoff_02). `make signoff`, run from a
-clean clone of commit 9eec93c (run signoff_04), rebuilt both levels to GDS
-and gave `SIGNOFF PASS` for `cla_partition` and `cla_top`, and every
-project check and both hand-off checks passed. Both rehearsals of a
-metal-only change passed their whole sign-off runs before the release: the
-top's count-path change (run eco_04) and the partition's new register
-(runs eco_02 and eco_05). The figures below come from signoff_04 unless a
-row names another. RTL freeze is declared at commit 8766284 (Ribes-CLA
+Ribes-CLA 1.2 is released at commit d8ceb92 ([release notes](doc/release_notes.rst)).
+It drives every switching SRAM input pin within the macro's characterized
+slew and leaves the rest of release 1.1 (commit 9eec93c, run signoff_04)
+as it was: the partition is byte for byte that of 1.1, and the top's pins,
+pin order and outline equal those of 1.1 (run frozen_03). `make signoff`,
+run from a clean clone of commit d8ceb92 (run signoff_05), rebuilt both
+levels to GDS and gave `SIGNOFF PASS` for `cla_partition` and `cla_top`,
+and every project check and both hand-off checks passed. Both rehearsals
+of a metal-only change passed their whole sign-off runs on the 1.2 top:
+the top's count-path change (run eco_06) and the partition's new register
+(run eco_07). The figures below come from signoff_05 unless a row names
+another. RTL freeze is declared at commit 8766284 (Ribes-CLA
 specification, section 9), and the RTL is unchanged since.
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured
-and the run that measured it.
+The table gives each target of the specification and of release 1.2 with
+the figure measured and the run that measured it.
 
-| Target | Specification | 1.1 measured | Run |
+| Target | Specification | 1.2 measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.346 ns; flat +0.723 ns | signoff_04 |
-| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.133 ns; flat +0.133 ns | signoff_04 |
-| Shift bus across partitions | one cycle, window to result register | setup +4.145 ns, hold +0.808 ns (flat, worst pair) | signoff_04 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_04 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_04 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.081 ns beyond (banks 1, 3, 5 and 7, ff), shared tree credited | signoff_04 |
-| Insertion delay | at most 6.0 ns across both levels | 4.561 to 4.969 ns at ss | signoff_04 |
-| Skew | at most 0.7 ns; aim 0.55 ns | 0.407 ns at ss | signoff_04 |
-| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_04 |
-| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition | signoff_04 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | signoff_04 |
-| Power at ss | | 3.34 mW a partition; 131.9 mW for the block | signoff_04 |
-| Pins, pin order and outline | as released in 1.0 | equal at both levels (sign-off `frozen`) | frozen_02 |
-| Partition channels | at most 30 um | 20.24 um | signoff_04 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_04 |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,338 top; 76,054 placed, besides 1,604 spare cells | signoff_04 (`make placed-cells`) |
-| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top (2.2%); reach 96.6 and 482.9 um | signoff_04 (`make spare-lists`) |
-| DRC and LVS | clean | clean at both levels, the top with the partitions and SRAMs as checked black boxes | signoff_04 |
-| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | signoff_04 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_04 |
-| Scan chains | four chains, every flop | 4 x 2,578 or 2,582 flops (854 at the top, 431 or 432 in each partition), shift simulation passes | signoff_04 |
-| Hand-off constraints | time as sign-off within 5 ps | within 0.4 ps at every mode and corner | signoff_04 |
+| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it (10% to 90%) | at most 0.040 ns at tt and ff, 0.060 ns at ss (release 1.2) | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_05 (`make sram-slew`) |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.327 ns; flat +0.717 ns | signoff_05 |
+| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.131 ns; flat +0.131 ns | signoff_05 |
+| Shift bus across partitions | one cycle, window to result register | setup +4.159 ns, hold +0.804 ns (flat, worst pair) | signoff_05 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_05 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_05 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond (bank 3, ff), shared tree credited | signoff_05 |
+| Insertion delay | at most 6.0 ns across both levels | 4.537 to 5.004 ns at ss | signoff_05 |
+| Skew | at most 0.7 ns; aim 0.55 ns | 0.466 ns at ss | signoff_05 |
+| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_05 |
+| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition | signoff_05 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | signoff_05 |
+| Power at ss | | 3.34 mW a partition; 133.1 mW for the block | signoff_05 |
+| Pins, pin order and outline | as released in 1.0 and 1.1 | both levels equal to 1.0, the top equal to 1.1 (sign-off `frozen`); partition DEF and GDS those of 1.1 byte for byte | frozen_03 |
+| Partition channels | at most 30 um | 20.24 um | signoff_05 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_05 |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,529 top; 76,245 placed, besides 1,604 spare cells; of the 21,453 top cells by origin 6,091 are timing repair after the tree, the main cause (top floorplan, section 3.1) | signoff_05 (`make placed-cells`, `make cell-origin`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top (2.2%); reach 96.6 and 598.0 um, 21.3 um over the count control registers | signoff_05 (`make spare-lists`) |
+| DRC and LVS | clean | clean at both levels, the top with the partitions and SRAMs as checked black boxes | signoff_05 |
+| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | signoff_05 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_05 |
+| Scan chains | four chains, every flop | 4 x 2,578 or 2,582 flops (854 at the top, 431 or 432 in each partition), shift simulation passes | signoff_05 |
+| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner, with equal SRAM pin figures | signoff_05 |
 
 The deliverable reports, the insertion delay of each partition and the read
-latency of each bank, stand in runs/signoff_02_release.rst for 1.0 and
-runs/signoff_04_release.rst for 1.1, and the clock figures of 1.0 at every
-corner in the integration notes, section 2.
+latency of each bank, stand in runs/signoff_02_release.rst for 1.0,
+runs/signoff_04_release.rst for 1.1 and runs/signoff_05_release.rst for
+1.2, and the clock figures of 1.0 at every corner in the integration notes,
+section 2.
 
-Figures that rest on the SRAM macros (their paths, the `clk1` pins, power,
-IR drop and the input slews beyond the macro's tables) are estimates, since
+The top places about 2.7 times the standard cells of its synthesized
+netlist; the main cause is timing repair after the clock tree, whose
+inverter pairs and buffers are 28% of the placed cells (Ribes-CLA
+top floorplan, section 3.1). Figures that rest on the SRAM macros (their
+paths, the `clk0` and `clk1` pins, power and IR drop) are estimates, since
 the macros have a typical-corner Liberty only.
 
 ## Closed and open
@@ -85,52 +92,72 @@ Closed:
 - Constraints by mode, synthesis, scan, floorplans, placement, clock trees,
   routing, the clock balance on extracted wires, the ECO stage and GDS of
   both levels, with the top's pins placed from Python.
+- SRAM pin drivers (Ribes-CLA top floorplan, section 12): a `clkinv_8` at
+  each of the 416 switching pins, fed by a `bufinv_8`, fixed and kept from
+  repair. `make sram-slew` holds every pin to the figure that the
+  constraints give its corner; it fails on the 1.1 layout and on a first
+  1.2 build with one `buf_8` a pin, and passes on 1.2 (runs checks_03,
+  top_16 and signoff_05). The hand-off SDC of each corner carries the same
+  figure, and its check compares them.
 - Spare cells (Ribes-CLA top floorplan, section 11): 17 clusters of 17
   cells in the partition and 28 of 16 at the top, placed at the top by
-  k-center with five clusters on the count control registers, fixed,
-  scanned and clocked before any fix uses them, listed in `doc/spares` by
-  `make spare-lists` (runs partition_12 and top_15).
-- Pins, pin order and outline of both levels equal to 1.0 by the sign-off's
-  `frozen` check against 1.0 rebuilt from its commit (`make frozen-1.0`,
-  runs frozen_01 and frozen_02).
+  k-center with five clusters on the count control registers, which stay
+  beside them through the incremental placement; fixed, scanned and
+  clocked before any fix uses them, listed in `doc/spares` by `make
+  spare-lists`.
+- The top's placed cells by origin, for 1.1 and 1.2 (`make cell-origin`,
+  Ribes-CLA top floorplan, section 3.1).
+- Pins, pin order and outline of both levels equal to 1.0 (`make
+  frozen-1.0`, runs frozen_01, frozen_02 and frozen_03), and the 1.2 top's
+  equal to 1.1 with the partition byte for byte that of 1.1 (`make
+  frozen-1.1`, run frozen_03).
 - The metal-only ECO flow in Python (`make eco-NAME`, integration notes,
   section 8), whose planner keeps changed nets within a slew target through
-  spare buffers. The top rehearsal, a combinational change in the count
-  path, passed its whole run with base layers, pins, outline and clock tree
-  kept (run eco_04), after it had failed for drive on the first 1.1 spare
-  plan (run eco_01). The partition rehearsal passed its whole run the same
-  way, and so did the released top with the changed partition's views and
-  GDS (runs eco_02 and eco_05). A change built to need 1,099 cells failed
-  for want of spares (run eco_03).
-- The clock windows derived again from the 1.1 partition tree
-  (specification, section 6.3).
+  spare buffers. On the 1.2 top, the top rehearsal, a combinational change
+  in the count path, passed its whole run with base layers, pins, outline
+  and clock tree kept, after its ECO stage had failed for drive on a first
+  1.2 build whose count control registers had drifted from their spares
+  (run eco_06). The partition rehearsal passed its whole run the same way,
+  and so did the 1.2 top with the changed partition's views and GDS (run
+  eco_07). A change built to need 1,099 cells failed for want of spares
+  (run eco_03).
 - GDS streamed without time stamps: the clean clone's DEFs and GDS equal the
-  project's own build byte for byte (run signoff_04).
+  project's own build byte for byte (run signoff_05).
 - Hand-off: `make handoff`, `make check-handoff-sdc` and `make
   check-handoff`.
-- Release 1.1: `make signoff` from a clean clone of the release commit (run
-  signoff_04), release notes, integration notes and picture.
+- Release 1.2: `make signoff` from a clean clone of the release commit (run
+  signoff_05), release notes, integration notes and picture.
 
 Open:
 
+- The SRAM pin figures are held by the project's check `make sram-slew`,
+  not by the sign-off's electrical check: no SDC command sets a transition
+  limit on a pin (the timer refuses one, "unsupported object type Pin"),
+  and sign-off holds these pins to the design limit of 0.5 ns, the address
+  pins as listed macro pins. `signoff/pending` is empty, since no sign-off
+  check fails.
+- The `clk0` and `clk1` slews (at worst `clk1` 0.097 / 0.056 / 0.041 ns
+  and `clk0` 0.066 / 0.043 / 0.033 ns at ss / tt / ff) lie beyond the
+  macro's tables at ss and tt; 1.2 sets them no target.
 - Mutant survivors: top 0 and partition 4 are equivalent at the ports the
   bench can see and stand with written arguments (specification, section 8),
-  as do top 10 and 93. `signoff/pending` is empty.
+  as do top 10 and 93.
 - The skew rests on the `clk1` buffers and on the balance's residual misses
   of up to 0.1 ns, and the `clk1` figures rest on the SRAM's typical-only
   view.
 - The spares made the partition's own tree about 0.25 ns longer at its
   latest registers. The top's partition pins come earlier to match.
-- The top places more standard cells than the estimate (repeaters, slew and
-  hold buffers across a die of 2.45 x 3.08 mm).
+- The top's placed cells are not recovered: timing repair after the tree
+  and slew repair at placement add about 10,000 cells (Ribes-CLA top
+  floorplan, section 3.1).
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted: the ECO stage stops on such a net, and no trial needed one.
-- The top's spare reach over all registers is 482.9 um, set by registers
-  beside the banks and the reset synchronizer; a fix there reads spares
+- The top's spare reach over all registers is 598.0 um, set by the reset
+  synchronizer's second stage (482.9 um in 1.1); a fix there reads spares
   through a `buf_8`, and none has been rehearsed.
 - In the clean clone the sign-off's lock check had no lock to compare with
   and was not applicable; it passed in the project's own checkout (runs
-  eco_04 and eco_05).
+  eco_06 and eco_07).
 
 ## Using the repository
 
@@ -156,11 +183,12 @@ Other targets are listed by `make help`. The flow's stages rerun only when
 the content of their inputs changes. `make signoff` builds both levels from
 synthesis to GDS, runs `signoff run signoff/cla_partition.toml` and
 `signoff run signoff/cla_top.toml` with `--record`, then the project's own
-checks, the floorplan checks on the final layouts, the cell count and the
-hand-off checks, and fails unless both runs say `SIGNOFF PASS` and every
-check passes. `make handoff` collects the hand-off set into `build/handoff`.
-`make frozen-1.0` rebuilds release 1.0 from its commit in a worktree and
-holds the pins and outline of both levels to it. `make eco-NAME` applies
+checks (among them `make sram-slew`), the floorplan checks on the final
+layouts, the cell counts and the hand-off checks, and fails unless both
+runs say `SIGNOFF PASS` and every check passes. `make handoff` collects the hand-off set into `build/handoff`.
+`make frozen-1.0` and `make frozen-1.1` rebuild release 1.0 or 1.1 from
+its commit in a worktree and hold the pins and outline to it (for 1.1, the
+top's, with the partition compared byte for byte). `make eco-NAME` applies
 the patch set `eco/NAME` to the released layout of its level, and `make
 trial-count_status` and `make trial-row_changed` run the rehearsals with
 their sign-off runs. None of these is part of `make signoff`.
