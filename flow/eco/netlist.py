@@ -18,6 +18,7 @@ _SOURCE.loader.exec_module(reader)
 
 SCAN_PINS = reader.SCAN_PINS
 Cell = reader.Cell
+Instance = reader.Instance
 
 
 # ----------------------------------------------------------------------------
