@@ -13,6 +13,20 @@ ECO_SCRIPTS := flow/eco/eco.py flow/eco/plan.py flow/eco/drive.py flow/eco/netli
 ECO_LEVEL_count_status := top
 ECO_LEVEL_row_changed  := partition
 ECO_LEVEL_spare_demand := partition
+ECO_LEVEL_discard_flags := top
+ECO_LEVEL_line_flag     := top
+
+# Planner options of a change beyond those of its level. The live discard
+# flags go to the stream-in cluster beside the parser, the held ones beside
+# the sequencer.
+ECO_OPTIONS_discard_flags := --narrow --chain \
+                             --place 'u_stream_in.line_discarded*=spare_stream_in_0_0' \
+                             --place 'u_stream_in.config_clean*=spare_stream_in_0_0' \
+                             --place 'u_stream_out.line_flag*=spare_sequencer_0_0' \
+                             --place 'u_stream_out.config_flag*=spare_config_0_0'
+ECO_OPTIONS_line_flag     := --narrow --chain \
+                             --place 'u_stream_in.line_discarded*=spare_stream_in_0_0' \
+                             --place 'u_stream_out.line_flag*=spare_sequencer_0_0'
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -79,7 +93,7 @@ eco-%:
 	    --set "ECO_MODES=$(ECO_SDC_$(ECO_LEVEL))" \
 	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
 	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
-	    --set "ECO_PLAN_ARGS=$(ECO_PLAN_$(ECO_LEVEL)) --liberty $(LIB_SS) $(addprefix --lef ,$(CELL_LEF)) \
+	    --set "ECO_PLAN_ARGS=$(ECO_PLAN_$(ECO_LEVEL)) $(ECO_OPTIONS_$*) --liberty $(LIB_SS) $(addprefix --lef ,$(CELL_LEF)) \
 	           --remap-cmd 'make -s eco-remap ECO_CONE={input} ECO_NETLIST={output} ECO_DONT_USE={dont_use}'" \
 	    --set "ECO_REROUTE_ARGS=--router '$(PNR)' --threads $(PNR_THREADS) --tech-lef $(TECH_LEF) \
 	           $(addprefix --lef ,$(ECO_LEF_$(ECO_LEVEL))) $(ECO_LAYERS_$(ECO_LEVEL))" \
