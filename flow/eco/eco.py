@@ -127,10 +127,12 @@ def main():
     # ------------------------------------------------------------------------
     plan = os.path.join(out, "plan.json")
     edits = os.path.join(out, "edits.tcl")
+    # A fixed hash seed keeps the prover's order, and so the plan, the same
+    # from run to run.
     step("plan", f"python3 flow/eco/plan.py --name {args.name} --base {base}/final.v --def {base}/final.def "
                  f"--new {netlist} --spares {base}/spares.json --out {plan} --tcl {edits} "
                  f"--work {out}/remap {setting('ECO_PLAN_ARGS')}",
-         os.path.join(logs, "plan.log"))
+         os.path.join(logs, "plan.log"), {"PYTHONHASHSEED": "0"})
     with open(plan) as stream:
         planned = json.load(stream)
     endpoints = os.path.join(out, "endpoints.txt")
