@@ -97,4 +97,4 @@ driver = "sky130_fd_sc_hd__buf_4"
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
 name   = ["u_bank_*.u_sram.u_macro/addr0*", "u_bank_*.u_sram.u_macro/addr1*"]
-reason = "the macro's own 0.04 ns limit on its address pins, the last input slew of its typical-only tables, is met by no cell at ss (the strongest buffer, buf_12, gives 0.058 ns or more at the pin, which counts slew from 10% to 90%); the SDC's design limit of 0.5 ns holds them here, and the project's check sram-slew holds every switching SRAM input to 0.04 ns at tt and ff and 0.06 ns at ss"
+reason = "the macro's own 0.04 ns limit on its address pins, the last input slew of its typical-only tables, is not met at ss by any driver that fits beside the pin (the two-stage drivers, bufinv_8 then clkinv_8, give 0.044 ns at ss in run signoff_05, counted from 10% to 90% as the macro counts it, and a clkinv_16 final stage reads about 0.040 ns from the tables but loads its first stage with 38 fF); the SDC's design limit of 0.5 ns holds them here, and the project's check sram-slew holds every switching SRAM input to 0.04 ns at tt and ff and 0.06 ns at ss"
