@@ -143,13 +143,13 @@ release run signoff_05, and the partition's equal those of 1.1.
      - ``648ba4dd3f3d6b3607d8ba8913bb1efa745c202e0e561a62afe34335b0f46c53``
    * - ``cla_top`` final DEF
      - ``e8e9aecd36c12b592fa3f582bc8d2b40bf6118e9820d4172ad70906cd8ac8f5c``
-     - ``334ebdf870dba9207ec04f3f4ad6930e909a2c1913e972634c79d981b2cd0907``
+     - ``e857f8ff48b1378588116658a6740353218995f570bee0ed0c761bc5c6c2d346``
    * - ``cla_partition`` GDS
      - ``18294c0bd71c8c1ea9b3689a19c4d52a9c7a9d7c02f4faddf284e87fdbc0c208``
      - ``18294c0bd71c8c1ea9b3689a19c4d52a9c7a9d7c02f4faddf284e87fdbc0c208``
    * - ``cla_top`` GDS
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
-     - ``bef58bbac6066e857b256aa2fdc30727640133955cd7eb554ed18eccb3ca80e3``
+     - ``fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12``
 
 1.4 Rehearsals and open items
 -----------------------------
