@@ -55,3 +55,4 @@ signoff_05a,both,087510a,make signoff,0.327,0.000,0.131,0,2,248397,first release
 signoff_05,both,d8ceb92,make signoff,0.327,0.000,0.131,0,0,248397,release 1.2 from a clean clone: both levels SIGNOFF PASS; every own and hand-off check passes; SRAM slew 0.044/0.028/0.022 ns; flat +0.717/+0.131 ns; skew 0.466 ns; DEFs and GDS equal to the project build; 75 minutes
 eco_06,cla_top,d8ceb92,signoff,0.328,0.000,0.131,0,0,,top trial on 1.2 (stop rule counts the last entry only): first ECO stage on build B failed on estimates (0.625 ns slew; count control registers drifted 135 um from their clusters); on the held top 3 gates 6-13 um from their cluster and one buf_8; 13 nets rerouted; frozen base_layers pins outline clock_tree 0 changes; SIGNOFF PASS; flat +0.717/+0.131 ns; skew 0.466 ns
 eco_07,both,d8ceb92,signoff,0.327,0.000,0.131,0,0,,partition trial (eco_02 edits byte for byte) on the 1.2 top: partition SIGNOFF PASS with frozen 0 changes; 1.2 top with its views and GDS SIGNOFF PASS; flat +0.705/+0.131 ns; skew 0.466 ns
+eco_08,cla_top,21b4977,eco plan,,,,,,,discard flags as a metal-only change on 1.2 (trial): 16 changed endpoints narrowed onto 2 nets; plan stops in the cut: header_kind[3] unreadable by any spare at the 0.5 ns limit (54.7 fF against 33.1 fF); line flag alone (12 cells) stops on a chain (_04251_ 139.1 fF against 31.0 fF); change stopped before edits
