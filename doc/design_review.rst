@@ -343,3 +343,79 @@ records after its release. The findings below were fixed in release 1.2.
        there, and fails if a clash is left.
      - The first release run of 1.2 (run signoff_05): DRC failed with two
        ct.1_b markers at commit 087510a and passed at commit d8ceb92.
+
+5. Review of the discard flags as a metal-only change
+=====================================================
+
+The plan to report discarded lines and packets in the status word as a
+metal-only change on the 1.2 top was reviewed before its trial, and the
+trial added the last two findings. The change stopped at its trial (run
+eco_08), so the fixes below stand in the trial's patch and planner only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - Each top cluster has one ``sdfrtp_1``, so two live flags in the
+       stream-in clusters put one at the west edge, 1,508 um from the
+       nearest count cluster, and bits 9 and 10 enter the FIFO 862 um or
+       more from every count cluster. The planner put at most one buffer on
+       a net and wanted every spare within 598 um of its loads.
+     - Serious
+     - Both live flags in the stream-in cluster beside the parser (the
+       configuration flag inverted on the set flip-flop), the held flags
+       beside the sequencer, and long nets carried through chains of spare
+       ``buf_8`` (planner options ``--chain`` and ``--place``).
+     - Run eco_08. The chains carried the held flag's select, and the
+       trial stopped on DR-32 before any edit.
+   * - DR-29
+     - An entry word holds its 18-bit total in bits 17:0, so a change that
+       gates the flags with ``fifo_user`` overwrites bits 9 and 10 of every
+       entry total of 512 or more.
+     - Moderate
+     - The flags join the FIFO write word only when ``fifo_user`` and
+       ``fifo_last`` are both high, the status word alone.
+     - Not covered. The change stopped at its trial.
+   * - DR-30
+     - ``program_start`` is internal to the sequencer, and a load on
+       ``program_active`` takes the cleared live flags in its second cycle,
+       so every status word would read 0.
+     - Moderate
+     - The sequencer gains a ``program_start`` output, and the live flags
+       clear on ``strip_release``.
+     - Not covered. The change stopped at its trial.
+   * - DR-31
+     - The ECO stage stops on a changed net that breaks an antenna rule,
+       and the flags' nets run 1.0 to 2.4 mm.
+     - Moderate
+     - None yet. The spare diode connection stays open until a metal-only
+       change needs it.
+     - Not covered. No changed net was routed.
+   * - DR-32
+     - A configuration packet is discarded when its kind is unknown, and
+       bit 3 of the kind exists only on the one net of ``header_kind[3]``,
+       a ``sdfxtp_1`` among the header decode at (540, 1274) um. The
+       nearest spare stands 210 um away, and it loads that flip-flop with
+       54.7 fF against 33.1 fF at the 0.5 ns limit at ss. The decode gates
+       in front of it are weaker still.
+     - Serious
+     - The discard flags are left to a release that changes the base
+       layers. Re-deriving the kind on spares would need a copy of the
+       header register and the whole packet check, against 14 logic gates
+       in the two clusters within 200 um of the parser.
+     - Run eco_08 (``make eco-discard_flags`` stops in its plan).
+   * - DR-33
+     - The release notes gave the 1.2 top's DEF and GDS digests as
+       ``334ebdf8...`` and ``bef58bba...``, which neither the release clone
+       of commit d8ceb92 nor the project's build gives. Both give
+       ``e857f8ff...`` and ``fd848f84...``.
+     - Minor
+     - The digests in the release notes are those of d8ceb92.
+     - The release clone of run signoff_05 and the project's build, both
+       read again.
