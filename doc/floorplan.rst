@@ -780,6 +780,28 @@ the plan of the placement stage (master, place, fixed status and tie nets),
 fails on any difference, and writes the spare list of each level with its
 kind and place to ``doc/spares``.
 
+11.4 What the spares can read
+-----------------------------
+
+A spare joins a change by reading nets of the base, and each such net must
+still meet the slew limit with the spare's pin and wire added. The reach of
+section 11.2 counts only distance, so a weak driver far from every cluster
+cannot be read at all, however close its register is to the reach. The ECO
+planner therefore checks each net that a change reads against every free
+spare and every base net of equal value, at the slow corner's tables for
+the 0.5 ns limit, and leaves out of the cut any net that no spare can read.
+
+The parser of the top is such a place. Its 50 registers lie between x = 21
+and 587 um at y = 1186 to 1292 um, with two clusters within 200 um
+(``spare_stream_in_0_0`` and ``spare_stream_in_1_0``, 6 flip-flops, 14
+logic gates and 4 ``buf_8`` in all) and the next ones 450 to 630 um away.
+The header decode at x = 496 to 565 um is built of ``inv_1`` to ``nand2_2``
+drivers and ``header_kind[3]`` of a ``sdfxtp_1``, and the nearest spare is
+about 210 um east of them. No spare reads ``header_kind[3]`` within the
+limit (54.7 fF against 33.1 fF, run eco_08), so a change that decides on the
+packet kind cannot be made in the metal masks of 1.2. The beat registers
+beside ``spare_stream_in_0_0`` have buffered copies and can be read.
+
 12. SRAM pin drivers
 ====================
 
