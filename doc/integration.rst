@@ -638,6 +638,22 @@ The stage stops with a message naming the cause when the spares within
 reach cannot supply a cone, when a changed net cannot be routed, or when
 setup or hold is missed at any endpoint.
 
+For a change far from its spares, ``flow/eco/eco.mk`` can give the planner
+three options. ``--narrow`` mends a changed register at the input pin of
+its base gate that needs a new value, so that a net feeding many such gates
+(a FIFO's write data) is remade once. ``--chain`` takes a spare beyond the
+single-cell reach nearest its loads and inputs, carries each long net
+through the fewest free ``buf_8`` whose hops fit the drive model, and
+leaves out of the cut any base net that no free spare can read within the
+0.5 ns limit at ``ss_100C_1v60``. ``--place REGISTER=CLUSTER`` takes a new
+register's flip-flop from a named cluster.
+
+Not every change can be made this way. Discard flags in bits 9 and 10 of
+the status word need the packet kind, whose register in the parser no spare
+can read within the slew limit (Ribes-CLA design review, DR-32, run
+eco_08). They are not in any release, and bits 9 and 10 of the status word
+stay 0.
+
 9. Known limits
 ===============
 

@@ -31,8 +31,11 @@ levels to GDS and gave `SIGNOFF PASS` for `cla_partition` and `cla_top`,
 and every project check and both hand-off checks passed. Both rehearsals
 of a metal-only change passed their whole sign-off runs on the 1.2 top:
 the top's count-path change (run eco_06) and the partition's new register
-(run eco_07). The figures below come from signoff_05 unless a row names
-another. RTL freeze is declared at commit 8766284 (Ribes-CLA
+(run eco_07). Discard flags in the status word were tried as a metal-only
+change on the 1.2 top and stopped at the trial (run eco_08): the
+configuration flag needs the packet kind, and no spare reads its register
+within the slew limit, so that change needs new base layers. The figures
+below come from signoff_05 unless a row names another. RTL freeze is declared at commit 8766284 (Ribes-CLA
 specification, section 9), and the RTL is unchanged since.
 
 ## Targets and results
@@ -121,6 +124,17 @@ Closed:
   and so did the 1.2 top with the changed partition's views and GDS (run
   eco_07). A change built to need 1,099 cells failed for want of spares
   (run eco_03).
+- The planner's options for changes far from their spares (integration
+  notes, section 8): `--narrow` mends a changed endpoint at an input pin of
+  its base gate, `--chain` carries long nets through chains of spare
+  `buf_8` and leaves out of the cut any net that no spare can read within
+  the slew limit, and `--place` names a new register's cluster.
+- The discard-flag trial (run eco_08, DR-28 to DR-32): `make
+  eco-discard_flags` stops in its plan, because no free spare reads
+  `header_kind[3]` within 0.5 ns at ss (54.7 fF against 33.1 fF), so the
+  change is left to a release with new base layers. The line flag alone
+  (`make eco-line_flag`, 12 cells over seven clusters) stops on a chain
+  that no free `buf_8` can carry.
 - GDS streamed without time stamps: the clean clone's DEFs and GDS equal the
   project's own build byte for byte (run signoff_05).
 - Hand-off: `make handoff`, `make check-handoff-sdc` and `make
@@ -151,7 +165,14 @@ Open:
   and slew repair at placement add about 10,000 cells (Ribes-CLA top
   floorplan, section 3.1).
 - Connecting a spare diode to a changed net that breaks an antenna rule is
-  not scripted: the ECO stage stops on such a net, and no trial needed one.
+  not scripted: the ECO stage stops on such a net, and no trial needed one
+  (DR-31; the discard-flag trial stopped before routing).
+- Discard flags in the status word are not made: no metal-only change on
+  1.2 can read the packet kind (run eco_08, DR-32).
+- The planner places a change's gates one at a time from the loads back,
+  one gate of each kind a cluster, so a cone of a dozen gates far from
+  the spares can spread over many clusters (the line-flag probe of run
+  eco_08).
 - The top's spare reach over all registers is 598.0 um, set by the reset
   synchronizer's second stage (482.9 um in 1.1); a fix there reads spares
   through a `buf_8`, and none has been rehearsed.
@@ -189,7 +210,9 @@ runs say `SIGNOFF PASS` and every check passes. `make handoff` collects the hand
 `make frozen-1.0` and `make frozen-1.1` rebuild release 1.0 or 1.1 from
 its commit in a worktree and hold the pins and outline to it (for 1.1, the
 top's, with the partition compared byte for byte). `make eco-NAME` applies
-the patch set `eco/NAME` to the released layout of its level, and `make
+the patch set `eco/NAME` to the released layout of its level (the
+discard-flag trials `eco-discard_flags` and `eco-line_flag` stop in their
+plans, as run eco_08 records), and `make
 trial-count_status` and `make trial-row_changed` run the rehearsals with
 their sign-off runs. None of these is part of `make signoff`.
 
