@@ -65,7 +65,7 @@ ECO_GDS_top    := $(PYTHON_EXE) flow/top/top_gds.py --def {def_path} \
 # released layout of its level, in build/eco/NAME.
 ECO_LEVEL = $(ECO_LEVEL_$*)
 
-eco-%:
+eco-%: spare-lists
 	@test -n "$(ECO_LEVEL)" || { echo "eco: no change $*"; exit 1; }
 	@$(STAGE) --name eco --folder $(ECO_ROOT)/$* \
 	    $(addprefix --input ,$(wildcard eco/$*/*) $(ECO_SCRIPTS) $(ECO_RTL_$(ECO_LEVEL))) \
