@@ -381,7 +381,8 @@ eco_08), so the fixes below stand in the trial's patch and planner only.
      - Moderate
      - The flags join the FIFO write word only when ``fifo_user`` and
        ``fifo_last`` are both high, the status word alone.
-     - Not covered. The change stopped at its trial.
+     - Bench check ``discard_totals`` of the patch set, failing on 1.2 and
+       passing on the change (run eco_08). The change was not made.
    * - DR-30
      - ``program_start`` is internal to the sequencer, and a load on
        ``program_active`` takes the cleared live flags in its second cycle,
@@ -389,7 +390,8 @@ eco_08), so the fixes below stand in the trial's patch and planner only.
      - Moderate
      - The sequencer gains a ``program_start`` output, and the live flags
        clear on ``strip_release``.
-     - Not covered. The change stopped at its trial.
+     - Bench checks ``discard_then_clean`` and ``discard_stall`` of the
+       patch set (run eco_08). The change was not made.
    * - DR-31
      - The ECO stage stops on a changed net that breaks an antenna rule,
        and the flags' nets run 1.0 to 2.4 mm.

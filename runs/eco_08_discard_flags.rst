@@ -128,6 +128,49 @@ planner as much as of the spares.
      - 12
      - chain, ``_04251_`` 139.1 fF against 31.0 fF
 
+Patch set
+---------
+
+The patch set holds the RTL, the reference model (bits 9 and 10 for each
+strip, cleared when the next strip's load starts and by reset), the case
+generator, the regenerated cases and the bench. The bench allows 12 runs,
+so the new checks share one run, ``+test=discard``, which plays the
+malformed case and then each check after its own reset, in place of
+``+test=malformed``; ``+check=NAME`` runs one check alone. The reset runs
+now expect the flag that the rest of an interrupted packet raises. Each
+check was run alone on the 1.2 RTL with the changed bench and on the
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.2 RTL
+     - Change
+   * - ``discard_short_line``, ``discard_height_low``, ``discard_height_high``, ``discard_offset``, ``discard_zero_iterations``, ``discard_both``, ``discard_then_clean``, ``discard_reset``
+     - fail, 2 errors each
+     - pass
+   * - ``discard_long_line``, ``discard_unknown_kind``, ``discard_alternate``
+     - fail, 3 errors each
+     - pass
+   * - ``discard_wrong_length``
+     - fail, 4 errors
+     - pass
+   * - ``discard_totals`` (entry totals of 1,536 and more before a flagged status word)
+     - fail, 5 errors
+     - pass
+   * - ``discard_clean``, ``discard_stall`` (the next strip loads while the count packet waits)
+     - fail, 1 error each
+     - pass
+
+On the patched copy, sign-off's function checks (``--only
+lock,design,bench,coverage,mutants``) passed the design check with 12
+runs, the bench (15 items), coverage at 99.67% of lines and 99.54% of
+branches, and mutants at 28 of 30 and 19 of 20, with survivors 0, 10 and
+93 as in 1.2. The lock check failed on the four changed RTL files, as it
+must on a copy that changes them. In the trial, ``make eco-discard_flags``
+regenerates the cases from the patched model and finds them equal.
+
 Verdict
 -------
 
@@ -136,5 +179,5 @@ decision needs a register output that no spare can read within 0.5 ns. The
 change was stopped at its trial, before any edit, route, timing or sign-off
 run, and discard flags are left to a release that changes the base layers.
 Not run: edits, timing at ss and ff, routing, antennas, the spare-diode
-connection and sign-off. The patch set holds the RTL of the change, so that
-the trial rebuilds.
+connection and sign-off. The patch set holds the change and its bench
+checks, so that the trial rebuilds and a later release can start from it.
