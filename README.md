@@ -132,7 +132,9 @@ Closed:
 - The discard-flag trial (run eco_08, DR-28 to DR-32): `make
   eco-discard_flags` stops in its plan, because no free spare reads
   `header_kind[3]` within 0.5 ns at ss (54.7 fF against 33.1 fF), so the
-  change is left to a release with new base layers. The line flag alone
+  change is left to a release with new base layers. Its patch set carries
+  the change with 15 bench checks, each failing on the 1.2 RTL and passing
+  on the change. The line flag alone
   (`make eco-line_flag`, 12 cells over seven clusters) stops on a chain
   that no free `buf_8` can carry.
 - GDS streamed without time stamps: the clean clone's DEFs and GDS equal the
