@@ -404,8 +404,8 @@ eco_08), so the fixes below stand in the trial's patch and planner only.
        bit 3 of the kind exists only on the one net of ``header_kind[3]``,
        a ``sdfxtp_1`` among the header decode at (540, 1274) um. The
        nearest spare stands 210 um away, and it loads that flip-flop with
-       54.7 fF against 33.1 fF at the 0.5 ns limit at ss. The decode gates
-       in front of it are weaker still.
+       54.7 fF against 33.1 fF at the 0.5 ns limit at ss. The five decode
+       nets after it cannot be read either.
      - Serious
      - The discard flags are left to a release that changes the base
        layers. Re-deriving the kind on spares would need a copy of the

@@ -69,8 +69,8 @@ kind is unknown, and bit 3 of the kind exists only in ``header_kind[3]``,
 whose one net ends at a ``sdfxtp_1`` among the header decode at (540, 1274)
 um. The nearest spare is in cluster ``spare_stream_in_1_0``, 210 um east,
 and its wire alone (about 42 fF at 0.2 fF/um) is beyond the flip-flop's
-reach at the limit. The decode gates that the cut met first sit in the same
-place and are weaker still. So the configuration flag cannot be decided on
+reach at the limit. The five decode nets that the cut met first sit in the
+same place and cannot be read either (margins of -2.0 to -31.7 fF). So the configuration flag cannot be decided on
 the spares without breaking the slew limit at its first net.
 
 Re-deriving the kind would take a copy of the header register on a spare
