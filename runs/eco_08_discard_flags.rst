@@ -66,12 +66,13 @@ Each figure is the best of every free spare (any kind but the diode) on
 every base net of equal value, with the driver's own loads, at the slow
 corner's table for 0.5 ns. A configuration packet is discarded when its
 kind is unknown, and bit 3 of the kind exists only in ``header_kind[3]``,
-whose one net ends at a ``sdfxtp_1`` among the header decode at (540, 1274)
-um. The nearest spare is in cluster ``spare_stream_in_1_0``, 210 um east,
-and its wire alone (about 42 fF at 0.2 fF/um) is beyond the flip-flop's
-reach at the limit. The five decode nets that the cut met first sit in the
-same place and cannot be read either (margins of -2.0 to -31.7 fF). So the configuration flag cannot be decided on
-the spares without breaking the slew limit at its first net.
+whose one net is driven by a ``sdfxtp_1`` among the header decode at
+(540, 1274) um. The nearest spare is in cluster ``spare_stream_in_1_0``,
+210 um east, and the wire to it alone (about 42 fF at 0.2 fF/um) is beyond
+the flip-flop's reach at the limit. The five decode nets that the cut met
+first sit in the same place and cannot be read either (margins of -2.0 to
+-31.7 fF). So the configuration flag cannot be decided on the spares
+without breaking the slew limit at its first net.
 
 Re-deriving the kind would take a copy of the header register on a spare
 flip-flop, loaded from the beat data, and the whole kind, length and field
