@@ -795,9 +795,9 @@ The parser of the top is such a place. Its 50 registers lie between x = 21
 and 587 um at y = 1186 to 1292 um, with two clusters within 200 um
 (``spare_stream_in_0_0`` and ``spare_stream_in_1_0``, 6 flip-flops, 14
 logic gates and 4 ``buf_8`` in all) and the next ones 450 to 630 um away.
-The header decode at x = 496 to 565 um is built of ``inv_1`` to ``nand2_2``
-drivers and ``header_kind[3]`` of a ``sdfxtp_1``, and the nearest spare is
-about 210 um east of them. No spare reads ``header_kind[3]`` within the
+The header decode at x = 496 to 540 um is driven by small gates
+(``buf_1``, ``nand2b_1``, ``nand2_2``, ``or4b_1``) and ``header_kind[3]`` by
+a ``sdfxtp_1``, and the nearest spare is about 210 um east of them. No spare reads ``header_kind[3]`` within the
 limit (54.7 fF against 33.1 fF, run eco_08), so a change that decides on the
 packet kind cannot be made in the metal masks of 1.2. The beat registers
 beside ``spare_stream_in_0_0`` have buffered copies and can be read.
