@@ -84,6 +84,7 @@ help:
 	@echo "make trial-row_changed     partition rehearsal, with the partition's and the top's sign-off runs"
 	@echo "make eco-discard_flags     discard-flag trial on the top; stops in its plan (run eco_08)"
 	@echo "make eco-line_flag         line-flag part of that trial; stops in its plan (run eco_08)"
+	@echo "make copy-NAME             released sources with the patch set eco/NAME applied, in build/copy/NAME/src"
 	@echo "make check-floorplan-final floorplan and scan targets on the final layouts"
 	@echo "make cases                 bench cases from the reference model"
 	@echo "make bench-sizes           directed and edge runs at 96, 128 and 160 columns"

@@ -104,6 +104,21 @@ eco-%: spare-lists
 	    --run "python3 flow/eco/eco.py --name $*"
 
 # ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# make copy-NAME writes the released sources with eco/NAME applied to
+# build/copy/NAME/src, for the change's function checks without a layout.
+COPY_ROOT    := $(BUILD)/copy
+COPY_SOURCES := rtl model tests/cases tb design.json designs
+
+copy-%:
+	@test -d eco/$* || { echo "copy: no patch set eco/$*"; exit 1; }
+	@$(STAGE) --name copy --folder $(COPY_ROOT)/$* \
+	    $(addprefix --input ,$(wildcard eco/$*/*) $(COPY_SOURCES) flow/eco/patched.py) \
+	    --output $(COPY_ROOT)/$*/src/design.json \
+	    --run "python3 flow/eco/patched.py --patch eco/$* --out $(COPY_ROOT)/$*"
+
+# ----------------------------------------------------------------------------
 # Remap of a patch cone onto spare kinds
 # ----------------------------------------------------------------------------
 # Called by the planner with ECO_CONE, ECO_NETLIST and ECO_DONT_USE.

@@ -7,14 +7,12 @@
 import argparse
 import json
 import os
-import re
-import shlex
-import shutil
 import subprocess
 import sys
 import time
 
-COPIED = ("rtl", "model", "tests/cases", "tb", "design.json", "designs")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import patched  # noqa: E402
 
 
 def step(name, command, log, env=None):
@@ -59,57 +57,7 @@ def main():
     # ------------------------------------------------------------------------
     # Patched copy
     # ------------------------------------------------------------------------
-    shutil.rmtree(source, ignore_errors=True)
-    for item in COPIED:
-        target = os.path.join(source, item)
-        if os.path.isdir(item):
-            shutil.copytree(item, target)
-        else:
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(item, target)
-    patches = sorted(name for name in os.listdir(patch_folder) if name.endswith(".patch"))
-    if not patches:
-        sys.exit(f"eco: no patch in {patch_folder}")
-    for name in patches:
-        step(f"patch {name}", f"patch -p1 --forward --no-backup-if-mismatch -d {shlex.quote(source)} "
-                              f"< {shlex.quote(os.path.join(patch_folder, name))}",
-             os.path.join(logs, f"patch_{name}.log"))
-
-    # The design files of the copy name its own sources, so that the
-    # change's sign-off runs the bench and the checks on the patched copy.
-    relative = os.path.relpath(source)
-    for name in ("design.json", os.path.join("designs", "cla_partition.json")):
-        path = os.path.join(source, name)
-        with open(path) as stream:
-            design = json.load(stream)
-
-        def moved(value):
-            if isinstance(value, str) and value.split("/")[0] in ("rtl", "tb", "tests", "model"):
-                return f"{relative}/{value}"
-            if isinstance(value, list):
-                return [moved(item) for item in value]
-            if isinstance(value, dict):
-                return {key: moved(item) for key, item in value.items()}
-            return value
-
-        design = moved(design)
-        with open(os.path.join(source, "rtl", "cla_pkg.sv")) as stream:
-            columns = re.search(r"localparam\s+int\s+COLUMNS\s*=\s*(\d+)", stream.read()).group(1)
-        design["bench"]["plusargs"] = [f"{run} +cases={relative}/tests/cases/c{columns}"
-                                       for run in design["bench"]["plusargs"]]
-        with open(path, "w") as stream:
-            json.dump(design, stream, indent=2)
-            stream.write("\n")
-
-    # The patch set carries the cases of its model: generated again, they
-    # must come out the same.
-    cases = os.path.join(source, "tests", "cases")
-    kept = os.path.join(out, "cases_patched")
-    shutil.rmtree(kept, ignore_errors=True)
-    shutil.copytree(cases, kept)
-    step("cases", f"python3 {shlex.quote(os.path.join(source, 'model', 'gen_cases.py'))} "
-                  f"&& diff -r {shlex.quote(kept)} {shlex.quote(cases)}",
-         os.path.join(logs, "cases.log"))
+    patched.patched_copy(patch_folder, out, "eco")
 
     # ------------------------------------------------------------------------
     # Synthesis of the copy

@@ -200,7 +200,10 @@ It runs the model's tests, checks the generated cases, runs sign-off's
 function checks (lock, design, bench, coverage and mutants) at both levels,
 the bench at 96, 128 and 160 columns, both flows through placement with
 their stage checks, equivalence of the placed partition, the early sign-off
-runs and the floorplan checks, and ends with a line `N passed, N failed`.
+runs and the floorplan checks, and ends with a line `N passed, N failed`. The
+design, bench, coverage and mutant checks also run on the patched copy of
+the discard-flag change (`make copy-discard_flags`), without the lock,
+because the copy's RTL differs from the locked RTL.
 
 Other targets are listed by `make help`. The flow's stages rerun only when
 the content of their inputs changes. `make signoff` builds both levels from
