@@ -421,3 +421,110 @@ eco_08), so the fixes below stand in the trial's patch and planner only.
      - The digests in the release notes are those of d8ceb92.
      - The release clone of run signoff_05 and the project's build, both
        read again.
+
+6. Review of the discard flags as a change of all layers
+========================================================
+
+Release 1.3 makes the discard flags as a change of all layers on the
+released 1.2 top. New cells go into free sites, every cell of 1.2 other
+than fill keeps its place, and the partition, pins, pin order and outline
+stay as released. The plan of the change was reviewed in the same way, and
+the findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - A new register can be clocked from a gated leaf. The parser's
+       ``u_packer_gate`` gates the clock of the 32 ``camera_word``
+       flip-flops, enabled on camera stores and on beat 1 of a
+       configuration packet. A live flag clocked from the leaf of its
+       nearest flip-flops can land under that gate. A packet of unknown
+       kind that ends at beat 0, or at beat 2 or later, then never sets the
+       flag, and neither flag clears on ``strip_release``. Equivalence fails
+       on the register's clock, and the discard checks fail on the netlist.
+     - Serious
+     - Every new register takes a leaf of its reference clock, the ungated
+       ``clk``. The live flags take the leaf of ``header_kind`` and the held
+       flags that of the FIFO storage.
+     - The equivalence and RTL checks of run eco_09, and the discard checks
+       on the final netlist of the changed top.
+   * - DR-35
+     - New cells can be placed under 1.2 wiring. The top routes signals on
+       met1 to met5, and met1 often crosses fill sites. A ``sdfxtp_1`` has
+       met1 straps of its own (x = 0.98 to 6.86 um, y = 0.78 to 0.92 um in
+       the cell). The ECO route holds every other net fixed and counts a
+       marker only when a changed net is one of its sources, so a 1.2 wire
+       across a new flip-flop passes as a held conflict and shows only at
+       sign-off, as a short.
+     - Serious
+     - A new cell takes only sites whose footprint and pin access are clear
+       of 1.2 metal and vias in the released DEF. Any marker on a new
+       instance counts as a violation. Where no clear site exists, the 1.2
+       net that crosses it is routed again as a changed net and timed.
+     - The ECO stage's site report and marker count, and DRC and LVS
+       (run eco_09).
+   * - DR-36
+     - The hidden contact at the set pin is not repaired after the ECO
+       route. The inverted configuration flag maps to ``sdfstp_1``, whose
+       LEF leaves out the drawn mcon under ``SET_B`` (DR-27). The top's
+       route stages repair it, but the ECO route in Python does not, so a
+       router mcon beside it breaks ct.1_b at sign-off.
+     - Moderate
+     - The contact repair runs after the ECO route.
+     - DRC of run eco_09.
+   * - DR-37
+     - Placing the configuration decode within a fixed radius overloads a
+       weak net. The narrowed cone reads ``_01031_``, an ``a21oi_1`` at
+       (838, 1359) um with 13.2 fF of room at the 0.5 ns limit at ss (run
+       eco_08). A reader within 50 um of the header decode stands about
+       270 um or more from that driver, some 54 fF of wire.
+     - Moderate
+     - Each new gate is placed by the drive model beside the driver of the
+       weakest net that it reads.
+     - The ECO stage's slew report and the electrical check (run eco_09).
+   * - DR-38
+     - The planned bound of two new flip-flops on any one scan chain does
+       not hold. The top's chains are bands of equal flop count from south
+       to north. The parser (y = 1186 to 1292 um) and the FIFO share the
+       write channel, so insertion at the nearest neighbour puts all four
+       new flip-flops on one chain unless a band edge falls there.
+     - Moderate
+     - The longest chain may grow by up to four flip-flops. The chain table
+       of the integration notes and the chain lists of the hand-off set
+       follow it.
+     - The scan check and shift simulation of run eco_09, and the hand-off
+       check.
+   * - DR-39
+     - Removing only the fill under a new cell leaves gaps. A ``nand2_1``
+       (3 sites) over a ``fill_4`` leaves one site empty, and a gap of one
+       or two sites breaks the continuous n-well that the fill provides.
+     - Moderate
+     - The sites left over are filled again. Fill is counted apart from the
+       150 added logic cells, and the run record gives the fill added and
+       removed.
+     - DRC of run eco_09, and the cell table of the run record.
+
+Nets of 1.2 that are routed again (``reset_n``, ``scan_en``, clock leaves
+and split scan nets) can break an antenna rule as readily as new nets, so
+the antenna fix covers every routed net.
+
+The review found these points sound:
+
+- the entry totals, which keep bits 9 and 10 because the flags join the
+  write word only with ``write_user`` and ``write_last``
+- a ``program_start`` one cycle wide, with the held flags read only after it
+- clearing the live flags on ``strip_release``, which drops no discard of
+  the new strip
+- the resynthesized copy as the reference for equivalence
+- ``clock_tree`` left out of ``[frozen]``
+- reading ``header_kind[3]`` from beside its flip-flop, about 10 fF of wire
+  against 22 fF of room
+- the clock margins for a few added sinks
+- single-cycle timing of the new paths

@@ -651,8 +651,9 @@ register's flip-flop from a named cluster.
 Not every change can be made this way. Discard flags in bits 9 and 10 of
 the status word need the packet kind, whose register in the parser no spare
 can read within the slew limit (Ribes-CLA design review, DR-32, run
-eco_08). They are not in any release, and bits 9 and 10 of the status word
-stay 0.
+eco_08). Release 1.3 therefore adds them as a change of all layers
+(section 10), and in releases 1.0 to 1.2 bits 9 and 10 of the status word
+read 0.
 
 9. Known limits
 ===============
@@ -762,3 +763,30 @@ skew of section 2 rests on that buffer and on the balance's residual
 misses of up to 0.1 ns.
 
 The list of items pending sign-off is empty.
+
+10. Release 1.3
+===============
+
+Release 1.3 reports discarded camera lines and configuration packets in
+bits 9 and 10 of the status word (Ribes-CLA interface, section 5.5). Bit 9
+is set when the strip's load phase discarded a camera line and bit 10 when
+it discarded a configuration packet. Nothing else changes at the ports. The
+pins, pin order, outline, port budgets, reset requirements and every other
+bit of the count packet are those of 1.2.
+
+Bits 7:0 and 8 keep their meaning, so a host that reads the status word by
+its fields needs no change. A host that compares the whole word with an
+expected value must mask bits 9 and 10, or read them as the strip's discard
+report. Note that after a reset in mid-packet the rest of that packet,
+unless it happens to be well formed, sets bit 9 or 10 of the first strip's
+status word.
+
+The change is made on the released 1.2 top as a change of all layers. Its
+new cells are placed in free sites, every cell of 1.2 other than fill keeps
+its place, and the partition is that of 1.2. The four new flip-flops are
+scan flip-flops on the top's chains, so the chain lengths of section 7
+change. The hand-off set of 1.3 comes from the changed top, written as
+section 1 describes.
+
+The figures of 1.3 (timing, cells and chain lengths) are not given in these
+notes. They come from the sign-off run of the change.

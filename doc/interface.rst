@@ -390,6 +390,8 @@ A configuration packet starts with a header beat, whose bits 31:28 give the
 kind and bits 3:0 the index. Its payload beats follow. A packet takes effect
 at its last beat, and only if its kind is known, its length is that of its
 kind and its fields are in range. Any other packet is discarded whole.
+From release 1.3 every discard is reported in the status word of its strip
+(section 5.5).
 
 The packet kinds are listed below.
 
@@ -504,10 +506,116 @@ with ``m_axis_tlast`` high. The words are listed below.
      - 8
      - 1 if the until-no-change rule ended the program, 0 in counted mode
    * - Status
+     - 9
+     - 1 if at least one camera line was discarded in the strip's load
+       phase (section 5.5)
+   * - Status
+     - 10
+     - 1 if at least one configuration packet was discarded in the strip's
+       load phase (section 5.5)
+   * - Status
      - 31:28
      - 4'hF
 
-Every other bit is 0.
+Every other bit is 0. Bits 9 and 10 are set from release 1.3 on, and in
+releases 1.0 to 1.2 they read 0.
+
+5.5 Discard flags
+-----------------
+
+Bits 9 and 10 of the status word tell the host that a strip lost a camera
+line or a configuration packet in its load phase. Each flag is 1 if at least
+one discard of its kind was decided in that load phase, and it does not
+count them. A line that ends at beat ``LINE_BEATS-1`` and a packet that
+takes effect set no flag.
+
+A discard is decided at one beat of the packet, which the table below gives
+for each case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Discarded packet
+     - Beat at which it is decided
+   * - 9
+     - Camera line with ``s_axis_tlast`` before beat ``LINE_BEATS-1``, a
+       line of one beat included
+     - The beat with ``s_axis_tlast``
+   * - 9
+     - Camera line without ``s_axis_tlast`` at beat ``LINE_BEATS-1``
+     - Beat ``LINE_BEATS-1``
+   * - 10
+     - Configuration packet of a kind other than 1 to 4
+     - The beat with ``s_axis_tlast``
+   * - 10
+     - Configuration packet whose length is not that of its kind (2 beats,
+       or 3 for a loop entry), a header alone included
+     - The beat with ``s_axis_tlast``
+   * - 10
+     - Geometry packet with ``H`` below 8 or above ``MAX_ROWS``, or a word
+       offset of ``LINE_BEATS`` or more
+     - The beat with ``s_axis_tlast``
+   * - 10
+     - Program packet with 0 iterations
+     - The beat with ``s_axis_tlast``
+
+A long line sets bit 9 once, at its beat ``LINE_BEATS-1``. The beats that
+follow, up to and including the one with ``s_axis_tlast``, are dropped
+(section 5.1) and set nothing. A line that lacks its ``s_axis_tlast``
+therefore takes the next line with it, and bit 9 is the only report of
+both. Template and loop-entry packets have no field to range-check, so
+only their kind and length can discard them. The bits that section 5.1
+names as ignored, and ``s_axis_tuser`` after the first beat, never set a
+flag.
+
+A discard belongs to the strip in whose load phase its deciding beat is
+accepted. Every beat is accepted in the load phase of some strip, so each
+discard is reported in the status word of one strip only, unless a reset
+loses it. Each flag is kept twice, in the registers listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Place
+     - Set or loaded
+     - Cleared
+   * - Live flags
+     - Input parser (``cla_stream_in``)
+     - Set at the deciding beat of a discard
+     - At the edge that raises ``s_axis_tready`` for the next strip's load
+       phase (``strip_release``), and by reset
+   * - Held flags
+     - Beside the count words (``cla_stream_out``)
+     - Loaded from the live flags when the strip's program starts
+       (``program_start``)
+     - Not cleared. They are loaded again at every program start.
+
+The status word takes the held flags as it is written into the output FIFO.
+An entry word never takes them, so bits 9 and 10 of an entry word are bits
+of its pass total.
+
+The program starts when the sequencer is idle, the strip holds ``H`` lines
+and the previous strip's status word has entered the output FIFO
+(section 5.2). No beat is accepted between a strip's last line and its
+program start, so the held flags carry the discards of that strip's load
+phase and no others. The load phase of strip *N+1* begins at the issue of
+strip *N*'s last bank read, before strip *N*'s count packet has entered the
+FIFO.
+With ``m_axis_tready`` held low, strip *N+1* can therefore load whole and
+set the live flags while strip *N*'s status word still waits. The held flags
+of strip *N* stay in place, because the program of strip *N+1*, which
+replaces them, waits until that status word has entered the FIFO.
+
+Reset clears the live flags. The held flags are not reset. A reset loses
+the program, the read-out and the output FIFO (section 6), so every status
+word sent after a reset comes from a program started after it and carries
+only discards decided after the reset. The discards of a strip that a reset
+loses are lost with it. The rest of a packet that the reset interrupted is
+taken as a new packet, a camera line or a configuration packet as the
+``s_axis_tuser`` of its first beat gives. Unless it happens to be well
+formed, it sets bit 9 or bit 10 of the first strip loaded after the reset.
 
 6. Reset
 ========
@@ -526,9 +634,11 @@ A result row or count packet that was being sent ends without its
 configuration packet that was being received is lost. After reset the input
 parser is at a packet boundary. The rest of an interrupted packet is
 therefore taken as a new packet, and is discarded as malformed at its
-``s_axis_tlast`` unless it happens to form a well-formed packet. The geometry
-and program registers return to their reset values. The template table, the
-loop store and the banks keep their contents.
+``s_axis_tlast`` unless it happens to form a well-formed packet. From
+release 1.3 that discard is reported in the status word of the first strip
+after reset (section 5.5). The geometry and program registers return to
+their reset values. The template table, the loop store and the banks keep
+their contents.
 
 The internal reset is held inactive while ``scan_en`` is high, to avoid
 resetting the design during a shift.
@@ -567,5 +677,8 @@ listed below with their outcome.
    * - ``m_axis_tready`` low while the next strip loads
      - The next strip loads, and its program waits until the previous
        strip's status word has entered the FIFO.
+   * - A discard while the previous strip's status word waits
+     - Reported in the status word of the strip in load. The waiting status
+       word keeps its own flags (section 5.5).
    * - ``s_axis_tvalid`` low in mid-line
      - The line waits, and nothing else changes.
