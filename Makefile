@@ -57,6 +57,7 @@ include tools/sim.mk
 -include flow/signoff.mk
 -include flow/release.mk
 -include flow/eco/eco.mk
+-include flow/eco/cells.mk
 
 # ----------------------------------------------------------------------------
 # Cases

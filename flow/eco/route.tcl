@@ -30,6 +30,14 @@ foreach name $names {
     $net setDoNotTouch 1
 }
 
+# Any marker on a new cell counts, since a held wire across it is a short.
+set new_cells {}
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
+    set stream [open $::env(ECO_CELLS)]
+    set new_cells [split [string trim [read $stream]] "\n"]
+    close $stream
+}
+
 # Every other net is special, so the routers leave it alone.
 set regular 0
 foreach net [$block getNets] {
@@ -60,6 +68,42 @@ global_route -verbose
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $bottom -top_routing_layer $top
 
 # ----------------------------------------------------------------------------
+# Contact repair
+# ----------------------------------------------------------------------------
+# A router contact on a cell contact that the LEF leaves out (sdfstp_1 under
+# SET_B) is routed again with the mcon layer blocked there. Only changed
+# nets are regular nets here, so only they are searched and routed again.
+source flow/top/contacts.tcl
+set clashes [find_contact_clashes]
+set clash_nets {}
+set blockages {}
+set mcon [[[ord::get_db] getTech] findLayer mcon]
+foreach clash $clashes {
+    lassign $clash net pin rect point
+    puts "eco_route: contact [$net getName] at $point on the hidden contact of $pin"
+    lassign $rect x1 y1 x2 y2
+    lappend blockages [odb::dbObstruction_create $block $mcon $x1 $y1 $x2 $y2]
+    if {$net ni $clash_nets} {
+        lappend clash_nets $net
+    }
+}
+if {[llength $clash_nets]} {
+    foreach net $clash_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach category [$block getMarkerCategories] {
+        odb::dbMarkerCategory_destroy $category
+    }
+    global_route -verbose
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $bottom -top_routing_layer $top
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+}
+puts "eco_route: contact_repaired [llength $clash_nets]"
+puts "eco_route: contact_clashes [llength [find_contact_clashes]]"
+
+# ----------------------------------------------------------------------------
 # Outcome
 # ----------------------------------------------------------------------------
 # Held wires of a clock net touch the spacing blockages laid over its own
@@ -74,6 +118,10 @@ foreach category [$block getMarkerCategories] {
         set changed_sources {}
         set held_sources {}
         foreach source [$marker getSources] {
+            if {[$source getTypeName] eq "dbInst" && [$source getName] in $new_cells} {
+                lappend changed_sources [$source getName]
+                continue
+            }
             if {[$source getTypeName] ne "dbNet"} {
                 continue
             }

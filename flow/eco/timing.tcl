@@ -25,6 +25,12 @@ if {$::env(PNR_HOOKS) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# A tighter slew bound, as the top's repair stage holds for sign-off's
+# extraction
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
