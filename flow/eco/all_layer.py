@@ -7,13 +7,81 @@
 import argparse
 import json
 import os
-import shlex
+import re
 import subprocess
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco import setting, step  # noqa: E402
+
+
+ROUNDS = 4
+MISSED = re.compile(r"^timing: FAIL \S+ limit on extracted at \S+ on net \{(.*)\}")
+
+
+def layout_round(name, out, base, router, router_env, modes, logs, refuse, tap, number):
+    """One round of plan, edits, route and extracted timing; returns the
+    plan and the nets that miss the slew bound."""
+    netlist = os.path.join(out, "synth.v")
+    plan = os.path.join(out, "plan.json")
+    edits = os.path.join(out, "edits.tcl")
+    step(f"plan {number}", f"python3 flow/eco/cells.py --name {name} --base {base}/final.v --def {base}/final.def "
+                           f"--new {netlist} --spares {base}/spares.json --out {plan} --tcl {edits} "
+                           f"--work {out}/remap --refuse {refuse} --tap {tap} {setting('ECO_PLAN_ARGS')}",
+         os.path.join(logs, f"plan_{number}.log"), {"PYTHONHASHSEED": "0"})
+    with open(plan) as stream:
+        planned = json.load(stream)
+    endpoints = os.path.join(out, "endpoints.txt")
+    with open(endpoints, "w") as stream:
+        for endpoint in planned["endpoints"]:
+            stream.write(endpoint["pin"] + "\n")
+        for register in planned["new_registers"]:
+            stream.write(f"{register['name']}/D\n")
+
+    # Edits on the released database
+    nets = os.path.join(out, "changed_nets.txt")
+    cells = os.path.join(out, "new_cells.txt")
+    step(f"edits {number}", f"{router} flow/eco/cells.tcl", os.path.join(logs, f"apply_{number}.log"),
+         {**router_env, "STAGE_DB": f"{base}/final.odb", "SDC": modes["func"],
+          "CLOCK_TREE_BUILT": "1", "ECO_EDITS": edits, "ECO_NETS": nets, "ECO_CELLS": cells, "ECO_OUT": out})
+
+    # Route of the new and changed nets
+    final_def = os.path.join(out, "final.def")
+    command = (f"python3 flow/eco/reroute.py --def {out}/patched.def --nets {nets} --out {final_def} "
+               f"--work {out}/reroute --antenna-nets {out}/antenna_nets.txt --cells {cells} "
+               f"{setting('ECO_REROUTE_ARGS')}")
+    step(f"reroute {number}", command, os.path.join(logs, f"reroute_{number}.log"))
+    with open(f"{out}/antenna_nets.txt") as stream:
+        antenna = [line.strip() for line in stream if line.strip()]
+    if antenna:
+        sys.exit(f"eco: routed nets break an antenna rule: {' '.join(antenna)}")
+
+    # Timing on extracted wires. Slews are held to 0.45 ns, as in the top's
+    # repair stage, because sign-off's extraction reads 5 to 9% higher.
+    missed = set()
+    for mode, sdc in modes.items():
+        log = os.path.join(logs, f"timing_{mode}_extracted_{number}.log")
+        environment = {**os.environ, **router_env, "ECO_DEF": final_def, "SDC": sdc, "ECO_MODE": mode,
+                       "ECO_NETS": nets, "ECO_MAX_SLEW": "0.45", "ECO_ENDPOINTS": endpoints,
+                       "ECO_REPORT": f"{out}/timing_{mode}_extracted", "ECO_RULES_MAX": setting("RCX_RULES_MAX"),
+                       "ECO_RULES_MIN": setting("RCX_RULES_MIN")}
+        with open(log, "w") as stream:
+            code = subprocess.run(f"{router} flow/eco/timing.tcl", shell=True, stdout=stream,
+                                  stderr=subprocess.STDOUT, env=environment).returncode
+        with open(log) as stream:
+            lines = stream.read().splitlines()
+        failures = [line for line in lines if line.startswith("timing: FAIL")]
+        found = {match.group(1) for match in map(MISSED.match, failures) if match}
+        other = [line for line in failures if not MISSED.match(line)]
+        print(f"eco: timing {mode} {number}: {len(failures)} failures, {len(found)} nets over the slew bound "
+              f"(log {log})")
+        if other or (code and not found) or any(not net for net in found):
+            for line in (other or lines[-12:]):
+                print(f"    {line}")
+            sys.exit(f"eco: timing {mode} of round {number} failed")
+        missed |= found
+    return planned, sorted(missed)
 
 
 def main():
@@ -43,74 +111,39 @@ def main():
     step("synthesis", setting("ECO_SYNTH"), os.path.join(logs, "synth.log"), synth_env)
 
     # ------------------------------------------------------------------------
-    # Plan on new cells
+    # Rounds of plan, edits, route and timing
     # ------------------------------------------------------------------------
-    plan = os.path.join(out, "plan.json")
-    edits = os.path.join(out, "edits.tcl")
-    step("plan", f"python3 flow/eco/cells.py --name {args.name} --base {base}/final.v --def {base}/final.def "
-                 f"--new {netlist} --spares {base}/spares.json --out {plan} --tcl {edits} "
-                 f"--work {out}/remap {setting('ECO_PLAN_ARGS')}",
-         os.path.join(logs, "plan.log"), {"PYTHONHASHSEED": "0"})
-    with open(plan) as stream:
-        planned = json.load(stream)
-    endpoints = os.path.join(out, "endpoints.txt")
-    with open(endpoints, "w") as stream:
-        for endpoint in planned["endpoints"]:
-            stream.write(endpoint["pin"] + "\n")
-        for register in planned["new_registers"]:
-            stream.write(f"{register['name']}/D\n")
-
-    # ------------------------------------------------------------------------
-    # Edits on the released database
-    # ------------------------------------------------------------------------
-    nets = os.path.join(out, "changed_nets.txt")
-    cells = os.path.join(out, "new_cells.txt")
-    step("edits", f"{router} flow/eco/cells.tcl", os.path.join(logs, "apply.log"),
-         {**router_env, "STAGE_DB": f"{base}/final.odb", "SDC": modes["func"],
-          "CLOCK_TREE_BUILT": "1", "ECO_EDITS": edits, "ECO_NETS": nets, "ECO_CELLS": cells, "ECO_OUT": out})
-
-    # ------------------------------------------------------------------------
-    # Route of the new and changed nets
-    # ------------------------------------------------------------------------
-    # A held signal net that walls in a changed one is routed again with it,
-    # up to twice, and timed with the rest.
-    final_def = os.path.join(out, "final.def")
-    blocking = os.path.join(out, "reroute", "blocking_nets.txt")
-    for attempt in range(3):
-        if os.path.exists(blocking):
-            os.remove(blocking)
-        command = (f"python3 flow/eco/reroute.py --def {out}/patched.def --nets {nets} --out {final_def} "
-                   f"--work {out}/reroute --antenna-nets {out}/antenna_nets.txt --cells {cells} "
-                   f"{setting('ECO_REROUTE_ARGS')}")
-        log = os.path.join(logs, f"reroute_{attempt + 1}.log")
-        with open(log, "w") as stream:
-            result = subprocess.run(command, shell=True, stdout=stream, stderr=subprocess.STDOUT)
-        print(f"eco: reroute {attempt + 1} {'done' if result.returncode == 0 else 'FAILED'} (log {log})")
-        if result.returncode == 0:
+    # A round whose extracted slews miss on a 1.2 net is planned again: a net
+    # that a new cell's site crossed is refused to sites, and a net that new
+    # pins read goes behind a tap. Nothing else is retried.
+    refuse = os.path.join(out, "refused_nets.txt")
+    tap = os.path.join(out, "tapped_nets.txt")
+    for path in (refuse, tap):
+        open(path, "w").close()
+    for round_number in range(1, ROUNDS + 1):
+        planned, missed = layout_round(args.name, out, base, router, router_env, modes, logs, refuse, tap,
+                                       round_number)
+        if not missed:
             break
-        walls = []
-        if os.path.exists(blocking):
-            with open(blocking) as stream:
-                walls = [line.strip() for line in stream if line.strip()]
-        if not walls or attempt == 2:
-            step("reroute", f"tail -20 {shlex.quote(log)}; exit 1", os.path.join(logs, "reroute_failed.log"))
-        with open(nets, "a") as stream:
-            for net in walls:
-                stream.write(net + "\n")
-        print(f"eco: held nets {' '.join(walls)} are routed again with the changed nets")
-    with open(f"{out}/antenna_nets.txt") as stream:
-        antenna = [line.strip() for line in stream if line.strip()]
-    if antenna:
-        sys.exit(f"eco: routed nets break an antenna rule: {' '.join(antenna)}")
-
-    # Timing on extracted wires. Slews are held to 0.45 ns, as in the top's
-    # repair stage, because sign-off's extraction reads 5 to 9% higher.
-    for mode, sdc in modes.items():
-        step(f"timing {mode} extracted", f"{router} flow/eco/timing.tcl",
-             os.path.join(logs, f"timing_{mode}_extracted.log"),
-             {**router_env, "ECO_DEF": final_def, "SDC": sdc, "ECO_MODE": mode, "ECO_NETS": nets, "ECO_MAX_SLEW": "0.45",
-              "ECO_ENDPOINTS": endpoints, "ECO_REPORT": f"{out}/timing_{mode}_extracted",
-              "ECO_RULES_MAX": setting("RCX_RULES_MAX"), "ECO_RULES_MIN": setting("RCX_RULES_MIN")})
+        crossing = set(planned["crossing_nets"])
+        created = set(planned["nets_created"])
+        refused, tapped, other = [], [], []
+        for net in missed:
+            if net in crossing:
+                refused.append(net)
+            elif net not in created:
+                tapped.append(net)
+            else:
+                other.append(net)
+        if other or round_number == ROUNDS:
+            sys.exit(f"eco: round {round_number} misses the slew bound on {' '.join(sorted(missed))}")
+        with open(refuse, "a") as stream:
+            stream.write("".join(net + "\n" for net in sorted(refused)))
+        with open(tap, "a") as stream:
+            stream.write("".join(net + "\n" for net in sorted(tapped)))
+        print(f"eco: round {round_number} misses the slew bound: refused to sites {' '.join(refused) or 'none'}, "
+              f"tapped {' '.join(tapped) or 'none'}")
+    final_def = os.path.join(out, "final.def")
 
     # ------------------------------------------------------------------------
     # Database, netlist and GDS

@@ -63,3 +63,12 @@ cells-%: copy-% spare-lists
 	    --output $(CELLS_ROOT)/$*/final.gds \
 	    --output $(CELLS_ROOT)/$*/eco.json \
 	    --run "python3 flow/eco/all_layer.py --name $*"
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# Where the discard-flag change put its cells, for the floorplan
+picture-cells-discard_flags: cells-discard_flags
+	$(PYTHON_EXE) scripts/change_picture.py --plan $(CELLS_ROOT)/discard_flags/plan.json \
+	    --def $(CELLS_ROOT)/discard_flags/final.def $(addprefix --lef ,$(TOP_CELL_LEF)) \
+	    --macro $(SRAM) --macro $(PARTITION) --width 700 --png doc/images/cla_top_discard_flags.png

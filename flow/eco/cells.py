@@ -104,25 +104,30 @@ class CellPlanner(plan.Planner):
     # ------------------------------------------------------------------------
     # New cells and their places
     # ------------------------------------------------------------------------
-    def add_cell(self, name, master, point, purpose, label):
-        """The nearest clear site. Where none is within the crossing reach,
-        as among the parser's dense wiring, a site that a few signal nets
-        cross is taken, and those nets are routed again."""
+    def refused(self):
+        """Nets that a site may not take from under, by their DEF names:
+        clocks and ties."""
         if self.refused_nets is None:
-            # Nets that a site may not take from under: clocks and ties, by
-            # their DEF names
             nets = set(self.clock)
             for tie in self.pool.ties.values():
                 nets.update((tie["low"], tie["high"]))
+            nets.update(self.args.refuse)
             self.refused_nets = {name.replace("[", "\\[").replace("]", "\\]") for name in nets}
-        found = self.sites.find(master, point, limit_um=self.args.crossing_reach)
-        crossing = []
-        if found is None:
+        return self.refused_nets
+
+    def add_cell(self, name, master, point, purpose, label, given=None):
+        """The nearest clear site. Where none is within the crossing reach,
+        as among the parser's dense wiring, a site that a few signal nets
+        cross is taken, and those nets are routed again."""
+        found, crossing = given if given is not None else (None, [])
+        if given is None:
+            found = self.sites.find(master, point, limit_um=self.args.crossing_reach)
+        if found is None and given is None:
             crossed = self.sites.crossed(master, point, self.args.crossing_reach, self.args.crossing_nets,
-                                          self.refused_nets)
+                                          self.refused())
             if crossed is not None:
                 found, crossing = crossed
-        if found is None:
+        if found is None and given is None:
             found = self.sites.find(master, point)
         if found is None:
             raise EcoError(f"no free clear site for {short(master)} ({label}) near "
@@ -135,7 +140,8 @@ class CellPlanner(plan.Planner):
             "name": name, "master": master, "purpose": purpose, "for": label,
             "x": found.x, "y": found.y, "orient": found.orient,
             "centre": (found.x + width / 2, found.y + height / 2),
-            "wanted": (round(point[0], 1), round(point[1], 1)), "distance": round(found.distance, 1),
+            "wanted": None if point is None else (round(point[0], 1), round(point[1], 1)),
+            "distance": round(found.distance, 1), "crossing": [netlist._def_name(net) for net in crossing],
             "removed": list(found.removed),
         }
         return self.new_cells[name]
@@ -533,45 +539,39 @@ class CellPlanner(plan.Planner):
             if reach is None or found is None:
                 continue
             load = found[0]
-            if load <= reach or (base_driven and load - self.base_load(net) <= ALLOWANCE):
+            forced = base_driven and net in self.args.tap and any(
+                key not in {(inst.name if inst else None, pin) for inst, pin in self.base.loads.get(net, [])}
+                and self.master_of(key[0]) != TAP for key in loads if key[0] is not None)
+            if not forced and (load <= reach or (base_driven and load - self.base_load(net) <= ALLOWANCE)):
                 continue
-            # Far loads go behind buffers; a new driver keeps those within
-            # 150 um.
-            start = self.pin_point(driver[0])
+            # A base net's estimate runs far below its routed load, so only
+            # the change is judged: new pins that add more than the allowance
+            # go behind one tap beside the driver of an equal net.
             if base_driven:
                 base_loads = {(inst.name if inst else None, pin) for inst, pin in self.base.loads.get(net, [])}
                 moved = {key for key in loads if key not in base_loads and key[0] is not None}
-            else:
-                moved = {key for key in loads if key[0] is not None
-                         and manhattan(self.pin_point(key[0]), start) > 150.0}
+                other, tap = self.tap_site(net, moved)
+                if other != net:
+                    for edit in self.edits:
+                        if edit["to"] == net and (edit["instance"], edit["pin"]) in moved:
+                            edit["to"] = other
+                names = self.tap_net(other, moved, tap)
+                self.buffered.append({"net": net, "load_fF": round(load * 1000, 1),
+                                      "reach_fF": round(reach * 1000, 1), "buffers": names,
+                                      "moved_pins": len(moved), "read_instead": other if other != net else None})
+                continue
+
+            # Far loads of a new driver go behind buffers; it keeps those
+            # within 150 um.
+            start = self.pin_point(driver[0])
+            moved = {key for key in loads if key[0] is not None
+                     and manhattan(self.pin_point(key[0]), start) > 150.0}
             if not moved:
                 # A weak new gate with near loads drives them through one
                 # buffer.
                 moved = {key for key in loads if key[0] is not None}
             if not moved:
                 raise EcoError(f"{net}: {load * 1000:.1f} fF against {reach * 1000:.1f} fF, with no load to move")
-
-            # New pins of a base net go to an equal net with room for them
-            # as they stand, or else to the equal net whose driver has the
-            # most room for a tap in its nearest clear site.
-            if base_driven:
-                other = self.equal_with_room(net, moved)
-                tapped = other is None
-                if tapped:
-                    other = self.equal_for_tap(net)
-                if other != net:
-                    for edit in self.edits:
-                        if edit["to"] == net and (edit["instance"], edit["pin"]) in moved:
-                            edit["to"] = other
-                    self.notes.append(f"{len(moved)} new pins of {net} read {other}, an equal net"
-                                      f"{' behind a tap' if tapped else ''}")
-                    self.buffered.append({"net": net, "load_fF": round(load * 1000, 1),
-                                          "reach_fF": round(reach * 1000, 1), "buffers": [],
-                                          "moved_pins": len(moved), "read_instead": other})
-                    if not tapped:
-                        continue
-                    net = other
-                    driver, loads = self.net_picture(net)
 
             # Loads within 300 um of each other share a chain
             groups = []
@@ -602,36 +602,37 @@ class CellPlanner(plan.Planner):
         return (driver is not None and driver[0] is not None and driver[0].name in self.places
                 and driver[0].cell.kind != "macro")
 
-    def equal_with_room(self, net, moved):
-        best = None
-        for other in self.equal_nets(net):
-            if other == net or not self.readable(other):
-                continue
-            found = self.room(other, sorted(moved, key=str))
-            if found is not None and found[0] <= found[1]:
-                key = (found[1] - found[0], other)
-                if best is None or key > best[0]:
-                    best = (key, other)
-        return None if best is None else best[1]
+    def tap_site(self, net, moved):
+        """An equal base net, nearest the moved pins first, whose driver has
+        a site for a tap within the tap reach: (net, (place, crossing))."""
+        ends = centroid([self.pin_point(name) for name, _ in moved])
+        nets = [other for other in self.equal_nets(net) if self.readable(other)]
+        nets.sort(key=lambda other: (distance(self.places[self.base.driver(other)[0].name][1:], ends), other))
+        for other in nets:
+            point = self.places[self.base.driver(other)[0].name][1:]
+            place = self.sites.find(TAP, point, limit_um=self.args.tap_reach)
+            if place is not None:
+                return other, (place, [])
+            crossed = self.sites.crossed(TAP, point, self.args.tap_reach, self.args.crossing_nets, self.refused())
+            if crossed is not None:
+                return other, crossed
+        raise EcoError(f"no site for a tap within {self.args.tap_reach:g} um of the driver of {net} "
+                       f"or of any of its {len(nets) - 1} equal nets")
 
-    def equal_for_tap(self, net):
-        best = None
-        width, height = self.sizes[TAP]
-        for other in self.equal_nets(net):
-            if not self.readable(other):
-                continue
-            driver = self.base.driver(other)
-            site = self.sites.find(TAP, self.places[driver[0].name][1:])
-            if site is None:
-                continue
-            load = self.load_with(other, (site.x + width / 2, site.y + height / 2), self.drive.pin_cap(TAP, "A"))
-            reach = self.limit.reach(driver[0].cell.name, driver[1])
-            if reach is None:
-                continue
-            key = (reach - load, other)
-            if best is None or key > best[0]:
-                best = (key, other)
-        return net if best is None else best[1]
+    def tap_net(self, net, moved, tap):
+        """A buf_2 in the given site reads the base net and drives the
+        moved pins."""
+        name = f"eco_{self.args.name}_b{sum(1 for c in self.new_cells.values() if c['purpose'] == 'buffer') + 1}"
+        place, crossing = tap
+        cell = self.add_cell(name, TAP, None, "buffer", f"tap of {net}", (place, crossing))
+        output = self.create(("buffer", name))
+        self.move("buffer", name, "A", None, net, f"tap of {net}")
+        self.move("buffer", name, "X", None, output, f"tap of {net}")
+        cell["net"] = net
+        for edit in self.edits:
+            if edit["to"] == net and (edit["instance"], edit["pin"]) in moved:
+                edit["to"] = output
+        return [name]
 
     def base_load(self, net):
         driver = self.base.driver(net)
@@ -822,6 +823,12 @@ def main():
                         help="slew in ns at the slow corner that a base net read by a new cell is planned to")
     parser.add_argument("--crossing-reach", type=float, default=15.0,
                         help="distance in um within which a site crossed by 1.2 nets is taken before a clear one further off")
+    parser.add_argument("--refuse", action="append", default=[],
+                        help="file of 1.2 nets that no new cell's site may cross, one a line")
+    parser.add_argument("--tap", action="append", default=[],
+                        help="file of 1.2 nets whose new pins go behind a tap whatever the estimate, one a line")
+    parser.add_argument("--tap-reach", type=float, default=15.0,
+                        help="distance in um from a base driver within which its tap stands")
     parser.add_argument("--crossing-nets", type=int, default=4,
                         help="most 1.2 nets that may cross a site taken within the crossing reach")
     parser.add_argument("--wire-factor", type=float, default=1.25,
@@ -834,6 +841,12 @@ def main():
     if args.work is None:
         args.work = str(Path(args.out).resolve().parent / f"eco_{args.name}_remap")
     args.dont_use = [word for item in args.dont_use for word in item.split()]
+    for key in ("refuse", "tap"):
+        names = set()
+        for path in getattr(args, key):
+            if os.path.exists(path):
+                names.update(line.strip() for line in open(path) if line.strip())
+        setattr(args, key, names)
     # Options of the metal-only planner that the base class reads
     args.reach = 1.0e9
     args.place = []

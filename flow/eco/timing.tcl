@@ -129,7 +129,9 @@ puts $report $text
 set limits 0
 foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin] && [dict exists $changed_pins $pin]} {
-        puts "timing: FAIL $::env(ECO_MODE) limit on $basis at $pin: [string trim $line]"
+        set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        set net [expr {$object eq "" ? "" : [get_full_name [get_nets -of_objects $object]]}]
+        puts "timing: FAIL $::env(ECO_MODE) limit on $basis at $pin on net {$net}: [string trim $line]"
         incr limits
     }
 }
