@@ -898,3 +898,48 @@ dont_touch, and the cells stay FIRM through every later stage, so no repair
 sizes, moves or removes them and no repair buffer comes between a driver
 and its pin. ``sram_drivers.rpt`` in the build folder lists each driver,
 its place and its distances.
+
+13. Discard-flag change of release 1.3
+======================================
+
+Release 1.3 adds the discard flags (Ribes-CLA interface, section 5.5) to the
+placed and routed 1.2 top in new library cells. Every 1.2 cell keeps its
+master, place and orientation, and only the fill under a new cell is taken
+out. The picture below shows where the 76 new cells went (run eco_09):
+flip-flops in red, logic in blue, buffers in green, the partitions along the
+north edge and the banks in grey.
+
+.. image:: images/cla_top_discard_flags.png
+
+13.1 Sites
+----------
+
+A new cell takes a site whose rows hold only fill and whose footprint and pin
+access are clear of the 1.2 signal wiring, because a 1.2 wire across a new
+cell's own met1 would be a short that the ECO route holds fixed (Ribes-CLA
+design review, DR-35). The footprint is the outline grown by 0.14 um on li1,
+mcon, met1 and via1. Each signal pin needs a met2 track over it, or one
+pitch beside it, with no 1.2 met2, via1 or via2 on its stretch. The parser's
+header decode at x = 496 to 540 um is too dense for that: the nearest clear
+site of a flip-flop is 46 um away. Within 15 um of the wanted point a site
+that at most four 1.2 signal nets cross is taken instead, and those nets are
+routed again with the change and timed. Clock and tie nets are never taken
+from under a site, and a net whose new route breaks the slew bound is
+refused to sites in the next round. The sites left over under a new cell
+are filled again, so no site is left empty (DR-39).
+
+13.2 Places
+-----------
+
+The live flags stand beside ``header_kind[3]``, on its own clock leaf. The
+held flags stand beside the FIFO storage flip-flops of bits 9 and 10, each on
+the leaf of its storage neighbour. Both are leaves of the ungated ``clk``
+(DR-34). Each gate of the cone stands at the centre of the pins that it
+joins, and a register's own next-state gate beside the register. A 1.2 net
+that a new cell reads away from its driver is read through a ``buf_2`` tap
+within 15 um of that driver, which adds about 2 fF to the 1.2 net wherever
+the reader stands (DR-37). Nets longer than their driver's reach go through
+chains of ``buf_12``, whose hops come from the planner's drive model at the
+0.40 ns target, with the wire estimate raised by a quarter for the detours
+of an ECO route. The cells, their places and the nets routed are listed in
+run eco_09.

@@ -152,6 +152,11 @@ def main():
          {**router_env, "ECO_DEF": final_def, "ECO_OUT": out})
     step("gds", setting("ECO_GDS").format(def_path=final_def, gds=f"{out}/final.gds"), os.path.join(logs, "gds.log"))
 
+    # Clock windows and read register margins, as the top's last stage
+    # reports them for 1.2
+    step("clock report", f"{router} flow/eco/clock.tcl", os.path.join(logs, "clock.log"),
+         {**router_env, "STAGE_DB": f"{out}/final.odb", "SDC": modes["func"], "CLOCK_TREE_BUILT": "1"})
+
     # ------------------------------------------------------------------------
     # Report
     # ------------------------------------------------------------------------

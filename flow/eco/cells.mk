@@ -7,7 +7,8 @@ CELLS_ROOT    := $(BUILD)/cells
 CELLS_SCRIPTS := flow/eco/all_layer.py flow/eco/eco.py flow/eco/cells.py flow/eco/sites.py flow/eco/plan.py \
                  flow/eco/drive.py flow/eco/netlist.py flow/eco/logic.py flow/eco/cells.tcl \
                  flow/eco/timing.tcl flow/eco/reroute.py flow/eco/route.tcl flow/eco/check.tcl \
-                 flow/eco/database.tcl flow/top/contacts.tcl flow/scripts/read_design.tcl \
+                 flow/eco/database.tcl flow/eco/clock.tcl flow/top/contacts.tcl flow/top/routed.tcl \
+                 flow/top/clock_report.tcl flow/scripts/read_design.tcl \
                  tools/eco_remap.tcl $(SYNTH_SCRIPT) $(PNR_HOOKS)
 
 # New registers and the base cells they stand beside. The live flags sit at
@@ -62,6 +63,7 @@ cells-%: copy-% spare-lists
 	    --output $(CELLS_ROOT)/$*/final.v \
 	    --output $(CELLS_ROOT)/$*/final.gds \
 	    --output $(CELLS_ROOT)/$*/eco.json \
+	    --output $(CELLS_ROOT)/$*/final_clock.rpt \
 	    --run "python3 flow/eco/all_layer.py --name $*"
 
 # ----------------------------------------------------------------------------
