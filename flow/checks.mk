@@ -23,6 +23,14 @@ CHECK_PARTITION_LEF     ?= $(BUILD)/cla_partition/views/cla_partition.lef
 SIGNOFF_TOP_OUT       ?= $(BUILD)/signoff/cla_top
 SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/cla_partition
 
+# Release 1.3: the 1.2 top with the new cells of status bits 9 and 10 from
+# the all-layer ECO stage, the folder of its sign-off run, and its checks
+TOP_1_3_OUT         := $(BUILD)/cells/discard_flags
+SIGNOFF_TOP_1_3_OUT := $(BUILD)/signoff/eco-discard_flags
+CHECKS_1_3_OUT      := $(BUILD)/checks_1_3
+CHECKS_1_3          := CHECK_TOP_DEF=$(TOP_1_3_OUT)/final.def CHECK_TOP_NETLIST=$(TOP_1_3_OUT)/final.v \
+                       SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_1_3_OUT) CHECKS_OUT=$(CHECKS_1_3_OUT)
+
 # ----------------------------------------------------------------------------
 # Corners and modes
 # ----------------------------------------------------------------------------
@@ -239,7 +247,7 @@ sram-slew:
 	    CHECK_TOP_SPEF=$$top CHECK_PARTITION_SPEF=$$partition CHECK_SDC=constraints/cla_top.$$mode.sdc \
 	        $(CHECK_STA) scripts/sram_slew.tcl > $$log 2>&1 || status=1; \
 	    $(call CHECK_VERDICTS,$$log); \
-	    grep -h '^INFO ' $$log; \
+	    grep -h '^INFO ' $$log || true; \
 	done > $(SRAM_SLEW_OUT)/summary.rpt; \
 	cat $(SRAM_SLEW_OUT)/summary.rpt; \
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(SRAM_SLEW_OUT)/summary.rpt; then \
@@ -275,3 +283,7 @@ checks:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: checks-1.3
+checks-1.3:
+	@$(MAKE) --no-print-directory checks $(CHECKS_1_3)

@@ -5,24 +5,33 @@
 
 # Each release by its commit, and the sign-off configurations that compare
 # this build with it
-RELEASES           := 1.0 1.1
+RELEASES           := 1.0 1.1 1.2
 RELEASE_COMMIT_1.0 := f5077a8
 RELEASE_COMMIT_1.1 := 9eec93c
+RELEASE_COMMIT_1.2 := d8ceb92
 FROZEN_CONFIG_1.0  := frozen
 FROZEN_CONFIG_1.1  := frozen_1_1
 
 # Levels compared by the sign-off's frozen check, and levels whose DEF and
 # GDS must equal the release's byte for byte. The partition of 1.2 is that of
-# 1.1, and the frozen check refuses a layout equal to its start.
+# 1.1, and the frozen check refuses a layout equal to its start. Both levels
+# of this build are those of 1.2, since the changed top of 1.3 is built in a
+# folder of its own.
 FROZEN_LEVELS_1.0  := cla_partition cla_top
 FROZEN_LEVELS_1.1  := cla_top
+FROZEN_LEVELS_1.2  :=
 EQUAL_LEVELS_1.0   :=
 EQUAL_LEVELS_1.1   := cla_partition
+EQUAL_LEVELS_1.2   := cla_partition cla_top
+
+# Top of release 1.2 (Ribes-CLA release notes, section 1.3)
+RELEASE_DEF_DIGEST_1.2 := e857f8ff48b1378588116658a6740353218995f570bee0ed0c761bc5c6c2d346
+RELEASE_GDS_DIGEST_1.2 := fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12
 
 # Worktree and build folder of release $(1)
 RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
 
-.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix frozen-,$(RELEASES))
+.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix frozen-,$(RELEASES)) check-1.2-digests
 
 # ----------------------------------------------------------------------------
 # Earlier releases
@@ -65,5 +74,26 @@ $(addprefix frozen-,$(RELEASES)): frozen-%: release-% layouts
 	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["frozen"]["status"])' $$out/report.json 2>/dev/null || echo none); \
 	    echo "$$level: frozen against $* $$verdict (log $$log)"; \
 	    [ "$$verdict" = "pass" ] || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Digests of 1.2
+# ----------------------------------------------------------------------------
+# The 1.2 top of this build against the release's digests, without a rebuild
+check-1.2-digests:
+	@status=0; \
+	for item in final.def=$(RELEASE_DEF_DIGEST_1.2) final.gds=$(RELEASE_GDS_DIGEST_1.2); do \
+	    file=$(TOP_OUT)/$${item%%=*}; \
+	    expected=$${item#*=}; \
+	    if [ ! -f $$file ]; then \
+	        echo "FAIL $$file: missing"; status=1; continue; \
+	    fi; \
+	    actual=$$(sha256sum $$file | cut -d' ' -f1); \
+	    if [ "$$actual" = "$$expected" ]; then \
+	        echo "PASS $$file: $$actual, as released in 1.2"; \
+	    else \
+	        echo "FAIL $$file: $$actual, but 1.2 has $$expected"; status=1; \
+	    fi; \
 	done; \
 	exit $$status

@@ -12,6 +12,8 @@ import shlex
 import subprocess
 import sys
 
+import scan_chains
+
 SESSION_SECONDS = 1800
 
 # Messages that a chip flow can go on with. Every other warning or error, and
@@ -27,6 +29,8 @@ ACCEPTED = [
 MESSAGE = re.compile(r"^(\[(WARNING|ERROR|CRITICAL) [A-Z]+-\d+\] .*|(Warning|Error)(: | \d+: ).*)$")
 NAMES   = re.compile(r"warning|error|critical", re.I)
 VERDICT = re.compile(r"^(PASS|FAIL) ")
+
+CHAIN_LIST = "cla_top_scan_chains.txt"
 
 
 def sha256(path):
@@ -58,6 +62,21 @@ def check_manifest(folder, expected):
         if sha256(os.path.join(folder, name)) != listed[name]:
             problems.append(f"{name} does not match its checksum in the manifest")
     return problems
+
+
+def check_chains(folder, liberties):
+    """Verdict text and problems of the set's chain list against its netlists"""
+    chain_list = os.path.join(folder, CHAIN_LIST)
+    if not os.path.isfile(chain_list):
+        return None, [f"no {CHAIN_LIST}"]
+    netlists = [os.path.join(folder, f"{level}.v") for level in ("cla_partition", "cla_top")]
+    try:
+        traced = scan_chains.trace_all(netlists, liberties, "cla_top")
+    except (OSError, ValueError) as error:
+        return None, [f"cannot trace the chains of {' and '.join(netlists)}: {error}"]
+    lengths = "/".join(str(len(flops)) for flops in traced)
+    return (f"{CHAIN_LIST}: {len(traced)} chains of {lengths} flops, in the shift order of the set's netlists",
+            scan_chains.compare_list(chain_list, traced))
 
 
 def judge(log, mode):
@@ -99,17 +118,23 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    expected = ["cla_top.gds", "cla_top.lef", "cla_top.v", "cla_partition.gds", "cla_partition.lef", "cla_partition.v"]
+    expected = ["cla_top.gds", "cla_top.lef", "cla_top.v", "cla_partition.gds", "cla_partition.lef", "cla_partition.v",
+                CHAIN_LIST]
     for corner in args.corner:
         expected += [f"{level}_{corner}.{kind}" for level in ("cla_top", "cla_partition") for kind in ("lib", "spef")]
         expected += [f"cla_top_{mode}_{corner}.sdc" for mode in args.mode]
     failures = [f"set: {problem}" for problem in check_manifest(args.set, expected)]
 
+    # Chain list against the netlists. Cell functions do not change with the
+    # corner, so the first corner's libraries serve.
+    chains, problems = check_chains(args.set, shlex.split(args.kit_liberty.format(corner=args.corner[0])))
+    failures += [f"{CHAIN_LIST}: {problem}" for problem in problems]
+    passed = [] if problems else [chains]
+
     # One session for each corner of the partition and each mode and corner
     # of the top
     sessions = [("cla_partition", "", corner) for corner in args.corner]
     sessions += [("cla_top", mode, corner) for mode in args.mode for corner in args.corner]
-    passed = []
     for level, mode, corner in sessions:
         name = "_".join(part for part in (level, mode, corner) if part)
         log = os.path.join(args.out, name + ".log")

@@ -86,6 +86,76 @@ def trace(design, chain):
         net = outputs[0]
 
 
+def trace_all(netlists, liberties, top):
+    """Flops of every chain in shift order; raises ValueError on a broken chain"""
+    library = netlist.read_liberty(liberties)
+    design = netlist.Design(netlist.read_verilog(netlists), library, top)
+    return [trace(design, chain)[0] for chain in range(CHAINS)]
+
+
+# ----------------------------------------------------------------------------
+# Chain list
+# ----------------------------------------------------------------------------
+# The hand-off list gives each chain's length, then its flops from scan_in to
+# scan_out, one a line.
+LIST_HEADER = re.compile(r"^chain (\d+) length (\d+)$")
+LIST_FLOP   = re.compile(r"^(\d+) (\S+)$")
+
+
+def write_list(path, top, chains):
+    lines = [f"# {top} scan chains, flops from scan_in to scan_out"]
+    for chain, flops in enumerate(chains):
+        lines.append(f"chain {chain} length {len(flops)}")
+        lines += [f"{chain} {name}" for name in flops]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def read_list(path):
+    """Stated length and flops of every chain; raises ValueError on a bad line"""
+    lengths = {}
+    flops = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        header = LIST_HEADER.match(line)
+        flop = LIST_FLOP.match(line)
+        if header:
+            chain = int(header.group(1))
+            if chain in lengths:
+                raise ValueError(f"{path}:{number}: chain {chain} is listed twice")
+            lengths[chain] = int(header.group(2))
+            flops[chain] = []
+        elif flop and int(flop.group(1)) in flops:
+            flops[int(flop.group(1))].append(flop.group(2))
+        else:
+            raise ValueError(f"{path}:{number}: cannot read {line.strip()}")
+    return lengths, flops
+
+
+def compare_list(path, traced):
+    """Problems of a chain list against the chains traced in the netlists"""
+    try:
+        lengths, listed = read_list(path)
+    except (OSError, ValueError) as error:
+        return [str(error)]
+    problems = []
+    for chain in sorted(set(lengths) - set(range(len(traced)))):
+        problems.append(f"chain {chain} is listed but not in the netlists")
+    for chain, flops in enumerate(traced):
+        if chain not in lengths:
+            problems.append(f"chain {chain} is not listed")
+            continue
+        if lengths[chain] != len(flops) or len(listed[chain]) != len(flops):
+            problems.append(f"chain {chain}: the list states {lengths[chain]} flops and names "
+                            f"{len(listed[chain])}, the netlists have {len(flops)}")
+        position = next((index for index, (mine, theirs) in enumerate(zip(listed[chain], flops))
+                         if mine != theirs), None)
+        if position is not None:
+            problems.append(f"chain {chain}: flop {position} is {listed[chain][position]} in the list "
+                            f"and {flops[position]} in the netlists")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True, help="gate-level netlist, top last")
@@ -93,11 +163,13 @@ def main():
     parser.add_argument("--top", default="cla_top")
     parser.add_argument("--plusargs", help="file for the bench: +chain_length_N and +chain_invert_N")
     parser.add_argument("--order", help="file with the flops of every chain in shift order")
+    parser.add_argument("--list", help="hand-off list: each chain's length and its flops in shift order")
     args = parser.parse_args()
 
     failed = False
     plusargs = []
     order = []
+    chains = []
     try:
         for path in args.netlist:
             if not Path(path).is_file():
@@ -124,6 +196,7 @@ def main():
               f"{'inverted' if inversions % 2 else 'not inverted'}")
         plusargs += [f"+chain_length_{chain}={len(flops)}", f"+chain_invert_{chain}={inversions % 2}"]
         order += [f"{chain} {name}" for name in flops]
+        chains.append(flops)
 
     if stitched != flops_all:
         print(f"FAIL scan chains: {stitched} of {flops_all} flops are on a chain")
@@ -135,6 +208,8 @@ def main():
         Path(args.plusargs).write_text("\n".join(plusargs) + "\n")
     if args.order and not failed:
         Path(args.order).write_text("\n".join(order) + "\n")
+    if args.list and not failed:
+        write_list(args.list, args.top, chains)
     return 1 if failed else 0
 
 
