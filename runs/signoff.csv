@@ -40,6 +40,20 @@ eco-count_status,setup_slack_ns,0.32755
 eco-count_status,synth_cells,7877
 eco-count_status,timed_endpoints,15917
 eco-count_status,wire_length_um,2.62608e+06
+eco-discard_flags,bench_pass_cycles,516
+eco-discard_flags,cell_area_um2,249492
+eco-discard_flags,core_area_um2,7.33553e+06
+eco-discard_flags,die_area_um2,7.56537e+06
+eco-discard_flags,excepted_endpoints,4
+eco-discard_flags,exceptions,5
+eco-discard_flags,hold_slack_ns,0.131396
+eco-discard_flags,max_delays_ns,6
+eco-discard_flags,period_ns,12
+eco-discard_flags,power_mw,133.194
+eco-discard_flags,setup_slack_ns,0.329182
+eco-discard_flags,synth_cells,7855
+eco-discard_flags,timed_endpoints,15935
+eco-discard_flags,wire_length_um,2.64527e+06
 eco-row_changed,bench_pass_cycles,516
 eco-row_changed,cell_area_um2,122430
 eco-row_changed,core_area_um2,220361
