@@ -428,6 +428,17 @@ The runs of the bench are listed below.
        ``scan_in`` after a fixed number of cycles (1 in the RTL, the chain's
        length in a stitched netlist)
 
+In release 1.3 the patch set ``eco/discard_flags`` adds the run
+``test=discard``, which plays the case of ``test=malformed`` and then 15
+checks of status bits 9 and 10, each from its own reset: short and long
+lines, each kind of discarded configuration packet, both flags in one
+strip, a clean strip after a discard, a discard owed to the strip that is
+loading while the previous status word waits, a reset in mid-packet, and
+entry totals with bits 9 and 10 in every combination. Each check fails on
+the 1.2 RTL.
+The sign-off bench list of the change runs ``test=discard`` in place of
+``test=malformed``, since the list holds twelve runs.
+
 Every run also checks the stream protocol and that ``scan_out`` holds while
 ``clk`` is high. The directed and edge runs are built and run at 96, 128 and
 160 columns by ``make bench-sizes``. The sign-off bench list holds at most

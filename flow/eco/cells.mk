@@ -74,3 +74,7 @@ picture-cells-discard_flags: cells-discard_flags
 	$(PYTHON_EXE) scripts/change_picture.py --plan $(CELLS_ROOT)/discard_flags/plan.json \
 	    --def $(CELLS_ROOT)/discard_flags/final.def $(addprefix --lef ,$(TOP_CELL_LEF)) \
 	    --macro $(SRAM) --macro $(PARTITION) --width 700 --png doc/images/cla_top_discard_flags.png
+
+# The README's picture of the routed top of release 1.3
+picture-final-discard_flags: cells-discard_flags
+	python3 scripts/picture.py --def $(CELLS_ROOT)/discard_flags/final.def $(TOP_LEF_ARGS) --png doc/images/cla_top.png
