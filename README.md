@@ -14,66 +14,70 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.2, commit d8ceb92, whose DEF is
-the one of the release run signoff_05 byte for byte (`make picture-final`):
-the four partitions along the north edge, the banks in two columns of four,
-and the spine between them.
+The picture is the routed top of release 1.3, the 1.2 top with the new cells
+of the discard flags, whose DEF is the one of run eco_09 byte for byte
+(`make picture-final-discard_flags`): the four partitions along the north
+edge, the banks in two columns of four, and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.2 is released at commit d8ceb92 ([release notes](doc/release_notes.rst)).
-It drives every switching SRAM input pin within the macro's characterized
-slew and leaves the rest of release 1.1 (commit 9eec93c, run signoff_04)
-as it was: the partition is byte for byte that of 1.1, and the top's pins,
-pin order and outline equal those of 1.1 (run frozen_03). `make signoff`,
-run from a clean clone of commit d8ceb92 (run signoff_05), rebuilt both
-levels to GDS and gave `SIGNOFF PASS` for `cla_partition` and `cla_top`,
-and every project check and both hand-off checks passed. Both rehearsals
-of a metal-only change passed their whole sign-off runs on the 1.2 top:
-the top's count-path change (run eco_06) and the partition's new register
-(run eco_07). Discard flags in the status word were tried as a metal-only
-change on the 1.2 top and stopped at the trial (run eco_08): the
-configuration flag needs the packet kind, and no spare reads its register
-within the slew limit, so that change needs new base layers. The figures
-below come from signoff_05 unless a row names another. RTL freeze is declared at commit 8766284 (Ribes-CLA
-specification, section 9), and the RTL is unchanged since.
+Ribes-CLA 1.3 adds discard flags to the status word: bit 9 reports a
+discarded camera line and bit 10 a discarded configuration packet in the
+strip's load phase ([interface](doc/interface.rst), section 5.5). It is an
+all-layer change on the released 1.2 top (commit d8ceb92): 76 new library
+cells in free sites, the fill under them taken out and filled again, no 1.2
+cell moved, removed or resized, and 182 nets routed, every other net on its
+1.2 wires. The partition is that of 1.2 byte for byte, and the top's pins,
+pin order and outline are those of 1.2. `rtl/`, `tb/` and `model/` stay
+those of 1.2; the change's RTL, model, cases and bench checks are the patch
+set `eco/discard_flags`, applied by make to a copy. The change's sign-off
+run gave `SIGNOFF PASS` with its frozen goals met, and the project's checks
+on the changed top passed (run eco_09). The release run of 1.3, `make
+signoff` from a clean clone of commit 04f6fb8, is recorded in the release
+notes. Release 1.2 (run signoff_05) stays rebuildable byte for byte
+(`make check-1.2-digests`, `make frozen-1.2`). The metal-only trial of the
+same change stopped in its plan and stays recorded (run eco_08). The
+figures below come from eco_09 unless a row names another run. RTL freeze
+is declared at commit 8766284 (Ribes-CLA specification, section 9), and the
+RTL is unchanged since.
 
 ## Targets and results
 
-The table gives each target of the specification and of release 1.2 with
-the figure measured and the run that measured it.
+The table gives each target of the specification and of the releases with
+the figure measured on 1.3 and the run that measured it.
 
-| Target | Specification | 1.2 measured | Run |
+| Target | Specification | 1.3 measured | Run |
 | --- | --- | --- | --- |
-| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it (10% to 90%) | at most 0.040 ns at tt and ff, 0.060 ns at ss (release 1.2) | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_05 (`make sram-slew`) |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.327 ns; flat +0.717 ns | signoff_05 |
-| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.131 ns; flat +0.131 ns | signoff_05 |
-| Shift bus across partitions | one cycle, window to result register | setup +4.159 ns, hold +0.804 ns (flat, worst pair) | signoff_05 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_05 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_05 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond (bank 3, ff), shared tree credited | signoff_05 |
-| Insertion delay | at most 6.0 ns across both levels | 4.537 to 5.004 ns at ss | signoff_05 |
-| Skew | at most 0.7 ns; aim 0.55 ns | 0.466 ns at ss | signoff_05 |
-| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_05 |
-| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition | signoff_05 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | signoff_05 |
-| Power at ss | | 3.34 mW a partition; 133.1 mW for the block | signoff_05 |
-| Pins, pin order and outline | as released in 1.0 and 1.1 | both levels equal to 1.0, the top equal to 1.1 (sign-off `frozen`); partition DEF and GDS those of 1.1 byte for byte | frozen_03 |
-| Partition channels | at most 30 um | 20.24 um | signoff_05 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_05 |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,529 top; 76,245 placed, besides 1,604 spare cells; of the 21,453 top cells by origin 6,091 are timing repair after the tree, the main cause (top floorplan, section 3.1) | signoff_05 (`make placed-cells`, `make cell-origin`) |
-| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top (2.2%); reach 96.6 and 598.0 um, 21.3 um over the count control registers | signoff_05 (`make spare-lists`) |
-| DRC and LVS | clean | clean at both levels, the top with the partitions and SRAMs as checked black boxes | signoff_05 |
-| Coverage | 90% of lines and branches | 100% / 100% partition, 99.7% / 99.5% top | signoff_05 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_05 |
-| Scan chains | four chains, every flop | 4 x 2,578 or 2,582 flops (854 at the top, 431 or 432 in each partition), shift simulation passes | signoff_05 |
-| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner, with equal SRAM pin figures | signoff_05 |
+| Discard flags (release 1.3) | status bits 9 and 10 as the interface gives them | 15 bench checks pass on the RTL and the final netlist, each failing on the 1.2 RTL | eco_09 |
+| All-layer change (release 1.3) | no 1.2 cell moved, removed or resized; at most 150 cells added besides fill | 0 moved, removed or resized; 76 added (21 logic, 4 scan flip-flops, 51 buffers); 172 fill removed, 165 added | eco_09 (sign-off `frozen`, `goals`) |
+| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it (10% to 90%) | at most 0.040 ns at tt and ff, 0.060 ns at ss (release 1.2) | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | eco_09 (`make sram-slew`) |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.329 ns; flat +0.705 ns | eco_09, partition signoff_05 |
+| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.131 ns; flat +0.131 ns | eco_09, partition signoff_05 |
+| Shift bus across partitions | one cycle, window to result register | setup +4.159 ns, hold +0.804 ns (flat, worst pair) | eco_09 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | eco_09 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | eco_09 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond (bank 3, ff), shared tree credited | eco_09 |
+| Insertion delay | at most 6.0 ns across both levels | 4.537 to 5.004 ns at ss | eco_09 |
+| Skew | at most 0.7 ns; aim 0.55 ns | 0.467 ns at ss | eco_09 |
+| Clock windows (specification, section 6.3) | six windows at ss | all met | eco_09 |
+| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition (1.2; the change adds no tree cell) | signoff_05 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | eco_09, partition signoff_05 |
+| Power at ss | | 3.34 mW a partition; 133.2 mW for the block | eco_09 |
+| Pins, pin order and outline | as released in 1.0 to 1.2 | the changed top's equal to 1.2 (sign-off `frozen`); partition DEF and GDS those of 1.1 and 1.2 byte for byte | eco_09, frozen_03 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | eco_09 |
+| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | eco_09 |
+| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top (patched copy); 100% / 100% partition | eco_09, signoff_05 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top (patched copy); 29 of 30 and 20 of 20 in the partition | eco_09, signoff_05 |
+| Scan chains | four chains, every flop | 2,582, 2,582, 2,578 and 2,582 flops (858 or 854 at the top, 431 or 432 in each partition), shift simulation passes | eco_09 |
+| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner on the changed top | eco_09 (`make check-handoff-sdc-1.3`) |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,605 top; 76,321 placed, besides 1,604 spare cells | eco_09 (`make placed-cells`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top (2.2%), all still free | signoff_05 |
 
 The deliverable reports, the insertion delay of each partition and the read
 latency of each bank, stand in runs/signoff_02_release.rst for 1.0,
-runs/signoff_04_release.rst for 1.1 and runs/signoff_05_release.rst for
-1.2, and the clock figures of 1.0 at every corner in the integration notes,
-section 2.
+runs/signoff_04_release.rst for 1.1, runs/signoff_05_release.rst for 1.2
+and runs/eco_09_discard_flags_cells.rst for the change of 1.3, and the clock
+figures of 1.0 at every corner in the integration notes, section 2.
 
 The top places about 2.7 times the standard cells of its synthesized
 netlist; the main cause is timing repair after the clock tree, whose
@@ -143,6 +147,19 @@ Closed:
   check-handoff`.
 - Release 1.2: `make signoff` from a clean clone of the release commit (run
   signoff_05), release notes, integration notes and picture.
+- The discard flags of 1.3 as an all-layer change (`make
+  cells-discard_flags`, run eco_09, DR-34 to DR-39): the patched copy's
+  cone on new library cells, placed by a site finder that takes only sites
+  clear of 1.2 wiring or, within 15 um of the wanted point, sites whose few
+  crossing 1.2 nets are routed again; new registers as scan flip-flops on
+  the leaf of their own ungated clock and in the nearest chain; taps beside
+  weak 1.2 drivers and `buf_12` chains on long nets; rounds against the
+  extracted slews; the route of only the changed nets, with markers on new
+  cells counted and the `sdfstp_1` contact repair after it. Its sign-off
+  run gives `SIGNOFF PASS`, and `make signoff` runs it with the checks and
+  hand-off set of the changed top.
+- CI runs the change's function checks on its patched copy (`make
+  copy-discard_flags`) besides those of the release.
 
 Open:
 
@@ -167,14 +184,18 @@ Open:
   and slew repair at placement add about 10,000 cells (Ribes-CLA top
   floorplan, section 3.1).
 - Connecting a spare diode to a changed net that breaks an antenna rule is
-  not scripted: the ECO stage stops on such a net, and no trial needed one
-  (DR-31; the discard-flag trial stopped before routing).
-- Discard flags in the status word are not made: no metal-only change on
-  1.2 can read the packet kind (run eco_08, DR-32).
-- The planner places a change's gates one at a time from the loads back,
-  one gate of each kind a cluster, so a cone of a dozen gates far from
-  the spares can spread over many clusters (the line-flag probe of run
-  eco_08).
+  not scripted in the metal-only flow (DR-31). The all-layer flow adds no
+  diode or hold cell either: it stops on a routed net over an antenna rule
+  or a hold miss, and the discard-flag change needed neither (run eco_09).
+- The all-layer planner places each gate at the centre of the pins that it
+  joins and reads a weak 1.2 net through a tap beside its driver, rather
+  than placing the gate itself beside the driver of its weakest net as the
+  plan of 1.3 states; placed that way, the held flags' gates went 1.3 mm
+  from their flip-flops and the plan took 97 cells (run eco_09).
+- The metal-only planner places a change's gates one at a time from the
+  loads back, one gate of each kind a cluster, so a cone of a dozen gates
+  far from the spares can spread over many clusters (the line-flag probe of
+  run eco_08).
 - The top's spare reach over all registers is 598.0 um, set by the reset
   synchronizer's second stage (482.9 um in 1.1); a fix there reads spares
   through a `buf_8`, and none has been rehearsed.
@@ -207,19 +228,26 @@ because the copy's RTL differs from the locked RTL.
 
 Other targets are listed by `make help`. The flow's stages rerun only when
 the content of their inputs changes. `make signoff` builds both levels from
-synthesis to GDS, runs `signoff run signoff/cla_partition.toml` and
-`signoff run signoff/cla_top.toml` with `--record`, then the project's own
-checks (among them `make sram-slew`), the floorplan checks on the final
-layouts, the cell counts and the hand-off checks, and fails unless both
-runs say `SIGNOFF PASS` and every check passes. `make handoff` collects the hand-off set into `build/handoff`.
-`make frozen-1.0` and `make frozen-1.1` rebuild release 1.0 or 1.1 from
-its commit in a worktree and hold the pins and outline to it (for 1.1, the
-top's, with the partition compared byte for byte). `make eco-NAME` applies
-the patch set `eco/NAME` to the released layout of its level (the
-discard-flag trials `eco-discard_flags` and `eco-line_flag` stop in their
-plans, as run eco_08 records), and `make
-trial-count_status` and `make trial-row_changed` run the rehearsals with
-their sign-off runs. None of these is part of `make signoff`.
+synthesis to GDS and the all-layer change of 1.3 on the 1.2 top (`make
+cells-discard_flags`), holds the 1.2 top to its released digests (`make
+check-1.2-digests`), runs `signoff run` with `--record` on
+`signoff/cla_partition.toml`, `signoff/cla_top.toml` and
+`signoff/eco_discard_flags.toml`, then the project's own checks on both
+tops (among them `make sram-slew`; `make checks-1.3` on the changed top),
+the floorplan checks on the final layouts, the cell counts and the hand-off
+checks of 1.3, and fails unless all three runs say `SIGNOFF PASS` and every
+check passes. `make handoff-1.3` collects the hand-off set of 1.3, from the
+changed top, into `build/handoff`, and `make handoff-1.2` that of 1.2 into
+`build/handoff_1_2`; each set carries the scan chain list of its netlists.
+`make frozen-1.0`, `make frozen-1.1` and `make frozen-1.2` rebuild release
+1.0, 1.1 or 1.2 from its commit in a worktree and hold the pins and outline
+to it (for 1.1, the top's, with the partition compared byte for byte; for
+1.2, both levels byte for byte). `make eco-NAME` applies the patch set
+`eco/NAME` to the released layout of its level on spares (the discard-flag
+trials `eco-discard_flags` and `eco-line_flag` stop in their plans, as run
+eco_08 records), and `make trial-count_status` and `make trial-row_changed`
+run the rehearsals with their sign-off runs. None of these is part of `make
+signoff`.
 
 ## Contents
 
@@ -230,8 +258,8 @@ their sign-off runs. None of these is part of `make signoff`.
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | Generated bench cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Floorplan, placement, clock tree, routing and ECO stages, and the metal-only ECO flow |
-| `eco/` | Patch sets of the trial ECOs |
+| `flow/` | Floorplan, placement, clock tree, routing and ECO stages, and the metal-only and all-layer ECO flows |
+| `eco/` | Patch sets of the ECOs: the discard flags of 1.3 and the trials |
 | `tools/` | Tool include, synthesis script, hooks and versions |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `scripts/` | Floorplan check, pictures, CI runner, own checks and hand-off |
