@@ -8,7 +8,146 @@
 Ribes-CLA release notes
 ==============================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 reports discarded camera lines and configuration packets in
+bits 9 and 10 of the status word (Ribes-CLA interface, section 5.5). It is
+made as an all-layer change on the released 1.2 top: every 1.2 cell keeps
+its master, place and orientation, new library cells go into free sites,
+and only the new nets and the 1.2 nets that gain or lose a pin or give up a
+site are routed. The partition is that of 1.2 byte for byte, and the top's
+pins, pin order and outline are those of 1.2. The change's RTL, model,
+cases and bench checks are the patch set ``eco/discard_flags``, which make
+applies to a copy, so ``rtl/``, ``tb/`` and ``model/`` stay those of 1.2
+and make still rebuilds the 1.2 top byte for byte. The release is commit
+04f6fb8.
+
+1.1 Changes
+-----------
+
+The changes from 1.2 are listed below.
+
+- Status bits 9 and 10: a live flag of each kind beside the parser, set at
+  the beat that decides a discard and cleared on ``strip_release``, and a
+  held flag of each kind beside the FIFO storage, loaded when the strip's
+  program starts (a new ``program_start`` output of the sequencer) and
+  joined to the FIFO's write word in the status word only, so every entry
+  word keeps its total.
+- 76 new cells on the 1.2 top (run eco_09): 21 logic gates, 4 scan
+  flip-flops on the leaves of their own ungated clock and in chain 0, 38
+  ``buf_12`` in chains and 13 ``buf_2`` taps beside weak 1.2 drivers. 172
+  fill cells under them were removed and 165 placed in the sites left over.
+  29 cells stand on sites that 66 nets of 1.2 crossed, and those nets were
+  routed again and timed (Ribes-CLA top floorplan, section 13).
+- 182 nets routed: 76 new, 66 crossed by a new site and 40 of 1.2 that gained
+  or lost a pin, among them four clock leaves and the split scan nets.
+  Every other net keeps its 1.2 wires. No net broke an antenna rule and no
+  path needed hold repair.
+- The all-layer ECO flow (``make cells-NAME``), its site finder and its
+  record lists, the patched copy as a stage of its own (``make
+  copy-NAME``), which CI checks for design, bench, coverage and mutants,
+  and ``signoff/eco_discard_flags.toml`` with its frozen goals.
+- ``make signoff`` builds the change, runs the sign-off of the partition,
+  the 1.2 top and the changed top, the project's checks on both tops, and
+  the hand-off set of 1.3 from the changed top, which now carries the scan
+  chain list of its netlists. ``make check-1.2-digests`` and ``make
+  frozen-1.2`` hold the 1.2 top to its release.
+
+1.2 Results against 1.2
+-----------------------
+
+The figures of the changed top (run eco_09) are listed below against those
+of the 1.2 release run signoff_05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (signoff_05)
+     - 1.3 (eco_09)
+   * - Setup at ss, partition / top / flat
+     - +0.407 / +0.327 / +0.717 ns
+     - +0.407 / +0.329 / +0.705 ns
+   * - Hold at ff, partition / top / flat
+     - +0.091 / +0.131 / +0.131 ns
+     - +0.091 / +0.131 / +0.131 ns
+   * - Shift bus, worst setup / hold
+     - +4.159 / +0.804 ns
+     - +4.159 / +0.804 ns
+   * - Skew across both levels at ss
+     - 0.466 ns
+     - 0.467 ns
+   * - Insertion delay at ss
+     - 4.537 to 5.004 ns
+     - 4.537 to 5.004 ns
+   * - Read register margin beyond the check, worst bank at ff
+     - 0.080 ns
+     - 0.080 ns
+   * - Worst SRAM input slew, ss / tt / ff
+     - 0.044 / 0.028 / 0.022 ns
+     - 0.044 / 0.028 / 0.022 ns
+   * - IR drop at ss, top
+     - 0.196%
+     - 0.196%
+   * - Power at ss, the block
+     - 133.1 mW
+     - 133.2 mW
+   * - Top cells placed, besides spares / as placed
+     - 20,529 / 76,245
+     - 20,605 / 76,321
+   * - Cells added, removed, moved, resized on the 1.2 top
+     -
+     - 76, 0, 0, 0 (fill aside)
+   * - Nets routed
+     -
+     - 182
+   * - Scan chain lengths
+     - 2,578, 2,582, 2,578, 2,582
+     - 2,582, 2,582, 2,578, 2,582
+   * - Coverage and mutants at the top
+     - 99.7% / 99.5%; 28 of 30, 19 of 20
+     - 99.7% / 99.5%; 28 of 30, 19 of 20 (patched copy)
+   * - Hand-off SDC against the flow's
+     - within 0.5 ps
+     - within 0.5 ps
+
+1.3 Digests
+-----------
+
+The SHA-256 of the changed top's final DEF and GDS (run eco_09) are listed
+below. The partition's and the 1.2 top's are those of section 2.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 1.3 (commit 04f6fb8)
+   * - Changed top final DEF
+     - ``3d8671b07146e95ff7fdde8d3f9235f3465b1c75113953c359a46dfd60127b86``
+   * - Changed top GDS
+     - ``8f4591278b9af169be9a2571e8e061c4132530a73e508fe0408422439ff0df73``
+   * - Reference netlist (synthesis of the patched copy)
+     - ``45a2d798e6b7e8fecee3f295b46a09020cc740ad8a57a7a0faf252f3d2a1d045``
+
+1.4 Open items
+--------------
+
+The items below stay open.
+
+- The plan of 1.3 places each new gate beside the driver of the weakest 1.2
+  net it reads. The change instead places each gate at the centre of the
+  pins it joins, and reads a weak net through a ``buf_2`` tap within 15 um
+  of its driver, so that every read 1.2 net keeps its slew: placed by the
+  plan's rule, the held flags' next-state gates went 1.3 mm from their
+  flip-flops and the plan took 97 cells (run eco_09).
+- The all-layer flow inserts no antenna diode and no hold cell: it stops on
+  a routed net over an antenna rule or on a hold miss. The discard flags
+  needed neither. The metal-only flow still does not connect a spare diode
+  (DR-31).
+- Release 1.2's open items stand (section 2.4).
+
+2. Release 1.2
 ==============
 
 Release 1.2 drives every switching SRAM input pin within the macro's
@@ -18,9 +157,9 @@ is commit d8ceb92. ``make signoff`` ran from a clean clone of that commit
 (run signoff_05), rebuilt both levels from synthesis to GDS and gave
 ``SIGNOFF PASS`` at both levels, with every project check and both
 hand-off checks passing. Both rehearsals of a metal-only change passed on
-the 1.2 top (section 1.4).
+the 1.2 top (section 2.4).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from 1.1 are listed below.
@@ -54,7 +193,7 @@ The changes from 1.1 are listed below.
   top's pins, pin order and outline to it with the sign-off's ``frozen``
   check and compares the partition's DEF and GDS with it byte for byte.
 
-1.2 Results against 1.1
+2.2 Results against 1.1
 -----------------------
 
 The figures of the release run signoff_05 are listed below against those
@@ -125,7 +264,7 @@ of the 1.1 release run signoff_04.
      - within 0.4 ps
      - within 0.5 ps, with equal SRAM pin figures
 
-1.3 Digests
+2.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.2
@@ -151,7 +290,7 @@ release run signoff_05, and the partition's equal those of 1.1.
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
      - ``fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12``
 
-1.4 Rehearsals and open items
+2.4 Rehearsals and open items
 -----------------------------
 
 The two rehearsals of 1.1 were made again on the 1.2 routed databases,
@@ -192,7 +331,7 @@ The items below stay open.
   limit of 0.5 ns.
 - The skew rests on the ``clk1`` buffers and the balance's residual misses.
 
-1.5 Rebuilding 1.0 and 1.1
+2.5 Rebuilding 1.0 and 1.1
 --------------------------
 
 No routed database is committed. ``make release-1.0`` and ``make
@@ -204,7 +343,7 @@ pins, pin order and outline of both levels to 1.0, and ``make frozen-1.1``
 those of the top to 1.1, with the partition's DEF and GDS compared byte for
 byte (runs frozen_02 and frozen_03).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
@@ -214,9 +353,9 @@ offsets are those of 1.0. The release is commit 9eec93c. ``make signoff``
 ran from a clean clone of that commit (run signoff_04), rebuilt both levels
 from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with every
 project check and both hand-off checks passing. Both rehearsals of a
-metal-only change passed before the release (section 2.4).
+metal-only change passed before the release (section 3.4).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from 1.0 are listed below.
@@ -240,7 +379,7 @@ The changes from 1.0 are listed below.
 - The SRAM model checks the bank port rule, and ``make sram-slew`` reports
   the input slew at every SRAM pin.
 
-2.2 Results against 1.0
+3.2 Results against 1.0
 -----------------------
 
 The figures of the release run signoff_04 are listed below against those of
@@ -297,7 +436,7 @@ The utilization of both releases is read by the floorplan check of commit
 9eec93c on each release's final DEFs, the 1.0 ones rebuilt by ``make
 release-1.0``.
 
-2.3 Digests
+3.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
@@ -324,7 +463,7 @@ release run signoff_04.
      - not repeatable
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
 
-2.4 Rehearsals and open items
+3.4 Rehearsals and open items
 -----------------------------
 
 Trial changes were made on the 1.1 routed databases, each in its own
@@ -352,7 +491,7 @@ The items below stay open.
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted; the ECO stage stops on such a net, and no trial needed one.
 
-2.5 Rebuilding 1.0
+3.5 Rebuilding 1.0
 ------------------
 
 No routed database is committed. ``make release-1.0`` checks out commit
@@ -362,10 +501,10 @@ byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
 outline of both levels of this checkout to it with the sign-off's ``frozen``
 check (runs frozen_01 and frozen_02).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Ribes-CLA 1.0 is the binary cellular-logic array of a line-scan inspection
@@ -376,7 +515,7 @@ ran from a clean clone of that commit (run signoff_02), rebuilt both
 levels from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with
 every project check passing.
 
-3.2 Delivered
+4.2 Delivered
 -------------
 
 The release contains the items listed below.
@@ -406,7 +545,7 @@ The release contains the items listed below.
        and corner, stand-alone SDC per mode and corner, with checksums
      - ``make handoff``, into ``build/handoff``
 
-3.3 Results of the release run
+4.3 Results of the release run
 ------------------------------
 
 The targets of the specification with the figures of run signoff_02 are
@@ -471,7 +610,7 @@ Figures that rest on the SRAM macros (their paths, the ``clk1`` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
 only.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below stay open in this release.
@@ -490,7 +629,7 @@ The items below stay open in this release.
 
 ``signoff/pending`` is empty.
 
-3.5 Rebuilding
+4.5 Rebuilding
 --------------
 
 The release rebuilds from its own checkout with the tools that

@@ -24,7 +24,7 @@ EQUAL_LEVELS_1.0   :=
 EQUAL_LEVELS_1.1   := cla_partition
 EQUAL_LEVELS_1.2   := cla_partition cla_top
 
-# Top of release 1.2 (Ribes-CLA release notes, section 1.3)
+# Top of release 1.2 (Ribes-CLA release notes, section 2.3)
 RELEASE_DEF_DIGEST_1.2 := e857f8ff48b1378588116658a6740353218995f570bee0ed0c761bc5c6c2d346
 RELEASE_GDS_DIGEST_1.2 := fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12
 

@@ -299,12 +299,33 @@ The stage reran from its committed scripts at commit e973a20 and gave the
 same DEF, GDS and reference netlist byte for byte (DEF ``3d8671b0...``, GDS
 ``8f459127...``).
 
+Project checks
+--------------
+
+The project's checks ran on the changed top with the sign-off run's
+parasitics (``make checks-1.3``, ``check-floorplan-final-1.3``,
+``check-handoff-sdc-1.3`` and ``check-handoff-1.3``):
+
+.. code-block:: text
+
+   PASS func ss_100C_1v60 setup: WNS 0.705 ns, TNS 0.000 ns
+   PASS func ff_n40C_1v95 hold: WNS 0.131 ns, TNS 0.000 ns
+   PASS ss_100C_1v60 skew across both levels: 0.467 ns over 10340 pins, 4.537 to 5.004 ns, mean 4.823 ns (at most 0.7)
+   PASS ff_n40C_1v95 bank 3 read registers: clock 1.748 + hold -0.038 <= clk1 1.675 - 0.05 ns, margin 0.080 ns at u_bank_3.read_data[31]$_DFFE_PP_ with the shared tree credited (-0.085 ns without)
+   PASS read latency: 5 edges from address issue for every bank and partition word
+   PASS func ss_100C_1v60: worst SRAM input slew 0.044 ns at u_bank_2.u_sram.u_macro/din0[1], 0 pins over the limit of 0.06 ns
+   PASS scan shift: every chain at 25 MHz, seed 1
+   PASS scan_chains      4 chains of 858/854/854/854 flops, 0 scan flops off every chain, through partitions 0123 0123 0123 0123
+   PASS hand-off SDC: 6 of 6 modes and corners timed, tolerance 5 ps
+
+The six clock windows hold, and the reset simulation finds no control
+output unknown after reset.
+
 Not run here
 ------------
 
-The project's own checks on the changed top (flat timing, insertion delay,
-read latency, SRAM slew, reset simulation), the hand-off set of 1.3 and
-``make signoff`` from a clean clone belong to the release run. No antenna
-diode or hold cell was needed, so the diode and delay-cell insertion of the
-plan (DR-31) was not exercised. The plan's placement of gates differs from
-the plan's wording, as given under Placement.
+``make signoff`` from a clean clone belongs to the release run. No antenna
+diode or hold cell was needed, so neither is inserted by the flow: it stops
+on a routed net over an antenna rule or on a hold miss (DR-31 stays open for
+both flows). The plan's placement of gates differs from the plan's wording,
+as given under Placement.
