@@ -71,6 +71,12 @@ every read 1.2 net keeps its slew. The reviewed case ``_01031_`` (DR-37,
 through chains of ``buf_12``, each stage planned within 0.85 of its reach at
 the 0.40 ns target.
 
+The spare list of the changed top (``scripts/spare_list.py``, which ``make
+spare-lists`` runs, on the changed top's DEF) gives the same 420 spares and
+28 ties of 1.2 at the same places, all fixed and unsized, with the reach of
+598.0 um over 3,336 registers; its list equals that of 1.2 but for the
+header line that names the DEF. No spare was used.
+
 The fill under the new cells (172 cells, 146 of them ``fill_8``) is the
 only removal. The sites that the new cells leave over are filled again with
 165 fill cells, so no site is left empty (DR-39). ``runs/eco_09_lists.rst``
