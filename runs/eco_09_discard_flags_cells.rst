@@ -324,8 +324,10 @@ parasitics (``make checks-1.3``, ``check-floorplan-final-1.3``,
    PASS scan_chains      4 chains of 858/854/854/854 flops, 0 scan flops off every chain, through partitions 0123 0123 0123 0123
    PASS hand-off SDC: 6 of 6 modes and corners timed, tolerance 5 ps
 
-The six clock windows hold, and the reset simulation finds no control
-output unknown after reset.
+The six clock windows hold, the clock slew at tt is 120.9 ps at worst
+(sign-off ``clocks``, at most 150 ps; 121 ps in 1.2), the insertion check
+passes at ss, tt and ff (``make insertion-corners`` on the changed top), and
+the reset simulation finds no control output unknown after reset.
 
 Not run here
 ------------

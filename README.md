@@ -60,7 +60,7 @@ the figure measured on 1.3 and the run that measured it.
 | Insertion delay | at most 6.0 ns across both levels | 4.537 to 5.004 ns at ss | eco_09 |
 | Skew | at most 0.7 ns; aim 0.55 ns | 0.467 ns at ss | eco_09 |
 | Clock windows (specification, section 6.3) | six windows at ss | all met | eco_09 |
-| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition (1.2; the change adds no tree cell) | signoff_05 |
+| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition | eco_09 (sign-off `clocks`), partition signoff_05 |
 | IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | eco_09, partition signoff_05 |
 | Power at ss | | 3.34 mW a partition; 133.2 mW for the block | eco_09 |
 | Pins, pin order and outline | as released in 1.0 to 1.2 | the changed top's equal to 1.2 (sign-off `frozen`); partition DEF and GDS those of 1.1 and 1.2 byte for byte | eco_09, frozen_03 |
