@@ -486,9 +486,14 @@ the findings are listed below.
        eco_08). A reader within 50 um of the header decode stands about
        270 um or more from that driver, some 54 fF of wire.
      - Moderate
-     - Each new gate is placed by the drive model beside the driver of the
-       weakest net that it reads.
-     - The ECO stage's slew report and the electrical check (run eco_09).
+     - A weak net is read beside its driver: a new cell whose pins add more
+       than 5 fF to a 1.2 net reads it through a ``buf_2`` tap within 15 um
+       of that driver, and ``_01031_`` is read so, 5.4 um from its
+       ``a21oi_1``. The gates themselves stand at the centre of the pins
+       they join, since placed beside their weakest driver the held flags'
+       gates stood 1.3 mm from their flip-flops (run eco_09).
+     - The ECO stage's extracted slews at 0.45 ns and the electrical check
+       (run eco_09).
    * - DR-38
      - The planned bound of two new flip-flops on any one scan chain does
        not hold. The top's chains are bands of equal flop count from south
