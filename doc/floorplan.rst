@@ -907,7 +907,7 @@ placed and routed 1.2 top in new library cells. Every 1.2 cell keeps its
 master, place and orientation, and only the fill under a new cell is taken
 out. The picture below shows where the 76 new cells went (run eco_09):
 flip-flops in red, logic in blue, buffers in green, the partitions along the
-north edge and the banks in grey.
+north edge and the banks in grey (``make picture-cells-discard_flags``).
 
 .. image:: images/cla_top_discard_flags.png
 
