@@ -21,7 +21,13 @@ pins, pin order and outline are those of 1.2. The change's RTL, model,
 cases and bench checks are the patch set ``eco/discard_flags``, which make
 applies to a copy, so ``rtl/``, ``tb/`` and ``model/`` stay those of 1.2
 and make still rebuilds the 1.2 top byte for byte. The release is commit
-04f6fb8.
+04f6fb8. ``make signoff`` ran from a clean clone of that commit (run
+signoff_06), rebuilt the partition and the 1.2 top from synthesis to GDS,
+held the 1.2 top to its released digests, applied the change, and gave
+``SIGNOFF PASS`` for ``cla_partition``, ``cla_top`` and
+``eco_discard_flags``, with every project check on both tops and the
+hand-off checks of 1.3 passing. Its changed top equals that of run eco_09
+byte for byte, so the figures below are those of both runs.
 
 1.1 Changes
 -----------
@@ -115,8 +121,10 @@ of the 1.2 release run signoff_05.
 1.3 Digests
 -----------
 
-The SHA-256 of the changed top's final DEF and GDS (run eco_09) are listed
-below. The partition's and the 1.2 top's are those of section 2.3.
+The SHA-256 of the changed top's final DEF and GDS are listed below. They
+are equal in the project's own build (run eco_09) and in the clean clone of
+the release run signoff_06. The partition's and the 1.2 top's are those of
+section 2.3, in both.
 
 .. list-table::
    :header-rows: 1

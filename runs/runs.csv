@@ -57,3 +57,4 @@ eco_06,cla_top,d8ceb92,signoff,0.328,0.000,0.131,0,0,,top trial on 1.2 (stop rul
 eco_07,both,d8ceb92,signoff,0.327,0.000,0.131,0,0,,partition trial (eco_02 edits byte for byte) on the 1.2 top: partition SIGNOFF PASS with frozen 0 changes; 1.2 top with its views and GDS SIGNOFF PASS; flat +0.705/+0.131 ns; skew 0.466 ns
 eco_08,cla_top,21b4977,eco plan,,,,,,,discard flags as a metal-only change on 1.2 (trial): 16 changed endpoints narrowed onto 2 nets; plan stops in the cut: header_kind[3] unreadable by any spare at the 0.5 ns limit (54.7 fF against 33.1 fF); line flag alone (12 cells) stops on a chain (_04251_ 139.1 fF against 31.0 fF); change stopped before edits
 eco_09,cla_top,e973a20,signoff,0.329,0.000,0.131,0,0,249492,discard flags as an all-layer change on the 1.2 top: 16 endpoints narrowed onto 2 nets; 21 logic + 4 scan flops + 51 buffers (38 buf_12 chains, 13 buf_2 taps) in free sites; 29 on sites crossed by 66 1.2 nets rerouted; 172 fill removed and 165 added; no 1.2 cell moved; 182 nets routed with 0 violations; round 1 missed 0.45 ns on two crossed nets (refused in round 2); chain 0 2578 to 2582; SIGNOFF PASS
+signoff_06,both,04f6fb8,signoff,0.329,0.000,0.131,0,0,249492,release 1.3 from a clean clone: partition and 1.2 top rebuilt byte for byte (1.2 digests held), change built equal to eco_09; SIGNOFF PASS for cla_partition cla_top eco_discard_flags; own checks on both tops and 1.3 hand-off checks pass; 129 min

@@ -32,9 +32,12 @@ pin order and outline are those of 1.2. `rtl/`, `tb/` and `model/` stay
 those of 1.2; the change's RTL, model, cases and bench checks are the patch
 set `eco/discard_flags`, applied by make to a copy. The change's sign-off
 run gave `SIGNOFF PASS` with its frozen goals met, and the project's checks
-on the changed top passed (run eco_09). The release run of 1.3, `make
-signoff` from a clean clone of commit 04f6fb8, is recorded in the release
-notes. Release 1.2 (run signoff_05) stays rebuildable byte for byte
+on the changed top passed (run eco_09). `make signoff`, run from a clean
+clone of the release commit 04f6fb8 (run signoff_06), rebuilt the partition
+and the 1.2 top, applied the change, and gave `SIGNOFF PASS` for
+`cla_partition`, `cla_top` and `eco_discard_flags`, with every project check
+on both tops and the hand-off checks of 1.3 passing; its changed top equals
+that of eco_09 byte for byte. Release 1.2 (run signoff_05) stays rebuildable byte for byte
 (`make check-1.2-digests`, `make frozen-1.2`). The metal-only trial of the
 same change stopped in its plan and stays recorded (run eco_08). The
 figures below come from eco_09 unless a row names another run. RTL freeze
@@ -160,6 +163,10 @@ Closed:
   hand-off set of the changed top.
 - CI runs the change's function checks on its patched copy (`make
   copy-discard_flags`) besides those of the release.
+- Release 1.3: `make signoff` from a clean clone of the release commit (run
+  signoff_06), release notes, interface and integration notes, floorplan
+  section 13 with the picture of the change, and the README's picture of
+  the changed top.
 
 Open:
 
