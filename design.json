@@ -47,7 +47,7 @@
       "+test=reset_random +seed=2",
       "+test=edges",
       "+test=stalls",
-      "+test=malformed",
+      "+test=discard",
       "+test=reset +at=stream_in",
       "+test=reset +at=pass",
       "+test=reset +at=stream_out",

@@ -428,15 +428,15 @@ The runs of the bench are listed below.
        ``scan_in`` after a fixed number of cycles (1 in the RTL, the chain's
        length in a stitched netlist)
 
-In release 1.3 the patch set ``eco/discard_flags`` adds the run
-``test=discard``, which plays the case of ``test=malformed`` and then 15
+The run ``test=discard`` plays the case of ``test=malformed`` and then 15
 checks of status bits 9 and 10, each from its own reset: short and long
 lines, each kind of discarded configuration packet, both flags in one
 strip, a clean strip after a discard, a discard owed to the strip that is
 loading while the previous status word waits, a reset in mid-packet, and
 entry totals with bits 9 and 10 in every combination. Each check fails on
-the 1.2 RTL.
-The sign-off bench list of the change runs ``test=discard`` in place of
+the RTL of release 1.2. The run came with release 1.3, whose change added
+the two bits, and is part of the RTL's bench from release 1.4 (section 9).
+The sign-off bench list runs ``test=discard`` in place of
 ``test=malformed``, since the list holds twelve runs.
 
 Every run also checks the stream protocol and that ``scan_out`` holds while
@@ -555,3 +555,24 @@ they give are listed below. The die areas are sign-off goals on
      - Core as wide as the partition row, at 0.45
      - 2452.72 x 3084.48
      - 7,565,366
+
+Changes to the RTL after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.4
+     - Status bits 9 and 10 (a camera line or a configuration packet
+       discarded in the strip's load phase) in ``cla_stream_in``,
+       ``cla_stream_out``, ``cla_sequencer`` and ``cla_top``, with the
+       reference model, the run ``test=discard`` and its cases: the change
+       of release 1.3 applied unchanged to the sources
+     - Release 1.3 carried the bits as a change of all layers on the 1.2
+       top, built from a patched copy of the sources, so the RTL of record
+       did not describe the released block. Applied to the sources, the
+       RTL, the bench and the layout of 1.4 describe the same function, and
+       the copy, which no longer applies to sources that carry the change,
+       is removed. The partition's RTL does not change.

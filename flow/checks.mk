@@ -23,14 +23,6 @@ CHECK_PARTITION_LEF     ?= $(BUILD)/cla_partition/views/cla_partition.lef
 SIGNOFF_TOP_OUT       ?= $(BUILD)/signoff/cla_top
 SIGNOFF_PARTITION_OUT ?= $(BUILD)/signoff/cla_partition
 
-# Release 1.3: the 1.2 top with the new cells of status bits 9 and 10 from
-# the all-layer ECO stage, the folder of its sign-off run, and its checks
-TOP_1_3_OUT         := $(BUILD)/cells/discard_flags
-SIGNOFF_TOP_1_3_OUT := $(BUILD)/signoff/eco-discard_flags
-CHECKS_1_3_OUT      := $(BUILD)/checks_1_3
-CHECKS_1_3          := CHECK_TOP_DEF=$(TOP_1_3_OUT)/final.def CHECK_TOP_NETLIST=$(TOP_1_3_OUT)/final.v \
-                       SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_1_3_OUT) CHECKS_OUT=$(CHECKS_1_3_OUT)
-
 # ----------------------------------------------------------------------------
 # Corners and modes
 # ----------------------------------------------------------------------------
@@ -283,7 +275,3 @@ checks:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
-
-.PHONY: checks-1.3
-checks-1.3:
-	@$(MAKE) --no-print-directory checks $(CHECKS_1_3)

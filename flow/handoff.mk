@@ -3,16 +3,13 @@
 # Top views and the hand-off set
 # ============================================================================
 
-# Folders of the sets of 1.2 and 1.3
-HANDOFF_1_2_OUT := $(BUILD)/handoff_1_2
-HANDOFF_1_3_OUT := $(BUILD)/handoff
-
 # Top of the set, the stages that write its databases and its GDS, and the
-# set's folder. The defaults are those of 1.2.
+# set's folder. The hand-off sets of earlier releases are made in their
+# release worktrees (flow/release.mk).
 HANDOFF_TOP       ?= $(TOP_OUT)
 HANDOFF_TOP_STAGE ?= eco-top
 HANDOFF_GDS_STAGE ?= gds-top
-HANDOFF_OUT       ?= $(HANDOFF_1_2_OUT)
+HANDOFF_OUT       ?= $(BUILD)/handoff
 
 # Views and their libraries
 TOP_VIEWS             := $(HANDOFF_TOP)/views
@@ -145,26 +142,3 @@ check-handoff: handoff
 	    --tech-lef $(TECH_LEF) --kit-lef "$(CELL_LEF) $(SRAM_LEF)" \
 	    --kit-liberty "$(CELL_LIB_DIR)/sky130_fd_sc_hd__{corner}.lib $(SRAM_LIB)" \
 	    --out $(HANDOFF_CHECK_OUT)/set
-
-# ----------------------------------------------------------------------------
-# Releases
-# ----------------------------------------------------------------------------
-# The set of release 1.3 comes from the changed top and its sign-off run and
-# goes to build/handoff, with its checks beside the other checks of 1.3. The
-# set of 1.2 is kept in its own folder, and its checks stay in build/checks.
-TOP_1_3_STAGE := cells-discard_flags
-
-HANDOFF_1.2 := HANDOFF_OUT=$(HANDOFF_1_2_OUT)
-HANDOFF_1.3 := HANDOFF_TOP=$(TOP_1_3_OUT) HANDOFF_TOP_STAGE=$(TOP_1_3_STAGE) HANDOFF_GDS_STAGE=$(TOP_1_3_STAGE) \
-               SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_1_3_OUT) CHECKS_OUT=$(CHECKS_1_3_OUT) HANDOFF_OUT=$(HANDOFF_1_3_OUT)
-
-.PHONY: handoff-1.2 handoff-1.3 check-handoff-sdc-1.2 check-handoff-sdc-1.3 check-handoff-1.2 check-handoff-1.3
-
-handoff-1.2 handoff-1.3: handoff-%:
-	@$(MAKE) --no-print-directory handoff $(HANDOFF_$*)
-
-check-handoff-sdc-1.2 check-handoff-sdc-1.3: check-handoff-sdc-%:
-	@$(MAKE) --no-print-directory check-handoff-sdc $(HANDOFF_$*)
-
-check-handoff-1.2 check-handoff-1.3: check-handoff-%:
-	@$(MAKE) --no-print-directory check-handoff $(HANDOFF_$*)

@@ -5,33 +5,47 @@
 
 # Each release by its commit, and the sign-off configurations that compare
 # this build with it
-RELEASES           := 1.0 1.1 1.2
+RELEASES           := 1.0 1.1 1.2 1.3
 RELEASE_COMMIT_1.0 := f5077a8
 RELEASE_COMMIT_1.1 := 9eec93c
 RELEASE_COMMIT_1.2 := d8ceb92
+RELEASE_COMMIT_1.3 := 04f6fb8
 FROZEN_CONFIG_1.0  := frozen
 FROZEN_CONFIG_1.1  := frozen_1_1
+FROZEN_CONFIG_1.3  := frozen_1_3
+
+# What a release's worktree builds: the layouts, and for 1.3 the all-layer
+# change on its 1.2 top as well
+RELEASE_TARGETS     := layouts
+RELEASE_TARGETS_1.3 := layouts cells-discard_flags
 
 # Levels compared by the sign-off's frozen check, and levels whose DEF and
 # GDS must equal the release's byte for byte. The partition of 1.2 is that of
-# 1.1, and the frozen check refuses a layout equal to its start. Both levels
-# of this build are those of 1.2, since the changed top of 1.3 is built in a
-# folder of its own.
+# 1.1, 1.3 and this build, and the frozen check refuses a layout equal to its
+# start. The top of this build is held by pins, pin order and outline.
 FROZEN_LEVELS_1.0  := cla_partition cla_top
 FROZEN_LEVELS_1.1  := cla_top
 FROZEN_LEVELS_1.2  :=
+FROZEN_LEVELS_1.3  := cla_top
 EQUAL_LEVELS_1.0   :=
 EQUAL_LEVELS_1.1   := cla_partition
-EQUAL_LEVELS_1.2   := cla_partition cla_top
+EQUAL_LEVELS_1.2   := cla_partition
+EQUAL_LEVELS_1.3   := cla_partition
 
-# Top of release 1.2 (Ribes-CLA release notes, section 2.3)
+# Released tops by their digests (Ribes-CLA release notes): the file of each
+# release's worktree build that holds its top
+RELEASE_TOP_1.2        := cla_top
+RELEASE_TOP_1.3        := cells/discard_flags
 RELEASE_DEF_DIGEST_1.2 := e857f8ff48b1378588116658a6740353218995f570bee0ed0c761bc5c6c2d346
 RELEASE_GDS_DIGEST_1.2 := fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12
+RELEASE_DEF_DIGEST_1.3 := 3d8671b07146e95ff7fdde8d3f9235f3465b1c75113953c359a46dfd60127b86
+RELEASE_GDS_DIGEST_1.3 := 8f4591278b9af169be9a2571e8e061c4132530a73e508fe0408422439ff0df73
+DIGEST_RELEASES        := 1.2 1.3
 
 # Worktree and build folder of release $(1)
 RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
 
-.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix frozen-,$(RELEASES)) check-1.2-digests
+.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix frozen-,$(RELEASES)) $(addprefix digests-,$(DIGEST_RELEASES))
 
 # ----------------------------------------------------------------------------
 # Earlier releases
@@ -50,7 +64,7 @@ $(addprefix release-,$(RELEASES)): release-%:
 	fi
 	@test "$$(git -C $(call RELEASE_DIR,$*)/src rev-parse --short=7 HEAD)" = "$(RELEASE_COMMIT_$*)"
 	ln -sfn $(abspath $(call RELEASE_DIR,$*))/build $(call RELEASE_DIR,$*)/src/build
-	$(MAKE) --no-print-directory -C $(call RELEASE_DIR,$*)/src layouts
+	$(MAKE) --no-print-directory -C $(call RELEASE_DIR,$*)/src $(or $(RELEASE_TARGETS_$*),$(RELEASE_TARGETS))
 
 # ----------------------------------------------------------------------------
 # Pins, pin order and outline against an earlier release
@@ -78,22 +92,23 @@ $(addprefix frozen-,$(RELEASES)): frozen-%: release-% layouts
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Digests of 1.2
+# Digests of released tops
 # ----------------------------------------------------------------------------
-# The 1.2 top of this build against the release's digests, without a rebuild
-check-1.2-digests:
+# make digests-1.2 and digests-1.3 rebuild the release in its worktree and
+# hold its top's DEF and GDS to the digests of the release notes.
+$(addprefix digests-,$(DIGEST_RELEASES)): digests-%: release-%
 	@status=0; \
-	for item in final.def=$(RELEASE_DEF_DIGEST_1.2) final.gds=$(RELEASE_GDS_DIGEST_1.2); do \
-	    file=$(TOP_OUT)/$${item%%=*}; \
+	for item in final.def=$(RELEASE_DEF_DIGEST_$*) final.gds=$(RELEASE_GDS_DIGEST_$*); do \
+	    file=$(call RELEASE_DIR,$*)/build/$(RELEASE_TOP_$*)/$${item%%=*}; \
 	    expected=$${item#*=}; \
 	    if [ ! -f $$file ]; then \
 	        echo "FAIL $$file: missing"; status=1; continue; \
 	    fi; \
 	    actual=$$(sha256sum $$file | cut -d' ' -f1); \
 	    if [ "$$actual" = "$$expected" ]; then \
-	        echo "PASS $$file: $$actual, as released in 1.2"; \
+	        echo "PASS $$file: $$actual, as released in $*"; \
 	    else \
-	        echo "FAIL $$file: $$actual, but 1.2 has $$expected"; status=1; \
+	        echo "FAIL $$file: $$actual, but $* has $$expected"; status=1; \
 	    fi; \
 	done; \
 	exit $$status

@@ -5,9 +5,9 @@
 
 SIGNOFF_CMD    := signoff run
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
-SIGNOFF_LEVELS := cla_partition cla_top eco_discard_flags
+SIGNOFF_LEVELS := cla_partition cla_top
 
-.PHONY: signoff signoff-levels check-floorplan-final check-floorplan-final-1.3 layouts
+.PHONY: signoff signoff-levels check-floorplan-final layouts
 
 # ----------------------------------------------------------------------------
 # Layouts
@@ -17,8 +17,6 @@ layouts: gds-partition views-partition gds-top
 # ----------------------------------------------------------------------------
 # Floorplan targets on the final layouts
 # ----------------------------------------------------------------------------
-# The changed top of 1.3 keeps the die, pins and macros of 1.2, so it is
-# held to the 1.2 floorplan.
 FLOORPLAN_FINAL_TOP = python3 scripts/check_floorplan.py --level top --def $(1) \
     --starting-def $(TOP_OUT)/2_floorplan.def $(TOP_LEF_ARGS) --require-scan
 
@@ -28,15 +26,11 @@ check-floorplan-final:
 	    --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEF)) --require-scan
 	$(call FLOORPLAN_FINAL_TOP,$(TOP_OUT)/final.def)
 
-check-floorplan-final-1.3:
-	$(call FLOORPLAN_FINAL_TOP,$(TOP_1_3_OUT)/final.def)
-
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 # One whole run at a time, each recorded in runs/signoff.csv. SIGNOFF OPEN
-# exits 0, so the verdict line decides. The level eco_discard_flags is the
-# changed top of 1.3, and its run writes build/signoff/eco-discard_flags.
+# exits 0, so the verdict line decides.
 signoff-levels:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -53,13 +47,11 @@ signoff-levels:
 # Everything
 # ----------------------------------------------------------------------------
 # The layouts are built first, because the sign-off runs extract the
-# parasitics that the project's checks and the hand-off set read. The changed
-# top of 1.3 is built as the first step rather than as a prerequisite, so that
-# a failure of its stage still leaves the steps of 1.2 to run. Every step runs
-# even after a failure.
-SIGNOFF_STEPS := cells-discard_flags check-1.2-digests signoff-levels checks checks-1.3 \
-                 check-floorplan-final check-floorplan-final-1.3 placed-cells cell-origin spare-lists \
-                 check-handoff-sdc-1.3 check-handoff-1.3
+# parasitics that the project's checks and the hand-off set read. Every step
+# runs even after a failure. Earlier releases are rebuilt and compared in
+# their own worktrees (flow/release.mk), not here.
+SIGNOFF_STEPS := signoff-levels checks check-floorplan-final placed-cells cell-origin spare-lists \
+                 check-handoff-sdc check-handoff
 
 signoff: layouts
 	@status=0; \

@@ -40,6 +40,10 @@ PAYLOAD_USED_BITS = {
 
 MIN_ROWS = 8
 
+# Status word bits of the discard flags
+LINE_DISCARD_BIT   = 9
+CONFIG_DISCARD_BIT = 10
+
 
 class Sizes(NamedTuple):
     columns: int
@@ -90,6 +94,8 @@ class ProgramRecord(NamedTuple):
     iterations: int
     until_no_change: bool
     settled: bool
+    line_discarded: bool
+    config_discarded: bool
 
 
 def combine_table(function):
@@ -200,6 +206,8 @@ class ClaModel:
         self.packet_is_config = False
         self.rows = []
         self.strip_geometry = (self.height, self.border, self.offset)
+        self.line_discarded = False
+        self.config_discarded = False
 
     def feed(self, beats):
         output = []
@@ -222,9 +230,14 @@ class ClaModel:
         packet = self.packet
         self.packet = []
         if self.packet_is_config:
-            self._configure(packet)
+            if not self._configure(packet):
+                self.config_discarded = True
             return []
+
+        # A long line is decided at its beat LINE_BEATS-1 rather than here,
+        # but a reset in between drops the flag either way.
         if len(packet) != self.sizes.line_beats:
+            self.line_discarded = True
             return []
 
         row = 0
@@ -233,16 +246,26 @@ class ClaModel:
         self.rows.append(row)
         if len(self.rows) < self.strip_geometry[0]:
             return []
+
+        # The next strip's load starts here. Every later beat, and so every
+        # later discard, is owed to it, however long this strip's count
+        # packet waits at the output.
         output = self._run_program()
         self.rows = []
+        self.line_discarded = False
+        self.config_discarded = False
         return output
+
+    def discard_bits(self):
+        """Status word bits of the discards in the strip in load."""
+        return int(self.line_discarded) << LINE_DISCARD_BIT | int(self.config_discarded) << CONFIG_DISCARD_BIT
 
     def _configure(self, packet):
         header = packet[0]
         kind = header >> 28
         index = header & 0xF
         if PACKET_BEATS.get(kind) != len(packet):
-            return
+            return False
         payload = packet[1]
 
         if kind == KIND_TEMPLATE:
@@ -268,17 +291,20 @@ class ClaModel:
         elif kind == KIND_GEOMETRY:
             height = payload & 0x1FF
             offset = (payload >> 16) & 0x1F
-            if MIN_ROWS <= height <= self.sizes.max_rows and offset < self.sizes.line_beats:
-                self.height = height
-                self.border = (payload >> 12) & 1
-                self.offset = offset
+            if not (MIN_ROWS <= height <= self.sizes.max_rows and offset < self.sizes.line_beats):
+                return False
+            self.height = height
+            self.border = (payload >> 12) & 1
+            self.offset = offset
 
         elif kind == KIND_PROGRAM:
             iterations = (payload >> 8) & 0xFF
-            if iterations >= 1:
-                self.last_entry = payload & 0xF
-                self.iterations = iterations
-                self.until_no_change = bool((payload >> 16) & 1)
+            if iterations == 0:
+                return False
+            self.last_entry = payload & 0xF
+            self.iterations = iterations
+            self.until_no_change = bool((payload >> 16) & 1)
+        return True
 
     # ------------------------------------------------------------------------
     # Program
@@ -313,7 +339,8 @@ class ClaModel:
                 settled = True
                 break
 
-        self.programs.append(ProgramRecord(height, len(operations), ran, self.until_no_change, settled))
+        self.programs.append(ProgramRecord(height, len(operations), ran, self.until_no_change, settled,
+                                           self.line_discarded, self.config_discarded))
         return self._read_out(rows, offset) + self._count_packet(totals, ran, settled)
 
     def evaluate_pass(self, rows, template, entry, border):
@@ -392,5 +419,5 @@ class ClaModel:
             if total >> TOTAL_BITS:
                 raise ValueError(f"pass total {total} does not fit the count word")
             beats.append(((e << 24) | total, 0, 1))
-        beats.append(((0xF << 28) | (int(settled) << 8) | ran, 1, 1))
+        beats.append(((0xF << 28) | self.discard_bits() | (int(settled) << 8) | ran, 1, 1))
         return beats

@@ -14,8 +14,9 @@ from dataclasses import replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cla_model import (ClaModel, LoopEntry, HEADER_USED_BITS, PAYLOAD_USED_BITS, KIND_GEOMETRY,
-                       KIND_PROGRAM, WORD_MASK, camera_lines, combine_table, geometry_packet,
-                       loop_packet, program_packet, sizes, template_packet)
+                       KIND_PROGRAM, LINE_DISCARD_BIT, WORD_BITS, WORD_MASK, camera_lines,
+                       combine_table, geometry_packet, loop_packet, program_packet, sizes,
+                       template_packet)
 
 REPOSITORY    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_ROOT     = os.path.join(REPOSITORY, "tests", "cases")
@@ -31,6 +32,7 @@ DECISION_CYCLES = 12
 # Combine tables, indexed by {rf_b, rf_a, center, match}
 # ----------------------------------------------------------------------------
 MATCH             = combine_table(lambda match, center, rf_a, rf_b: match)
+CENTER            = combine_table(lambda match, center, rf_a, rf_b: center)
 NOT_MATCH         = combine_table(lambda match, center, rf_a, rf_b: 1 - match)
 NOT_CENTER        = combine_table(lambda match, center, rf_a, rf_b: 1 - center)
 DELETE_MATCH      = combine_table(lambda match, center, rf_a, rf_b: center & (1 - match))
@@ -625,15 +627,46 @@ def reset_post(columns):
     return case
 
 
+def rest_of_packet(beats, cut):
+    """Beats that the bench still sends after a reset cuts the input at beat cut."""
+    if cut == 0 or beats[cut - 1][1]:
+        return []
+    end = cut
+    while not beats[end][1]:
+        end += 1
+    return beats[cut:end + 1]
+
+
+def with_first_status(beats, bits):
+    """Output beats with bits set in the first status word, as the bench expects after a reset."""
+    marked = list(beats)
+    for i, (data, last, user) in enumerate(marked):
+        if user and last:
+            marked[i] = (data | bits, last, user)
+            break
+    return marked
+
+
+def output_after_reset(pre, post, cut):
+    """Output of post after a reset at beat cut of pre, and the flags of the rest of the cut packet."""
+    model = ClaModel(pre.columns)
+    model.feed(pre.beats_in[:cut])
+    model.reset()
+    model.feed(rest_of_packet(pre.beats_in, cut))
+    bits = model.discard_bits()
+    return model.feed(post.beats_in), bits
+
+
+# The rest of a packet cut by the reset is discarded in the first strip of
+# the case sent after it. The bench adds the flag to that strip's status word,
+# so every other beat must stay as generated.
 def check_reset_independence(pre, post):
     """Expected output of reset_post must not depend on where reset_pre was cut."""
     step = max(1, len(pre.beats_in) // 40)
     for cut in list(range(0, len(pre.beats_in), step)) + [len(pre.beats_in)]:
-        model = ClaModel(pre.columns)
-        model.feed(pre.beats_in[:cut])
-        model.reset()
-        if model.feed(post.beats_in) != post.beats_out:
-            raise RuntimeError(f"reset_post depends on reset_pre cut at beat {cut}")
+        output, bits = output_after_reset(pre, post, cut)
+        if output != with_first_status(post.beats_out, bits):
+            raise RuntimeError(f"{post.name} depends on {pre.name} cut at beat {cut}")
 
 
 # ----------------------------------------------------------------------------
@@ -703,25 +736,319 @@ def workload(columns):
 
 
 # ----------------------------------------------------------------------------
+# Cases: discard flags
+# ----------------------------------------------------------------------------
+# The bench resets discard_reset in the middle of this camera line, counting
+# full lines from the start of the case.
+DISCARD_RESET_LINE = 11
+
+
+def discard_case(name, columns, seed):
+    """Case with an erosion and a dilation entry over strips of height 8."""
+    case = Case(name, columns, seed)
+    case.send(template_packet(0, ALL_POSITIONS))
+    case.send(template_packet(1, 0, ALL_POSITIONS))
+    case.send(loop_packet(0, LoopEntry(table=MATCH, template=0)))
+    case.send(loop_packet(1, LoopEntry(table=NOT_MATCH, template=1, count_changed=1)))
+    case.send(geometry_packet(8, border=0, offset=1))
+    case.send(program_packet(1))
+    return case
+
+
+def camera_packet(case, row, beats):
+    """Camera line of any length, words taken from row in turn, tlast on its last beat."""
+    line_beats = case.sizes.line_beats
+    return [((row >> (WORD_BITS * (i % line_beats))) & WORD_MASK, int(i == beats - 1), 0)
+            for i in range(beats)]
+
+
+def config_beats(words):
+    return [(word & WORD_MASK, int(i == len(words) - 1), 1) for i, word in enumerate(words)]
+
+
+def packet_words(beats):
+    return [data for data, _, _ in beats]
+
+
+def flagged_strip(case, inserts=None, line=False, config=False, image=None, scramble=False):
+    """Strip of height 8, inserts sent before the lines they name, and the flags it must raise."""
+    inserts = inserts or {}
+    if image is None:
+        image = random_image(case.rng, 8, case.width, 0.75)
+    for r, row in enumerate(image):
+        if r in inserts:
+            case.send(inserts[r])
+        beats = camera_lines([row], case.columns)
+        case.send(scramble_line(case.rng, beats) if scramble else beats)
+    program = case.last_program()
+    assert program.height == 8, (case.name, case.columns, program)
+    assert (program.line_discarded, program.config_discarded) == (line, config), \
+        (case.name, case.columns, len(case.model.programs), program)
+
+
+def counted_image(rng, height, width, count):
+    image = [0] * height
+    for cell in rng.sample(range(height * width), count):
+        image[cell // width] |= 1 << (cell % width)
+    return image
+
+
+def discard_short_line(columns):
+    case = discard_case("discard_short_line", columns, seed=11)
+    row = case.rng.getrandbits(case.width)
+    line_beats = case.sizes.line_beats
+
+    flagged_strip(case, {3: camera_packet(case, row, line_beats - 1)}, line=True)
+    flagged_strip(case, {0: camera_packet(case, row, 1)}, line=True)
+    return case
+
+
+def discard_long_line(columns):
+    case = discard_case("discard_long_line", columns, seed=12)
+    rng = case.rng
+    row = rng.getrandbits(case.width)
+    line_beats = case.sizes.line_beats
+
+    # a line without tlast runs into the next one
+    unterminated = [(data, 0, user) for data, _, user in camera_packet(case, row, line_beats)]
+    flagged_strip(case, {5: camera_packet(case, row, line_beats + 1)}, line=True)
+    flagged_strip(case, {2: unterminated + camera_packet(case, rng.getrandbits(case.width), line_beats)},
+                  line=True)
+    flagged_strip(case, {0: camera_packet(case, row, 2 * line_beats + 3)}, line=True)
+    return case
+
+
+def discard_unknown_kind(columns):
+    case = discard_case("discard_unknown_kind", columns, seed=13)
+    template = packet_words(template_packet(0, positions(4)))
+
+    for kind, length, before in ((0, 2, 0), (15, 1, 4), (5, 3, 7)):
+        words = [(kind << 28) | 1] + template[1:] + [0] * (length - 2)
+        flagged_strip(case, {before: config_beats(words[:length])}, config=True)
+    return case
+
+
+def discard_wrong_length(columns):
+    case = discard_case("discard_wrong_length", columns, seed=14)
+    template = packet_words(template_packet(0, positions(4)))
+    loop = packet_words(loop_packet(1, LoopEntry(table=NOT_CENTER, template=0)))
+    geometry = packet_words(geometry_packet(9, border=1, offset=2))
+    program = packet_words(program_packet(0, iterations=3))
+
+    flagged_strip(case, {0: config_beats(template + [0])}, config=True)
+    flagged_strip(case, {3: config_beats(loop[:2])}, config=True)
+    flagged_strip(case, {0: config_beats(geometry[:1])}, config=True)
+    flagged_strip(case, {6: config_beats(program + [program[1]])}, config=True)
+    return case
+
+
+def discard_height_low(columns):
+    case = discard_case("discard_height_low", columns, seed=15)
+    flagged_strip(case, {0: geometry_packet(7, border=0, offset=1)}, config=True)
+    flagged_strip(case, {5: geometry_packet(0, border=1, offset=1)}, config=True)
+    flagged_strip(case)
+    return case
+
+
+def discard_height_high(columns):
+    case = discard_case("discard_height_high", columns, seed=16)
+    flagged_strip(case, {0: geometry_packet(case.sizes.max_rows + 1, border=0, offset=1)}, config=True)
+    flagged_strip(case, {6: geometry_packet(511, border=0, offset=1)}, config=True)
+    flagged_strip(case)
+    return case
+
+
+def discard_offset(columns):
+    case = discard_case("discard_offset", columns, seed=17)
+    flagged_strip(case, {0: geometry_packet(8, border=0, offset=case.sizes.line_beats)}, config=True)
+    flagged_strip(case, {3: geometry_packet(8, border=1, offset=31)}, config=True)
+    flagged_strip(case)
+    return case
+
+
+def discard_zero_iterations(columns):
+    case = discard_case("discard_zero_iterations", columns, seed=18)
+    flagged_strip(case, {0: program_packet(0, iterations=0, until_no_change=True)}, config=True)
+    flagged_strip(case, {7: program_packet(1, iterations=0)}, config=True)
+    return case
+
+
+def discard_clean(columns):
+    case = discard_case("discard_clean", columns, seed=19)
+    rng = case.rng
+    line_beats = case.sizes.line_beats
+
+    # well-formed packets at the limits of their ranges, with ignored bits
+    # and later tuser scrambled
+    limits = []
+    for packet in (geometry_packet(case.sizes.max_rows, border=0, offset=0),
+                   geometry_packet(8, border=1, offset=line_beats - 1),
+                   program_packet(1, iterations=255, until_no_change=True),
+                   program_packet(1, iterations=1),
+                   template_packet(15, ALL_POSITIONS, ALL_POSITIONS)):
+        limits += scramble_config(rng, packet)
+    flagged_strip(case, {0: limits}, scramble=True)
+    flagged_strip(case, {4: scramble_config(rng, loop_packet(15, LoopEntry(table=MAJORITY, template=15)))},
+                  scramble=True)
+
+    # one step out of range
+    flagged_strip(case, {0: geometry_packet(7, border=0, offset=line_beats - 1)}, config=True)
+    return case
+
+
+def discard_both(columns):
+    case = discard_case("discard_both", columns, seed=20)
+    row = case.rng.getrandbits(case.width)
+    line_beats = case.sizes.line_beats
+
+    flagged_strip(case, {2: camera_packet(case, row, 3) + config_beats([0x60000000, 0])},
+                  line=True, config=True)
+    flagged_strip(case, {0: geometry_packet(case.sizes.max_rows + 1),
+                         7: camera_packet(case, row, line_beats + 2)}, line=True, config=True)
+    return case
+
+
+def discard_then_clean(columns):
+    case = discard_case("discard_then_clean", columns, seed=21)
+    row = case.rng.getrandbits(case.width)
+    line_beats = case.sizes.line_beats
+
+    flagged_strip(case, {1: program_packet(0, iterations=0) + camera_packet(case, row, line_beats - 2)},
+                  line=True, config=True)
+    flagged_strip(case)
+    flagged_strip(case, {7: config_beats([0x00000003, 0])}, config=True)
+    flagged_strip(case)
+    return case
+
+
+def discard_stall(columns):
+    case = discard_case("discard_stall", columns, seed=22)
+    row = case.rng.getrandbits(case.width)
+
+    # three entries, so that the count packet cannot slip into the FIFO
+    # behind the last rows
+    case.send(template_packet(2, positions(1, 4), positions(7)))
+    case.send(loop_packet(2, LoopEntry(table=CENTER_XOR_MATCH, template=2, count_changed=1)))
+    case.send(program_packet(2))
+
+    # the bench holds the output from strip 0's read-out until strip 1 has
+    # loaded, so the short line falls in strip 1's load with strip 0's
+    # status word still waiting
+    flagged_strip(case)
+    flagged_strip(case, {0: camera_packet(case, row, 2), 4: config_beats([0xF0000000, 0, 0])},
+                  line=True, config=True)
+    return case
+
+
+def discard_reset(columns):
+    case = discard_case("discard_reset", columns, seed=23)
+    row = case.rng.getrandbits(case.width)
+
+    # the reset falls in line 3 of the second strip, after its unknown kind
+    # and before its short line
+    flagged_strip(case, {3: config_beats([0x80000000, 0])}, config=True)
+    flagged_strip(case, {1: config_beats([0x90000000, 0]), 5: camera_packet(case, row, 4)},
+                  line=True, config=True)
+    return case
+
+
+def discard_reset_post(columns):
+    case = discard_case("discard_reset_post", columns, seed=24)
+    flagged_strip(case)
+    flagged_strip(case)
+    return case
+
+
+def check_discard_reset(pre, post):
+    """The rest of the cut line must flag the first strip after the reset, and nothing else."""
+    line_beats = pre.sizes.line_beats
+    starts = [i for i in range(len(pre.beats_in) - line_beats + 1)
+              if (i == 0 or pre.beats_in[i - 1][1]) and not pre.beats_in[i][2]
+              and [last for _, last, _ in pre.beats_in[i:i + line_beats]] == [0] * (line_beats - 1) + [1]]
+    cut = starts[DISCARD_RESET_LINE] + line_beats // 2
+
+    model = ClaModel(pre.columns)
+    model.feed(pre.beats_in[:cut])
+    assert model.config_discarded and not model.line_discarded
+    output, bits = output_after_reset(pre, post, cut)
+    assert bits == 1 << LINE_DISCARD_BIT
+    if output != with_first_status(post.beats_out, bits):
+        raise RuntimeError(f"{post.name} after a reset in line {DISCARD_RESET_LINE} of {pre.name}")
+
+
+def discard_alternate(columns):
+    case = discard_case("discard_alternate", columns, seed=25)
+    row = case.rng.getrandbits(case.width)
+    line_beats = case.sizes.line_beats
+
+    long_and_header = camera_packet(case, row, line_beats + 1) + config_beats([0x10000000])
+    faults = (
+        ({0: camera_packet(case, row, line_beats - 1)}, True,  False),
+        ({7: geometry_packet(8, offset=line_beats)},    False, True),
+        ({3: long_and_header},                          True,  True),
+    )
+    for inserts, line, config in faults:
+        flagged_strip(case)
+        flagged_strip(case, inserts, line, config)
+    return case
+
+
+def discard_totals(columns):
+    case = Case("discard_totals", columns, seed=26)
+    rng = case.rng
+
+    # entry 0 counts every pixel, entry 1 none
+    case.send(template_packet(0, 0, 0))
+    case.send(loop_packet(0, LoopEntry(table=CENTER, template=0)))
+    case.send(loop_packet(1, LoopEntry(table=CENTER, template=0, count_changed=1)))
+    case.send(geometry_packet(8, border=1, offset=0))
+    case.send(program_packet(1))
+
+    # totals with bits 9 and 10 in every combination
+    short = camera_packet(case, 0, 2)
+    unknown = config_beats([0x70000000, 0])
+    strips = (
+        (0x6A5, {2: unknown},           False, True),
+        (0x9A5, {0: short, 6: unknown}, True,  True),
+        (0x600, {7: short},             True,  False),
+        (0x7FF, {},                     False, False),
+        (0x4F0, {4: short},             True,  False),
+        (0xA5A, {1: unknown},           False, True),
+    )
+    for total, inserts, line, config in strips:
+        flagged_strip(case, inserts, line, config, image=counted_image(rng, 8, case.width, total))
+        assert case.beats_out[-3] == (total, 0, 1) and case.beats_out[-2] == (1 << 24, 0, 1)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def build_cases(columns):
     pre = reset_pre(columns)
     post = reset_post(columns)
     check_reset_independence(pre, post)
+    discard_pre = discard_reset(columns)
+    discard_post = discard_reset_post(columns)
+    check_discard_reset(discard_pre, discard_post)
     return [directed(columns), random_case(columns, 1), random_case(columns, 2), edges(columns),
-            stalls(columns), malformed(columns), pre, post, stop_rule(columns), workload(columns)]
+            stalls(columns), malformed(columns), pre, post, stop_rule(columns), workload(columns),
+            discard_short_line(columns), discard_long_line(columns), discard_unknown_kind(columns),
+            discard_wrong_length(columns), discard_height_low(columns), discard_height_high(columns),
+            discard_offset(columns), discard_zero_iterations(columns), discard_clean(columns),
+            discard_both(columns), discard_then_clean(columns), discard_stall(columns), discard_pre,
+            discard_post, discard_alternate(columns), discard_totals(columns)]
 
 
 def main():
-    print(f"{'case':<18} {'in':>7} {'out':>7} {'strips':>6} {'passes':>6} {'cycles':>8}")
+    print(f"{'case':<30} {'in':>7} {'out':>7} {'strips':>6} {'passes':>6} {'cycles':>8}")
     for columns in BUILD_COLUMNS:
         folder = os.path.join(CASE_ROOT, f"c{columns}")
         os.makedirs(folder, exist_ok=True)
         for case in build_cases(columns):
             write_case(case, folder)
             passes = sum(program.entries * program.iterations for program in case.model.programs)
-            print(f"c{columns}/{case.name:<13} {len(case.beats_in):>7} {len(case.beats_out):>7} "
+            print(f"c{columns}/{case.name:<25} {len(case.beats_in):>7} {len(case.beats_out):>7} "
                   f"{len(case.model.programs):>6} {passes:>6} {case.estimated_cycles():>8}")
 
 

@@ -167,7 +167,7 @@ def test_malformed_packets_discarded():
     assert model.feed(lines[:3 * LINE_BEATS] + short + lines[3 * LINE_BEATS:-1]) == []
     rows, counts = split(model.feed(lines[-1:]))
     assert points_of(rows) == {(0, 101), (7, 201)}
-    assert counts == [2, 0xF0000001]
+    assert counts == [2, 0xF0000601]
 
 
 def test_geometry_latched_per_strip():
@@ -237,6 +237,112 @@ def test_count_words():
     assert program([keep], 0, 3, False) == [25, 0xF0000003]
     assert program([keep], 0, 3, True) == [25, 0xF0000101]
     assert program([keep] * 3, 2, 1, False) == [25, 0x1000019, 0x2000019, 0xF0000001]
+
+
+# ----------------------------------------------------------------------------
+# Discard flags
+# ----------------------------------------------------------------------------
+CLEAN_STATUS = 0xF0000001
+LINE_FLAG    = 0x200
+CONFIG_FLAG  = 0x400
+
+LINES        = camera_lines(image_of(8, block(2, 10, 4, 5)), COLUMNS)
+SHORT_LINE   = [(0xFFFFFFFF, int(i == 4), 0) for i in range(5)]
+LONG_LINE    = [(0xFFFFFFFF, int(i == LINE_BEATS), 0) for i in range(LINE_BEATS + 1)]
+UNKNOWN_KIND = [(0x50000000, 0, 1), (1 << 5, 1, 1)]
+
+
+def erosion_model():
+    model = ClaModel(COLUMNS)
+    model.feed(template_packet(0, FULL))
+    model.feed(loop_packet(0, LoopEntry(table=MATCH, template=0)))
+    model.feed(geometry_packet(8))
+    return model
+
+
+def status_words(output):
+    return [data for data, last, user in output if user and last]
+
+
+def test_line_discards_set_bit_9():
+    # the unterminated line swallows the copy of line 0 that follows it
+    unterminated = [(0xFFFFFFFF, 0, 0)] * LINE_BEATS + LINES[:LINE_BEATS]
+    for bad in (SHORT_LINE, [(0, 1, 0)], LONG_LINE, unterminated):
+        model = erosion_model()
+        output = model.feed(LINES[:2 * LINE_BEATS] + bad + LINES[2 * LINE_BEATS:])
+        assert split(output)[1] == [6, CLEAN_STATUS | LINE_FLAG]
+        assert model.programs[-1].line_discarded and not model.programs[-1].config_discarded
+
+
+def test_config_discards_set_bit_10():
+    faults = {
+        "unknown kind":         UNKNOWN_KIND,
+        "template too long":    template_packet(1, 0)[:1] + [(0, 0, 1), (0, 1, 1)],
+        "loop entry too short": [(0x20000000, 0, 1), (NOT_MATCH, 1, 1)],
+        "height below 8":       geometry_packet(7),
+        "height above 256":     geometry_packet(257),
+        "offset of 16":         geometry_packet(8, offset=LINE_BEATS),
+        "zero iterations":      program_packet(0, iterations=0),
+    }
+    for name, packet in faults.items():
+        model = erosion_model()
+        output = model.feed(LINES[:3 * LINE_BEATS] + packet + LINES[3 * LINE_BEATS:])
+        assert split(output)[1] == [6, CLEAN_STATUS | CONFIG_FLAG], name
+
+
+def test_packets_at_range_limits_set_no_flag():
+    model = erosion_model()
+    model.feed(geometry_packet(256))
+    model.feed(geometry_packet(8, border=1, offset=LINE_BEATS - 1))
+    model.feed(program_packet(0, iterations=255, until_no_change=True))
+    model.feed(program_packet(0, iterations=1))
+    assert status_words(model.feed(LINES)) == [CLEAN_STATUS]
+
+
+def test_flags_cleared_at_next_strip():
+    model = erosion_model()
+    flagged = SHORT_LINE + UNKNOWN_KIND + LINES
+    output = model.feed(flagged + LINES + LONG_LINE + LINES + LINES)
+    assert status_words(output) == [CLEAN_STATUS | LINE_FLAG | CONFIG_FLAG, CLEAN_STATUS,
+                                    CLEAN_STATUS | LINE_FLAG, CLEAN_STATUS]
+
+
+def test_discard_owed_to_strip_in_load():
+    # the short line follows strip 0's last line in the same feed, before
+    # strip 0's count packet has gone
+    model = erosion_model()
+    output = model.feed(LINES + SHORT_LINE + UNKNOWN_KIND + LINES)
+    assert status_words(output) == [CLEAN_STATUS, CLEAN_STATUS | LINE_FLAG | CONFIG_FLAG]
+    assert [program.line_discarded for program in model.programs] == [False, True]
+
+
+def test_reset_clears_flags_and_rest_flags_next_strip():
+    # line flag lost with the reset, header's payload taken as a packet
+    model = erosion_model()
+    model.feed(SHORT_LINE + LINES[:3 * LINE_BEATS] + template_packet(1, FULL)[:1])
+    model.reset()
+    model.feed(template_packet(1, FULL)[1:] + geometry_packet(8))
+    assert status_words(model.feed(LINES)) == [CLEAN_STATUS | CONFIG_FLAG]
+
+    # config flag lost with the reset, half a line taken as a short line
+    model = erosion_model()
+    model.feed(UNKNOWN_KIND + LINES[:LINE_BEATS // 2])
+    model.reset()
+    model.feed(LINES[LINE_BEATS // 2:LINE_BEATS] + geometry_packet(8))
+    assert status_words(model.feed(LINES)) == [CLEAN_STATUS | LINE_FLAG]
+
+
+def test_entry_totals_keep_bits_9_and_10():
+    # 1,701 pixels kept, so bits 9 and 10 of the entry total are set
+    points = random.Random(3).sample(sorted(block(0, 0, 8, WIDTH)), 0x6A5)
+    lines = camera_lines(image_of(8, points), COLUMNS)
+    model = ClaModel(COLUMNS)
+    model.feed(template_packet(0, 0, 0))
+    model.feed(loop_packet(0, LoopEntry(table=CENTER, template=0)))
+    model.feed(geometry_packet(8))
+    assert split(model.feed(lines))[1] == [0x6A5, CLEAN_STATUS]
+    assert split(model.feed(SHORT_LINE + lines))[1] == [0x6A5, CLEAN_STATUS | LINE_FLAG]
+    assert split(model.feed(UNKNOWN_KIND + lines))[1] == [0x6A5, CLEAN_STATUS | CONFIG_FLAG]
 
 
 # ----------------------------------------------------------------------------

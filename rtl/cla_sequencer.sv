@@ -16,6 +16,7 @@ module cla_sequencer
   input  logic [1:0]                     strip_offset_partition,
   input  logic [2:0]                     strip_offset_word,
   output logic                           strip_release,
+  output logic                           program_start,
 
   // Program registers
   input  logic [3:0]                     last_entry,
@@ -195,7 +196,6 @@ module cla_sequencer
   logic beat_last;
   logic row_end;
   logic readout_end;
-  logic program_start;
   control_t pipe [PIN_STAGES];
   control_t pins;
 

@@ -43,7 +43,11 @@ module cla_stream_in
   output logic                  camera_write,
   output logic [2:0]            camera_bank,
   output logic [ADDR_BITS-1:0]  camera_address,
-  output logic [WORD_BITS-1:0]  camera_word
+  output logic [WORD_BITS-1:0]  camera_word,
+
+  // Discards of the strip in load
+  output logic                  line_discarded,
+  output logic                  config_discarded
 );
 
   // --------------------------------------------------------------------------
@@ -254,5 +258,38 @@ module cla_stream_in
   assign program_last_entry   = beat_data[3:0];
   assign program_iterations   = beat_data[15:8];
   assign program_until_stable = beat_data[16];
+
+  // --------------------------------------------------------------------------
+  // Discard flags
+  // --------------------------------------------------------------------------
+  // The configuration flag is kept inverted, so that it maps onto a set
+  // flip-flop next to the line flag's reset flip-flop.
+  logic line_discard;
+  logic config_discard;
+  logic config_clean;
+
+  assign line_discard   = camera_store && (beat_last != (beat_index == BEAT_BITS'(LINE_BEATS-1)));
+  assign config_discard = packet_end && !(template_write || loop_write || geometry_write || program_write);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      line_discarded <= 1'b0;
+      config_clean   <= 1'b1;
+    end else begin
+      if (strip_release) begin
+        line_discarded <= 1'b0;
+        config_clean   <= 1'b1;
+      end else begin
+        if (line_discard) begin
+          line_discarded <= 1'b1;
+        end
+        if (config_discard) begin
+          config_clean <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign config_discarded = !config_clean;
 
 endmodule

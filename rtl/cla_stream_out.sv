@@ -17,6 +17,11 @@ module cla_stream_out
   input  logic [WORD_BITS-1:0]  count_word,
   output logic                  word_popped,
 
+  // Discard flags
+  input  logic                  program_start,
+  input  logic                  line_discarded,
+  input  logic                  config_discarded,
+
   // Output stream
   output logic [WORD_BITS-1:0]  m_axis_tdata,
   output logic                  m_axis_tvalid,
@@ -38,10 +43,34 @@ module cla_stream_out
   logic [POINTER_BITS:0]   occupancy;
   logic                    pop;
 
-  // Count words are the user beats
+  // --------------------------------------------------------------------------
+  // Discard flags of the strip in its program
+  // --------------------------------------------------------------------------
+  // Loaded when the program starts, since the next strip's load can begin
+  // before this strip's status word enters the FIFO. No reset is needed,
+  // because every status word follows a program start.
+  logic line_flag;
+  logic config_flag;
+
+  always_ff @(posedge clk) begin
+    if (program_start) begin
+      line_flag   <= line_discarded;
+      config_flag <= config_discarded;
+    end
+  end
+
+  // Count words are the user beats, and the status word is the last one.
+  // The word of release 1.2 is kept as a net, so that the flags join it in
+  // a metal-only change.
+  (* keep *) logic [WORD_BITS-1:0] write_word;
+  logic      [WORD_BITS-1:0] status_flags;
+
+  assign write_word   = write_user ? count_word : read_data;
+  assign status_flags = (write_user && write_last) ? WORD_BITS'({config_flag, line_flag}) << 9 : '0;
+
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      storage[write_pointer] <= {write_user, write_last, write_user ? count_word : read_data};
+      storage[write_pointer] <= {write_user, write_last, write_word | status_flags};
     end
   end
 

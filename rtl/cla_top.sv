@@ -53,6 +53,9 @@ module cla_top
   // --------------------------------------------------------------------------
   logic                 strip_loaded;
   logic                 strip_release;
+  logic                 program_start;
+  logic                 line_discarded;
+  logic                 config_discarded;
   logic                 geometry_latch;
   logic                 template_write;
   logic [3:0]           template_index;
@@ -113,7 +116,9 @@ module cla_top
     .camera_write         (camera_write),
     .camera_bank          (camera_bank),
     .camera_address       (camera_address),
-    .camera_word          (camera_word)
+    .camera_word          (camera_word),
+    .line_discarded       (line_discarded),
+    .config_discarded     (config_discarded)
   );
 
   cla_config u_config (
@@ -187,6 +192,7 @@ module cla_top
     .strip_offset_partition (strip_offset_partition),
     .strip_offset_word      (strip_offset_word),
     .strip_release          (strip_release),
+    .program_start          (program_start),
     .last_entry             (last_entry),
     .iterations             (iterations),
     .until_stable           (until_stable),
@@ -506,19 +512,22 @@ module cla_top
   );
 
   cla_stream_out u_stream_out (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .write_valid   (fifo_write),
-    .write_last    (fifo_last),
-    .write_user    (fifo_user),
-    .read_data     (read_crossbar_data[0]),
-    .count_word    (count_word),
-    .word_popped   (word_popped),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tready (m_axis_tready)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .write_valid      (fifo_write),
+    .write_last       (fifo_last),
+    .write_user       (fifo_user),
+    .read_data        (read_crossbar_data[0]),
+    .count_word       (count_word),
+    .word_popped      (word_popped),
+    .program_start    (program_start),
+    .line_discarded   (line_discarded),
+    .config_discarded (config_discarded),
+    .m_axis_tdata     (m_axis_tdata),
+    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tlast     (m_axis_tlast),
+    .m_axis_tuser     (m_axis_tuser),
+    .m_axis_tready    (m_axis_tready)
   );
 
   // --------------------------------------------------------------------------

@@ -14,7 +14,6 @@ LOGS = ROOT / "build" / "ci"
 
 PARTITION = "signoff/cla_partition.toml"
 TOP       = "signoff/cla_top.toml"
-DISCARD   = "signoff/eco_discard_flags.toml"
 CORES     = "8"
 
 # ----------------------------------------------------------------------------
@@ -27,9 +26,6 @@ CHECKS = [
                              "--out", "build/signoff/ci_partition", "-j", CORES]),
     ("top_function",        ["signoff", "run", TOP, "--only", "lock,design,bench,coverage,mutants",
                              "--out", "build/signoff/ci_top", "-j", CORES]),
-    ("discard_copy",        ["make", "copy-discard_flags"]),
-    ("discard_function",    ["signoff", "run", DISCARD, "--only", "design,bench,coverage,mutants",
-                             "--out", "build/signoff/ci_discard_flags", "-j", CORES]),
     ("bench_sizes",         ["make", "bench-sizes"]),
     ("partition_flow",      ["make", "place-partition"]),
     ("partition_equiv",     ["make", "equiv-partition", "EQUIV_FROM=place"]),

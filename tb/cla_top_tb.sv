@@ -24,12 +24,25 @@ module cla_top_tb;
   localparam int          PLAN_DEPTH   = 4;
   localparam int          CUTS         = 2;
   localparam int          HOLD_EDGES   = 16;
+  localparam int          TRICKLE      = 4;
+  localparam int          RESET_LINE   = 11;
+
+  // Discard flags of the status word
+  localparam logic [31:0] LINE_DISCARD   = 32'h0000_0200;
+  localparam logic [31:0] CONFIG_DISCARD = 32'h0000_0400;
 
   typedef enum int {
     READY_HIGH,
     READY_RANDOM,
-    READY_STALLS
+    READY_STALLS,
+    READY_LOAD_HOLD
   } ready_mode_t;
+
+  typedef enum int {
+    HOLD_TRICKLE,
+    HOLD_STALL,
+    HOLD_OVER
+  } hold_phase_t;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -75,6 +88,7 @@ module cla_top_tb;
   string       reset_point;
   string       cases_dir;
   string       case_name;
+  string       check_name;
   string       run_name;
   int          seed;
   int          passes;
@@ -147,6 +161,7 @@ module cla_top_tb;
   bit          stall_done;
   bit          short_stall_seen [LINE_BEATS];
   bit          long_stall_seen  [LINE_BEATS];
+  hold_phase_t hold_phase;
 
   // stream checks
   int          settle_edges;
@@ -159,6 +174,31 @@ module cla_top_tb;
   bit          reset_in_packet;
   bit          reset_in_row;
   bit          reset_row_held;
+  logic [31:0] rest_status;
+
+  // --------------------------------------------------------------------------
+  // Discard checks
+  // --------------------------------------------------------------------------
+  // One case each, run in this order by +test=discard, each after a reset of
+  // its own. discard_reset continues with discard_reset_post.
+  string discard_checks [16] = '{
+    "malformed",
+    "discard_short_line",
+    "discard_long_line",
+    "discard_unknown_kind",
+    "discard_wrong_length",
+    "discard_height_low",
+    "discard_height_high",
+    "discard_offset",
+    "discard_zero_iterations",
+    "discard_clean",
+    "discard_both",
+    "discard_then_clean",
+    "discard_stall",
+    "discard_reset",
+    "discard_alternate",
+    "discard_totals"
+  };
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -308,6 +348,41 @@ module cla_top_tb;
     return found;
   endfunction
 
+  // Status bits raised by the rest of a packet that a reset cut at beat first
+  // of a list. The design takes the rest as a packet of its own, which is
+  // discarded unless it happens to be well formed.
+  function automatic logic [31:0] rest_status_bits(int slot, int first);
+    logic [35:0] head;
+    logic [35:0] payload;
+    int          length;
+    bit          formed;
+
+    head    = beat_at(slot, 1'b0, first);
+    payload = beat_at(slot, 1'b0, first + 1);
+    length  = 1;
+    for (int i = first; i < input_total(slot); i++) begin
+      logic [35:0] beat;
+      beat = beat_at(slot, 1'b0, i);
+      if (beat[32]) begin
+        length = i - first + 1;
+        break;
+      end
+    end
+
+    if (!head[33]) begin
+      return (length == LINE_BEATS) ? '0 : LINE_DISCARD;
+    end
+    case (head[31:28])
+      4'd1:    formed = length == 2;
+      4'd2:    formed = length == 3;
+      4'd3:    formed = length == 2 && payload[8:0] >= 9'd8 && payload[8:0] <= 9'(MAX_ROWS)
+                     && payload[20:16] < 5'(LINE_BEATS);
+      4'd4:    formed = length == 2 && payload[15:8] != 8'd0;
+      default: formed = 1'b0;
+    endcase
+    return formed ? '0 : CONFIG_DISCARD;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Clock and cycle count
   // --------------------------------------------------------------------------
@@ -415,6 +490,7 @@ module cla_top_tb;
     reset_in_packet = packet_open && s_axis_tvalid === 1'b1;
     reset_in_row    = packet_beats > 0 && m_axis_tvalid === 1'b1;
     reset_row_held  = reset_in_row && m_axis_tready === 1'b0;
+    rest_status     = packet_open ? rest_status_bits(plan_slot[list_number], drive_index) : '0;
     $display("RESET cycle %0d: beats in %0d, beats out %0d, s_axis tvalid %b tready %b, m_axis tvalid %b tready %b",
              cycle, in_accepted, out_received, s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready);
     rst_n       = 1'b0;
@@ -551,6 +627,12 @@ module cla_top_tb;
       report_error($sformatf("extra output beat %0d: got %s", expect_index, show_beat(got)));
     end else begin
       expected = beat_at(expect_slot, 1'b1, expect_index);
+
+      // Flag of a cut packet's rest, in the first status word after reset
+      if (expected[33] && expected[32]) begin
+        expected[31:0] = expected[31:0] | rest_status;
+        rest_status    = '0;
+      end
       if (got !== expected) begin
         report_error($sformatf("output beat %0d (packet %0d beat %0d): expected %s, got %s",
                                expect_index, packet_number, packet_beats,
@@ -619,6 +701,35 @@ module cla_top_tb;
     end
   endtask
 
+  // The first strip's rows go out one beat in TRICKLE cycles until the next
+  // strip's load opens, and the output then stalls until that strip has
+  // loaded whole. The FIFO is full of rows when the load opens, so the next
+  // strip's discards are decided before the first status word has entered it.
+  task automatic plan_load_hold();
+    case (hold_phase)
+      HOLD_TRICKLE: begin
+        if (expect_index > 0 && s_axis_tready === 1'b1) begin
+          hold_phase = HOLD_STALL;
+          m_axis_tready <= 1'b0;
+        end else begin
+          m_axis_tready <= expect_index == 0 || cycle % TRICKLE == 0;
+        end
+      end
+      HOLD_STALL: begin
+        m_axis_tready <= 1'b0;
+        if (input_done && ready_low_edges >= HOLD_EDGES) begin
+          if (count_number != 0) begin
+            report_error("first count packet sent before the next strip had loaded");
+          end
+          hold_phase = HOLD_OVER;
+        end
+      end
+      default: begin
+        m_axis_tready <= 1'b1;
+      end
+    endcase
+  endtask
+
   task automatic plan_ready(input bit transferred);
     case (ready_mode)
       READY_RANDOM: begin
@@ -643,6 +754,9 @@ module cla_top_tb;
         end else begin
           m_axis_tready <= 1'b1;
         end
+      end
+      READY_LOAD_HOLD: begin
+        plan_load_hold();
       end
       default: begin
         m_axis_tready <= 1'b1;
@@ -853,6 +967,90 @@ module cla_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Discard runs
+  // --------------------------------------------------------------------------
+  task automatic start_case();
+    driver_on     = 1'b0;
+    input_done    = 1'b0;
+    stop_request  = 1'b0;
+    beat_offered  = 1'b0;
+    expect_slot   = 0;
+    expect_index  = 0;
+    expect_count  = case_out_count;
+    packet_beats  = 0;
+    packet_number = 0;
+    row_number    = 0;
+    count_number  = 0;
+  endtask
+
+  task automatic run_discard_check(input string name);
+    int          errors_before;
+    int          break_point;
+    logic [35:0] last_taken;
+
+    errors_before = error_count;
+    load_case(name, 0);
+    plan_slot   = '{0, 0, 0, 0};
+    plan_length = 1;
+    ready_mode  = READY_HIGH;
+    if (name == "discard_reset") begin
+      load_case("discard_reset_post", 1);
+      plan_slot   = '{0, 1, 0, 0};
+      plan_length = 2;
+    end
+    if (name == "discard_stall") begin
+      ready_mode = READY_LOAD_HOLD;
+      hold_phase = HOLD_TRICKLE;
+    end
+    start_case();
+    pulse_reset(1'b0);
+
+    // Reset in a camera line of the second strip, once the first strip's
+    // count packet is out
+    if (name == "discard_reset") begin
+      break_point = line_break_point(RESET_LINE);
+      if (break_point < 0) begin
+        report_error("discard_reset has too few camera lines");
+        end_run();
+      end
+      wait (list_number == 0 && list_accepted == break_point);
+      last_taken = (expect_index > 0) ? beat_at(0, 1'b1, expect_index - 1) : '0;
+      check_reset_point(last_taken[33] && last_taken[32], "first count packet not taken before the reset");
+      pulse_reset(1'b1);
+      check_reset_point(reset_in_packet, "no camera beat offered at the reset");
+    end
+
+    wait (input_done);
+    wait (expect_index >= expect_count);
+    #(period_ns / 4.0);
+    ready_mode = READY_HIGH;
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    if (name == "discard_stall" && hold_phase != HOLD_OVER) begin
+      report_error("output never held through the next strip's load");
+    end
+
+    if (error_count == errors_before) begin
+      $display("CHECK %s: PASS", name);
+    end else begin
+      $display("CHECK %s: FAIL, %0d errors", name, error_count - errors_before);
+    end
+  endtask
+
+  task automatic run_discard_checks();
+    bit found;
+    found = 1'b0;
+    foreach (discard_checks[n]) begin
+      if (check_name == "" || check_name == discard_checks[n]) begin
+        found = 1'b1;
+        run_discard_check(discard_checks[n]);
+      end
+    end
+    if (!found) begin
+      report_error($sformatf("unknown check '+check=%s'", check_name));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Closing checks
   // --------------------------------------------------------------------------
   task automatic check_figures();
@@ -971,6 +1169,8 @@ module cla_top_tb;
     reset_in_packet    = 1'b0;
     reset_in_row       = 1'b0;
     reset_row_held     = 1'b0;
+    rest_status        = '0;
+    hold_phase         = HOLD_OVER;
     driver_on          = 1'b0;
     beat_offered       = 1'b0;
     packet_open        = 1'b0;
@@ -1016,6 +1216,14 @@ module cla_top_tb;
         run_name   = $sformatf("reset at random seed %0d", seed);
         ready_mode = READY_RANDOM;
         input_gaps = 1'b1;
+      end
+      "discard": begin
+        if (!$value$plusargs("check=%s", check_name)) begin
+          check_name = "";
+        end
+        run_name = (check_name == "") ? "discard" : $sformatf("discard check %s", check_name);
+        run_discard_checks();
+        end_run();
       end
       default: begin
         report_error($sformatf("unknown run '+test=%s'", test_name));

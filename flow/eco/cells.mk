@@ -11,13 +11,9 @@ CELLS_SCRIPTS := flow/eco/all_layer.py flow/eco/eco.py flow/eco/cells.py flow/ec
                  flow/top/clock_report.tcl flow/scripts/read_design.tcl \
                  tools/eco_remap.tcl $(SYNTH_SCRIPT) $(PNR_HOOKS)
 
-# New registers and the base cells they stand beside. The live flags sit at
-# the header decode, the held flags at the FIFO storage of their status bit.
-CELLS_OPTIONS_discard_flags := --narrow \
-    --beside 'u_stream_in.line_discarded*=u_stream_in.header_kind[3]\$$_DFFE_PP_' \
-    --beside 'u_stream_in.config_clean*=u_stream_in.header_kind[3]\$$_DFFE_PP_' \
-    --beside 'u_stream_out.line_flag*=u_stream_out.storage[0][9]\$$_DFFE_PP_' \
-    --beside 'u_stream_out.config_flag*=u_stream_out.storage[0][10]\$$_DFFE_PP_'
+# Options of a change go in CELLS_OPTIONS_NAME: --beside 'REGISTER=INSTANCE'
+# puts a new register beside a base cell. Release 1.3's change is built from
+# its release commit (make release-1.3).
 
 # ----------------------------------------------------------------------------
 # Stage
@@ -65,16 +61,3 @@ cells-%: copy-% spare-lists
 	    --output $(CELLS_ROOT)/$*/eco.json \
 	    --output $(CELLS_ROOT)/$*/final_clock.rpt \
 	    --run "python3 flow/eco/all_layer.py --name $*"
-
-# ----------------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------------
-# Where the discard-flag change put its cells, for the floorplan
-picture-cells-discard_flags: cells-discard_flags
-	$(PYTHON_EXE) scripts/change_picture.py --plan $(CELLS_ROOT)/discard_flags/plan.json \
-	    --def $(CELLS_ROOT)/discard_flags/final.def $(addprefix --lef ,$(TOP_CELL_LEF)) \
-	    --macro $(SRAM) --macro $(PARTITION) --width 700 --png doc/images/cla_top_discard_flags.png
-
-# The README's picture of the routed top of release 1.3
-picture-final-discard_flags: cells-discard_flags
-	python3 scripts/picture.py --def $(CELLS_ROOT)/discard_flags/final.def $(TOP_LEF_ARGS) --png doc/images/cla_top.png

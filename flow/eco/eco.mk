@@ -13,20 +13,9 @@ ECO_SCRIPTS := flow/eco/eco.py flow/eco/plan.py flow/eco/drive.py flow/eco/netli
 ECO_LEVEL_count_status := top
 ECO_LEVEL_row_changed  := partition
 ECO_LEVEL_spare_demand := partition
-ECO_LEVEL_discard_flags := top
-ECO_LEVEL_line_flag     := top
 
-# Planner options of a change beyond those of its level. The live discard
-# flags go to the stream-in cluster beside the parser, the held ones beside
-# the sequencer.
-ECO_OPTIONS_discard_flags := --narrow --chain \
-                             --place 'u_stream_in.line_discarded*=spare_stream_in_0_0' \
-                             --place 'u_stream_in.config_clean*=spare_stream_in_0_0' \
-                             --place 'u_stream_out.line_flag*=spare_sequencer_0_0' \
-                             --place 'u_stream_out.config_flag*=spare_config_0_0'
-ECO_OPTIONS_line_flag     := --narrow --chain \
-                             --place 'u_stream_in.line_discarded*=spare_stream_in_0_0' \
-                             --place 'u_stream_out.line_flag*=spare_sequencer_0_0'
+# Planner options of a change beyond those of its level go in
+# ECO_OPTIONS_NAME.
 
 # ----------------------------------------------------------------------------
 # Levels

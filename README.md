@@ -16,33 +16,28 @@ the sequencer and the streams.
 
 The picture is the routed top of release 1.3, the 1.2 top with the new cells
 of the discard flags, whose DEF is the one of run eco_09 byte for byte
-(`make picture-final-discard_flags`): the four partitions along the north
+(made by `make picture-final-discard_flags` at that release): the four partitions along the north
 edge, the banks in two columns of four, and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.3 adds discard flags to the status word: bit 9 reports a
-discarded camera line and bit 10 a discarded configuration packet in the
-strip's load phase ([interface](doc/interface.rst), section 5.5). It is an
-all-layer change on the released 1.2 top (commit d8ceb92): 76 new library
-cells in free sites, the fill under them taken out and filled again, no 1.2
-cell moved, removed or resized, and 182 nets routed, every other net on its
-1.2 wires. The partition is that of 1.2 byte for byte, and the top's pins,
-pin order and outline are those of 1.2. `rtl/`, `tb/` and `model/` stay
-those of 1.2; the change's RTL, model, cases and bench checks are the patch
-set `eco/discard_flags`, applied by make to a copy. The change's sign-off
-run gave `SIGNOFF PASS` with its frozen goals met, and the project's checks
-on the changed top passed (run eco_09). `make signoff`, run from a clean
-clone of the release commit 04f6fb8 (run signoff_06), rebuilt the partition
-and the 1.2 top, applied the change, and gave `SIGNOFF PASS` for
-`cla_partition`, `cla_top` and `eco_discard_flags`, with every project check
-on both tops and the hand-off checks of 1.3 passing; its changed top equals
-that of eco_09 byte for byte. Release 1.2 (run signoff_05) stays rebuildable byte for byte
-(`make check-1.2-digests`, `make frozen-1.2`). The metal-only trial of the
-same change stopped in its plan and stays recorded (run eco_08). The
-figures below come from eco_09 unless a row names another run. RTL freeze
-is declared at commit 8766284 (Ribes-CLA specification, section 9), and the
-RTL is unchanged since.
+The latest release is 1.3 (commit 04f6fb8): status bits 9 and 10 report a
+discarded camera line and a discarded configuration packet in the strip's
+load phase ([interface](doc/interface.rst), section 5.5), made as an
+all-layer change on the released 1.2 top (run eco_09, release run
+signoff_06). The figures below are those of 1.3 unless a row names another
+run.
+
+Main is working towards release 1.4, area recovery at the top with the same
+function, outline and pins (Ribes-CLA top floorplan, section 14, when
+written). The change of 1.3 is now part of the RTL of record: `rtl/`, `tb/`,
+`model/`, `tests/cases/` and `design.json` carry bits 9 and 10, the patch
+set and its patched copy are gone, and the specification's RTL-freeze record
+(section 9) lists the change and its reason. Release 1.3 is rebuilt from its
+commit in a worktree, its change included (`make release-1.3`,
+`make digests-1.3`), and so is 1.2 (`make digests-1.2`). Until the 1.4 top
+is signed off, `build/cla_top` holds a top built from the new RTL whose
+layout is not yet a release.
 
 ## Targets and results
 
@@ -161,8 +156,10 @@ Closed:
   cells counted and the `sdfstp_1` contact repair after it. Its sign-off
   run gives `SIGNOFF PASS`, and `make signoff` runs it with the checks and
   hand-off set of the changed top.
-- CI runs the change's function checks on its patched copy (`make
-  copy-discard_flags`) besides those of the release.
+- The change of 1.3 applied to the RTL of record (specification, section
+  9), with the patch set, its copy and CI steps and the change's sign-off
+  configuration removed, since the patch no longer applies to sources that
+  carry it (DR-42).
 - Release 1.3: `make signoff` from a clean clone of the release commit (run
   signoff_06), release notes, interface and integration notes, floorplan
   section 13 with the picture of the change, and the README's picture of
@@ -228,33 +225,27 @@ It runs the model's tests, checks the generated cases, runs sign-off's
 function checks (lock, design, bench, coverage and mutants) at both levels,
 the bench at 96, 128 and 160 columns, both flows through placement with
 their stage checks, equivalence of the placed partition, the early sign-off
-runs and the floorplan checks, and ends with a line `N passed, N failed`. The
-design, bench, coverage and mutant checks also run on the patched copy of
-the discard-flag change (`make copy-discard_flags`), without the lock,
-because the copy's RTL differs from the locked RTL.
+runs and the floorplan checks, and ends with a line `N passed, N failed`.
 
 Other targets are listed by `make help`. The flow's stages rerun only when
 the content of their inputs changes. `make signoff` builds both levels from
-synthesis to GDS and the all-layer change of 1.3 on the 1.2 top (`make
-cells-discard_flags`), holds the 1.2 top to its released digests (`make
-check-1.2-digests`), runs `signoff run` with `--record` on
-`signoff/cla_partition.toml`, `signoff/cla_top.toml` and
-`signoff/eco_discard_flags.toml`, then the project's own checks on both
-tops (among them `make sram-slew`; `make checks-1.3` on the changed top),
-the floorplan checks on the final layouts, the cell counts and the hand-off
-checks of 1.3, and fails unless all three runs say `SIGNOFF PASS` and every
-check passes. `make handoff-1.3` collects the hand-off set of 1.3, from the
-changed top, into `build/handoff`, and `make handoff-1.2` that of 1.2 into
-`build/handoff_1_2`; each set carries the scan chain list of its netlists.
-`make frozen-1.0`, `make frozen-1.1` and `make frozen-1.2` rebuild release
-1.0, 1.1 or 1.2 from its commit in a worktree and hold the pins and outline
-to it (for 1.1, the top's, with the partition compared byte for byte; for
-1.2, both levels byte for byte). `make eco-NAME` applies the patch set
-`eco/NAME` to the released layout of its level on spares (the discard-flag
-trials `eco-discard_flags` and `eco-line_flag` stop in their plans, as run
-eco_08 records), and `make trial-count_status` and `make trial-row_changed`
-run the rehearsals with their sign-off runs. None of these is part of `make
-signoff`.
+synthesis to GDS, runs `signoff run` with `--record` on
+`signoff/cla_partition.toml` and `signoff/cla_top.toml`, then the project's
+own checks (among them `make sram-slew`), the floorplan checks on the final
+layouts, the cell counts and the hand-off checks, and fails unless both runs
+say `SIGNOFF PASS` and every check passes. `make handoff` collects the
+hand-off set, with the scan chain list of its netlists, into
+`build/handoff`. `make release-1.0` to `make release-1.3` rebuild a release
+from its commit in a worktree under `build/release_*` (1.3 with its
+all-layer change); `make digests-1.2` and `make digests-1.3` hold the
+rebuilt tops to the release notes' digests; `make frozen-1.0` to `make
+frozen-1.3` hold this build's pins and outline to a release (the top's
+pins, pin order and outline by sign-off's frozen check, against 1.0, 1.1
+and 1.3; the partition byte for byte against 1.1, 1.2 and 1.3). `make
+eco-NAME` applies the patch set `eco/NAME` to the layout of its level on
+spares and `make cells-NAME` in new cells, and `make trial-count_status`
+and `make trial-row_changed` run the rehearsals with their sign-off runs.
+None of these is part of `make signoff`.
 
 ## Contents
 
@@ -266,7 +257,7 @@ signoff`.
 | `tests/cases/` | Generated bench cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, placement, clock tree, routing and ECO stages, and the metal-only and all-layer ECO flows |
-| `eco/` | Patch sets of the ECOs: the discard flags of 1.3 and the trials |
+| `eco/` | Patch sets of the rehearsal ECOs |
 | `tools/` | Tool include, synthesis script, hooks and versions |
 | `signoff/` | Sign-off configurations, locked limits, pending items |
 | `scripts/` | Floorplan check, pictures, CI runner, own checks and hand-off |
