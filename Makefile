@@ -58,6 +58,7 @@ include tools/sim.mk
 -include flow/release.mk
 -include flow/eco/eco.mk
 -include flow/eco/cells.mk
+-include flow/measure.mk
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -78,6 +79,8 @@ help:
 	@echo "make sram-slew             SRAM input pins against the SDC's slew figure of each corner"
 	@echo "make placed-cells          placed cells of both levels"
 	@echo "make cell-origin           the top's placed cells by origin and stage"
+	@echo "make repair-record         repair cells of a routed top by net class, with slack, wire and floor"
+	@echo "make slack-correlation     the flow's endpoint slack against sign-off's on the same layout"
 	@echo "make spare-lists           spare cells against their plan, with reach"
 	@echo "make frozen-1.0            pins, pin order and outline of both levels against 1.0"
 	@echo "make frozen-1.1            top pins, pin order and outline against 1.1, partition byte for byte"
