@@ -21,6 +21,7 @@ EQUIV        := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
 PNR_HOOKS    := tools/pnr_hooks.tcl
+TOP_REPAIR   := tools/top_repair.tcl
 EQUIV_SCRIPT := tools/equiv.py
 EQUIV_RUN    := python3 $(EQUIV_SCRIPT)
 
