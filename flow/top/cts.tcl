@@ -525,12 +525,15 @@ foreach corner {slow fast} {
 # Repair
 # ----------------------------------------------------------------------------
 set parasitics -placement
-source flow/scripts/repair_limits.tcl
+source flow/top/repair_limits.tcl
 detailed_placement
 
+# Margins: the sign-off floors plus the spread by which placement estimates
+# read better than sign-off on the 1.3 top (95th percentile 0.45 ns, on long
+# nets into the write crossbar). Only failing paths are repaired.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin 0.2
-repair_timing -hold -skip_pin_swap -hold_margin 0.1
+setup_repair 0.70
+hold_repair 0.10
 detailed_placement
 global_connect
 check_placement

@@ -7,6 +7,9 @@ source flow/scripts/read_design.tcl
 
 set block [ord::get_db_block]
 source flow/top/routed.tcl
+source flow/top/upsize_drivers.tcl
+source $::env(TOP_REPAIR)
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 
 # The sign-off's extraction read slews 5 to 9% above this one's (0.513 ns
 # at a read tree leaf that read 0.47 here), so the stage holds every slew
@@ -18,6 +21,13 @@ set_max_transition 0.45 [current_design]
 # ----------------------------------------------------------------------------
 extract_corners eco
 report_corners routed
+
+# Repair margins: the sign-off floors (setup 0.25 ns, hold 0.10 ns) plus the
+# spread by which this stage's extracted timing read better than sign-off's
+# on the 1.3 top (95th percentile, 0.022 ns for setup; hold agreed within
+# a picosecond).
+set setup_margin 0.27
+set hold_margin 0.10
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -33,7 +43,7 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 # spine's congestion and left 0.84 ns of slew.
 set rounds 0
 set repair_rounds 2
-while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 4} {
+while {($setup < $setup_margin || $hold < $hold_margin || $limits > 0) && $rounds < 4} {
     incr rounds
     set placed [snapshot_cells]
     if {$rounds > $repair_rounds} {
@@ -57,17 +67,20 @@ while {($setup < 0 || $hold < 0 || $limits > 0) && $rounds < 4} {
     # die and cost 0.19 ns of setup slack.
     remove_fillers
     global_route -start_incremental
-    if {$setup < 0} {
-        repair_timing -setup -skip_pin_swap -setup_margin 0.05
+    if {$setup < $setup_margin} {
+        setup_repair $setup_margin
     }
 
-    # Hold buffers strung over long wires left slews a few picoseconds over
-    # the limit once routed, which a margin of 20% clears. Its new buffers
+    # The repair aims at the stage's 0.45 ns, which leaves room for the 5 to
+    # 9% by which sign-off's extraction reads slews higher. Its new buffers
     # can take hold slack, so hold is repaired after it.
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 20
+    puts "eco: [upsize_limit_drivers 4] drivers upsized before the repair"
+    set_dont_use $weak_buffers
+    repair_design -slew_margin 0
+    unset_dont_use $weak_buffers
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -hold -skip_pin_swap -hold_margin 0.05
+    hold_repair $hold_margin
     detailed_placement
 
     # New, moved and resized cells lose the wires of their nets, which are

@@ -317,9 +317,16 @@ def plan(args):
     port0 = snap(PORT0_CHANNEL, site_width, down=False)
     spine = core_w - 2 * port0 - 2 * wm
 
-    # Core height from the utilization
+    # Core height from the utilization, unless the outline is given. A
+    # released outline is kept, because one more row of cells would move
+    # the die and the pins.
     macro_area = 8 * wm * hm + 4 * wp * hp
-    core_h = snap((cell_area + macro_area) / UTILIZATION / core_w, row, down=False)
+    if args.core_height:
+        core_h = args.core_height
+        if abs(core_h / row - round(core_h / row)) > 1e-6:
+            sys.exit("floorplan: a core height of %.3f um is no whole number of rows" % core_h)
+    else:
+        core_h = snap((cell_area + macro_area) / UTILIZATION / core_w, row, down=False)
     margin_x = snap(DIE_MARGIN, site_width, down=False)
     margin_y = snap(DIE_MARGIN, row, down=False)
     core = [margin_x, margin_y, margin_x + core_w, margin_y + core_h]
@@ -442,6 +449,7 @@ def main():
     parser.add_argument("--site", default="unithd")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--core-height", type=float, default=0.0, help="core height in um, kept from a release")
     args = parser.parse_args()
 
     figures = plan(args)

@@ -12,7 +12,7 @@ source flow/scripts/read_design.tcl
 buffer_ports
 
 set parasitics -placement
-source flow/scripts/repair_limits.tcl
+source flow/top/repair_limits.tcl
 
 # Abutting cells break npc.2 beside conb_1 and at the west edge of and2_0.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -86,10 +86,10 @@ report_corners "global routes"
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 set parasitics -global_routing
-source flow/scripts/repair_limits.tcl
+source flow/top/repair_limits.tcl
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin 0.1
-repair_timing -hold -skip_pin_swap -hold_margin 0.08
+setup_repair 0.70
+hold_repair 0.10
 detailed_placement
 global_route -end_incremental
 

@@ -12,6 +12,10 @@ TOP_SYNTH    := $(TOP_OUT)/synth
 TOP_NETLIST  := $(TOP_OUT)/synth.v
 TOP_DENSITY  ?= 0.60
 
+# Core height of release 1.3 (equal to 1.0), kept so that die, pins and
+# outline stay those of 1.3 whatever the netlist's area
+TOP_CORE_HEIGHT := 3040.96
+
 # Partition views and the run-time copy of the bank Liberty
 TOP_PARTITION_LEF  := $(BUILD)/cla_partition/views/cla_partition.lef
 TOP_PARTITION_LIB  := $(BUILD)/cla_partition/views/cla_partition_ss_100C_1v60.lib
@@ -28,7 +32,8 @@ TOP_LAYOUT := $(LAYOUT_SETTINGS) \
     --set "LIBERTY=$(TOP_LIBERTY)" \
     --set "SDC=$(TOP_SDC)" \
     --set ASYNC_PORTS=rst_n \
-    $(addprefix --input ,$(LAYOUT_SCRIPTS) $(TOP_SDC) $(TOP_SDC_ALL) $(TECH_LEF) $(TOP_CELL_LEF) $(TOP_LIBERTY))
+    --set TOP_REPAIR=$(TOP_REPAIR) \
+    $(addprefix --input ,$(LAYOUT_SCRIPTS) $(TOP_REPAIR) $(TOP_SDC) $(TOP_SDC_ALL) $(TECH_LEF) $(TOP_CELL_LEF) $(TOP_LIBERTY))
 
 TOP_LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF))
 
@@ -85,7 +90,7 @@ floorplan-top: synth-top
 	    --output $(TOP_OUT)/2_floorplan.odb \
 	    --output $(TOP_OUT)/2_floorplan.def \
 	    --run "python3 flow/top/floorplan.py --netlist $(TOP_NETLIST) --top $(TOP_NAME) $(TOP_LEF_ARGS) \
-	           --json $(TOP_OUT)/floorplan.json --tcl $(TOP_OUT)/floorplan_plan.tcl" \
+	           --core-height $(TOP_CORE_HEIGHT) --json $(TOP_OUT)/floorplan.json --tcl $(TOP_OUT)/floorplan_plan.tcl" \
 	    --run "python3 flow/top/pins.py --netlist $(TOP_NETLIST) --top $(TOP_NAME) --lef $(TECH_LEF) \
 	           --plan $(TOP_OUT)/floorplan.json --tcl $(TOP_OUT)/pins.tcl --json $(TOP_OUT)/pins.json" \
 	    --run "$(PNR) flow/top/floorplan.tcl"
@@ -107,7 +112,7 @@ gpl-top: floorplan-top
 
 place-top: gpl-top
 	@$(STAGE) --name place --folder $(TOP_OUT) $(TOP_LAYOUT) \
-	    $(addprefix --input ,$(TOP_OUT)/3_global_place.odb flow/top/place.tcl flow/scripts/repair_limits.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/3_global_place.odb flow/top/place.tcl flow/top/repair_limits.tcl flow/top/upsize_drivers.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_global_place.odb \
 	    --output $(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/3_place.def \
@@ -121,7 +126,7 @@ place-top: gpl-top
 cts-top: place-top
 	@$(STAGE) --name cts --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/3_place.odb $(TOP_OUT)/floorplan_plan.tcl) \
-	    $(addprefix --input ,flow/top/cts.tcl flow/top/clock_chain.tcl flow/top/clock_report.tcl flow/scripts/repair_limits.tcl) \
+	    $(addprefix --input ,flow/top/cts.tcl flow/top/clock_chain.tcl flow/top/clock_report.tcl flow/top/repair_limits.tcl flow/top/upsize_drivers.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/4_cts.odb \
 	    --output $(TOP_OUT)/4_cts.def \
@@ -133,7 +138,7 @@ cts-top: place-top
 # ----------------------------------------------------------------------------
 route-top: cts-top
 	@$(STAGE) --name route --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
-	    $(addprefix --input ,$(TOP_OUT)/4_cts.odb flow/top/route.tcl flow/scripts/repair_limits.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/4_cts.odb flow/top/route.tcl flow/top/repair_limits.tcl flow/top/upsize_drivers.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/4_cts.odb \
 	    --set CLOCK_TREE_BUILT=1 \
 	    --output $(TOP_OUT)/5_route.odb \
@@ -159,7 +164,7 @@ balance-top: route-top
 eco-top: balance-top
 	@$(STAGE) --name eco --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/5_1_balance.odb flow/top/eco.tcl flow/top/routed.tcl flow/top/clock_report.tcl) \
-	    --input flow/top/contacts.tcl \
+	    --input flow/top/contacts.tcl --input flow/top/upsize_drivers.tcl \
 	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
 	    --set STAGE_DB=$(TOP_OUT)/5_1_balance.odb \
 	    --set CLOCK_TREE_BUILT=1 \
