@@ -194,18 +194,30 @@ placed-cells:
 	    | tee $(CHECKS_OUT)/placed_cells.rpt
 
 # The top's placed cells by origin, from its final DEF and the DEF of each
-# stage (floorplan document, section 3)
+# stage (floorplan document, section 3.1), beside those of release 1.3 when
+# its rebuild (make release-1.3) is there
 TOP_STAGE_DEFS := floorplan=2_floorplan.def global_place=3_global_place.def place=3_place.def \
                   cts=4_cts.def route=5_route.def balance=5_1_balance.def eco=final.def
+ORIGIN_1_3     := $(BUILD)/release_1_3/build
+ORIGIN_ARGS     = --block $(SRAM) --block $(PARTITION) $(addprefix --lef ,$(CELL_LEF))
 
 .PHONY: cell-origin
 cell-origin:
 	@mkdir -p $(CHECKS_OUT)
 	@python3 scripts/cell_origin.py --def $(CHECK_TOP_DEF) --synth $(TOP_OUT)/synth.v \
 	    $(foreach stage,$(TOP_STAGE_DEFS),--stage $(firstword $(subst =, ,$(stage)))=$(TOP_OUT)/$(lastword $(subst =, ,$(stage)))) \
-	    --block $(SRAM) --block $(PARTITION) --label $(CHECK_TOP_DEF) \
+	    $(ORIGIN_ARGS) --label $(CHECK_TOP_DEF) --json $(CHECKS_OUT)/cell_origin.json \
 	    > $(CHECKS_OUT)/cell_origin.rpt
 	@cat $(CHECKS_OUT)/cell_origin.rpt
+	@if [ -f $(ORIGIN_1_3)/cells/discard_flags/final.def ]; then \
+	    python3 scripts/cell_origin.py --def $(ORIGIN_1_3)/cells/discard_flags/final.def \
+	        --synth $(ORIGIN_1_3)/cells/discard_flags/synth.v $(ORIGIN_ARGS) --label "release 1.3" \
+	        --json $(CHECKS_OUT)/cell_origin_1_3.json > $(CHECKS_OUT)/cell_origin_1_3.rpt; \
+	    python3 scripts/cell_origin.py --compare 1.3=$(CHECKS_OUT)/cell_origin_1_3.json \
+	        1.4=$(CHECKS_OUT)/cell_origin.json | tee $(CHECKS_OUT)/cell_origin_compare.rpt; \
+	else \
+	    echo "cell-origin: no 1.3 rebuild in $(ORIGIN_1_3), so no comparison (make release-1.3)"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # SRAM input slew

@@ -14,12 +14,14 @@ of cell cannot go uncounted."""
 
 import argparse
 import collections
+import json
 import re
 import sys
 
 # (origin, pattern on the instance name), the first match wins
 RULES = [
     ("SRAM pin drivers", r"^sram_(drv|pre)_"),
+    ("planned repeaters", r"^repeater_"),
     ("spares and their ties", r"^spare_"),
     ("port buffers", r"^(input|output)\d+$"),
     ("slew and load repair buffers", r"^(load_slew|max_cap|max_length|wire)\d+$"),
@@ -31,6 +33,7 @@ RULES = [
     ("antenna repair buffers", r"^(antbuf|antload)\d+$"),
     ("scan multiplexers", r"^scan_"),
     ("clock gate copies", r"_clone\d*$|^clone"),
+    ("cells of an all-layer change", r"^eco_[a-z_]+_[bg]\d+$"),
 ]
 APART = [
     ("fill", r"__fill_"),
@@ -77,7 +80,51 @@ def classify(name, master, synth, blocks):
     return None, False
 
 
+def lef_areas(paths):
+    """Area of every macro of the LEF files, in um2."""
+    areas = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size:
+                areas[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    return areas
+
+
+def compare(tables):
+    """Prints the origin tables of several layouts side by side."""
+    layouts = []
+    for entry in tables:
+        label, path = entry.split("=", 1)
+        layouts.append((label, json.load(open(path))))
+    origins = []
+    for _, table in layouts:
+        for origin in table["origins"]:
+            if origin not in origins:
+                origins.append(origin)
+    origins.sort(key=lambda origin: -max(table["origins"].get(origin, {"cells": 0})["cells"] for _, table in layouts))
+    header = "".join(f" {label + ' cells':>12} {label + ' um2':>12}" for label, _ in layouts)
+    print(f"# Placed cells by origin, side by side, written by scripts/cell_origin.py")
+    print(f"# {'origin':<48}{header}")
+    for origin in origins + ["standard cells placed", "cell area with diodes"]:
+        row = ""
+        for _, table in layouts:
+            if origin == "standard cells placed":
+                cells, area = table["placed"], table["placed_area"]
+            elif origin == "cell area with diodes":
+                cells, area = "", table["cell_area"]
+            else:
+                entry = table["origins"].get(origin, {"cells": 0, "area": 0.0})
+                cells, area = entry["cells"], entry["area"]
+            row += f" {cells:>12} {area:>12.0f}" if cells != "" else f" {'':>12} {area:>12.0f}"
+        print(f"  {origin:<48}{row}")
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--compare":
+        compare(sys.argv[2:])
+        return
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
@@ -85,7 +132,10 @@ def main():
                         help="a stage DEF, in flow order, to tell where each kind first appears")
     parser.add_argument("--block", action="append", default=[], help="a macro master, counted apart")
     parser.add_argument("--label", default="", help="name of the layout in the table's title")
+    parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the area of each origin")
+    parser.add_argument("--json", help="writes the counts and areas by origin to this file")
     args = parser.parse_args()
+    areas = lef_areas(args.lef)
 
     synth = synthesized(args.synth)
     blocks = set(args.block)
@@ -93,12 +143,18 @@ def main():
     masters = collections.defaultdict(collections.Counter)
     unknown = collections.Counter()
     names_by_origin = collections.defaultdict(set)
+    origin_area = collections.Counter()
+    diode_area = 0.0
     for name, master in components(args.def_path):
         origin, apart = classify(name, master, synth, blocks)
         if origin is None:
             unknown[re.sub(r"\d+", "N", name)[:40]] += 1
             continue
         counts[(origin, apart)] += 1
+        if not apart:
+            origin_area[origin] += areas.get(master, 0.0)
+            if "__diode_" in master:
+                diode_area += areas.get(master, 0.0)
         masters[origin][master.replace("sky130_fd_sc_hd__", "")] += 1
         names_by_origin[origin].add(name)
 
@@ -124,6 +180,23 @@ def main():
     for (origin, apart), count in sorted(counts.items()):
         if apart:
             print(f"  {origin + ' (apart)':<48} {count:>7}")
+    if args.json:
+        # The placed count leaves spares and antenna diodes out, as
+        # scripts/placed_cells.py does; the cell area keeps every standard
+        # cell but fill, taps and decaps, as sign-off's cell_area_um2 does.
+        left_out = ("spares and their ties", "antenna diodes")
+        table = {
+            "label": args.label or args.def_path,
+            "origins": {origin: {"cells": count, "area": round(origin_area[origin], 1)}
+                        for (origin, apart), count in counts.items() if not apart},
+            "placed": sum(count for (origin, apart), count in counts.items()
+                          if not apart and origin not in left_out),
+            "placed_area": round(sum(origin_area[origin] for (origin, apart) in counts
+                                     if not apart and origin not in left_out), 1),
+            "cell_area": round(sum(origin_area.values()), 1),
+        }
+        with open(args.json, "w") as stream:
+            json.dump(table, stream, indent=1)
     if unknown:
         for pattern, count in unknown.most_common():
             print(f"FAIL no origin for {count} cells named like {pattern}", file=sys.stderr)

@@ -20,3 +20,18 @@ name = "cla_partition"
 lef  = "build/cla_partition/views/cla_partition.lef"
 gds  = "build/cla_partition/final.gds"
 lib  = { slow = "build/cla_partition/views/cla_partition_ss_100C_1v60.lib", typical = "build/cla_partition/views/cla_partition_tt_025C_1v80.lib", fast = "build/cla_partition/views/cla_partition_ff_n40C_1v95.lib" }
+
+# ----------------------------------------------------------------------------
+# Area recovery of release 1.4
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cell_area_um2"
+max    = 215000
+
+[[goal]]
+figure = "power_mw"
+max    = 133.2
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.25
