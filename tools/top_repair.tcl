@@ -15,7 +15,10 @@ proc hold_repair {margin} {
     repair_timing -hold -skip_pin_swap -hold_missed_only -hold_margin $margin
 }
 
-# Slew and load repair, the nets of ports under case analysis included
+# Slew and load repair, the nets of ports under case analysis included,
+# choosing among all buffers that are not barred rather than a pruned few
 proc limit_repair {margin} {
+    set_opt_config -disable_buffer_pruning 1
     repair_design -case_ports -slew_margin $margin
+    set_opt_config -disable_buffer_pruning 0
 }
