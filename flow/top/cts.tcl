@@ -528,9 +528,11 @@ set parasitics -placement
 source flow/top/repair_limits.tcl
 detailed_placement
 
-# Margins: the sign-off floors plus the spread by which placement estimates
-# read better than sign-off on the 1.3 top (95th percentile 0.45 ns, on long
-# nets into the write crossbar). Only failing paths are repaired.
+# Setup margin: the sign-off floor plus the spread by which placement
+# estimates read better than sign-off on the 1.3 top (95th percentile 0.45
+# ns, on long nets into the write crossbar). Only failing paths are
+# repaired. Hold takes the floor here and its spread at the ECO stage,
+# where the wires are extracted.
 estimate_parasitics -placement
 setup_repair 0.70
 hold_repair 0.10

@@ -24,10 +24,10 @@ report_corners routed
 
 # Repair margins: the sign-off floors (setup 0.25 ns, hold 0.10 ns) plus the
 # spread by which this stage's extracted timing read better than sign-off's
-# on the 1.3 top (95th percentile, 0.022 ns for setup; hold agreed within
-# a picosecond).
+# (setup 0.022 ns at the 95th percentile on the 1.3 top; hold 0.014 ns on a
+# 1.4 trial, which read 0.100 ns here and 0.086 ns at sign-off).
 set setup_margin 0.27
-set hold_margin 0.10
+set hold_margin 0.12
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -38,16 +38,18 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 # Repair
 # ----------------------------------------------------------------------------
 # A round's new wires can leave a few slews of their own, so later rounds
-# repair what the first one left. The last rounds only upsize drivers,
-# since buffers that the third round of repair added were routed round the
-# spine's congestion and left 0.84 ns of slew.
+# repair what the first one left. The last rounds only upsize drivers: in
+# 1.2, buffers of a third round were routed round the spine's congestion
+# and left 0.84 ns of slew. The route stage adds no buffer, so this stage
+# takes three rounds of repair, and up to three of upsizing after them.
 set rounds 0
-set repair_rounds 2
-while {($setup < $setup_margin || $hold < $hold_margin || $limits > 0) && $rounds < 4} {
+set repair_rounds 3
+while {($setup < $setup_margin || $hold < $hold_margin || $limits > 0) && $rounds < 6} {
     incr rounds
     set placed [snapshot_cells]
     if {$rounds > $repair_rounds} {
         puts "eco: [upsize_slew_drivers 1] drivers set to their largest size for slew on extracted wires"
+        puts "eco: [upsize_limit_drivers 4 16] gate and register drivers upsized for slew on extracted wires"
         remove_fillers
         global_route -start_incremental
         detailed_placement

@@ -6,6 +6,13 @@
 source flow/scripts/read_design.tcl
 
 # ----------------------------------------------------------------------------
+# Planned repeaters
+# ----------------------------------------------------------------------------
+# The classes of flow/top/top.mk get their repeater chains before any port
+# buffer or repair, so that the repair meets them as wires within their slew.
+source flow/top/repeaters.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 # Every switching port meets a buffer of its own.

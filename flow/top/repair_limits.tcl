@@ -32,10 +32,13 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Buffers by reach: below buf_4 a buffer drives under 400 um within the
 # slew bound, so long wires took two or three of them where one stronger
-# buffer serves.
+# buffer serves. The repair weighs every buffer left, not a pruned few. A
+# caller that sets limit_buffering to 0 only upsizes.
 set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set_max_transition 0.5 [current_design]
-set_dont_use $weak_buffers
-limit_repair 10
-unset_dont_use $weak_buffers
+if {![info exists limit_buffering] || $limit_buffering} {
+    set_dont_use $weak_buffers
+    limit_repair 10
+    unset_dont_use $weak_buffers
+}
 set_case_analysis 0 [get_ports scan_en]

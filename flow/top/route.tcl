@@ -85,7 +85,12 @@ report_corners "global routes"
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+# Drivers are upsized here, but no buffer is added: of the nets that global
+# routes put over the bound, the buffers went mostly to nets that met it
+# once extracted (667 buffers in 604 nets, where the ECO stage then needed
+# 219 on extracted wires).
 set parasitics -global_routing
+set limit_buffering 0
 source flow/top/repair_limits.tcl
 estimate_parasitics -global_routing
 setup_repair 0.70

@@ -16,6 +16,11 @@ TOP_DENSITY  ?= 0.60
 # outline stay those of 1.3 whatever the netlist's area
 TOP_CORE_HEIGHT := 3040.96
 
+# Net classes with planned repeater chains (flow/top/repeaters.py). Only the
+# scan outputs, whose path has little slack, are planned: chains on the buses
+# cut about 140 cells but added 6,500 um2 (floorplan, section 14).
+TOP_REPEATERS ?= scan
+
 # Partition views and the run-time copy of the bank Liberty
 TOP_PARTITION_LEF  := $(BUILD)/cla_partition/views/cla_partition.lef
 TOP_PARTITION_LIB  := $(BUILD)/cla_partition/views/cla_partition_ss_100C_1v60.lib
@@ -113,11 +118,18 @@ gpl-top: floorplan-top
 place-top: gpl-top
 	@$(STAGE) --name place --folder $(TOP_OUT) $(TOP_LAYOUT) \
 	    $(addprefix --input ,$(TOP_OUT)/3_global_place.odb flow/top/place.tcl flow/top/repair_limits.tcl flow/top/upsize_drivers.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/3_global_place.def $(TOP_OUT)/floorplan.json) \
+	    $(addprefix --input ,flow/top/repeaters.py flow/top/repeaters.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_global_place.odb \
+	    --output $(TOP_OUT)/repeaters.json \
+	    --output $(TOP_OUT)/repeaters_plan.tcl \
 	    --output $(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/3_place.def \
 	    --output $(TOP_OUT)/3_place.v \
 	    --output $(TOP_OUT)/place_timing.rpt \
+	    --run "python3 flow/top/repeaters.py --def $(TOP_OUT)/3_global_place.def $(TOP_LEF_ARGS) \
+	           $(addprefix --liberty ,$(TOP_LIBERTY)) --plan $(TOP_OUT)/floorplan.json --classes $(TOP_REPEATERS) \
+	           --rc $(PLATFORM_DIR)/setRC.tcl --json $(TOP_OUT)/repeaters.json --tcl $(TOP_OUT)/repeaters_plan.tcl" \
 	    --run "$(PNR) flow/top/place.tcl"
 
 # ----------------------------------------------------------------------------
