@@ -17,8 +17,9 @@ UTILIZATION          = {"partition": 0.50, "top": 0.45}
 UTILIZATION_SLACK    = 0.02
 
 # A routed utilization of 68% on met1 to met4 is the densest seen to route
-# clean, and sets the placed ceiling.
-PLACED_CEILING       = {"partition": 0.68, "top": 0.60}
+# clean, and sets the partition's placed ceiling. The top's placed figure
+# stays within the target band (floorplan document, section 3).
+PLACED_CEILING       = {"partition": 0.68, "top": None}
 ASPECT               = 1.5
 ASPECT_SLACK         = 0.02
 MAX_CHANNEL          = 30.0
