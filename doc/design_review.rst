@@ -533,3 +533,85 @@ The review found these points sound:
   against 22 fF of room
 - the clock margins for a few added sinks
 - single-cycle timing of the new paths
+
+7. Review of the area recovery of release 1.4
+=============================================
+
+Release 1.4 lays out the top again with the discard flags in the RTL and
+far fewer repair cells, at the outline and pins of 1.3. The plan of the
+recovery was reviewed, and the findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-40
+     - Crossbar output registers moved towards their partitions lengthen
+       the other paths. Every crossbar output selects among all eight
+       banks, and port 0 of the read crossbar feeds both partition 0 and
+       the output FIFO. With port 0's register near partition 0, bank 7's
+       read registers stand about 2,850 um away against about 1,900 um from
+       the spine, and the FIFO about 2,500 um against 1,550 um.
+     - Serious
+     - The crossbars and their output registers stay in the spine. Cells
+       are recovered by repair settings and, where a path has little
+       slack, by planned repeater chains.
+     - The repair cells by net class and the wire floor of run top_17, and
+       the same table of the 1.4 top in run top_18.
+   * - DR-41
+     - The outline is derived again from the netlist. The top floorplan
+       sets the core height from the synthesized area over 0.45, and one
+       more row of synthesized area (about 2,600 um2) moves the core
+       height, breaks the die-area goal and the frozen outline.
+     - Serious
+     - The core height of 1.3 (3,040.96 um) is an input of the floorplan
+       (``TOP_CORE_HEIGHT``); the floorplan check holds the placed
+       utilization within 0.43 to 0.47.
+     - The die-area goal and ``make frozen-1.3`` (run frozen_04), and the
+       floorplan check of ``make signoff``.
+   * - DR-42
+     - Folding the patch set while keeping its copy breaks CI. CI ran
+       ``make copy-discard_flags``, which applies the patch with
+       ``--forward`` to sources that already carry it, and fails.
+     - Serious
+     - The fold removes the patch set, its copy and CI steps, the change's
+       sign-off configuration and the 1.3 steps of ``make signoff``.
+       Release 1.3 is rebuilt from its release commit, whose worktree
+       holds the patch set, with the change built there too.
+     - CI on the fold commit, and ``make digests-1.3`` on the rebuild of
+       1.3 (run frozen_04).
+   * - DR-43
+     - The targets give up margins that the plan said it kept: top setup
+       +0.329 to +0.25 ns, flat +0.705 to +0.25 ns, hold +0.131 to
+       +0.10 ns, skew 0.467 to 0.55 ns and the read-register margin 0.080
+       to 0.05 ns. With repair margins lowered, part of a cell cut can come
+       from spending slack.
+     - Moderate
+     - Each floor carries its reason (the setup floor keeps about two cell
+       delays beyond the 0.35 ns uncertainty for the spread between the
+       flow and sign-off; the clock floors are the designed tree's aims).
+       The endpoint slack distribution of 1.3 and 1.4 stands beside the
+       cell counts.
+     - The sign-off goal on setup slack, the project's clock checks, and
+       the slack distribution of run top_18.
+   * - DR-44
+     - Hold repair cannot protect the read-register margin. Static timing
+       gives the bank read registers half a cycle of hold slack from the
+       macro's falling-edge arc, so the DR-12 margin depends on clock
+       arrivals only.
+     - Moderate
+     - Hold repair pads only ends that miss their margin, which the read
+       registers never do; the read-cluster tree and the ``clk1`` sizing
+       carry DR-12.
+     - The read-register check of ``make signoff`` on the 1.4 top, and the
+       hold cells of run top_18, none on a read register's input.
+
+The review also noted that the release rebuild target ran the layouts only,
+so the 1.3 rebuild builds the change in its worktree too, and that the
+checks comparing ``build/cla_top`` with the 1.2 digests move to the release
+worktrees once that folder holds the 1.4 top.

@@ -59,3 +59,4 @@ eco_08,cla_top,21b4977,eco plan,,,,,,,discard flags as a metal-only change on 1.
 eco_09,cla_top,e973a20,signoff,0.329,0.000,0.131,0,0,249492,discard flags as an all-layer change on the 1.2 top: 16 endpoints narrowed onto 2 nets; 21 logic + 4 scan flops + 51 buffers (38 buf_12 chains, 13 buf_2 taps) in free sites; 29 on sites crossed by 66 1.2 nets rerouted; 172 fill removed and 165 added; no 1.2 cell moved; 182 nets routed with 0 violations; round 1 missed 0.45 ns on two crossed nets (refused in round 2); chain 0 2578 to 2582; SIGNOFF PASS
 signoff_06,both,04f6fb8,signoff,0.329,0.000,0.131,0,0,249492,release 1.3 from a clean clone: partition and 1.2 top rebuilt byte for byte (1.2 digests held), change built equal to eco_09; SIGNOFF PASS for cla_partition cla_top eco_discard_flags; own checks on both tops and 1.3 hand-off checks pass; 129 min
 top_17,cla_top,04f6fb8,measure,0.329,0.000,0.131,,,249492,repair cells of the 1.3 top by net class: 10696 (3503 slew and load; 6091 timing repair all from the tree stage setup repair on 4 scan_out endpoints; 923 hold; 98 antenna; 81 port); flow extraction reads setup 0.032 ns below sign-off on average (std 0.050) and output ports 0.29 to 0.35 ns below; wire floor 553 buf_16 (1018 on extracted wire figures)
+frozen_04,both,3695bdd,frozen,,,,,,,1.3 rebuilt from 04f6fb8 with its change (DEF 3d8671b0 and GDS 8f459127 as released) and 1.2 from d8ceb92 (e857f8ff and fd848f84 as released); 1.4 partition byte for byte that of 1.2 and 1.3; 1.4 top pins pin_order outline 0 changes against 1.3
