@@ -7,7 +7,7 @@
 # set's folder. The hand-off sets of earlier releases are made in their
 # release worktrees (flow/release.mk).
 HANDOFF_TOP       ?= $(TOP_OUT)
-HANDOFF_TOP_STAGE ?= eco-top
+HANDOFF_TOP_STAGE ?= antenna-top
 HANDOFF_GDS_STAGE ?= gds-top
 HANDOFF_OUT       ?= $(BUILD)/handoff
 

@@ -30,7 +30,7 @@ RULES = [
     ("tree buffers, the tool's", r"^(clkbuf_|clkload)"),
     ("tree buffers, the flow's taps, chains and spine", r"^clk_"),
     ("antenna diodes", r"^(antenna_|ANTENNA_)"),
-    ("antenna repair buffers", r"^(antbuf|antload)\d+$"),
+    ("antenna repair buffers", r"^(antbuf|antload)\d+$|^antenna_buffer"),
     ("scan multiplexers", r"^scan_"),
     ("clock gate copies", r"_clone\d*$|^clone"),
     ("cells of an all-layer change", r"^eco_[a-z_]+_[bg]\d+$"),

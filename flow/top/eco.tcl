@@ -134,6 +134,6 @@ report_design_area
 # ----------------------------------------------------------------------------
 source flow/scripts/check_stage.tcl
 
-write_db $::env(FLOW_OUT)/final.odb
-write_def $::env(FLOW_OUT)/final.def
-write_verilog $::env(FLOW_OUT)/final.v
+write_db $::env(FLOW_OUT)/6_eco.odb
+write_def $::env(FLOW_OUT)/6_eco.def
+write_verilog $::env(FLOW_OUT)/6_eco.v

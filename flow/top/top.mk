@@ -45,7 +45,7 @@ TOP_LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF))
 # Stages behind the tree time both corners.
 TOP_CORNERS := --set LIBERTY_FAST="$(TOP_LIBERTY_FAST)" $(addprefix --input ,$(TOP_LIBERTY_FAST))
 
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top balance-top eco-top gds-top \
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top balance-top eco-top antenna-top gds-top \
         picture-top picture-final picture-partition check-floorplan-top check-floorplan-partition
 
 # ----------------------------------------------------------------------------
@@ -171,8 +171,7 @@ balance-top: route-top
 	    --output $(TOP_OUT)/balance_clock.rpt \
 	    --run "$(PNR) flow/top/balance.tcl"
 
-# Repairs what extraction finds on the routed database; final.odb, final.def
-# and final.v come from here, also when nothing is left to repair.
+# Repairs what extraction finds on the routed database.
 eco-top: balance-top
 	@$(STAGE) --name eco --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/5_1_balance.odb flow/top/eco.tcl flow/top/routed.tcl flow/top/clock_report.tcl) \
@@ -182,11 +181,34 @@ eco-top: balance-top
 	    --set CLOCK_TREE_BUILT=1 \
 	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
 	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --output $(TOP_OUT)/6_eco.odb \
+	    --output $(TOP_OUT)/6_eco.def \
+	    --output $(TOP_OUT)/6_eco.v \
+	    --output $(TOP_OUT)/final_clock.rpt \
+	    --run "$(PNR) flow/top/eco.tcl"
+
+# Partition inputs whose nets OpenROAD's antenna check fails, as the sign-off
+# runs it, get a buffer beside the pin; the check must then pass. final.odb,
+# final.def and final.v come from here, also when no pin is listed.
+TOP_ANTENNA_CHECK = $(CHECK_ROUTER) flow/top/antenna_nets.tcl
+
+antenna-top: eco-top
+	@$(STAGE) --name antenna --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
+	    $(addprefix --input ,$(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_eco.def flow/top/antenna.tcl flow/top/antenna_nets.tcl) \
+	    $(addprefix --input ,flow/top/antenna_pins.py flow/top/routed.tcl flow/top/contacts.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
+	    --set STAGE_DB=$(TOP_OUT)/6_eco.odb \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --set ANTENNA_PINS=$(TOP_OUT)/antenna_pins.txt \
 	    --output $(TOP_OUT)/final.odb \
 	    --output $(TOP_OUT)/final.def \
 	    --output $(TOP_OUT)/final.v \
-	    --output $(TOP_OUT)/final_clock.rpt \
-	    --run "$(PNR) flow/top/eco.tcl"
+	    --run "ANTENNA_DEF=$(TOP_OUT)/6_eco.def ANTENNA_REPORT=$(TOP_OUT)/eco_openroad_antennas.rpt $(TOP_ANTENNA_CHECK)" \
+	    --run "python3 flow/top/antenna_pins.py --report $(TOP_OUT)/eco_openroad_antennas.rpt --pins $(TOP_OUT)/antenna_pins.txt" \
+	    --run "$(PNR) flow/top/antenna.tcl" \
+	    --run "ANTENNA_DEF=$(TOP_OUT)/final.def ANTENNA_REPORT=$(TOP_OUT)/final_openroad_antennas.rpt $(TOP_ANTENNA_CHECK)" \
+	    --run "python3 flow/top/antenna_pins.py --report $(TOP_OUT)/final_openroad_antennas.rpt --none"
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -195,7 +217,7 @@ TOP_PARTITION_GDS := $(BUILD)/cla_partition/final.gds
 SRAM_GDS          := $(SRAM_DIR)/gds/$(SRAM).gds
 TOP_GDS_INPUTS    := $(CELL_GDS) $(SRAM_GDS) $(TOP_PARTITION_GDS)
 
-gds-top: eco-top
+gds-top: antenna-top
 	@$(STAGE) --name gds --folder $(TOP_OUT) \
 	    $(addprefix --input ,$(TOP_OUT)/final.def $(TECH_LEF) $(TOP_CELL_LEF) $(TOP_GDS_INPUTS) $(KLAYOUT_TECH)) \
 	    --input flow/top/top_gds.py \
@@ -221,7 +243,7 @@ picture-top: place-top
 	python3 scripts/picture.py --def $(TOP_OUT)/3_place.def $(TOP_LEF_ARGS) --png $(TOP_OUT)/$(TOP_NAME).png
 
 # The README's picture of the routed top
-picture-final: eco-top
+picture-final: antenna-top
 	python3 scripts/picture.py --def $(TOP_OUT)/final.def $(TOP_LEF_ARGS) --png doc/images/cla_top.png
 
 picture-partition: place-partition
