@@ -64,11 +64,7 @@ set before [cell_places $block]
 # ----------------------------------------------------------------------------
 lassign [split $::env(ECO_SIGNAL_LAYERS) -] bottom top
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
-
-# With every other net held as special wiring, a few guides of the changed
-# nets overflow where the spine is full (3 gcells on the 1.4 top); the
-# detailed route settles them, and its markers are counted below.
-global_route -verbose -allow_congestion
+global_route -verbose
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $bottom -top_routing_layer $top
 
 # ----------------------------------------------------------------------------
