@@ -943,3 +943,215 @@ chains of ``buf_12``, whose hops come from the planner's drive model at the
 0.40 ns target, with the wire estimate raised by a quarter for the detours
 of an ECO route. The cells, their places and the nets routed are listed in
 run eco_09.
+
+14. Area recovery of release 1.4
+=================================
+
+Release 1.4 lays the top out again from the RTL that carries the discard
+flags, with the same function, outline and pins, and far fewer repair
+cells. The die and core of 1.3 are inputs of the floorplan
+(``TOP_CORE_HEIGHT`` = 3,040.96 um), because one more row of synthesized
+area would move the core height, the die and the pins (Ribes-CLA design
+review, DR-41). The placed utilization is 0.466, within 0.43 to 0.47. The
+picture below shows the routed 1.4 top (``make picture-final``, run top_18).
+
+.. image:: images/cla_top.png
+
+14.1 Where the repair cells came from
+-------------------------------------
+
+Run top_17 traced the 10,696 repair cells of 1.3 to their nets and steps.
+All 6,091 timing repair cells came from the tree stage's setup repair,
+which four ``scan_out`` ends started and which sized and buffered the whole
+die together. Before it, every other net class met setup by 1.2 ns or more.
+The slew and load repair then placed short chains of small buffers at
+placement and patched them again on global routes and on extracted wires,
+since the placement estimates read single nets up to a third off the
+routed figure.
+
+14.2 Repair settings
+--------------------
+
+The settings below follow from that measurement. The slew limit of 0.5 ns,
+the flow's bound of 0.45 ns, the capacitance and fanout limits, the port
+budgets, OCV and uncertainty are those of 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Setup repair
+     - failing paths only, at every stage
+     - A whole-die repair for a few ends cost 6,846 buffers in 1.2.
+   * - Setup margin
+     - 0.70 ns on estimates, 0.27 ns on extracted wires
+     - The 0.25 ns floor plus the 95th percentile by which the flow read
+       better than sign-off on the 1.3 top (0.45 and 0.022 ns).
+   * - Hold repair
+     - ends that miss the margin only
+     - Ends that met the margin took padding in 1.3 (923 cells).
+   * - Hold margin
+     - 0.10 ns before routing, 0.12 ns on extracted wires
+     - The 0.10 ns floor, and the 0.014 ns by which sign-off read a trial's
+       hold below the flow's extraction.
+   * - Sizing before buffering
+     - gates and registers to size 4, buffers to size 12
+     - A driver one size up meets the bound where a buffer would be added;
+       the upsizing reads the 0.45 ns bound.
+   * - Buffers by reach
+     - ``buf_1``, ``buf_2``, ``clkbuf_1`` and ``clkbuf_2`` barred from slew
+       repair
+     - They reach under 400 um within the bound, so long wires took two or
+       three of them.
+   * - Slew repair aim
+     - 0.45 ns at placement and in the ECO stage; the route stage only
+       upsizes
+     - The route stage's buffers went to nets that met the bound once
+       extracted: 667 there against 219 that the ECO stage needed.
+
+The read registers of DR-12 have half a cycle of hold slack in static
+timing, so hold repair never reaches them, and their margin rests on the
+read-cluster tree and the ``clk1`` sizing as in 1.2 (DR-44).
+
+A last stage checks the antennas of the routed top with OpenROAD's check,
+as the sign-off runs it. The layout tool takes a partition pin's gate area
+only at met4, where the partition's LEF names it, so it passes long met3
+wires into partition inputs that the sign-off fails. The diode that the
+route stage puts beside every partition input on a net of 150 um or more
+did not save a 726 um net with 430 um of met3 in C1. Each pin on a net that
+the check fails gets a ``buf_8`` beside it, whose input gate is 3.8 times
+the pin's, and the check must then pass. On the 1.4 top one pin was
+buffered (``u_partition_0/xbar_rd_data[20]``).
+
+14.3 Planned repeaters
+----------------------
+
+``flow/top/repeaters.py`` plans chains of strong buffers on long nets after
+global placement and before any repair. It reads the reach of each buffer
+at the 0.45 ns bound from the slow Liberty and the estimate's wire values,
+sets the pitch to 0.75 of the reach for the spread of the estimates, routes
+each net along the channels of section 4 around the blocks and their
+halos, and writes the edits that ``repeaters.tcl`` applies. The reaches are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Reach (um)
+     - Pitch (um)
+     - Area per mm (um2)
+   * - ``buf_4``
+     - 578
+     - 433
+     - 17.3
+   * - ``buf_8``
+     - 987
+     - 741
+     - 20.3
+   * - ``buf_12``
+     - 1,339
+     - 1,005
+     - 19.9
+   * - ``buf_16``
+     - 1,435
+     - 1,076
+     - 25.6
+
+Only the four ``scan_out`` nets are planned in 1.4 (``TOP_REPEATERS``),
+each with three ``buf_16`` from partition 3 to the ports at the south-east
+corner. Chains on every bus class halved the placement's buffers but the
+route stage added as many as before, and the top came out 143 cells lower
+for 6,600 um2 more (run top_18), so the buses are left to the repair with
+the settings above. The crossbars and their output registers stay in the
+spine (DR-40).
+
+14.4 Results
+------------
+
+The table below gives the top's placed cells by origin for 1.3 (the changed
+top of run eco_09) and 1.4 (run top_18), as ``make cell-origin`` prints
+them side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - 1.3 cells
+     - 1.3 um2
+     - 1.4 cells
+     - 1.4 um2
+   * - Timing repair buffers
+     - 6,091
+     - 47,436
+     - 0
+     - 0
+   * - Slew and load repair buffers
+     - 3,503
+     - 30,967
+     - 4,158
+     - 46,719
+   * - Hold buffers
+     - 923
+     - 3,685
+     - 357
+     - 1,570
+   * - Antenna repair buffers
+     - 98
+     - 840
+     - 131
+     - 1,383
+   * - Planned repeaters
+     - 0
+     - 0
+     - 13
+     - 345
+   * - Synthesized gates
+     - 4,463
+     - 35,432
+     - 4,517
+     - 37,304
+   * - Synthesized flip-flops
+     - 3,336
+     - 89,870
+     - 3,336
+     - 94,454
+   * - Tree cells
+     - 1,157
+     - 18,995
+     - 1,147
+     - 19,078
+   * - SRAM pin drivers
+     - 832
+     - 14,054
+     - 832
+     - 14,054
+   * - Port buffers and tie cells
+     - 126
+     - 708
+     - 126
+     - 665
+   * - Cells of the 1.3 change
+     - 72
+     - 977
+     - 0
+     - 0
+   * - Placed cells (``make placed-cells``)
+     - 20,605
+     -
+     - 14,621
+     -
+   * - Cell area with spares and diodes
+     -
+     - 249,492
+     -
+     - 222,356
+
+Upsized registers add 4,584 um2 to the flip-flops, on nets that would
+otherwise take buffers. The cell area misses the target of 215,000 um2 by
+7,356 um2: the synthesized logic and registers, the SRAM pin drivers, the
+tree, the spares and the port cells hold about 168,000 um2, and the 2.2 m
+of wire in the nets that the repair buffers needs buffering within the
+0.45 ns bound at the slow corner.

@@ -75,9 +75,9 @@ cells and, in mode ``func``, the missing input delay of the asynchronous
 ``rst_n``.
 
 The figures of these notes are those of release 1.0 (run signoff_02)
-unless a section names another. The figures of releases 1.1, 1.2 and 1.3 stand
-in the Ribes-CLA release notes, sections 3.2, 2.2 and 1.2, against those of the
-release before.
+unless a section names another. The figures of releases 1.1, 1.2, 1.3 and
+1.4 stand in the Ribes-CLA release notes, sections 4.2, 3.2, 2.2 and 1.2,
+against those of the release before.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
@@ -833,3 +833,79 @@ The hand-off SDCs of 1.3 time as the flow's SDC within 0.5 ps at every mode
 and corner, and the hand-off set carries the scan chain list of the shipped
 netlists (``cla_top_scan_chains.txt``), which ``make check-handoff-1.3``
 traces again.
+
+11. Release 1.4
+===============
+
+Release 1.4 lays the top out again with far fewer repair cells. The ports,
+pins, pin order, outline, port budgets, reset requirements and status word
+are those of 1.3, and the partition is that of 1.2 and 1.3 byte for byte,
+so an integrator of 1.3 needs no change beyond the new hand-off set. The
+top's cells moved, so the scan chain lengths of section 7, the insertion
+delays and the power change. They are listed below (run signoff_07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (eco_09)
+     - 1.4 (signoff_07)
+   * - Insertion delay at ss, partition 0 flip-flops
+     - 4.794 to 4.927 ns
+     - 4.791 to 4.924 ns
+   * - Insertion delay at ss, partition 1 flip-flops
+     - 4.775 to 4.908 ns
+     - 4.788 to 4.921 ns
+   * - Insertion delay at ss, partition 2 flip-flops
+     - 4.759 to 4.892 ns
+     - 4.745 to 4.878 ns
+   * - Insertion delay at ss, partition 3 flip-flops
+     - 4.758 to 4.891 ns
+     - 4.747 to 4.880 ns
+   * - Insertion delay at ss, top flip-flops
+     - 4.537 to 4.920 ns
+     - 4.550 to 4.940 ns
+   * - Skew across both levels at ss
+     - 0.467 ns
+     - 0.399 ns
+   * - Scan chains 0 to 3
+     - 2,582, 2,582, 2,578 and 2,582 flops
+     - 2,579, 2,583, 2,579 and 2,583 flops
+   * - Power at ss, the block
+     - 133.2 mW
+     - 131.2 mW
+
+The power of 1.4 at ss splits by part as below, from the sign-off's figures
+(runs eco_09 and signoff_07). The partitions count with the 3.338 mW of
+their own run, and the SRAMs with what their Liberty states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.3 (mW)
+     - 1.4 (mW)
+   * - Top logic, registers
+     - 7.59
+     - 8.49
+   * - Top logic, gates and buffers
+     - 11.90
+     - 9.56
+   * - Clock tree
+     - 15.33
+     - 14.82
+   * - Partitions (4 x 3.338)
+     - 13.35
+     - 13.35
+   * - SRAMs
+     - 85.02
+     - 85.02
+   * - Block
+     - 133.19
+     - 131.2
+
+The hand-off SDCs of 1.4 time as the flow's SDC within 0.3 ps at
+every mode and corner, and the hand-off set carries the scan chain list of
+the shipped netlists (``cla_top_scan_chains.txt``), which ``make
+check-handoff`` traces again.
+

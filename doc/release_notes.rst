@@ -8,7 +8,129 @@
 Ribes-CLA release notes
 ==============================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 lays the top out again with far fewer repair cells, at the
+function, pins, pin order and outline of 1.3. The discard flags of 1.3 are
+now part of the RTL, the bench and the model, and the patch set that
+carried them is gone (Ribes-CLA specification, section 9). The partition is
+that of 1.2 and 1.3 byte for byte. The release is commit e3aa28c. ``make
+signoff`` ran from a clean clone of that commit (run signoff_07), rebuilt
+both levels from synthesis to GDS, and gave ``SIGNOFF PASS`` for
+``cla_partition`` and ``SIGNOFF OPEN`` for ``cla_top``, whose one
+open item is the cell-area goal, with every project check and the hand-off
+checks passing. Its layouts equal those of the project build byte for byte.
+
+1.1 Changes
+-----------
+
+The changes from 1.3 are listed below.
+
+- The RTL of record carries status bits 9 and 10, applied unchanged from
+  the patch set of 1.3, with the run ``test=discard`` and its cases. The
+  patch set, its copy and CI steps, and the change's sign-off configuration
+  are removed, since the patch no longer applies to sources that carry it
+  (DR-42).
+- The top's floorplan takes the core height of 1.3 as an input (DR-41).
+- Setup repair changes failing paths only, and hold repair pads only ends
+  that miss their margin. The margins come from the measured spread
+  between the flow and sign-off (run top_17): setup 0.70 ns on estimates
+  and 0.27 ns on extracted wires, hold 0.10 ns before routing and 0.12 ns
+  on extracted wires.
+- Slew and load repair upsizes drivers before it buffers, bars buffers
+  below ``buf_4``, and buffers long wires on placement estimates and on
+  extracted wires only; the route stage only upsizes.
+- Repeater chains planned in Python (``flow/top/repeaters.py``) on the four
+  scan outputs, 13 ``buf_16``.
+- An antenna stage after the ECO stage buffers each partition input whose
+  net OpenROAD's antenna check fails (one on the 1.4 top).
+- ``make repair-record`` and ``make slack-correlation`` measure a routed
+  top's repair cells and the flow's timing against sign-off's; ``make
+  cell-origin`` prints 1.3 and 1.4 side by side.
+- ``make release-1.3`` rebuilds 1.3 with its change in a worktree; ``make
+  digests-1.2`` and ``make digests-1.3`` hold the rebuilt tops to their
+  digests; ``make frozen-1.3`` holds the top's pins, pin order and outline
+  to 1.3. None of these is part of ``make signoff``.
+
+1.2 Results against 1.3
+-----------------------
+
+The figures of 1.4 (run signoff_07) are listed below against those of 1.3
+(runs eco_09 and signoff_06).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Top placed cells
+     - 20,605
+     - 14,621
+   * - Top cell area
+     - 249,492 um2
+     - 222,356 um2
+   * - Timing repair, slew and load repair, hold cells
+     - 6,091, 3,503, 923
+     - 0, 4,158, 357
+   * - Power at ss, the block
+     - 133.2 mW
+     - 131.2 mW
+   * - Setup at ss, top / flat
+     - +0.329 / +0.705 ns
+     - +0.638 / +0.656 ns
+   * - Hold at ff, top / flat
+     - +0.131 / +0.131 ns
+     - +0.105 / +0.105 ns
+   * - Insertion delay at ss
+     - 4.537 to 5.004 ns
+     - 4.550 to 4.948 ns
+   * - Skew across both levels at ss
+     - 0.467 ns
+     - 0.399 ns
+   * - Read register margin beyond the check, worst bank at ff
+     - 0.080 ns
+     - 0.079 ns
+   * - Clock slew at tt, top
+     - 120.9 ps
+     - 117 ps
+   * - IR drop, top
+     - 0.196%
+     - 0.195%
+   * - Longest scan chain
+     - 2,582
+     - 2,583
+
+1.3 Digests
+-----------
+
+The DEF and GDS of the 1.4 top (run signoff_07) have these SHA-256 digests;
+the partition's are those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``cla_top/final.def``
+     - ``5040098256e12e8970c35d6bc20200cce51c6099ef48561f91d13c35398592e0``
+   * - ``cla_top/final.gds``
+     - ``e0f8af96e7f62b1502cd9b2ed2d55804c7b29f3d44447a065c56302197f620eb``
+
+1.4 Not rerun and open
+----------------------
+
+- The cell area misses the target of 215,000 um2 by 7,356 um2 and stays
+  open in ``signoff/pending``, so the top's verdict is ``SIGNOFF OPEN``.
+  The attempts and what limits them are in run top_18.
+- The top rehearsal on spares (``make trial-count_status``) does not pass on the 1.4 top: its route stops at the global route in the spine, where two changed pins are walled in by held wires, and a trial that freed the walls left nine nets over the slew limit (run eco_10).
+- Releases 1.0 and 1.1 were not rebuilt for 1.4; their worktrees and
+  ``make frozen-1.0`` and ``make frozen-1.1`` stand as in 1.3.
+- The metal-only flow still adds no spare diode to a changed net over an
+  antenna rule (DR-31), and the all-layer flow no diode or hold cell.
+
+2. Release 1.3
 ==============
 
 Release 1.3 reports discarded camera lines and configuration packets in
@@ -29,7 +151,7 @@ held the 1.2 top to its released digests, applied the change, and gave
 hand-off checks of 1.3 passing. Its changed top equals that of run eco_09
 byte for byte, so the figures below are those of both runs.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from 1.2 are listed below.
@@ -60,7 +182,7 @@ The changes from 1.2 are listed below.
   chain list of its netlists. ``make check-1.2-digests`` and ``make
   frozen-1.2`` hold the 1.2 top to its release.
 
-1.2 Results against 1.2
+2.2 Results against 1.2
 -----------------------
 
 The figures of the changed top (run eco_09) are listed below against those
@@ -118,7 +240,7 @@ of the 1.2 release run signoff_05.
      - within 0.5 ps
      - within 0.5 ps
 
-1.3 Digests
+2.3 Digests
 -----------
 
 The SHA-256 of the changed top's final DEF and GDS are listed below. They
@@ -138,7 +260,7 @@ section 2.3, in both.
    * - Reference netlist (synthesis of the patched copy)
      - ``45a2d798e6b7e8fecee3f295b46a09020cc740ad8a57a7a0faf252f3d2a1d045``
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The items below stay open.
@@ -155,7 +277,7 @@ The items below stay open.
   (DR-31).
 - Release 1.2's open items stand (section 2.4).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 drives every switching SRAM input pin within the macro's
@@ -167,7 +289,7 @@ is commit d8ceb92. ``make signoff`` ran from a clean clone of that commit
 hand-off checks passing. Both rehearsals of a metal-only change passed on
 the 1.2 top (section 2.4).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from 1.1 are listed below.
@@ -201,7 +323,7 @@ The changes from 1.1 are listed below.
   top's pins, pin order and outline to it with the sign-off's ``frozen``
   check and compares the partition's DEF and GDS with it byte for byte.
 
-2.2 Results against 1.1
+3.2 Results against 1.1
 -----------------------
 
 The figures of the release run signoff_05 are listed below against those
@@ -272,7 +394,7 @@ of the 1.1 release run signoff_04.
      - within 0.4 ps
      - within 0.5 ps, with equal SRAM pin figures
 
-2.3 Digests
+3.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.2
@@ -298,7 +420,7 @@ release run signoff_05, and the partition's equal those of 1.1.
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
      - ``fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12``
 
-2.4 Rehearsals and open items
+3.4 Rehearsals and open items
 -----------------------------
 
 The two rehearsals of 1.1 were made again on the 1.2 routed databases,
@@ -339,7 +461,7 @@ The items below stay open.
   limit of 0.5 ns.
 - The skew rests on the ``clk1`` buffers and the balance's residual misses.
 
-2.5 Rebuilding 1.0 and 1.1
+3.5 Rebuilding 1.0 and 1.1
 --------------------------
 
 No routed database is committed. ``make release-1.0`` and ``make
@@ -351,7 +473,7 @@ pins, pin order and outline of both levels to 1.0, and ``make frozen-1.1``
 those of the top to 1.1, with the partition's DEF and GDS compared byte for
 byte (runs frozen_02 and frozen_03).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
@@ -363,7 +485,7 @@ from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with every
 project check and both hand-off checks passing. Both rehearsals of a
 metal-only change passed before the release (section 3.4).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from 1.0 are listed below.
@@ -387,7 +509,7 @@ The changes from 1.0 are listed below.
 - The SRAM model checks the bank port rule, and ``make sram-slew`` reports
   the input slew at every SRAM pin.
 
-3.2 Results against 1.0
+4.2 Results against 1.0
 -----------------------
 
 The figures of the release run signoff_04 are listed below against those of
@@ -444,7 +566,7 @@ The utilization of both releases is read by the floorplan check of commit
 9eec93c on each release's final DEFs, the 1.0 ones rebuilt by ``make
 release-1.0``.
 
-3.3 Digests
+4.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
@@ -471,7 +593,7 @@ release run signoff_04.
      - not repeatable
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
 
-3.4 Rehearsals and open items
+4.4 Rehearsals and open items
 -----------------------------
 
 Trial changes were made on the 1.1 routed databases, each in its own
@@ -499,7 +621,7 @@ The items below stay open.
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted; the ECO stage stops on such a net, and no trial needed one.
 
-3.5 Rebuilding 1.0
+4.5 Rebuilding 1.0
 ------------------
 
 No routed database is committed. ``make release-1.0`` checks out commit
@@ -509,10 +631,10 @@ byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
 outline of both levels of this checkout to it with the sign-off's ``frozen``
 check (runs frozen_01 and frozen_02).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Ribes-CLA 1.0 is the binary cellular-logic array of a line-scan inspection
@@ -523,7 +645,7 @@ ran from a clean clone of that commit (run signoff_02), rebuilt both
 levels from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with
 every project check passing.
 
-4.2 Delivered
+5.2 Delivered
 -------------
 
 The release contains the items listed below.
@@ -553,7 +675,7 @@ The release contains the items listed below.
        and corner, stand-alone SDC per mode and corner, with checksums
      - ``make handoff``, into ``build/handoff``
 
-4.3 Results of the release run
+5.3 Results of the release run
 ------------------------------
 
 The targets of the specification with the figures of run signoff_02 are
@@ -618,7 +740,7 @@ Figures that rest on the SRAM macros (their paths, the ``clk1`` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
 only.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below stay open in this release.
@@ -637,7 +759,7 @@ The items below stay open in this release.
 
 ``signoff/pending`` is empty.
 
-4.5 Rebuilding
+5.5 Rebuilding
 --------------
 
 The release rebuilds from its own checkout with the tools that

@@ -60,3 +60,6 @@ eco_09,cla_top,e973a20,signoff,0.329,0.000,0.131,0,0,249492,discard flags as an 
 signoff_06,both,04f6fb8,signoff,0.329,0.000,0.131,0,0,249492,release 1.3 from a clean clone: partition and 1.2 top rebuilt byte for byte (1.2 digests held), change built equal to eco_09; SIGNOFF PASS for cla_partition cla_top eco_discard_flags; own checks on both tops and 1.3 hand-off checks pass; 129 min
 top_17,cla_top,04f6fb8,measure,0.329,0.000,0.131,,,249492,repair cells of the 1.3 top by net class: 10696 (3503 slew and load; 6091 timing repair all from the tree stage setup repair on 4 scan_out endpoints; 923 hold; 98 antenna; 81 port); flow extraction reads setup 0.032 ns below sign-off on average (std 0.050) and output ports 0.29 to 0.35 ns below; wire floor 553 buf_16 (1018 on extracted wire figures)
 frozen_04,both,3695bdd,frozen,,,,,,,1.3 rebuilt from 04f6fb8 with its change (DEF 3d8671b0 and GDS 8f459127 as released) and 1.2 from d8ceb92 (e857f8ff and fd848f84 as released); 1.4 partition byte for byte that of 1.2 and 1.3; 1.4 top pins pin_order outline 0 changes against 1.3
+top_18,cla_top,e3aa28c,signoff,0.638,0.000,0.105,0,0,222356,area recovery on the 1.4 RTL in the 1.3 die: setup repair on failing paths only; hold repair at missing ends; margins from top_17 (setup 0.70/0.27 ns; hold 0.10/0.12 ns); upsizing before buffering; buffers below buf_4 barred; scan_out chains of buf_16; route stage upsizes only; antenna stage buffers 1 partition input; 14621 placed cells (1.3: 20605); cell area misses 215000 (open)
+signoff_07,both,e3aa28c,signoff,0.638,0.000,0.105,0,0,222356,release 1.4 from a clean clone in 67 min: cla_partition SIGNOFF PASS; cla_top SIGNOFF OPEN (cell_area_um2 goal listed in signoff/pending); every own check and the hand-off checks pass; layouts equal the project build; partition equal to 1.2 and 1.3
+eco_10,cla_top,5216db3,eco route,,,,,,,top rehearsal (count_status) on the 1.4 top stops at the global route of its 18 changed nets (spine congestion; 2 changed pins walled in by held wires); a trial freeing 26 nets routed clean but left 9 nets over 0.5 ns; open

@@ -14,75 +14,75 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.3, the 1.2 top with the new cells
-of the discard flags, whose DEF is the one of run eco_09 byte for byte
-(made by `make picture-final-discard_flags` at that release): the four partitions along the north
-edge, the banks in two columns of four, and the spine between them.
+The picture is the routed top of release 1.4 (`make picture-final`, run
+top_18): the four partitions along the north edge, the banks in two
+columns of four, and the spine between them.
 
 ## Status
 
-The latest release is 1.3 (commit 04f6fb8): status bits 9 and 10 report a
-discarded camera line and a discarded configuration packet in the strip's
-load phase ([interface](doc/interface.rst), section 5.5), made as an
-all-layer change on the released 1.2 top (run eco_09, release run
-signoff_06). The figures below are those of 1.3 unless a row names another
+Ribes-CLA 1.4 lays the top out again with far fewer repair cells, at the
+function, pins, pin order and outline of 1.3. The discard flags of 1.3
+(status bits 9 and 10, [interface](doc/interface.rst), section 5.5) are now
+part of the RTL of record, and the specification's RTL-freeze record
+(section 9) lists that change and its reason. The top places 14,621 cells
+with 222,356 um2 of cell area, against 20,605 and 249,492 um2 in 1.3, with
+no timing repair cell (Ribes-CLA top floorplan, section 14, run top_18). The
+partition is that of 1.2 and 1.3 byte for byte. `make signoff` from a clean
+clone of the release commit e3aa28c (run signoff_07) rebuilt both levels
+and gave `SIGNOFF PASS` for `cla_partition` and `SIGNOFF OPEN` for
+`cla_top`, whose one open item is the cell-area goal of 215,000 um2, listed
+in `signoff/pending`: every recovery attempt missed it, the best by
+5,900 um2. Every other goal and every project check passed. The top
+rehearsal of a metal-only change on spares does not pass on the 1.4 top
+(run eco_10). Releases 1.2 and 1.3 are rebuilt from their commits in
+worktrees and equal their released digests (run frozen_04). The figures
+below come from signoff_07, on commit e3aa28c, unless a row names another
 run.
-
-Main is working towards release 1.4, area recovery at the top with the same
-function, outline and pins (Ribes-CLA top floorplan, section 14, when
-written). The change of 1.3 is now part of the RTL of record: `rtl/`, `tb/`,
-`model/`, `tests/cases/` and `design.json` carry bits 9 and 10, the patch
-set and its patched copy are gone, and the specification's RTL-freeze record
-(section 9) lists the change and its reason. Release 1.3 is rebuilt from its
-commit in a worktree, its change included (`make release-1.3`,
-`make digests-1.3`), and so is 1.2 (`make digests-1.2`). Until the 1.4 top
-is signed off, `build/cla_top` holds a top built from the new RTL whose
-layout is not yet a release.
 
 ## Targets and results
 
-The table gives each target of the specification and of the releases with
-the figure measured on 1.3 and the run that measured it.
+The table gives each target of the specification and of release 1.4 with
+the figure measured on 1.4 and the run that measured it.
 
-| Target | Specification | 1.3 measured | Run |
+| Target | Specification or release 1.4 | 1.4 measured | Run |
 | --- | --- | --- | --- |
-| Discard flags (release 1.3) | status bits 9 and 10 as the interface gives them | 15 bench checks pass on the RTL and the final netlist, each failing on the 1.2 RTL | eco_09 |
-| All-layer change (release 1.3) | no 1.2 cell moved, removed or resized; at most 150 cells added besides fill | 0 moved, removed or resized; 76 added (21 logic, 4 scan flip-flops, 51 buffers); 172 fill removed, 165 added | eco_09 (sign-off `frozen`, `goals`) |
-| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it (10% to 90%) | at most 0.040 ns at tt and ff, 0.060 ns at ss (release 1.2) | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | eco_09 (`make sram-slew`) |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns | partition +0.407 ns; top +0.329 ns; flat +0.705 ns | eco_09, partition signoff_05 |
-| Hold | slack >= 0 at ff | partition +0.091 ns; top +0.131 ns; flat +0.131 ns | eco_09, partition signoff_05 |
-| Shift bus across partitions | one cycle, window to result register | setup +4.159 ns, hold +0.804 ns (flat, worst pair) | eco_09 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | eco_09 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | eco_09 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; aim 0.05 ns beyond | 0.080 ns beyond (bank 3, ff), shared tree credited | eco_09 |
-| Insertion delay | at most 6.0 ns across both levels | 4.537 to 5.004 ns at ss | eco_09 |
-| Skew | at most 0.7 ns; aim 0.55 ns | 0.467 ns at ss | eco_09 |
-| Clock windows (specification, section 6.3) | six windows at ss | all met | eco_09 |
-| Clock slew at tt | at most 150 ps | 121 ps top; 114 ps partition | eco_09 (sign-off `clocks`), partition signoff_05 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.196% top | eco_09, partition signoff_05 |
-| Power at ss | | 3.34 mW a partition; 133.2 mW for the block | eco_09 |
-| Pins, pin order and outline | as released in 1.0 to 1.2 | the changed top's equal to 1.2 (sign-off `frozen`); partition DEF and GDS those of 1.1 and 1.2 byte for byte | eco_09, frozen_03 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | eco_09 |
-| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | eco_09 |
-| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top (patched copy); 100% / 100% partition | eco_09, signoff_05 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top (patched copy); 29 of 30 and 20 of 20 in the partition | eco_09, signoff_05 |
-| Scan chains | four chains, every flop | 2,582, 2,582, 2,578 and 2,582 flops (858 or 854 at the top, 431 or 432 in each partition), shift simulation passes | eco_09 |
-| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner on the changed top | eco_09 (`make check-handoff-sdc-1.3`) |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 20,605 top; 76,321 placed, besides 1,604 spare cells | eco_09 (`make placed-cells`) |
-| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top (2.2%), all still free | signoff_05 |
+| Top placed cells (`make placed-cells`) | at most 15,000 (1.3: 20,605) | 14,621 | signoff_07 |
+| Top cell area (sign-off `cell_area_um2`) | at most 215,000 um2 (1.3: 249,492) | 222,356 um2, open (`signoff/pending`) | signoff_07, top_18 |
+| Power at ss, the block | at most 133.2 mW | 131.2 mW | signoff_07 |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; 1.4: at least +0.25 ns top and flat | partition +0.407 ns; top +0.638 ns; flat +0.656 ns | signoff_07 |
+| Hold | slack >= 0 at ff; 1.4: at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.105 ns; flat +0.105 ns | signoff_07 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_07 |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; 1.4: at least 0.05 ns beyond | 0.079 ns beyond (worst bank, ff), shared tree credited | signoff_07 |
+| Insertion delay | at most 6.0 ns across both levels | 4.550 to 4.948 ns at ss | signoff_07 |
+| Skew | at most 0.7 ns; 1.4: at most 0.55 ns | 0.399 ns at ss | signoff_07 |
+| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_07 |
+| Clock slew at tt | at most 150 ps | 117 ps top; 114 ps partition | signoff_07 (sign-off `clocks`) |
+| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_07 (`make sram-slew`) |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.195% top | signoff_07 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_07 |
+| Pins, pin order and outline | as released in 1.0 to 1.3 | the top's equal to 1.3 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.3 byte for byte | frozen_04 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_07 |
+| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_07 |
+| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_07 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_07 |
+| Scan chains | four chains, every flop | 2,579, 2,583, 2,579 and 2,583 flops, shift simulation passes | signoff_07 |
+| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.3 ps at every mode and corner | signoff_07 (`make check-handoff-sdc`) |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,621 top; 70,337 placed, besides 1,604 spare cells | signoff_07 (`make placed-cells`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top, reach 605.8 um | signoff_07 (`make spare-lists`) |
 
 The deliverable reports, the insertion delay of each partition and the read
-latency of each bank, stand in runs/signoff_02_release.rst for 1.0,
-runs/signoff_04_release.rst for 1.1, runs/signoff_05_release.rst for 1.2
-and runs/eco_09_discard_flags_cells.rst for the change of 1.3, and the clock
-figures of 1.0 at every corner in the integration notes, section 2.
+latency of each bank, stand in runs/signoff_07_release.rst for 1.4, and
+those of earlier releases in runs/signoff_02_release.rst (1.0),
+signoff_04 (1.1), signoff_05 (1.2) and eco_09 (1.3).
 
-The top places about 2.7 times the standard cells of its synthesized
-netlist; the main cause is timing repair after the clock tree, whose
-inverter pairs and buffers are 28% of the placed cells (Ribes-CLA
-top floorplan, section 3.1). Figures that rest on the SRAM macros (their
-paths, the `clk0` and `clk1` pins, power and IR drop) are estimates, since
-the macros have a typical-corner Liberty only.
+The top's repair cells were traced to their nets and steps on 1.3 (run
+top_17): all 6,091 timing repair cells came from one setup repair at the
+tree stage, started by four `scan_out` ends. Release 1.4 repairs failing
+paths only, sizes drivers before buffering, plans repeater chains on the
+scan outputs, and buffers long wires once on placement estimates and once
+on extracted wires (Ribes-CLA top floorplan, section 14). Figures that rest
+on the SRAM macros (their paths, the `clk0` and `clk1` pins, power and IR
+drop) are estimates, since the macros have a typical-corner Liberty only.
 
 ## Closed and open
 
@@ -110,8 +110,9 @@ Closed:
   beside them through the incremental placement; fixed, scanned and
   clocked before any fix uses them, listed in `doc/spares` by `make
   spare-lists`.
-- The top's placed cells by origin, for 1.1 and 1.2 (`make cell-origin`,
-  Ribes-CLA top floorplan, section 3.1).
+- The top's placed cells by origin (`make cell-origin`, Ribes-CLA top
+  floorplan, sections 3.1 and 14.4), for 1.4 beside 1.3 when the 1.3
+  rebuild is there.
 - Pins, pin order and outline of both levels equal to 1.0 (`make
   frozen-1.0`, runs frozen_01, frozen_02 and frozen_03), and the 1.2 top's
   equal to 1.1 with the partition byte for byte that of 1.1 (`make
@@ -131,8 +132,8 @@ Closed:
   its base gate, `--chain` carries long nets through chains of spare
   `buf_8` and leaves out of the cut any net that no spare can read within
   the slew limit, and `--place` names a new register's cluster.
-- The discard-flag trial (run eco_08, DR-28 to DR-32): `make
-  eco-discard_flags` stops in its plan, because no free spare reads
+- The discard-flag trial of 1.3 (run eco_08, DR-28 to DR-32, made from the
+  1.3 commit): `make eco-discard_flags` stops in its plan, because no free spare reads
   `header_kind[3]` within 0.5 ns at ss (54.7 fF against 33.1 fF), so the
   change is left to a release with new base layers. Its patch set carries
   the change with 15 bench checks, each failing on the 1.2 RTL and passing
@@ -146,7 +147,8 @@ Closed:
 - Release 1.2: `make signoff` from a clean clone of the release commit (run
   signoff_05), release notes, integration notes and picture.
 - The discard flags of 1.3 as an all-layer change (`make
-  cells-discard_flags`, run eco_09, DR-34 to DR-39): the patched copy's
+  cells-discard_flags` of the 1.3 commit, which `make release-1.3` runs;
+  run eco_09, DR-34 to DR-39): the patched copy's
   cone on new library cells, placed by a site finder that takes only sites
   clear of 1.2 wiring or, within 15 um of the wanted point, sites whose few
   crossing 1.2 nets are routed again; new registers as scan flip-flops on
@@ -154,8 +156,7 @@ Closed:
   weak 1.2 drivers and `buf_12` chains on long nets; rounds against the
   extracted slews; the route of only the changed nets, with markers on new
   cells counted and the `sdfstp_1` contact repair after it. Its sign-off
-  run gives `SIGNOFF PASS`, and `make signoff` runs it with the checks and
-  hand-off set of the changed top.
+  run gave `SIGNOFF PASS` in release 1.3 (run signoff_06).
 - The change of 1.3 applied to the RTL of record (specification, section
   9), with the patch set, its copy and CI steps and the change's sign-off
   configuration removed, since the patch no longer applies to sources that
@@ -164,6 +165,26 @@ Closed:
   signoff_06), release notes, interface and integration notes, floorplan
   section 13 with the picture of the change, and the README's picture of
   the changed top.
+- The repair cells of the 1.3 top by net class, step and slack, the flow's
+  timing against sign-off's on the same layout, the buffer reach and the
+  wire floor (`make repair-record`, `make slack-correlation`, run top_17).
+- Release 1.4: the top laid out again in the die and pins of 1.3
+  (`TOP_CORE_HEIGHT`, DR-41) with setup repair on failing paths only, hold
+  repair at missing ends only, margins from the measured spread, sizing
+  before buffering, buffers below `buf_4` barred, repeater chains planned in
+  Python on the four scan outputs (`flow/top/repeaters.py`), slew repair on
+  placement estimates and on extracted wires only, and an antenna stage
+  that buffers partition inputs which OpenROAD's check fails (Ribes-CLA top
+  floorplan, section 14; runs top_18 and signoff_07). Placed cells 14,621,
+  against the target of 15,000. Power, setup, hold, skew, insertion, the
+  read-register margin, clock slew and SRAM slews within the targets of
+  1.4.
+- Releases 1.2 and 1.3 rebuilt from their commits in worktrees, the 1.3
+  change included, equal to their released digests (`make digests-1.2`,
+  `make digests-1.3`), and the 1.4 top's pins, pin order and outline equal
+  to 1.3 with the partition byte for byte that of 1.2 and 1.3 (`make
+  frozen-1.2`, `make frozen-1.3`, run frozen_04).
+- Review rows DR-40 to DR-44 (Ribes-CLA design review, section 7).
 
 Open:
 
@@ -171,8 +192,7 @@ Open:
   not by the sign-off's electrical check: no SDC command sets a transition
   limit on a pin (the timer refuses one, "unsupported object type Pin"),
   and sign-off holds these pins to the design limit of 0.5 ns, the address
-  pins as listed macro pins. `signoff/pending` is empty, since no sign-off
-  check fails.
+  pins as listed macro pins.
 - The `clk0` and `clk1` slews (at worst `clk1` 0.097 / 0.056 / 0.041 ns
   and `clk0` 0.066 / 0.043 / 0.033 ns at ss / tt / ff) lie beyond the
   macro's tables at ss and tt; 1.2 sets them no target.
@@ -184,9 +204,32 @@ Open:
   view.
 - The spares made the partition's own tree about 0.25 ns longer at its
   latest registers. The top's partition pins come earlier to match.
-- The top's placed cells are not recovered: timing repair after the tree
-  and slew repair at placement add about 10,000 cells (Ribes-CLA top
-  floorplan, section 3.1).
+- The top's cell area, 222,356 um2, misses the 1.4 target of 215,000 um2.
+  The goal stays in `signoff/cla_top.toml` and is listed in
+  `signoff/pending`, so the top's sign-off reads `SIGNOFF OPEN`. Three
+  different kinds of attempt missed it (run top_18): repair settings (best
+  222,356 um2 kept, 220,888 um2 with weaker buffers, which lost hold
+  margin), planned chains of strong or weak buffers on the buses (more
+  area or more cells), and estimate or density changes (more buffers). The
+  synthesized logic and registers, the SRAM pin drivers, the tree, the
+  spares and the port cells hold about 168,000 um2, and the 2.2 m of wire
+  in the repaired nets needs buffering within the 0.45 ns bound at ss.
+- The top rehearsal on spares (`make trial-count_status`) does not pass on
+  the 1.4 top: the route of its changed nets stops at the global route in
+  the spine, where two changed pins are walled in by held wires, and a trial
+  that routed the walling nets again left nine nets over the slew limit,
+  four of them changed nets that the planned spares cannot drive (run
+  eco_10). The rehearsal passed on 1.2 (run eco_06).
+- Only the scan outputs have planned repeater chains. On the buses, chains
+  halved the placement's buffers but the layout came out 143 cells lower
+  for 6,600 um2 more (`buf_12`), or 1,300 cells higher (`buf_4`), so they are
+  left to the repair (run top_18).
+- The antenna stage relies on OpenROAD's check to find partition inputs
+  over a rule, since the layout tool takes the partition pin's gate area at
+  met4 only; diodes alone raised the side-area limit by 6% and moved the
+  fault to other nets (run top_18).
+- Upsizing before buffering adds about 4,600 um2 to the flip-flops; sizing
+  registers to size 2 only cost 570 cells for no area (run top_18).
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted in the metal-only flow (DR-31). The all-layer flow adds no
   diode or hold cell either: it stops on a routed net over an antenna rule
@@ -200,9 +243,9 @@ Open:
   loads back, one gate of each kind a cluster, so a cone of a dozen gates
   far from the spares can spread over many clusters (the line-flag probe of
   run eco_08).
-- The top's spare reach over all registers is 598.0 um, set by the reset
-  synchronizer's second stage (482.9 um in 1.1); a fix there reads spares
-  through a `buf_8`, and none has been rehearsed.
+- The top's spare reach over all registers is 605.8 um on 1.4 (598.0 um in
+  1.3), set by the reset synchronizer's first stage; a fix there reads
+  spares through a `buf_8`, and none has been rehearsed.
 - In the clean clone the sign-off's lock check had no lock to compare with
   and was not applicable; it passed in the project's own checkout (runs
   eco_06 and eco_07).
