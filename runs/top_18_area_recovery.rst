@@ -293,7 +293,8 @@ The timing repair cells are gone from every class. The slew and load cells
 of 1.4 (4,158 against 3,503) stand where 1.3's timing repair had replaced
 2,857 of them. Hold cells fell from 923 to 357, most of them in the
 sequencer state, whose program store reads are short paths between
-neighbouring registers. The buffer floor of the longest classes (bank read,
+neighbouring registers. None of the 256 nets from an SRAM's ``dout1`` to its
+read register holds a hold cell, as DR-44 asks. The buffer floor of the longest classes (bank read,
 bank address, broadcast, write data) is 80 to 340 ``buf_12`` or ``buf_16``
 on the extracted wire figures, against 500 to 910 repair cells of 1.4; the
 rest reach each load of a bus bit across the spine and within the channels.
