@@ -5,14 +5,16 @@
 
 # Each release by its commit, and the sign-off configurations that compare
 # this build with it
-RELEASES           := 1.0 1.1 1.2 1.3
+RELEASES           := 1.0 1.1 1.2 1.3 1.4
 RELEASE_COMMIT_1.0 := f5077a8
 RELEASE_COMMIT_1.1 := 9eec93c
 RELEASE_COMMIT_1.2 := d8ceb92
 RELEASE_COMMIT_1.3 := 04f6fb8
+RELEASE_COMMIT_1.4 := e3aa28c
 FROZEN_CONFIG_1.0  := frozen
 FROZEN_CONFIG_1.1  := frozen_1_1
 FROZEN_CONFIG_1.3  := frozen_1_3
+FROZEN_CONFIG_1.4  := frozen_1_4
 
 # What a release's worktree builds: the layouts, and for 1.3 the all-layer
 # change on its 1.2 top as well
@@ -27,10 +29,12 @@ FROZEN_LEVELS_1.0  := cla_partition cla_top
 FROZEN_LEVELS_1.1  := cla_top
 FROZEN_LEVELS_1.2  :=
 FROZEN_LEVELS_1.3  := cla_top
+FROZEN_LEVELS_1.4  := cla_top
 EQUAL_LEVELS_1.0   :=
 EQUAL_LEVELS_1.1   := cla_partition
 EQUAL_LEVELS_1.2   := cla_partition
 EQUAL_LEVELS_1.3   := cla_partition
+EQUAL_LEVELS_1.4   := cla_partition
 
 # Released tops by their digests (Ribes-CLA release notes): the file of each
 # release's worktree build that holds its top
@@ -40,7 +44,10 @@ RELEASE_DEF_DIGEST_1.2 := e857f8ff48b1378588116658a6740353218995f570bee0ed0c761b
 RELEASE_GDS_DIGEST_1.2 := fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12
 RELEASE_DEF_DIGEST_1.3 := 3d8671b07146e95ff7fdde8d3f9235f3465b1c75113953c359a46dfd60127b86
 RELEASE_GDS_DIGEST_1.3 := 8f4591278b9af169be9a2571e8e061c4132530a73e508fe0408422439ff0df73
-DIGEST_RELEASES        := 1.2 1.3
+RELEASE_TOP_1.4        := cla_top
+RELEASE_DEF_DIGEST_1.4 := 5040098256e12e8970c35d6bc20200cce51c6099ef48561f91d13c35398592e0
+RELEASE_GDS_DIGEST_1.4 := e0f8af96e7f62b1502cd9b2ed2d55804c7b29f3d44447a065c56302197f620eb
+DIGEST_RELEASES        := 1.2 1.3 1.4
 
 # Worktree and build folder of release $(1)
 RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
@@ -94,7 +101,7 @@ $(addprefix frozen-,$(RELEASES)): frozen-%: release-% layouts
 # ----------------------------------------------------------------------------
 # Digests of released tops
 # ----------------------------------------------------------------------------
-# make digests-1.2 and digests-1.3 rebuild the release in its worktree and
+# make digests-1.2, digests-1.3 and digests-1.4 rebuild the release in its worktree and
 # hold its top's DEF and GDS to the digests of the release notes.
 $(addprefix digests-,$(DIGEST_RELEASES)): digests-%: release-%
 	@status=0; \
