@@ -22,11 +22,20 @@ gds  = "build/cla_partition/final.gds"
 lib  = { slow = "build/cla_partition/views/cla_partition_ss_100C_1v60.lib", typical = "build/cla_partition/views/cla_partition_tt_025C_1v80.lib", fast = "build/cla_partition/views/cla_partition_ff_n40C_1v95.lib" }
 
 # ----------------------------------------------------------------------------
-# Area recovery of release 1.4
+# Goals
 # ----------------------------------------------------------------------------
+# The area recovery's aim of release 1.4 stays, on the pending list with its
+# best figure. Release 1.5 adds the SRAM clock pin drivers, the drivers sized
+# for likely reads and the lower density at the spares within a cap of its
+# own name, so that the pending row cannot cover it.
 [[goal]]
 figure = "cell_area_um2"
 max    = 215000
+
+[[goal]]
+figure = "cell_area_1_5_um2"
+value  = "cell_area_um2"
+max    = 225000
 
 [[goal]]
 figure = "power_mw"
