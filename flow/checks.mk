@@ -221,19 +221,28 @@ cell-origin:
 	fi
 
 # ----------------------------------------------------------------------------
-# SRAM input slew
+# SRAM pin slew
 # ----------------------------------------------------------------------------
-# The slew at each bank's address, data and select pins at every corner, on
-# the sign-off parasitics, against the limit that the SDC gives them at that
-# corner (0.04 ns at tt and ff, 0.06 ns at ss); a pin over it fails. The tied
-# mask and the clock pins are reported, and so are the worst setup and hold
-# slacks at the held pins.
-SRAM_SLEW_OUT := $(CHECKS_OUT)/sram_slew
+# The slew at each bank's address, data, select and clock pins at every
+# corner, on the sign-off parasitics, against the limit that the SDC gives
+# them at that corner (0.04 ns at tt and ff, 0.06 ns at ss); a pin over it
+# fails. The tied mask is reported, and so are the worst setup and hold
+# slacks at the held pins. Each clock pin is listed with its driver, the
+# driver's distance from the layout and the wire of its net.
+SRAM_SLEW_OUT      := $(CHECKS_OUT)/sram_slew
+SRAM_CLOCK_DRIVERS := $(SRAM_SLEW_OUT)/clock_drivers.rpt
 
 .PHONY: sram-slew
 sram-slew:
 	@mkdir -p $(SRAM_SLEW_OUT)
+	@rm -f $(SRAM_CLOCK_DRIVERS)
 	@status=0; mode=func; \
+	{ \
+	CHECK_CLOCK_DRIVERS=$(SRAM_CLOCK_DRIVERS) CHECK_TECH_LEF=$(TECH_LEF) \
+	CHECK_LEFS="$(CELL_LEF) $(SRAM_LEF) $(CHECK_PARTITION_LEF)" CHECK_DEF=$(CHECK_TOP_DEF) \
+	    $(CHECK_ROUTER) scripts/sram_clock_drivers.tcl > $(SRAM_SLEW_OUT)/clock_drivers.log 2>&1 || status=1; \
+	grep -h '^\(PASS\|FAIL\) ' $(SRAM_SLEW_OUT)/clock_drivers.log \
+	    || { echo "FAIL clock drivers: no result (see $(SRAM_SLEW_OUT)/clock_drivers.log)"; status=1; }; \
 	for corner in $(INSERTION_CORNERS); do \
 	    case $$corner in \
 	        ss_100C_1v60) lib=$(LIB_SS) ;; \
@@ -250,15 +259,17 @@ sram-slew:
 	    CHECK_CELL_LIB=$$lib CHECK_SRAM_LIB=$(SRAM_LIB) \
 	    CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
 	    CHECK_TOP_SPEF=$$top CHECK_PARTITION_SPEF=$$partition CHECK_SDC=constraints/cla_top.$$mode.sdc \
+	    CHECK_CLOCK_DRIVERS=$(SRAM_CLOCK_DRIVERS) \
 	        $(CHECK_STA) scripts/sram_slew.tcl > $$log 2>&1 || status=1; \
 	    $(call CHECK_VERDICTS,$$log); \
 	    grep -h '^INFO ' $$log || true; \
-	done > $(SRAM_SLEW_OUT)/summary.rpt; \
+	done; \
+	} > $(SRAM_SLEW_OUT)/summary.rpt; \
 	cat $(SRAM_SLEW_OUT)/summary.rpt; \
 	if [ $$status -ne 0 ] || grep -q '^FAIL' $(SRAM_SLEW_OUT)/summary.rpt; then \
-	    echo "FAIL SRAM input slew (reports in $(SRAM_SLEW_OUT))"; exit 1; \
+	    echo "FAIL SRAM pin slew (reports in $(SRAM_SLEW_OUT))"; exit 1; \
 	fi; \
-	echo "PASS SRAM input slew at every corner"
+	echo "PASS SRAM pin slew at every corner"
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -276,6 +287,44 @@ spare-lists:
 	        --json $(BUILD)/$$level/spares.json --csv doc/spares/$$level.csv || status=1; \
 	done; \
 	exit $$status
+
+# The top registers farthest from their nearest cluster, with their spare
+# groups, on the final layout
+SPARE_REACH_COUNT ?= 10
+
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/spare_list.py --plan $(BUILD)/cla_top/spares_plan.json --def $(CHECK_TOP_DEF) \
+	    --farthest $(SPARE_REACH_COUNT) --floorplan $(BUILD)/cla_top/floorplan.json \
+	    --report $(CHECKS_OUT)/spare_reach.rpt
+
+# ----------------------------------------------------------------------------
+# Room about the spares
+# ----------------------------------------------------------------------------
+# Share of the met1 to met3 tracks that wires, power, cells and blocks take
+# about each top cluster, in its cells' box grown by 10 um, and about each
+# pin given in SPARE_ROOM_PINS (the two that held wires walled in on the
+# 1.4 top, run eco_10, are _09781_/B and _06382_/B).
+SPARE_ROOM_OUT    := $(CHECKS_OUT)/spare_room
+SPARE_ROOM_PLAN   ?= $(BUILD)/cla_top/spares_plan.json
+SPARE_ROOM_PINS   ?=
+SPARE_ROOM_MARGIN := 10
+SPARE_ROOM_SHIFT  := 10
+# The cap is 10 points below the walled pins' lower figure of 76.6%, which
+# falls to 73.8% with the window moved by 10 um. It lies just above the
+# count control cluster that the 1.2 rehearsal routed through, 65.7% (run
+# top_19).
+SPARE_ROOM_CAP    ?= 66
+
+.PHONY: spare-room
+spare-room:
+	@mkdir -p $(SPARE_ROOM_OUT)
+	@python3 scripts/spare_room.py --def $(CHECK_TOP_DEF) \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CHECK_PARTITION_LEF)) \
+	    --plan $(SPARE_ROOM_PLAN) --margin $(SPARE_ROOM_MARGIN) \
+	    $(addprefix --pin ,$(SPARE_ROOM_PINS)) --shift $(SPARE_ROOM_SHIFT) --cap $(SPARE_ROOM_CAP) \
+	    --report $(SPARE_ROOM_OUT)/spare_room.rpt --json $(SPARE_ROOM_OUT)/spare_room.json
 
 # ----------------------------------------------------------------------------
 # Every check

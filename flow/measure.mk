@@ -1,6 +1,6 @@
 # ============================================================================
 # measure.mk
-# Repair cells, slack and buffer floor of a routed top
+# Repair cells, slack, buffer floor and wire estimate of a routed top
 # ============================================================================
 
 # The defaults measure the 1.3 rebuild. For the top of the working tree:
@@ -115,6 +115,31 @@ buffer-reach:
 	    --set "REACH_WIRES=$(MEASURE_WIRES)" \
 	    --output $(MEASURE_OUT)/reach_um.tsv \
 	    --run "$(PNR) flow/top/buffer_reach.tcl"
+
+# ----------------------------------------------------------------------------
+# ECO wire estimate
+# ----------------------------------------------------------------------------
+# The planner's wire capacitance against extraction, on the top rehearsal's
+# nets and every other cell-to-cell signal net of their length: first on the
+# top with its sign-off extraction at ss, then on the routed layout that the
+# rehearsal left in its ECO folder, with the flow's own extraction.
+ESTIMATE_OUT     := $(BUILD)/measure/wire_estimate
+ESTIMATE_SIGNOFF ?= $(SIGNOFF_TOP_OUT)
+ESTIMATE_ECO     ?= $(BUILD)/eco/count_status
+ESTIMATE_ARGS     = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CHECK_PARTITION_LEF)) \
+                    --liberty $(LIB_SS) --sample
+
+.PHONY: wire-estimate
+wire-estimate:
+	@mkdir -p $(ESTIMATE_OUT)
+	@python3 scripts/wire_estimate.py --label top --def $(CHECK_TOP_DEF) $(ESTIMATE_ARGS) \
+	    --spef $(ESTIMATE_SIGNOFF)/parasitics/ss_100C_1v60.spef --signoff-report $(ESTIMATE_SIGNOFF)/report.json \
+	    --nets $(ESTIMATE_ECO)/plan.json:nets_changed \
+	    --report $(ESTIMATE_OUT)/top.rpt --json $(ESTIMATE_OUT)/top.json
+	@python3 scripts/wire_estimate.py --label "ECO layout" --def $(ESTIMATE_ECO)/final.def $(ESTIMATE_ARGS) \
+	    --spef $(ESTIMATE_ECO)/timing_func_extracted_slow.spef \
+	    --nets $(ESTIMATE_ECO)/eco.json:nets_rerouted \
+	    --report $(ESTIMATE_OUT)/eco.rpt --json $(ESTIMATE_OUT)/eco.json
 
 # ----------------------------------------------------------------------------
 # Record

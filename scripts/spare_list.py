@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -15,6 +16,20 @@ PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)
 REGISTER  = re.compile(r"^sky130_fd_sc_hd__s?df[a-z]+_\d+$")
 NET       = re.compile(r"^\s*-\s+(\S+)")
 PREFIX    = "sky130_fd_sc_hd__"
+
+# Spare groups of the top's registers off C1, first match first. These must
+# stay those of spare_units in flow/top/global_place.tcl, which places the
+# clusters; a register that matches none has no cluster of its own.
+TOP_GROUPS = (
+    ("stream_in",     ("u_stream_in.*",)),
+    ("stream_out",    ("u_stream_out.*",)),
+    ("sequencer",     ("u_sequencer.*",)),
+    ("config",        ("u_config.*",)),
+    ("count_control", ("u_count_sum.iteration_*", "u_count_sum.changed_q*", "u_count_sum.valid_q*",
+                       "u_count_sum.first_q*", "u_count_sum.last_q*", "u_count_sum.entry_q*",
+                       "u_count_sum.entry_last_q*")),
+    ("count_sum",     ("u_count_sum.*",)),
+) + tuple((f"bank_{bank}", (f"u_bank_{bank}.*",)) for bank in range(8))
 
 
 def read_def(path):
@@ -57,13 +72,51 @@ def read_def(path):
     return units, components, nets
 
 
+def top_group(name, centre_y, channel_y):
+    """Spare group of a top register as the placement stage forms them."""
+    if centre_y >= channel_y:
+        return "port_channel"
+    plain = re.sub(r"\\(.)", r"\1", name)
+    for label, patterns in TOP_GROUPS:
+        if any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
+            return label
+    return "none"
+
+
+def write_farthest(args, distances, reach):
+    """The registers farthest from their nearest cluster, with their groups.
+    The channel test takes the final place, where the placement stage took
+    the global placement."""
+    with open(args.floorplan) as stream:
+        floorplan = json.load(stream)
+    try:
+        channel_y = floorplan["regions"]["c1"][1]
+        half_row = floorplan["row_height"] / 2
+    except (KeyError, IndexError, TypeError):
+        sys.exit(f"spare_list: {args.floorplan} gives no region c1 or row height")
+    lines = [f"# {args.farthest} registers of {args.def_path} farthest from the centre of their nearest cluster",
+             f"# reach {reach:.1f} um; places are the registers' lower left corners, as the reach takes them",
+             f"{'rank':>4} {'um':>7}  {'register':<48} {'master':<12} {'x':>8} {'y':>8}  {'group':<14} nearest"]
+    for rank, (distance, name, master, x, y, nearest) in enumerate(sorted(distances, reverse=True)[:args.farthest], 1):
+        lines.append(f"{rank:>4} {distance:7.1f}  {name:<48} {master[len(PREFIX):]:<12} {x:8.1f} {y:8.1f}  "
+                     f"{top_group(name, y + half_row, channel_y):<14} {nearest}")
+    with open(args.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True, help="spares_plan.json of the placement stage")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
-    parser.add_argument("--json", required=True, help="spare list to write")
+    parser.add_argument("--json", help="spare list to write")
     parser.add_argument("--csv", help="spare list as a table")
+    parser.add_argument("--farthest", type=int, default=0, help="list this many registers farthest from a cluster")
+    parser.add_argument("--floorplan", help="floorplan.json of the top, for the port channel C1 of --farthest")
+    parser.add_argument("--report", help="report of --farthest")
     args = parser.parse_args()
+    if args.farthest and not (args.floorplan and args.report):
+        sys.exit("spare_list: --farthest needs --floorplan and --report")
 
     with open(args.plan) as stream:
         plan = json.load(stream)
@@ -115,16 +168,20 @@ def main():
     reach = 0.0
     farthest = None
     registers = 0
+    distances = []
     for name, (master, status, x, y) in components.items():
         if not REGISTER.match(master) or name.startswith("spare_"):
             continue
         registers += 1
         px, py = x / units, y / units
-        distance = min(math.hypot(px - cx, py - cy) for cx, cy in centres.values())
+        distance, nearest = min((math.hypot(px - cx, py - cy), cluster) for cluster, (cx, cy) in centres.items())
+        distances.append((distance, name, master, px, py, nearest))
         if distance > reach:
             reach, farthest = distance, name
     if registers == 0:
         sys.exit("spare_list: no registers in the layout")
+    if args.farthest:
+        write_farthest(args, distances, reach)
 
     kinds = {}
     for spare in spares:
@@ -132,8 +189,9 @@ def main():
     summary = {"pattern": "spare_*", "clusters": len(clusters), "cells": len(spares) + len(ties),
                "reach_um": round(reach, 1), "farthest_register": farthest, "kinds": kinds,
                "spares": spares, "ties": ties}
-    with open(args.json, "w") as stream:
-        json.dump(summary, stream, indent=1)
+    if args.json:
+        with open(args.json, "w") as stream:
+            json.dump(summary, stream, indent=1)
     if args.csv:
         with open(args.csv, "w") as stream:
             stream.write(f"# generated by scripts/spare_list.py (make spare-lists) from {args.def_path}\n")

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] read_flat.tcl]
 
 # The SDC sets the limit of the switching input pins for the corner whose
 # library is loaded, and names their patterns; the timer holds no limit on a
-# pin, so this check does. The tied mask and the clocks are reported only.
+# pin, so this check does. The tied mask is reported only.
 # The macro's Liberty tables end at an input slew of 0.04 ns.
 set table 0.04
 foreach variable {sram_pin_slew sram_pins} {
@@ -26,6 +26,8 @@ set classes {
     clk1     {clk1}
 }
 set held {address data select}
+# Clock pins take the held pins' sram_pin_slew, as the macro's clock slew index also ends at 0.04 ns.
+set clocks {clk0 clk1}
 
 # Every pattern of the SDC belongs to a held class, and every held pattern
 # to the SDC.
@@ -57,7 +59,7 @@ proc figure {value {none -}} {
 }
 
 set report [open $out/sram_slew.rpt w]
-puts $report "# SRAM pins at $corner, mode $mode: limit $limit ns on [join $held {, }] pins (from the SDC), tables end at $table ns"
+puts $report "# SRAM pins at $corner, mode $mode: limit $limit ns on [join [concat $held $clocks] {, }] pins (from the SDC), tables end at $table ns"
 puts $report [format "%-10s %-8s %5s %10s %7s %6s %9s %9s  %s" \
     bank class pins "slew (ns)" "limit" "over" "setup" "hold" worst]
 
@@ -66,7 +68,10 @@ if {[llength $macros] != 8} {
     verdict 0 "$mode $corner: [llength $macros] SRAM macros found, expected 8"
 }
 set measured 0
+set clock_pins {}
 set over_pins {}
+set held_over 0
+set clock_over 0
 set worst_held 0.0
 set worst_held_pin ""
 set worst_setup ""
@@ -87,6 +92,7 @@ foreach macro $macros {
             continue
         }
         set is_held [expr {$class in $held}]
+        set is_judged [expr {$is_held || $class in $clocks}]
         set worst 0.0
         set worst_pin ""
         set over 0
@@ -98,11 +104,14 @@ foreach macro $macros {
                 set worst $slew
                 set worst_pin [get_full_name $pin]
             }
-            if {$is_held && $slew > $limit} {
+            if {$is_judged && $slew > $limit} {
                 incr over
                 lappend over_pins [format "%s %.3f" [get_full_name $pin] $slew]
+                incr [expr {$is_held ? "held_over" : "clock_over"}]
             }
-            if {$class ni {clk0 clk1}} {
+            if {$class in $clocks} {
+                lappend clock_pins $pin
+            } else {
                 foreach side {max min} {
                     set slack [pin_slack $pin $side]
                     if {$slack eq ""} {
@@ -133,7 +142,7 @@ foreach macro $macros {
             set class_pin($class) $worst_pin
         }
         puts $report [format "%-10s %-8s %5d %10.3f %7s %6s %9s %9s  %s" $bank $class [llength $pins] $worst \
-            [expr {$is_held ? $limit : "-"}] [expr {$is_held ? $over : "-"}] \
+            [expr {$is_judged ? $limit : "-"}] [expr {$is_judged ? $over : "-"}] \
             [figure $setup] [figure $hold] $worst_pin]
     }
 }
@@ -151,14 +160,111 @@ if {[llength $over_pins]} {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+# Driver, input slew, wire and distance of each clock pin
+with_output_to_variable units {
+    report_units
+}
+if {![regexp {capacitance\s+1pF} $units]} {
+    verdict 0 "$mode $corner: capacitance is not in pF ([string trim $units])"
+}
+
+set distance {}
+set layout_report $::env(CHECK_CLOCK_DRIVERS)
+if {![file isfile $layout_report]} {
+    verdict 0 "$mode $corner: no clock driver report $layout_report"
+} else {
+    set channel [open $layout_report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(u_bank_\S+)\s+\S+\s+\S+\s+([0-9.]+)\s} $line -> name um]} {
+            dict set distance $name $um
+        }
+    }
+    close $channel
+}
+
+proc pin_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return {}
+    }
+    list $net [lindex $drivers 0]
+}
+
+proc wire_cap {net} {
+    sta::redirect_string_begin
+    report_net -digits 6 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance:\s*([-0-9.eE+]+)} $text -> cap]} {
+        return ""
+    }
+    expr {$cap * 1000.0}
+}
+
+set clock_report [open $out/clock_pins.rpt w]
+puts $clock_report "# SRAM clock pins at $corner, mode $mode: limit $limit ns (sram_pin_slew), slews as the timer reads them at the pin"
+puts $clock_report [format "%-30s %7s %7s %7s %5s  %-32s %-10s %8s %8s %8s" \
+    pin rise fall slew over driver master "in (ns)" "wire fF" "dist um"]
+set clock_worst 0.0
+set clock_worst_pin ""
+set described 0
+foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    set slew [pin_slew $pin]
+    if {$slew > $clock_worst} {
+        set clock_worst $slew
+        set clock_worst_pin $name
+    }
+    set found [pin_driver $pin]
+    if {![llength $found]} {
+        verdict 0 "$mode $corner: $name has no single driver"
+        continue
+    }
+    lassign $found net driver
+    set cell [get_cells -of_objects $driver]
+    set input_slew 0.0
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set input_slew [expr {max($input_slew, [pin_slew $input])}]
+    }
+    set cap [wire_cap $net]
+    if {$cap eq ""} {
+        verdict 0 "$mode $corner: no wire capacitance for [get_full_name $net]"
+        continue
+    }
+    if {![dict exists $distance $name]} {
+        verdict 0 "$mode $corner: $name is not in $layout_report"
+        continue
+    }
+    incr described
+    puts $clock_report [format "%-30s %7.4f %7.4f %7.4f %5s  %-32s %-10s %8.3f %8.2f %8.1f" $name \
+        [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] $slew \
+        [expr {$slew > $limit ? "yes" : "-"}] [get_full_name $driver] \
+        [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]] $input_slew $cap \
+        [dict get $distance $name]]
+}
+close $clock_report
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
 foreach class [dict keys $classes] {
     puts [format "INFO $mode $corner: %s pins worst %.3f ns at %s" $class $class_worst($class) $class_pin($class)]
 }
 verdict [expr {$measured == 8 * 53}] "$mode $corner: $measured held SRAM input pins measured (8 banks of 53)"
 verdict [expr {$worst_setup ne "" && $worst_hold ne ""}] \
     "$mode $corner: SRAM input pins timed, worst setup slack [figure $worst_setup none] ns, worst hold slack [figure $worst_hold none] ns"
-verdict [expr {![llength $over_pins]}] \
-    "$mode $corner: worst SRAM input slew [format %.3f $worst_held] ns at $worst_held_pin, [llength $over_pins] pins over the limit of $limit ns"
+verdict [expr {!$held_over}] \
+    "$mode $corner: worst SRAM input slew [format %.3f $worst_held] ns at $worst_held_pin, $held_over pins over the limit of $limit ns"
+verdict [expr {[llength $clock_pins] == 16 && $described == 16}] \
+    "$mode $corner: [llength $clock_pins] SRAM clock pins measured, $described with driver, wire and distance (8 banks of 2)"
+verdict [expr {!$clock_over}] \
+    "$mode $corner: worst SRAM clock pin slew [format %.3f $clock_worst] ns at $clock_worst_pin, $clock_over of [llength $clock_pins] pins over the limit of $limit ns"
 if {[failed]} {
     exit 1
 }
