@@ -157,3 +157,22 @@ repair-record: measure-before buffer-reach
 	    --reach $(MEASURE_OUT)/reach_um.tsv \
 	    --spef $(MEASURE_SIGNOFF)/parasitics/ss_100C_1v60.spef \
 	    --out $(MEASURE_OUT)
+
+# ----------------------------------------------------------------------------
+# SRAM clock pin drivers
+# ----------------------------------------------------------------------------
+# Slew at the bank's clock pin and delay of the candidate driver pairs at
+# each corner, for the pin and its wire, 7.7 to 9.5 fF (floorplan document,
+# clock pin drivers).
+PIN_DRIVER_OUT := $(BUILD)/measure/pin_drivers
+
+.PHONY: clock-pin-table
+clock-pin-table:
+	@mkdir -p $(PIN_DRIVER_OUT)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    CHECK_CORNER=$$corner CHECK_CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	    CHECK_SRAM_LIB=$(SRAM_LIB) CHECK_SRAM=$(SRAM) \
+	    CHECK_OUT=$(PIN_DRIVER_OUT)/$$corner $(CHECK_STA) scripts/pin_driver_table.tcl \
+	        > $(PIN_DRIVER_OUT)/$$corner.txt 2>&1 || { echo "FAIL $$corner (log $(PIN_DRIVER_OUT)/$$corner.txt)"; exit 1; }; \
+	done
+	@python3 scripts/pin_driver_summary.py $(PIN_DRIVER_OUT)/*.txt | tee $(PIN_DRIVER_OUT)/summary.rpt

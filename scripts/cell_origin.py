@@ -20,6 +20,7 @@ import sys
 
 # (origin, pattern on the instance name), the first match wins
 RULES = [
+    ("SRAM clock pin drivers", r"^sram_(drv|pre)_u_bank_[0-9]+_clk[01]$"),
     ("SRAM pin drivers", r"^sram_(drv|pre)_"),
     ("planned repeaters", r"^repeater_"),
     ("spares and their ties", r"^spare_"),

@@ -22,15 +22,16 @@ source flow/top/clock_report.tcl
 # The partition pins take their 3.6 ns budget less a guard, or less where
 # the partition's own tree would set its leaves after the group target. The top's register groups lie
 # between the floor and the target, within that window. The read registers
-# come first, since each clk1 pin follows them by its buffer, about 0.3 ns
-# at this corner, and so lands at the top of the window. The read margin
-# aim is 0.05 ns beyond the 0.05 ns that the check asks.
+# come first, since each clk1 pin follows them by its pin driver, about
+# 0.2 ns at this corner, and so lands at the top of the window. The read
+# margin aim is 0.06 ns beyond the 0.05 ns that the check asks, 0.01 ns of
+# it for the spread between the flow and sign-off.
 set partition_pin 3.54
 set group_target  4.85
 set group_floor   4.78
 set clk0_target   4.85
 set read_target   4.62
-set read_aim      0.10
+set read_aim      0.11
 set tolerance     0.03
 set rounds        4
 
@@ -39,11 +40,16 @@ set rounds        4
 # ----------------------------------------------------------------------------
 # A tap clk_NAME_tap is fed through its chain clk_NAME_delayK from the net
 # that feeds the chain. Its leaves are the clock pins below it, through
-# buffers and clock gates, up to the next tap. A bank's clk1 pin, behind its
-# delay buffer, is no leaf of the read registers' tap.
+# buffers, the SRAM clock pin drivers and clock gates, up to the next tap. A
+# bank's clk1 pin, behind its own driver, is no leaf of the read registers'
+# tap.
 proc is_buffer {inst} {
     expr {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"
           && [$inst findITerm CLK] eq "NULL"}
+}
+
+proc is_pin_driver {inst} {
+    regexp {^sram_(pre|drv)_u_bank_[0-9]+_clk[01]$} [$inst getName]
 }
 
 proc tap_leaves {inst} {
@@ -58,12 +64,15 @@ proc tap_leaves {inst} {
             }
             set load [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
-            if {[regexp {^clk_.+_(tap|clk1_delay)$} [$load getName]]
+            if {[regexp {^clk_.+_(tap|clk1_hold)$} [$load getName]]
+                || [regexp {^sram_pre_u_bank_[0-9]+_clk1$} [$load getName]]
                 || [string match *__diode_* [[$load getMaster] getName]]} {
                 continue
             }
             if {[string match *dlclkp* [[$load getMaster] getName]]} {
                 lappend stack [[$load findITerm GCLK] getNet]
+            } elseif {$pin eq "A" && [is_pin_driver $load]} {
+                lappend stack [[$load findITerm Y] getNet]
             } elseif {$pin eq "A" && [is_buffer $load]} {
                 # The tree builder's dummy loads drive nothing.
                 set out [[$load findITerm X] getNet]
@@ -218,7 +227,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lassign $tap($name) buffer feed
         lappend nets $feed [[$buffer findITerm A] getNet]
     }
-    size_clk1 $read_aim
+    lappend nets {*}[size_clk1 $read_aim]
     global_connect
     detailed_placement
     route_changes $placed $nets $::env(FLOW_OUT)/balance_drc.rpt $::env(FLOW_OUT)/balance_antennas.rpt

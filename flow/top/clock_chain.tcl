@@ -173,16 +173,98 @@ proc next_chain {name error tolerance cap} {
 }
 
 # ----------------------------------------------------------------------------
-# clk1 buffer
+# clk1 pin driver
 # ----------------------------------------------------------------------------
-# Each bank's clk1 buffer, which drives only the pin, takes the first
-# master of the list that gives its read registers the margin at both
-# corners, shortest delay first. Needs read_margin.
+# Each bank's clk1 pin inverter is fixed, and its first stage takes the first
+# master of the list that gives the read registers the margin at both
+# corners with the pin inside its slew bounds, shortest delay first. Every
+# step keeps the pin within bounds at every corner on the tables, since a
+# slower first stage also gives the inverter a slower input. A delay cell
+# ahead of the first stage comes only where the last step still misses the
+# margin: at ss it costs about 2.5 times what it gains at ff, and clk1 is the
+# latest sink. Needs read_margin.
 set clk1_steps {
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1
-    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__inv_4
+}
+set clk1_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
+set clk1_pin_slew   {slow 0.060 fast 0.040}
+
+proc pin_slew {name corner} {
+    with_output_to_variable text [list report_slews -scene $corner -digits 4 [sta::find_pin $name]]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "clock_chain: no slew at $name"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+# {fits margin_slow margin_fast slew_slow slew_fast clk1_slow} of the bank's
+# present clk1 driver
+proc clk1_figures {bank registers aim} {
+    set pin $bank.u_sram.u_macro/clk1
+    set fits 1
+    set figures {}
+    foreach corner {slow fast} {
+        lappend figures [lindex [read_margin $bank $registers $corner] 0]
+        if {[lindex $figures end] < $aim} {
+            set fits 0
+        }
+    }
+    foreach corner {slow fast} {
+        lappend figures [pin_slew $pin $corner]
+        if {[lindex $figures end] > [dict get $::clk1_pin_slew $corner]} {
+            set fits 0
+        }
+    }
+    lappend figures [lindex [corner_arrival $pin slow] 1]
+    return [list $fits {*}$figures]
+}
+
+# The first stage grows or shrinks about its left edge, so it is left for
+# the next legalization to place.
+proc set_master {inst master} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [$::db findMaster $master]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
+
+# Gives the nets of any delay cell added, for the routing of a routed stage.
+proc size_clk1 {aim} {
+    set nets {}
+    dict for {bank registers} [read_registers] {
+        set first [$::block findInst sram_pre_${bank}_clk1]
+        if {$first eq "NULL"} {
+            error "clock_chain: no clk1 pin driver in $bank"
+        }
+        set chosen ""
+        foreach master $::clk1_steps {
+            set_master $first $master
+            set figures [clk1_figures $bank $registers $aim]
+            puts [format "clk1: %s %-26s margin %.3f / %.3f ns, pin slew %.3f / %.3f ns, clk1 %.3f ns at ss%s" \
+                $bank $master {*}[lrange $figures 1 end] [expr {[lindex $figures 0] ? ", fits" : ""}]]
+            if {[lindex $figures 0]} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen eq "" && [$::block findInst clk_${bank}_clk1_hold] eq "NULL"} {
+            set input [$first findITerm A]
+            set feed [$input getNet]
+            lassign [$first getLocation] x y
+            $first setDoNotTouch 0
+            $input disconnect
+            set net [add_clock_cell $::clk1_delay_cell clk_${bank}_clk1_hold $feed [expr {$x / double($::micron)}] [expr {$y / double($::micron)}]]
+            $input connect $net
+            $first setDoNotTouch 1
+            lappend nets $feed $net
+            set figures [clk1_figures $bank $registers $aim]
+            puts [format "clk1: %s %s ahead of %s, margin %.3f / %.3f ns, pin slew %.3f / %.3f ns, clk1 %.3f ns at ss" \
+                $bank $::clk1_delay_cell [lindex $::clk1_steps end] {*}[lrange $figures 1 end]]
+        }
+    }
+    return $nets
 }
 
 proc read_registers {} {
@@ -193,24 +275,4 @@ proc read_registers {} {
         }
     }
     return $banks
-}
-
-proc size_clk1 {aim} {
-    dict for {bank registers} [read_registers] {
-        set buffer [$::block findInst clk_${bank}_clk1_delay]
-        if {$buffer eq "NULL"} {
-            error "clock_chain: no clk1 buffer in $bank"
-        }
-        while 1 {
-            set margin [tcl::mathfunc::min {*}[lmap corner {slow fast} {
-                lindex [read_margin $bank $registers $corner] 0}]]
-            set master [[$buffer getMaster] getName]
-            set step [lsearch $::clk1_steps $master]
-            if {$margin >= $aim || $step < 0 || $step == [llength $::clk1_steps] - 1} {
-                break
-            }
-            $buffer swapMaster [$::db findMaster [lindex $::clk1_steps [expr {$step + 1}]]]
-        }
-        puts [format "clk1: %s %s, read register margin %.3f ns" $bank $master $margin]
-    }
 }

@@ -41,11 +41,15 @@ set partition_sinks {}
 set macro_sinks {}
 set register_sinks {}
 set gate_sinks {}
+# The SRAM clock pins stand behind their own drivers from the placement on:
+# the first stage's input is the sink, and the pin is the leaf.
 foreach iterm [$clock_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "cla_partition"} {
         lappend partition_sinks $iterm
     } elseif {[$master isBlock]} {
+        error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin driver"
+    } elseif {[regexp {^sram_pre_u_bank_[0-9]+_clk[01]$} [[$iterm getInst] getName]]} {
         lappend macro_sinks $iterm
     } elseif {[string match *dlclkp* [$master getName]]} {
         lappend gate_sinks $iterm
@@ -189,9 +193,7 @@ foreach entry $partition_xy head $branch_heads x_from $branch_x {
 # read registers.
 set read_sinks {}
 foreach iterm $macro_sinks {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    regexp {^(u_bank_[0-9]+)} [$inst getName] -> bank
+    regexp {^sram_pre_(u_bank_[0-9]+)_(clk[01])$} [[$iterm getInst] getName] -> bank pin
     set name ${bank}_$pin
     if {$pin eq "clk1"} {
         dict set read_sinks $bank $iterm
@@ -204,7 +206,7 @@ foreach iterm $macro_sinks {
     set net [add_clock_cell $tap_cell clk_${name}_tap $feed $node_x $node_y]
     set path [add_trunk clk_${name}_wire $net [list $node_x $node_y] [list $x $y] 1 $tap_reach]
     move_sinks [list $iterm] [lindex $path end 0]
-    set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "[$inst getName]/$pin"]]
+    set tap($name) [list [$block findInst clk_${name}_tap] $feed macro [list "$bank.u_sram.u_macro/$pin"]]
 }
 
 # Halves a set of points {item x y} across its wider side until no part
@@ -232,12 +234,12 @@ proc split_near {iterms limit reach} {
 # each, fed by one net. With all 32 and the branch to clk1 on one clkbuf_16,
 # the registers' clock slew was 196 ps at the typical corner, over the
 # sign-off's 150 ps.
-# The clk1 pin follows the driver nearest it through one buffer at the pin,
-# on a branch of the driver's own net. The two clock paths then part only
-# at that driver's output, and the clk1 pin comes after its registers by
-# the delay of that buffer and a few picoseconds of wire, at both corners.
-# With the buffer beside the driver, driving the 330 um to the pin, clk1
-# came 0.39 ns after its registers at the slow corner.
+# The clk1 pin follows the driver nearest it through its own pin driver at
+# the macro's edge, on a branch of the driver's own net. The two clock paths
+# then part only at that driver's output, and the clk1 pin comes after its
+# registers by the delay of the pin driver and a few picoseconds of wire, at
+# both corners. With the first stage beside the driver, driving the 330 um
+# to the pin, clk1 came 0.39 ns after its registers at the slow corner.
 proc add_read_cluster {bank net node_x node_y x y iterms} {
     set feed [lindex [add_trunk clk_${bank}_read_wire $net [list $node_x $node_y] [list $x $y] 1 \
         $::tap_reach] end 0]
@@ -259,8 +261,7 @@ proc add_read_cluster {bank net node_x node_y x y iterms} {
     }
     lassign $nearest driver part_x part_y
     puts [format "cts: %s read cluster, %d drivers, clk1 %.0f um from the nearest" $bank $d $nearest_distance]
-    move_sinks [list $iterm] [add_clock_cell [lindex $::clk1_steps 0] clk_${bank}_clk1_delay $driver \
-        $pin_x $pin_y]
+    move_sinks [list $iterm] $driver
 }
 
 # Registers are grouped by tiles of the core, and each clock gate is a group
@@ -349,7 +350,7 @@ detailed_placement
 # Spare flops are sinks like any other until the tree stands. From here on no
 # repair may size them.
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] || [regexp {^sram_pre_u_bank_[0-9]+_clk[01]$} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -497,9 +498,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The read registers' hold margin asks 0.05 ns beyond the check's 0.05.
+# The read registers' hold margin aims 0.06 ns beyond the check's 0.05: the
+# flow read 1.4's margin within 2 ps of sign-off, and the ff margin of a
+# clkinv_8 first stage came out at 0.10 ns.
 estimate_parasitics -placement
-size_clk1 0.10
+size_clk1 0.11
 write_clock_report $::env(FLOW_OUT)/cts_balance.rpt
 
 # ----------------------------------------------------------------------------

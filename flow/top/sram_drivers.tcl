@@ -208,10 +208,74 @@ proc drv_um {distance} {
     format %.2f [expr {$distance / double($::drv_micron)}]
 }
 
-# Every final inverter first, so that each takes the site nearest its pin,
-# then each first stage beside its inverter.
 set drv_final_width [$drv_master(final) getWidth]
 set drv_first_width [$drv_master(first) getWidth]
+
+# ----------------------------------------------------------------------------
+# Clock pin drivers
+# ----------------------------------------------------------------------------
+# Each clk0 and clk1 pin gets an inverter pair of its own at the macro's
+# edge, ahead of the data pins so that it takes the nearest site. The final
+# clkinv_8 keeps the pin within 0.060 ns at ss and 0.040 ns at tt and ff for
+# the pin and up to 9.5 fF of wire, given a first stage no weaker than a
+# clkinv_4 (floorplan document, clock pin drivers). The first stage of clk1
+# is sized later against the read registers' hold margin, so it stays free
+# of dont_touch until the tree stands: the tree builder moves its input.
+set drv_clock_first {clk0 sky130_fd_sc_hd__clkinv_8 clk1 sky130_fd_sc_hd__clkinv_4}
+set drv_clock_count 0
+foreach macro [$drv_block getInsts] {
+    if {![regexp {^(u_bank_[0-9]+)\.u_sram\.u_macro$} [$macro getName] -> bank]} {
+        continue
+    }
+    foreach pin_name {clk0 clk1} {
+        set iterm [$macro findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "clk"} {
+            error "sram drivers: [$macro getName]/$pin_name is not on the clock net"
+        }
+        set drv_tag ${bank}_$pin_name
+        lassign [drv_center $iterm] drv_px drv_py
+        set drv_final [drv_place final sram_drv_$drv_tag \
+            [drv_take_site $drv_final_width $drv_px $drv_py "[$macro getName]/$pin_name"]]
+        set first_master [[ord::get_db] findMaster [dict get $drv_clock_first $pin_name]]
+        lassign [drv_center [$drv_final findITerm A]] drv_ax drv_ay
+        set drv_site [drv_take_site [$first_master getWidth] $drv_ax $drv_ay "sram_drv_$drv_tag"]
+        lassign $drv_site r x
+        lassign [lindex $drv_rows $r] row_x row_y site_width site_height row_end orient
+        set drv_first [odb::dbInst_create $drv_block $first_master sram_pre_$drv_tag]
+        $drv_first setOrient $orient
+        $drv_first setLocation $x $row_y
+        $drv_first setPlacementStatus FIRM
+
+        set drv_middle [odb::dbNet_create $drv_block sram_mid_$drv_tag]
+        set drv_pin_net [odb::dbNet_create $drv_block sram_pin_$drv_tag]
+        foreach object [list $drv_middle $drv_pin_net] {
+            $object setSigType CLOCK
+        }
+        $iterm disconnect
+        $iterm connect $drv_pin_net
+        [$drv_first findITerm A] connect $net
+        [$drv_first findITerm Y] connect $drv_middle
+        [$drv_final findITerm A] connect $drv_middle
+        [$drv_final findITerm Y] connect $drv_pin_net
+        foreach object [list $drv_final $drv_middle $drv_pin_net] {
+            $object setDoNotTouch 1
+        }
+        lassign [drv_center [$drv_final findITerm Y]] drv_yx drv_yy
+        puts [format "sram drivers: %s/%s driven by %s and clkinv_8, %s um from the pin" [$macro getName] $pin_name \
+            [dict get $drv_clock_first $pin_name] [drv_um [expr {abs($drv_yx - $drv_px) + abs($drv_yy - $drv_py)}]]]
+        incr drv_clock_count
+    }
+}
+if {$drv_clock_count != 16} {
+    error "sram drivers: $drv_clock_count clock pins driven, expected 16"
+}
+
+# ----------------------------------------------------------------------------
+# Data pin drivers
+# ----------------------------------------------------------------------------
+# Every final inverter first, so that each takes the site nearest its pin,
+# then each first stage beside its inverter.
 set drv_placed {}
 foreach drv_entry $drv_pins {
     lassign $drv_entry bank macro iterm pin_name
@@ -274,5 +338,6 @@ puts $stream "# tied: [join $drv_tied { }]"
 close $stream
 
 # The names above stay out of the scripts that follow.
+unset -nocomplain drv_clock_first first_master orient row_end site_width site_height x
 unset -nocomplain inst box x1 y1 x2 y2 inst_halo row row_x row_y site r spans obstacle blockage macro bank \
     iterm pin_name class net stream object
