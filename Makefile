@@ -83,6 +83,7 @@ help:
 	@echo "make slack-correlation     the flow's endpoint slack against sign-off's on the same layout"
 	@echo "make wire-estimate         the ECO planner's wire estimate against extraction and route"
 	@echo "make spare-lists           spare cells against their plan, with reach"
+	@echo "make readable-nets         nets a fix is likely to read, each readable by a spare or not"
 	@echo "make spare-reach           the top registers farthest from their nearest spare cluster"
 	@echo "make spare-room            track usage about the top's spare clusters against a cap"
 	@echo "make frozen-1.0            pins, pin order and outline of both levels against 1.0"

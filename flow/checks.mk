@@ -207,7 +207,7 @@ cell-origin:
 	@mkdir -p $(CHECKS_OUT)
 	@python3 scripts/cell_origin.py --def $(CHECK_TOP_DEF) --synth $(TOP_OUT)/synth.v \
 	    $(foreach stage,$(TOP_STAGE_DEFS),--stage $(firstword $(subst =, ,$(stage)))=$(TOP_OUT)/$(lastword $(subst =, ,$(stage)))) \
-	    $(ORIGIN_ARGS) --label $(CHECK_TOP_DEF) --json $(CHECKS_OUT)/cell_origin.json \
+	    $(ORIGIN_ARGS) --label $(CHECK_TOP_DEF) --json $(CHECKS_OUT)/cell_origin.json --readable $(TOP_OUT)/readable_plan.json \
 	    > $(CHECKS_OUT)/cell_origin.rpt
 	@cat $(CHECKS_OUT)/cell_origin.rpt
 	@if [ -f $(ORIGIN_1_3)/cells/discard_flags/final.def ]; then \
@@ -219,6 +219,21 @@ cell-origin:
 	else \
 	    echo "cell-origin: no 1.3 rebuild in $(ORIGIN_1_3), so no comparison (make release-1.3)"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Readable nets
+# ----------------------------------------------------------------------------
+# Each net that a fix is likely to read, with its driver, nearest cluster,
+# distance and estimated slew with one spare input and the wire to that
+# cluster; a net that no spare can read, or a planned driver that a repair
+# undid, fails.
+READABLE_ARGS = $(TOP_LEF_ARGS) --liberty $(LIB_SS) --spares $(TOP_OUT)/spares_plan.json
+
+.PHONY: readable-nets
+readable-nets:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/readable_nets.py --def $(CHECK_TOP_DEF) $(READABLE_ARGS) --plan $(TOP_OUT)/readable_plan.json \
+	    --json $(CHECKS_OUT)/readable_nets.json | tee $(CHECKS_OUT)/readable_nets.rpt
 
 # ----------------------------------------------------------------------------
 # SRAM pin slew

@@ -22,6 +22,7 @@ import sys
 RULES = [
     ("SRAM clock pin drivers", r"^sram_(drv|pre)_u_bank_[0-9]+_clk[01]$"),
     ("SRAM pin drivers", r"^sram_(drv|pre)_"),
+    ("buffers at likely reads", r"^readable_buffer_\d+$"),
     ("planned repeaters", r"^repeater_"),
     ("spares and their ties", r"^spare_"),
     ("port buffers", r"^(input|output)\d+$"),
@@ -60,12 +61,14 @@ def synthesized(path):
     return names
 
 
-def classify(name, master, synth, blocks):
+def classify(name, master, synth, blocks, sized=frozenset()):
     if master in blocks:
         return "blocks", True
     for origin, pattern in APART:
         if re.search(pattern, master):
             return origin, True
+    if name in sized:
+        return "drivers sized for likely reads", False
     if name in synth:
         kind = "synthesized flops (scan twins)" if re.search(r"__s?df|__sdf", master) else "synthesized gates"
         if "__conb_" in master:
@@ -135,8 +138,10 @@ def main():
     parser.add_argument("--label", default="", help="name of the layout in the table's title")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the area of each origin")
     parser.add_argument("--json", help="writes the counts and areas by origin to this file")
+    parser.add_argument("--readable", help="readable_plan.json, whose sized drivers are counted apart")
     args = parser.parse_args()
     areas = lef_areas(args.lef)
+    sized = frozenset(json.load(open(args.readable))["sized"]) if args.readable else frozenset()
 
     synth = synthesized(args.synth)
     blocks = set(args.block)
@@ -147,7 +152,7 @@ def main():
     origin_area = collections.Counter()
     diode_area = 0.0
     for name, master in components(args.def_path):
-        origin, apart = classify(name, master, synth, blocks)
+        origin, apart = classify(name, master, synth, blocks, sized)
         if origin is None:
             unknown[re.sub(r"\d+", "N", name)[:40]] += 1
             continue

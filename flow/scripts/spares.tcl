@@ -4,8 +4,11 @@
 # ============================================================================
 
 # Expects spare_mix (master and count a cluster) and spare_groups (label,
-# cluster count, registers and clock net), and writes
-# $::env(FLOW_OUT)/spares_plan.json.
+# cluster count, registers, clock net and, for a group of one cluster, an
+# optional anchor in database units), and writes
+# $::env(FLOW_OUT)/spares_plan.json. Leaves the cells of each cluster in
+# spare_cluster_cells, and move_spare_cluster and write_spare_plan for a
+# caller that places clusters again.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -102,7 +105,14 @@ proc median {values} {
 
 set spare_anchors {}
 foreach spare_group $spare_groups {
-    lassign $spare_group label clusters group_registers group_clock
+    lassign $spare_group label clusters group_registers group_clock group_anchor
+    if {$group_anchor ne ""} {
+        if {$clusters != 1} {
+            error "spares: group $label has an anchor for $clusters clusters"
+        }
+        lappend spare_anchors [list spare_${label}_0 {*}$group_anchor $group_clock]
+        continue
+    }
     if {[llength $group_registers] < $clusters} {
         error "spares: group $label has [llength $group_registers] registers for $clusters clusters"
     }
@@ -120,14 +130,85 @@ foreach spare_group $spare_groups {
 # ----------------------------------------------------------------------------
 # Clusters
 # ----------------------------------------------------------------------------
-set spare_plan {}
+# Places a cluster's cells, widest first, each on the free site nearest the
+# anchor within 30 rows, and keeps the sites that each one takes.
+proc place_spare_cluster {cluster cells ax ay} {
+    set micron $::micron
+    set rows_by_distance {}
+    for {set r 0} {$r < [llength $::spare_rows]} {incr r} {
+        lassign [lindex $::spare_rows $r] row_x row_y site_width site_height
+        lappend rows_by_distance [list $r [expr {abs($row_y + $site_height / 2.0 - $ay)}]]
+    }
+    set rows_by_distance [lsort -real -index 1 $rows_by_distance]
+    set cell_order [lsort -decreasing -integer -index 1 [lmap inst $cells {list $inst [[$inst getMaster] getWidth]}]]
+    foreach cell_entry $cell_order {
+        lassign $cell_entry inst width
+        set pad [expr {[[$inst getMaster] getName] eq $::tie_master}]
+        set best ""
+        set best_cost 1e30
+        foreach row_entry [lrange $rows_by_distance 0 29] {
+            lassign $row_entry r dy
+            set site_width [lindex $::spare_rows $r 2]
+            set padded [expr {$width + 2 * $pad * $site_width}]
+            set x [free_site $r $padded $ax]
+            if {$x < 0} {
+                continue
+            }
+            set cost [expr {abs($x + $padded / 2 - $ax) + 2.0 * $dy}]
+            if {$cost < $best_cost} {
+                set best [list $r $x $padded [expr {$x + $pad * $site_width}]]
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            error "spares: no free site for [$inst getName] near ([expr {$ax / double($micron)}], [expr {$ay / double($micron)}])"
+        }
+        lassign $best r x padded cell_x
+        lassign [lindex $::spare_rows $r] row_x row_y site_width site_height row_end orient
+        set span [list $x [expr {$x + $padded}]]
+        dict lappend ::spare_taken $r $span
+        set ::spare_span([$inst getName]) [list $r $span]
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $cell_x $row_y
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Takes a placed cluster off its sites and places it again at a new anchor.
+proc move_spare_cluster {cluster ax ay} {
+    foreach inst $::spare_cluster_cells($cluster) {
+        lassign $::spare_span([$inst getName]) r span
+        set spans [dict get $::spare_taken $r]
+        dict set ::spare_taken $r [lreplace $spans [lsearch -exact $spans $span] [lsearch -exact $spans $span]]
+    }
+    place_spare_cluster $cluster $::spare_cluster_cells($cluster) $ax $ay
+}
+
+# The plan of every cluster's cells as they stand
+proc write_spare_plan {path} {
+    set micron $::micron
+    set entries {}
+    foreach cluster $::spare_cluster_order {
+        foreach inst $::spare_cluster_cells($cluster) {
+            set box [$inst getBBox]
+            lappend entries [format {{"name": "%s", "master": "%s", "cluster": "%s", "x": %.3f, "y": %.3f, "location": [%d, %d], "orient": "%s"}} \
+                [$inst getName] [[$inst getMaster] getName] $cluster \
+                [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] \
+                [$box xMin] [$box yMin] [$inst getOrient]]
+        }
+    }
+    set stream [open $path w]
+    puts $stream "\[\n  [join $entries ",\n  "]\n\]"
+    close $stream
+}
+
 set spare_count 0
+set spare_cluster_order {}
 set spare_cells {}
 set spare_nets {}
 foreach anchor $spare_anchors {
     lassign $anchor cluster ax ay cluster_clock
-    set anchor_x [expr {$ax / double($micron)}]
-    set anchor_y [expr {$ay / double($micron)}]
 
     # Tie cell and its nets
     set low [odb::dbNet_create $block "${cluster}_low"]
@@ -168,55 +249,12 @@ foreach anchor $spare_anchors {
         }
     }
 
-    # Widest first, each on the free site nearest the anchor within 30 rows
-    set cell_order [lsort -decreasing -integer -index 1 [lmap inst $cluster_cells {list $inst [[$inst getMaster] getWidth]}]]
-    set rows_by_distance {}
-    for {set r 0} {$r < [llength $spare_rows]} {incr r} {
-        lassign [lindex $spare_rows $r] row_x row_y site_width site_height
-        lappend rows_by_distance [list $r [expr {abs($row_y + $site_height / 2.0 - $ay)}]]
-    }
-    set rows_by_distance [lsort -real -index 1 $rows_by_distance]
-    foreach cell_entry $cell_order {
-        set inst [lindex $cell_entry 0]
-        set width [lindex $cell_entry 1]
-        set pad 0
-        if {[[$inst getMaster] getName] eq $tie_master} {
-            set pad 1
-        }
-        set best ""
-        set best_cost 1e30
-        foreach row_entry [lrange $rows_by_distance 0 29] {
-            lassign $row_entry r dy
-            set site_width [lindex $spare_rows $r 2]
-            set padded [expr {$width + 2 * $pad * $site_width}]
-            set x [free_site $r $padded $ax]
-            if {$x < 0} {
-                continue
-            }
-            set cost [expr {abs($x + $padded / 2 - $ax) + 2.0 * $dy}]
-            if {$cost < $best_cost} {
-                set best [list $r $x $padded [expr {$x + $pad * $site_width}]]
-                set best_cost $cost
-            }
-        }
-        if {$best eq ""} {
-            error "spares: no free site for [$inst getName] near ($anchor_x, $anchor_y)"
-        }
-        lassign $best r x padded cell_x
-        lassign [lindex $spare_rows $r] row_x row_y site_width site_height row_end orient
-        dict lappend spare_taken $r [list $x [expr {$x + $padded}]]
-        $inst setOrient $orient
-        $inst setLocation $cell_x $row_y
-        $inst setPlacementStatus FIRM
-        set box [$inst getBBox]
-        lappend spare_plan [format {{"name": "%s", "master": "%s", "cluster": "%s", "x": %.3f, "y": %.3f, "location": [%d, %d], "orient": "%s"}} \
-            [$inst getName] [[$inst getMaster] getName] $cluster \
-            [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] \
-            [$box xMin] [$box yMin] $orient]
-    }
+    place_spare_cluster $cluster $cluster_cells $ax $ay
 
     lappend spare_cells {*}$cluster_cells
     lappend spare_nets $low $high
+    set spare_cluster_cells($cluster) $cluster_cells
+    lappend spare_cluster_order $cluster
 }
 global_connect
 
@@ -232,6 +270,4 @@ foreach net $spare_nets {
 }
 puts "spares: $spare_count spare cells in [llength $spare_anchors] clusters"
 
-set stream [open $::env(FLOW_OUT)/spares_plan.json w]
-puts $stream "\[\n  [join $spare_plan ",\n  "]\n\]"
-close $stream
+write_spare_plan $::env(FLOW_OUT)/spares_plan.json

@@ -41,10 +41,12 @@ puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limits l
 # repair what the first one left. The last rounds only upsize drivers: in
 # 1.2, buffers of a third round were routed round the spine's congestion
 # and left 0.84 ns of slew. The route stage adds no buffer, so this stage
-# takes three rounds of repair, and up to three of upsizing after them.
+# takes four rounds of repair, and up to three of upsizing after them. Three
+# left 41 nets over the bound on the top with room at its spares (4 on
+# 1.4), and the upsizing then ended with 8 pins over the limit.
 set rounds 0
-set repair_rounds 3
-while {($setup < $setup_margin || $hold < $hold_margin || $limits > 0) && $rounds < 6} {
+set repair_rounds 4
+while {($setup < $setup_margin || $hold < $hold_margin || $limits > 0) && $rounds < 7} {
     incr rounds
     set placed [snapshot_cells]
     if {$rounds > $repair_rounds} {

@@ -4,6 +4,13 @@
 # ============================================================================
 
 source flow/scripts/read_design.tcl
+source flow/top/readable_drivers.tcl
+source flow/top/spare_room.tcl
+
+# ----------------------------------------------------------------------------
+# Drivers of likely reads
+# ----------------------------------------------------------------------------
+size_readable_drivers $::env(FLOW_OUT)/readable_plan.tcl
 
 # ----------------------------------------------------------------------------
 # Planned repeaters
@@ -24,6 +31,7 @@ source flow/top/repair_limits.tcl
 # Abutting cells break npc.2 beside conb_1 and at the west edge of and2_0.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+pad_spare_rooms
 detailed_placement
 global_connect
 check_placement
@@ -43,6 +51,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 # ----------------------------------------------------------------------------
 source flow/scripts/check_stage.tcl
 
+release_readable_flops $::env(FLOW_OUT)/readable_plan.tcl
 write_db $::env(FLOW_OUT)/3_place.odb
 write_def $::env(FLOW_OUT)/3_place.def
 write_verilog $::env(FLOW_OUT)/3_place.v

@@ -4,6 +4,11 @@
 # ============================================================================
 
 source flow/scripts/read_design.tcl
+source flow/top/readable_drivers.tcl
+source flow/top/spare_room.tcl
+
+# The tree stage leaves the sized flip-flops free; from here on they are held.
+hold_readable_drivers $::env(FLOW_OUT)/readable_plan.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
@@ -70,6 +75,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route: $diodes diodes at partition inputs"
+pad_spare_rooms
 detailed_placement
 global_connect
 
@@ -95,6 +101,7 @@ source flow/top/repair_limits.tcl
 estimate_parasitics -global_routing
 setup_repair 0.70
 hold_repair 0.10
+pad_spare_rooms
 detailed_placement
 global_route -end_incremental
 

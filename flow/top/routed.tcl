@@ -108,7 +108,7 @@ proc upsize_slew_drivers {{largest 0}} {
             continue
         }
         set cell [$driver getInst]
-        if {[info exists done([$cell getName])]
+        if {[info exists done([$cell getName])] || [$cell isDoNotTouch]
             || ![regexp {^(sky130_fd_sc_hd__(?:buf|inv|bufinv))_([0-9]+)$} [[$cell getMaster] getName] -> family size]} {
             continue
         }

@@ -120,9 +120,13 @@ place-top: gpl-top
 	    $(addprefix --input ,$(TOP_OUT)/3_global_place.odb flow/top/place.tcl flow/top/repair_limits.tcl flow/top/upsize_drivers.tcl) \
 	    $(addprefix --input ,$(TOP_OUT)/3_global_place.def $(TOP_OUT)/floorplan.json) \
 	    $(addprefix --input ,flow/top/repeaters.py flow/top/repeaters.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/spares_plan.json flow/top/readable.py flow/eco/drive.py $(LIB_SS)) \
+	    $(addprefix --input ,flow/top/readable_drivers.tcl flow/top/spare_room.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/3_global_place.odb \
 	    --output $(TOP_OUT)/repeaters.json \
 	    --output $(TOP_OUT)/repeaters_plan.tcl \
+	    --output $(TOP_OUT)/readable_plan.json \
+	    --output $(TOP_OUT)/readable_plan.tcl \
 	    --output $(TOP_OUT)/3_place.odb \
 	    --output $(TOP_OUT)/3_place.def \
 	    --output $(TOP_OUT)/3_place.v \
@@ -130,6 +134,8 @@ place-top: gpl-top
 	    --run "python3 flow/top/repeaters.py --def $(TOP_OUT)/3_global_place.def $(TOP_LEF_ARGS) \
 	           $(addprefix --liberty ,$(TOP_LIBERTY)) --plan $(TOP_OUT)/floorplan.json --classes $(TOP_REPEATERS) \
 	           --rc $(PLATFORM_DIR)/setRC.tcl --json $(TOP_OUT)/repeaters.json --tcl $(TOP_OUT)/repeaters_plan.tcl" \
+	    --run "python3 flow/top/readable.py --def $(TOP_OUT)/3_global_place.def $(TOP_LEF_ARGS) --liberty $(LIB_SS) \
+	           --spares $(TOP_OUT)/spares_plan.json --json $(TOP_OUT)/readable_plan.json --tcl $(TOP_OUT)/readable_plan.tcl" \
 	    --run "$(PNR) flow/top/place.tcl"
 
 # ----------------------------------------------------------------------------
@@ -151,6 +157,7 @@ cts-top: place-top
 route-top: cts-top
 	@$(STAGE) --name route --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
 	    $(addprefix --input ,$(TOP_OUT)/4_cts.odb flow/top/route.tcl flow/top/repair_limits.tcl flow/top/upsize_drivers.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/readable_plan.tcl flow/top/readable_drivers.tcl flow/top/spare_room.tcl) \
 	    --set STAGE_DB=$(TOP_OUT)/4_cts.odb \
 	    --set CLOCK_TREE_BUILT=1 \
 	    --output $(TOP_OUT)/5_route.odb \
