@@ -197,7 +197,7 @@ placed-cells:
 # stage (floorplan document, section 3.1), beside those of release 1.3 when
 # its rebuild (make release-1.3) is there
 TOP_STAGE_DEFS := floorplan=2_floorplan.def global_place=3_global_place.def place=3_place.def \
-                  cts=4_cts.def route=5_route.def balance=5_1_balance.def eco=6_eco.def \
+                  cts=4_cts.def route=5_route.def balance=5_1_balance.def eco=6_eco.def fix=6_fix.def \
                   antenna=final.def
 ORIGIN_1_3     := $(BUILD)/release_1_3/build
 ORIGIN_ARGS     = --block $(SRAM) --block $(PARTITION) $(addprefix --lef ,$(CELL_LEF))

@@ -29,6 +29,7 @@ RULES = [
     ("slew and load repair buffers", r"^(load_slew|max_cap|max_length|wire)\d+$"),
     ("timing repair buffers", r"^(rebuffer|split)\d+$"),
     ("hold buffers", r"^hold\d+$"),
+    ("last fix buffers", r"^fix_(slew|hold)"),
     ("tree buffers, the tool's", r"^(clkbuf_|clkload)"),
     ("tree buffers, the flow's taps, chains and spine", r"^clk_"),
     ("antenna repair buffers", r"^(antbuf|antload)\d+$|^antenna_buffer"),

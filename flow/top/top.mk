@@ -45,7 +45,7 @@ TOP_LEF_ARGS := $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEF))
 # Stages behind the tree time both corners.
 TOP_CORNERS := --set LIBERTY_FAST="$(TOP_LIBERTY_FAST)" $(addprefix --input ,$(TOP_LIBERTY_FAST))
 
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top balance-top eco-top antenna-top gds-top \
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top route-top balance-top eco-top fix-top antenna-top gds-top \
         picture-top picture-final picture-partition check-floorplan-top check-floorplan-partition
 
 # ----------------------------------------------------------------------------
@@ -194,16 +194,30 @@ eco-top: balance-top
 	    --output $(TOP_OUT)/final_clock.rpt \
 	    --run "$(PNR) flow/top/eco.tcl"
 
+# The last few nets near the slew bound and input-port ends near the hold
+# floor, each mended by one buffer on the routed database.
+fix-top: eco-top
+	@$(STAGE) --name fix --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
+	    $(addprefix --input ,$(TOP_OUT)/6_eco.odb flow/top/fix.tcl flow/top/routed.tcl flow/top/contacts.tcl) \
+	    $(addprefix --input ,$(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
+	    --set STAGE_DB=$(TOP_OUT)/6_eco.odb \
+	    --set CLOCK_TREE_BUILT=1 \
+	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
+	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
+	    --output $(TOP_OUT)/6_fix.odb \
+	    --output $(TOP_OUT)/6_fix.def \
+	    --run "$(PNR) flow/top/fix.tcl"
+
 # Partition inputs whose nets OpenROAD's antenna check fails, as the sign-off
 # runs it, get a buffer beside the pin; the check must then pass. final.odb,
 # final.def and final.v come from here, also when no pin is listed.
 TOP_ANTENNA_CHECK = $(CHECK_ROUTER) flow/top/antenna_nets.tcl
 
-antenna-top: eco-top
+antenna-top: fix-top
 	@$(STAGE) --name antenna --folder $(TOP_OUT) $(TOP_LAYOUT) $(TOP_CORNERS) \
-	    $(addprefix --input ,$(TOP_OUT)/6_eco.odb $(TOP_OUT)/6_eco.def flow/top/antenna.tcl flow/top/antenna_nets.tcl) \
+	    $(addprefix --input ,$(TOP_OUT)/6_fix.odb $(TOP_OUT)/6_fix.def flow/top/antenna.tcl flow/top/antenna_nets.tcl) \
 	    $(addprefix --input ,flow/top/antenna_pins.py flow/top/routed.tcl flow/top/contacts.tcl $(RCX_RULES_MAX) $(RCX_RULES_MIN)) \
-	    --set STAGE_DB=$(TOP_OUT)/6_eco.odb \
+	    --set STAGE_DB=$(TOP_OUT)/6_fix.odb \
 	    --set CLOCK_TREE_BUILT=1 \
 	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
 	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
@@ -211,7 +225,7 @@ antenna-top: eco-top
 	    --output $(TOP_OUT)/final.odb \
 	    --output $(TOP_OUT)/final.def \
 	    --output $(TOP_OUT)/final.v \
-	    --run "ANTENNA_DEF=$(TOP_OUT)/6_eco.def ANTENNA_REPORT=$(TOP_OUT)/eco_openroad_antennas.rpt $(TOP_ANTENNA_CHECK)" \
+	    --run "ANTENNA_DEF=$(TOP_OUT)/6_fix.def ANTENNA_REPORT=$(TOP_OUT)/eco_openroad_antennas.rpt $(TOP_ANTENNA_CHECK)" \
 	    --run "python3 flow/top/antenna_pins.py --report $(TOP_OUT)/eco_openroad_antennas.rpt --pins $(TOP_OUT)/antenna_pins.txt" \
 	    --run "$(PNR) flow/top/antenna.tcl" \
 	    --run "ANTENNA_DEF=$(TOP_OUT)/final.def ANTENNA_REPORT=$(TOP_OUT)/final_openroad_antennas.rpt $(TOP_ANTENNA_CHECK)" \
