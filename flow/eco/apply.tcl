@@ -21,8 +21,11 @@ foreach name $spare_nets {
     [$block findNet $name] setDoNotTouch 0
 }
 
+# The plan's edits come first, and the diodes of an antenna round after.
 set cells_before [llength [$block getInsts]]
-source $::env(ECO_EDITS)
+foreach edits $::env(ECO_EDITS) {
+    source $edits
+}
 if {[llength [$block getInsts]] != $cells_before} {
     error "apply: the edits added or removed cells"
 }

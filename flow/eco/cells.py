@@ -49,6 +49,9 @@ class CellPlanner(plan.Planner):
     """The metal-only planner's comparison, narrowing and cone, with every
     cell of the patch a new library cell in a free site."""
 
+    def net_load(self, points, caps):
+        return net_load(points, caps)
+
     def __init__(self, args):
         super().__init__(args)
         # A base net that a new cell reads is planned to the read target,

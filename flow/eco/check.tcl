@@ -35,19 +35,23 @@ puts "eco_check: violations [$category getMarkerCount]"
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-set stream [open $::env(ECO_NETS)]
-set names [split [string trim [read $stream]] "\n"]
-close $stream
-set report [open $::env(ECO_ANTENNA_REPORT) w]
-foreach name $names {
-    set count [check_antennas -net $name]
-    if {![string is integer -strict $count]} {
-        error "eco_check: the antenna check of $name gave '$count'"
+# The metal-only stage leaves this to OpenROAD's check (antenna.tcl), since
+# the router takes a partition pin's gate area at met4 alone.
+if {$::env(ECO_ANTENNA_REPORT) ne ""} {
+    set stream [open $::env(ECO_NETS)]
+    set names [split [string trim [read $stream]] "\n"]
+    close $stream
+    set report [open $::env(ECO_ANTENNA_REPORT) w]
+    foreach name $names {
+        set count [check_antennas -net $name]
+        if {![string is integer -strict $count]} {
+            error "eco_check: the antenna check of $name gave '$count'"
+        }
+        puts $report "$name $count"
+        if {$count > 0} {
+            puts "eco_check: antenna $name $count"
+        }
     }
-    puts $report "$name $count"
-    if {$count > 0} {
-        puts "eco_check: antenna $name $count"
-    }
+    close $report
+    puts "eco_check: antenna_checked [llength $names]"
 }
-close $report
-puts "eco_check: antenna_checked [llength $names]"

@@ -7,10 +7,10 @@ before any timing session runs.
 
 A driver's reach is the load at which its output transition, read from the
 slow corner's tables at a fixed input slew, reaches the planner's slew
-target. A net's load is its half-perimeter wire at WIRE_CAP and the input
-capacitance of its pins. The ECO stage's timing check on placement estimates
-and after extraction stays the judge; these figures only choose where the
-planner puts buffers."""
+target. A changed net's load is the Manhattan tree of its pins lengthened by
+DETOUR, at WIRE_CAP times WIRE_RATIO, and the input capacitance of its pins.
+The plan refuses a change that leaves a net beyond its driver's reach. The
+ECO stage's timing after extraction stays the last judge."""
 
 import bisect
 import re
@@ -19,6 +19,14 @@ import re
 # first top trial drove 254 um of half-perimeter to 1.43 ns at ss, and a
 # sdfrtp_1 with 268 um reached 0.80 ns: both fit 0.17 to 0.19 fF/um.
 WIRE_CAP = 0.0002
+# Extracted over estimated capacitance of a routed um of ECO wire. The
+# stage's extraction of the 1.4 top gives 0.250 fF a routed um to the 912
+# nets of the spine at the count control spares, against WIRE_CAP.
+WIRE_RATIO = 1.25
+# Routed over Manhattan tree length of a changed net among held wires. The
+# count change's nets, routed on the 1.4 top with the walls round them
+# freed, ran 1.33 times their tree in sum (median 1.16, 90% within 1.79).
+DETOUR = 1.33
 # Input slew at which a driver's table is read, ns
 INPUT_SLEW = 0.3
 # Pin capacitance taken where the library gives none, pF
@@ -138,6 +146,34 @@ def half_perimeter(points):
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+
+def tree_length(points):
+    """Rectilinear spanning tree of the pins' places in um, which is their
+    Manhattan distance for two pins."""
+    if len(points) < 2:
+        return 0.0
+    left = list(points[1:])
+    gaps = [abs(point[0] - points[0][0]) + abs(point[1] - points[0][1]) for point in left]
+    total = 0.0
+    while left:
+        nearest = min(range(len(left)), key=gaps.__getitem__)
+        total += gaps[nearest]
+        joined = left.pop(nearest)
+        gaps.pop(nearest)
+        gaps = [min(gap, abs(point[0] - joined[0]) + abs(point[1] - joined[1])) for gap, point in zip(gaps, left)]
+    return total
+
+
+def routed_load(points, pin_caps, ratio=WIRE_RATIO, detour=DETOUR):
+    """Load of an ECO net in pF: its Manhattan tree lengthened by the detour,
+    at the wire capacitance that extraction gives, and its pins."""
+    return tree_length(points) * detour * WIRE_CAP * ratio + sum(pin_caps)
+
+
+def allowance(room, ratio=WIRE_RATIO):
+    """Routed length in um that a load of room pF leaves to a net's wire."""
+    return max(room, 0.0) / (WIRE_CAP * ratio)
 
 
 def net_load(points, pin_caps):

@@ -5,8 +5,9 @@
 
 ECO_ROOT    := $(BUILD)/eco
 ECO_SCRIPTS := flow/eco/eco.py flow/eco/plan.py flow/eco/drive.py flow/eco/netlist.py flow/eco/logic.py \
-               flow/eco/apply.tcl flow/eco/timing.tcl flow/eco/reroute.py flow/eco/route.tcl \
-               flow/eco/check.tcl flow/eco/database.tcl flow/scripts/read_design.tcl \
+               flow/eco/walls.py flow/eco/diodes.py flow/eco/apply.tcl flow/eco/timing.tcl \
+               flow/eco/reroute.py flow/eco/route.tcl flow/eco/check.tcl flow/eco/antenna.tcl \
+               flow/eco/database.tcl flow/scripts/read_design.tcl flow/top/contacts.tcl \
                tools/eco_remap.tcl $(SYNTH_SCRIPT) $(PNR_HOOKS)
 
 # Changes and their levels
@@ -83,14 +84,52 @@ eco-%: spare-lists
 	    --set RCX_RULES_MAX=$(RCX_RULES_MAX) \
 	    --set RCX_RULES_MIN=$(RCX_RULES_MIN) \
 	    --set "ECO_PLAN_ARGS=$(ECO_PLAN_$(ECO_LEVEL)) $(ECO_OPTIONS_$*) --liberty $(LIB_SS) $(addprefix --lef ,$(CELL_LEF)) \
+	           --tech-lef $(TECH_LEF) $(addprefix --route-lef ,$(ECO_LEF_$(ECO_LEVEL))) \
 	           --remap-cmd 'make -s eco-remap ECO_CONE={input} ECO_NETLIST={output} ECO_DONT_USE={dont_use}'" \
 	    --set "ECO_REROUTE_ARGS=--router '$(PNR)' --threads $(PNR_THREADS) --tech-lef $(TECH_LEF) \
-	           $(addprefix --lef ,$(ECO_LEF_$(ECO_LEVEL))) $(ECO_LAYERS_$(ECO_LEVEL))" \
+	           $(addprefix --lef ,$(ECO_LEF_$(ECO_LEVEL))) $(ECO_LAYERS_$(ECO_LEVEL)) --antenna-cmd '$(CHECK_ROUTER)'" \
+	    --set "ECO_WALLS_ARGS=--tech-lef $(TECH_LEF) $(addprefix --lef ,$(ECO_LEF_$(ECO_LEVEL)))" \
+	    --set "ECO_DIODE_ARGS=$(addprefix --lef ,$(ECO_LEF_$(ECO_LEVEL)))" \
 	    --set "ECO_GDS=$(ECO_GDS_$(ECO_LEVEL))" \
 	    --output $(ECO_ROOT)/$*/final.def \
 	    --output $(ECO_ROOT)/$*/final.gds \
 	    --output $(ECO_ROOT)/$*/eco.json \
 	    --run "python3 flow/eco/eco.py --name $*"
+
+# ----------------------------------------------------------------------------
+# Seeded cases of the stage's checks
+# ----------------------------------------------------------------------------
+# make eco-seeded runs each check of the metal-only stage once on a seeded
+# fault on the released top, in build/eco/seeded. It reads the count
+# change's synthesized copy, which make eco-count_status leaves behind even
+# when its plan refuses the change.
+SEEDED_ROOT := $(ECO_ROOT)/seeded
+
+.PHONY: eco-seeded
+eco-seeded: spare-lists
+	@test -f $(ECO_ROOT)/count_status/synth.v || { echo "eco-seeded: run make eco-count_status first"; exit 1; }
+	@$(STAGE) --name seeded --folder $(SEEDED_ROOT) --force \
+	    $(addprefix --input ,$(ECO_SCRIPTS) flow/eco/seeded.py $(ECO_ROOT)/count_status/synth.v) \
+	    $(addprefix --input ,$(addprefix $(ECO_BASE_top)/,final.odb final.def final.v spares.json)) \
+	    --set ECO_BASE=$(ECO_BASE_top) \
+	    --set "ECO_ROUTER=$(PNR)" \
+	    --set TECH_LEF=$(TECH_LEF) \
+	    --set "CELL_LEF=$(ECO_LEF_top)" \
+	    --set "LIBERTY=$(ECO_LIB_top)" \
+	    --set "LIBERTY_FAST=$(ECO_FAST_top)" \
+	    --set PLATFORM_DIR=$(PLATFORM_DIR) \
+	    --set PNR_HOOKS=$(PNR_HOOKS) \
+	    --set PNR_THREADS=$(PNR_THREADS) \
+	    --set "ECO_MODES=$(ECO_SDC_top)" \
+	    --set "ECO_PLAN_ARGS=$(ECO_PLAN_top) --liberty $(LIB_SS) $(addprefix --lef ,$(CELL_LEF)) \
+	           --tech-lef $(TECH_LEF) $(addprefix --route-lef ,$(ECO_LEF_top)) \
+	           --remap-cmd 'make -s eco-remap ECO_CONE={input} ECO_NETLIST={output} ECO_DONT_USE={dont_use}'" \
+	    --set "ECO_REROUTE_ARGS=--router '$(PNR)' --threads $(PNR_THREADS) --tech-lef $(TECH_LEF) \
+	           $(addprefix --lef ,$(ECO_LEF_top)) $(ECO_LAYERS_top) --antenna-cmd '$(CHECK_ROUTER)'" \
+	    --set "ECO_ANTENNA_CMD=$(CHECK_ROUTER)" \
+	    --set "ECO_DIODE_ARGS=$(addprefix --lef ,$(ECO_LEF_top))" \
+	    --output $(SEEDED_ROOT)/cases.txt \
+	    --run "python3 flow/eco/seeded.py --out $(SEEDED_ROOT) --new $(ECO_ROOT)/count_status/synth.v"
 
 # ----------------------------------------------------------------------------
 # Patched copy

@@ -64,7 +64,16 @@ set before [cell_places $block]
 # ----------------------------------------------------------------------------
 lassign [split $::env(ECO_SIGNAL_LAYERS) -] bottom top
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
-global_route -verbose
+
+# The congested gcells name the changed nets through them, so that the
+# stage can judge the held nets around their pins.
+global_route -verbose -congestion_report_file $::env(ECO_CONGESTION_REPORT)
+
+# The report leaves its gcells as markers, which the detailed route's count
+# below must not take for its own.
+foreach category [$block getMarkerCategories] {
+    odb::dbMarkerCategory_destroy $category
+}
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $bottom -top_routing_layer $top
 
 # ----------------------------------------------------------------------------
@@ -137,7 +146,9 @@ foreach category [$block getMarkerCategories] {
             puts "eco_route: violation [$marker getName] of [join $changed_sources] with\
                 {[join $held_sources]} at ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax])"
             foreach name $held_sources {
-                puts "eco_route: blocking $name"
+                foreach changed $changed_sources {
+                    puts "eco_route: blocking $changed $name"
+                }
             }
         }
     }
