@@ -19,11 +19,15 @@ report_corners "before the fixes"
 # Bounds
 # ----------------------------------------------------------------------------
 # Sign-off's extraction reads slews 5 to 9% above this one's, so 0.44 ns
-# here keeps 0.5 ns there. At ends fed from an input port it read hold
+# here keeps 0.5 ns there. A scan net into a spare flip-flop read up to 17%
+# higher (0.501 ns at sign-off where this stage read under 0.44 ns on the
+# first 1.5 top), so those nets are held to 0.40 ns. A bound of 0.42 ns on
+# every net mended 447 nets and left the top worse on slew and hold. At ends fed from an input port it read hold
 # 0.025 ns below this stage on the first 1.5 top (0.096 against 0.121 ns at
 # m_axis_tvalid), so those ends are held to 0.13 ns. A delay cell goes in
 # only where setup keeps 1.0 ns at ss.
 set slew_bound      0.44
+set spare_scan_bound 0.40
 set hold_bound      0.13
 set setup_floor     1.0
 set slew_buffer     sky130_fd_sc_hd__buf_8
@@ -91,6 +95,17 @@ proc mend_slews {} {
         }
         set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
         if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch] && $net ni $slow_nets} {
+            lappend slow_nets $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [set scan [$inst findITerm SCD]] eq "NULL"} {
+            continue
+        }
+        set net [$scan getNet]
+        set pin [sta::find_pin "[$inst getName]/SCD"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$net ne "NULL" && $slew > $::spare_scan_bound && ![$net isDoNotTouch] && $net ni $slow_nets} {
             lappend slow_nets $net
         }
     }
