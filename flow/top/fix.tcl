@@ -120,7 +120,8 @@ proc mend_slews {} {
         lassign [iterm_place $driver] driver_x driver_y
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || ([$load isDoNotTouch] && ![string match spare_* [$load getName]])} {
                 continue
             }
             lassign [iterm_place $iterm] x y
@@ -161,8 +162,17 @@ proc mend_slews {} {
             set x [expr {$driver_x + $split_at * ($x - $driver_x)}]
             set y [expr {$driver_y + $split_at * ($y - $driver_y)}]
         }
+        # A spare keeps its cell and place; only its scan input moves behind
+        # the buffer, so its dont_touch is lifted for the connection alone.
+        set spares [lmap inst [lmap load $far {[lindex $load 0] getInst}] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+        foreach inst $spares {
+            $inst setDoNotTouch 0
+        }
         insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] \
             -buffer_name fix_slew -net_name fix_slew_net
+        foreach inst $spares {
+            $inst setDoNotTouch 1
+        }
         puts [format "fix: %s, %d of %d loads behind a buffer at (%.1f, %.1f) um, the farthest %.0f um from the driver" \
             [$net getName] [llength $far] [llength $loads] $x $y $farthest]
         incr fixes
