@@ -50,7 +50,7 @@ signoff-levels:
 # parasitics that the project's checks and the hand-off set read. Every step
 # runs even after a failure. Earlier releases are rebuilt and compared in
 # their own worktrees (flow/release.mk), not here.
-SIGNOFF_STEPS := signoff-levels checks check-floorplan-final placed-cells cell-origin spare-lists \
+SIGNOFF_STEPS := signoff-levels checks check-floorplan-final placed-cells cell-origin spare-lists readable-nets \
                  check-handoff-sdc check-handoff
 
 signoff: layouts
