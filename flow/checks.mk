@@ -194,12 +194,12 @@ placed-cells:
 	    | tee $(CHECKS_OUT)/placed_cells.rpt
 
 # The top's placed cells by origin, from its final DEF and the DEF of each
-# stage (floorplan document, section 3.1), beside those of release 1.3 when
-# its rebuild (make release-1.3) is there
+# stage (floorplan document, section 3.1), beside those of release 1.4 when
+# its rebuild (make release-1.4) is there
 TOP_STAGE_DEFS := floorplan=2_floorplan.def global_place=3_global_place.def place=3_place.def \
                   cts=4_cts.def route=5_route.def balance=5_1_balance.def eco=6_eco.def fix=6_fix.def \
                   antenna=final.def
-ORIGIN_1_3     := $(BUILD)/release_1_3/build
+ORIGIN_1_4     := $(BUILD)/release_1_4/build
 ORIGIN_ARGS     = --block $(SRAM) --block $(PARTITION) $(addprefix --lef ,$(CELL_LEF))
 
 .PHONY: cell-origin
@@ -210,14 +210,14 @@ cell-origin:
 	    $(ORIGIN_ARGS) --label $(CHECK_TOP_DEF) --json $(CHECKS_OUT)/cell_origin.json --readable $(TOP_OUT)/readable_plan.json \
 	    > $(CHECKS_OUT)/cell_origin.rpt
 	@cat $(CHECKS_OUT)/cell_origin.rpt
-	@if [ -f $(ORIGIN_1_3)/cells/discard_flags/final.def ]; then \
-	    python3 scripts/cell_origin.py --def $(ORIGIN_1_3)/cells/discard_flags/final.def \
-	        --synth $(ORIGIN_1_3)/cells/discard_flags/synth.v $(ORIGIN_ARGS) --label "release 1.3" \
-	        --json $(CHECKS_OUT)/cell_origin_1_3.json > $(CHECKS_OUT)/cell_origin_1_3.rpt; \
-	    python3 scripts/cell_origin.py --compare 1.3=$(CHECKS_OUT)/cell_origin_1_3.json \
-	        1.4=$(CHECKS_OUT)/cell_origin.json | tee $(CHECKS_OUT)/cell_origin_compare.rpt; \
+	@if [ -f $(ORIGIN_1_4)/cla_top/final.def ]; then \
+	    python3 scripts/cell_origin.py --def $(ORIGIN_1_4)/cla_top/final.def \
+	        --synth $(ORIGIN_1_4)/cla_top/synth.v $(ORIGIN_ARGS) --label "release 1.4" \
+	        --json $(CHECKS_OUT)/cell_origin_1_4.json > $(CHECKS_OUT)/cell_origin_1_4.rpt; \
+	    python3 scripts/cell_origin.py --compare 1.4=$(CHECKS_OUT)/cell_origin_1_4.json \
+	        1.5=$(CHECKS_OUT)/cell_origin.json | tee $(CHECKS_OUT)/cell_origin_compare.rpt; \
 	else \
-	    echo "cell-origin: no 1.3 rebuild in $(ORIGIN_1_3), so no comparison (make release-1.3)"; \
+	    echo "cell-origin: no 1.4 rebuild in $(ORIGIN_1_4), so no comparison (make release-1.4)"; \
 	fi
 
 # ----------------------------------------------------------------------------
