@@ -100,18 +100,25 @@ eco-%: spare-lists
 # Seeded cases of the stage's checks
 # ----------------------------------------------------------------------------
 # make eco-seeded runs each check of the metal-only stage once on a seeded
-# fault on the released top, in build/eco/seeded. It reads the count
-# change's synthesized copy, which make eco-count_status leaves behind even
-# when its plan refuses the change.
+# fault, in build/eco/seeded. The faults name nets, pins and spares of the
+# 1.4 top, so the cases run on the 1.4 rebuild (make release-1.4). It reads
+# the count change's synthesized copy, which make eco-count_status leaves
+# behind even when its plan refuses the change; the RTL of 1.4 and 1.5 is
+# the same.
 SEEDED_ROOT := $(ECO_ROOT)/seeded
+SEEDED_BASE := $(BUILD)/release_1_4/build/cla_top
 
 .PHONY: eco-seeded
-eco-seeded: spare-lists
+eco-seeded:
 	@test -f $(ECO_ROOT)/count_status/synth.v || { echo "eco-seeded: run make eco-count_status first"; exit 1; }
+	@test -f $(SEEDED_BASE)/final.def || { echo "eco-seeded: no 1.4 top in $(SEEDED_BASE) (make release-1.4)"; exit 1; }
+	@mkdir -p $(SEEDED_ROOT)
+	@python3 scripts/spare_list.py --plan $(SEEDED_BASE)/spares_plan.json --def $(SEEDED_BASE)/final.def \
+	    --json $(SEEDED_BASE)/spares.json --csv $(SEEDED_ROOT)/spares_1_4.csv
 	@$(STAGE) --name seeded --folder $(SEEDED_ROOT) --force \
 	    $(addprefix --input ,$(ECO_SCRIPTS) flow/eco/seeded.py $(ECO_ROOT)/count_status/synth.v) \
-	    $(addprefix --input ,$(addprefix $(ECO_BASE_top)/,final.odb final.def final.v spares.json)) \
-	    --set ECO_BASE=$(ECO_BASE_top) \
+	    $(addprefix --input ,$(addprefix $(SEEDED_BASE)/,final.odb final.def final.v spares.json)) \
+	    --set ECO_BASE=$(SEEDED_BASE) \
 	    --set "ECO_ROUTER=$(PNR)" \
 	    --set TECH_LEF=$(TECH_LEF) \
 	    --set "CELL_LEF=$(ECO_LEF_top)" \
