@@ -236,6 +236,21 @@ readable-nets:
 	    --json $(CHECKS_OUT)/readable_nets.json | tee $(CHECKS_OUT)/readable_nets.rpt
 
 # ----------------------------------------------------------------------------
+# Density about the spares
+# ----------------------------------------------------------------------------
+# The routed met1 to met3 track share of signal wires and the density of
+# movable cells in a window about every cluster
+# (floorplan document, section 11.5)
+DENSITY_WINDOW ?= 50
+
+.PHONY: spare-density
+spare-density:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/spare_density.py --def $(CHECK_TOP_DEF) --tech-lef $(TECH_LEF) $(addprefix --lef ,$(TOP_CELL_LEF)) \
+	    --plan $(TOP_OUT)/spares_plan.json --window $(DENSITY_WINDOW) --csv $(CHECKS_OUT)/spare_density.csv \
+	    | tee $(CHECKS_OUT)/spare_density.rpt
+
+# ----------------------------------------------------------------------------
 # SRAM pin slew
 # ----------------------------------------------------------------------------
 # The slew at each bank's address, data, select and clock pins at every
