@@ -615,3 +615,92 @@ The review also noted that the release rebuild target ran the layouts only,
 so the 1.3 rebuild builds the change in its worktree too, and that the
 checks comparing ``build/cla_top`` with the 1.2 digests move to the release
 worktrees once that folder holds the 1.4 top.
+
+8. Review of release 1.5
+========================
+
+Release 1.5 lays the top out again at the netlist, pins, pin order and
+outline of 1.4, with drivers of their own at the SRAM clock pins and a top
+that can take a metal-only change on its spares again. The plan was
+reviewed, and the findings are listed below with the fix and the check or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-45
+     - A pin driver at ``clk1`` moves the pin later at ss, and a delay
+       chain makes the skew worse. The read registers are the earliest
+       sinks and the ``clk1`` pins the latest; a ``bufinv_8`` and
+       ``clkinv_8`` pair takes about 0.44 ns at ss, against about 0.25 ns
+       for the ``clkbuf_4`` of 1.4, and would put the skew near 0.59 ns.
+     - Serious
+     - The pin cell is a ``clkinv_8`` and its first stage is chosen in the
+       tree and balance stages from ``clkinv_8``, ``clkinv_4`` and
+       ``inv_4``, fastest first, on the DR-12 margin at ss and ff and the
+       pin slew at both corners; a delay cell only where ``inv_4`` misses
+       the fast margin. None was needed.
+     - ``make sram-slew`` on the clock pins, the read-register, skew and
+       window checks of ``make signoff`` on the 1.5 top (run signoff_08).
+   * - DR-46
+     - Freed neighbour nets have no slew room, and metal cannot mend them.
+       In the eco_10 trial five freed nets went over 0.5 ns once routed
+       again, having grown by up to 201 um.
+     - Serious
+     - A walling net is freed only where its driver, by the wire model with
+       the detour, can drive its new length; the route is held to that
+       allowance, else a spare ``buf_8`` splits it or the change is
+       refused. SRAM pin-driver nets are never freed.
+     - ``make eco-seeded``: a walling net without room refused, and a freed
+       route over its allowance failed (run eco_11).
+   * - DR-47
+     - A freed net into a partition input can break an antenna rule that
+       the ECO stage does not see, since the layout tool counts the
+       partition pin's gate area at met4 only.
+     - Serious
+     - The metal-only flow never frees a net that reaches a partition input
+       and checks every net's antennas with OpenROAD's check.
+     - ``make eco-seeded``: a net into ``u_partition_0`` refused, and the
+       antenna check failing on a seeded stub (run eco_11).
+   * - DR-48
+     - The spare reach of 500 um cannot be met by the same cluster plan.
+       The 605.8 um of 1.4 is set by the reset synchronizer by the
+       ``rst_n`` pin, which belongs to no group.
+     - Serious
+     - Seventeen of the 28 clusters stand on a k-center cover of every top
+       register, the synchronizer included, around the eleven placed by
+       plan; the global placement stage fails on any register farther than
+       500 um (Manhattan) from a cluster.
+     - ``make spare-lists`` on the 1.5 top (369.6 um) and the stage's own
+       reach check (run top_20).
+   * - DR-49
+     - A fixed 200 um budget does not reach the header decode's spare. An
+       ECO route runs about a quarter longer than the Manhattan distance.
+     - Serious
+     - Each named driver is sized for one spare input and 1.25 times the
+       distance to its nearest cluster on the 1.5 placement, or takes a
+       buffer; a cluster stands at the header decode, and the stage fails
+       if it is farther than 160 um.
+     - ``make readable-nets`` on the 1.5 top: 53 of 53 named nets readable
+       (run top_21).
+   * - DR-31
+     - The ECO stage stopped on a changed net that breaks an antenna rule.
+     - Moderate
+     - A changed net over a rule takes its nearest cluster's spare
+       ``diode_2``, is routed again and checked again.
+     - ``make eco-seeded``: a seeded 200 um stub fails OpenROAD's check
+       without the diode and passes with it (run eco_11). No route of a
+       real change has broken a rule yet, so the diode has not been used
+       on one.
+
+The review also asked that the clock pin drivers be sized at every corner
+for the pin and its wire, since the tt bound binds first for an inverter at
+the pin (floorplan, section 15.1), that the area left under the 1.5 cap be
+added up before the layout (run top_20), and that the planner's wire ratio
+include the ECO detour around held wires (run eco_11).

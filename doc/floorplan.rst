@@ -700,22 +700,63 @@ registers of its half. Five more stand beside the read port registers, the
 write port registers, the operation broadcast and the two halves of the
 count tree.
 
-At the top, each group of registers is split by k-center on the Manhattan
-distance: the first center is the group's westmost register, each next one
-the register farthest from the centers so far, and then each register joins
-its nearest center and each center moves to the middle of its part, ten
-times. Each part has one cluster at the median place of its registers. Five
-clusters stand along the port channel C1, which holds the crossbar words and
-the partitions' counts across the whole die. Two stand among the registers of
-each stream end, the sequencer, the configuration and the count sums' totals,
-and one beside each bank's port registers. The count sums' input registers,
-iteration flags and stop-rule registers (11 registers over 523 um in x on
-the final layout) get five clusters of their own, since the count and status path is where
-a late fix is most likely. These eleven registers stay fixed where the first
-placement put them, beside their clusters, through the incremental placement
-that follows the chain stitching. Left free in the first 1.2 build, one of
-them moved 135 um and more from every count control cluster, and the count
-path rehearsal found no spare buffer within its driver's reach (run eco_06).
+At the top, eleven clusters stand by plan or beside a unit, and seventeen
+cover the die. Five stand at the count control knots listed below, since the
+count and status path is where a late fix is most likely. Their eleven
+registers (the count sums' input registers, iteration flags and stop-rule
+registers) are set in the rows just above each anchor before global
+placement and stay there until the incremental placement is done. The
+anchors lie east of x = 1040 um, where the routed 1.4 top used 2 to 8% of the
+met1 to met3 tracks, and not in the spine's columns at x = 800 to 975 um,
+where the 1.4 clusters stood among 36 to 57% (section 11.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Anchor (um)
+     - Registers
+   * - ``spare_count_control_0_0``
+     - 1060, 2160
+     - ``valid_q``
+   * - ``spare_count_control_1_0``
+     - 1060, 1810
+     - ``iteration_changed``, ``iteration_done``
+   * - ``spare_count_control_2_0``
+     - 1080, 2030
+     - ``changed_q``
+   * - ``spare_count_control_3_0``
+     - 1130, 1810
+     - ``entry_q[0]`` to ``entry_q[3]``, ``entry_last_q``, ``last_q``
+   * - ``spare_count_control_4_0``
+     - 1080, 1980
+     - ``first_q``
+
+One cluster stands at the parser's header decode, the median of the gates
+that read two or more ``header_kind`` registers. One stands at the median of
+the registers of each of the following: the parser's header registers, the
+sending stream end, the sequencer's entry registers, the configuration and
+the count sums' totals. The header and entry registers are those that a fix
+is likely to read (section 11.4); at the median of all its unit's registers
+a cluster stood 325 to 420 um from some of them. The other seventeen clusters
+(``spare_cover_0_0`` to ``spare_cover_16_0``) cover the die: k-center on the
+Manhattan distance over every top register, with the eleven above as fixed
+centers, gives each its part. Each next center is the register farthest
+from the centers so far, then each register joins its nearest center and
+each center that is not fixed moves to the middle of its part, ten times.
+A cover cluster stands at the middle of its part, or just outside the block
+that the middle falls on.
+
+The clusters are first placed on the placement with the unit regions, so
+that the chains take their flip-flops, and every cluster but the count
+control ones is placed again, by the same rules, once the regions are gone
+and the incremental placement has run, because registers moved up to 300 um
+then. Every top flip-flop outside the cluster windows, the header registers
+and the count control registers stay where they are through a last
+incremental placement that makes room at the moved clusters. The global
+placement stage fails if any top flip-flop stands more than 500 um
+(Manhattan, cell centres) from its nearest cluster's centre, or the header
+cluster more than 160 um from the header decode.
 
 The first 1.1 top had 22 clusters, one beside each of those units at the
 median of a west-to-east slice of its registers. Its count-path trial
@@ -749,14 +790,27 @@ are listed below.
      - 448
      - 2.2%
      - 598.0 um
+   * - Top, 1.4
+     - 28
+     - 448
+     - 2.2%
+     - 605.8 um (860.9 um Manhattan)
+   * - Top, spare room build
+     - 28
+     - 448
+     - 2.2%
+     - 399.2 um (461.6 um Manhattan)
 
 The reach is the largest distance from any register of the level to the
 nearest cluster's centre, measured on the final layout by ``make
-spare-lists``. At the top it is set by registers far from the spine: in
-1.1 beside the banks and the reset synchronizer, in 1.2 the reset
-synchronizer's second stage. Within the count control group it is 33.9 um
-in 1.1 and 21.3 um in 1.2. The 1.1 figures are those of run signoff_04,
-the 1.2 figures those of run signoff_05.
+spare-lists`` from the register's origin in a straight line; the figure in
+parentheses is the global placement stage's measure, Manhattan from the
+cell's centre. At the top it is set by registers far from the spine: in
+1.1 beside the banks and the reset synchronizer, in 1.2 and 1.4 the reset
+synchronizer. Within the count control group it is 33.9 um in 1.1 and
+21.3 um in 1.2. The 1.1 figures are those of run signoff_04, the 1.2
+figures those of run signoff_05, the 1.4 figures those of run signoff_07
+and the last row that of run top_20.
 
 11.3 Clocks, scan and protection
 --------------------------------
@@ -801,6 +855,102 @@ a ``sdfxtp_1``, and the nearest spare is about 210 um east of them. No spare rea
 limit (54.7 fF against 33.1 fF, run eco_08), so a change that decides on the
 packet kind cannot be made in the metal masks of 1.2. The beat registers
 beside ``spare_stream_in_0_0`` have buffered copies and can be read.
+
+The drivers of the nets that a fix is likely to read are therefore sized for
+it. These are the Q outputs of the eleven count control registers, of the
+sequencer's entry registers (``u_sequencer.entry_*``) and of the parser's
+header registers (``u_stream_in.header_*``), and ``_05293_``, the gate
+output that the count_status rehearsal reads on 1.4 besides ``changed_q``,
+``entry_last_q``, ``iteration_changed`` and a buffered ``valid_q``. After
+global placement ``flow/top/readable.py`` gives each driver the smallest
+size of its family whose reach at 0.5 ns at ss, in the ECO planner's drive
+model, holds its net, one spare ``buf_8`` input (6.86 fF) and 1.25 times
+the Manhattan distance to the nearest cluster at 0.2 fF/um, with a quarter
+of the reach to spare. The net's own wire is taken at 1.25 times its
+half-perimeter. A driver whose own loads leave no room gets a buffer beside
+it (``readable_buffer_N``, at least a ``buf_4``), which takes those loads
+within 0.6 of its reach at the flow's 0.45 ns bound, and the driver is then
+sized for the buffer's input, the spare and the spare's wire. No size-1
+driver stands without such a buffer: a ``sdfxtp_1`` planned to 26 fF of its
+33.1 fF read 35.5 fF once routed. Where no size reaches, the stage stops and
+a cluster must stand nearer; the clusters among the parser's header
+registers and the sequencer's entry registers stand there for that reason.
+
+The place stage applies the plan (``readable_plan.json`` and
+``readable_plan.tcl`` in the build folder). The sized cells and the buffers
+carry dont_touch, like the SRAM pin drivers. The sized flip-flops are clock
+sinks, which the tree builder must connect, so they are free through the
+tree stage, and the route stage fails if any of them is smaller than
+planned before it holds them again. ``make readable-nets`` lists each named
+net of the routed top with its driver, nearest cluster, distance and the
+estimated slew from its routed wire, and fails on a net that no spare can
+read or a planned driver that a repair undid. ``make cell-origin`` counts
+the sized drivers and the buffers as origins of their own.
+
+11.5 Room at the clusters
+-------------------------
+
+Each cluster's outline, grown by 15 um, is a soft placement blockage that
+holds the incremental placement to 50% density, so that the wires of a fix
+find free tracks beside its spares. Legalization does not read soft
+blockages, so the place and route stages give every movable cell in a
+window four sites of padding on each side before they legalize. The stages
+on routed wires pad nothing, because every cell that padding moves there
+loses its wires. A soft blockage with a density cannot be written to DEF,
+so the density is dropped once the placement is done and the blockages stay
+in the layout as plain soft blockages. The all-layer ECO's site finder
+takes them as blocked, so a new cell of such a change does not stand in a
+window.
+
+``make spare-density`` gives the routed met1 to met3 track share of signal
+wires and the density of movable cells in a 50 um window around every
+cluster, and ``make spare-room`` holds the share of every track that wires,
+power and cells take in each cluster's own window to the cap of run top_19.
+The figures of the count control clusters are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - 1.4 tracks
+     - 1.4 cells
+     - Spare room tracks
+     - Spare room cells
+   * - ``spare_count_control_0_0``
+     - 0.359
+     - 0.551
+     - 0.032
+     - 0.026
+   * - ``spare_count_control_1_0``
+     - 0.571
+     - 0.595
+     - 0.121
+     - 0.063
+   * - ``spare_count_control_2_0``
+     - 0.386
+     - 0.334
+     - 0.052
+     - 0.064
+   * - ``spare_count_control_3_0``
+     - 0.517
+     - 0.656
+     - 0.111
+     - 0.089
+   * - ``spare_count_control_4_0``
+     - 0.355
+     - 0.162
+     - 0.077
+     - 0.029
+   * - All 28 clusters, mean
+     - 0.254
+     - 0.236
+     - 0.165
+     - 0.071
+
+The 1.4 figures are those of the routed top of run top_18, the others those
+of run top_20. Clusters that stand in the spine's densest columns keep the
+wires that pass over them: ``spare_config_0_0`` reads 0.571 of its tracks
+at a cell density of 0.355.
 
 12. SRAM pin drivers
 ====================
@@ -1155,3 +1305,170 @@ otherwise take buffers. The cell area misses the target of 215,000 um2 by
 tree, the spares and the port cells hold about 168,000 um2, and the 2.2 m
 of wire in the nets that the repair buffers needs buffering within the
 0.45 ns bound at the slow corner.
+
+15. SRAM clock pins and spare room of release 1.5
+=================================================
+
+Release 1.5 lays the top out again at the netlist, pins, pin order and
+outline of 1.4. It gives each SRAM clock pin a driver of its own, and it
+gives the spare clusters routing room and the likely reads a stronger
+drive, so that a metal-only change can be made on the top again.
+
+15.1 Clock pin drivers
+----------------------
+
+The macro's tables end at an input slew of 0.040 ns, and on the 1.4 top
+``clk1`` read 0.097 / 0.056 / 0.041 ns and ``clk0`` 0.065 / 0.042 /
+0.032 ns at ss / tt / ff (run top_19). ``clk1`` hung on a ``clkbuf_4`` at
+the pin and ``clk0`` on the ``buf_16`` that ends its branch. Both drivers
+stood within 15 um of their pins, so the wire was not the cause. The bounds
+are 0.060 ns at ss and 0.040 ns at tt and ff, as the timer reads the slew at
+the pin, and ``make sram-slew`` holds every clock pin to them.
+
+As at the data pins (section 12), no buffer meets the ss bound into the
+pin, and an inverter at the pin needs a sharp input. Each ``clk0`` and
+``clk1`` pin is therefore driven by a pair of inverters at the macro's
+edge: a ``clkinv_8`` at the pin (``sram_drv_u_bank_N_clkP``) and a first
+stage beside it (``sram_pre_u_bank_N_clkP``). The pair does not invert.
+The table below is written by ``make clock-pin-table``, which drives a
+bank's ``clk0`` pin in the timer with each pair at 7.7 to 9.5 fF of pin and
+wire and input slews up to 0.15 ns, and reads the slew at the pin in the
+macro's own terms. Slews are the worst, delays the range, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stage, then the pin cell
+     - ss slew
+     - ss delay
+     - tt slew
+     - ff slew
+     - ff delay
+     - Within bounds
+   * - ``clkinv_8``, ``clkinv_8``
+     - 0.044
+     - 0.151 to 0.188
+     - 0.031
+     - 0.027
+     - 0.078 to 0.101
+     - yes
+   * - ``clkinv_4``, ``clkinv_8``
+     - 0.049
+     - 0.189 to 0.224
+     - 0.035
+     - 0.031
+     - 0.091 to 0.118
+     - yes
+   * - ``inv_4``, ``clkinv_8``
+     - 0.055
+     - 0.218 to 0.256
+     - 0.038
+     - 0.031
+     - 0.104 to 0.132
+     - yes
+   * - ``clkinv_2``, ``clkinv_8``
+     - 0.069
+     - 0.277 to 0.313
+     - 0.044
+     - 0.036
+     - 0.112 to 0.140
+     - no
+   * - ``clkinv_8``, ``buf_12``
+     - 0.062
+     - 0.272 to 0.305
+     - 0.038
+     - 0.029
+     - 0.104 to 0.121
+     - no
+   * - ``clkinv_8``, ``clkbuf_16``
+     - 0.073
+     - 0.299 to 0.332
+     - 0.044
+     - 0.033
+     - 0.119 to 0.139
+     - no
+
+A weaker first stage gives the pin inverter a slower input, and the pin
+then follows it: ``clkinv_2`` misses tt and ss, so the first stage is at
+least a ``clkinv_4``. The tt bound is the one that binds an inverter at the
+pin, and ``inv_4`` leaves 2 ps there.
+
+Both cells are placed in the global placement stage, ahead of the data-pin
+drivers, each on the free site nearest its pin. The pin cell and the two
+nets (``sram_mid_*``, ``sram_pin_*``) carry dont_touch and the pin cell
+stays FIRM, like the data-pin drivers. The first stage's input is the sink
+that the tree stage hangs on the tree, and the pin is the leaf that the
+balance reads. ``clk0`` takes ``clkinv_8`` as its first stage, the fastest
+pair, and its tap's delay chain takes up the rest as in section 9.
+
+15.2 ``clk1`` sizing
+--------------------
+
+The read registers must be clocked before ``clk1`` by 0.05 ns plus a margin
+of at least 0.05 ns at ss and ff (DR-12). The two clock paths part at the
+read driver nearest the pin, so the gap between them is the pin driver's
+delay and a few picoseconds of wire, and any extra delay there also moves
+``clk1``, the latest sink, later at ss and widens the skew. A delay cell
+costs about 2.5 times at ss what it gains at ff. The first stage of
+``clk1`` is therefore chosen in the tree stage and again in each round of
+the balance stage from ``clkinv_8``, ``clkinv_4`` and ``inv_4``, fastest
+first, and takes the first that gives the read registers the margin aim at
+ss and at ff with the pin inside its bounds at both corners. A delay cell
+(``clkdlybuf4s15_1``) goes ahead of it only where ``inv_4`` still misses
+the fast margin. The aim is 0.11 ns, 0.06 ns beyond the check's 0.05 ns:
+the flow read the 1.4 margin within 2 ps of sign-off, and ``clkinv_8``
+came out at 0.101 to 0.107 ns, too close to the floor.
+
+15.3 Last fixes
+---------------
+
+The ECO stage holds every slew to 0.45 ns on its own extraction and ends
+with a few nets near that bound. Sign-off's extraction read four pins of
+such nets at 0.501 to 0.505 ns on the first 1.5 top, and hold at an end fed
+by ``m_axis_tready`` 0.025 ns below the stage's figure. A last stage on the
+routed database (``flow/top/fix.tcl``) therefore holds every net to
+0.44 ns and the scan nets into spare flip-flops, which read up to 17% above
+the stage's figure, to 0.40 ns. Each net over its bound has its driver
+sized up one step where the family allows, as the repair sizes before it
+buffers; otherwise a long net takes a ``buf_8`` 40% of the way from its
+driver to its farther loads, and a short net with several loads puts the
+farther half behind a ``buf_8`` at their centre. The stage runs up to three
+rounds, each routed and extracted again, and puts a ``dlygate4sd1_1`` ahead
+of each end fed from an input port with less than 0.13 ns of hold at ff,
+where setup keeps at least 1.0 ns. On the 1.5 top it sized 73 drivers and
+added 11 buffers and 2 delay cells (run top_21). A bound of 0.42 ns on every
+net was tried and mended 447 nets, but left the top worse on slew and hold.
+
+15.4 Results
+------------
+
+The picture below shows the routed 1.5 top (``make picture-final``, run
+top_21). The clock pin drivers stand at the banks' clock pins, and the
+count control clusters east of the spine's densest columns.
+
+.. image:: images/cla_top.png
+
+The figures of the 1.5 top against 1.4 are listed below (runs top_21 and
+signoff_08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - SRAM ``clk0`` / ``clk1`` slew at ss, tt, ff
+     - up to 0.097 / 0.056 / 0.041 ns
+     - up to 0.045 / 0.030 / 0.025 ns
+   * - Spare reach (``make spare-lists``)
+     - 605.8 um
+     - 369.6 um
+   * - Named nets readable (``make readable-nets``)
+     - 19 of 53
+     - 53 of 53
+   * - Placed cells
+     - 14,621
+     - 14,927
+   * - Cell area
+     - 222,356 um2
+     - 226,233 um2

@@ -617,17 +617,19 @@ procedure is the following:
    model gives the patch's cases, synthesizes the copy, finds the changed
    registers' fan-in cones, maps them onto free spares near their loads and
    connects them in the released database. Each changed net is planned to
-   0.40 ns of slew at ``ss_100C_1v60`` from the library's tables (its
-   half-perimeter wire at 0.2 fF/um and its pins): a net beyond its
-   driver's reach reads an equal base net with room, or goes through a spare
-   ``buf_8``, beside the old pins of a base net or beside the spare that
-   drives a new net. Gates that the change leaves
-   dead stay placed with their inputs tied. The patch is timed at
-   ``ss_100C_1v60`` and ``ff_n40C_1v95`` in both modes on placement
-   estimates, only the changed nets are routed again with every other wire
-   held, and the patch is timed again on extracted wires. The stage writes
-   the DEF, the netlist and the GDS in ``build/eco/NAME``, and
-   ``eco.json`` with the spares used, the nets routed again and their layers.
+   0.40 ns of slew at ``ss_100C_1v60`` from the library's tables, with the
+   wire model given below: a net beyond its driver's reach reads an equal
+   base net with room, or goes through a spare ``buf_8``, beside the old
+   pins of a base net or beside the spare that drives a new net. A net that
+   is still beyond its driver's reach refuses the change. Gates that the
+   change leaves dead stay placed with their inputs tied. The patch is timed
+   at ``ss_100C_1v60`` and ``ff_n40C_1v95`` in both modes on placement
+   estimates, only the changed nets and the freed held nets are routed
+   again with every other wire held, antennas are checked, and the patch is
+   timed again on extracted wires. The stage writes the DEF, the netlist and
+   the GDS in ``build/eco/NAME``, ``eco.json`` with the spares used, the
+   nets routed again, their layers and the held nets freed or refused, and
+   ``walls.rpt``.
 3. The change's own sign-off configuration (``signoff/eco_NAME.toml``, with
    the locked limits) judges the result, with a ``[frozen]`` table that keeps
    the base layers, pins, outline and clock tree of the released layout,
@@ -638,9 +640,42 @@ procedure is the following:
 4. The flat timing, insertion delay and read latency checks run again on
    the changed layouts.
 
+The wire model takes a net's route as the Manhattan tree of its pins
+lengthened by 1.33, at 0.25 fF a routed um (0.2 fF/um times 1.25). Both
+figures were measured on the 1.4 top (run eco_11) and are planner options
+(``--detour`` and ``--wire-ratio``).
+
+Held wires can wall in a pin of a changed net. Before the route, a pin
+with no open access point is walled in (an mcon pad that keeps its
+spacing from held met1 and a via1 or a met1 run out of it). After a global
+route that overflows, the pins of changed nets in the congested gcells are
+walled in by the held signal nets within 1 um of them, and the plan is made
+again with them. A walling net is freed only where its driver can drive,
+within 0.40 ns by the same wire model, the larger of the model's length
+and its released length. The length that its driver's room leaves is its
+allowance, and a freed net routed longer fails the stage. Otherwise a
+spare ``buf_8`` splits it, or the change is refused. The following nets are
+never freed:
+
+- clock nets, power and ground, ``scan_en`` and its buffers,
+- the clock tree's read-cluster nets (``clk_*``),
+- the SRAM pin drivers' nets (``sram_mid_*``, ``sram_pin_*``),
+- any net into an input pin of a partition.
+
+Antennas of the routed change are checked with OpenROAD's
+``check_antennas`` on every net, since the router counts a partition pin's
+gate area at met4 alone. A changed net over a rule takes the spare
+``diode_2`` of the cluster nearest its failing gate, is routed again and
+checked again, and any net still over a rule fails the stage.
+
 The stage stops with a message naming the cause when the spares within
-reach cannot supply a cone, when a changed net cannot be routed, or when
-setup or hold is missed at any endpoint.
+reach cannot supply a cone, when the plan refuses the change (naming the
+net, its load and its room, or the walling net and why it stays), when a
+changed net cannot be routed, when a freed net exceeds its allowance, when
+a net breaks an antenna rule after its diode, or when setup or hold is
+missed at any endpoint. ``make eco-seeded`` runs each of these checks once
+on a seeded fault, on the 1.4 rebuild whose nets, pins and spares the
+faults name (run eco_12).
 
 For a change far from its spares, ``flow/eco/eco.mk`` can give the planner
 three options. ``--narrow`` mends a changed register at the input pin of
