@@ -16,7 +16,10 @@ ECO_LEVEL_row_changed  := partition
 ECO_LEVEL_spare_demand := partition
 
 # Planner options of a change beyond those of its level go in
-# ECO_OPTIONS_NAME.
+# ECO_OPTIONS_NAME. On the 1.5 top the count change is mended at its base
+# gate's input pin: remade as a new net, it left a size-1 spare gate 14.1 fF
+# to drive against 12.2 fF of room (run eco_12).
+ECO_OPTIONS_count_status := --narrow
 
 # ----------------------------------------------------------------------------
 # Levels
