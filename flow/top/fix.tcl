@@ -207,6 +207,31 @@ proc pad_input_holds {} {
     puts "fix: $::delays input-port ends under $::hold_bound ns padded"
 }
 
+# ----------------------------------------------------------------------------
+# Probe cells
+# ----------------------------------------------------------------------------
+# The probe buffers carry a pad inside the cell that joins their inner node
+# to the output in the extracted layout, which LVS reads as a short (one
+# probe_p_8 of the ECO stage's repair on the first 1.5 top). They are barred
+# here, and any in the layout takes the plain buffer of the same drive.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+
+proc replace_probes {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[regexp {^sky130_fd_sc_hd__probec?_p_([0-9]+)$} [[$inst getMaster] getName] -> size]} {
+            set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$size]
+            if {$master eq "NULL"} {
+                error "fix: no buf_$size for [$inst getName]"
+            }
+            $inst setDoNotTouch 0
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    return $count
+}
+
 # Rounds of mending, each routed and extracted again, since a new buffer's
 # own wires can leave a slew of their own.
 set rounds 3
@@ -218,6 +243,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "fix: round $round, $fixes nets over $slew_bound ns mended"
     if {$round == 1} {
         pad_input_holds
+        set probes [replace_probes]
+        puts "fix: $probes probe cells replaced by buffers"
+        incr fixes $probes
     }
     if {$fixes + $::delays == 0} {
         global_route -end_incremental
