@@ -1468,7 +1468,7 @@ signoff_08).
      - 53 of 53
    * - Placed cells
      - 14,621
-     - 14,927
+     - 14,925
    * - Cell area
      - 222,356 um2
-     - 226,233 um2
+     - 226,221 um2

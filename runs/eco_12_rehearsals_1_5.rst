@@ -8,9 +8,11 @@ ECO 12: the rehearsals on the 1.5 top
 =====================================
 
 The two rehearsals of a metal-only change were run on the 1.5 top of run
-top_21 (commit 73726cf) with the metal-only stage of run eco_11. Both stop
-in their plan, before any edit, so neither reached its sign-off run, and
-``make trial-count_status`` and ``make trial-row_changed`` stay open.
+top_21 with the metal-only stage of run eco_11. The count change on the
+top is made by its ECO stage once it is planned with ``--narrow``, but its
+whole sign-off run was not run in this session. The partition change stops
+in its plan. ``make trial-count_status`` and ``make trial-row_changed``
+therefore stay open.
 
 1. Count path change on the top
 -------------------------------
@@ -27,7 +29,21 @@ size-1 spare gate:
    eco: the plan refuses the change (1 reasons, build/eco/count_status/walls.rpt)
 
 With ``--chain`` the planner finds no chain of free ``buf_8`` that carries
-the net (66.6 fF by the chain's model against 12.2 fF). On 1.4 the same
+the net (66.6 fF by the chain's model against 12.2 fF). With ``--narrow``,
+which mends the changed register at the input pin of its base gate instead
+of remaking its net, the cone takes one gate and three cells, and the stage
+is made on the release commit's top (f4f91d8):
+
+.. code-block:: text
+
+   eco: 1 changed endpoints of 8212, 0 new registers, cone 1 gates, 3 remapped cells in 1 remaps, 1 dead gates, 14 nets changed, 53.3 s
+   freed nets over their allowance                0
+   nets over an antenna rule                      0
+   timing: func slew, load and fanout on extracted, 99 pins of changed nets, 0 over
+   timing: shift slew, load and fanout on extracted, 99 pins of changed nets, 0 over
+   eco: count_status applied on 6 spares, 14 nets rerouted on li1, mcon, met1, met2, met3, met4, via, via2, via3
+
+``flow/eco/eco.mk`` now gives the change ``--narrow``. On 1.4 the same
 plan refused six nets (run eco_11), four of them the nets that the eco_10
 trial extracted over 0.5 ns, so the drivers sized for likely reads and the
 clusters by plan removed five of the six causes. What is left is the drive
@@ -77,10 +93,12 @@ rather than for its length.
 4. Open
 -------
 
-- ``make trial-count_status`` stops in its plan on the 1.5 top: a size-1
-  spare gate cannot drive its new net within the wire model.
+- ``make trial-count_status``: the ECO stage is made with ``--narrow``, but
+  its whole sign-off run (``signoff/eco_count_status.toml``) was not run,
+  since the release run took the session's last sign-off slot. Without
+  ``--narrow`` the plan refuses it (a size-1 spare gate beyond its room).
 - ``make trial-row_changed`` stops in its plan: the top's wire model
   refuses a partition change that passed on 1.2.
-- Neither rehearsal reached the router or a sign-off run on the 1.5 top,
-  so the walled-pin rules, the allowance after the route and the spare
-  diode were seen only on the seeded cases of the 1.4 rebuild.
+- No rehearsal on the 1.5 top freed a held net or needed a diode, so the
+  walled-pin rules, the allowance after the route and the spare diode were
+  seen only on the seeded cases of the 1.4 rebuild.

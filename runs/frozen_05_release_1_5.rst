@@ -32,7 +32,7 @@ digests-1.2`` and ``make digests-1.3`` were not run again for 1.5.
 
 ``make frozen-1.4`` compares the partition of the project build with the
 1.4 rebuild byte for byte and runs the sign-off's frozen check of
-``signoff/cla_top.frozen_1_4.toml`` on the 1.5 top (commit 73726cf):
+``signoff/cla_top.frozen_1_4.toml`` on the 1.5 top, at commit 73726cf and again at the release commit f4f91d8:
 
 .. code-block:: text
 

@@ -66,6 +66,6 @@ eco_10,cla_top,5216db3,eco route,,,,,,,top rehearsal (count_status) on the 1.4 t
 top_19,cla_top,86a8a4e,measure,0.638,0.000,0.105,,,222356,1.4 top measured without change: sram-slew now holds clk0 and clk1 to sram_pin_slew and fails (16/16/3 of 16 pins over at ss/tt/ff; clk1 0.097/0.056/0.041 ns on clkbuf_4 within 9 um; clk0 0.065/0.042/0.032 ns on buf_16); spare-room cap 66% below the walled pins (76.6 and 80.9%) fails 4 of 28 clusters (count_control_1_0 76.4%; count_control_3_0 70.5%; port_channel_2_0 and _4_0); planner wire estimate of 0.2 fF/um reads the rehearsal nets 1.11 to 1.49 times low (6564 sample nets 1.02 on average); ECO routes of the 1.2 rehearsal at most 1.12 times Manhattan; reach 605.8 um set by u_reset_sync.stage_1 with u_bank_3.write_select_n second
 top_20,cla_top,85f5d0f,antenna,0.426,0.000,0.117,0,0,224026,spare room reach and readable drivers (before the clock pin drivers and the fix stage): count control clusters by plan east of the spine (met1-met3 signal share 0.079 mean against 0.438 on 1.4); 17 cover clusters by k-center with the reset synchronizer; reach 399.2 um (1.4: 605.8); 53 of 53 named nets readable (1.4: 19); soft blockages at 50% density and padding; 14730 placed cells
 eco_11,cla_top,e5bde99,eco plan,,,,,,,metal-only stage with a measured wire model (tree x 1.33 at 0.25 fF/um); count_status refused on the 1.4 top in its plan: 6 nets beyond their drivers' room (among them the 4 that the eco_10 trial extracted over 0.5 ns); walls freed only within their drivers' room and held to it; OpenROAD antenna check and spare diodes; make eco-seeded passes
-top_21,cla_top,73726cf,fix,0.524,0.000,0.104,0,0,226233,release 1.5 layout: clock pin drivers (clk0/clk1 0.045/0.030/0.025 ns at ss/tt/ff); spares of top_20; fix stage sized 73 drivers and added 11 buffers and 2 delay cells; partial sign-off slack and electrical pass; 14927 placed cells; cell area misses the 225000 cap (open)
-eco_12,both,73726cf,eco plan,,,,,,,rehearsals on the 1.5 top: count_status refused in its plan (a spare nor2_1 carries 14.1 fF against 12.2 fF of room); row_changed refused in its plan (count_pipeline[0] 33.8 fF against 26.1 fF by the top's wire model); make eco-seeded on the 1.4 rebuild: every case as expected; open
-frozen_05,both,73726cf,frozen,,,,,,,1.4 rebuilt from e3aa28c (DEF 50400982 and GDS e0f8af96 as released); 1.5 partition byte for byte that of 1.2 to 1.4; 1.5 top pins pin_order outline 0 changes against 1.4
+top_21,cla_top,f4f91d8,fix,0.524,0.000,0.105,0,0,226221,release 1.5 layout (73726cf then f4f91d8 with its probe cell replaced): clock pin drivers (clk0/clk1 0.045/0.030/0.025 ns at ss/tt/ff); spares of top_20; fix stage sized 73 drivers and added 11 buffers and 2 delay cells; partial sign-off slack and electrical pass; 14925 placed cells; cell area misses the 225000 cap (open)
+eco_12,both,f4f91d8,eco route,,,,,,,rehearsals on the 1.5 top: count_status refused in its plan without --narrow (a spare nor2_1 carries 14.1 fF against 12.2 fF of room) and made with --narrow (6 spares; 14 nets; 0 pins over; its whole sign-off run not run); row_changed refused in its plan (count_pipeline[0] 33.8 fF against 26.1 fF by the top's wire model); make eco-seeded on the 1.4 rebuild: every case as expected; open
+frozen_05,both,f4f91d8,frozen,,,,,,,1.4 rebuilt from e3aa28c (DEF 50400982 and GDS e0f8af96 as released); 1.5 partition byte for byte that of 1.2 to 1.4; 1.5 top pins pin_order outline 0 changes against 1.4

@@ -13,7 +13,9 @@ section 15), the spare clusters with room, reach and drivers sized for
 likely reads (run top_20), and a last fix stage on the routed database.
 The layout was built from commit 73726cf in the project build, and a
 partial sign-off run (``--only slack,electrical``) judged it before the
-release run. The partition is that of 1.2 to 1.4 byte for byte
+release run. That release run failed LVS on one probe cell (section 5),
+and the layout of the release commit f4f91d8 differs from it only by that
+cell and the nets around it. The partition is that of 1.2 to 1.4 byte for byte
 (``make frozen-1.4``).
 
 1. Clock pin drivers
@@ -181,10 +183,39 @@ two over the cap on 1.4, but four clusters stand over the cap of 66%:
 ``spare_config_0_0`` and ``spare_count_sum_0_0`` beside the spine. The room
 report is not part of ``make signoff``.
 
-5. Open
+5. A probe cell
+---------------
+
+The first release run of 1.5 (commit 73726cf) passed every check of the top
+but LVS, which found one short:
+
+.. code-block:: text
+
+   FAIL  lvs          10 of 11 items passed, 1296 s
+           fail shorts: 1 shorts: net2271 [_05384_/B1 (615.48, 1285.20)] with the inside of load_slew2271 (a_361_47#) [(158.24, 1263.44)]
+
+``load_slew2271`` was a ``probe_p_8`` that the ECO stage's slew repair had
+chosen as a buffer. The probe cells carry a pad inside the cell, and the
+layout stages did not bar them as synthesis does. The fix stage now bars
+the probe and low-power cells and replaces any probe cell in the layout by
+the plain buffer of the same drive, whose nets it routes again (one on the
+1.5 top). The layout of commit f4f91d8 then reads 14,925 placed cells and
+226,221 um2, and the partial sign-off passed again:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed, 130 s
+   figures: period_ns=12 setup_slack_ns=0.52387 hold_slack_ns=0.10478
+
+The ECO stage's own repair can still choose a probe cell, which the fix
+stage then replaces.
+
+6. Open
 -------
 
-- Cell area 226,233 um2 against the 1.5 cap of 225,000 um2.
+- Cell area 226,221 um2 (226,233 um2 at 73726cf) against the 1.5 cap of
+  225,000 um2.
 - Four clusters over the room cap.
 - The last fix stage works on this stage's extraction, which reads some
   long nets up to 17% below sign-off; its bounds carry that spread.
