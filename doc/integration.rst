@@ -75,9 +75,9 @@ cells and, in mode ``func``, the missing input delay of the asynchronous
 ``rst_n``.
 
 The figures of these notes are those of release 1.0 (run signoff_02)
-unless a section names another. The figures of releases 1.1, 1.2, 1.3 and
-1.4 stand in the Ribes-CLA release notes, sections 4.2, 3.2, 2.2 and 1.2,
-against those of the release before.
+unless a section names another. The figures of releases 1.1, 1.2, 1.3,
+1.4 and 1.5 stand in the Ribes-CLA release notes, sections 5.2, 4.2, 3.2,
+2.2 and 1.2, against those of the release before.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
@@ -944,3 +944,56 @@ every mode and corner, and the hand-off set carries the scan chain list of
 the shipped netlists (``cla_top_scan_chains.txt``), which ``make
 check-handoff`` traces again.
 
+
+12. Release 1.5
+===============
+
+Release 1.5 lays the top out again at the ports, pins, pin order, outline,
+port budgets, reset requirements and status word of 1.4, and the partition
+is that of 1.2 to 1.4 byte for byte, so an integrator of 1.4 needs no
+change beyond the new hand-off set. The SRAM clock pins now stand within
+the macro's characterized input slews, so the macros' clock-to-output and
+setup figures are no longer extrapolated at ss and tt. The top's cells
+moved, so the scan chain lengths of section 7, the insertion delays and the
+power change. They are listed below (run signoff_08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (signoff_07)
+     - 1.5 (signoff_08)
+   * - Insertion delay at ss, partition 0 flip-flops
+     - 4.791 to 4.924 ns
+     - 4.776 to 4.909 ns
+   * - Insertion delay at ss, partition 1 flip-flops
+     - 4.788 to 4.921 ns
+     - 4.784 to 4.917 ns
+   * - Insertion delay at ss, partition 2 flip-flops
+     - 4.745 to 4.878 ns
+     - 4.769 to 4.902 ns
+   * - Insertion delay at ss, partition 3 flip-flops
+     - 4.747 to 4.880 ns
+     - 4.766 to 4.899 ns
+   * - Insertion delay at ss, top flip-flops
+     - 4.550 to 4.940 ns
+     - 4.521 to 4.972 ns
+   * - Insertion delay at ss, SRAM clock pins
+     - 
+     - 4.802 to 4.912 ns
+   * - Skew across both levels at ss
+     - 0.399 ns
+     - 0.451 ns
+   * - Scan chains 0 to 3
+     - 2,579, 2,583, 2,579 and 2,583 flops
+     - 2,579, 2,583, 2,579 and 2,583 flops
+   * - Power at ss, the block
+     - 131.2 mW
+     - 131.8 mW
+
+A metal-only change on the 1.5 top goes through the flow of section 8. The
+count change of the top rehearsal is made with ``--narrow`` on six spares
+of the count control clusters, with 14 nets routed again and no held net
+freed (run eco_12), but its whole sign-off run was not run for 1.5. The
+partition rehearsal stops in its plan: the wire model, measured on the
+top, refuses a change that passed on the 1.2 partition.

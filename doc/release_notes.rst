@@ -8,7 +8,136 @@
 Ribes-CLA release notes
 ==============================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 lays the top out again at the netlist, function, pins, pin
+order and outline of 1.4. It drives the SRAM clock pins within the macro's
+tables and gives the top's spares room, reach and drive for a metal-only
+change. The RTL, the bench and the cases are those of 1.4, and the
+partition is that of 1.2 to 1.4 byte for byte. The release is commit
+f4f91d8. ``make signoff`` ran from a clean clone of that commit (run
+signoff_08), rebuilt both levels from synthesis to GDS, and gave
+``SIGNOFF PASS`` for ``cla_partition`` and ``SIGNOFF OPEN`` for ``cla_top``,
+whose open items are the two cell-area goals. Every project check and the hand-off checks passed. Its layouts
+equal those of the project build byte for byte.
+
+1.1 Changes
+-----------
+
+The changes from 1.4 are listed below.
+
+- Each ``clk0`` and ``clk1`` pin is driven by a ``clkinv_8`` at the macro's
+  edge with a first stage beside it; the ``clk1`` first stage is chosen in
+  the tree and balance stages against the read registers' margin at ss and
+  ff and the pin's bounds (Ribes-CLA top floorplan, sections 15.1 and 15.2,
+  DR-45). ``make sram-slew`` judges the clock pins.
+- The count control clusters stand by plan east of the spine's densest
+  columns, 17 clusters stand on a k-center cover of every top register with
+  the reset synchronizer in it, and the placement fails on a register more
+  than 500 um from a cluster (DR-48). Soft blockages hold the cells about
+  each cluster to 50% density.
+- The drivers of the nets a fix is likely to read are sized for one spare
+  input and the routed distance to the nearest cluster, or take a buffer
+  (DR-49); ``make readable-nets`` reports each named net and runs in ``make
+  signoff``.
+- A last fix stage sizes up or splits the few nets that the ECO stage
+  leaves near the slew bound and pads input-port ends near the hold floor
+  (floorplan, section 15.3).
+- The metal-only flow plans with a measured wire model, frees a walling net
+  only where its driver has room and holds its route to that, never frees
+  clock, SRAM pin-driver or partition-input nets, checks antennas with
+  OpenROAD's check and wires a spare diode to a changed net over a rule
+  (integration notes, section 8; DR-46, DR-47, DR-31). ``make
+  eco-seeded`` runs each of these checks on a seeded fault.
+- ``make release-1.4``, ``make digests-1.4`` and ``make frozen-1.4``
+  rebuild 1.4 and hold the 1.5 top to it; ``make spare-room``, ``make
+  spare-density``, ``make spare-reach``, ``make wire-estimate`` and ``make
+  clock-pin-table`` measure. None of these is part of ``make signoff``.
+
+1.2 Results against 1.4
+-----------------------
+
+The figures of 1.5 (run signoff_08) are listed below against those of 1.4
+(run signoff_07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - SRAM ``clk0`` / ``clk1`` slew, worst, at ss / tt / ff
+     - 0.097 / 0.056 / 0.041 ns
+     - 0.045 / 0.030 / 0.025 ns
+   * - SRAM data-pin slew at ss / tt / ff
+     - 0.044 / 0.028 / 0.022 ns
+     - 0.044 / 0.028 / 0.022 ns
+   * - Read register margin beyond the check, worst bank
+     - 0.079 ns
+     - 0.053 ns
+   * - Skew across both levels at ss
+     - 0.399 ns
+     - 0.451 ns
+   * - Insertion delay at ss
+     - 4.550 to 4.948 ns
+     - 4.521 to 4.972 ns
+   * - Clock slew at tt, top
+     - 117 ps
+     - 121 ps
+   * - Setup at ss, top / flat
+     - +0.638 / +0.656 ns
+     - +0.524 / +0.539 ns
+   * - Hold at ff, top / flat
+     - +0.105 / +0.105 ns
+     - +0.105 / +0.105 ns
+   * - Top placed cells
+     - 14,621
+     - 14,925
+   * - Top cell area
+     - 222,356 um2
+     - 226,221 um2
+   * - Power at ss, the block
+     - 131.2 mW
+     - 131.8 mW
+   * - Top spare reach
+     - 605.8 um
+     - 369.6 um
+   * - Named likely reads readable
+     - 19 of 53
+     - 53 of 53
+
+1.3 Digests
+-----------
+
+The DEF and GDS of the 1.5 top (run signoff_08) have these SHA-256 digests;
+the partition's are those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``cla_top/final.def``
+     - ``14791c3db7795ceb9ab340f4232b8eda2ee3a841e4056c8e6de2de7d95ec003a``
+   * - ``cla_top/final.gds``
+     - ``2755ad4082eec6277a3d86f7a924564e7238daffb431d13f5d6a8da67af8401a``
+
+1.4 Not rerun and open
+----------------------
+
+- The cell area of 226,221 um2 misses the 1.5 cap of 225,000 um2 and the
+  1.4 aim of 215,000 um2. Both stay in ``signoff/pending``, so the top's
+  verdict is ``SIGNOFF OPEN`` (run top_21).
+- ``make trial-count_status``: the ECO stage is made with ``--narrow``, but
+  the change's whole sign-off run was not run for 1.5 (run eco_12).
+- ``make trial-row_changed`` stops in its plan: the top's wire model
+  refuses a partition change that passed on 1.2 (run eco_12).
+- Four top clusters stand over the room cap of 66% (run top_21).
+- Releases 1.0 to 1.3 were not rebuilt for 1.5; their worktrees and their
+  frozen and digest targets stand as in 1.4 (runs frozen_04 and frozen_03).
+
+2. Release 1.4
 ==============
 
 Release 1.4 lays the top out again with far fewer repair cells, at the
@@ -22,7 +151,7 @@ both levels from synthesis to GDS, and gave ``SIGNOFF PASS`` for
 open item is the cell-area goal, with every project check and the hand-off
 checks passing. Its layouts equal those of the project build byte for byte.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from 1.3 are listed below.
@@ -53,7 +182,7 @@ The changes from 1.3 are listed below.
   digests; ``make frozen-1.3`` holds the top's pins, pin order and outline
   to 1.3. None of these is part of ``make signoff``.
 
-1.2 Results against 1.3
+2.2 Results against 1.3
 -----------------------
 
 The figures of 1.4 (run signoff_07) are listed below against those of 1.3
@@ -102,7 +231,7 @@ The figures of 1.4 (run signoff_07) are listed below against those of 1.3
      - 2,582
      - 2,583
 
-1.3 Digests
+2.3 Digests
 -----------
 
 The DEF and GDS of the 1.4 top (run signoff_07) have these SHA-256 digests;
@@ -118,7 +247,7 @@ the partition's are those of 1.2.
    * - ``cla_top/final.gds``
      - ``e0f8af96e7f62b1502cd9b2ed2d55804c7b29f3d44447a065c56302197f620eb``
 
-1.4 Not rerun and open
+2.4 Not rerun and open
 ----------------------
 
 - The cell area misses the target of 215,000 um2 by 7,356 um2 and stays
@@ -130,7 +259,7 @@ the partition's are those of 1.2.
 - The metal-only flow still adds no spare diode to a changed net over an
   antenna rule (DR-31), and the all-layer flow no diode or hold cell.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 reports discarded camera lines and configuration packets in
@@ -151,7 +280,7 @@ held the 1.2 top to its released digests, applied the change, and gave
 hand-off checks of 1.3 passing. Its changed top equals that of run eco_09
 byte for byte, so the figures below are those of both runs.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from 1.2 are listed below.
@@ -182,7 +311,7 @@ The changes from 1.2 are listed below.
   chain list of its netlists. ``make check-1.2-digests`` and ``make
   frozen-1.2`` hold the 1.2 top to its release.
 
-2.2 Results against 1.2
+3.2 Results against 1.2
 -----------------------
 
 The figures of the changed top (run eco_09) are listed below against those
@@ -240,13 +369,13 @@ of the 1.2 release run signoff_05.
      - within 0.5 ps
      - within 0.5 ps
 
-2.3 Digests
+3.3 Digests
 -----------
 
 The SHA-256 of the changed top's final DEF and GDS are listed below. They
 are equal in the project's own build (run eco_09) and in the clean clone of
 the release run signoff_06. The partition's and the 1.2 top's are those of
-section 2.3, in both.
+section 4.3, in both.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +389,7 @@ section 2.3, in both.
    * - Reference netlist (synthesis of the patched copy)
      - ``45a2d798e6b7e8fecee3f295b46a09020cc740ad8a57a7a0faf252f3d2a1d045``
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below stay open.
@@ -275,9 +404,9 @@ The items below stay open.
   a routed net over an antenna rule or on a hold miss. The discard flags
   needed neither. The metal-only flow still does not connect a spare diode
   (DR-31).
-- Release 1.2's open items stand (section 2.4).
+- Release 1.2's open items stand (section 4.4).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 drives every switching SRAM input pin within the macro's
@@ -287,9 +416,9 @@ is commit d8ceb92. ``make signoff`` ran from a clean clone of that commit
 (run signoff_05), rebuilt both levels from synthesis to GDS and gave
 ``SIGNOFF PASS`` at both levels, with every project check and both
 hand-off checks passing. Both rehearsals of a metal-only change passed on
-the 1.2 top (section 2.4).
+the 1.2 top (section 4.4).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from 1.1 are listed below.
@@ -323,7 +452,7 @@ The changes from 1.1 are listed below.
   top's pins, pin order and outline to it with the sign-off's ``frozen``
   check and compares the partition's DEF and GDS with it byte for byte.
 
-3.2 Results against 1.1
+4.2 Results against 1.1
 -----------------------
 
 The figures of the release run signoff_05 are listed below against those
@@ -394,7 +523,7 @@ of the 1.1 release run signoff_04.
      - within 0.4 ps
      - within 0.5 ps, with equal SRAM pin figures
 
-3.3 Digests
+4.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.2
@@ -420,7 +549,7 @@ release run signoff_05, and the partition's equal those of 1.1.
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
      - ``fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12``
 
-3.4 Rehearsals and open items
+4.4 Rehearsals and open items
 -----------------------------
 
 The two rehearsals of 1.1 were made again on the 1.2 routed databases,
@@ -461,7 +590,7 @@ The items below stay open.
   limit of 0.5 ns.
 - The skew rests on the ``clk1`` buffers and the balance's residual misses.
 
-3.5 Rebuilding 1.0 and 1.1
+4.5 Rebuilding 1.0 and 1.1
 --------------------------
 
 No routed database is committed. ``make release-1.0`` and ``make
@@ -473,7 +602,7 @@ pins, pin order and outline of both levels to 1.0, and ``make frozen-1.1``
 those of the top to 1.1, with the partition's DEF and GDS compared byte for
 byte (runs frozen_02 and frozen_03).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
@@ -483,9 +612,9 @@ offsets are those of 1.0. The release is commit 9eec93c. ``make signoff``
 ran from a clean clone of that commit (run signoff_04), rebuilt both levels
 from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with every
 project check and both hand-off checks passing. Both rehearsals of a
-metal-only change passed before the release (section 3.4).
+metal-only change passed before the release (section 5.4).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from 1.0 are listed below.
@@ -509,7 +638,7 @@ The changes from 1.0 are listed below.
 - The SRAM model checks the bank port rule, and ``make sram-slew`` reports
   the input slew at every SRAM pin.
 
-4.2 Results against 1.0
+5.2 Results against 1.0
 -----------------------
 
 The figures of the release run signoff_04 are listed below against those of
@@ -566,7 +695,7 @@ The utilization of both releases is read by the floorplan check of commit
 9eec93c on each release's final DEFs, the 1.0 ones rebuilt by ``make
 release-1.0``.
 
-4.3 Digests
+5.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
@@ -593,7 +722,7 @@ release run signoff_04.
      - not repeatable
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
 
-4.4 Rehearsals and open items
+5.4 Rehearsals and open items
 -----------------------------
 
 Trial changes were made on the 1.1 routed databases, each in its own
@@ -621,7 +750,7 @@ The items below stay open.
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted; the ECO stage stops on such a net, and no trial needed one.
 
-4.5 Rebuilding 1.0
+5.5 Rebuilding 1.0
 ------------------
 
 No routed database is committed. ``make release-1.0`` checks out commit
@@ -631,10 +760,10 @@ byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
 outline of both levels of this checkout to it with the sign-off's ``frozen``
 check (runs frozen_01 and frozen_02).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Ribes-CLA 1.0 is the binary cellular-logic array of a line-scan inspection
@@ -645,7 +774,7 @@ ran from a clean clone of that commit (run signoff_02), rebuilt both
 levels from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with
 every project check passing.
 
-5.2 Delivered
+6.2 Delivered
 -------------
 
 The release contains the items listed below.
@@ -675,7 +804,7 @@ The release contains the items listed below.
        and corner, stand-alone SDC per mode and corner, with checksums
      - ``make handoff``, into ``build/handoff``
 
-5.3 Results of the release run
+6.3 Results of the release run
 ------------------------------
 
 The targets of the specification with the figures of run signoff_02 are
@@ -740,7 +869,7 @@ Figures that rest on the SRAM macros (their paths, the ``clk1`` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
 only.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below stay open in this release.
@@ -759,7 +888,7 @@ The items below stay open in this release.
 
 ``signoff/pending`` is empty.
 
-5.5 Rebuilding
+6.5 Rebuilding
 --------------
 
 The release rebuilds from its own checkout with the tools that

@@ -69,3 +69,4 @@ eco_11,cla_top,e5bde99,eco plan,,,,,,,metal-only stage with a measured wire mode
 top_21,cla_top,f4f91d8,fix,0.524,0.000,0.105,0,0,226221,release 1.5 layout (73726cf then f4f91d8 with its probe cell replaced): clock pin drivers (clk0/clk1 0.045/0.030/0.025 ns at ss/tt/ff); spares of top_20; fix stage sized 73 drivers and added 11 buffers and 2 delay cells; partial sign-off slack and electrical pass; 14925 placed cells; cell area misses the 225000 cap (open)
 eco_12,both,f4f91d8,eco route,,,,,,,rehearsals on the 1.5 top: count_status refused in its plan without --narrow (a spare nor2_1 carries 14.1 fF against 12.2 fF of room) and made with --narrow (6 spares; 14 nets; 0 pins over; its whole sign-off run not run); row_changed refused in its plan (count_pipeline[0] 33.8 fF against 26.1 fF by the top's wire model); make eco-seeded on the 1.4 rebuild: every case as expected; open
 frozen_05,both,f4f91d8,frozen,,,,,,,1.4 rebuilt from e3aa28c (DEF 50400982 and GDS e0f8af96 as released); 1.5 partition byte for byte that of 1.2 to 1.4; 1.5 top pins pin_order outline 0 changes against 1.4
+signoff_08,both,f4f91d8,signoff,0.524,0.000,0.105,0,0,226221,release 1.5 from a clean clone in 82 min: cla_partition SIGNOFF PASS; cla_top SIGNOFF OPEN (cell_area_um2 and cell_area_1_5_um2 goals listed in signoff/pending); every own check and the hand-off checks pass; layouts equal the project build; partition equal to 1.2 to 1.4; a first run on 73726cf failed LVS on a probe_p_8

@@ -14,75 +14,77 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.4 (`make picture-final`, run
-top_18): the four partitions along the north edge, the banks in two
+The picture is the routed top of release 1.5 (`make picture-final`, run
+top_21): the four partitions along the north edge, the banks in two
 columns of four, and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.4 lays the top out again with far fewer repair cells, at the
-function, pins, pin order and outline of 1.3. The discard flags of 1.3
-(status bits 9 and 10, [interface](doc/interface.rst), section 5.5) are now
-part of the RTL of record, and the specification's RTL-freeze record
-(section 9) lists that change and its reason. The top places 14,621 cells
-with 222,356 um2 of cell area, against 20,605 and 249,492 um2 in 1.3, with
-no timing repair cell (Ribes-CLA top floorplan, section 14, run top_18). The
-partition is that of 1.2 and 1.3 byte for byte. `make signoff` from a clean
-clone of the release commit e3aa28c (run signoff_07) rebuilt both levels
-and gave `SIGNOFF PASS` for `cla_partition` and `SIGNOFF OPEN` for
-`cla_top`, whose one open item is the cell-area goal of 215,000 um2, listed
-in `signoff/pending`: every recovery attempt missed it, the best by
-5,900 um2. Every other goal and every project check passed. The top
-rehearsal of a metal-only change on spares does not pass on the 1.4 top
-(run eco_10). Releases 1.2 and 1.3 are rebuilt from their commits in
-worktrees and equal their released digests (run frozen_04). The figures
-below come from signoff_07, on commit e3aa28c, unless a row names another
-run.
+Ribes-CLA 1.5 lays the top out again at the netlist, function, pins, pin
+order and outline of 1.4. Each SRAM `clk0` and `clk1` pin now has an
+inverter pair of its own at the macro's edge, which holds the pin within
+the macro's tables (0.045 / 0.030 / 0.025 ns at ss / tt / ff, against up to
+0.097 / 0.056 / 0.041 ns on 1.4), with the `clk1` first stage sized against
+the read registers' hold margin (Ribes-CLA top floorplan, section 15). The
+spare clusters have routing room, a reach of 369.6 um (605.8 um on 1.4) and
+drivers sized for the nets a fix is likely to read, and the metal-only ECO
+flow plans with a measured wire model, frees a walling net only where its
+driver has room, and checks antennas with OpenROAD's check (integration
+notes, section 8). A last fix stage mends the few nets that the ECO stage
+leaves near the slew bound. The partition is that of 1.2 to 1.4 byte for
+byte. `make signoff` from a clean clone of the release commit f4f91d8 (run
+signoff_08) rebuilt both levels and gave `SIGNOFF PASS` for
+`cla_partition` and `SIGNOFF OPEN` for `cla_top`, whose open items are the two
+cell-area goals listed in `signoff/pending`: 226,221 um2 against the 1.4
+aim of 215,000 um2 and the 1.5 cap of 225,000 um2. Every other goal and every project and hand-off check passed. The top
+rehearsal of a metal-only change on spares is made by its ECO stage, but
+its whole sign-off run was not run, and the partition rehearsal stops in
+its plan (run eco_12). Release 1.4 is rebuilt from its
+commit in a worktree and equals its released digests (run frozen_05). The
+figures below come from signoff_08, on commit f4f91d8, unless a row names
+another run.
 
 ## Targets and results
 
-The table gives each target of the specification and of release 1.4 with
-the figure measured on 1.4 and the run that measured it.
+The table gives each target of the specification and of release 1.5 with
+the figure measured on 1.5 and the run that measured it.
 
-| Target | Specification or release 1.4 | 1.4 measured | Run |
+| Target | Specification or release 1.5 | 1.5 measured | Run |
 | --- | --- | --- | --- |
-| Top placed cells (`make placed-cells`) | at most 15,000 (1.3: 20,605) | 14,621 | signoff_07 |
-| Top cell area (sign-off `cell_area_um2`) | at most 215,000 um2 (1.3: 249,492) | 222,356 um2, open (`signoff/pending`) | signoff_07, top_18 |
-| Power at ss, the block | at most 133.2 mW | 131.2 mW | signoff_07 |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; 1.4: at least +0.25 ns top and flat | partition +0.407 ns; top +0.638 ns; flat +0.656 ns | signoff_07 |
-| Hold | slack >= 0 at ff; 1.4: at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.105 ns; flat +0.105 ns | signoff_07 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_07 |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; 1.4: at least 0.05 ns beyond | 0.079 ns beyond (worst bank, ff), shared tree credited | signoff_07 |
-| Insertion delay | at most 6.0 ns across both levels | 4.550 to 4.948 ns at ss | signoff_07 |
-| Skew | at most 0.7 ns; 1.4: at most 0.55 ns | 0.399 ns at ss | signoff_07 |
-| Clock windows (specification, section 6.3) | six windows at ss | all met | signoff_07 |
-| Clock slew at tt | at most 150 ps | 117 ps top; 114 ps partition | signoff_07 (sign-off `clocks`) |
-| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_07 (`make sram-slew`) |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition; 0.195% top | signoff_07 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_07 |
-| Pins, pin order and outline | as released in 1.0 to 1.3 | the top's equal to 1.3 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.3 byte for byte | frozen_04 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_07 |
-| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_07 |
-| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_07 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_07 |
-| Scan chains | four chains, every flop | 2,579, 2,583, 2,579 and 2,583 flops, shift simulation passes | signoff_07 |
-| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.3 ps at every mode and corner | signoff_07 (`make check-handoff-sdc`) |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,621 top; 70,337 placed, besides 1,604 spare cells | signoff_07 (`make placed-cells`) |
-| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top, reach 605.8 um | signoff_07 (`make spare-lists`) |
+| SRAM `clk0` and `clk1` slew at the pin | at most 0.060 ns at ss, 0.040 ns at tt and ff (1.4: up to 0.097 / 0.056 / 0.041 ns) | 0.045 / 0.030 / 0.025 ns at ss / tt / ff, no pin over | signoff_08 (`make sram-slew`) |
+| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_08 (`make sram-slew`) |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; at least 0.05 ns beyond at ss and ff | 0.053 ns beyond (worst bank 5, ff), shared tree credited | signoff_08 |
+| Skew | at most 0.7 ns; 1.5: at most 0.55 ns | 0.451 ns at ss | signoff_08 |
+| Insertion delay | at most 6.0 ns across both levels, six windows | 4.521 to 4.972 ns at ss; six windows met | signoff_08 |
+| Clock slew at tt | at most 150 ps | 121 ps top | signoff_08 (sign-off `clocks`) |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; at least +0.25 ns top and flat | partition +0.407 ns; top +0.524 ns; flat +0.539 ns | signoff_08 |
+| Hold | slack >= 0 at ff; at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.105 ns; flat +0.105 ns | signoff_08 |
+| Top placed cells (`make placed-cells`) | at most 15,000 | 14,925 | signoff_08 |
+| Top cell area (sign-off `cell_area_um2`) | at most 225,000 um2 in 1.5; aim of 215,000 um2 from 1.4 | 226,221 um2, both open (`signoff/pending`) | signoff_08, top_21 |
+| Power at ss, the block | at most 133.2 mW | 131.8 mW | signoff_08 |
+| Top spare reach (`make spare-lists`) | at most 500 um | 369.6 um | signoff_08 |
+| Named likely reads (`make readable-nets`) | each readable by one spare input within 0.5 ns at ss | 53 of 53 | signoff_08 |
+| Top rehearsals on spares | `count_status` and `row_changed` pass their whole sign-off runs | `count_status`: ECO stage made with `--narrow` (6 spares, 14 nets, 0 pins over), sign-off run not run; `row_changed`: refused in its plan; both open | eco_12 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_08 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition (as 1.2); 0.197% top | signoff_08 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_08 |
+| Pins, pin order and outline | as released in 1.0 to 1.4 | the top's equal to 1.4 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.4 byte for byte | frozen_05 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_08 |
+| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_08 |
+| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_08 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_08 |
+| Scan chains | four chains, every flop | 2,579, 2,583, 2,579 and 2,583 flops, shift simulation passes | signoff_08 |
+| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner | signoff_08 (`make check-handoff-sdc`) |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,925 top; 70,641 placed, besides 1,604 spare cells | signoff_08 (`make placed-cells`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top | signoff_08 (`make spare-lists`) |
 
 The deliverable reports, the insertion delay of each partition and the read
-latency of each bank, stand in runs/signoff_07_release.rst for 1.4, and
+latency of each bank, stand in runs/signoff_08_release.rst for 1.5, and
 those of earlier releases in runs/signoff_02_release.rst (1.0),
-signoff_04 (1.1), signoff_05 (1.2) and eco_09 (1.3).
-
-The top's repair cells were traced to their nets and steps on 1.3 (run
-top_17): all 6,091 timing repair cells came from one setup repair at the
-tree stage, started by four `scan_out` ends. Release 1.4 repairs failing
-paths only, sizes drivers before buffering, plans repeater chains on the
-scan outputs, and buffers long wires once on placement estimates and once
-on extracted wires (Ribes-CLA top floorplan, section 14). Figures that rest
-on the SRAM macros (their paths, the `clk0` and `clk1` pins, power and IR
-drop) are estimates, since the macros have a typical-corner Liberty only.
+signoff_04 (1.1), signoff_05 (1.2), eco_09 (1.3) and signoff_07 (1.4).
+Figures that rest on the SRAM macros (their paths, the `clk0` and `clk1`
+pins, power and IR drop) are estimates, since the macros have a
+typical-corner Liberty only.
 
 ## Closed and open
 
@@ -185,6 +187,36 @@ Closed:
   to 1.3 with the partition byte for byte that of 1.2 and 1.3 (`make
   frozen-1.2`, `make frozen-1.3`, run frozen_04).
 - Review rows DR-40 to DR-44 (Ribes-CLA design review, section 7).
+- The 1.4 top measured before any flow change (run top_19): `make
+  sram-slew` judges the 16 SRAM clock pins and fails on 1.4, `make
+  spare-room` gives the track usage about every cluster against a cap of
+  66% derived from the walled pins of eco_10, `make wire-estimate` compares
+  the planner's wire with extraction, and `make spare-reach` lists the
+  registers that set the reach.
+- Release 1.5 clock pin drivers (Ribes-CLA top floorplan, sections 15.1
+  and 15.2): a `clkinv_8` at each `clk0` and `clk1` pin with a first stage
+  beside it, fixed and kept from repair, the `clk1` first stage chosen with
+  the read registers' margin in the tree and balance stages, no delay cell
+  needed (DR-45); `make clock-pin-table` gives the calculation.
+- Spare room, reach and likely reads (floorplan, section 11; run top_20):
+  the count control clusters by plan east of the spine's densest columns,
+  17 clusters on a k-center cover of every top register with the reset
+  synchronizer in it and the placement failing beyond 500 um (DR-48),
+  soft blockages at 50% density about each cluster, and 53 drivers sized
+  for the nets a fix is likely to read, each readable (`make
+  readable-nets`, DR-49).
+- A last fix stage on the routed top (floorplan, section 15.3, run top_21).
+- The metal-only flow's wire model, walled-pin rules, never-freed nets,
+  OpenROAD antenna check and spare diode (integration notes, section 8;
+  run eco_11; DR-46, DR-47, DR-31), each seen failing on a seeded case
+  (`make eco-seeded`, run eco_12).
+- Release 1.4 rebuilt from its commit, equal to its digests (`make
+  digests-1.4`), and the 1.5 top's pins, pin order and outline equal to 1.4
+  with the partition byte for byte that of 1.2 to 1.4 (`make frozen-1.4`,
+  run frozen_05).
+- Review rows DR-45 to DR-49 and DR-31 (design review, section 8).
+- Release 1.5: `make signoff` from a clean clone of the release commit (run
+  signoff_08), release notes, integration notes and picture.
 
 Open:
 
@@ -193,33 +225,46 @@ Open:
   limit on a pin (the timer refuses one, "unsupported object type Pin"),
   and sign-off holds these pins to the design limit of 0.5 ns, the address
   pins as listed macro pins.
-- The `clk0` and `clk1` slews (at worst `clk1` 0.097 / 0.056 / 0.041 ns
-  and `clk0` 0.066 / 0.043 / 0.033 ns at ss / tt / ff) lie beyond the
-  macro's tables at ss and tt; 1.2 sets them no target.
 - Mutant survivors: top 0 and partition 4 are equivalent at the ports the
   bench can see and stand with written arguments (specification, section 8),
   as do top 10 and 93.
-- The skew rests on the `clk1` buffers and on the balance's residual misses
-  of up to 0.1 ns, and the `clk1` figures rest on the SRAM's typical-only
-  view.
+- The skew rests on the `clk1` pin drivers and on the balance's residual
+  misses of up to 0.1 ns, and the `clk1` figures rest on the SRAM's
+  typical-only view.
 - The spares made the partition's own tree about 0.25 ns longer at its
   latest registers. The top's partition pins come earlier to match.
-- The top's cell area, 222,356 um2, misses the 1.4 target of 215,000 um2.
-  The goal stays in `signoff/cla_top.toml` and is listed in
-  `signoff/pending`, so the top's sign-off reads `SIGNOFF OPEN`. Three
-  different kinds of attempt missed it (run top_18): repair settings (best
-  222,356 um2 kept, 220,888 um2 with weaker buffers, which lost hold
-  margin), planned chains of strong or weak buffers on the buses (more
-  area or more cells), and estimate or density changes (more buffers). The
-  synthesized logic and registers, the SRAM pin drivers, the tree, the
-  spares and the port cells hold about 168,000 um2, and the 2.2 m of wire
-  in the repaired nets needs buffering within the 0.45 ns bound at ss.
-- The top rehearsal on spares (`make trial-count_status`) does not pass on
-  the 1.4 top: the route of its changed nets stops at the global route in
-  the spine, where two changed pins are walled in by held wires, and a trial
-  that routed the walling nets again left nine nets over the slew limit,
-  four of them changed nets that the planned spares cannot drive (run
-  eco_10). The rehearsal passed on 1.2 (run eco_06).
+- The top's cell area, 226,221 um2, misses both the 1.5 cap of 225,000 um2
+  and the 1.4 aim of 215,000 um2. Both goals stay in
+  `signoff/cla_top.toml` and are listed in `signoff/pending`, so the top's
+  sign-off reads `SIGNOFF OPEN`. The clock pin drivers, the drivers sized
+  for likely reads and the fix stage add about 900 um2, and the slew repair
+  204 buffers (2,139 um2) more than 1.4 with the cells about the clusters
+  held apart (run top_21). No area recovery was tried on the 1.5 top. On
+  1.4, three kinds of attempt missed the 1.4 aim (run top_18).
+- The top rehearsal (`make trial-count_status`) is made by its ECO stage on
+  the 1.5 top once planned with `--narrow`, but its whole sign-off run was
+  not run in this session; without `--narrow` its plan refuses a size-1
+  spare gate beyond its room (run eco_12).
+- The partition rehearsal (`make trial-row_changed`) stops in its plan on
+  the 1.5 build: the top's wire model (1.25 times the estimate, 1.33 of
+  detour) refuses a partition change that passed on 1.2 (33.8 fF against
+  26.1 fF at `count_pipeline[0]`), and no ratio has been measured on the
+  partition (run eco_12).
+- Four of the 28 top clusters stand over the room cap of 66% on the 1.5
+  top (`spare_cover_8_0`, `spare_cover_13_0` in the port channel,
+  `spare_config_0_0` and `spare_count_sum_0_0` by the spine; run top_21).
+  `make spare-room` is a report and not part of `make signoff`.
+- The walled-pin rules, the freed-route allowance and the spare diode were
+  seen on the seeded cases of the 1.4 rebuild only; no rehearsal on the 1.5
+  top has freed a net or needed a diode (run eco_12). The seeded cases name
+  nets of the 1.4 top.
+- The fix stage's bounds (0.44 ns, 0.40 ns on scan nets into spares,
+  0.13 ns of hold at input-port ends) carry the spread by which sign-off
+  read those nets worse than the flow's extraction on the first 1.5 top,
+  up to 17%.
+- The drivers sized for likely reads are held from the route stage on, so
+  hold repair cannot pad their inputs there; the count change's read
+  (`_09772_`) is named by instance in the plan.
 - Only the scan outputs have planned repeater chains. On the buses, chains
   halved the placement's buffers but the layout came out 143 cells lower
   for 6,600 um2 more (`buf_12`), or 1,300 cells higher (`buf_4`), so they are
@@ -230,10 +275,10 @@ Open:
   fault to other nets (run top_18).
 - Upsizing before buffering adds about 4,600 um2 to the flip-flops; sizing
   registers to size 2 only cost 570 cells for no area (run top_18).
-- Connecting a spare diode to a changed net that breaks an antenna rule is
-  not scripted in the metal-only flow (DR-31). The all-layer flow adds no
-  diode or hold cell either: it stops on a routed net over an antenna rule
-  or a hold miss, and the discard-flag change needed neither (run eco_09).
+- The all-layer flow adds no diode or hold cell: it stops on a routed net
+  over an antenna rule or a hold miss, and the discard-flag change needed
+  neither (run eco_09). Its site finder takes the soft blockages about the
+  1.5 clusters as blocked.
 - The all-layer planner places each gate at the centre of the pins that it
   joins and reads a weak 1.2 net through a tap beside its driver, rather
   than placing the gate itself beside the driver of its weakest net as the
@@ -243,9 +288,6 @@ Open:
   loads back, one gate of each kind a cluster, so a cone of a dozen gates
   far from the spares can spread over many clusters (the line-flag probe of
   run eco_08).
-- The top's spare reach over all registers is 605.8 um on 1.4 (598.0 um in
-  1.3), set by the reset synchronizer's first stage; a fix there reads
-  spares through a `buf_8`, and none has been rehearsed.
 - In the clean clone the sign-off's lock check had no lock to compare with
   and was not applicable; it passed in the project's own checkout (runs
   eco_06 and eco_07).
