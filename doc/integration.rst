@@ -269,9 +269,9 @@ was being received is lost. The geometry and program registers return to
 their reset values, and the template table, the loop store and the banks
 keep their contents (Ribes-CLA interface, section 6).
 
-In the first cycle after the release, ``s_axis_tready`` is still low. It
-can be high from the next cycle, with the input parser at a packet
-boundary, so the rest of an interrupted packet is discarded as malformed
+Ribes-CLA interface, section 6, gives the edge at which ``s_axis_tready``
+rises after a reset. The input parser is then at a packet boundary, so the
+rest of an interrupted packet is discarded as malformed
 unless it happens to form a well-formed packet. ``m_axis_tvalid`` stays low
 until the read-out of a new strip. The partitions' reset is released
 through two more registers after the top's, well before a strip of at

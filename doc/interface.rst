@@ -504,7 +504,8 @@ with ``m_axis_tlast`` high. The words are listed below.
      - Iterations that ran
    * - Status
      - 8
-     - 1 if the until-no-change rule ended the program, 0 in counted mode
+     - 1 if the program stopped after an iteration in which no pixel
+       changed, the last allowed iteration included, and 0 in counted mode
    * - Status
      - 9
      - 1 if at least one camera line was discarded in the strip's load
@@ -623,8 +624,10 @@ formed, it sets bit 9 or bit 10 of the first strip loaded after the reset.
 ``rst_n`` is asynchronous and active low. It must stay low for at least 4
 rising edges of ``clk``, which covers the reset synchronizer, the registered
 copy that reaches each partition, and the partition's own register. The
-design leaves reset 2 rising edges after ``rst_n`` rises, and
-``s_axis_tready`` can be high from the cycle after that.
+design leaves reset 2 rising edges after ``rst_n`` rises.
+``s_axis_tready`` is low at the first three rising edges after ``rst_n``
+rises and high from the fourth, so a beat offered in reset is taken at the
+fourth.
 
 A reset at any time loses the strip, the program, the read-out and the output
 FIFO. ``m_axis_tvalid`` and ``s_axis_tready`` fall while ``rst_n`` is low and
