@@ -270,9 +270,8 @@ their reset values, and the template table, the loop store and the banks
 keep their contents (Ribes-CLA interface, section 6).
 
 Ribes-CLA interface, section 6, gives the edge at which ``s_axis_tready``
-rises after a reset. The input parser is then at a packet boundary, so the
-rest of an interrupted packet is discarded as malformed
-unless it happens to form a well-formed packet. ``m_axis_tvalid`` stays low
+rises after a reset and what becomes of the rest of a packet that the reset
+interrupted. ``m_axis_tvalid`` stays low
 until the read-out of a new strip. The partitions' reset is released
 through two more registers after the top's, well before a strip of at
 least 8 lines can be loaded for them.
@@ -816,9 +815,8 @@ bit of the count packet are those of 1.2.
 Bits 7:0 and 8 keep their meaning, so a host that reads the status word by
 its fields needs no change. A host that compares the whole word with an
 expected value must mask bits 9 and 10, or read them as the strip's discard
-report. Note that after a reset in mid-packet the rest of that packet,
-unless it happens to be well formed, sets bit 9 or 10 of the first strip's
-status word.
+report. A reset in mid-packet is reported in the first strip after it, as
+Ribes-CLA interface, section 6, describes.
 
 The change is made on the released 1.2 top as a change of all layers. Its
 new cells are placed in free sites, every cell of 1.2 other than fill keeps

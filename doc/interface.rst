@@ -376,7 +376,10 @@ and the template that the entry names. Its fields are listed below.
 
 Every input packet ends at the beat with ``s_axis_tlast`` high. The first
 beat's ``s_axis_tuser`` tells a configuration packet (1) from a camera line
-(0). ``s_axis_tuser`` of later beats is ignored.
+(0). ``s_axis_tuser`` must be low on every later beat of either kind, and a
+packet with ``s_axis_tuser`` high on a later beat is discarded whole. The
+rule lets the block discard the rest of a packet that a reset cut
+(section 6).
 
 A camera line has exactly ``LINE_BEATS`` beats. Its beat *i* is written to
 the banks as image word *i* of the next row of the strip. The row count of
@@ -546,6 +549,14 @@ for each case.
    * - 9
      - Camera line without ``s_axis_tlast`` at beat ``LINE_BEATS-1``
      - Beat ``LINE_BEATS-1``
+   * - 9
+     - Camera line with ``s_axis_tuser`` high on a beat after the first
+     - The beat with ``s_axis_tlast``, or beat ``LINE_BEATS-1`` of a long
+       line
+   * - 10
+     - Configuration packet with ``s_axis_tuser`` high on a beat after the
+       first
+     - The beat with ``s_axis_tlast``
    * - 10
      - Configuration packet of a kind other than 1 to 4
      - The beat with ``s_axis_tlast``
@@ -566,9 +577,8 @@ follow, up to and including the one with ``s_axis_tlast``, are dropped
 (section 5.1) and set nothing. A line that lacks its ``s_axis_tlast``
 therefore takes the next line with it, and bit 9 is the only report of
 both. Template and loop-entry packets have no field to range-check, so
-only their kind and length can discard them. The bits that section 5.1
-names as ignored, and ``s_axis_tuser`` after the first beat, never set a
-flag.
+only their kind, length and ``s_axis_tuser`` can discard them. The bits
+that section 5.1 names as ignored never set a flag.
 
 A discard belongs to the strip in whose load phase its deciding beat is
 accepted. Every beat is accepted in the load phase of some strip, so each
@@ -614,9 +624,8 @@ the program, the read-out and the output FIFO (section 6), so every status
 word sent after a reset comes from a program started after it and carries
 only discards decided after the reset. The discards of a strip that a reset
 loses are lost with it. The rest of a packet that the reset interrupted is
-taken as a new packet, a camera line or a configuration packet as the
-``s_axis_tuser`` of its first beat gives. Unless it happens to be well
-formed, it sets bit 9 or bit 10 of the first strip loaded after the reset.
+discarded as section 6 describes, and sets bit 9 or bit 10 of the first
+strip loaded after the reset.
 
 6. Reset
 ========
@@ -634,14 +643,24 @@ FIFO. ``m_axis_tvalid`` and ``s_axis_tready`` fall while ``rst_n`` is low and
 stay low until the design leaves reset, so no beat is transferred in reset.
 A result row or count packet that was being sent ends without its
 ``m_axis_tlast``, and the block then waits for a new strip. A camera line or
-configuration packet that was being received is lost. After reset the input
-parser is at a packet boundary. The rest of an interrupted packet is
-therefore taken as a new packet, and is discarded as malformed at its
-``s_axis_tlast`` unless it happens to form a well-formed packet. From
-release 1.3 that discard is reported in the status word of the first strip
-after reset (section 5.5). The geometry and program registers return to
-their reset values. The template table, the loop store and the banks keep
-their contents.
+configuration packet that was being received is lost. A packet whose last
+beat was taken at an edge with ``rst_n`` high has taken effect
+(section 5.1), even where ``rst_n`` falls in the next cycle. The geometry
+and program registers return to their reset values. The template table, the
+loop store and the banks keep their contents.
+
+After reset the input parser is at a packet boundary. The host may start a
+new packet, or go on with the packet that it had begun and send its rest.
+The rest of a packet that follows section 5.1 never takes effect. Its first
+beat has ``s_axis_tuser`` low, so it is taken as a camera line, and it has
+fewer than ``LINE_BEATS`` beats, so it is discarded as a short line
+(bit 9). A host that raises ``s_axis_tuser`` on every beat of a
+configuration packet sends a rest that is either a lone beat, discarded as
+a packet of the wrong length, or one that holds a later beat with
+``s_axis_tuser`` high, discarded for it (bit 10). The discard is reported
+in the status word of the first strip after reset (section 5.5). Only the
+rest of a packet that breaks section 5.1, such as a line of more than
+``LINE_BEATS`` beats, can form a packet that takes effect.
 
 The internal reset is held inactive while ``scan_en`` is high, to avoid
 resetting the design during a shift.

@@ -136,7 +136,7 @@ def operation_word(template, entry):
 def _config_packet(kind, index, payload):
     beats = [((kind << 28) | (index & 0xF), 0, 1)]
     for position, data in enumerate(payload):
-        beats.append((data & WORD_MASK, int(position == len(payload) - 1), 1))
+        beats.append((data & WORD_MASK, int(position == len(payload) - 1), 0))
     return beats
 
 
@@ -204,6 +204,7 @@ class ClaModel:
         self.until_no_change = False
         self.packet = []
         self.packet_is_config = False
+        self.packet_late_user = False
         self.rows = []
         self.strip_geometry = (self.height, self.border, self.offset)
         self.line_discarded = False
@@ -221,8 +222,11 @@ class ClaModel:
     def _accept(self, data, last, user):
         if not self.packet:
             self.packet_is_config = user
+            self.packet_late_user = False
             if not user and not self.rows:
                 self.strip_geometry = (self.height, self.border, self.offset)
+        elif user:
+            self.packet_late_user = True
         self.packet.append(data)
         if not last:
             return []
@@ -230,13 +234,13 @@ class ClaModel:
         packet = self.packet
         self.packet = []
         if self.packet_is_config:
-            if not self._configure(packet):
+            if self.packet_late_user or not self._configure(packet):
                 self.config_discarded = True
             return []
 
         # A long line is decided at its beat LINE_BEATS-1 rather than here,
         # but a reset in between drops the flag either way.
-        if len(packet) != self.sizes.line_beats:
+        if self.packet_late_user or len(packet) != self.sizes.line_beats:
             self.line_discarded = True
             return []
 

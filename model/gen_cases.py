@@ -181,7 +181,7 @@ def complement(image, width):
 
 
 # ----------------------------------------------------------------------------
-# Packet scrambling in ignored bits and later tuser
+# Packet scrambling in ignored bits
 # ----------------------------------------------------------------------------
 def scramble_config(rng, beats):
     kind = beats[0][0] >> 28
@@ -191,12 +191,8 @@ def scramble_config(rng, beats):
     scrambled = [((beats[0][0] | (rng.getrandbits(32) & header_free)) & WORD_MASK, beats[0][1], 1)]
     for position, (data, last, _) in enumerate(beats[1:]):
         free = ~PAYLOAD_USED_BITS[kind][position]
-        scrambled.append(((data | (rng.getrandbits(32) & free)) & WORD_MASK, last, rng.getrandbits(1)))
+        scrambled.append(((data | (rng.getrandbits(32) & free)) & WORD_MASK, last, 0))
     return scrambled
-
-
-def scramble_line(rng, beats):
-    return [beats[0]] + [(data, last, rng.getrandbits(1)) for data, last, _ in beats[1:]]
 
 
 # ----------------------------------------------------------------------------
@@ -422,7 +418,7 @@ def random_case(columns, seed):
         image = random_image(rng, height, width, density)
         geometry_sent = False
         for r, row in enumerate(image):
-            case.send(scramble_line(rng, camera_lines([row], columns)))
+            case.send(camera_lines([row], columns))
             if r == height - 1:
                 break
             if rng.random() < 0.04:
@@ -475,7 +471,7 @@ def malformed(columns):
         return [((kind << 28) | index, last, 1)]
 
     def payload(*words):
-        return [(word, int(i == len(words) - 1), 1) for i, word in enumerate(words)]
+        return [(word, int(i == len(words) - 1), 0) for i, word in enumerate(words)]
 
     def line(row, last_at=None, beats=None, user_at=()):
         count = line_beats if beats is None else beats
@@ -539,7 +535,9 @@ def malformed(columns):
     case.send(line(rows(1)[0], last_at=-1))
     case.send(line(good[5]))
     case.send(line(good[5]))
-    case.send(line(good[6], user_at=(3, line_beats - 1)))
+    case.send(line(good[6], user_at=(3,)))
+    case.send(line(good[6]))
+    case.send(line(good[7], user_at=(line_beats - 1,)))
     case.send(line(good[7]))
     assert case.last_program().height == 8
 
@@ -550,21 +548,23 @@ def malformed(columns):
     assert case.last_program().height == 10
 
     # configuration packets that lose their tlast
-    case.send(template_packet(0, positions(5))[:1] + [(positions(5), 0, 1)])
+    case.send(template_packet(0, positions(5))[:1] + [(positions(5), 0, 0)])
     case.send(template_packet(0, positions(1)))
     case.send(line(rows(1)[0], last_at=-1))
     case.send(program_packet(1))
     case.strip(rows(10))
 
-    # tuser low inside good packets, geometry for the next strip
+    # tuser high after the first beat discards the packet, geometry for the
+    # next strip
     first, second = rows(2)
-    case.send([(data, last, 0 if i else user) for i, (data, last, user) in
-               enumerate(template_packet(0, positions(5)))])
+    late = [(data, last, 1) for data, last, _ in template_packet(0, positions(5))]
+    case.send(late)
     case.send(line(first, user_at=(1, 2)))
-    case.send([(data, last, 0 if i else user) for i, (data, last, user) in
-               enumerate(program_packet(1))])
-    case.send([(data, last, 0 if i else user) for i, (data, last, user) in
-               enumerate(geometry_packet(8, border=1, offset=line_beats - 1))])
+    case.send(line(first))
+    case.send(header(2, index=1) + payload(NOT_MATCH, 0)[:1] + [(0, 1, 1)])
+    case.send(program_packet(1))
+    case.send([(data, last, 1) for data, last, _ in geometry_packet(9)])
+    case.send(geometry_packet(8, border=1, offset=line_beats - 1))
     case.strip([second] + rows(8))
     assert case.last_program().height == 10 and case.last_program().entries == 2
 
@@ -763,14 +763,14 @@ def camera_packet(case, row, beats):
 
 
 def config_beats(words):
-    return [(word & WORD_MASK, int(i == len(words) - 1), 1) for i, word in enumerate(words)]
+    return [(word & WORD_MASK, int(i == len(words) - 1), int(i == 0)) for i, word in enumerate(words)]
 
 
 def packet_words(beats):
     return [data for data, _, _ in beats]
 
 
-def flagged_strip(case, inserts=None, line=False, config=False, image=None, scramble=False):
+def flagged_strip(case, inserts=None, line=False, config=False, image=None):
     """Strip of height 8, inserts sent before the lines they name, and the flags it must raise."""
     inserts = inserts or {}
     if image is None:
@@ -778,8 +778,7 @@ def flagged_strip(case, inserts=None, line=False, config=False, image=None, scra
     for r, row in enumerate(image):
         if r in inserts:
             case.send(inserts[r])
-        beats = camera_lines([row], case.columns)
-        case.send(scramble_line(case.rng, beats) if scramble else beats)
+        case.send(camera_lines([row], case.columns))
     program = case.last_program()
     assert program.height == 8, (case.name, case.columns, program)
     assert (program.line_discarded, program.config_discarded) == (line, config), \
@@ -879,7 +878,7 @@ def discard_clean(columns):
     line_beats = case.sizes.line_beats
 
     # well-formed packets at the limits of their ranges, with ignored bits
-    # and later tuser scrambled
+    # scrambled
     limits = []
     for packet in (geometry_packet(case.sizes.max_rows, border=0, offset=0),
                    geometry_packet(8, border=1, offset=line_beats - 1),
@@ -887,9 +886,8 @@ def discard_clean(columns):
                    program_packet(1, iterations=1),
                    template_packet(15, ALL_POSITIONS, ALL_POSITIONS)):
         limits += scramble_config(rng, packet)
-    flagged_strip(case, {0: limits}, scramble=True)
-    flagged_strip(case, {4: scramble_config(rng, loop_packet(15, LoopEntry(table=MAJORITY, template=15)))},
-                  scramble=True)
+    flagged_strip(case, {0: limits})
+    flagged_strip(case, {4: scramble_config(rng, loop_packet(15, LoopEntry(table=MAJORITY, template=15)))})
 
     # one step out of range
     flagged_strip(case, {0: geometry_packet(7, border=0, offset=line_beats - 1)}, config=True)
@@ -993,6 +991,30 @@ def discard_alternate(columns):
     return case
 
 
+def late_user(beats, positions):
+    """Beats with tuser raised at the given positions."""
+    return [(data, last, int(user or i in positions)) for i, (data, last, user) in enumerate(beats)]
+
+
+def discard_late_user(columns):
+    case = discard_case("discard_late_user", columns, seed=27)
+    row = case.rng.getrandbits(case.width)
+    line_beats = case.sizes.line_beats
+    whole_line = camera_packet(case, row, line_beats)
+
+    # each packet would change the strip's result if it took effect
+    dilation_as_0 = late_user(template_packet(0, 0, ALL_POSITIONS), (1,))
+    flagged_strip(case, {2: dilation_as_0}, config=True)
+    flagged_strip(case, {5: late_user(loop_packet(1, LoopEntry(table=MATCH, template=0)), (2,))}, config=True)
+    flagged_strip(case, {0: late_user(program_packet(0), (1,))}, config=True)
+    flagged_strip(case, {3: late_user(whole_line, (1,))}, line=True)
+
+    # a late tuser on the last beat of line H-1 must not end the load phase
+    flagged_strip(case, {7: late_user(whole_line, (line_beats - 1,))}, line=True)
+    flagged_strip(case)
+    return case
+
+
 def discard_totals(columns):
     case = Case("discard_totals", columns, seed=26)
     rng = case.rng
@@ -1037,7 +1059,8 @@ def build_cases(columns):
             discard_wrong_length(columns), discard_height_low(columns), discard_height_high(columns),
             discard_offset(columns), discard_zero_iterations(columns), discard_clean(columns),
             discard_both(columns), discard_then_clean(columns), discard_stall(columns), discard_pre,
-            discard_post, discard_alternate(columns), discard_totals(columns)]
+            discard_post, discard_alternate(columns), discard_totals(columns),
+            discard_late_user(columns)]
 
 
 def main():

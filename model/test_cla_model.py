@@ -317,12 +317,12 @@ def test_discard_owed_to_strip_in_load():
 
 
 def test_reset_clears_flags_and_rest_flags_next_strip():
-    # line flag lost with the reset, header's payload taken as a packet
+    # line flag lost with the reset, header's payload taken as a short line
     model = erosion_model()
     model.feed(SHORT_LINE + LINES[:3 * LINE_BEATS] + template_packet(1, FULL)[:1])
     model.reset()
     model.feed(template_packet(1, FULL)[1:] + geometry_packet(8))
-    assert status_words(model.feed(LINES)) == [CLEAN_STATUS | CONFIG_FLAG]
+    assert status_words(model.feed(LINES)) == [CLEAN_STATUS | LINE_FLAG]
 
     # config flag lost with the reset, half a line taken as a short line
     model = erosion_model()
@@ -330,6 +330,34 @@ def test_reset_clears_flags_and_rest_flags_next_strip():
     model.reset()
     model.feed(LINES[LINE_BEATS // 2:LINE_BEATS] + geometry_packet(8))
     assert status_words(model.feed(LINES)) == [CLEAN_STATUS | LINE_FLAG]
+
+
+def with_user(beats):
+    return [(data, last, 1) for data, last, _ in beats]
+
+
+def test_late_tuser_discards_packet():
+    model = erosion_model()
+    output = model.feed(with_user(template_packet(0, 0, 0)) + LINES)
+    assert status_words(output) == [CLEAN_STATUS | CONFIG_FLAG]
+    assert model.templates[0] == Template(hit=FULL, miss=0)
+
+    late_line = LINES[:LINE_BEATS - 1] + with_user(LINES[LINE_BEATS - 1:LINE_BEATS])
+    output = model.feed(LINES[:7 * LINE_BEATS] + late_line + LINES[7 * LINE_BEATS:])
+    assert status_words(output) == [CLEAN_STATUS | LINE_FLAG]
+
+
+def test_rest_of_cut_loop_entry_discarded():
+    # tuser high on every beat of the cut packet, its beat 1 shaped like a
+    # template header for template 5
+    model = erosion_model()
+    model.feed(template_packet(5, 0x010, 0))
+    cut = with_user(loop_packet(1, LoopEntry(table=0x0005, count_changed=1)))
+    model.feed(cut[:1])
+    model.reset()
+    model.feed(cut[1:] + geometry_packet(8))
+    assert status_words(model.feed(LINES)) == [CLEAN_STATUS | CONFIG_FLAG]
+    assert model.templates[5] == Template(hit=0x010, miss=0)
 
 
 def test_entry_totals_keep_bits_9_and_10():
