@@ -57,6 +57,8 @@ module cla_stream_in
   logic [BEAT_BITS-1:0] beat_count;
   logic                 packet_config;
   logic                 beat_config;
+  logic                 packet_late_user;
+  logic                 late_user;
   logic                 last_line;
   logic                 line_filled;
   logic                 strip_held;
@@ -65,10 +67,13 @@ module cla_stream_in
   assign accept      = s_axis_tvalid && s_axis_tready;
   assign beat_config = (beat_count == '0) ? s_axis_tuser : packet_config;
 
+  // tuser high on any beat after the first discards the whole packet
+  assign late_user = beat_count != '0 && (s_axis_tuser || packet_late_user);
+
   // The strip's last beat drops tready in the next cycle, before another
   // beat can be taken, so this decision uses the port inputs directly.
   assign line_filled = accept && !packet_config && s_axis_tlast && last_line
-                    && beat_count == BEAT_BITS'(LINE_BEATS-1);
+                    && beat_count == BEAT_BITS'(LINE_BEATS-1) && !late_user;
 
   always_comb begin
     if (strip_release) begin
@@ -80,21 +85,23 @@ module cla_stream_in
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      beat_count    <= '0;
-      packet_config <= 1'b0;
-      strip_held    <= 1'b0;
-      s_axis_tready <= 1'b0;
+      beat_count       <= '0;
+      packet_config    <= 1'b0;
+      packet_late_user <= 1'b0;
+      strip_held       <= 1'b0;
+      s_axis_tready    <= 1'b0;
     end else begin
       if (accept) begin
-        packet_config <= beat_config;
+        packet_config    <= beat_config;
+        packet_late_user <= late_user;
         if (s_axis_tlast) begin
           beat_count <= '0;
         end else if (beat_count != '1) begin
           beat_count <= beat_count + 1'b1;
         end
       end
-      strip_held    <= strip_held_next;
-      s_axis_tready <= !strip_held_next;
+      strip_held       <= strip_held_next;
+      s_axis_tready    <= !strip_held_next;
     end
   end
 
@@ -105,14 +112,16 @@ module cla_stream_in
   logic [WORD_BITS-1:0] beat_data;
   logic                 beat_last;
   logic                 beat_is_config;
+  logic                 beat_late_user;
   logic [BEAT_BITS-1:0] beat_index;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= accept;
-    end
+  // Not reset, because the table and loop-store write strobes must not
+  // pass through state that the asynchronous reset clears. A reset just
+  // after a packet's last beat then neither cancels the write nor moves a
+  // clock gate's enable. tready is low in reset, so the register holds 0
+  // from the first edge of any reset.
+  always_ff @(posedge clk) begin
+    beat_valid <= accept;
   end
 
   always_ff @(posedge clk) begin
@@ -120,6 +129,7 @@ module cla_stream_in
       beat_data      <= s_axis_tdata;
       beat_last      <= s_axis_tlast;
       beat_is_config <= beat_config;
+      beat_late_user <= late_user;
       beat_index     <= beat_count;
     end
   end
@@ -139,7 +149,8 @@ module cla_stream_in
 
   assign camera_beat    = beat_valid && !beat_is_config;
   assign camera_store   = camera_beat && beat_index < BEAT_BITS'(LINE_BEATS);
-  assign line_done      = camera_beat && beat_last && beat_index == BEAT_BITS'(LINE_BEATS-1);
+  assign line_done      = camera_beat && beat_last && beat_index == BEAT_BITS'(LINE_BEATS-1)
+                       && !beat_late_user;
   assign geometry_latch = camera_beat && beat_index == '0 && row_count == '0;
 
   // Word and partition of the beat
@@ -225,6 +236,7 @@ module cla_stream_in
   logic [3:0] header_kind;
   logic [3:0] header_index;
   logic       packet_end;
+  logic       packet_whole;
   logic       height_valid;
   logic       offset_valid;
 
@@ -236,15 +248,16 @@ module cla_stream_in
   end
 
   assign packet_end   = config_beat && beat_last;
+  assign packet_whole = packet_end && !beat_late_user;
   assign height_valid = beat_data[8:0] >= 9'd8 && beat_data[8:0] <= 9'(MAX_ROWS);
   assign offset_valid = beat_data[20:16] < BEAT_BITS'(LINE_BEATS);
 
   // Write strobes of well-formed packets
-  assign template_write = packet_end && header_kind == KIND_TEMPLATE && beat_index == BEAT_BITS'(1);
-  assign loop_write     = packet_end && header_kind == KIND_LOOP && beat_index == BEAT_BITS'(2);
-  assign geometry_write = packet_end && header_kind == KIND_GEOMETRY && beat_index == BEAT_BITS'(1)
+  assign template_write = packet_whole && header_kind == KIND_TEMPLATE && beat_index == BEAT_BITS'(1);
+  assign loop_write     = packet_whole && header_kind == KIND_LOOP && beat_index == BEAT_BITS'(2);
+  assign geometry_write = packet_whole && header_kind == KIND_GEOMETRY && beat_index == BEAT_BITS'(1)
                        && height_valid && offset_valid;
-  assign program_write  = packet_end && header_kind == KIND_PROGRAM && beat_index == BEAT_BITS'(1)
+  assign program_write  = packet_whole && header_kind == KIND_PROGRAM && beat_index == BEAT_BITS'(1)
                        && beat_data[15:8] != 8'd0;
 
   // Payload fields
@@ -268,7 +281,8 @@ module cla_stream_in
   logic config_discard;
   logic config_clean;
 
-  assign line_discard   = camera_store && (beat_last != (beat_index == BEAT_BITS'(LINE_BEATS-1)));
+  assign line_discard   = camera_store && (beat_last != (beat_index == BEAT_BITS'(LINE_BEATS-1)))
+                       || camera_beat && beat_last && beat_late_user;
   assign config_discard = packet_end && !(template_write || loop_write || geometry_write || program_write);
 
   always_ff @(posedge clk or negedge reset_n) begin
