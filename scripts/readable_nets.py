@@ -47,7 +47,10 @@ def main():
     else:
         named = [(group, name, pin, None) for group, name, pin in readable.named_drivers(design, macros)]
 
+    # A net planned to be read through the buffer at its driver's output is
+    # judged at that buffer's output
     driven = {}
+    readers = {}
     for group, name, pin, planned in named:
         if name not in design["components"]:
             faults.append(f"{name} is not in the layout")
@@ -57,20 +60,32 @@ def main():
             faults.append(f"{name}/{pin} drives no net")
             continue
         driven[name] = net
-    lengths = readable.routed_lengths(args.def_path, set(driven.values()))
+        readers[name] = (name, pin, net)
+        if planned and planned.get("buffer") and planned["buffer"].get("read"):
+            buffer = planned["buffer"]["instance"]
+            read_net = nets.get((buffer, "X")) if buffer in design["components"] else None
+            if read_net is None:
+                faults.append(f"{buffer}, which carries the read of {net}, drives no net")
+                continue
+            readers[name] = (buffer, "X", read_net)
+    lengths = readable.routed_lengths(args.def_path, set(driven.values()) | {read_net for _, _, read_net in readers.values()})
 
     rows = []
     for group, name, pin, planned in named:
-        if name not in driven:
+        if name not in readers:
             continue
         net = driven[name]
-        if net not in lengths or lengths[net] == 0.0:
-            faults.append(f"{net} has no routed wire in {args.def_path}")
+        read_name, read_pin, read_net = readers[name]
+        if read_net not in lengths or lengths[read_net] == 0.0:
+            faults.append(f"{read_net} has no routed wire in {args.def_path}")
             continue
         master = design["components"][name]["master"]
-        net_load = lengths[net] * drive.WIRE_CAP + readable.net_pin_load(design, macros, model, net, (name, pin))
-        distance, cluster = readable.nearest_cluster(readable.centre(design, macros, name), clusters)
-        result = readable.finish(model, master, pin, readable.figures(model, master, pin, net_load, reader[2], distance))
+        read_master = design["components"][read_name]["master"]
+        net_load = lengths[read_net] * drive.WIRE_CAP \
+            + readable.net_pin_load(design, macros, model, read_net, (read_name, read_pin))
+        distance, cluster = readable.nearest_cluster(readable.centre(design, macros, read_name), clusters)
+        result = readable.finish(model, read_master, read_pin,
+                                 readable.figures(model, read_master, read_pin, net_load, reader[2], distance))
         ok = result["reach_fF"] is not None and result["load_fF"] <= result["reach_fF"]
         note = ""
         if planned:
@@ -83,9 +98,9 @@ def main():
                 if buffer["instance"] not in loads:
                     faults.append(f"{buffer['instance']} no longer reads {net}")
                     note = "buffer lost"
-        rows.append({"group": group, "net": net, "driver": f"{name}/{pin}", "master": master,
+        rows.append({"group": group, "net": read_net, "driver": f"{read_name}/{read_pin}", "master": read_master,
                      "buffer": planned["buffer"]["instance"] if planned and planned.get("buffer") else None,
-                     "routed_um": round(lengths[net], 1), "cluster": cluster, "distance_um": round(distance, 1),
+                     "routed_um": round(lengths[read_net], 1), "cluster": cluster, "distance_um": round(distance, 1),
                      **result, "readable": ok, "note": note})
 
     prefix = readable.PREFIX

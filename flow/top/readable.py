@@ -17,17 +17,18 @@ import drive  # noqa: E402
 from repeaters import read_def, read_lef, section, statements, transform, unescape  # noqa: E402
 
 # Nets that a late fix is likely to read, by the driver that must carry a
-# spare's input and the wire to the nearest cluster. _09772_ drives _05293_,
-# the nand3 of first_q and valid_q that the count_status rehearsal reads on
-# 1.4 besides changed_q, entry_last_q, iteration_changed and a buffered
-# valid_q.
+# spare's input and the wire to the nearest cluster. _08452_ is the nor4b
+# of first_q, valid_q and entry_q that the count_status rehearsal reads
+# besides changed_q, entry_last_q, iteration_changed and a buffered valid_q.
+# The name is that of the synthesized netlist, so it changes whenever the
+# top's RTL does (a nand3, _09772_, in 1.4 and 1.5).
 NAMED = (
     ("count control", ("u_count_sum.iteration_*", "u_count_sum.changed_q*", "u_count_sum.valid_q*",
                        "u_count_sum.first_q*", "u_count_sum.last_q*", "u_count_sum.entry_q*",
                        "u_count_sum.entry_last_q*"), "Q"),
     ("sequencer entries", ("u_sequencer.entry_*",), "Q"),
     ("stream-in header", ("u_stream_in.header_*",), "Q"),
-    ("count_status reads", ("_09772_",), "Y"),
+    ("count_status reads", ("_08452_",), "Y"),
 )
 
 SLEW_LIMIT = 0.5
@@ -266,6 +267,21 @@ def main():
                     if fits(result):
                         chosen = (master, buffer, result)
                         break
+        # A driver too weak for the read even alone, such as a nor4b: the
+        # buffer beside it takes every load, and the read is planned on the
+        # buffer's output.
+        through = False
+        if chosen is None:
+            stub = BUFFER_GAP * drive.WIRE_CAP
+            for buffer in BUFFERS:
+                result = figures(model, buffer, "X", net_load, reader[2], distance)
+                master = next((candidate for candidate in ladder
+                               if fits(figures(model, candidate, pin, stub + model.pin_cap(buffer, "A"), 0.0, 0.0))),
+                              None)
+                if fits(result) and master is not None:
+                    chosen = (master, buffer, result)
+                    through = True
+                    break
         if chosen is None:
             largest = figures(model, ladder[-1], pin, net_load, reader[2], distance)
             faults.append(f"{net}: {ladder[-1][len(PREFIX):]} reaches {1000 * largest['reach']:.1f} fF, "
@@ -275,12 +291,13 @@ def main():
         master, buffer, result = chosen
         entry = {"group": group, "instance": name, "pin": pin, "net": net, "master_before": before,
                  "master": master, "buffer": None, "cluster": cluster, "distance_um": round(distance, 1),
-                 **finish(model, master, pin, result)}
+                 **finish(model, buffer if through else master, "X" if through else pin, result)}
         if buffer is not None:
             entry["buffer"] = {"instance": f"readable_buffer_{sum(1 for e in entries if e['buffer'])}",
                                "master": buffer, "net": f"readable_net_{sum(1 for e in entries if e['buffer'])}",
                                "load_fF": round(1000 * net_load, 1),
-                               "reach_fF": round(1000 * bound.reach(buffer, "X"), 1), "bound_ns": BUFFER_BOUND}
+                               "reach_fF": round(1000 * bound.reach(buffer, "X"), 1), "bound_ns": BUFFER_BOUND,
+                               "read": through}
         entries.append(entry)
     if faults:
         for fault in faults:
