@@ -221,7 +221,11 @@ top's control registers take it as an asynchronous reset. A registered copy
 goes to each partition's ``rst_n`` port, where it is registered again and
 used as a synchronous reset of the control registers. The windows, the
 result and bit-plane registers, the template table, the loop store and the
-banks are not reset. The minimum reset length is 4 rising edges: one for the
+banks are not reset. Nor is the input register's valid bit in
+``cla_stream_in``, because the template table's and loop store's write
+strobes must not pass through state that the asynchronous reset clears. It
+is 0 from the first edge in reset, since ``s_axis_tready`` is low there.
+The minimum reset length is 4 rising edges: one for the
 top's copy, one for the partition's register, one to clear the partition's
 control registers, and one to spare.
 
@@ -576,3 +580,16 @@ Changes to the RTL after the freeze:
        RTL, the bench and the layout of 1.4 describe the same function, and
        the copy, which no longer applies to sources that carry the change,
        is removed. The partition's RTL does not change.
+   * - 1.6
+     - ``cla_stream_in``: the input register's valid bit without reset, and
+       a packet with ``s_axis_tuser`` high on a beat after its first
+       discarded (Ribes-CLA interface, sections 5.1 and 6). The reference
+       model, the case generator, the cases and the bench follow
+     - A template or loop-entry packet whose last beat was taken was lost
+       when ``rst_n`` fell in the next cycle, since the write was decoded
+       from the valid bit that the reset cleared. The same path ran from
+       ``rst_n`` to the enables of the 32 table clock gates with no hold
+       check. The rest of a loop-entry packet cut by a reset was taken as a
+       well-formed template packet, with a clean status word. Each case
+       fails in the bench on the RTL of 1.5. The partition's RTL does not
+       change.

@@ -5,16 +5,18 @@
 
 # Each release by its commit, and the sign-off configurations that compare
 # this build with it
-RELEASES           := 1.0 1.1 1.2 1.3 1.4
+RELEASES           := 1.0 1.1 1.2 1.3 1.4 1.5
 RELEASE_COMMIT_1.0 := f5077a8
 RELEASE_COMMIT_1.1 := 9eec93c
 RELEASE_COMMIT_1.2 := d8ceb92
 RELEASE_COMMIT_1.3 := 04f6fb8
 RELEASE_COMMIT_1.4 := e3aa28c
+RELEASE_COMMIT_1.5 := f4f91d8
 FROZEN_CONFIG_1.0  := frozen
 FROZEN_CONFIG_1.1  := frozen_1_1
 FROZEN_CONFIG_1.3  := frozen_1_3
 FROZEN_CONFIG_1.4  := frozen_1_4
+FROZEN_CONFIG_1.5  := frozen_1_5
 
 # What a release's worktree builds: the layouts, and for 1.3 the all-layer
 # change on its 1.2 top as well
@@ -30,11 +32,13 @@ FROZEN_LEVELS_1.1  := cla_top
 FROZEN_LEVELS_1.2  :=
 FROZEN_LEVELS_1.3  := cla_top
 FROZEN_LEVELS_1.4  := cla_top
+FROZEN_LEVELS_1.5  := cla_top
 EQUAL_LEVELS_1.0   :=
 EQUAL_LEVELS_1.1   := cla_partition
 EQUAL_LEVELS_1.2   := cla_partition
 EQUAL_LEVELS_1.3   := cla_partition
 EQUAL_LEVELS_1.4   := cla_partition
+EQUAL_LEVELS_1.5   := cla_partition
 
 # Released tops by their digests (Ribes-CLA release notes): the file of each
 # release's worktree build that holds its top
@@ -47,7 +51,10 @@ RELEASE_GDS_DIGEST_1.3 := 8f4591278b9af169be9a2571e8e061c4132530a73e508fe0408422
 RELEASE_TOP_1.4        := cla_top
 RELEASE_DEF_DIGEST_1.4 := 5040098256e12e8970c35d6bc20200cce51c6099ef48561f91d13c35398592e0
 RELEASE_GDS_DIGEST_1.4 := e0f8af96e7f62b1502cd9b2ed2d55804c7b29f3d44447a065c56302197f620eb
-DIGEST_RELEASES        := 1.2 1.3 1.4
+RELEASE_TOP_1.5        := cla_top
+RELEASE_DEF_DIGEST_1.5 := 14791c3db7795ceb9ab340f4232b8eda2ee3a841e4056c8e6de2de7d95ec003a
+RELEASE_GDS_DIGEST_1.5 := 2755ad4082eec6277a3d86f7a924564e7238daffb431d13f5d6a8da67af8401a
+DIGEST_RELEASES        := 1.2 1.3 1.4 1.5
 
 # Worktree and build folder of release $(1)
 RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
