@@ -13,9 +13,9 @@ from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cla_model import (ClaModel, LoopEntry, HEADER_USED_BITS, PAYLOAD_USED_BITS, KIND_GEOMETRY,
-                       KIND_PROGRAM, LINE_DISCARD_BIT, WORD_BITS, WORD_MASK, camera_lines,
-                       combine_table, geometry_packet, loop_packet, program_packet, sizes,
+from cla_model import (ClaModel, LoopEntry, CONFIG_DISCARD_BIT, HEADER_USED_BITS, PAYLOAD_USED_BITS,
+                       KIND_GEOMETRY, KIND_LOOP, KIND_PROGRAM, LINE_DISCARD_BIT, WORD_BITS, WORD_MASK,
+                       camera_lines, combine_table, geometry_packet, loop_packet, program_packet, sizes,
                        template_packet)
 
 REPOSITORY    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1044,6 +1044,81 @@ def discard_totals(columns):
 
 
 # ----------------------------------------------------------------------------
+# Cases: resets next to a packet's last beat
+# ----------------------------------------------------------------------------
+# The bench holds back the last packet of each case until the case's output
+# is in, and resets in the cycle after that packet's last beat, or after the
+# header for discard_loop_rest. It then sends the rest of the cut packet and
+# the case of the same name and _post.
+def case_after_reset(pre, name, seed, cut):
+    """Case that follows a reset at beat cut of pre, its model left without the rest of the cut packet."""
+    case = Case(name, pre.columns, seed)
+    case.model.feed(pre.beats_in[:cut])
+    case.model.reset()
+
+    # strips of pre stay out of the printed figures
+    case.model.programs.clear()
+    return case
+
+
+def check_rest_flag(pre, post, cut, bits):
+    """The rest of the packet cut at beat cut adds bits to post's first status word and nothing else."""
+    output, rest_bits = output_after_reset(pre, post, cut)
+    assert rest_bits == bits, (post.name, post.columns, rest_bits)
+    if output != with_first_status(post.beats_out, bits):
+        raise RuntimeError(f"{post.name} after a reset at beat {cut} of {pre.name}")
+
+
+def center_strip(case, invert):
+    """Strip of height 8 whose result rows must be its camera rows, or their complement."""
+    image = random_image(case.rng, 8, case.width)
+    case.strip(image)
+    rows = complement(image, case.width) if invert else image
+    line_beats = case.sizes.line_beats
+    assert case.beats_out[-(8 * line_beats + 2):-2] == camera_lines(rows, case.columns), \
+        (case.name, case.columns)
+
+
+def center_case(name, columns, seed, template):
+    """Entry 0 passes the center pixel through the given template, and one strip shows it."""
+    case = Case(name, columns, seed)
+    case.send(template_packet(template, CENTER_ONLY))
+    case.send(loop_packet(0, LoopEntry(table=MATCH, template=template)))
+    case.send(geometry_packet(8))
+    case.send(program_packet(0))
+    center_strip(case, invert=False)
+    return case
+
+
+def reset_after(columns, name, seed, packet):
+    """The packet inverts entry 0's result and must take effect, reset or not."""
+    pre = center_case(f"reset_after_{name}", columns, seed, template=0)
+    pre.send(packet)
+    post = case_after_reset(pre, f"reset_after_{name}_post", seed + 1, len(pre.beats_in))
+    post.send(geometry_packet(8))
+    post.send(program_packet(0))
+    center_strip(post, invert=True)
+    return [pre, post]
+
+
+def discard_loop_rest(columns):
+    pre = center_case("discard_loop_rest", columns, seed=32, template=5)
+
+    # loop entry 1 with tuser on every beat, whose beats 1 and 2 read as a
+    # template packet that swaps template 5's hit and miss
+    rest = packet_words(template_packet(5, 0, CENTER_ONLY))
+    pre.send(late_user(config_beats([(KIND_LOOP << 28) | 1] + rest), (1, 2)))
+
+    # reset after the header, the rest discarded for its tuser
+    cut = len(pre.beats_in) - 2
+    post = case_after_reset(pre, "discard_loop_rest_post", 33, cut)
+    post.send(geometry_packet(8))
+    center_strip(post, invert=False)
+    check_rest_flag(pre, post, cut, 1 << CONFIG_DISCARD_BIT)
+    return [pre, post]
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def build_cases(columns):
@@ -1053,6 +1128,9 @@ def build_cases(columns):
     discard_pre = discard_reset(columns)
     discard_post = discard_reset_post(columns)
     check_discard_reset(discard_pre, discard_post)
+    after_template = reset_after(columns, "template", 28, template_packet(0, 0, CENTER_ONLY))
+    after_loop = reset_after(columns, "loop", 30, loop_packet(0, LoopEntry(table=NOT_MATCH, template=0)))
+    loop_rest = discard_loop_rest(columns)
     return [directed(columns), random_case(columns, 1), random_case(columns, 2), edges(columns),
             stalls(columns), malformed(columns), pre, post, stop_rule(columns), workload(columns),
             discard_short_line(columns), discard_long_line(columns), discard_unknown_kind(columns),
@@ -1060,7 +1138,7 @@ def build_cases(columns):
             discard_offset(columns), discard_zero_iterations(columns), discard_clean(columns),
             discard_both(columns), discard_then_clean(columns), discard_stall(columns), discard_pre,
             discard_post, discard_alternate(columns), discard_totals(columns),
-            discard_late_user(columns)]
+            discard_late_user(columns)] + after_template + after_loop + loop_rest
 
 
 def main():

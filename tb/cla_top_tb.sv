@@ -27,6 +27,11 @@ module cla_top_tb;
   localparam int          TRICKLE      = 4;
   localparam int          RESET_LINE   = 11;
 
+  // rst_n falls this long after the edge that takes a packet's last beat, or
+  // this long before the next edge
+  localparam real         EARLY_FALL_NS = 1.1;
+  localparam real         LATE_FALL_NS  = 0.1;
+
   // Discard flags of the status word
   localparam logic [31:0] LINE_DISCARD   = 32'h0000_0200;
   localparam logic [31:0] CONFIG_DISCARD = 32'h0000_0400;
@@ -142,6 +147,7 @@ module cla_top_tb;
   bit          list_over;
   int          drive_index;
   int          gap_left;
+  int          hold_beat;
 
   // monitor
   int          expect_slot;
@@ -175,13 +181,16 @@ module cla_top_tb;
   bit          reset_in_row;
   bit          reset_row_held;
   logic [31:0] rest_status;
+  longint      reset_cycle;
 
   // --------------------------------------------------------------------------
   // Discard checks
   // --------------------------------------------------------------------------
   // One case each, run in this order by +test=discard, each after a reset of
-  // its own. discard_reset continues with discard_reset_post.
-  string discard_checks [16] = '{
+  // its own. discard_reset, discard_loop_rest and the reset_after checks go
+  // on after a second reset with the case of the same name and _post, and
+  // each reset_after check runs once for each of three fall times.
+  string discard_checks [20] = '{
     "malformed",
     "discard_short_line",
     "discard_long_line",
@@ -197,7 +206,11 @@ module cla_top_tb;
     "discard_stall",
     "discard_reset",
     "discard_alternate",
-    "discard_totals"
+    "discard_totals",
+    "discard_late_user",
+    "discard_loop_rest",
+    "reset_after_template",
+    "reset_after_loop"
   };
 
   // --------------------------------------------------------------------------
@@ -348,21 +361,37 @@ module cla_top_tb;
     return found;
   endfunction
 
+  // First beat of the last packet of slot 0
+  function automatic int last_packet_start();
+    logic [35:0] beat;
+    for (int i = case_in_count - 2; i >= 0; i--) begin
+      beat = case_in[i];
+      if (beat[32]) begin
+        return i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Status bits raised by the rest of a packet that a reset cut at beat first
   // of a list. The design takes the rest as a packet of its own, which is
-  // discarded unless it happens to be well formed.
+  // discarded unless it happens to be well formed with tuser low after its
+  // first beat.
   function automatic logic [31:0] rest_status_bits(int slot, int first);
     logic [35:0] head;
     logic [35:0] payload;
     int          length;
+    bit          late_user;
     bit          formed;
 
-    head    = beat_at(slot, 1'b0, first);
-    payload = beat_at(slot, 1'b0, first + 1);
-    length  = 1;
+    head      = beat_at(slot, 1'b0, first);
+    payload   = beat_at(slot, 1'b0, first + 1);
+    length    = 1;
+    late_user = 1'b0;
     for (int i = first; i < input_total(slot); i++) begin
       logic [35:0] beat;
       beat = beat_at(slot, 1'b0, i);
+      late_user = late_user || (i > first && beat[33]);
       if (beat[32]) begin
         length = i - first + 1;
         break;
@@ -370,7 +399,10 @@ module cla_top_tb;
     end
 
     if (!head[33]) begin
-      return (length == LINE_BEATS) ? '0 : LINE_DISCARD;
+      return (length == LINE_BEATS && !late_user) ? '0 : LINE_DISCARD;
+    end
+    if (late_user) begin
+      return CONFIG_DISCARD;
     end
     case (head[31:28])
       4'd1:    formed = length == 2;
@@ -486,7 +518,14 @@ module cla_top_tb;
   // reset and m_axis_tready is held high, so both ports see an access in the
   // first cycle after it.
   task automatic pulse_reset(input bit switch_lists);
-    #(period_ns / 4.0);
+    pulse_reset_at(switch_lists, period_ns / 4.0);
+  endtask
+
+  // fall_ns must lie inside the cycle, so that rst_n is still low at exactly
+  // reset_edges rising edges
+  task automatic pulse_reset_at(input bit switch_lists, input real fall_ns);
+    #(fall_ns);
+    reset_cycle     = cycle;
     reset_in_packet = packet_open && s_axis_tvalid === 1'b1;
     reset_in_row    = packet_beats > 0 && m_axis_tvalid === 1'b1;
     reset_row_held  = reset_in_row && m_axis_tready === 1'b0;
@@ -569,7 +608,8 @@ module cla_top_tb;
   // end of the packet in progress, or at once when no beat of the packet has
   // gone. The next list then starts in the same edge and is offered through
   // the reset, so its first beat goes in the first cycle that s_axis_tready is
-  // high.
+  // high. Beat hold_beat of list 0 waits until the list's output is all in, so
+  // that a reset after it cuts no output.
   always @(posedge clk) begin
     logic [35:0] beat;
 
@@ -607,6 +647,9 @@ module cla_top_tb;
       end else if (!beat_offered) begin
         if (gap_left > 0) begin
           gap_left = gap_left - 1;
+          idle_input();
+        end else if (list_number == 0 && drive_index == hold_beat && expect_slot == 0
+                     && expect_index < expect_count) begin
           idle_input();
         end else begin
           offer_beat();
@@ -981,20 +1024,32 @@ module cla_top_tb;
     packet_number = 0;
     row_number    = 0;
     count_number  = 0;
+    hold_beat     = -1;
   endtask
 
-  task automatic run_discard_check(input string name);
+  // Checks that run once for each fall time
+  function automatic bit reset_after_check(string name);
+    return name == "reset_after_template" || name == "reset_after_loop";
+  endfunction
+
+  task automatic run_discard_check(input string name, input real fall_ns);
     int          errors_before;
     int          break_point;
     logic [35:0] last_taken;
+    longint      taken_cycle;
+    bit          output_in;
+    bit          after_packet;
+    string       label;
 
     errors_before = error_count;
+    after_packet  = reset_after_check(name);
+    label         = after_packet ? $sformatf("%s at %.1f ns", name, fall_ns) : name;
     load_case(name, 0);
     plan_slot   = '{0, 0, 0, 0};
     plan_length = 1;
     ready_mode  = READY_HIGH;
-    if (name == "discard_reset") begin
-      load_case("discard_reset_post", 1);
+    if (name == "discard_reset" || name == "discard_loop_rest" || after_packet) begin
+      load_case({name, "_post"}, 1);
       plan_slot   = '{0, 1, 0, 0};
       plan_length = 2;
     end
@@ -1003,6 +1058,9 @@ module cla_top_tb;
       hold_phase = HOLD_TRICKLE;
     end
     start_case();
+    if (name == "discard_loop_rest" || after_packet) begin
+      hold_beat = last_packet_start();
+    end
     pulse_reset(1'b0);
 
     // Reset in a camera line of the second strip, once the first strip's
@@ -1020,6 +1078,30 @@ module cla_top_tb;
       check_reset_point(reset_in_packet, "no camera beat offered at the reset");
     end
 
+    // Reset in the cycle after the last packet's header, with beat 1 offered
+    if (name == "discard_loop_rest") begin
+      wait (list_number == 0 && list_accepted == hold_beat + 1);
+      last_taken  = beat_at(0, 1'b0, hold_beat);
+      taken_cycle = last_input_cycle;
+      output_in   = expect_index >= expect_count;
+      pulse_reset_at(1'b1, fall_ns);
+      check_reset_point(output_in, "case output not all in before the header");
+      check_reset_point(reset_cycle == taken_cycle + 1 && last_taken[33] && !last_taken[32],
+                        "rst_n did not fall in the cycle after the header");
+      check_reset_point(reset_in_packet, "no configuration beat offered at the reset");
+    end
+
+    // Reset in the cycle after the last packet's last beat
+    if (after_packet) begin
+      wait (list_number == 0 && list_over);
+      taken_cycle = last_input_cycle;
+      output_in   = expect_index >= expect_count;
+      pulse_reset_at(1'b1, fall_ns);
+      check_reset_point(output_in, "case output not all in before the last packet");
+      check_reset_point(reset_cycle == taken_cycle + 1,
+                        "rst_n did not fall in the cycle after the packet's last beat");
+    end
+
     wait (input_done);
     wait (expect_index >= expect_count);
     #(period_ns / 4.0);
@@ -1030,19 +1112,34 @@ module cla_top_tb;
     end
 
     if (error_count == errors_before) begin
-      $display("CHECK %s: PASS", name);
+      $display("CHECK %s: PASS", label);
     end else begin
-      $display("CHECK %s: FAIL, %0d errors", name, error_count - errors_before);
+      $display("CHECK %s: FAIL, %0d errors", label, error_count - errors_before);
     end
   endtask
 
+  // +fall_ns picks one fall time for the reset_after checks
   task automatic run_discard_checks();
-    bit found;
+    bit  found;
+    real fall_ns;
+    real fall_times [$];
+
     found = 1'b0;
+    if ($value$plusargs("fall_ns=%f", fall_ns)) begin
+      fall_times = '{fall_ns};
+    end else begin
+      fall_times = '{EARLY_FALL_NS, period_ns / 2.0, period_ns - LATE_FALL_NS};
+    end
     foreach (discard_checks[n]) begin
       if (check_name == "" || check_name == discard_checks[n]) begin
         found = 1'b1;
-        run_discard_check(discard_checks[n]);
+        if (reset_after_check(discard_checks[n])) begin
+          foreach (fall_times[f]) begin
+            run_discard_check(discard_checks[n], fall_times[f]);
+          end
+        end else begin
+          run_discard_check(discard_checks[n], period_ns / 2.0);
+        end
       end
     end
     if (!found) begin
@@ -1177,6 +1274,8 @@ module cla_top_tb;
     list_over          = 1'b0;
     drive_index        = 0;
     gap_left           = 0;
+    hold_beat          = -1;
+    reset_cycle        = 0;
     ready_mode         = READY_HIGH;
     input_gaps         = 1'b0;
     for (int offset = 0; offset < LINE_BEATS; offset++) begin
