@@ -11,7 +11,7 @@ SIM_RUNS    := +test=directed +test=edges
 
 # Every run of design.json, four-state, at the built size
 SIM_ALL_RUNS := "+test=directed" "+test=random +seed=1" "+test=random +seed=2" "+test=reset_random +seed=2" \
-                "+test=edges" "+test=stalls" "+test=malformed" "+test=reset +at=stream_in" \
+                "+test=edges" "+test=stalls" "+test=malformed" "+test=discard" "+test=reset +at=stream_in" \
                 "+test=reset +at=pass" "+test=reset +at=stream_out" "+test=stop_rule" \
                 "+test=workload +passes=8" "+test=scan"
 
