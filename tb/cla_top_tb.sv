@@ -176,7 +176,6 @@ module cla_top_tb;
   logic [33:0] held_beat;
   int          ready_low_edges;
   int          release_edges;
-  bit          access_taken;
   bit          reset_in_packet;
   bit          reset_in_row;
   bit          reset_row_held;
@@ -840,15 +839,24 @@ module cla_top_tb;
   endtask
 
   // The design leaves reset at the second edge after rst_n rises and its
-  // ready is registered, so the beat offered through the reset must be taken
-  // by the fourth.
+  // ready is registered, so s_axis_tready rises after the third and the beat
+  // offered through the reset is taken at the fourth. The edges up to
+  // SETTLE_EDGES are judged by check_quiet.
+  task automatic check_held_off();
+    if (release_edges > SETTLE_EDGES && s_axis_tready !== 1'b0) begin
+      report_error($sformatf("s_axis_tready is %b at edge %0d after rst_n rises, %s edge %0d",
+                             s_axis_tready, release_edges,
+                             (s_axis_tvalid === 1'b1) ? "beat taken before" : "not low until",
+                             ACCESS_EDGE));
+    end
+  endtask
+
   task automatic check_first_access();
-    if (!access_taken) begin
-      if (s_axis_tvalid !== 1'b1) begin
-        report_error("no input beat offered in the first cycle after reset");
-      end else begin
-        report_error($sformatf("s_axis_tready is %b in the first cycle after reset", s_axis_tready));
-      end
+    if (s_axis_tready !== 1'b1) begin
+      report_error($sformatf("s_axis_tready is %b at edge %0d after rst_n rises, beat not taken",
+                             s_axis_tready, ACCESS_EDGE));
+    end else if (s_axis_tvalid !== 1'b1) begin
+      report_error($sformatf("no input beat offered at edge %0d after rst_n rises", ACCESS_EDGE));
     end
     if (m_axis_tready !== 1'b1) begin
       report_error("m_axis_tready low in the first cycle after reset");
@@ -896,11 +904,11 @@ module cla_top_tb;
     // First access after reset
     if (rst_n !== 1'b1) begin
       release_edges = 0;
-      access_taken  = 1'b0;
     end else if (release_edges < ACCESS_EDGE && driver_on && !shifted) begin
       release_edges = release_edges + 1;
-      access_taken  = access_taken || (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
-      if (release_edges == ACCESS_EDGE) begin
+      if (release_edges < ACCESS_EDGE) begin
+        check_held_off();
+      end else begin
         check_first_access();
       end
     end
@@ -1262,7 +1270,6 @@ module cla_top_tb;
     held_beat          = '0;
     ready_low_edges    = 0;
     release_edges      = 0;
-    access_taken       = 1'b0;
     reset_in_packet    = 1'b0;
     reset_in_row       = 1'b0;
     reset_row_held     = 1'b0;
