@@ -95,11 +95,19 @@ The figures of the top are listed below.
 2. Deliverable reports
 ----------------------
 
-The insertion delay of each partition's flip-flops at ss:
+The insertion delay of each partition's flip-flops at ss, as ``make
+insertion-delay`` gives it on the sign-off's extraction of this run's
+layouts. The run's own log was not kept, so the lines were taken again from
+the rebuild of f4f91d8 in the 1.6 work, whose top and partition DEF and
+GDS equal this run's byte for byte (run frozen_06):
 
 .. code-block:: text
 
-4.521 to 4.972 ns at ss; six windows metLINES
+   PASS ss_100C_1v60 insertion u_partition_0: 1726 pins, min 4.776, max 4.909, mean 4.827 ns (at most 6.0)
+   PASS ss_100C_1v60 insertion u_partition_1: 1726 pins, min 4.784, max 4.917, mean 4.836 ns (at most 6.0)
+   PASS ss_100C_1v60 insertion u_partition_2: 1726 pins, min 4.769, max 4.902, mean 4.820 ns (at most 6.0)
+   PASS ss_100C_1v60 insertion u_partition_3: 1726 pins, min 4.766, max 4.899, mean 4.818 ns (at most 6.0)
+   PASS ss_100C_1v60 insertion top flops: 3420 pins, min 4.521, max 4.972, mean 4.816 ns (at most 6.0)
 
 The read latency is 5 edges from address issue for every bank and every
 partition word, as ``make read-latency`` reports it bank by bank.
