@@ -704,3 +704,83 @@ for the pin and its wire, since the tt bound binds first for an inverter at
 the pin (floorplan, section 15.1), that the area left under the 1.5 cap be
 added up before the layout (run top_20), and that the planner's wire ratio
 include the ECO detour around held wires (run eco_11).
+
+9. Review of release 1.6
+========================
+
+Release 1.6 keeps a template or loop-entry packet whose last beat was taken
+when ``rst_n`` falls in the next cycle, and discards a packet with
+``s_axis_tuser`` high after its first beat, so that the rest of a packet cut
+by a reset never takes effect. The changed sections of the interface and the
+specification were reviewed against the requirements, and the findings are
+listed below with the fix and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-50
+     - A host built to the 1.5 interface, which ignored ``s_axis_tuser``
+       after the first beat, may hold it high through a configuration
+       packet. Every such packet is now discarded, the geometry and program
+       keep their reset values and no template is written.
+     - Serious
+     - No rule on ``s_axis_tuser`` alone accepts such packets and still
+       tells the rest of a cut packet from a new one, so the rule stays.
+       The integration notes, section 13, and the release notes tell the
+       integrator that the host must change.
+     - ``test=discard``: ``discard_late_user`` and the late-tuser packets
+       of ``malformed``, which fail on the 1.5 parser (run bench_04).
+   * - DR-51
+     - ``rst_n`` is asynchronous and reaches the input registers through
+       the synchronizer's tree at about the time the clock does (4.15 to
+       4.59 ns against 4.40 to 4.88 ns at ss). Where it falls close to an
+       edge at the pins, the beat counter can be cleared just before that
+       edge while the valid bit still takes the beat, so a packet's last
+       beat is taken without the packet taking effect, and the host cannot
+       tell.
+     - Moderate
+     - The interface, section 6, gives the bounds measured on the routed
+       top: a packet takes effect where ``rst_n`` falls 1.0 ns or more
+       after the edge of its last beat, and the host sends again a packet
+       whose last beat falls between the bounds. A reset that asserts at a
+       clock edge on the input side would close the window, but it changes
+       the ports' behaviour in reset and is not part of 1.6.
+     - Static timing of the reset and clock paths on the routed 1.6 top
+       (run top_22). The bench checks the rule at 1.1 ns, 6.0 ns and
+       11.9 ns after the edge, at cycle level (run bench_04).
+   * - DR-52
+     - The specification did not say that the table and loop-store write
+       strobes, index and data come from registers without reset, so a
+       reader could expect the parser's asynchronous reset to cancel or
+       split a write.
+     - Moderate
+     - Specification, section 5.2, states it. The parser's packet state is
+       cleared asynchronously, but it reaches the write registers only
+       through a taken beat, which ``s_axis_tready`` low in reset stops.
+     - ``test=discard``: ``reset_after_template`` and ``reset_after_loop``
+       at three fall times, failing on the 1.5 parser (run bench_04).
+   * - DR-53
+     - A line discarded for a late ``s_axis_tuser`` at the end of a strip
+       leaves the strip one line short, so a host that sends one strip and
+       waits for its results waits for ever.
+     - Moderate
+     - A discarded line is not counted and the strip takes the next line
+       in its place (interface, section 5.1), as for every discarded line
+       since 1.0. The load phase does not end at a discarded last line.
+     - ``discard_late_user``, whose late ``s_axis_tuser`` on the last beat
+       of line ``H-1`` is followed by the line again (run bench_04).
+   * - DR-54
+     - The take-effect conditions of section 5.1 left out the new rule,
+       section 6 did not say which packets it calls well formed, section 7
+       had no row for a write and a reset, and the 1.3 section of the
+       integration notes had been rewritten to 1.6 behaviour.
+     - Minor
+     - Each section now states the rule once, the 1.3 section its own
+       behaviour, and section 7 the case.
+     - The interface and integration notes of 1.6.

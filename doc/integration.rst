@@ -815,8 +815,9 @@ bit of the count packet are those of 1.2.
 Bits 7:0 and 8 keep their meaning, so a host that reads the status word by
 its fields needs no change. A host that compares the whole word with an
 expected value must mask bits 9 and 10, or read them as the strip's discard
-report. A reset in mid-packet is reported in the first strip after it, as
-Ribes-CLA interface, section 6, describes.
+report. Note that after a reset in mid-packet the rest of that packet,
+unless it happens to be well formed, sets bit 9 or 10 of the first strip's
+status word.
 
 The change is made on the released 1.2 top as a change of all layers. Its
 new cells are placed in free sites, every cell of 1.2 other than fill keeps

@@ -377,22 +377,24 @@ and the template that the entry names. Its fields are listed below.
 Every input packet ends at the beat with ``s_axis_tlast`` high. The first
 beat's ``s_axis_tuser`` tells a configuration packet (1) from a camera line
 (0). ``s_axis_tuser`` must be low on every later beat of either kind, and a
-packet with ``s_axis_tuser`` high on a later beat is discarded whole. The
-rule lets the block discard the rest of a packet that a reset cut
-(section 6).
+packet with ``s_axis_tuser`` high on a later beat is discarded. The rule
+lets the block discard the rest of a packet that a reset cut (section 6).
 
 A camera line has exactly ``LINE_BEATS`` beats. Its beat *i* is written to
 the banks as image word *i* of the next row of the strip. The row count of
 the strip advances only at a line's last beat with ``s_axis_tlast`` high. A
-line whose ``s_axis_tlast`` comes early, or does not come at beat
-``LINE_BEATS-1``, is discarded. The row count does not advance, beats after
+line whose ``s_axis_tlast`` comes early or does not come at beat
+``LINE_BEATS-1``, or that has ``s_axis_tuser`` high on a later beat, is
+discarded. A discarded line is not counted, so the strip takes the next
+line in its place. The row count does not advance, beats after
 beat ``LINE_BEATS-1`` are dropped up to and including the one with
 ``s_axis_tlast``, and the next line overwrites the words that were written.
 
 A configuration packet starts with a header beat, whose bits 31:28 give the
 kind and bits 3:0 the index. Its payload beats follow. A packet takes effect
 at its last beat, and only if its kind is known, its length is that of its
-kind and its fields are in range. Any other packet is discarded whole.
+kind, its fields are in range and ``s_axis_tuser`` is low after its first
+beat. Any other packet is discarded whole.
 From release 1.3 every discard is reported in the status word of its strip
 (section 5.5).
 
@@ -643,23 +645,48 @@ FIFO. ``m_axis_tvalid`` and ``s_axis_tready`` fall while ``rst_n`` is low and
 stay low until the design leaves reset, so no beat is transferred in reset.
 A result row or count packet that was being sent ends without its
 ``m_axis_tlast``, and the block then waits for a new strip. A camera line or
-configuration packet that was being received is lost. A packet whose last
-beat was taken at an edge with ``rst_n`` high has taken effect
-(section 5.1), even where ``rst_n`` falls in the next cycle. The geometry
-and program registers return to their reset values. The template table, the
-loop store and the banks keep their contents.
+configuration packet that was being received is lost. The geometry and
+program registers return to their reset values. The template table, the
+loop store and the banks keep their contents, and a template or loop-entry
+packet whose last beat was taken at an edge with ``rst_n`` high has written
+them (section 5.1), even where ``rst_n`` falls in the next cycle.
+
+The edges of this section are those of ``clk`` at the pins. ``rst_n``
+reaches the input registers through the reset synchronizer and its tree at
+about the time the clock does, so the outcome of a beat offered close to a
+falling ``rst_n`` depends on where ``rst_n`` falls, as listed below with t
+counted from the edge at which the beat is offered. In between the two
+bounds the beat can be taken without its packet taking effect, and a host
+that offered a packet's last beat there must send the packet again after
+the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Packet takes effect where t is at least
+     - Beat is not taken where t is below
+     - ``s_axis_tready`` low at the pin after ``rst_n`` falls
+   * - ``ss_100C_1v60``
+     - +1.0 ns
+     - -3.3 ns
+     - 5.2 to 5.8 ns
+   * - ``ff_n40C_1v95``
+     - +1.0 ns
+     - -1.0 ns
+     - 1.8 to 2.0 ns
 
 After reset the input parser is at a packet boundary. The host may start a
 new packet, or go on with the packet that it had begun and send its rest.
-The rest of a packet that follows section 5.1 never takes effect. Its first
-beat has ``s_axis_tuser`` low, so it is taken as a camera line, and it has
-fewer than ``LINE_BEATS`` beats, so it is discarded as a short line
-(bit 9). A host that raises ``s_axis_tuser`` on every beat of a
-configuration packet sends a rest that is either a lone beat, discarded as
-a packet of the wrong length, or one that holds a later beat with
-``s_axis_tuser`` high, discarded for it (bit 10). The discard is reported
-in the status word of the first strip after reset (section 5.5). Only the
-rest of a packet that breaks section 5.1, such as a line of more than
+The rest of a packet that follows section 5.1, that is a configuration
+packet with ``s_axis_tuser`` high on its first beat only and the length of
+its kind, or a camera line of ``LINE_BEATS`` beats, never takes effect. Its
+first beat has ``s_axis_tuser`` low, so it is taken as a camera line, and
+it has fewer than ``LINE_BEATS`` beats, so it is discarded as a short line.
+A configuration packet with ``s_axis_tuser`` high on every beat breaks
+section 5.1 and is discarded, and so is any rest of it, which is a lone
+beat or holds a later beat with ``s_axis_tuser`` high. Only the rest of
+another packet that breaks section 5.1, such as a line of more than
 ``LINE_BEATS`` beats, can form a packet that takes effect.
 
 The internal reset is held inactive while ``scan_en`` is high, to avoid
@@ -704,3 +731,7 @@ listed below with their outcome.
        word keeps its own flags (section 5.5).
    * - ``s_axis_tvalid`` low in mid-line
      - The line waits, and nothing else changes.
+   * - A template or loop-entry write and a reset
+     - The write is made at the edge after the packet's last beat and a
+       reset does not stop it. Whether that last beat was taken, where
+       ``rst_n`` falls close to its edge, is given in section 6.

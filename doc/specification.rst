@@ -432,16 +432,23 @@ The runs of the bench are listed below.
        ``scan_in`` after a fixed number of cycles (1 in the RTL, the chain's
        length in a stitched netlist)
 
-The run ``test=discard`` plays the case of ``test=malformed`` and then 15
-checks of status bits 9 and 10, each from its own reset: short and long
-lines, each kind of discarded configuration packet, both flags in one
-strip, a clean strip after a discard, a discard owed to the strip that is
-loading while the previous status word waits, a reset in mid-packet, and
-entry totals with bits 9 and 10 in every combination. Each check fails on
-the RTL of release 1.2. The run came with release 1.3, whose change added
-the two bits, and is part of the RTL's bench from release 1.4 (section 9).
-The sign-off bench list runs ``test=discard`` in place of
-``test=malformed``, since the list holds twelve runs.
+The run ``test=discard`` plays the case of ``test=malformed`` and then 19
+checks, each from its own reset. Seventeen check status bits 9 and 10:
+short and long lines, each kind of discarded configuration packet, packets
+with ``s_axis_tuser`` high after their first beat, both flags in one strip,
+a clean strip after a discard, a discard owed to the strip that is loading
+while the previous status word waits, a reset in mid-packet, a reset 6.0 ns
+after the header of a loop-entry packet sent with ``s_axis_tuser`` high on
+every beat, whose rest the source then sends, and entry totals with bits 9
+and 10 in every combination. The other two reset the block in the cycle
+after the last beat of a template packet and of a loop-entry packet, with
+``rst_n`` falling 1.1 ns, 6.0 ns and 11.9 ns after the edge that takes the
+beat, and a strip after the reset must show the packet in effect. In each
+of these resets the last packet waits until the case's output is in, so
+that the reset cuts no output. The checks that came with release 1.3 fail on
+the RTL of release 1.2, and the four added in release 1.6 on the RTL of
+release 1.5 (run bench_04). The sign-off bench list runs ``test=discard`` in
+place of ``test=malformed``, since the list holds twelve runs.
 
 Every run also checks the stream protocol and that ``scan_out`` holds while
 ``clk`` is high. The directed and edge runs are built and run at 96, 128 and
@@ -450,13 +457,16 @@ twelve runs, so ``test=reset_random +seed=2`` stands there for
 ``test=random +seed=2``, whose case and checks it contains.
 
 Every reset of the bench holds ``rst_n`` low for exactly 4 rising edges, the
-minimum of section 5.2. From the first edge with ``rst_n`` low to the second
+minimum of section 5.2. It falls and rises a quarter period after an edge,
+except where ``test=discard`` resets after a packet's last beat or header
+and it falls at the times given above. From the first edge with ``rst_n``
+low to the second
 edge after it rises, ``s_axis_tready`` and ``m_axis_tvalid`` must be low at
 every edge. Only the first edge of the power-up reset is not judged, because
 the state before it is unknown. An input beat is offered and
-``m_axis_tready`` is held high through the reset. The beat must be taken by
-the fourth edge after ``rst_n`` rises, and ``m_axis_tvalid`` must still be
-low at that edge. Every output beat after a reset is compared with the case
+``m_axis_tready`` is held high through the reset. ``s_axis_tready`` must
+still be low at the third edge after ``rst_n`` rises, and the beat must be
+taken at the fourth, where ``m_axis_tvalid`` must still be low. Every output beat after a reset is compared with the case
 sent after it. Each reset prints the handshake of both streams as it falls.
 The cycles that ``test=reset_random`` draws depend on the simulator's random
 generator.
@@ -476,6 +486,9 @@ test of ``rst_n``. The reset requirements are covered by the runs below.
      - ``test=reset +at=stream_out``
    * - Reset alone in a program
      - ``test=reset +at=pass``
+   * - Reset in the cycle after a packet's last beat, early, mid-cycle and
+       late
+     - ``test=discard``
    * - No transfer on either stream in reset
      - Every run
    * - An access on both streams in the first cycle after reset
