@@ -25,11 +25,15 @@ report_corners "before the fixes"
 # every net mended 447 nets and left the top worse on slew and hold. At ends fed from an input port it read hold
 # 0.025 ns below this stage on the first 1.5 top (0.096 against 0.121 ns at
 # m_axis_tvalid), so those ends are held to 0.13 ns. A delay cell goes in
-# only where setup keeps 1.0 ns at ss.
-set slew_bound      0.44
+# only where setup keeps 1.0 ns at ss. Scan data inputs between loop-store
+# entries on different gated branches read hold up to 0.023 ns below this
+# stage (0.097 against 0.120 ns on the first 1.6 top), so they are held to
+# 0.125 ns.
+set slew_bound       0.44
 set spare_scan_bound 0.40
-set hold_bound      0.13
-set setup_floor     1.0
+set hold_bound       0.13
+set scan_hold_bound  0.125
+set setup_floor      1.0
 set slew_buffer     sky130_fd_sc_hd__buf_8
 set hold_buffer     sky130_fd_sc_hd__dlygate4sd1_1
 
@@ -182,29 +186,35 @@ proc mend_slews {} {
 }
 
 # ----------------------------------------------------------------------------
-# Hold at ends from the input ports
+# Hold at ends from the input ports and at scan data inputs
 # ----------------------------------------------------------------------------
 set delays 0
-proc pad_input_holds {} {
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::hold_bound -group_path_count 200 \
-            -endpoint_path_count 1 -from [all_inputs]] {
+proc pad_holds {bound ends} {
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $bound -group_path_count 200 \
+            -endpoint_path_count 1 {*}$ends] {
         set end [get_property $path endpoint]
         set name [get_full_name $end]
         set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $end] 0] slack]
         if {$setup < $::setup_floor} {
             puts [format "fix: %s misses hold by %.3f ns, but keeps only %.3f ns of setup; left as it is" $name \
-                [expr {$::hold_bound - [get_property $path slack]}] $setup]
+                [expr {$bound - [get_property $path slack]}] $setup]
             continue
         }
         set iterm [sta::sta_to_db_pin $end]
         lassign [iterm_place $iterm] x y
+
+        # A sized readable driver keeps dont_touch, which also bars a cell
+        # ahead of its input
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         insert_buffer -buffer_cell $::hold_buffer -load_pins $end -location [list $x $y] \
             -buffer_name fix_hold -net_name fix_hold_net
+        $inst setDoNotTouch $held
         puts [format "fix: %s, hold %.3f ns at ff, setup %.3f ns at ss, a delay cell ahead of it" $name \
             [get_property $path slack] $setup]
         incr ::delays
     }
-    puts "fix: $::delays input-port ends under $::hold_bound ns padded"
 }
 
 # ----------------------------------------------------------------------------
@@ -242,7 +252,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set fixes [mend_slews]
     puts "fix: round $round, $fixes nets over $slew_bound ns mended"
     if {$round == 1} {
-        pad_input_holds
+        pad_holds $::hold_bound [list -from [all_inputs]]
+        puts "fix: $::delays input-port ends under $::hold_bound ns padded"
+        set inputs $::delays
+        pad_holds $::scan_hold_bound [list -to [get_pins -quiet */SCD]]
+        puts "fix: [expr {$::delays - $inputs}] scan data ends under $::scan_hold_bound ns padded"
         set probes [replace_probes]
         puts "fix: $probes probe cells replaced by buffers"
         incr fixes $probes
