@@ -41,6 +41,7 @@ CENTER_XOR_MATCH  = combine_table(lambda match, center, rf_a, rf_b: center ^ mat
 CENTER_OR_RF_A    = combine_table(lambda match, center, rf_a, rf_b: center | rf_a)
 CENTER_XOR_RF_A   = combine_table(lambda match, center, rf_a, rf_b: center ^ rf_a)
 CENTER_XOR_RF_B   = combine_table(lambda match, center, rf_a, rf_b: center ^ rf_b)
+CENTER_XOR_EITHER = combine_table(lambda match, center, rf_a, rf_b: center ^ (rf_a | rf_b))
 CENTER_AND_NOT_RF = combine_table(lambda match, center, rf_a, rf_b: center & (1 - rf_a))
 MATCH_XOR_RF_A    = combine_table(lambda match, center, rf_a, rf_b: match ^ rf_a)
 MATCH_OR_RF_A     = combine_table(lambda match, center, rf_a, rf_b: match | rf_a)
@@ -285,6 +286,13 @@ def directed(columns):
                               rf_a_select=register, rf_b_select=register, rf_dest=register, rf_write=1)
             case.send(loop_packet(0, entry))
             case.strip(random_image(rng, 16, width))
+
+    # the registers that an entry does not write read 0 through its pass
+    for register in range(4):
+        entry = LoopEntry(table=CENTER_XOR_EITHER, template=7, rf_a_select=(register + 1) % 4,
+                          rf_b_select=(register + 2) % 4, rf_dest=register, rf_write=1)
+        case.send(loop_packet(0, entry))
+        case.strip(random_image(rng, 16, width))
     return case
 
 
