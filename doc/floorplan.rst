@@ -859,9 +859,12 @@ beside ``spare_stream_in_0_0`` have buffered copies and can be read.
 The drivers of the nets that a fix is likely to read are therefore sized for
 it. These are the Q outputs of the eleven count control registers, of the
 sequencer's entry registers (``u_sequencer.entry_*``) and of the parser's
-header registers (``u_stream_in.header_*``), and ``_05293_``, the gate
-output that the count_status rehearsal reads on 1.4 besides ``changed_q``,
-``entry_last_q``, ``iteration_changed`` and a buffered ``valid_q``. After
+header registers (``u_stream_in.header_*``), and the gate of
+``first_q``, ``valid_q`` and ``entry_q`` that the count_status rehearsal
+reads besides ``changed_q``, ``entry_last_q``, ``iteration_changed`` and a
+buffered ``valid_q``. That gate is named by its instance in the synthesized
+netlist, a ``nand3`` (``_09772_``) in 1.4 and 1.5 and a ``nor4b``
+(``_08452_``) in 1.6. After
 global placement ``flow/top/readable.py`` gives each driver the smallest
 size of its family whose reach at 0.5 ns at ss, in the ECO planner's drive
 model, holds its net, one spare ``buf_8`` input (6.86 fF) and 1.25 times
@@ -872,8 +875,11 @@ it (``readable_buffer_N``, at least a ``buf_4``), which takes those loads
 within 0.6 of its reach at the flow's 0.45 ns bound, and the driver is then
 sized for the buffer's input, the spare and the spare's wire. No size-1
 driver stands without such a buffer: a ``sdfxtp_1`` planned to 26 fF of its
-33.1 fF read 35.5 fF once routed. Where no size reaches, the stage stops and
-a cluster must stand nearer; the clusters among the parser's header
+33.1 fF read 35.5 fF once routed. A driver that no size makes strong
+enough for the read alone, such as the ``nor4b`` of 1.6 (14 fF of reach
+at its largest size), gets a buffer that takes every load and the read,
+and the read is planned and judged at that buffer's output. Where neither
+serves, the stage stops and a cluster must stand nearer; the clusters among the parser's header
 registers and the sequencer's entry registers stand there for that reason.
 
 The place stage applies the plan (``readable_plan.json`` and
@@ -1435,20 +1441,19 @@ driver to its farther loads, and a short net with several loads puts the
 farther half behind a ``buf_8`` at their centre. The stage runs up to three
 rounds, each routed and extracted again, and puts a ``dlygate4sd1_1`` ahead
 of each end fed from an input port with less than 0.13 ns of hold at ff,
-where setup keeps at least 1.0 ns. On the 1.5 top it sized 73 drivers and
-added 11 buffers and 2 delay cells (run top_21). A bound of 0.42 ns on every
+where setup keeps at least 1.0 ns. It also pads each scan data input with
+less than 0.125 ns, since sign-off read such an input between loop-store
+entries on two gated branches 0.023 ns below the stage on the first 1.6
+top (run top_22). On the 1.5 top it sized 73 drivers and added 11 buffers
+and 2 delay cells (run top_21). A bound of 0.42 ns on every
 net was tried and mended 447 nets, but left the top worse on slew and hold.
 
 15.4 Results
 ------------
 
-The picture below shows the routed 1.5 top (``make picture-final``, run
-top_21). The clock pin drivers stand at the banks' clock pins, and the
-count control clusters east of the spine's densest columns.
-
-.. image:: images/cla_top.png
-
-The figures of the 1.5 top against 1.4 are listed below (runs top_21 and
+The clock pin drivers stand at the banks' clock pins, and the count control
+clusters east of the spine's densest columns. The picture of section 16
+shows the same floorplan on the 1.6 top. The figures of the 1.5 top against 1.4 are listed below (runs top_21 and
 signoff_08).
 
 .. list-table::
@@ -1472,3 +1477,51 @@ signoff_08).
    * - Cell area
      - 222,356 um2
      - 226,221 um2
+
+16. Release 1.6
+===============
+
+The input parser of 1.6 changes the top's netlist (Ribes-CLA
+specification, section 9), so the top is laid out again from synthesis with
+the flow of sections 11 to 15, in the die, pins and outline of 1.5. Two
+stages changed with it. The read that the count change needs is now the
+output of a ``nor4b``, which no size of its family can drive to the nearest
+cluster, so the readable-driver plan puts a ``buf_4`` beside it that takes
+every load and the read (section 11). The fix stage pads scan data inputs
+under 0.125 ns of hold (section 15.3).
+
+The picture below shows the routed 1.6 top (``make picture-final``, run
+top_22).
+
+.. image:: images/cla_top.png
+
+The figures of the 1.6 top against 1.5 are listed below (runs top_22 and
+signoff_09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 1.6
+   * - Synthesized cells (sign-off ``size``)
+     - 7,855
+     - 7,752
+   * - Placed cells
+     - 14,925
+     - 14,624
+   * - Cell area
+     - 226,221 um2
+     - 223,841 um2
+   * - Spare reach (``make spare-lists``)
+     - 369.6 um
+     - 410.8 um
+   * - Named nets readable, through a buffer
+     - 53 of 53, 6
+     - 53 of 53, 14
+   * - Setup at ss / hold at ff, sign-off
+     - +0.524 / +0.105 ns
+     - +0.499 / +0.102 ns
+   * - Skew across both levels at ss
+     - 0.451 ns
+     - 0.434 ns

@@ -75,9 +75,9 @@ cells and, in mode ``func``, the missing input delay of the asynchronous
 ``rst_n``.
 
 The figures of these notes are those of release 1.0 (run signoff_02)
-unless a section names another. The figures of releases 1.1, 1.2, 1.3,
-1.4 and 1.5 stand in the Ribes-CLA release notes, sections 5.2, 4.2, 3.2,
-2.2 and 1.2, against those of the release before.
+unless a section names another. The figures of releases 1.1 to 1.6 stand
+in the Ribes-CLA release notes, sections 6.2, 5.2, 4.2, 3.2, 2.2 and 1.2,
+against those of the release before.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
@@ -279,10 +279,11 @@ least 8 lines can be loaded for them.
 The bench's reset runs apply a reset of the minimum length in a
 configuration packet, in a pass and in a result row, each with an access
 in the first cycle after it, and the run ``test=reset_random`` resets at
-random points of random traffic (Ribes-CLA specification, section 8). They
-pass on the RTL and on the final netlist (run signoff_02). The reset
-simulation of the routed netlists from an unknown start leaves no control
-output unknown after reset (run signoff_02).
+random points of random traffic (Ribes-CLA specification, section 8). The
+run ``test=discard`` also resets in the cycle after a packet's last beat.
+They pass on the RTL and on the final netlists, and the reset simulation of
+the routed netlists from an unknown start leaves no control output unknown
+after reset (run signoff_09).
 
 5. Power
 ========
@@ -996,3 +997,64 @@ of the count control clusters, with 14 nets routed again and no held net
 freed (run eco_12), but its whole sign-off run was not run for 1.5. The
 partition rehearsal stops in its plan: the wire model, measured on the
 top, refuses a change that passed on the 1.2 partition.
+
+13. Release 1.6
+===============
+
+Release 1.6 changes the rule of ``s_axis_tuser`` on the input stream.
+It must be high on the first beat of a configuration packet and low on
+every other beat of every packet, and a packet with ``s_axis_tuser`` high on
+a later beat is discarded and reported in bit 9 or 10 of its strip's status
+word (Ribes-CLA interface, section 5.1). Up to 1.5 the block ignored
+``s_axis_tuser`` after the first beat. A host that holds it high through a
+configuration packet must be changed, because 1.6 discards every such
+packet, so the geometry and program keep their reset values and no template
+or loop-store entry is written. In exchange, the rest of a packet that a
+reset cut never takes effect, and a template or loop-entry packet whose
+last beat was taken takes effect even where ``rst_n`` falls in the next
+cycle, within the bounds that the interface, section 6, gives for a
+falling ``rst_n`` near an edge.
+
+The pins, pin order, outline, port budgets, reset requirements and status
+word are those of 1.5, and the partition is that of 1.2 to 1.5 byte for
+byte. The top is laid out again from its new netlist, so the scan chain
+lengths of section 7, the insertion delays and the power change. They are
+listed below (run signoff_09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (signoff_08)
+     - 1.6 (signoff_09)
+   * - Insertion delay at ss, partition 0 flip-flops
+     - 4.776 to 4.909 ns
+     - 4.764 to 4.897 ns
+   * - Insertion delay at ss, partition 1 flip-flops
+     - 4.784 to 4.917 ns
+     - 4.769 to 4.903 ns
+   * - Insertion delay at ss, partition 2 flip-flops
+     - 4.769 to 4.902 ns
+     - 4.759 to 4.892 ns
+   * - Insertion delay at ss, partition 3 flip-flops
+     - 4.766 to 4.899 ns
+     - 4.760 to 4.893 ns
+   * - Insertion delay at ss, top flip-flops
+     - 4.521 to 4.972 ns
+     - 4.506 to 4.940 ns
+   * - Insertion delay at ss, SRAM clock pins
+     - 4.802 to 4.912 ns
+     - 4.782 to 4.909 ns
+   * - Skew across both levels at ss
+     - 0.451 ns
+     - 0.434 ns
+   * - Scan chains 0 to 3
+     - 2,579, 2,583, 2,579 and 2,583 flops
+     - 2,579, 2,584, 2,579 and 2,584 flops
+   * - Power at ss, the block
+     - 131.8 mW
+     - 131.1 mW
+
+The rehearsals of a metal-only change of section 8 were not run on the 1.6
+top, since their patch sets no longer apply to the 1.6 sources. The flow of
+section 8 itself is unchanged.

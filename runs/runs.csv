@@ -70,3 +70,7 @@ top_21,cla_top,f4f91d8,fix,0.524,0.000,0.105,0,0,226221,release 1.5 layout (7372
 eco_12,both,f4f91d8,eco route,,,,,,,rehearsals on the 1.5 top: count_status refused in its plan without --narrow (a spare nor2_1 carries 14.1 fF against 12.2 fF of room) and made with --narrow (6 spares; 14 nets; 0 pins over; its whole sign-off run not run); row_changed refused in its plan (count_pipeline[0] 33.8 fF against 26.1 fF by the top's wire model); make eco-seeded on the 1.4 rebuild: every case as expected; open
 frozen_05,both,f4f91d8,frozen,,,,,,,1.4 rebuilt from e3aa28c (DEF 50400982 and GDS e0f8af96 as released); 1.5 partition byte for byte that of 1.2 to 1.4; 1.5 top pins pin_order outline 0 changes against 1.4
 signoff_08,both,f4f91d8,signoff,0.524,0.000,0.105,0,0,226221,release 1.5 from a clean clone in 82 min: cla_partition SIGNOFF PASS; cla_top SIGNOFF OPEN (cell_area_um2 and cell_area_1_5_um2 goals listed in signoff/pending); every own check and the hand-off checks pass; layouts equal the project build; partition equal to 1.2 to 1.4; a first run on 73726cf failed LVS on a probe_p_8
+bench_04,cla_top,1c77718,bench,,,,,,,1.6 input parser: test=discard resets 1.1/6.0/11.9 ns after the last beat of a template and a loop-entry packet and sends the rest of a loop entry cut after its header with tuser on every beat; discard_late_user; each new check fails on the 1.5 parser at 96/128/160 columns in the four-state simulator and Verilator and passes on 1.6; first access after reset now required at exactly the fourth edge
+top_22,cla_top,fae8c28,fix,0.499,0.000,0.102,0,0,223841,1.6 top laid out from its new netlist (7752 cells): readable read of the nor4b _08452_ through a buf_4; first layout hold 0.097 ns at a scan data input (flow 0.120); fix stage pads scan data inputs under 0.125 ns (33) and input-port ends (5); 14624 placed cells; cell area within the 225000 cap; reset-to-clock window at the input registers measured
+frozen_06,both,fae8c28,frozen,,,,,,,1.5 rebuilt from f4f91d8 (DEF 14791c3d and GDS 2755ad40 as released); insertion lines of signoff_08 taken again on its sign-off extraction; 1.6 partition byte for byte that of 1.2 to 1.5; 1.6 top pins pin_order outline 0 changes against 1.5
+signoff_09,both,9cc2711,signoff,0.499,0.000,0.102,0,0,223841,release 1.6 from a clean clone in 87 min: cla_partition SIGNOFF PASS; cla_top SIGNOFF OPEN (cell_area_um2 aim of 215000 listed in signoff/pending; the 225000 cap met); every own check and the hand-off checks pass; layouts equal the project build; partition equal to 1.2 to 1.5

@@ -14,74 +14,71 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.5 (`make picture-final`, run
-top_21): the four partitions along the north edge, the banks in two
+The picture is the routed top of release 1.6 (`make picture-final`, run
+top_22): the four partitions along the north edge, the banks in two
 columns of four, and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.5 lays the top out again at the netlist, function, pins, pin
-order and outline of 1.4. Each SRAM `clk0` and `clk1` pin now has an
-inverter pair of its own at the macro's edge, which holds the pin within
-the macro's tables (0.045 / 0.030 / 0.025 ns at ss / tt / ff, against up to
-0.097 / 0.056 / 0.041 ns on 1.4), with the `clk1` first stage sized against
-the read registers' hold margin (Ribes-CLA top floorplan, section 15). The
-spare clusters have routing room, a reach of 369.6 um (605.8 um on 1.4) and
-drivers sized for the nets a fix is likely to read, and the metal-only ECO
-flow plans with a measured wire model, frees a walling net only where its
-driver has room, and checks antennas with OpenROAD's check (integration
-notes, section 8). A last fix stage mends the few nets that the ECO stage
-leaves near the slew bound. The partition is that of 1.2 to 1.4 byte for
-byte. `make signoff` from a clean clone of the release commit f4f91d8 (run
-signoff_08) rebuilt both levels and gave `SIGNOFF PASS` for
-`cla_partition` and `SIGNOFF OPEN` for `cla_top`, whose open items are the two
-cell-area goals listed in `signoff/pending`: 226,221 um2 against the 1.4
-aim of 215,000 um2 and the 1.5 cap of 225,000 um2. Every other goal and every project and hand-off check passed. The top
-rehearsal of a metal-only change on spares is made by its ECO stage, but
-its whole sign-off run was not run, and the partition rehearsal stops in
-its plan (run eco_12). Release 1.4 is rebuilt from its
-commit in a worktree and equals its released digests (run frozen_05). The
-figures below come from signoff_08, on commit f4f91d8, unless a row names
-another run.
+Ribes-CLA 1.6 mends two faults of the input parser that left the template
+table or the loop store holding values the host never wrote. A template or
+loop-entry packet whose last beat is taken now takes effect even where
+`rst_n` falls in the next cycle, since its write no longer passes through
+state that the reset clears. A packet with `s_axis_tuser` high after its
+first beat is now discarded, so the rest of a packet cut by a reset never
+takes effect (Ribes-CLA interface, sections 5.1 and 6). A host built to
+1.5 that raises `s_axis_tuser` on every beat of a configuration packet must
+change (integration notes, section 13). The bench checks both faults and
+each check fails on the 1.5 parser (run bench_04). The top is laid out
+again from the new netlist in the pins, pin order and outline of 1.5, and
+the partition is that of 1.2 to 1.5 byte for byte (run frozen_06). `make
+signoff` from a clean clone of the release commit 9cc2711 (run signoff_09)
+rebuilt both levels and gave `SIGNOFF PASS` for `cla_partition` and
+`SIGNOFF OPEN` for `cla_top`, whose one open item is the 1.4 aim on cell
+area listed in `signoff/pending` (223,841 um2 against 215,000 um2). The
+1.5 cap of 225,000 um2 is met. Every other goal and every project and
+hand-off check passed. The figures below come from signoff_09, on commit
+9cc2711, unless a row names another run.
 
 ## Targets and results
 
-The table gives each target of the specification and of release 1.5 with
-the figure measured on 1.5 and the run that measured it.
+The table gives each target of the specification and of the releases up to
+1.6 with the figure measured on 1.6 and the run that measured it.
 
-| Target | Specification or release 1.5 | 1.5 measured | Run |
+| Target | Specification or release | 1.6 measured | Run |
 | --- | --- | --- | --- |
-| SRAM `clk0` and `clk1` slew at the pin | at most 0.060 ns at ss, 0.040 ns at tt and ff (1.4: up to 0.097 / 0.056 / 0.041 ns) | 0.045 / 0.030 / 0.025 ns at ss / tt / ff, no pin over | signoff_08 (`make sram-slew`) |
-| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_08 (`make sram-slew`) |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; at least 0.05 ns beyond at ss and ff | 0.053 ns beyond (worst bank 5, ff), shared tree credited | signoff_08 |
-| Skew | at most 0.7 ns; 1.5: at most 0.55 ns | 0.451 ns at ss | signoff_08 |
-| Insertion delay | at most 6.0 ns across both levels, six windows | 4.521 to 4.972 ns at ss; six windows met | signoff_08 |
-| Clock slew at tt | at most 150 ps | 121 ps top | signoff_08 (sign-off `clocks`) |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; at least +0.25 ns top and flat | partition +0.407 ns; top +0.524 ns; flat +0.539 ns | signoff_08 |
-| Hold | slack >= 0 at ff; at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.105 ns; flat +0.105 ns | signoff_08 |
-| Top placed cells (`make placed-cells`) | at most 15,000 | 14,925 | signoff_08 |
-| Top cell area (sign-off `cell_area_um2`) | at most 225,000 um2 in 1.5; aim of 215,000 um2 from 1.4 | 226,221 um2, both open (`signoff/pending`) | signoff_08, top_21 |
-| Power at ss, the block | at most 133.2 mW | 131.8 mW | signoff_08 |
-| Top spare reach (`make spare-lists`) | at most 500 um | 369.6 um | signoff_08 |
-| Named likely reads (`make readable-nets`) | each readable by one spare input within 0.5 ns at ss | 53 of 53 | signoff_08 |
-| Top rehearsals on spares | `count_status` and `row_changed` pass their whole sign-off runs | `count_status`: ECO stage made with `--narrow` (6 spares, 14 nets, 0 pins over), sign-off run not run; `row_changed`: refused in its plan; both open | eco_12 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_08 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition (as 1.2); 0.197% top | signoff_08 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_08 |
-| Pins, pin order and outline | as released in 1.0 to 1.4 | the top's equal to 1.4 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.4 byte for byte | frozen_05 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_08 |
-| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_08 |
-| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_08 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_08 |
-| Scan chains | four chains, every flop | 2,579, 2,583, 2,579 and 2,583 flops, shift simulation passes | signoff_08 |
-| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner | signoff_08 (`make check-handoff-sdc`) |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,925 top; 70,641 placed, besides 1,604 spare cells | signoff_08 (`make placed-cells`) |
-| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top | signoff_08 (`make spare-lists`) |
+| SRAM `clk0` and `clk1` slew at the pin | at most 0.060 ns at ss, 0.040 ns at tt and ff (1.5) | 0.045 / 0.030 / 0.024 ns at ss / tt / ff, no pin over | signoff_09 (`make sram-slew`) |
+| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.045 ns at ss, 0.029 ns at tt, 0.022 ns at ff; no pin over | signoff_09 (`make sram-slew`) |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; at least 0.05 ns beyond at ss and ff | 0.063 ns beyond (worst banks 2 and 6, ff), shared tree credited | signoff_09 |
+| Skew | at most 0.7 ns; 1.5: at most 0.55 ns | 0.434 ns at ss | signoff_09 |
+| Insertion delay | at most 6.0 ns across both levels, six windows | 4.506 to 4.940 ns at ss; six windows met | signoff_09 |
+| Clock slew at tt | at most 150 ps | 119 ps top | signoff_09 (sign-off `clocks`) |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; at least +0.25 ns top and flat | partition +0.407 ns; top +0.499 ns; flat +0.688 ns | signoff_09 |
+| Hold | slack >= 0 at ff; at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.102 ns; flat +0.102 ns | signoff_09 |
+| Top placed cells (`make placed-cells`) | at most 15,000 | 14,624 | signoff_09 |
+| Top cell area (sign-off `cell_area_um2`) | at most 225,000 um2 from 1.5; aim of 215,000 um2 from 1.4 | 223,841 um2; the cap met, the aim open (`signoff/pending`) | signoff_09 |
+| Power at ss, the block | at most 133.2 mW | 131.1 mW | signoff_09 |
+| Top spare reach (`make spare-lists`) | at most 500 um | 410.8 um | signoff_09 |
+| Named likely reads (`make readable-nets`) | each readable by one spare input within 0.5 ns at ss | 53 of 53 | signoff_09 |
+| Top rehearsals on spares | `count_status` and `row_changed` pass their whole sign-off runs | not run on 1.6: their patch sets no longer apply to the 1.6 sources; on 1.5, `count_status` made by its ECO stage with `--narrow` and `row_changed` refused in its plan | eco_12 |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_09 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition (as 1.2); 0.195% top | signoff_09 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_09 |
+| Pins, pin order and outline | as released in 1.0 to 1.5 | the top's equal to 1.5 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.5 byte for byte | frozen_06 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_09 |
+| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_09 |
+| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_09 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_09 |
+| Scan chains | four chains, every flop | 2,579, 2,584, 2,579 and 2,584 flops, shift simulation passes | signoff_09 |
+| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner | signoff_09 (`make check-handoff-sdc`) |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,624 top; 70,340 placed, besides 1,604 spare cells | signoff_09 (`make placed-cells`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top | signoff_09 (`make spare-lists`) |
 
 The deliverable reports, the insertion delay of each partition and the read
-latency of each bank, stand in runs/signoff_08_release.rst for 1.5, and
+latency of each bank, stand in runs/signoff_09_release.rst for 1.6, and
 those of earlier releases in runs/signoff_02_release.rst (1.0),
-signoff_04 (1.1), signoff_05 (1.2), eco_09 (1.3) and signoff_07 (1.4).
+signoff_04 (1.1), signoff_05 (1.2), eco_09 (1.3), signoff_07 (1.4) and
+signoff_08 (1.5).
 Figures that rest on the SRAM macros (their paths, the `clk0` and `clk1`
 pins, power and IR drop) are estimates, since the macros have a
 typical-corner Liberty only.
@@ -217,6 +214,32 @@ Closed:
 - Review rows DR-45 to DR-49 and DR-31 (design review, section 8).
 - Release 1.5: `make signoff` from a clean clone of the release commit (run
   signoff_08), release notes, integration notes and picture.
+- The 1.6 input parser (Ribes-CLA specification, section 9): the input
+  register's valid bit without reset, so that the table and loop-store
+  writes and their clock gates' enables pass through no state that the
+  reset clears, and a packet with `s_axis_tuser` high after its first beat
+  discarded (interface, sections 5.1 and 6). The reference model, the
+  generator and the cases follow, and `test=discard` resets 1.1 ns, 6.0 ns
+  and 11.9 ns after the last beat of a template and a loop-entry packet and
+  sends the rest of a cut loop entry. Each new check fails on the 1.5
+  parser at 96, 128 and 160 columns (run bench_04).
+- The bench requires `s_axis_tready` low at the third edge after `rst_n`
+  rises and the beat taken at the fourth, and the directed case reads
+  registers that an entry does not write, which catches the mutants that
+  write every register of a column (run bench_04).
+- The 1.6 top laid out from its new netlist (run top_22): the read of a
+  driver too weak for it planned through a buffer at its output, and the
+  fix stage padding scan data inputs under 0.125 ns of hold.
+- The reset against the clock at the input registers measured on the 1.6
+  top and stated in the interface, section 6 (run top_22, DR-51).
+- Release 1.5 rebuilt from its commit, equal to its digests (`make
+  digests-1.5`), and the 1.6 top's pins, pin order and outline equal to 1.5
+  with the partition byte for byte that of 1.2 to 1.5 (`make frozen-1.5`,
+  run frozen_06). The insertion lines of run signoff_08 taken again on that
+  rebuild.
+- Review rows DR-50 to DR-54 (design review, section 9).
+- Release 1.6: `make signoff` from a clean clone of the release commit (run
+  signoff_09), release notes, integration notes and picture.
 
 Open:
 
@@ -233,38 +256,49 @@ Open:
   typical-only view.
 - The spares made the partition's own tree about 0.25 ns longer at its
   latest registers. The top's partition pins come earlier to match.
-- The top's cell area, 226,221 um2, misses both the 1.5 cap of 225,000 um2
-  and the 1.4 aim of 215,000 um2. Both goals stay in
-  `signoff/cla_top.toml` and are listed in `signoff/pending`, so the top's
-  sign-off reads `SIGNOFF OPEN`. The clock pin drivers, the drivers sized
-  for likely reads and the fix stage add about 900 um2, and the slew repair
-  204 buffers (2,139 um2) more than 1.4 with the cells about the clusters
-  held apart (run top_21). No area recovery was tried on the 1.5 top. On
-  1.4, three kinds of attempt missed the 1.4 aim (run top_18).
-- The top rehearsal (`make trial-count_status`) is made by its ECO stage on
-  the 1.5 top once planned with `--narrow`, but its whole sign-off run was
-  not run in this session; without `--narrow` its plan refuses a size-1
-  spare gate beyond its room (run eco_12).
-- The partition rehearsal (`make trial-row_changed`) stops in its plan on
-  the 1.5 build: the top's wire model (1.25 times the estimate, 1.33 of
-  detour) refuses a partition change that passed on 1.2 (33.8 fF against
-  26.1 fF at `count_pipeline[0]`), and no ratio has been measured on the
-  partition (run eco_12).
-- Four of the 28 top clusters stand over the room cap of 66% on the 1.5
-  top (`spare_cover_8_0`, `spare_cover_13_0` in the port channel,
-  `spare_config_0_0` and `spare_count_sum_0_0` by the spine; run top_21).
-  `make spare-room` is a report and not part of `make signoff`.
+- The top's cell area, 223,841 um2, meets the 1.5 cap of 225,000 um2 and
+  misses the 1.4 aim of 215,000 um2, which stays in `signoff/cla_top.toml`
+  and is listed in `signoff/pending`, so the top's sign-off reads `SIGNOFF
+  OPEN`. No area recovery was tried on 1.5 or 1.6. On 1.4, three kinds of
+  attempt missed the aim (run top_18).
+- A reset near an edge (DR-51): `rst_n` reaches the input registers at
+  about the time the clock does, so where it falls between 3.3 ns before
+  (1.0 ns at ff) and 1.0 ns after the edge of a packet's last beat, the beat
+  can be taken without the packet taking effect, and the host must send the
+  packet again (interface, section 6). The bounds come from static timing of
+  the first 1.6 layout with an estimate of the counter's clear-to-output
+  delay (run top_22). The bench checks the rule at cycle level only.
+- A host built to 1.5 that raises `s_axis_tuser` on every beat of a
+  configuration packet loses every such packet on 1.6 (DR-50, integration
+  notes, section 13).
+- At power-up the input register's valid bit is unknown until the first
+  edge in reset, so that edge can write a template or loop-store entry
+  with unknown contents. The tables are undefined until written.
+- The rehearsals of a metal-only change (`make trial-count_status`, `make
+  trial-row_changed`, `make eco-count_status`, `make eco-row_changed`) were
+  not run on 1.6. Their patch sets stay in `eco/` outside the build and CI,
+  and no longer apply to the 1.6 sources, whose generated cases changed
+  (`make copy-count_status` fails on them). They run at commit f4f91d8
+  (1.5), where the count change is made by its ECO stage with `--narrow`
+  and the partition change stops in its plan (run eco_12), and both passed
+  their whole sign-off runs at commit d8ceb92 (1.2; runs eco_06 and
+  eco_07). `make eco-seeded` runs on the 1.4 rebuild and was not run for
+  1.6.
+- On 1.5, four of the 28 top clusters stood over the room cap of 66% (run
+  top_21). `make spare-room` is a report, not part of `make signoff`, and
+  was not run on 1.6.
 - The walled-pin rules, the freed-route allowance and the spare diode were
-  seen on the seeded cases of the 1.4 rebuild only; no rehearsal on the 1.5
-  top has freed a net or needed a diode (run eco_12). The seeded cases name
-  nets of the 1.4 top.
+  seen on the seeded cases of the 1.4 rebuild only (run eco_12). The seeded
+  cases name nets of the 1.4 top.
 - The fix stage's bounds (0.44 ns, 0.40 ns on scan nets into spares,
-  0.13 ns of hold at input-port ends) carry the spread by which sign-off
-  read those nets worse than the flow's extraction on the first 1.5 top,
-  up to 17%.
+  0.13 ns of hold at input-port ends, 0.125 ns at scan data inputs) carry
+  the spread by which sign-off read those nets worse than the flow's
+  extraction on the first 1.5 and 1.6 tops, up to 17% on slew and 0.023 ns
+  on hold. Top hold stands at +0.102 ns, 2 ps above the target.
 - The drivers sized for likely reads are held from the route stage on, so
-  hold repair cannot pad their inputs there; the count change's read
-  (`_09772_`) is named by instance in the plan.
+  hold repair cannot pad their inputs there. The count change's read is
+  named by its instance in the synthesized netlist (`_08452_` in 1.6), and
+  a change of the top's RTL renames it.
 - Only the scan outputs have planned repeater chains. On the buses, chains
   halved the placement's buffers but the layout came out 143 cells lower
   for 6,600 um2 more (`buf_12`), or 1,300 cells higher (`buf_4`), so they are
@@ -320,13 +354,13 @@ own checks (among them `make sram-slew`), the floorplan checks on the final
 layouts, the cell counts and the hand-off checks, and fails unless both runs
 say `SIGNOFF PASS` and every check passes. `make handoff` collects the
 hand-off set, with the scan chain list of its netlists, into
-`build/handoff`. `make release-1.0` to `make release-1.3` rebuild a release
+`build/handoff`. `make release-1.0` to `make release-1.5` rebuild a release
 from its commit in a worktree under `build/release_*` (1.3 with its
-all-layer change); `make digests-1.2` and `make digests-1.3` hold the
-rebuilt tops to the release notes' digests; `make frozen-1.0` to `make
-frozen-1.3` hold this build's pins and outline to a release (the top's
+all-layer change). `make digests-1.2` to `make digests-1.5` hold the
+rebuilt tops to the release notes' digests, and `make frozen-1.0` to `make
+frozen-1.5` hold this build's pins and outline to a release (the top's
 pins, pin order and outline by sign-off's frozen check, against 1.0, 1.1
-and 1.3; the partition byte for byte against 1.1, 1.2 and 1.3). `make
+and 1.3 to 1.5, and the partition byte for byte against 1.1 to 1.5). `make
 eco-NAME` applies the patch set `eco/NAME` to the layout of its level on
 spares and `make cells-NAME` in new cells, and `make trial-count_status`
 and `make trial-row_changed` run the rehearsals with their sign-off runs.
