@@ -651,8 +651,8 @@ loop store and the banks keep their contents, and a template or loop-entry
 packet whose last beat was taken at an edge with ``rst_n`` high has written
 them (section 5.1), even where ``rst_n`` falls in the next cycle.
 
-The edges of this section are those of ``clk`` at the pins. ``rst_n``
-reaches the input registers through the reset synchronizer and its tree at
+The edges of this section are those of ``clk`` at the pins, and the rules
+above hold from cycle to cycle. ``rst_n`` reaches the input registers through the reset synchronizer and its tree at
 about the time the clock does, so the outcome of a beat offered close to a
 falling ``rst_n`` depends on where ``rst_n`` falls, as listed below with t
 counted from the edge at which the beat is offered. In between the two
