@@ -118,5 +118,7 @@ partition word, as ``make read-latency`` reports it bank by bank.
 ------------
 
 The rehearsals on spares were not part of this run, and their patch sets
-no longer apply to the 1.6 sources (run top_22). ``make ci`` ran on a clean
-clone of the last commit of the release work, not of this one.
+no longer apply to the 1.6 sources (run top_22). ``make ci`` was not run
+on this clone. Its steps passed, 12 of 12 in 15 minutes, through ``.ci/run``
+with an empty ``HOME`` on a clean clone of commit 861a5fb, which holds this
+release's sources and its documents.

@@ -130,7 +130,14 @@ DR-51.
 4. Not run
 ----------
 
-``make spare-room`` and ``make spare-density`` were not run on the 1.6
-top. The rehearsals of a metal-only change were not run on it, since their
+``make spare-room`` on the 1.6 top finds 2 of 28 clusters over the cap
+of 66%, against 4 on 1.5:
+
+.. code-block:: text
+
+   FAIL spare room: 2 of 28 clusters over 66 %, busiest spare_config_0_0 at 73.3 % (spare_config_0_0, spare_cover_14_0)
+
+It is a report and not part of ``make signoff``. ``make spare-density`` was
+not run. The rehearsals of a metal-only change were not run on it, since their
 patch sets no longer apply to the 1.6 sources and cases (``make
 copy-count_status`` fails on the generated random cases).

@@ -284,9 +284,9 @@ Open:
   their whole sign-off runs at commit d8ceb92 (1.2; runs eco_06 and
   eco_07). `make eco-seeded` runs on the 1.4 rebuild and was not run for
   1.6.
-- On 1.5, four of the 28 top clusters stood over the room cap of 66% (run
-  top_21). `make spare-room` is a report, not part of `make signoff`, and
-  was not run on 1.6.
+- Two of the 28 top clusters stand over the room cap of 66% on the 1.6 top
+  (`spare_config_0_0` at 73.3% and `spare_cover_14_0`; four on 1.5). `make
+  spare-room` is a report and not part of `make signoff` (run top_22).
 - The walled-pin rules, the freed-route allowance and the spare diode were
   seen on the seeded cases of the 1.4 rebuild only (run eco_12). The seeded
   cases name nets of the 1.4 top.
