@@ -53,6 +53,12 @@ module cla_stream_in
   // --------------------------------------------------------------------------
   // Packet position at the port
   // --------------------------------------------------------------------------
+  // tready and the packet state that places each beat take the reset at
+  // clock edges, so the pins show a beat as taken exactly when these
+  // registers take it with its place. tready samples the internal reset
+  // itself, and the packet state a registered copy, so the state is never
+  // cleared before tready has fallen. An asynchronous clear of either would
+  // race the clock at the input registers.
   logic                 accept;
   logic [BEAT_BITS-1:0] beat_count;
   logic                 packet_config;
@@ -63,6 +69,7 @@ module cla_stream_in
   logic                 line_filled;
   logic                 strip_held;
   logic                 strip_held_next;
+  logic                 port_reset_n;
 
   assign accept      = s_axis_tvalid && s_axis_tready;
   assign beat_config = (beat_count == '0) ? s_axis_tuser : packet_config;
@@ -83,13 +90,24 @@ module cla_stream_in
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
+    port_reset_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= !strip_held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
       beat_count       <= '0;
       packet_config    <= 1'b0;
       packet_late_user <= 1'b0;
       strip_held       <= 1'b0;
-      s_axis_tready    <= 1'b0;
     end else begin
       if (accept) begin
         packet_config    <= beat_config;
@@ -100,8 +118,7 @@ module cla_stream_in
           beat_count <= beat_count + 1'b1;
         end
       end
-      strip_held       <= strip_held_next;
-      s_axis_tready    <= !strip_held_next;
+      strip_held <= strip_held_next;
     end
   end
 
@@ -118,8 +135,8 @@ module cla_stream_in
   // Not reset, because the table and loop-store write strobes must not
   // pass through state that the asynchronous reset clears. A reset just
   // after a packet's last beat then neither cancels the write nor moves a
-  // clock gate's enable. tready is low in reset, so the register holds 0
-  // from the first edge of any reset.
+  // clock gate's enable. The register holds 0 from the edge after tready
+  // falls.
   always_ff @(posedge clk) begin
     beat_valid <= accept;
   end
