@@ -5,18 +5,20 @@
 
 # Each release by its commit, and the sign-off configurations that compare
 # this build with it
-RELEASES           := 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASES           := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 RELEASE_COMMIT_1.0 := f5077a8
 RELEASE_COMMIT_1.1 := 9eec93c
 RELEASE_COMMIT_1.2 := d8ceb92
 RELEASE_COMMIT_1.3 := 04f6fb8
 RELEASE_COMMIT_1.4 := e3aa28c
 RELEASE_COMMIT_1.5 := f4f91d8
+RELEASE_COMMIT_1.6 := 9cc2711
 FROZEN_CONFIG_1.0  := frozen
 FROZEN_CONFIG_1.1  := frozen_1_1
 FROZEN_CONFIG_1.3  := frozen_1_3
 FROZEN_CONFIG_1.4  := frozen_1_4
 FROZEN_CONFIG_1.5  := frozen_1_5
+FROZEN_CONFIG_1.6  := frozen_1_6
 
 # What a release's worktree builds: the layouts, and for 1.3 the all-layer
 # change on its 1.2 top as well
@@ -33,12 +35,14 @@ FROZEN_LEVELS_1.2  :=
 FROZEN_LEVELS_1.3  := cla_top
 FROZEN_LEVELS_1.4  := cla_top
 FROZEN_LEVELS_1.5  := cla_top
+FROZEN_LEVELS_1.6  := cla_top
 EQUAL_LEVELS_1.0   :=
 EQUAL_LEVELS_1.1   := cla_partition
 EQUAL_LEVELS_1.2   := cla_partition
 EQUAL_LEVELS_1.3   := cla_partition
 EQUAL_LEVELS_1.4   := cla_partition
 EQUAL_LEVELS_1.5   := cla_partition
+EQUAL_LEVELS_1.6   := cla_partition
 
 # Released tops by their digests (Ribes-CLA release notes): the file of each
 # release's worktree build that holds its top
@@ -54,7 +58,10 @@ RELEASE_GDS_DIGEST_1.4 := e0f8af96e7f62b1502cd9b2ed2d55804c7b29f3d44447a065c5630
 RELEASE_TOP_1.5        := cla_top
 RELEASE_DEF_DIGEST_1.5 := 14791c3db7795ceb9ab340f4232b8eda2ee3a841e4056c8e6de2de7d95ec003a
 RELEASE_GDS_DIGEST_1.5 := 2755ad4082eec6277a3d86f7a924564e7238daffb431d13f5d6a8da67af8401a
-DIGEST_RELEASES        := 1.2 1.3 1.4 1.5
+RELEASE_TOP_1.6        := cla_top
+RELEASE_DEF_DIGEST_1.6 := ef52eaa749eba2590d26ba0da542ab37eea575277a14ff3484ad9e41a2ee8b0f
+RELEASE_GDS_DIGEST_1.6 := ae31ece8c7a604b54cbadc09284bfa3a4fd0a71dc119b78781e53b2488a1e0b9
+DIGEST_RELEASES        := 1.2 1.3 1.4 1.5 1.6
 
 # Worktree and build folder of release $(1)
 RELEASE_DIR = $(BUILD)/release_$(subst .,_,$(1))
@@ -108,7 +115,7 @@ $(addprefix frozen-,$(RELEASES)): frozen-%: release-% layouts
 # ----------------------------------------------------------------------------
 # Digests of released tops
 # ----------------------------------------------------------------------------
-# make digests-1.2, digests-1.3 and digests-1.4 rebuild the release in its worktree and
+# make digests-1.2 to digests-1.6 rebuild the release in its worktree and
 # hold its top's DEF and GDS to the digests of the release notes.
 $(addprefix digests-,$(DIGEST_RELEASES)): digests-%: release-%
 	@status=0; \
