@@ -36,6 +36,19 @@ module cla_top_tb;
   localparam logic [31:0] LINE_DISCARD   = 32'h0000_0200;
   localparam logic [31:0] CONFIG_DISCARD = 32'h0000_0400;
 
+  // Fall times of test=reset_edge in tenths of a ns, and the cases that one
+  // strip of EDGE_ROWS lines checks
+  localparam int          EDGE_FIRST      = -120;
+  localparam int          EDGE_STEPS      = 241;
+  localparam int          EDGE_BATCH      = 16;
+  localparam int          EDGE_ROWS       = 8;
+  localparam int          EDGE_PIXELS     = EDGE_ROWS * IMAGE_COLUMNS;
+  localparam int          EDGE_OUTPUT     = EDGE_ROWS * LINE_BEATS + EDGE_BATCH + 1;
+  localparam logic [8:0]  CENTER_HIT      = 9'h010;
+  localparam logic [15:0] MATCH_TABLE     = 16'hAAAA;
+  localparam logic [15:0] NOT_MATCH_TABLE = 16'h5555;
+  localparam logic [31:0] ONE_PASS_STATUS = 32'hF000_0001;
+
   typedef enum int {
     READY_HIGH,
     READY_RANDOM,
@@ -49,9 +62,13 @@ module cla_top_tb;
     HOLD_OVER
   } hold_phase_t;
 
+  // Input beats as {tuser, tlast, tdata}
+  typedef logic [33:0] beat_list_t [$];
+
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
+  // Pins of the top, as the bench drives and samples them
   logic        clk;
   logic        rst_n;
   logic [31:0] s_axis_tdata;
@@ -68,23 +85,127 @@ module cla_top_tb;
   logic [3:0]  scan_in;
   logic [3:0]  scan_out;
 
+  // The same signals at the design's own registers
+  logic        design_clk;
+  logic        design_rst_n;
+  logic [31:0] design_tdata;
+  logic        design_tvalid;
+  logic        design_tlast;
+  logic        design_tuser;
+  logic        design_tready;
+  logic        design_m_tready;
+  logic        design_scan_en;
+  logic [3:0]  design_scan_in;
+
   cla_top dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tuser  (s_axis_tuser),
-    .s_axis_tready (s_axis_tready),
+    .clk           (design_clk),
+    .rst_n         (design_rst_n),
+    .s_axis_tdata  (design_tdata),
+    .s_axis_tvalid (design_tvalid),
+    .s_axis_tlast  (design_tlast),
+    .s_axis_tuser  (design_tuser),
+    .s_axis_tready (design_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tready (m_axis_tready),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
+    .m_axis_tready (design_m_tready),
+    .scan_en       (design_scan_en),
+    .scan_in       (design_scan_in),
     .scan_out      (scan_out)
   );
+
+  // --------------------------------------------------------------------------
+  // Pin delays
+  // --------------------------------------------------------------------------
+  // Figures of the routed top at the slow and fast corners (ns): clock at the
+  // input registers, reset at the input registers, and s_axis_tready from
+  // its register to the pin
+  localparam real SS_CLOCK_NS = 4.875;
+  localparam real SS_RESET_NS = 4.147;
+  localparam real SS_READY_NS = 1.028;
+  localparam real FF_CLOCK_NS = 1.820;
+  localparam real FF_RESET_NS = 1.457;
+  localparam real FF_READY_NS = 0.319;
+
+  // Only test=reset_edge turns the delays on. Every other run connects the
+  // pins straight through.
+  bit          pin_delays = 1'b0;
+  real         clock_ns   = 0.0;
+  real         reset_ns   = 0.0;
+  real         ready_ns   = 0.0;
+
+  logic [40:0] pin_inputs;
+  logic [40:0] late_inputs = '0;
+  logic        late_clk    = 1'b0;
+  logic        late_rst_n  = 1'b1;
+  logic        late_ready  = 1'b0;
+
+  assign pin_inputs = {s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tuser, m_axis_tready,
+                       scan_en, scan_in};
+
+  // Each change is carried by a process of its own, so every change arrives
+  // however close the next one follows. The clock copy is assigned blocking
+  // and the input copies nonblocking, so at their common arrival time the
+  // design still takes the inputs that the pins held at the edge.
+  always @(clk) begin
+    if (pin_delays) begin
+      fork
+        automatic logic level = clk;
+        begin
+          #(clock_ns);
+          late_clk = level;
+        end
+      join_none
+    end
+  end
+
+  always @(pin_inputs) begin
+    if (pin_delays) begin
+      fork
+        automatic logic [40:0] value = pin_inputs;
+        #(clock_ns) late_inputs <= value;
+      join_none
+    end
+  end
+
+  always @(rst_n) begin
+    if (pin_delays) begin
+      fork
+        automatic logic level = rst_n;
+        #(reset_ns) late_rst_n <= level;
+      join_none
+    end
+  end
+
+  always @(design_tready) begin
+    if (pin_delays) begin
+      fork
+        automatic logic level = design_tready;
+        #(ready_ns) late_ready <= level;
+      join_none
+    end
+  end
+
+  assign design_clk    = pin_delays ? late_clk : clk;
+  assign design_rst_n  = pin_delays ? late_rst_n : rst_n;
+  assign s_axis_tready = pin_delays ? late_ready : design_tready;
+  assign {design_tdata, design_tvalid, design_tlast, design_tuser, design_m_tready,
+          design_scan_en, design_scan_in} = pin_delays ? late_inputs : pin_inputs;
+
+  // Delays of one corner, changed only while the pins are steady
+  task automatic set_corner(input bit fast);
+    clock_ns = fast ? FF_CLOCK_NS : SS_CLOCK_NS;
+    reset_ns = fast ? FF_RESET_NS : SS_RESET_NS;
+    ready_ns = fast ? FF_READY_NS : SS_READY_NS;
+    if (!pin_delays) begin
+      late_clk    = clk === 1'b1;
+      late_inputs = pin_inputs;
+      late_rst_n  = rst_n;
+      late_ready  = design_tready;
+      pin_delays  = 1'b1;
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Run settings
@@ -171,6 +292,7 @@ module cla_top_tb;
 
   // stream checks
   int          settle_edges;
+  int          fall_edges;
   bit          quiet_armed;
   bit          held_valid;
   logic [33:0] held_beat;
@@ -181,6 +303,28 @@ module cla_top_tb;
   bit          reset_row_held;
   logic [31:0] rest_status;
   longint      reset_cycle;
+
+  // reset edge run
+  bit          edge_host;
+  bit          capture_output;
+  int          captured_count;
+  logic [33:0] captured   [EDGE_OUTPUT];
+  logic [31:0] edge_image [EDGE_ROWS * LINE_BEATS];
+  int          image_ones;
+  int          group_cases;
+  int          group_whole;
+  int          group_took;
+  int          group_refused;
+  int          group_failures;
+  bit          group_failed [EDGE_STEPS];
+
+  // where a reset cut the input, as the pins show it
+  bit          cut_pending;
+  int          cut_edges;
+  int          fall_accepted;
+  int          cut_list;
+  int          cut_index;
+  longint      cut_taken_cycle;
 
   // --------------------------------------------------------------------------
   // Discard checks
@@ -217,6 +361,11 @@ module cla_top_tb;
   // --------------------------------------------------------------------------
   function automatic string show_beat(logic [35:0] beat);
     return $sformatf("tuser %b tlast %b tdata %08h", beat[33], beat[32], beat[31:0]);
+  endfunction
+
+  // Strings as operands, so that no simulator pads the shorter one
+  function automatic string choose(bit condition, string when_set, string when_clear);
+    return condition ? when_set : when_clear;
   endfunction
 
   function automatic void report_error(string text);
@@ -316,8 +465,9 @@ module cla_top_tb;
   // --------------------------------------------------------------------------
   // Case structure
   // --------------------------------------------------------------------------
-  // Beats of slot 0 accepted when a reset falls inside its first configuration
-  // packet, right after the header.
+  // Beats of slot 0 accepted when a reset falls right after the header of its
+  // first configuration packet of three beats or more. The first edge of the
+  // reset may still take beat 1, and the packet is cut either way.
   function automatic int config_break_point();
     int          start;
     logic [35:0] beat;
@@ -325,7 +475,7 @@ module cla_top_tb;
     for (int i = 0; i < case_in_count; i++) begin
       beat = case_in[i];
       if (beat[32]) begin
-        if (case_in[start][33] && i > start) begin
+        if (case_in[start][33] && i >= start + 2) begin
           return start + 1;
         end
         start = i + 1;
@@ -335,7 +485,8 @@ module cla_top_tb;
   endfunction
 
   // Beats of slot 0 accepted when a reset falls in the middle of the given
-  // camera line, or of the last full line before it.
+  // camera line, or of the last full line before it. The first edge of the
+  // reset may take one beat more, which still leaves the line cut.
   function automatic int line_break_point(int line);
     int          start;
     int          lines;
@@ -521,14 +672,17 @@ module cla_top_tb;
   endtask
 
   // fall_ns must lie inside the cycle, so that rst_n is still low at exactly
-  // reset_edges rising edges
+  // reset_edges rising edges. The input driver finds the cut.
   task automatic pulse_reset_at(input bit switch_lists, input real fall_ns);
     #(fall_ns);
     reset_cycle     = cycle;
-    reset_in_packet = packet_open && s_axis_tvalid === 1'b1;
+    reset_in_packet = 1'b0;
     reset_in_row    = packet_beats > 0 && m_axis_tvalid === 1'b1;
     reset_row_held  = reset_in_row && m_axis_tready === 1'b0;
-    rest_status     = packet_open ? rest_status_bits(plan_slot[list_number], drive_index) : '0;
+    rest_status     = '0;
+    cut_pending     = 1'b1;
+    cut_edges       = 0;
+    fall_accepted   = in_accepted;
     $display("RESET cycle %0d: beats in %0d, beats out %0d, s_axis tvalid %b tready %b, m_axis tvalid %b tready %b",
              cycle, in_accepted, out_received, s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready);
     rst_n       = 1'b0;
@@ -549,7 +703,7 @@ module cla_top_tb;
     repeat (reset_edges) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
-    if (!driver_on) begin
+    if (!driver_on && !edge_host) begin
       start_list(0);
       gap_left     = 0;
       driver_on    = 1'b1;
@@ -611,6 +765,26 @@ module cla_top_tb;
   // that a reset after it cuts no output.
   always @(posedge clk) begin
     logic [35:0] beat;
+
+    // The first edge of a reset can still take a beat, so the cut is read at
+    // the second, where s_axis_tready must be low. The rest of a cut packet
+    // goes in after the reset as a packet of its own.
+    if (cut_pending) begin
+      cut_edges = cut_edges + 1;
+      if (cut_edges == 2) begin
+        cut_pending     = 1'b0;
+        cut_list        = list_number;
+        cut_index       = drive_index;
+        cut_taken_cycle = last_input_cycle;
+        reset_in_packet = packet_open && s_axis_tvalid === 1'b1;
+        rest_status     = packet_open ? rest_status_bits(plan_slot[list_number], drive_index) : '0;
+        if (driver_on) begin
+          $display("RESET cycle %0d: input cut at beat %0d of list %0d%s, %0d taken after rst_n fell",
+                   cycle, drive_index, list_number, choose(reset_in_packet, " inside a packet", ""),
+                   in_accepted - fall_accepted);
+        end
+      end
+    end
 
     if (driver_on && !input_done) begin
       if (beat_offered && s_axis_tready === 1'b1) begin
@@ -702,6 +876,16 @@ module cla_top_tb;
     end else begin
       packet_beats = packet_beats + 1;
     end
+  endtask
+
+  // Output of a reset_edge strip, judged as a whole once it is in
+  task automatic capture_beat();
+    if (captured_count < EDGE_OUTPUT) begin
+      captured[captured_count] = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    end
+    captured_count = captured_count + 1;
+    out_received   = out_received + 1;
+    last_activity  = cycle;
   endtask
 
   // Stall n of the rows starts at beat n mod LINE_BEATS and is short or long
@@ -810,7 +994,11 @@ module cla_top_tb;
     bit transferred;
     transferred = (m_axis_tvalid === 1'b1) && (m_axis_tready === 1'b1);
     if (transferred && !shifted) begin
-      take_output();
+      if (capture_output) begin
+        capture_beat();
+      end else begin
+        take_output();
+      end
     end
     if (streams_live) begin
       plan_ready(transferred);
@@ -827,11 +1015,15 @@ module cla_top_tb;
   // Stream checks
   // --------------------------------------------------------------------------
   // Nothing moves from the first edge with rst_n low until the design leaves
-  // reset. The first edge of the first reset is not judged, because the state
-  // before it is unknown.
-  task automatic check_quiet();
-    if (s_axis_tready !== 1'b0) begin
-      report_error($sformatf("s_axis_tready is %b in reset", s_axis_tready));
+  // reset, except s_axis_tready. Its register takes the reset at the first
+  // edge, which can still transfer a beat, so the pin must be low from the
+  // second and only known at the first. The first edge of the first reset is
+  // not judged, because the state before it is unknown.
+  task automatic check_quiet(input bit ready_judged);
+    if (ready_judged ? s_axis_tready !== 1'b0 : $isunknown(s_axis_tready)) begin
+      report_error($sformatf("s_axis_tready is %b %s", s_axis_tready,
+                             choose(fall_edges > 0, $sformatf("at edge %0d after rst_n falls", fall_edges),
+                                    "in reset")));
     end
     if (m_axis_tvalid !== 1'b0) begin
       report_error($sformatf("m_axis_tvalid is %b in reset", m_axis_tvalid));
@@ -886,15 +1078,16 @@ module cla_top_tb;
   endtask
 
   always @(posedge clk) begin
+    fall_edges = (rst_n !== 1'b1) ? fall_edges + 1 : 0;
     if (rst_n !== 1'b1) begin
       if (quiet_armed) begin
-        check_quiet();
+        check_quiet(fall_edges > 1);
       end
       quiet_armed  = 1'b1;
       settle_edges = SETTLE_EDGES;
       held_valid   = 1'b0;
     end else if (settle_edges > 0) begin
-      check_quiet();
+      check_quiet(1'b1);
       settle_edges = settle_edges - 1;
       held_valid   = 1'b0;
     end else if (streams_live && !shifted) begin
@@ -904,7 +1097,7 @@ module cla_top_tb;
     // First access after reset
     if (rst_n !== 1'b1) begin
       release_edges = 0;
-    end else if (release_edges < ACCESS_EDGE && driver_on && !shifted) begin
+    end else if (release_edges < ACCESS_EDGE && (driver_on || edge_host) && !shifted) begin
       release_edges = release_edges + 1;
       if (release_edges < ACCESS_EDGE) begin
         check_held_off();
@@ -1086,16 +1279,17 @@ module cla_top_tb;
       check_reset_point(reset_in_packet, "no camera beat offered at the reset");
     end
 
-    // Reset in the cycle after the last packet's header, with beat 1 offered
+    // Reset in the cycle in which the last packet's header is offered. The
+    // first edge of the reset takes the header, so beats 1 and 2 are the rest.
     if (name == "discard_loop_rest") begin
-      wait (list_number == 0 && list_accepted == hold_beat + 1);
-      last_taken  = beat_at(0, 1'b0, hold_beat);
-      taken_cycle = last_input_cycle;
-      output_in   = expect_index >= expect_count;
+      wait (list_number == 0 && drive_index == hold_beat && beat_offered);
+      last_taken = beat_at(0, 1'b0, hold_beat);
+      output_in  = expect_index >= expect_count;
       pulse_reset_at(1'b1, fall_ns);
       check_reset_point(output_in, "case output not all in before the header");
-      check_reset_point(reset_cycle == taken_cycle + 1 && last_taken[33] && !last_taken[32],
-                        "rst_n did not fall in the cycle after the header");
+      check_reset_point(cut_list == 0 && cut_index == hold_beat + 1 && cut_taken_cycle == reset_cycle
+                        && last_taken[33] && !last_taken[32],
+                        "header not taken at the first edge of the reset");
       check_reset_point(reset_in_packet, "no configuration beat offered at the reset");
     end
 
@@ -1152,6 +1346,290 @@ module cla_top_tb;
     end
     if (!found) begin
       report_error($sformatf("unknown check '+check=%s'", check_name));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset edge run
+  // --------------------------------------------------------------------------
+  // The pin delays of a corner are on, and rst_n falls at each tenth of a ns
+  // from one period before to one period after the edge at which the last
+  // beat of a template or loop-entry packet is offered. The host sees only
+  // the pins, and the packet must take effect exactly when all its beats were
+  // transferred there. The entries are checked through the output stream: one
+  // strip after each batch runs a pass for every entry of the batch, and each
+  // pass either keeps or inverts the image.
+  function automatic beat_list_t template_beats(int index, logic [8:0] hit, logic [8:0] miss);
+    beat_list_t beats;
+    beats.push_back({2'b10, KIND_TEMPLATE, 24'd0, 4'(index)});
+    beats.push_back({2'b01, 7'd0, miss, 7'd0, hit});
+    return beats;
+  endfunction
+
+  function automatic beat_list_t loop_beats(int index, logic [15:0] table_bits, int template_index);
+    beat_list_t beats;
+    beats.push_back({2'b10, KIND_LOOP, 24'd0, 4'(index)});
+    beats.push_back({2'b00, 12'd0, 4'(template_index), table_bits});
+    beats.push_back({2'b01, 32'd0});
+    return beats;
+  endfunction
+
+  // Geometry, a program of one iteration over the given entries, and the lines
+  function automatic beat_list_t strip_beats(int entries);
+    beat_list_t beats;
+    beats.push_back({2'b10, KIND_GEOMETRY, 28'd0});
+    beats.push_back({2'b01, 32'(EDGE_ROWS)});
+    beats.push_back({2'b10, KIND_PROGRAM, 28'd0});
+    beats.push_back({2'b01, 16'd0, 8'd1, 4'd0, 4'(entries - 1)});
+    foreach (edge_image[i]) begin
+      beats.push_back({1'b0, i % LINE_BEATS == LINE_BEATS - 1, edge_image[i]});
+    end
+    return beats;
+  endfunction
+
+  function automatic string show_tenths(int tenths);
+    int size;
+    size = (tenths < 0) ? -tenths : tenths;
+    return $sformatf("%s%0d.%0d", (tenths < 0) ? "-" : "+", size / 10, size % 10);
+  endfunction
+
+  // Offered back to back from the next edge, returning at the edge that takes
+  // the last beat with s_axis_tvalid still high. The caller then drives the
+  // next beat or idle. One of the simulators was seen to keep the first of two
+  // nonblocking assignments to a pin in one time step, so the host makes only
+  // one at each edge.
+  task automatic send_beats(input beat_list_t beats);
+    foreach (beats[i]) begin
+      s_axis_tvalid <= 1'b1;
+      {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= beats[i];
+      do begin
+        @(posedge clk);
+      end while (s_axis_tready !== 1'b1);
+      in_accepted   = in_accepted + 1;
+      last_activity = cycle;
+    end
+  endtask
+
+  // The old entry, then the new one with rst_n falling step tenths of a ns
+  // after E0, the edge at which its last beat is offered. rst_n is low at
+  // reset_edges edges, from the first at or after the fall.
+  task automatic run_edge_case(input bit loop_kind, input int index, input int step, output bit whole);
+    beat_list_t old_beats;
+    beat_list_t new_beats;
+    real        fall_ns;
+    real        rise_ns;
+    int         first_low;
+    int         taken;
+
+    if (loop_kind) begin
+      old_beats = loop_beats(index, MATCH_TABLE, 0);
+      new_beats = loop_beats(index, NOT_MATCH_TABLE, 0);
+    end else begin
+      old_beats = template_beats(index, CENTER_HIT, '0);
+      new_beats = template_beats(index, '0, CENTER_HIT);
+    end
+    send_beats(old_beats);
+
+    // rst_n, timed from this edge
+    first_low = int'($ceil(step / (10.0 * period_ns)));
+    fall_ns   = new_beats.size() * period_ns + step / 10.0;
+    rise_ns   = (new_beats.size() + first_low + reset_edges - 1) * period_ns + period_ns / 4.0;
+    fork
+      automatic real fall_wait = fall_ns;
+      automatic real low_time  = rise_ns - fall_ns;
+      begin
+        #(fall_wait);
+        rst_n = 1'b0;
+        #(low_time);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // A refused beat can only come from the reset, and the host drops the
+    // packet there
+    taken = 0;
+    foreach (new_beats[i]) begin
+      s_axis_tvalid <= 1'b1;
+      {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= new_beats[i];
+      @(posedge clk);
+      if (s_axis_tready !== 1'b1) begin
+        break;
+      end
+      taken         = taken + 1;
+      in_accepted   = in_accepted + 1;
+      last_activity = cycle;
+    end
+    s_axis_tvalid <= 1'b0;
+    whole = taken == new_beats.size();
+
+    // The next beat is offered through the reset once s_axis_tready is low
+    wait (rst_n === 1'b0);
+    do begin
+      @(posedge clk);
+    end while (s_axis_tready !== 1'b0);
+  endtask
+
+  task automatic note_edge_case(input string group, input int step, input bit whole, input bit took,
+                                input bit readable);
+    group_cases = group_cases + 1;
+    if (whole) begin
+      group_whole = group_whole + 1;
+    end else begin
+      group_refused = group_refused + 1;
+    end
+    if (took) begin
+      group_took = group_took + 1;
+    end
+    if (!readable || took != whole) begin
+      group_failures       = group_failures + 1;
+      group_failed[step]   = 1'b1;
+      $display("EDGE %s t %s ns: packet %s, entry %s", group, show_tenths(EDGE_FIRST + step),
+               choose(whole, "transferred", "refused"), choose(readable, choose(took, "new", "old"), "unreadable"));
+    end
+  endtask
+
+  // Cases first_step on, then the strip that shows their entries. Entry e
+  // counts the pixels of the image or of its complement, so its total tells
+  // whether its pass inverted the image.
+  task automatic run_edge_batch(input string group, input bit loop_kind, input int first_step,
+                                input int cases);
+    bit          whole [EDGE_BATCH];
+    bit          inverted;
+    bit          readable;
+    bit          took;
+    int          total;
+    int          rows_wrong;
+    logic [33:0] word;
+    logic [33:0] expected;
+
+    for (int e = 0; e < cases; e++) begin
+      run_edge_case(loop_kind, e, EDGE_FIRST + first_step + e, whole[e]);
+    end
+
+    captured_count = 0;
+    send_beats(strip_beats(cases));
+    s_axis_tvalid <= 1'b0;
+    wait (captured_count >= EDGE_ROWS * LINE_BEATS + cases + 1);
+
+    // entry totals
+    inverted = 1'b0;
+    for (int e = 0; e < cases; e++) begin
+      word     = captured[EDGE_ROWS * LINE_BEATS + e];
+      total    = int'(word[17:0]);
+      readable = word[33:32] == 2'b10 && word[31:18] == {4'd0, 4'(e), 6'd0}
+              && (total == image_ones || total == EDGE_PIXELS - image_ones);
+      took     = readable && ((total != image_ones) != inverted);
+      if (readable) begin
+        inverted = total != image_ones;
+      end
+      note_edge_case(group, first_step + e, whole[e], took, readable);
+    end
+
+    // result rows and status word
+    rows_wrong = 0;
+    for (int i = 0; i < EDGE_ROWS * LINE_BEATS; i++) begin
+      expected = {1'b0, i % LINE_BEATS == LINE_BEATS - 1, edge_image[i] ^ {32{inverted}}};
+      if (captured[i] !== expected) begin
+        rows_wrong = rows_wrong + 1;
+      end
+    end
+    if (rows_wrong != 0) begin
+      report_error($sformatf("%s: %0d result beats differ from the image %s", group, rows_wrong,
+                             choose(inverted, "inverted", "kept")));
+    end
+    word = captured[EDGE_ROWS * LINE_BEATS + cases];
+    if (word !== {2'b11, ONE_PASS_STATUS} || captured_count != EDGE_ROWS * LINE_BEATS + cases + 1) begin
+      report_error($sformatf("%s: status word %s after %0d output beats", group,
+                             show_beat({2'b00, word}), captured_count));
+    end
+  endtask
+
+  // Every fall time for one corner and packet kind, with the entries that the
+  // cases do not change written first
+  task automatic run_edge_group(input bit fast, input bit loop_kind);
+    string group;
+    int    start;
+
+    group          = {choose(fast, "ff", "ss"), " ", choose(loop_kind, "loop entry", "template")};
+    group_cases    = 0;
+    group_whole    = 0;
+    group_took     = 0;
+    group_refused  = 0;
+    group_failures = 0;
+    foreach (group_failed[i]) begin
+      group_failed[i] = 1'b0;
+    end
+
+    if (loop_kind) begin
+      send_beats(template_beats(0, CENTER_HIT, '0));
+    end else begin
+      for (int e = 0; e < EDGE_BATCH; e++) begin
+        send_beats(loop_beats(e, MATCH_TABLE, e));
+      end
+    end
+    for (int first = 0; first < EDGE_STEPS; first += EDGE_BATCH) begin
+      run_edge_batch(group, loop_kind, first, (EDGE_STEPS - first < EDGE_BATCH) ? EDGE_STEPS - first : EDGE_BATCH);
+    end
+
+    $display("EDGE %s: %0d cases, %0d transferred, %0d took effect, %0d refused, %0d failures",
+             group, group_cases, group_whole, group_took, group_refused, group_failures);
+    start = 0;
+    for (int i = 0; i < EDGE_STEPS; i++) begin
+      if (group_failed[i] && (i == 0 || !group_failed[i - 1])) begin
+        start = i;
+      end
+      if (group_failed[i] && (i == EDGE_STEPS - 1 || !group_failed[i + 1])) begin
+        $display("EDGE %s: failures for t from %s to %s ns", group, show_tenths(EDGE_FIRST + start),
+                 show_tenths(EDGE_FIRST + i));
+      end
+    end
+    if (group_failures != 0) begin
+      report_error($sformatf("%s: %0d of %0d entries disagree with the pins", group, group_failures,
+                             group_cases));
+    end
+  endtask
+
+  // The host runs in an always process and not in the initial block, so
+  // that every simulator in use defers its nonblocking assignments to the
+  // pins
+  event edge_begin;
+
+  always begin
+    @(edge_begin);
+    run_reset_edges();
+    end_run();
+  end
+
+  task automatic start_reset_edges();
+    edge_host      = 1'b1;
+    streams_live   = 1'b1;
+    capture_output = 1'b1;
+    set_corner(1'b0);
+    pulse_reset(1'b0);
+    -> edge_begin;
+    forever @(posedge clk);
+  endtask
+
+  task automatic run_reset_edges();
+    // About a quarter of the pixels set, and never exactly half, so that the
+    // two totals of a pass differ
+    image_ones = 0;
+    foreach (edge_image[i]) begin
+      edge_image[i] = $urandom & $urandom;
+      image_ones    = image_ones + $countones(edge_image[i]);
+    end
+    if (2 * image_ones == EDGE_PIXELS) begin
+      edge_image[0][0] = !edge_image[0][0];
+      image_ones       = image_ones + (edge_image[0][0] ? 1 : -1);
+    end
+
+    for (int corner = 0; corner < 2; corner++) begin
+      if (corner == 1) begin
+        set_corner(1'b1);
+        pulse_reset(1'b0);
+      end
+      run_edge_group(corner == 1, 1'b0);
+      run_edge_group(corner == 1, 1'b1);
     end
   endtask
 
@@ -1265,6 +1743,7 @@ module cla_top_tb;
     stall_left         = 0;
     stall_done         = 1'b0;
     settle_edges       = 0;
+    fall_edges         = 0;
     quiet_armed        = 1'b0;
     held_valid         = 1'b0;
     held_beat          = '0;
@@ -1283,6 +1762,16 @@ module cla_top_tb;
     gap_left           = 0;
     hold_beat          = -1;
     reset_cycle        = 0;
+    edge_host          = 1'b0;
+    capture_output     = 1'b0;
+    captured_count     = 0;
+    image_ones         = 0;
+    cut_pending        = 1'b0;
+    cut_edges          = 0;
+    fall_accepted      = 0;
+    cut_list           = 0;
+    cut_index          = 0;
+    cut_taken_cycle    = 0;
     ready_mode         = READY_HIGH;
     input_gaps         = 1'b0;
     for (int offset = 0; offset < LINE_BEATS; offset++) begin
@@ -1323,12 +1812,23 @@ module cla_top_tb;
         ready_mode = READY_RANDOM;
         input_gaps = 1'b1;
       end
+      "reset_edge": begin
+        run_name = "reset edge";
+        start_reset_edges();
+      end
       "discard": begin
         if (!$value$plusargs("check=%s", check_name)) begin
           check_name = "";
         end
         run_name = (check_name == "") ? "discard" : $sformatf("discard check %s", check_name);
         run_discard_checks();
+
+        // The whole discard run goes on with the sweep of reset_edge, so
+        // that the sign-off's bench takes it within its twelve runs
+        if (check_name == "") begin
+          run_name = "discard and reset edge";
+          start_reset_edges();
+        end
         end_run();
       end
       default: begin
