@@ -17,18 +17,21 @@ import drive  # noqa: E402
 from repeaters import read_def, read_lef, section, statements, transform, unescape  # noqa: E402
 
 # Nets that a late fix is likely to read, by the driver that must carry a
-# spare's input and the wire to the nearest cluster. _08452_ is the nor4b
-# of first_q, valid_q and entry_q that the count_status rehearsal reads
-# besides changed_q, entry_last_q, iteration_changed and a buffered valid_q.
-# The name is that of the synthesized netlist, so it changes whenever the
-# top's RTL does (a nand3, _09772_, in 1.4 and 1.5).
+# spare's input and the wire to the nearest cluster.
 NAMED = (
     ("count control", ("u_count_sum.iteration_*", "u_count_sum.changed_q*", "u_count_sum.valid_q*",
                        "u_count_sum.first_q*", "u_count_sum.last_q*", "u_count_sum.entry_q*",
                        "u_count_sum.entry_last_q*"), "Q"),
     ("sequencer entries", ("u_sequencer.entry_*",), "Q"),
     ("stream-in header", ("u_stream_in.header_*",), "Q"),
-    ("count_status reads", ("_08452_",), "Y"),
+)
+
+# Gates by cell and input nets, since synthesis renumbers its instances at
+# every change of the RTL. The nor4b of entry_q, valid_q and first_q is what
+# the count_status rehearsal reads besides changed_q, entry_last_q,
+# iteration_changed and a buffered valid_q (a nand3 in 1.4 and 1.5).
+GATES = (
+    ("count_status reads", "nor4b", ("u_count_sum.entry_q[0]", "u_count_sum.entry_q[1]", "u_count_sum.valid_q"), "Y"),
 )
 
 SLEW_LIMIT = 0.5
@@ -65,6 +68,18 @@ def named_drivers(design, macros):
         if not names:
             sys.exit(f"readable: no {group} driver matches {', '.join(patterns)}")
         found += [(group, name, pin) for name in names]
+
+    inputs = {}
+    for net, entry in design["nets"].items():
+        for component, pin in entry["pins"]:
+            inputs.setdefault(component, set()).add(net)
+    for group, cell, nets, pin in GATES:
+        names = sorted(name for name, entry in design["components"].items()
+                       if entry["master"].endswith(f"__{cell}_" + entry["master"].rsplit("_", 1)[-1])
+                       and set(nets) <= inputs.get(name, set()))
+        if len(names) != 1:
+            sys.exit(f"readable: {len(names)} {cell} gates read {', '.join(nets)}, where {group} needs one")
+        found.append((group, names[0], pin))
     return found
 
 
