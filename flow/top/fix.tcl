@@ -243,8 +243,10 @@ proc replace_probes {} {
 }
 
 # Rounds of mending, each routed and extracted again, since a new buffer's
-# own wires can leave a slew of their own.
-set rounds 3
+# own wires can leave a slew of their own. The first 1.7 top still had 11
+# nets over the bound after a third round, and sign-off read one of them
+# at 0.597 ns, so up to five rounds run.
+set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
     set placed [snapshot_cells]
     remove_fillers
