@@ -52,7 +52,7 @@ CHECK_SESSION = CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(1) \
 CHECK_VERDICTS = grep -h '^\(PASS\|FAIL\) ' $(1) || { echo "FAIL $$mode $$corner: no result (see $(1))"; status=1; }; \
     if grep -q '^Error' $(1); then echo "FAIL $$mode $$corner: the timer stopped on an error (see $(1))"; status=1; fi
 
-.PHONY: placed-cells insertion-corners check-parasitics flat-timing insertion-delay read-latency checks
+.PHONY: placed-cells insertion-corners check-parasitics flat-timing insertion-delay reset-window read-latency checks
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -136,6 +136,29 @@ insertion-delay: check-parasitics
 	    echo "FAIL insertion delay (reports in $(INSERTION_OUT))"; exit 1; \
 	fi; \
 	echo "PASS insertion delay, skew and read register clocking"
+
+# ----------------------------------------------------------------------------
+# Reset window at the input port
+# ----------------------------------------------------------------------------
+# Where a falling rst_n is taken by s_axis_tready's register and by the port
+# state's copy of the internal reset, counted from the clock edge at the pins
+RESET_WINDOW_OUT := $(CHECKS_OUT)/reset_window
+
+reset-window: check-parasitics
+	@mkdir -p $(RESET_WINDOW_OUT)
+	@status=0; mode=func; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(CHECK_CORNER_SETUP); \
+	    log=$(RESET_WINDOW_OUT)/$$corner.log; \
+	    $(call CHECK_SESSION,$(RESET_WINDOW_OUT)) $(CHECK_STA) scripts/reset_window.tcl > $$log 2>&1 || status=1; \
+	    $(call CHECK_VERDICTS,$$log); \
+	    sed -n '/^register/,/^s_axis_tready at/p' $$log; \
+	done > $(RESET_WINDOW_OUT)/summary.rpt; \
+	cat $(RESET_WINDOW_OUT)/summary.rpt; \
+	if [ $$status -ne 0 ] || grep -q '^FAIL' $(RESET_WINDOW_OUT)/summary.rpt; then \
+	    echo "FAIL reset window (reports in $(RESET_WINDOW_OUT))"; exit 1; \
+	fi; \
+	echo "PASS reset window: the port state takes rst_n no sooner than s_axis_tready"
 
 # Insertion and skew at every corner, for the integration notes, on the
 # sign-off parasitics of both levels, which must have been extracted from
@@ -359,7 +382,7 @@ spare-room:
 # ----------------------------------------------------------------------------
 # Every check
 # ----------------------------------------------------------------------------
-CHECK_TARGETS := flat-timing insertion-delay read-latency sram-slew scan-shift reset-sim
+CHECK_TARGETS := flat-timing insertion-delay reset-window read-latency sram-slew scan-shift reset-sim
 
 checks:
 	@status=0; \
