@@ -641,40 +641,50 @@ rises and high from the fourth, so a beat offered in reset is taken at the
 fourth.
 
 A reset at any time loses the strip, the program, the read-out and the output
-FIFO. ``m_axis_tvalid`` and ``s_axis_tready`` fall while ``rst_n`` is low and
-stay low until the design leaves reset, so no beat is transferred in reset.
-A result row or count packet that was being sent ends without its
-``m_axis_tlast``, and the block then waits for a new strip. A camera line or
-configuration packet that was being received is lost. The geometry and
-program registers return to their reset values. The template table, the
-loop store and the banks keep their contents, and a template or loop-entry
-packet whose last beat was taken at an edge with ``rst_n`` high has written
-them (section 5.1), even where ``rst_n`` falls in the next cycle.
+FIFO. ``m_axis_tvalid`` falls while ``rst_n`` is low and stays low until the
+design leaves reset. A result row or count packet that was being sent ends
+without its ``m_axis_tlast``, and the block then waits for a new strip. The
+geometry and program registers return to their reset values. The template
+table, the loop store and the banks keep their contents.
 
-The edges of this section are those of ``clk`` at the pins, and the rules
-above hold from cycle to cycle. ``rst_n`` reaches the input registers through the reset synchronizer and its tree at
-about the time the clock does, so the outcome of a beat offered close to a
-falling ``rst_n`` depends on where ``rst_n`` falls, as listed below with t
-counted from the edge at which the beat is offered. In between the two
-bounds the beat can be taken without its packet taking effect, and a host
-that offered a packet's last beat there must send the packet again after
-the reset.
+The input port takes the reset at a rising edge of ``clk``, the reset edge,
+and ``s_axis_tready`` is low from the next edge until the design leaves
+reset. A beat offered at the reset edge is transferred where
+``s_axis_tready`` is high there, as at any other edge, and it is handled as
+section 5.1 says. It takes its place in its packet, and where it is the
+last beat of a well-formed template or loop-entry packet, the entry is
+written. A packet that is not whole at the reset edge is lost, and a
+geometry or program packet that ends there is undone by the reset like any
+other.
+
+The reset edge is the first rising edge of ``clk`` at which the port's
+registers see the internal reset, which ``rst_n`` asserts at once through
+the reset synchronizer. At the pins it follows from the time t at which
+``rst_n`` falls, counted from a rising edge, as listed below. Where t lies
+between the two figures, either edge can be the reset edge, and the rule
+above holds for both. The figures come from static timing of the routed
+1.7 top (run top_23, ``make reset-window``).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Packet takes effect where t is at least
-     - Beat is not taken where t is below
-     - ``s_axis_tready`` low at the pin after ``rst_n`` falls
+     - That edge is the reset edge where t is below
+     - The next edge is the reset edge where t is above
    * - ``ss_100C_1v60``
-     - +1.0 ns
-     - -3.3 ns
-     - 5.2 to 5.8 ns
+     - -0.48 ns
+     - +0.66 ns
    * - ``ff_n40C_1v95``
-     - +1.0 ns
-     - -1.0 ns
-     - 1.8 to 2.0 ns
+     - 0.00 ns
+     - +0.38 ns
+
+At power-up ``s_axis_tready`` is undefined until the first rising edge of
+``clk`` with ``rst_n`` low, since no asynchronous clear acts on it, and it
+is low from that edge on. The host must hold ``s_axis_tvalid`` low at that
+first edge, as AXI4-Stream asks of a source in reset.
+
+The edges of this section are those of ``clk`` at the pins, and the rules
+above hold from cycle to cycle.
 
 After reset the input parser is at a packet boundary. The host may start a
 new packet, or go on with the packet that it had begun and send its rest.
@@ -733,5 +743,5 @@ listed below with their outcome.
      - The line waits, and nothing else changes.
    * - A template or loop-entry write and a reset
      - The write is made at the edge after the packet's last beat and a
-       reset does not stop it. Whether that last beat was taken, where
-       ``rst_n`` falls close to its edge, is given in section 6.
+       reset does not stop it, also where the reset edge of section 6
+       takes that beat.

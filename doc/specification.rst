@@ -223,8 +223,38 @@ used as a synchronous reset of the control registers. The windows, the
 result and bit-plane registers, the template table, the loop store and the
 banks are not reset. Nor is the input register's valid bit in
 ``cla_stream_in``, because the template table's and loop store's write
-strobes must not pass through state that the asynchronous reset clears. It
-is 0 from the first edge in reset, since ``s_axis_tready`` is low there.
+strobes must not pass through state that the asynchronous reset clears.
+
+The input port takes the internal reset at clock edges, so that the pins
+show a beat as taken exactly when the port's registers take it with its
+place in its packet (Ribes-CLA interface, section 6). The registers are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+   * - ``s_axis_tready``
+     - Loads 0 at every edge where the internal reset is asserted
+   * - ``port_reset_n``
+     - Loads the internal reset at every edge, without reset of its own
+   * - ``beat_count``, ``packet_config``, ``packet_late_user``,
+       ``strip_held``
+     - Load their reset values at every edge where ``port_reset_n`` is low
+   * - Input register (``beat_valid``, ``beat_*``)
+     - None. ``beat_valid`` is 0 from the edge after ``s_axis_tready``
+       falls
+
+The packet state must not be cleared before ``s_axis_tready`` has fallen.
+Wherever ``port_reset_n`` takes the asserted reset, ``s_axis_tready`` has
+taken it by the next edge, at which the state is cleared. This follows from
+sign-off's setup check of the path from the synchronizer's last stage to
+the ``s_axis_tready`` register and its hold check of the path to
+``port_reset_n``, which share their launch and the wires after it, so the
+order holds at every corner that sign-off times. ``make reset-window``
+gives the edges at the pins and checks the order on the layout.
+
 The minimum reset length is 4 rising edges: one for the
 top's copy, one for the partition's register, one to clear the partition's
 control registers, and one to spare.
@@ -422,6 +452,10 @@ The runs of the bench are listed below.
      - Random case 2 with random input gaps and output stalls, run whole,
        then twice up to a reset at a cycle drawn over the case's length, and
        then whole after the last reset
+   * - ``test=reset_edge``
+     - With the routed top's delays at the pins, ``rst_n`` falling at each
+       tenth of a ns from one period before to one period after the edge of
+       the last beat of a template and of a loop-entry packet
    * - ``test=stop_rule``
      - Counted and until-no-change programs, one that never converges
    * - ``test=workload +passes=8``
@@ -447,8 +481,25 @@ beat, and a strip after the reset must show the packet in effect. In each
 of these resets the last packet waits until the case's output is in, so
 that the reset cuts no output. The checks that came with release 1.3 fail on
 the RTL of release 1.2, and the four added in release 1.6 on the RTL of
-release 1.5 (run bench_04). The sign-off bench list runs ``test=discard`` in
-place of ``test=malformed``, since the list holds twelve runs.
+release 1.5 (run bench_04). The whole run then goes on with the sweep of
+``test=reset_edge``. The sign-off bench list runs ``test=discard`` in place
+of ``test=malformed`` and ``test=reset_edge``, since the list holds twelve
+runs.
+
+In ``test=reset_edge`` the design sees the pins through the delays of the
+routed 1.6 top at ``ss_100C_1v60`` and ``ff_n40C_1v95`` (run top_22): its
+clock 4.875 and 1.820 ns after the pin's, its ``rst_n`` 4.147 and 1.457 ns
+after the pin's, and the stream inputs with the clock's delay, while
+``s_axis_tready`` reaches the pin 1.028 and 0.319 ns after the design's
+output. For each corner and each of a template and a loop-entry packet,
+``rst_n`` falls at each of the 241 times from 12.0 ns before to 12.0 ns
+after the pin edge at which the last beat is offered, and is low for 4
+edges. The host sees only the pins. The entry must hold the new contents
+exactly when every beat of the packet was transferred there, which one strip
+for every 16 cases shows through its count words. The run fails on the input
+parser of release 1.6 where ``rst_n`` falls from 5.1 ns before to 0.7 ns
+after the edge at ss and from 1.7 ns before to 0.3 ns after it at ff, and
+passes on 1.7 (run bench_05).
 
 Every run also checks the stream protocol and that ``scan_out`` holds while
 ``clk`` is high. The directed and edge runs are built and run at 96, 128 and
@@ -458,12 +509,14 @@ twelve runs, so ``test=reset_random +seed=2`` stands there for
 
 Every reset of the bench holds ``rst_n`` low for exactly 4 rising edges, the
 minimum of section 5.2. It falls and rises a quarter period after an edge,
-except where ``test=discard`` resets after a packet's last beat or header
-and it falls at the times given above. From the first edge with ``rst_n``
-low to the second
-edge after it rises, ``s_axis_tready`` and ``m_axis_tvalid`` must be low at
-every edge. Only the first edge of the power-up reset is not judged, because
-the state before it is unknown. An input beat is offered and
+except where ``test=discard`` and ``test=reset_edge`` reset near a packet's
+last beat or header and it falls at the times given above. From the first
+edge with ``rst_n`` low to the second edge after it rises, ``m_axis_tvalid``
+must be low at every edge, and so must ``s_axis_tready`` from the second
+edge. At the first, the reset edge of Ribes-CLA interface, section 6,
+``s_axis_tready`` must be known, and a beat that it takes counts as any
+other. Only the first edge of the power-up reset is not judged, because the
+state before it is unknown. An input beat is offered and
 ``m_axis_tready`` is held high through the reset. ``s_axis_tready`` must
 still be low at the third edge after ``rst_n`` rises, and the beat must be
 taken at the fourth, where ``m_axis_tvalid`` must still be low. Every output beat after a reset is compared with the case
@@ -489,7 +542,11 @@ test of ``rst_n``. The reset requirements are covered by the runs below.
    * - Reset in the cycle after a packet's last beat, early, mid-cycle and
        late
      - ``test=discard``
-   * - No transfer on either stream in reset
+   * - Reset near the edge of a packet's last beat, at the routed top's
+       delays
+     - ``test=reset_edge``, within ``test=discard`` in the sign-off list
+   * - No transfer on the output stream in reset, none on the input stream
+       after the reset edge
      - Every run
    * - An access on both streams in the first cycle after reset
      - Every run but ``test=scan``, at every reset
@@ -606,3 +663,13 @@ Changes to the RTL after the freeze:
        well-formed template packet, with a clean status word. Each case
        fails in the bench on the RTL of 1.5. The partition's RTL does not
        change.
+   * - 1.7
+     - ``cla_stream_in``: ``s_axis_tready`` and the packet state take the
+       reset at clock edges (section 5.2), with ``port_reset_n`` added. The
+       bench's reset check and ``test=reset_edge`` follow
+     - Where ``rst_n`` fell within a few ns of an edge, the pins could show
+       a beat as taken while the asynchronous clear had already reached the
+       port's registers, so the beat was not taken or took index 0, and a
+       template or loop-entry packet whose last beat the pins took did not
+       take effect. ``test=reset_edge`` fails on the RTL of 1.6. The
+       partition's RTL does not change.
