@@ -24,18 +24,22 @@ report_corners "before the fixes"
 # first 1.5 top), so those nets are held to 0.40 ns. A bound of 0.42 ns on
 # every net mended 447 nets and left the top worse on slew and hold. At ends fed from an input port it read hold
 # 0.025 ns below this stage on the first 1.5 top (0.096 against 0.121 ns at
-# m_axis_tvalid), so those ends are held to 0.13 ns. A delay cell goes in
-# only where setup keeps 1.0 ns at ss. Scan data inputs between loop-store
-# entries on different gated branches read hold up to 0.023 ns below this
-# stage (0.097 against 0.120 ns on the first 1.6 top), so they are held to
-# 0.125 ns.
-set slew_bound       0.44
-set spare_scan_bound 0.40
-set hold_bound       0.13
-set scan_hold_bound  0.125
-set setup_floor      1.0
-set slew_buffer     sky130_fd_sc_hd__buf_8
-set hold_buffer     sky130_fd_sc_hd__dlygate4sd1_1
+# m_axis_tvalid). A delay cell goes in only where setup keeps 1.0 ns at ss.
+# Scan data inputs between loop-store entries on different gated branches
+# read hold up to 0.023 ns below this stage on the first 1.6 top. On the
+# second 1.7 top both kinds read up to 0.044 ns below it (0.089 against
+# 0.123 ns at a loop-store scan input, 0.097 at beat_data[4] from an input
+# port), since sign-off's extraction gave a gated loop-store branch 0.042 ns
+# more clock latency, so both are held to 0.15 ns. A scan input needs only a
+# few picoseconds and takes a buf_1, at a third of a delay cell's area.
+set slew_bound        0.44
+set spare_scan_bound  0.40
+set hold_bound        0.15
+set scan_hold_bound   0.15
+set setup_floor       1.0
+set slew_buffer       sky130_fd_sc_hd__buf_8
+set hold_buffer       sky130_fd_sc_hd__dlygate4sd1_1
+set scan_hold_buffer  sky130_fd_sc_hd__buf_1
 
 proc um {dbu} {
     expr {$dbu / double($::micron)}
@@ -189,7 +193,7 @@ proc mend_slews {} {
 # Hold at ends from the input ports and at scan data inputs
 # ----------------------------------------------------------------------------
 set delays 0
-proc pad_holds {bound ends} {
+proc pad_holds {bound buffer ends} {
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $bound -group_path_count 200 \
             -endpoint_path_count 1 {*}$ends] {
         set end [get_property $path endpoint]
@@ -208,7 +212,7 @@ proc pad_holds {bound ends} {
         set inst [$iterm getInst]
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0
-        insert_buffer -buffer_cell $::hold_buffer -load_pins $end -location [list $x $y] \
+        insert_buffer -buffer_cell $buffer -load_pins $end -location [list $x $y] \
             -buffer_name fix_hold -net_name fix_hold_net
         $inst setDoNotTouch $held
         puts [format "fix: %s, hold %.3f ns at ff, setup %.3f ns at ss, a delay cell ahead of it" $name \
@@ -253,12 +257,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     set fixes [mend_slews]
     puts "fix: round $round, $fixes nets over $slew_bound ns mended"
+    # Each round, since a round's mending can move an end under its bound
+    pad_holds $::hold_bound $::hold_buffer [list -from [all_inputs]]
+    puts "fix: $::delays input-port ends under $::hold_bound ns padded"
+    set inputs $::delays
+    pad_holds $::scan_hold_bound $::scan_hold_buffer [list -to [get_pins -quiet */SCD]]
+    puts "fix: [expr {$::delays - $inputs}] scan data ends under $::scan_hold_bound ns padded"
     if {$round == 1} {
-        pad_holds $::hold_bound [list -from [all_inputs]]
-        puts "fix: $::delays input-port ends under $::hold_bound ns padded"
-        set inputs $::delays
-        pad_holds $::scan_hold_bound [list -to [get_pins -quiet */SCD]]
-        puts "fix: [expr {$::delays - $inputs}] scan data ends under $::scan_hold_bound ns padded"
         set probes [replace_probes]
         puts "fix: $probes probe cells replaced by buffers"
         incr fixes $probes
