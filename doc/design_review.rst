@@ -745,15 +745,15 @@ listed below with the fix and the check or run that covers each.
        beat is taken without the packet taking effect, and the host cannot
        tell.
      - Moderate
-     - The interface, section 6, gives the bounds measured on the routed
-       top: a packet takes effect where ``rst_n`` falls 1.0 ns or more
-       after the edge of its last beat, and the host sends again a packet
-       whose last beat falls between the bounds. A reset that asserts at a
-       clock edge on the input side would close the window, but it changes
-       the ports' behaviour in reset and is not part of 1.6.
-     - Static timing of the reset and clock paths on the routed 1.6 top
-       (run top_22). The bench checks the rule at 1.1 ns, 6.0 ns and
-       11.9 ns after the edge, at cycle level (run bench_04).
+     - In 1.6 the interface, section 6, gave the bounds measured on the
+       routed top and asked the host to send such a packet again. Release
+       1.7 closes the window: the input port takes the reset at clock
+       edges, so a beat that the pins show as taken is always taken with
+       its place (specification, section 5.2).
+     - ``test=reset_edge``, run within ``test=discard``, with the routed
+       top's delays, which fails on the 1.6 parser and passes on 1.7 (run
+       bench_05), and ``make reset-window`` on the routed 1.7 top (run
+       top_23).
    * - DR-52
      - The specification did not say that the table and loop-store write
        strobes, index and data come from registers without reset, so a
@@ -784,3 +784,65 @@ listed below with the fix and the check or run that covers each.
      - Each section now states the rule once, the 1.3 section its own
        behaviour, and section 7 the case.
      - The interface and integration notes of 1.6.
+
+
+10. Review of release 1.7
+=========================
+
+Release 1.7 takes the input port's reset at clock edges: ``s_axis_tready``
+loads 0 at the first edge that sees the internal reset, and the packet state
+clears one edge after a registered copy of that reset sees it. The reset
+rule of the interface, section 6, and the specification, section 5.2, were
+checked against the requirements, and the findings are listed below with
+the fix and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-55
+     - At power-up ``s_axis_tready`` is undefined until the first rising
+       edge with ``rst_n`` low, since no asynchronous clear acts on it. A
+       beat offered at that edge could be taken with an undefined place,
+       and a table entry written with unknown contents.
+     - Minor
+     - The interface, section 6, asks the host to hold ``s_axis_tvalid``
+       low at that edge, as AXI4-Stream asks of a source in reset. No
+       register can both be low at the first edge after power-up and change
+       only at clock edges: a clear that acts before any edge at power-up
+       acts the same way when ``rst_n`` falls in operation, and that is the
+       race that 1.7 removes. The tables are undefined until written in
+       every release.
+     - The gate-level reset simulation (``make reset-sim``), in which
+       ``s_axis_tready`` is known and low from the first edge in reset.
+   * - DR-56
+     - The port takes a beat at the reset edge, one edge after ``rst_n``
+       fell, where 1.6 refused it. A camera line or a geometry or program
+       packet completed there is transferred at the pins and then undone by
+       the reset.
+     - Minor
+     - The interface, section 6, states it. The outcome is that of a
+       packet taken before the reset, since the reset returns those
+       registers and the strip to their reset state. Template and
+       loop-entry packets take effect.
+     - ``test=reset +at=stream_in`` and ``test=discard``, whose bookkeeping
+       of a cut packet follows the beats that the pins took (run bench_05).
+   * - DR-57
+     - The packet state must not be cleared before ``s_axis_tready`` falls.
+       Sign-off times the paths from the synchronizer's last stage only
+       from its clock, and its maximum delay on ``rst_n`` holds the
+       synchronizer's own pins, so the clear arc that asserts the reset is
+       not timed by sign-off.
+     - Minor
+     - The order follows from sign-off's setup check of the path to the
+       ``s_axis_tready`` register and its hold check of the path to
+       ``port_reset_n``, which share their launch and wires (specification,
+       section 5.2). ``make reset-window`` times the clear arc itself on the
+       layout at ss and ff and fails where the order breaks.
+     - ``make reset-window`` on the routed top (run top_23), seen to fail
+       on a 0.3 ns clock and on the 1.6 netlist.

@@ -862,9 +862,10 @@ sequencer's entry registers (``u_sequencer.entry_*``) and of the parser's
 header registers (``u_stream_in.header_*``), and the gate of
 ``first_q``, ``valid_q`` and ``entry_q`` that the count_status rehearsal
 reads besides ``changed_q``, ``entry_last_q``, ``iteration_changed`` and a
-buffered ``valid_q``. That gate is named by its instance in the synthesized
-netlist, a ``nand3`` (``_09772_``) in 1.4 and 1.5 and a ``nor4b``
-(``_08452_``) in 1.6. After
+buffered ``valid_q``. That gate is found by its cell and its input nets
+(``entry_q[0]``, ``entry_q[1]`` and ``valid_q``), since synthesis renumbers
+its instances at every change of the RTL. It was a ``nand3`` in 1.4 and 1.5
+and is a ``nor4b`` from 1.6. After
 global placement ``flow/top/readable.py`` gives each driver the smallest
 size of its family whose reach at 0.5 ns at ss, in the ECO planner's drive
 model, holds its net, one spare ``buf_8`` input (6.86 fF) and 1.25 times
@@ -1438,15 +1439,18 @@ the stage's figure, to 0.40 ns. Each net over its bound has its driver
 sized up one step where the family allows, as the repair sizes before it
 buffers; otherwise a long net takes a ``buf_8`` 40% of the way from its
 driver to its farther loads, and a short net with several loads puts the
-farther half behind a ``buf_8`` at their centre. The stage runs up to three
-rounds, each routed and extracted again, and puts a ``dlygate4sd1_1`` ahead
-of each end fed from an input port with less than 0.13 ns of hold at ff,
-where setup keeps at least 1.0 ns. It also pads each scan data input with
-less than 0.125 ns, since sign-off read such an input between loop-store
-entries on two gated branches 0.023 ns below the stage on the first 1.6
-top (run top_22). On the 1.5 top it sized 73 drivers and added 11 buffers
-and 2 delay cells (run top_21). A bound of 0.42 ns on every
-net was tried and mended 447 nets, but left the top worse on slew and hold.
+farther half behind a ``buf_8`` at their centre. The stage runs up to five
+rounds, each routed and extracted again, since the first 1.7 top kept 11
+nets over the bound after a third. In each round it puts a
+``dlygate4sd1_1`` ahead of each end fed from an input port with less than
+0.15 ns of hold at ff, where setup keeps at least 1.0 ns, and a ``buf_1``
+ahead of each scan data input with less than 0.15 ns. Sign-off read such
+ends 0.025 ns below the stage on the 1.5 top, 0.023 ns on the first 1.6
+top, and up to 0.044 ns on the second 1.7 top, where its extraction gave a
+gated loop-store branch 0.042 ns more clock latency (runs top_21, top_22 and
+top_23). On the 1.5 top the stage sized 73 drivers and added 11 buffers and
+2 delay cells. A bound of 0.42 ns on every net was tried and mended 447
+nets, but left the top worse on slew and hold.
 
 15.4 Results
 ------------

@@ -673,7 +673,7 @@ above holds for both. The figures come from static timing of the routed
      - The next edge is the reset edge where t is above
    * - ``ss_100C_1v60``
      - -0.48 ns
-     - +0.66 ns
+     - +0.67 ns
    * - ``ff_n40C_1v95``
      - 0.00 ns
      - +0.38 ns

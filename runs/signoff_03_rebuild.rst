@@ -29,7 +29,7 @@ clone. Every step passed:
 
 The final DEFs and GDS of both levels equal those of the project's own build
 byte for byte, since the GDS is now written without time stamps (digests in
-the Ribes-CLA release notes, section 6.3).
+the Ribes-CLA release notes, section 7.3).
 
 The insertion delay of each partition at ``ss_100C_1v60``, late edge with
 the derate, is listed below.

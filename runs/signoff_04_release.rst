@@ -36,7 +36,7 @@ run at both levels; it passed in the whole runs of the project's own
 checkout on the same RTL (runs eco_04 and eco_05).
 
 The final DEFs and GDS of both levels equal those of the project's own
-build byte for byte (digests in the Ribes-CLA release notes, section 6.3).
+build byte for byte (digests in the Ribes-CLA release notes, section 7.3).
 The partition's are those of runs signoff_03 and partition_12; the top's
 are new with the k-center spare plan (run top_15).
 

@@ -77,7 +77,7 @@ checkout on the same RTL (runs eco_06 and eco_07).
 
 The final DEFs and GDS of both levels equal those of the project's own
 build byte for byte, and the partition's equal those of 1.1 (digests in the
-Ribes-CLA release notes, section 5.3).
+Ribes-CLA release notes, section 6.3).
 
 Timing
 ------

@@ -39,8 +39,8 @@ on the same RTL (run eco_09).
 
 The partition's DEF and GDS and the 1.2 top's equal those of release 1.2
 byte for byte, and the changed top's DEF, GDS and reference netlist equal
-those of run eco_09 (digests in the Ribes-CLA release notes, sections 4.3
-and 5.3). The figures of the changed top are therefore those of run eco_09,
+those of run eco_09 (digests in the Ribes-CLA release notes, sections 5.3
+and 6.3). The figures of the changed top are therefore those of run eco_09,
 and the release notes list them against 1.2.
 
 The two skew lines are those of the 1.2 top and of the changed top, which

@@ -44,7 +44,7 @@ and bench of this commit.
 The partition's DEF and GDS equal those of releases 1.2 and 1.3 byte for
 byte (``648ba4dd...``, ``18294c0b...``), and the top's DEF and GDS equal
 those of the project build (``50400982...``, ``e0f8af96...``; digests in
-the Ribes-CLA release notes, section 3.3).
+the Ribes-CLA release notes, section 4.3).
 
 1. Figures
 ----------

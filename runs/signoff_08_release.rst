@@ -51,7 +51,7 @@ and bench of this commit.
 The partition's DEF and GDS equal those of releases 1.2 to 1.4 byte for
 byte (``648ba4dd...``, ``18294c0b...``), and the top's DEF and GDS equal
 those of the project build (``14791c3d...``, ``2755ad40...``; digests in the
-Ribes-CLA release notes, section 2.3).
+Ribes-CLA release notes, section 3.3).
 
 1. Figures
 ----------

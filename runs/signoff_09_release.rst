@@ -48,7 +48,7 @@ bench of this commit (``make ci``'s function step).
 The partition's DEF and GDS equal those of releases 1.2 to 1.5 byte for
 byte, and the top's DEF and GDS equal those of the project build
 (``ef52eaa7...``, ``ae31ece8...``; digests in the Ribes-CLA release notes,
-section 1.3).
+section 2.3).
 
 1. Figures
 ----------
