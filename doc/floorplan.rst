@@ -1494,10 +1494,7 @@ cluster, so the readable-driver plan puts a ``buf_4`` beside it that takes
 every load and the read (section 11). The fix stage pads scan data inputs
 under 0.125 ns of hold (section 15.3).
 
-The picture below shows the routed 1.6 top (``make picture-final``, run
-top_22).
-
-.. image:: images/cla_top.png
+The picture of section 17 shows the same floorplan on the 1.7 top.
 
 The figures of the 1.6 top against 1.5 are listed below (runs top_22 and
 signoff_09).
@@ -1529,3 +1526,57 @@ signoff_09).
    * - Skew across both levels at ss
      - 0.451 ns
      - 0.434 ns
+
+
+17. Release 1.7
+===============
+
+The input port of 1.7 takes the reset at clock edges (Ribes-CLA
+specification, section 5.2), which changes the top's netlist, so the top is
+laid out again from synthesis with the flow of 1.6, in the die, pins and
+outline of 1.6. Two stages changed with it. The readable-driver plan finds
+the count change's gate by its cell and inputs (section 11), and the fix
+stage runs up to five rounds and holds input-port ends and scan data inputs
+to 0.15 ns of hold (section 15.3).
+
+The picture below shows the routed 1.7 top (``make picture-final``, run
+top_23).
+
+.. image:: images/cla_top.png
+
+The figures of the 1.7 top against 1.6 are listed below (runs top_23 and
+signoff_10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6
+     - 1.7
+   * - Synthesized cells (sign-off ``size``)
+     - 7,752
+     - 7,757
+   * - Placed cells
+     - 14,624
+     - 14,848
+   * - Cell area
+     - 223,841 um2
+     - 223,896 um2
+   * - Fix stage hold cells, input-port ends / scan data inputs
+     - 5 / 33
+     - 17 / 274
+   * - Spare reach (``make spare-lists``)
+     - 410.8 um
+     - 414.1 um
+   * - Named nets readable
+     - 53 of 53
+     - 53 of 53
+   * - Setup at ss / hold at ff, sign-off
+     - +0.499 / +0.102 ns
+     - +0.538 / +0.110 ns
+   * - Skew across both levels at ss
+     - 0.434 ns
+     - 0.438 ns
+   * - Clusters over the room cap (``make spare-room``)
+     - 2 of 28
+     - 1 of 28

@@ -75,9 +75,9 @@ cells and, in mode ``func``, the missing input delay of the asynchronous
 ``rst_n``.
 
 The figures of these notes are those of release 1.0 (run signoff_02)
-unless a section names another. The figures of releases 1.1 to 1.6 stand
-in the Ribes-CLA release notes, sections 6.2, 5.2, 4.2, 3.2, 2.2 and 1.2,
-against those of the release before.
+unless a section names another. The figures of releases 1.1 to 1.7 stand
+in the Ribes-CLA release notes, sections 7.2, 6.2, 5.2, 4.2, 3.2, 2.2 and
+1.2, against those of the release before.
 
 The corners are ``ss_100C_1v60`` (maximum RC), ``tt_025C_1v80`` and
 ``ff_n40C_1v95`` (minimum RC). The SRAM macros have a typical-corner Liberty
@@ -261,18 +261,15 @@ The requirements on ``rst_n`` are listed below.
    * - While ``scan_en`` is high
      - No effect, since the internal reset is held inactive
 
-While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, so
-no beat is transferred. A reset loses the strip, the program, the read-out
-and the output FIFO. A result row or count packet that was being sent ends
-without its ``m_axis_tlast``, and a camera line or configuration packet that
-was being received is lost. The geometry and program registers return to
-their reset values, and the template table, the loop store and the banks
-keep their contents (Ribes-CLA interface, section 6).
-
-Ribes-CLA interface, section 6, gives the edge at which ``s_axis_tready``
-rises after a reset and what becomes of the rest of a packet that the reset
-interrupted. ``m_axis_tvalid`` stays low
-until the read-out of a new strip. The partitions' reset is released
+A reset loses the strip, the program, the read-out and the output FIFO,
+and ``m_axis_tvalid`` is low while ``rst_n`` is low. The input port takes
+the reset at a clock edge, where a beat is still transferred as at any
+other edge, and ``s_axis_tready`` is low from the next edge. The geometry and
+program registers return to their reset values, and the template table, the
+loop store and the banks keep their contents. Ribes-CLA interface, section
+6, gives that edge at the pins, the edge at which ``s_axis_tready`` rises
+after a reset, and what becomes of a packet that the reset interrupted.
+``m_axis_tvalid`` stays low until the read-out of a new strip. The partitions' reset is released
 through two more registers after the top's, well before a strip of at
 least 8 lines can be loaded for them.
 
@@ -280,10 +277,11 @@ The bench's reset runs apply a reset of the minimum length in a
 configuration packet, in a pass and in a result row, each with an access
 in the first cycle after it, and the run ``test=reset_random`` resets at
 random points of random traffic (Ribes-CLA specification, section 8). The
-run ``test=discard`` also resets in the cycle after a packet's last beat.
+run ``test=discard`` also resets in the cycle after a packet's last beat
+and sweeps the fall of ``rst_n`` about it with the routed top's delays.
 They pass on the RTL and on the final netlists, and the reset simulation of
 the routed netlists from an unknown start leaves no control output unknown
-after reset (run signoff_09).
+after reset (run signoff_10).
 
 5. Power
 ========
@@ -1012,8 +1010,10 @@ packet, so the geometry and program keep their reset values and no template
 or loop-store entry is written. In exchange, the rest of a packet that a
 reset cut never takes effect, and a template or loop-entry packet whose
 last beat was taken takes effect even where ``rst_n`` falls in the next
-cycle, within the bounds that the interface, section 6, gives for a
-falling ``rst_n`` near an edge.
+cycle. In 1.6 that holds where ``rst_n`` falls 1.0 ns or more after the
+edge of the last beat, and a beat offered from about 3.3 ns before that
+edge (1.0 ns at ff) can be taken without its packet taking effect.
+Release 1.7 closes that window (section 14).
 
 The pins, pin order, outline, port budgets, reset requirements and status
 word are those of 1.5, and the partition is that of 1.2 to 1.5 byte for
@@ -1058,3 +1058,65 @@ listed below (run signoff_09).
 The rehearsals of a metal-only change of section 8 were not run on the 1.6
 top, since their patch sets no longer apply to the 1.6 sources. The flow of
 section 8 itself is unchanged.
+
+
+14. Release 1.7
+===============
+
+Release 1.7 changes what the input port does when ``rst_n`` falls. The
+port takes the reset at a clock edge, the reset edge, at which a beat is
+still transferred where ``s_axis_tready`` is high, and ``s_axis_tready`` is
+low from the next edge (Ribes-CLA interface, section 6). A beat that the
+pins show as taken is handled as in normal operation, so a template or
+loop-entry packet whose last beat was taken takes effect wherever
+``rst_n`` falls, and a host need not send it again. The reset edge is the
+first edge after ``rst_n`` falls, or the next one where ``rst_n`` falls
+close to an edge, within the figures that section 6 gives. A host that
+counted on ``s_axis_tready`` falling within about 6 ns of ``rst_n`` must
+allow it one edge more. At power-up the host must hold ``s_axis_tvalid``
+low at the first edge with ``rst_n`` low, as AXI4-Stream asks of a source
+in reset.
+
+The pins, pin order, outline, port budgets, reset length and status word
+are those of 1.6, and the partition is that of 1.2 to 1.6 byte for byte.
+The top is laid out again from its new netlist, so the scan chain lengths
+of section 7, the insertion delays and the power change. They are listed
+below (run signoff_10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6 (signoff_09)
+     - 1.7 (signoff_10)
+   * - Insertion delay at ss, partition 0 flip-flops
+     - 4.764 to 4.897 ns
+     - 4.802 to 4.935 ns
+   * - Insertion delay at ss, partition 1 flip-flops
+     - 4.769 to 4.903 ns
+     - 4.805 to 4.938 ns
+   * - Insertion delay at ss, partition 2 flip-flops
+     - 4.759 to 4.892 ns
+     - 4.807 to 4.940 ns
+   * - Insertion delay at ss, partition 3 flip-flops
+     - 4.760 to 4.893 ns
+     - 4.791 to 4.924 ns
+   * - Insertion delay at ss, top flip-flops
+     - 4.506 to 4.940 ns
+     - 4.513 to 4.951 ns
+   * - Insertion delay at ss, SRAM clock pins
+     - 4.782 to 4.909 ns
+     - 4.797 to 4.921 ns
+   * - Skew across both levels at ss
+     - 0.434 ns
+     - 0.438 ns
+   * - Scan chains 0 to 3
+     - 2,579, 2,584, 2,579 and 2,584 flops
+     - 2,579, 2,584, 2,580 and 2,584 flops
+   * - Power at ss, the block
+     - 131.1 mW
+     - 131.4 mW
+
+The rehearsals of a metal-only change of section 8 were not run on the 1.7
+top, since their patch sets do not apply to the sources after 1.5. The flow
+of section 8 itself is unchanged.

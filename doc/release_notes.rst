@@ -8,7 +8,136 @@
 Ribes-CLA release notes
 ==============================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 mends the input port's behaviour at a falling ``rst_n``: a beat
+that the pins show as taken is now always taken with its place in its
+packet, wherever ``rst_n`` falls. The top is laid out again from the changed
+netlist in the pins, pin order and outline of 1.6, and the partition is
+that of 1.2 to 1.6 byte for byte. The release is commit e111417.
+``make signoff`` ran from a clean clone of that commit (run signoff_10),
+rebuilt both levels from synthesis to GDS, and gave ``SIGNOFF PASS`` for
+``cla_partition`` and ``SIGNOFF OPEN`` for ``cla_top``, whose one open item
+is the 1.4 aim on cell area. Every project check and the hand-off checks
+passed. Its layouts equal those of the project build byte for byte.
+
+1.1 Changes
+-----------
+
+The changes from 1.6 are listed below.
+
+- ``s_axis_tready`` and the packet state that places each beat take the
+  reset at clock edges instead of through an asynchronous clear, which
+  reached the input registers at about the time the clock did. The port
+  takes the reset at the reset edge, a beat offered there is taken as at
+  any other edge, and ``s_axis_tready`` is low from the next edge
+  (Ribes-CLA interface, section 6; specification, sections 5.2 and 9). A
+  template or loop-entry packet whose last beat the pins took takes effect,
+  and the 1.6 rule that a host send such a packet again is withdrawn
+  (DR-51).
+- At power-up ``s_axis_tready`` is undefined until the first edge with
+  ``rst_n`` low, and the host must hold ``s_axis_tvalid`` low at that edge
+  (DR-55).
+- The bench's reset check lets the reset edge take a beat, and the run
+  ``test=reset_edge``, played within ``test=discard``, sweeps the fall of
+  ``rst_n`` over two periods about the last beat of a template and a
+  loop-entry packet with the routed top's delays at ss and ff. It fails on
+  the 1.6 parser (run bench_05).
+- ``make reset-window``, part of ``make checks``, gives the reset edge at
+  the pins at ss and ff and checks that the packet state is not cleared
+  before ``s_axis_tready`` falls (run top_23).
+- The readable-driver plan finds the count change's gate by its cell and
+  inputs rather than its synthesized name, and the fix stage runs up to
+  five rounds of slew mending (run top_23).
+- ``make release-1.6``, ``make digests-1.6`` and ``make frozen-1.6``
+  rebuild 1.6 and hold the 1.7 top to it (run frozen_07). None of these is
+  part of ``make signoff``.
+
+1.2 Results against 1.6
+-----------------------
+
+The figures of 1.7 (run signoff_10) are listed below against those of 1.6
+(run signoff_09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.6
+     - 1.7
+   * - Reset edge of the input port at the pins, ss / ff
+     - none (asynchronous clear)
+     - -0.476 to +0.661 ns / +0.008 to +0.378 ns
+   * - SRAM ``clk0`` / ``clk1`` slew, worst, at ss / tt / ff
+     - 0.045 / 0.030 / 0.024 ns
+     - 0.045 / 0.030 / 0.025 ns
+   * - SRAM data-pin slew at ss / tt / ff
+     - 0.045 / 0.029 / 0.022 ns
+     - 0.044 / 0.028 / 0.022 ns
+   * - Read register margin beyond the check, worst bank
+     - 0.063 ns
+     - 0.063 ns
+   * - Skew across both levels at ss
+     - 0.434 ns
+     - 0.438 ns
+   * - Insertion delay at ss
+     - 4.506 to 4.940 ns
+     - 4.513 to 4.951 ns
+   * - Clock slew at tt, top
+     - 119 ps
+     - 134 ps
+   * - Setup at ss, top / flat
+     - +0.499 / +0.688 ns
+     - +0.538 / +0.538 ns
+   * - Hold at ff, top / flat
+     - +0.102 / +0.102 ns
+     - +0.110 / +0.115 ns
+   * - Top placed cells
+     - 14,624
+     - 14,848
+   * - Top cell area
+     - 223,841 um2
+     - 223,896 um2
+   * - Power at ss, the block
+     - 131.1 mW
+     - 131.4 mW
+   * - Top spare reach
+     - 410.8 um
+     - 414.1 um
+   * - Named likely reads readable
+     - 53 of 53
+     - 53 of 53
+   * - Scan chains 0 to 3
+     - 2,579, 2,584, 2,579 and 2,584 flops
+     - 2,579, 2,584, 2,580 and 2,584 flops
+
+1.3 Digests
+-----------
+
+The DEF and GDS of the 1.7 top (run signoff_10) have these SHA-256 digests;
+the partition's are those of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``cla_top`` final DEF
+     - ``58ad8624168064d718b148a659a6fdf662529f59c4c2b0ed2f03f3edf6878426``
+   * - ``cla_top`` final GDS
+     - ``4297a074419d3478ada93d9b816b2a58523b5644ab3bffe23326540174e4f0aa``
+
+1.4 Not rerun and open
+----------------------
+
+The rehearsals of a metal-only change were not run on 1.7, since their
+patch sets do not apply to the sources after 1.5. They run at commit
+f4f91d8 (run eco_12). The top's cell area misses the 1.4 aim of
+215,000 um2. The other open items of 1.6 stand as the README lists them,
+except the window of a falling ``rst_n``, which 1.7 closes.
+
+2. Release 1.6
 ==============
 
 Release 1.6 mends two faults of the input parser that left the template
@@ -21,7 +150,7 @@ PASS`` for ``cla_partition`` and ``SIGNOFF OPEN`` for ``cla_top``, whose one
 open item is the 1.4 aim on cell area. Every project check and the hand-off
 checks passed. Its layouts equal those of the project build byte for byte.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from 1.5 are listed below.
@@ -53,7 +182,7 @@ The changes from 1.5 are listed below.
   1.5 and hold the 1.6 top to it (run frozen_06). None of these is part of
   ``make signoff``.
 
-1.2 Results against 1.5
+2.2 Results against 1.5
 -----------------------
 
 The figures of 1.6 (run signoff_09) are listed below against those of 1.5
@@ -108,7 +237,7 @@ The figures of 1.6 (run signoff_09) are listed below against those of 1.5
      - 2,579, 2,583, 2,579 and 2,583 flops
      - 2,579, 2,584, 2,579 and 2,584 flops
 
-1.3 Digests
+2.3 Digests
 -----------
 
 The DEF and GDS of the 1.6 top (run signoff_09) have these SHA-256 digests;
@@ -124,17 +253,17 @@ the partition's are those of 1.2.
    * - ``cla_top`` final GDS
      - ``ae31ece8c7a604b54cbadc09284bfa3a4fd0a71dc119b78781e53b2488a1e0b9``
 
-1.4 Not rerun and open
+2.4 Not rerun and open
 ----------------------
 
 The rehearsals of a metal-only change were not run on 1.6, since their
 patch sets no longer apply to the 1.6 sources. They run at commit f4f91d8
 (run eco_12). The top's cell area misses the 1.4 aim of 215,000 um2, and a
-packet whose last beat falls within the bounds of the interface, section 6,
-can be taken without taking effect. The other open items of 1.5 stand as
-the README lists them.
+packet whose last beat falls within the bounds that the 1.6 interface gave
+for a falling ``rst_n`` can be taken without taking effect (closed in 1.7,
+section 1). The other open items of 1.5 stand as the README lists them.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 lays the top out again at the netlist, function, pins, pin
@@ -148,7 +277,7 @@ signoff_08), rebuilt both levels from synthesis to GDS, and gave
 whose open items are the two cell-area goals. Every project check and the hand-off checks passed. Its layouts
 equal those of the project build byte for byte.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from 1.4 are listed below.
@@ -181,7 +310,7 @@ The changes from 1.4 are listed below.
   spare-density``, ``make spare-reach``, ``make wire-estimate`` and ``make
   clock-pin-table`` measure. None of these is part of ``make signoff``.
 
-2.2 Results against 1.4
+3.2 Results against 1.4
 -----------------------
 
 The figures of 1.5 (run signoff_08) are listed below against those of 1.4
@@ -233,7 +362,7 @@ The figures of 1.5 (run signoff_08) are listed below against those of 1.4
      - 19 of 53
      - 53 of 53
 
-2.3 Digests
+3.3 Digests
 -----------
 
 The DEF and GDS of the 1.5 top (run signoff_08) have these SHA-256 digests;
@@ -249,7 +378,7 @@ the partition's are those of 1.2.
    * - ``cla_top/final.gds``
      - ``2755ad4082eec6277a3d86f7a924564e7238daffb431d13f5d6a8da67af8401a``
 
-2.4 Not rerun and open
+3.4 Not rerun and open
 ----------------------
 
 - The cell area of 226,221 um2 misses the 1.5 cap of 225,000 um2 and the
@@ -263,7 +392,7 @@ the partition's are those of 1.2.
 - Releases 1.0 to 1.3 were not rebuilt for 1.5; their worktrees and their
   frozen and digest targets stand as in 1.4 (runs frozen_04 and frozen_03).
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 lays the top out again with far fewer repair cells, at the
@@ -277,7 +406,7 @@ both levels from synthesis to GDS, and gave ``SIGNOFF PASS`` for
 open item is the cell-area goal, with every project check and the hand-off
 checks passing. Its layouts equal those of the project build byte for byte.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from 1.3 are listed below.
@@ -308,7 +437,7 @@ The changes from 1.3 are listed below.
   digests; ``make frozen-1.3`` holds the top's pins, pin order and outline
   to 1.3. None of these is part of ``make signoff``.
 
-3.2 Results against 1.3
+4.2 Results against 1.3
 -----------------------
 
 The figures of 1.4 (run signoff_07) are listed below against those of 1.3
@@ -357,7 +486,7 @@ The figures of 1.4 (run signoff_07) are listed below against those of 1.3
      - 2,582
      - 2,583
 
-3.3 Digests
+4.3 Digests
 -----------
 
 The DEF and GDS of the 1.4 top (run signoff_07) have these SHA-256 digests;
@@ -373,7 +502,7 @@ the partition's are those of 1.2.
    * - ``cla_top/final.gds``
      - ``e0f8af96e7f62b1502cd9b2ed2d55804c7b29f3d44447a065c56302197f620eb``
 
-3.4 Not rerun and open
+4.4 Not rerun and open
 ----------------------
 
 - The cell area misses the target of 215,000 um2 by 7,356 um2 and stays
@@ -385,7 +514,7 @@ the partition's are those of 1.2.
 - The metal-only flow still adds no spare diode to a changed net over an
   antenna rule (DR-31), and the all-layer flow no diode or hold cell.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 reports discarded camera lines and configuration packets in
@@ -406,7 +535,7 @@ held the 1.2 top to its released digests, applied the change, and gave
 hand-off checks of 1.3 passing. Its changed top equals that of run eco_09
 byte for byte, so the figures below are those of both runs.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes from 1.2 are listed below.
@@ -437,7 +566,7 @@ The changes from 1.2 are listed below.
   chain list of its netlists. ``make check-1.2-digests`` and ``make
   frozen-1.2`` hold the 1.2 top to its release.
 
-4.2 Results against 1.2
+5.2 Results against 1.2
 -----------------------
 
 The figures of the changed top (run eco_09) are listed below against those
@@ -495,13 +624,13 @@ of the 1.2 release run signoff_05.
      - within 0.5 ps
      - within 0.5 ps
 
-4.3 Digests
+5.3 Digests
 -----------
 
 The SHA-256 of the changed top's final DEF and GDS are listed below. They
 are equal in the project's own build (run eco_09) and in the clean clone of
 the release run signoff_06. The partition's and the 1.2 top's are those of
-section 5.3, in both.
+section 6.3, in both.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +644,7 @@ section 5.3, in both.
    * - Reference netlist (synthesis of the patched copy)
      - ``45a2d798e6b7e8fecee3f295b46a09020cc740ad8a57a7a0faf252f3d2a1d045``
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below stay open.
@@ -530,9 +659,9 @@ The items below stay open.
   a routed net over an antenna rule or on a hold miss. The discard flags
   needed neither. The metal-only flow still does not connect a spare diode
   (DR-31).
-- Release 1.2's open items stand (section 5.4).
+- Release 1.2's open items stand (section 6.4).
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 drives every switching SRAM input pin within the macro's
@@ -542,9 +671,9 @@ is commit d8ceb92. ``make signoff`` ran from a clean clone of that commit
 (run signoff_05), rebuilt both levels from synthesis to GDS and gave
 ``SIGNOFF PASS`` at both levels, with every project check and both
 hand-off checks passing. Both rehearsals of a metal-only change passed on
-the 1.2 top (section 5.4).
+the 1.2 top (section 6.4).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes from 1.1 are listed below.
@@ -578,7 +707,7 @@ The changes from 1.1 are listed below.
   top's pins, pin order and outline to it with the sign-off's ``frozen``
   check and compares the partition's DEF and GDS with it byte for byte.
 
-5.2 Results against 1.1
+6.2 Results against 1.1
 -----------------------
 
 The figures of the release run signoff_05 are listed below against those
@@ -649,7 +778,7 @@ of the 1.1 release run signoff_04.
      - within 0.4 ps
      - within 0.5 ps, with equal SRAM pin figures
 
-5.3 Digests
+6.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.2
@@ -675,7 +804,7 @@ release run signoff_05, and the partition's equal those of 1.1.
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
      - ``fd848f84e800a017aed7533bc14caeaf4174d8a2e757a4a25980a0992a41dc12``
 
-5.4 Rehearsals and open items
+6.4 Rehearsals and open items
 -----------------------------
 
 The two rehearsals of 1.1 were made again on the 1.2 routed databases,
@@ -716,7 +845,7 @@ The items below stay open.
   limit of 0.5 ns.
 - The skew rests on the ``clk1`` buffers and the balance's residual misses.
 
-5.5 Rebuilding 1.0 and 1.1
+6.5 Rebuilding 1.0 and 1.1
 --------------------------
 
 No routed database is committed. ``make release-1.0`` and ``make
@@ -728,7 +857,7 @@ pins, pin order and outline of both levels to 1.0, and ``make frozen-1.1``
 those of the top to 1.1, with the partition's DEF and GDS compared byte for
 byte (runs frozen_02 and frozen_03).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 adds spare cells to both levels and a scripted metal-only ECO
@@ -738,9 +867,9 @@ offsets are those of 1.0. The release is commit 9eec93c. ``make signoff``
 ran from a clean clone of that commit (run signoff_04), rebuilt both levels
 from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with every
 project check and both hand-off checks passing. Both rehearsals of a
-metal-only change passed before the release (section 6.4).
+metal-only change passed before the release (section 7.4).
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes from 1.0 are listed below.
@@ -764,7 +893,7 @@ The changes from 1.0 are listed below.
 - The SRAM model checks the bank port rule, and ``make sram-slew`` reports
   the input slew at every SRAM pin.
 
-6.2 Results against 1.0
+7.2 Results against 1.0
 -----------------------
 
 The figures of the release run signoff_04 are listed below against those of
@@ -821,7 +950,7 @@ The utilization of both releases is read by the floorplan check of commit
 9eec93c on each release's final DEFs, the 1.0 ones rebuilt by ``make
 release-1.0``.
 
-6.3 Digests
+7.3 Digests
 -----------
 
 The SHA-256 of each level's final DEF and GDS are listed below. The 1.0
@@ -848,7 +977,7 @@ release run signoff_04.
      - not repeatable
      - ``cd1eb7bdeb294bf9731c2bdd00bec85ed6006a8e14d269bce6690123e11df3e7``
 
-6.4 Rehearsals and open items
+7.4 Rehearsals and open items
 -----------------------------
 
 Trial changes were made on the 1.1 routed databases, each in its own
@@ -876,7 +1005,7 @@ The items below stay open.
 - Connecting a spare diode to a changed net that breaks an antenna rule is
   not scripted; the ECO stage stops on such a net, and no trial needed one.
 
-6.5 Rebuilding 1.0
+7.5 Rebuilding 1.0
 ------------------
 
 No routed database is committed. ``make release-1.0`` checks out commit
@@ -886,10 +1015,10 @@ byte (run frozen_01). ``make frozen-1.0`` then holds the pins, pin order and
 outline of both levels of this checkout to it with the sign-off's ``frozen``
 check (runs frozen_01 and frozen_02).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Ribes-CLA 1.0 is the binary cellular-logic array of a line-scan inspection
@@ -900,7 +1029,7 @@ ran from a clean clone of that commit (run signoff_02), rebuilt both
 levels from synthesis to GDS and gave ``SIGNOFF PASS`` at both levels, with
 every project check passing.
 
-7.2 Delivered
+8.2 Delivered
 -------------
 
 The release contains the items listed below.
@@ -930,7 +1059,7 @@ The release contains the items listed below.
        and corner, stand-alone SDC per mode and corner, with checksums
      - ``make handoff``, into ``build/handoff``
 
-7.3 Results of the release run
+8.3 Results of the release run
 ------------------------------
 
 The targets of the specification with the figures of run signoff_02 are
@@ -995,7 +1124,7 @@ Figures that rest on the SRAM macros (their paths, the ``clk1`` pins, power
 and IR drop) are estimates, since the macros have a typical-corner Liberty
 only.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The items below stay open in this release.
@@ -1014,7 +1143,7 @@ The items below stay open in this release.
 
 ``signoff/pending`` is empty.
 
-7.5 Rebuilding
+8.5 Rebuilding
 --------------
 
 The release rebuilds from its own checkout with the tools that

@@ -74,3 +74,7 @@ bench_04,cla_top,1c77718,bench,,,,,,,1.6 input parser: test=discard resets 1.1/6
 top_22,cla_top,fae8c28,fix,0.499,0.000,0.102,0,0,223841,1.6 top laid out from its new netlist (7752 cells): readable read of the nor4b _08452_ through a buf_4; first layout hold 0.097 ns at a scan data input (flow 0.120); fix stage pads scan data inputs under 0.125 ns (33) and input-port ends (5); 14624 placed cells; cell area within the 225000 cap; reset-to-clock window at the input registers measured
 frozen_06,both,fae8c28,frozen,,,,,,,1.5 rebuilt from f4f91d8 (DEF 14791c3d and GDS 2755ad40 as released); insertion lines of signoff_08 taken again on its sign-off extraction; 1.6 partition byte for byte that of 1.2 to 1.5; 1.6 top pins pin_order outline 0 changes against 1.5
 signoff_09,both,9cc2711,signoff,0.499,0.000,0.102,0,0,223841,release 1.6 from a clean clone in 87 min: cla_partition SIGNOFF PASS; cla_top SIGNOFF OPEN (cell_area_um2 aim of 215000 listed in signoff/pending; the 225000 cap met); every own check and the hand-off checks pass; layouts equal the project build; partition equal to 1.2 to 1.5
+bench_05,cla_top,a4ee20f,bench,,,,,,,test=reset_edge: rst_n falling at each 0.1 ns over two periods about the last beat of a template and a loop-entry packet with the routed 1.6 top's delays at ss and ff (964 cases); 1.6 parser fails from -5.1 to +0.7 ns (ss) and -1.7 to +0.3 ns (ff); 1.7 parser 0 failures; played within test=discard; bench reset check lets the reset edge take a beat
+top_23,cla_top,e111417,fix,0.538,0.000,0.110,0,0,223896,1.7 top laid out from its new netlist (7757 cells): readable gate found by cell and inputs (nor4b _07743_); first layout slew 0.597 ns after three fix rounds; second hold 0.089 ns at a loop-store scan input (flow 0.123; sign-off extraction 0.042 ns more clock latency); fix stage five rounds and hold ends to 0.15 ns (17 input ends and 274 scan inputs); reset edge at the pins -0.476/+0.661 ns ss and +0.008/+0.378 ns ff
+frozen_07,both,e111417,frozen,,,,,,,1.6 rebuilt from 9cc2711 (DEF ef52eaa7 and GDS ae31ece8 as released); 1.7 partition byte for byte that of 1.2 to 1.6; 1.7 top pins pin_order outline 0 changes against 1.6
+signoff_10,both,e111417,signoff,0.538,0.000,0.110,0,0,223896,release 1.7 from a clean clone in 84 min: cla_partition SIGNOFF PASS; cla_top SIGNOFF OPEN (cell_area_um2 aim of 215000 listed in signoff/pending; the 225000 cap met); every own check including reset-window and the hand-off checks pass; layouts equal the project build; partition equal to 1.2 to 1.6

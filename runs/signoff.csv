@@ -13,20 +13,20 @@ cla_partition,synth_cells,12618
 cla_partition,timed_endpoints,7083
 cla_partition,wire_length_um,584488
 cla_top,bench_pass_cycles,516
-cla_top,cell_area_1_5_um2,223841
-cla_top,cell_area_um2,223841
+cla_top,cell_area_1_5_um2,223896
+cla_top,cell_area_um2,223896
 cla_top,core_area_um2,7.33553e+06
 cla_top,die_area_um2,7.56537e+06
 cla_top,excepted_endpoints,4
 cla_top,exceptions,5
-cla_top,hold_slack_ns,0.101589
+cla_top,hold_slack_ns,0.110333
 cla_top,max_delays_ns,6
 cla_top,period_ns,12
-cla_top,power_mw,131.082
-cla_top,setup_slack_ns,0.498866
-cla_top,synth_cells,7752
-cla_top,timed_endpoints,15943
-cla_top,wire_length_um,2.63015e+06
+cla_top,power_mw,131.422
+cla_top,setup_slack_ns,0.538426
+cla_top,synth_cells,7757
+cla_top,timed_endpoints,15937
+cla_top,wire_length_um,2.61505e+06
 eco-count_status,bench_pass_cycles,516
 eco-count_status,cell_area_um2,248397
 eco-count_status,core_area_um2,7.33553e+06

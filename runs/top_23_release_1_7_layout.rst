@@ -86,7 +86,7 @@ every round, a scan input with a ``buf_1``. In the third layout it mended
    * - Cell area, sign-off placement
      -
      - 223,060 um2
-     - 223,900 um2
+     - 223,896 um2
 
 The cell area is within the 1.5 cap of 225,000 um2 and misses the 1.4 aim
 of 215,000 um2, which stays in ``signoff/pending``.
@@ -136,9 +136,16 @@ value once it is low. With them in, the latest path to ``s_axis_tready``
 ran through the sequencer's ``strip_release`` and arrived 8.2 ns after
 ``rst_n`` at ss, later than the reset that already holds that input.
 
-4. Not run
-----------
+4. Spare room and not run
+-------------------------
 
-The rehearsals of a metal-only change were not run on 1.7, since their
-patch sets do not apply to the sources after 1.5. ``make spare-room`` was
-not run on the 1.7 top.
+``make spare-room`` on the third 1.7 layout finds 1 of 28 clusters over
+the cap of 66%, against 2 on 1.6:
+
+.. code-block:: text
+
+   FAIL spare room: 1 of 28 clusters over 66 %, busiest spare_config_0_0 at 70.3 % (spare_config_0_0)
+
+It is a report and not part of ``make signoff``. The rehearsals of a
+metal-only change were not run on 1.7, since their patch sets do not apply
+to the sources after 1.5.

@@ -14,71 +14,70 @@ the sequencer and the streams.
 
 <img src="doc/images/cla_top.png" width="360" alt="Routed top level">
 
-The picture is the routed top of release 1.6 (`make picture-final`, run
-top_22): the four partitions along the north edge, the banks in two
+The picture is the routed top of release 1.7 (`make picture-final`, run
+top_23): the four partitions along the north edge, the banks in two
 columns of four, and the spine between them.
 
 ## Status
 
-Ribes-CLA 1.6 mends two faults of the input parser that left the template
-table or the loop store holding values the host never wrote. A template or
-loop-entry packet whose last beat is taken now takes effect even where
-`rst_n` falls in the next cycle, since its write no longer passes through
-state that the reset clears. A packet with `s_axis_tuser` high after its
-first beat is now discarded, so the rest of a packet cut by a reset never
-takes effect (Ribes-CLA interface, sections 5.1 and 6). A host built to
-1.5 that raises `s_axis_tuser` on every beat of a configuration packet must
-change (integration notes, section 13). The bench checks both faults and
-each check fails on the 1.5 parser (run bench_04). The top is laid out
-again from the new netlist in the pins, pin order and outline of 1.5, and
-the partition is that of 1.2 to 1.5 byte for byte (run frozen_06). `make
-signoff` from a clean clone of the release commit 9cc2711 (run signoff_09)
-rebuilt both levels and gave `SIGNOFF PASS` for `cla_partition` and
-`SIGNOFF OPEN` for `cla_top`, whose one open item is the 1.4 aim on cell
-area listed in `signoff/pending` (223,841 um2 against 215,000 um2). The
-1.5 cap of 225,000 um2 is met. Every other goal and every project and
-hand-off check passed. The figures below come from signoff_09, on commit
-9cc2711, unless a row names another run.
+Ribes-CLA 1.7 mends the input port at a falling `rst_n`. `s_axis_tready`
+and the packet state that places each beat now take the reset at clock
+edges, so a beat that the pins show as taken is always taken with its place
+in its packet, wherever `rst_n` falls, and a template or loop-entry packet
+whose last beat the pins took takes effect (Ribes-CLA interface, section 6;
+specification, section 5.2). The bench sweeps the fall of `rst_n` about the
+last beat of such packets with the routed top's delays, and fails on the
+1.6 parser (run bench_05). The top is laid out again from the new netlist
+in the pins, pin order and outline of 1.6, and the partition is that of 1.2
+to 1.6 byte for byte (runs top_23 and frozen_07). `make signoff` from a
+clean clone of the release commit e111417 (run signoff_10) rebuilt both
+levels and gave `SIGNOFF PASS` for `cla_partition` and `SIGNOFF OPEN` for
+`cla_top`, whose one open item is the 1.4 aim on cell area listed in
+`signoff/pending` (223,896 um2 against 215,000 um2). The 1.5 cap of
+225,000 um2 is met. Every other goal and every project and hand-off check
+passed, `make reset-window` among them. The figures below come from
+signoff_10, on commit e111417, unless a row names another run.
 
 ## Targets and results
 
 The table gives each target of the specification and of the releases up to
-1.6 with the figure measured on 1.6 and the run that measured it.
+1.7 with the figure measured on 1.7 and the run that measured it.
 
-| Target | Specification or release | 1.6 measured | Run |
+| Target | Specification or release | 1.7 measured | Run |
 | --- | --- | --- | --- |
-| SRAM `clk0` and `clk1` slew at the pin | at most 0.060 ns at ss, 0.040 ns at tt and ff (1.5) | 0.045 / 0.030 / 0.024 ns at ss / tt / ff, no pin over | signoff_09 (`make sram-slew`) |
-| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.045 ns at ss, 0.029 ns at tt, 0.022 ns at ff; no pin over | signoff_09 (`make sram-slew`) |
-| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; at least 0.05 ns beyond at ss and ff | 0.063 ns beyond (worst banks 2 and 6, ff), shared tree credited | signoff_09 |
-| Skew | at most 0.7 ns; 1.5: at most 0.55 ns | 0.434 ns at ss | signoff_09 |
-| Insertion delay | at most 6.0 ns across both levels, six windows | 4.506 to 4.940 ns at ss; six windows met | signoff_09 |
-| Clock slew at tt | at most 150 ps | 119 ps top | signoff_09 (sign-off `clocks`) |
-| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; at least +0.25 ns top and flat | partition +0.407 ns; top +0.499 ns; flat +0.688 ns | signoff_09 |
-| Hold | slack >= 0 at ff; at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.102 ns; flat +0.102 ns | signoff_09 |
-| Top placed cells (`make placed-cells`) | at most 15,000 | 14,624 | signoff_09 |
-| Top cell area (sign-off `cell_area_um2`) | at most 225,000 um2 from 1.5; aim of 215,000 um2 from 1.4 | 223,841 um2; the cap met, the aim open (`signoff/pending`) | signoff_09 |
-| Power at ss, the block | at most 133.2 mW | 131.1 mW | signoff_09 |
-| Top spare reach (`make spare-lists`) | at most 500 um | 410.8 um | signoff_09 |
-| Named likely reads (`make readable-nets`) | each readable by one spare input within 0.5 ns at ss | 53 of 53 | signoff_09 |
-| Top rehearsals on spares | `count_status` and `row_changed` pass their whole sign-off runs | not run on 1.6: their patch sets no longer apply to the 1.6 sources; on 1.5, `count_status` made by its ECO stage with `--narrow` and `row_changed` refused in its plan | eco_12 |
-| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_09 |
-| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition (as 1.2); 0.195% top | signoff_09 |
-| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_09 |
-| Pins, pin order and outline | as released in 1.0 to 1.5 | the top's equal to 1.5 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.5 byte for byte | frozen_06 |
-| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_09 |
-| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_09 |
-| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_09 |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_09 |
-| Scan chains | four chains, every flop | 2,579, 2,584, 2,579 and 2,584 flops, shift simulation passes | signoff_09 |
-| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner | signoff_09 (`make check-handoff-sdc`) |
-| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,624 top; 70,340 placed, besides 1,604 spare cells | signoff_09 (`make placed-cells`) |
-| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top | signoff_09 (`make spare-lists`) |
+| SRAM `clk0` and `clk1` slew at the pin | at most 0.060 ns at ss, 0.040 ns at tt and ff (1.5) | 0.045 / 0.030 / 0.025 ns at ss / tt / ff, no pin over | signoff_10 (`make sram-slew`) |
+| SRAM input slew (`addr0`, `addr1`, `din0`, `csb0`, `csb1`, `web0`), as the macro counts it | at most 0.040 ns at tt and ff, 0.060 ns at ss | 0.044 ns at ss, 0.028 ns at tt, 0.022 ns at ff; no pin over | signoff_10 (`make sram-slew`) |
+| Read data hold at the banks (DR-12) | read register clocked before `clk1` by 0.05 ns; at least 0.05 ns beyond at ss and ff | 0.063 ns beyond (worst banks 1 to 3, ff), shared tree credited | signoff_10 |
+| Skew | at most 0.7 ns; 1.5: at most 0.55 ns | 0.438 ns at ss | signoff_10 |
+| Insertion delay | at most 6.0 ns across both levels, six windows | 4.513 to 4.951 ns at ss; six windows met | signoff_10 |
+| Clock slew at tt | at most 150 ps | 134 ps top | signoff_10 (sign-off `clocks`) |
+| Setup, mode `func` | slack >= 0 at ss, 12.0 ns; at least +0.25 ns top and flat | partition +0.407 ns; top +0.538 ns; flat +0.538 ns | signoff_10 |
+| Hold | slack >= 0 at ff; at least +0.10 ns top and flat | partition +0.091 ns (that of 1.2); top +0.110 ns; flat +0.115 ns | signoff_10 |
+| Top placed cells (`make placed-cells`) | at most 15,000 | 14,848 | signoff_10 |
+| Top cell area (sign-off `cell_area_um2`) | at most 225,000 um2 from 1.5; aim of 215,000 um2 from 1.4 | 223,896 um2; the cap met, the aim open (`signoff/pending`) | signoff_10 |
+| Power at ss, the block | at most 133.2 mW | 131.4 mW | signoff_10 |
+| Top spare reach (`make spare-lists`) | at most 500 um | 414.1 um | signoff_10 |
+| Named likely reads (`make readable-nets`) | each readable by one spare input within 0.5 ns at ss | 53 of 53 | signoff_10 |
+| Top rehearsals on spares | `count_status` and `row_changed` pass their whole sign-off runs | not run on 1.6 or 1.7: their patch sets do not apply to the sources after 1.5; on 1.5, `count_status` made by its ECO stage with `--narrow` and `row_changed` refused in its plan | eco_12 |
+| Input port at a falling `rst_n` (1.7) | a beat that the pins take is taken with its place wherever `rst_n` falls | `test=reset_edge`: 964 cases at ss and ff, 0 failures (the 1.6 parser fails 160); reset edge at the pins -0.476 to +0.661 ns at ss, +0.008 to +0.378 ns at ff, the port state never cleared before `s_axis_tready` | bench_05, signoff_10 (`make reset-window`) |
+| Bank read latency | 5 cycles, equal for every bank | 5 edges for all 8 banks and 20 partition words | signoff_10 |
+| IR drop | 1.0% partition, 2.0% top, at ss | 0.007% partition (as 1.2); 0.195% top | signoff_10 |
+| Throughput | at most 520 cycles a pass | 516 (bench workload) | signoff_10 |
+| Pins, pin order and outline | as released in 1.0 to 1.6 | the top's equal to 1.6 (sign-off `frozen`); partition DEF and GDS those of 1.1 to 1.6 byte for byte | frozen_07 |
+| Die area (goal of the locked limits) | 230,261 um2 partition, 7,565,366 um2 top | equal | signoff_10 |
+| DRC and LVS | clean | clean, the top with the partitions and SRAMs as checked black boxes | signoff_10 |
+| Coverage | 90% of lines and branches | 99.7% / 99.5% at the top; 100% / 100% partition | signoff_10 |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 at the top; 29 of 30 and 20 of 20 in the partition | signoff_10 |
+| Scan chains | four chains, every flop | 2,579, 2,584, 2,580 and 2,584 flops, shift simulation passes | signoff_10 |
+| Hand-off constraints | time as sign-off within 5 ps, same SRAM pin figures | within 0.5 ps at every mode and corner | signoff_10 (`make check-handoff-sdc`) |
+| Cells | about 14,000 a partition, 10,000 top, 66,000 placed | 13,929 a partition; 14,848 top; 70,564 placed, besides 1,604 spare cells | signoff_10 (`make placed-cells`) |
+| Spare cells | about 2% of each level | 289 a partition (2.1%); 448 top | signoff_10 (`make spare-lists`) |
 
 The deliverable reports, the insertion delay of each partition and the read
-latency of each bank, stand in runs/signoff_09_release.rst for 1.6, and
+latency of each bank, stand in runs/signoff_10_release.rst for 1.7, and
 those of earlier releases in runs/signoff_02_release.rst (1.0),
-signoff_04 (1.1), signoff_05 (1.2), eco_09 (1.3), signoff_07 (1.4) and
-signoff_08 (1.5).
+signoff_04 (1.1), signoff_05 (1.2), eco_09 (1.3), signoff_07 (1.4),
+signoff_08 (1.5) and signoff_09 (1.6).
 Figures that rest on the SRAM macros (their paths, the `clk0` and `clk1`
 pins, power and IR drop) are estimates, since the macros have a
 typical-corner Liberty only.
@@ -89,7 +88,7 @@ Closed:
 
 - Specification, interface, floorplan, review table and integration notes
   (doc/), the reference model and the generated bench cases.
-- The whole RTL at 160 columns, frozen, and the self-checking bench with 13
+- The whole RTL at 160 columns, frozen, and the self-checking bench with its
   runs, passing at 96, 128 and 160 columns and on the final netlists. The
   SRAM model checks the bank port rule in every stream run and catches the
   release run's mutant 101 (run bench_03).
@@ -230,8 +229,6 @@ Closed:
 - The 1.6 top laid out from its new netlist (run top_22): the read of a
   driver too weak for it planned through a buffer at its output, and the
   fix stage padding scan data inputs under 0.125 ns of hold.
-- The reset against the clock at the input registers measured on the 1.6
-  top and stated in the interface, section 6 (run top_22, DR-51).
 - Release 1.5 rebuilt from its commit, equal to its digests (`make
   digests-1.5`), and the 1.6 top's pins, pin order and outline equal to 1.5
   with the partition byte for byte that of 1.2 to 1.5 (`make frozen-1.5`,
@@ -240,6 +237,30 @@ Closed:
 - Review rows DR-50 to DR-54 (design review, section 9).
 - Release 1.6: `make signoff` from a clean clone of the release commit (run
   signoff_09), release notes, integration notes and picture.
+- The 1.7 input port (specification, sections 5.2 and 9): `s_axis_tready`
+  and the packet state take the reset at clock edges, the state one edge
+  after `s_axis_tready` through the copy `port_reset_n`, so a beat that the
+  pins show as taken is taken with its place wherever `rst_n` falls
+  (interface, section 6; DR-51 closed). The order of the two clears follows
+  from sign-off's setup and hold checks of their shared paths, and `make
+  reset-window` times the synchronizer's clear itself at ss and ff and fails
+  where it breaks (run top_23, DR-57).
+- The bench's reset check lets the reset edge take a beat, and
+  `test=reset_edge`, played within `test=discard`, sweeps the fall of
+  `rst_n` in 0.1 ns steps over two periods about the last beat of a
+  template and a loop-entry packet with the routed top's delays at ss and
+  ff, failing on the 1.6 parser (run bench_05).
+- The 1.7 top laid out from its new netlist (run top_23): the readable plan
+  finds the count change's gate by cell and inputs, and the fix stage runs
+  up to five rounds and holds input-port ends and scan data inputs to
+  0.15 ns of hold.
+- Release 1.6 rebuilt from its commit, equal to its digests (`make
+  digests-1.6`), and the 1.7 top's pins, pin order and outline equal to 1.6
+  with the partition byte for byte that of 1.2 to 1.6 (`make frozen-1.6`,
+  run frozen_07).
+- Review rows DR-55 to DR-57 (design review, section 10).
+- Release 1.7: `make signoff` from a clean clone of the release commit (run
+  signoff_10), release notes, integration notes and picture.
 
 Open:
 
@@ -256,49 +277,54 @@ Open:
   typical-only view.
 - The spares made the partition's own tree about 0.25 ns longer at its
   latest registers. The top's partition pins come earlier to match.
-- The top's cell area, 223,841 um2, meets the 1.5 cap of 225,000 um2 and
+- The top's cell area, 223,896 um2, meets the 1.5 cap of 225,000 um2 and
   misses the 1.4 aim of 215,000 um2, which stays in `signoff/cla_top.toml`
   and is listed in `signoff/pending`, so the top's sign-off reads `SIGNOFF
-  OPEN`. No area recovery was tried on 1.5 or 1.6. On 1.4, three kinds of
-  attempt missed the aim (run top_18).
-- A reset near an edge (DR-51): `rst_n` reaches the input registers at
-  about the time the clock does, so where it falls between 3.3 ns before
-  (1.0 ns at ff) and 1.0 ns after the edge of a packet's last beat, the beat
-  can be taken without the packet taking effect, and the host must send the
-  packet again (interface, section 6). The bounds come from static timing of
-  the first 1.6 layout with an estimate of the counter's clear-to-output
-  delay (run top_22). The bench checks the rule at cycle level only.
+  OPEN`. No area recovery was tried on 1.5 to 1.7. On 1.4, three kinds of
+  attempt missed the aim (run top_18). The hold cells of the 1.7 fix stage
+  take 1,177 um2 of it.
+- At power-up `s_axis_tready` is undefined at the first rising edge with
+  `rst_n` low, since no asynchronous clear acts on it, and low from that
+  edge on (DR-55). The host must hold `s_axis_tvalid` low at that edge
+  (interface, section 6), or a beat can be taken there, with an undefined
+  place, and write a table entry. No register can be low at the first edge
+  after power-up and still change only at clock edges, because a clear that
+  acts before any edge acts the same way when `rst_n` falls in operation.
+  The tables are undefined until written.
+- The port takes a beat at the reset edge, where 1.6 refused it, so a camera
+  line or a geometry or program packet that ends there is transferred and
+  then undone by the reset (DR-56, interface, section 6).
+- `test=reset_edge` uses the delays of the routed 1.6 top (run top_22). The
+  1.7 registers change only at clock edges, so its outcome holds for any
+  delays that meet setup and hold. The gate-level runs do not sweep the
+  fall of `rst_n`.
 - A host built to 1.5 that raises `s_axis_tuser` on every beat of a
   configuration packet loses every such packet on 1.6 (DR-50, integration
   notes, section 13).
-- At power-up the input register's valid bit is unknown until the first
-  edge in reset, so that edge can write a template or loop-store entry
-  with unknown contents. The tables are undefined until written.
 - The rehearsals of a metal-only change (`make trial-count_status`, `make
   trial-row_changed`, `make eco-count_status`, `make eco-row_changed`) were
-  not run on 1.6. Their patch sets stay in `eco/` outside the build and CI,
-  and no longer apply to the 1.6 sources, whose generated cases changed
-  (`make copy-count_status` fails on them). They run at commit f4f91d8
+  not run on 1.6 or 1.7. Their patch sets stay in `eco/` outside the build
+  and CI, and do not apply to the sources after 1.5, whose generated cases
+  changed (`make copy-count_status` fails on them). They run at commit f4f91d8
   (1.5), where the count change is made by its ECO stage with `--narrow`
   and the partition change stops in its plan (run eco_12), and both passed
   their whole sign-off runs at commit d8ceb92 (1.2; runs eco_06 and
   eco_07). `make eco-seeded` runs on the 1.4 rebuild and was not run for
-  1.6.
-- Two of the 28 top clusters stand over the room cap of 66% on the 1.6 top
-  (`spare_config_0_0` at 73.3% and `spare_cover_14_0`; four on 1.5). `make
-  spare-room` is a report and not part of `make signoff` (run top_22).
+  1.6 or 1.7.
+- One of the 28 top clusters stands over the room cap of 66% on the 1.7 top
+  (`spare_config_0_0` at 70.3%; two on 1.6, four on 1.5). `make
+  spare-room` is a report and not part of `make signoff` (run top_23).
 - The walled-pin rules, the freed-route allowance and the spare diode were
   seen on the seeded cases of the 1.4 rebuild only (run eco_12). The seeded
   cases name nets of the 1.4 top.
 - The fix stage's bounds (0.44 ns, 0.40 ns on scan nets into spares,
-  0.13 ns of hold at input-port ends, 0.125 ns at scan data inputs) carry
-  the spread by which sign-off read those nets worse than the flow's
-  extraction on the first 1.5 and 1.6 tops, up to 17% on slew and 0.023 ns
-  on hold. Top hold stands at +0.102 ns, 2 ps above the target.
+  0.15 ns of hold at input-port ends and scan data inputs) carry the spread
+  by which sign-off read those nets worse than the flow's extraction on the
+  tops of 1.5 to 1.7, up to 17% on slew and 0.044 ns on hold, where
+  sign-off's extraction gave a gated loop-store branch 0.042 ns more clock
+  latency (run top_23). The flow does not model that spread itself.
 - The drivers sized for likely reads are held from the route stage on, so
-  hold repair cannot pad their inputs there. The count change's read is
-  named by its instance in the synthesized netlist (`_08452_` in 1.6), and
-  a change of the top's RTL renames it.
+  hold repair cannot pad their inputs there.
 - Only the scan outputs have planned repeater chains. On the buses, chains
   halved the placement's buffers but the layout came out 143 cells lower
   for 6,600 um2 more (`buf_12`), or 1,300 cells higher (`buf_4`), so they are
