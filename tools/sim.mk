@@ -9,7 +9,9 @@ SIM_FLAGS   := -DFUNCTIONAL -DUNIT_DELAY= --threads $(SIM_THREADS)
 SIM_SIZES   := 96 128 160
 SIM_RUNS    := +test=directed +test=edges
 
-# Every run of design.json, four-state, at the built size
+# Every run of design.json, four-state, at the built size. A run passes only
+# with its last line BENCH PASS and the simulator's exit 0, which a failed
+# assertion in the RTL makes 1 while the bench can still print BENCH PASS.
 SIM_ALL_RUNS := "+test=directed" "+test=random +seed=1" "+test=random +seed=2" "+test=reset_random +seed=2" \
                 "+test=edges" "+test=stalls" "+test=malformed" "+test=discard" "+test=reset +at=stream_in" \
                 "+test=reset +at=pass" "+test=reset +at=stream_out" "+test=stop_rule" \
@@ -34,8 +36,8 @@ bench-sizes: $(foreach size,$(SIM_SIZES),$(SIM_OUT)/c$(size)/files.f)
 	@for size in $(SIM_SIZES); do \
 	    for run in $(SIM_RUNS); do \
 	        log=$(SIM_OUT)/c$$size/$${run#+test=}.log; \
-	        $(SIM) sim -f $(SIM_OUT)/c$$size/files.f $(SIM_FLAGS) --top cla_top_tb $$run > $$log 2>&1 || true; \
-	        if grep -q '^BENCH FAIL' $$log || [ "$$(grep -v '^poppy:' $$log | grep -v '^\s*$$' | tail -1)" != "BENCH PASS" ]; then \
+	        status=0; $(SIM) sim -f $(SIM_OUT)/c$$size/files.f $(SIM_FLAGS) --top cla_top_tb $$run > $$log 2>&1 || status=$$?; \
+	        if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$(grep -v '^poppy:' $$log | grep -v '^\s*$$' | tail -1)" != "BENCH PASS" ]; then \
 	            echo "FAIL c$$size $$run (see $$log)"; exit 1; \
 	        fi; \
 	        echo "PASS c$$size $$run"; \
@@ -48,8 +50,8 @@ bench-sizes: $(foreach size,$(SIM_SIZES),$(SIM_OUT)/c$(size)/files.f)
 bench-sim: $(SIM_OUT)/c160/files.f
 	@for run in $(SIM_ALL_RUNS); do \
 	    log=$(SIM_OUT)/c160/$$(echo $$run | tr ' =+' '_-_').log; \
-	    $(SIM) sim -f $(SIM_OUT)/c160/files.f $(SIM_FLAGS) --top cla_top_tb $$run > $$log 2>&1 || true; \
-	    if grep -q '^BENCH FAIL' $$log || [ "$$(grep -v '^poppy:' $$log | grep -v '^\s*$$' | tail -1)" != "BENCH PASS" ]; then \
+	    status=0; $(SIM) sim -f $(SIM_OUT)/c160/files.f $(SIM_FLAGS) --top cla_top_tb $$run > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$(grep -v '^poppy:' $$log | grep -v '^\s*$$' | tail -1)" != "BENCH PASS" ]; then \
 	        echo "FAIL $$run (see $$log)"; exit 1; \
 	    fi; \
 	    echo "PASS $$run"; \
