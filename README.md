@@ -250,6 +250,9 @@ Closed:
   `rst_n` in 0.1 ns steps over two periods about the last beat of a
   template and a loop-entry packet with the routed top's delays at ss and
   ff, failing on the 1.6 parser (run bench_05).
+- `make bench-sim` and `make bench-sizes` require the simulator's exit
+  status 0 besides the bench's `BENCH PASS`, since a failed RTL assertion
+  left that line in place (run bench_05).
 - The 1.7 top laid out from its new netlist (run top_23): the readable plan
   finds the count change's gate by cell and inputs, and the fix stage runs
   up to five rounds and holds input-port ends and scan data inputs to
