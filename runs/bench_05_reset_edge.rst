@@ -91,7 +91,27 @@ bench check passes its twelve runs in Verilator, ``test=discard`` with the
 sweep included. A parser that keeps ``s_axis_tready`` high one edge longer
 fails the reset check at the second edge.
 
-3. Not covered
+3. Exit status of the four-state runs
+=====================================
+
+A first version of the sweep gave the design a clock edge from an unknown
+value at time 0, which fired RTL assertions while the bench still printed
+``BENCH PASS``. ``make bench-sim`` and ``make bench-sizes`` judged a run by
+its last line only, so they passed it, where the sign-off's bench check
+fails on any failed assertion. Both now also require the simulator's exit
+status 0. A copy of ``cla_bank`` whose assertion fails at every write was
+passed by the old targets and is failed by the new ones:
+
+.. code-block:: text
+
+   ERROR: /var/cache/badassert/cla_bank.sv:86: [ProcAssertFail] concurrent assertion failed
+   BENCH PASS
+   FAIL +test=directed (see /var/cache/badassert/simout/c160/_test_directed.log)
+
+Every run of ``make bench-sim`` and ``make bench-sizes`` passes with exit
+status 0 on 1.7.
+
+4. Not covered
 ==============
 
 The delays are those of the 1.6 top, not of the 1.7 top. The 1.7 parser
